@@ -1,0 +1,794 @@
+Shorelark-ERE interface
+=======================
+
+This document describes everything that you see at the ports and registers of
+Shorelark-ERE, the sequence-level error recovery engine that sits in both 4GFC
+frame paths of the tape drive's port block. It is written so that you can verify
+the block from it alone. Where two requests can meet on one exchange, slot,
+window word or register, the outcome is given here, or the order is stated to be
+free.
+
+The drive is the FCP target. The host is the FCP initiator and originates every
+exchange. The engine sees each frame that the host sends (the receive path, from
+the link layer to the buffer DMA) and each frame that the drive sends (the
+transmit path, from the buffer DMA to the link layer).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Main clock, 117.5 MHz (8.51 ns). Every stream and the register file run on it.
+   * - ``rst_n``
+     - in
+     - Reset of the ``clk`` domain, active low, asserted asynchronously.
+   * - ``ring_clk``
+     - in
+     - Register ring clock, 25 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - Reset of the ``ring_clk`` domain, active low, asserted asynchronously.
+   * - ``scan_mode``
+     - in
+     - 0 in functional operation. 1 bypasses the reset synchronizers.
+   * - ``scan_en``
+     - in
+     - 0 in functional operation. 1 shifts the scan chains.
+   * - ``scan_in[7:0]``
+     - in
+     - Scan chain inputs. Chains 0 to 6 hold ``clk`` flops, chain 7 ``ring_clk`` flops.
+   * - ``scan_out[7:0]``
+     - out
+     - Scan chain outputs. They read 0 in the RTL, before the chains are stitched.
+
+Each reset is released inside the block through a two-flop synchronizer in its
+own domain, so the release may come at any time relative to the clock. The
+release takes effect within three clock cycles of the reset input going high.
+
+A reset of one domain alone leaves the other domain running:
+
+* While ``rst_n`` is low, every ``ready`` output is 0, every ``valid`` output
+  is 0 and the ring node answers each access to this block at once with the
+  error flag set. Recovery slots, contexts in flight, counters and status
+  bits are cleared.
+* After ``rst_n`` is released, each port writes an idle context to all 256
+  context indexes, which takes 256 cycles, and keeps every ``ready`` output at
+  0 until that is done. No context from before the reset, and no unknown SRAM
+  content after power-up, is ever read. The first transfer can be accepted in
+  the cycle after ``INIT_DONE`` (register ``GLOBAL_STATUS``) is set.
+* While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input is
+  ignored. The ``clk`` domain keeps running, and traffic is not disturbed.
+* A reset of either side during a ring access aborts the access. The register
+  file never performs an access that the ring did not issue, and never loses
+  one that it acknowledged. The response carries the error flag whenever the
+  access may not have been performed.
+
+Frame streams
+-------------
+
+Each port has four frame streams and a refetch channel. Port 0's signals start
+with ``p0_`` and port 1's with ``p1_``. The two ports are independent, apart
+from the shared recovery slots and register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Direction
+     - Connects to
+     - Carries
+   * - ``pN_link_rx_``
+     - in
+     - link layer
+     - every frame received from the host
+   * - ``pN_dma_rx_``
+     - out
+     - buffer DMA
+     - every received frame, with the engine's verdict on its last word
+   * - ``pN_dma_tx_``
+     - in
+     - buffer DMA
+     - every frame the drive sends
+   * - ``pN_link_tx_``
+     - out
+     - link layer
+     - every frame sent to the host, with regenerated header fields and CRC-32
+   * - ``pN_refetch_``
+     - out
+     - buffer DMA
+     - requests to resend data or a response that the window no longer holds
+
+Every stream has the signals below. A word is transferred in each cycle in which
+``valid`` and ``ready`` are both 1. ``valid`` never depends on ``ready``, and
+once raised it stays high, with the word unchanged, until the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``valid``
+     - 1
+     - The word is valid.
+   * - ``ready``
+     - 1
+     - The receiver takes the word.
+   * - ``data``
+     - 64
+     - Frame bytes, big-endian: the first byte of the word is in bits 63:56.
+   * - ``sof``
+     - 1
+     - First word of a frame.
+   * - ``eof``
+     - 1
+     - Last word of a frame.
+   * - ``empty``
+     - 3
+     - Unused bytes at the low end of the last word, 0 or 4. It is 0 on other words.
+   * - ``err``
+     - 1
+     - On the last word: the frame is bad (receive) or aborted (transmit).
+
+Extra signals, valid on the word that they are listed with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Valid with
+     - Meaning
+   * - ``pN_dma_rx_class``
+     - 4
+     - ``eof``
+     - Frame class, see `Frame classes`_.
+   * - ``pN_dma_rx_verdict``
+     - 2
+     - ``eof``
+     - 0 deliver, 1 drop, 2 consumed by the engine, 3 reserved (never sent).
+   * - ``pN_dma_rx_rx_id``
+     - 16
+     - ``eof``
+     - The exchange key. For FCP_CMND, the RX_ID that the engine assigned.
+   * - ``pN_dma_tx_retx``
+     - 1
+     - ``sof``
+     - Retransmission mark: the frame answers a refetch request.
+   * - ``pN_dma_tx_tag``
+     - 4
+     - ``sof``
+     - Tag of the refetch request that the marked frame answers.
+
+A frame on every stream is the 24-byte header, the payload and the 4-byte CRC,
+packed into 64-bit words. Payload lengths are multiples of 4 bytes, so the last
+word has ``empty`` 0 or 4. A full-size frame, with 2,112 bytes of payload, is
+268 words. On ``dma_tx`` the DMA sends the CRC word too, and its value is
+ignored, because the engine computes the CRC of every frame it sends. On
+``link_rx`` the link layer has checked the CRC and sets ``err`` on the last word
+of a frame whose CRC or end-of-frame delimiter was bad.
+
+Header words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 63:56
+     - Bits 55:32
+     - Bits 31:24
+     - Bits 23:16
+     - Bits 15:0
+   * - 0
+     - R_CTL
+     - D_ID
+     - CS_CTL
+     - S_ID[23:16]
+     - S_ID[15:0]
+   * - 1
+     - TYPE
+     - F_CTL
+     - SEQ_ID
+     - DF_CTL
+     - SEQ_CNT
+   * - 2
+     - OX_ID (63:48)
+     - RX_ID (47:32)
+     - parameter (31:0)
+     -
+     -
+
+Word 2 holds OX_ID in bits 63:48, RX_ID in bits 47:32 and the parameter field
+(the relative offset of data frames) in bits 31:0. The payload starts at word 3,
+so payload word k is frame word 3+k, and payload byte n is in payload word n/8.
+
+Frame classes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Code
+     - R_CTL
+     - TYPE
+     - Further condition
+   * - other
+     - 0
+     - any other
+     - any other
+     -
+   * - FCP_CMND
+     - 1
+     - 0x06
+     - 0x08
+     -
+   * - FCP_DATA
+     - 2
+     - 0x01
+     - 0x08
+     -
+   * - FCP_XFER_RDY
+     - 3
+     - 0x05
+     - 0x08
+     -
+   * - FCP_RSP
+     - 4
+     - 0x07
+     - 0x08
+     -
+   * - FCP_CONF
+     - 5
+     - 0x03
+     - 0x08
+     -
+   * - REC
+     - 6
+     - 0x22
+     - 0x01
+     - first payload byte 0x13
+   * - SRR
+     - 7
+     - 0x32
+     - 0x08
+     - first payload byte 0x14
+
+A frame with fewer than three header words, or whose class needs a payload
+word that it lacks, is truncated. A frame that starts with ``sof`` while another
+frame is still open ends the open frame as truncated.
+
+Exchange keys
+-------------
+
+The engine keeps a context for each of 256 exchanges a port, and it assigns the
+RX_ID of every exchange it tracks. The RX_ID is the exchange key:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RX_ID bits
+     - Meaning
+   * - 15
+     - 0 for an exchange that the engine tracks. The DMA assigns RX_IDs with bit 15 set to exchanges that the engine does not track.
+   * - 14:8
+     - Generation of the context index, incremented each time the index is opened.
+   * - 7:0
+     - Context index, from the hash ``OX_ID[7:0] ^ OX_ID[15:8] ^ S_ID[7:0]``.
+
+0xFFFF is the unassigned RX_ID and is never a key, because bit 15 of every key
+is 0.
+
+When an FCP_CMND arrives, the engine computes the index from the frame's S_ID
+and OX_ID. If the context at that index is idle, or holds an exchange in the
+state ``RSP_SENT`` or ``CLOSED``, the engine opens a new exchange there with the
+next generation and passes the new key to the DMA in ``dma_rx_rx_id``. If the
+context holds an open exchange, the command is delivered with
+``dma_rx_rx_id`` 0xFFFF and the engine does not track the exchange. The DMA
+then assigns its own RX_ID with bit 15 set. The ``UNTRACKED`` status bit is set.
+
+The DMA must send every frame of a tracked exchange with the key as RX_ID.
+Frames whose RX_ID has bit 15 set pass through the engine without a context
+lookup, apart from the CRC.
+
+A REC or SRR that carries RX_ID 0xFFFF, which the host sends when it has not
+seen the drive's first reply, is matched by S_ID and OX_ID: the engine looks at
+the hashed index and accepts the context only if its stored S_ID and OX_ID are
+the frame's. Any other request is matched by key: the context at the key's
+index must hold exactly that key, else the request misses. A request that
+misses changes no context.
+
+Exchange states
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Meaning
+   * - ``IDLE``
+     - 0
+     - No exchange.
+   * - ``READ``
+     - 1
+     - Read command open, the drive sends data.
+   * - ``WRITE``
+     - 2
+     - Write command open, the host sends data.
+   * - ``NODATA``
+     - 3
+     - Command without data open.
+   * - ``RSP_SENT``
+     - 4
+     - FCP_RSP sent without a confirmation request. Kept for REC and SRR until the index is reused.
+   * - ``RSP_HELD``
+     - 5
+     - FCP_RSP sent with the confirmation request, waiting for FCP_CONF.
+   * - ``CLOSED``
+     - 6
+     - FCP_CONF received.
+
+The direction comes from the FCP_CMND payload's RDDATA (bit 1) and WRDATA
+(bit 0) flags in byte 11 of the payload, which are bits 33 and 32 of payload
+word 1. With both clear the state is
+``NODATA``. With both set the command is not tracked.
+
+Receive path
+------------
+
+The engine registers each word from ``link_rx`` and forwards it to ``dma_rx`` at
+one word a cycle, in order, through a delay buffer. The context decision for a
+frame is made once its last word has arrived, so a frame with ``err`` on its
+last word, or a truncated frame, changes no context and gets no answer. The
+verdict and class go out with the frame's last word on ``dma_rx``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Action when the frame is good
+     - Verdict
+   * - FCP_CMND
+     - Open an exchange, see `Exchange keys`_.
+     - deliver
+   * - FCP_DATA, tracked key, state ``WRITE``, parameter equal to the context's offset
+     - Add the payload length to the offset.
+     - deliver
+   * - FCP_DATA, tracked key, any other case
+     - None. Sets ``DATA_DROPPED``.
+     - drop
+   * - FCP_CONF, state ``RSP_HELD``
+     - State becomes ``CLOSED``.
+     - deliver
+   * - REC, with ``REC_ENABLE`` set
+     - Answer with LS_ACC or LS_RJT on ``link_tx``.
+     - consumed
+   * - SRR, with ``SRR_ENABLE`` set
+     - Decide, see `SRR`_, and answer with LS_ACC or LS_RJT.
+     - consumed
+   * - any other, REC or SRR with the enable clear, or a key with bit 15 set
+     - None.
+     - deliver
+   * - any frame with ``err`` set, or truncated
+     - None. Sets ``FRAME_ERROR``.
+     - drop
+
+The delay from a frame's last word on ``link_rx`` to its last word on ``dma_rx``
+is at most 16 cycles while ``dma_rx_ready`` is held at 1. ``link_rx_ready``
+falls only when the delay buffer is full, so the receive path keeps one word a
+cycle.
+
+Transmit path
+-------------
+
+Frames from ``dma_tx`` leave on ``link_tx`` in the order they arrived, with the
+engine's own frames and retransmissions merged between them at frame
+boundaries. The merge order, at each frame boundary, is: frames the engine
+builds (LS_ACC, LS_RJT, FCP_XFER_RDY), then retransmissions from the window,
+then live frames. Every frame leaves with a newly computed CRC-32 (the Fibre
+Channel CRC: polynomial 0x04C11DB7, reflected, initial value 0xFFFFFFFF, final
+inversion, over the header and payload), stored big-endian in the CRC word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Live frame
+     - Action
+   * - FCP_DATA of an exchange in state ``READ``
+     - Header regenerated from the context (below). Payload written into the window. The context advances.
+   * - FCP_XFER_RDY of an exchange in state ``WRITE``
+     - Sent unchanged. The burst end, DATA_RO (payload word 0, bits 63:32) plus BURST_LEN (bits 31:0), is stored.
+   * - FCP_RSP of a tracked exchange
+     - Sent unchanged. The state becomes ``RSP_HELD`` if FCP_CONF_REQ (bit 4 of payload byte 10, which is bit 44 of payload word 1) is set, else ``RSP_SENT``.
+   * - any other, or a key with bit 15 set
+     - Sent unchanged.
+   * - any frame with ``err`` on its last word
+     - Sent with ``err`` on its last word. The context does not advance and no payload is kept.
+
+For FCP_DATA of a ``READ`` exchange the engine writes SEQ_ID, SEQ_CNT and the
+parameter (the relative offset) from the context, and sets bit 3 of F_CTL
+(relative offset present). Other header fields pass unchanged. After the frame,
+the offset grows by the payload length and SEQ_CNT by one. If the frame's F_CTL
+has End_Sequence (bit 19) set, the next frame of the exchange starts a new
+sequence: SEQ_ID grows by one and SEQ_CNT restarts at 0. At FCP_CMND, SEQ_ID and
+SEQ_CNT start at 0.
+
+Context updates are made in the order that frames leave on ``link_tx``. A live
+frame that was looked up before a rewind of its exchange is looked up again
+after the rewind, before it leaves, so it continues the resent sequence.
+
+Live frames leave in the order they arrived. While a rewind of an exchange is
+served from the window, a live frame of that exchange that reaches the head of
+the queue waits until the rewind ends, and the live frames behind it wait too.
+The retransmission uses the link at one word a cycle in the meantime.
+
+Retained window
+~~~~~~~~~~~~~~~
+
+Each port keeps the last 1,024 payload words (8 KB) of FCP_DATA that it sent
+for ``READ`` exchanges, with up to 8 runs. A run is a stretch of one exchange's
+payload at consecutive offsets in consecutive window words. A frame continues
+the exchange's newest run if it starts at the run's end offset and the run's
+last frame filled its last word. Otherwise it starts a new run, and if all 8
+runs are in use the oldest is dropped. Resent frames are not written again.
+
+An offset X of an exchange is inside the window when a run of the exchange holds
+it at a whole word from the run's start, and X's word is at least 264 words
+newer than the oldest word still held. An offset that the exchange has sent but
+that is not inside is older than the window. An offset above the context's
+offset is beyond what was sent.
+
+While a rewind reads from the window, the write pointer never passes the oldest
+word still to be resent. A live FCP_DATA frame that would pass it waits at the
+merge, and live frames behind it wait too.
+
+SRR
+---
+
+An SRR names an exchange (OX_ID and RX_ID in payload word 0, bytes 4 to 7), a
+relative offset (payload word 1, bytes 8 to 11) and the R_CTL of the information
+unit to resend (byte 12). The decision is made in one cycle from the context,
+the window check and the slot reservation. An SRR is rejected when its key
+misses, when the exchange already holds a slot, or when no slot is reserved
+for its port. Otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - R_CTL in the SRR
+     - State
+     - Offset X
+     - Outcome
+   * - 0x01 (data)
+     - ``READ``
+     - inside the window
+     - Accepted. The window resends from X.
+   * - 0x01 (data)
+     - ``READ``
+     - older than the window
+     - Accepted if a refetch tag is free. Refetch of data from X.
+   * - 0x01 (data)
+     - ``READ``
+     - equal to the context's offset
+     - Accepted. Nothing is resent and the slot is freed at once.
+   * - 0x01 (data)
+     - ``READ``
+     - beyond what was sent
+     - Rejected.
+   * - 0x05 (transfer-ready)
+     - ``WRITE``
+     - at most the context's offset and below the burst end
+     - Accepted. The engine sends FCP_XFER_RDY for X.
+   * - 0x07 (status)
+     - ``RSP_SENT``
+     - any
+     - Accepted if a refetch tag is free. Refetch of the response.
+   * - 0x07 (status)
+     - ``RSP_HELD``
+     - any
+     - Rejected (the response waits for FCP_CONF).
+   * - any other
+     - any other
+     - any
+     - Rejected.
+
+On acceptance the engine sends LS_ACC, then the resent frames. For data, the
+context's offset becomes X, SEQ_ID grows by one and SEQ_CNT restarts at 0. For
+transfer-ready, the context's offset becomes X, so that data from X is in order
+again. The LS_ACC leaves ``link_tx`` before any frame of the recovery.
+
+The SRR's last word reaches the rewind command within 8 cycles, so an SRR never
+races frames queued behind it. A window rewind resends frames of
+``FRAME_WORDS`` payload words from X up to the offset that the exchange had
+reached, the last frame shorter. Resent FCP_DATA frames have R_CTL 0x01, D_ID
+the host's S_ID from the context, CS_CTL 0, S_ID the port's ``PORT_ID``,
+TYPE 0x08, F_CTL 0x800008 (0x880008 on the last resent frame), DF_CTL 0, SEQ_ID
+and SEQ_CNT from the context, OX_ID and RX_ID of the exchange, and the offset.
+
+A window rewind needs the whole range from X to the exchange's offset in one
+run. If it is not, the offset counts as older than the window.
+
+Refetch
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pN_refetch_valid``, ``pN_refetch_ready``
+     - 1, 1
+     - Handshake, as on the streams.
+   * - ``pN_refetch_rx_id``
+     - 16
+     - Exchange key.
+   * - ``pN_refetch_iu``
+     - 2
+     - 0 data, 2 status. 1 and 3 are not sent.
+   * - ``pN_refetch_offset``
+     - 32
+     - Relative offset to resend from (0 for status).
+   * - ``pN_refetch_tag``
+     - 4
+     - Tag of this request.
+
+The DMA drops what it has queued for the exchange and resends from the offset
+(or the response, for status), with ``dma_tx_retx`` and the request's tag on the
+first frame. From the request on, the engine discards frames of the exchange
+that arrive on ``dma_tx`` until a marked frame with the newest tag of that
+exchange arrives. A marked frame with any other tag, or of an exchange that
+waits for no refetch, is discarded. A discarded frame is taken from ``dma_tx``
+and not sent.
+
+Tags are counted per port. A tag is busy from its request until a marked frame
+with that tag arrives, whether sent or discarded, and a busy tag is never given
+to a new request. With all 16 tags busy, an SRR that needs a refetch is
+rejected.
+
+Recovery slots
+~~~~~~~~~~~~~~
+
+The two ports share ``RECOVERY_SLOTS`` slots (16). Each accepted SRR holds one
+slot until its recovery ends: the last resent frame has left, the built
+FCP_XFER_RDY has left, or the marked frame has arrived. Each slot has a timer.
+When it runs out (``TIMEOUT`` ticks of the prescaler), the slot is marked
+expiring and stays busy until the frame in progress ends. Then it is freed, the
+exchange's rewind or refetch wait is cleared, and ``SLOT_TIMEOUT`` is set.
+
+A free slot is reserved for each port a cycle ahead. When only one slot is free
+it goes to port 0 in even cycles and port 1 in odd cycles. Both ports can take a
+slot in the same cycle. An SRR that finds no slot reserved for its port is
+rejected.
+
+REC
+---
+
+A REC (payload word 0: command 0x13000000 and the originator's S_ID in bytes 5
+to 7; payload word 1: OX_ID and RX_ID) is answered from the context. The LS_ACC
+payload is, in 4-byte fields: 0x02000000, OX_ID and RX_ID of the exchange, the
+originator's S_ID, the port's ``PORT_ID``, the data transfer count (the
+context's offset) and E_STAT. E_STAT bit 31 is 1 (the drive is the responder),
+bit 30 is 1 in state ``READ`` (the drive holds the sequence initiative), bit 29
+is 1 in state ``CLOSED`` or ``RSP_SENT`` (complete). Other bits are 0.
+
+Built frames
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - R_CTL
+     - TYPE
+     - F_CTL
+     - Payload (4-byte fields)
+   * - REC LS_ACC
+     - 0x23
+     - 0x01
+     - 0x990000
+     - as above, 24 bytes
+   * - REC LS_RJT
+     - 0x23
+     - 0x01
+     - 0x990000
+     - 0x01000000, 0x00031F00 (logical error, invalid OX_ID-RX_ID combination)
+   * - SRR LS_ACC
+     - 0x33
+     - 0x08
+     - 0x990000
+     - 0x02000000
+   * - SRR LS_RJT
+     - 0x33
+     - 0x08
+     - 0x990000
+     - 0x01000000, 0x00092A00 (unable to perform, unable to supply requested data)
+   * - FCP_XFER_RDY
+     - 0x05
+     - 0x08
+     - 0x890000
+     - X, burst end minus X, 0
+
+A built frame goes to the S_ID of the frame it answers (for FCP_XFER_RDY, the
+host's S_ID from the context), from ``PORT_ID``, with CS_CTL 0, DF_CTL 0,
+SEQ_CNT 0 and parameter 0. Its SEQ_ID is taken from a counter of the port that
+starts at 0x80 and stays within 0x80 to 0xFF. A link service reply carries the
+OX_ID and RX_ID of the request frame. An FCP_XFER_RDY carries those of the
+exchange.
+
+Ring and registers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - Bytes from the previous node, on ``ring_clk``.
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - Bytes to the next node, on ``ring_clk``.
+
+A packet is a run of bytes with ``valid`` high. Bytes of one packet may have
+gaps. A request is six bytes: the command, the register address, and four data
+bytes, most significant first. The command byte is 1 in bit 7 for a request,
+the write flag in bit 6 and the node number in bits 5:0. This block's node number
+is the top-level parameter ``RING_NODE`` (default 5). A response is seven bytes:
+the command with bit 7 cleared, the address, four data bytes (read data, or the
+written data), and a status byte that is 1 when the access failed (``rst_n``
+low, reset during the access) and 0 otherwise.
+
+A packet for another node, and every response, is passed on one ``ring_clk``
+cycle later, unchanged. A request for this node is taken off the ring, and its
+response is sent in its place once the access is done. The ring carries one
+request at a time: the master waits for the response before it sends the next.
+An access normally completes within 16 ``ring_clk`` cycles of the last request
+byte.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits wide, byte addressed, in the ``clk`` domain. Reserved
+bits read 0 and ignore writes. A read of an unused address returns 0 with the
+error flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x45524501
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - bit 0 ``REC_ENABLE`` (reset 1), bit 1 ``SRR_ENABLE`` (reset 1)
+   * - 0x08
+     - ``PRESCALE``
+     - RW
+     - bits 15:0, timer tick every PRESCALE+1 cycles (reset 0x03FF)
+   * - 0x0C
+     - ``TIMEOUT``
+     - RW
+     - bits 15:0, slot time-out in ticks (reset 0x1000)
+   * - 0x10
+     - ``GLOBAL_STATUS``
+     - RO
+     - bit 0 ``INIT_DONE`` (both ports initialized)
+   * - 0x14
+     - ``SLOT_BUSY``
+     - RO
+     - one bit a slot, bit N for slot N
+   * - 0x40, 0x60
+     - ``PORT_ID``
+     - RW
+     - bits 23:0, the port's own address (reset 0)
+   * - 0x44, 0x64
+     - ``FRAME_WORDS``
+     - RW
+     - bits 8:0, payload words in a resent frame, 1 to 264 (reset 256; 0 counts as 1, above 264 as 264)
+   * - 0x48, 0x68
+     - ``PORT_STATUS``
+     - W1C
+     - sticky bits, below
+   * - 0x4C, 0x6C
+     - ``RX_FRAMES``
+     - RO
+     - good frames received
+   * - 0x50, 0x70
+     - ``TX_FRAMES``
+     - RO
+     - frames sent on ``link_tx``, all sources
+   * - 0x54, 0x74
+     - ``SRR_ACCEPTED``
+     - RO
+     - SRRs accepted
+   * - 0x58, 0x78
+     - ``SRR_REJECTED``
+     - RO
+     - SRRs rejected
+   * - 0x5C, 0x7C
+     - ``RESENT_FRAMES``
+     - RO
+     - frames resent from the window
+
+The first address of each pair is port 0's, the second port 1's. Counters are 32
+bits, wrap, and clear only at ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PORT_STATUS`` bit
+     - Name
+     - Set when
+   * - 0
+     - ``FRAME_ERROR``
+     - a received frame had ``err`` or was truncated
+   * - 1
+     - ``DATA_DROPPED``
+     - a received FCP_DATA was dropped
+   * - 2
+     - ``UNTRACKED``
+     - an FCP_CMND found its index in use
+   * - 3
+     - ``SRR_REJECT``
+     - an SRR was rejected
+   * - 4
+     - ``REC_MISS``
+     - a REC missed
+   * - 5
+     - ``SLOT_TIMEOUT``
+     - a slot of this port timed out
+   * - 6
+     - ``REFETCH``
+     - a refetch request was sent
+   * - 7
+     - reserved
+     - never, reads 0
+
+A status bit that is set by the hardware and written with 1 by the ring in the
+same cycle stays set: the set wins. Writing 0 leaves a bit unchanged.
+
+Pin order
+---------
+
+Every stream and refetch pin is on the south edge. From west to east: the
+``p0_link_rx``, ``p0_dma_rx``, ``p0_refetch``, ``p0_dma_tx`` and ``p0_link_tx``
+groups, then ``clk``, then the same five groups of port 1. Within a group the
+control signals come first (``valid``, ``ready``, ``sof``, ``eof``, ``empty``,
+``err`` and the extra fields), then ``data``, bit 0 first. Port 1's pins repeat
+port 0's pattern shifted by half the die width. This is the port block's order.
+
+On the west edge, from the south: ``rst_n``, ``ring_rst_n``, ``ring_clk``,
+``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``,
+``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, each bus bit 0 first.
+
+Every port is registered at the pin, with no logic between the port and its
+first or last register.
+
+Ordering rules
+--------------
+
+* Two requests on one exchange from the receive and transmit paths are decided
+  in the order they enter the context pipeline. An SRR or REC enters ahead of
+  ordinary requests that arrive in the same cycle.
+* Both ports can take the last free slot in the same cycle only by the
+  even/odd rule above, so exactly one of the two SRRs is accepted.
+* A ring write and a hardware set of the same status bit in one cycle: the bit
+  stays set. A ring write to a counter is ignored.
+* The order of two frames on different ports is free.
