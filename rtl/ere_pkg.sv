@@ -10,6 +10,7 @@ package ere_pkg;
   localparam int TAGS = 16;
   localparam int MAX_SLOTS = 24;
   localparam int SLOT_BITS = 5;
+  localparam int BUILD_DEPTH = 4;
 
   // header codes
   localparam logic [7:0] R_CTL_DATA = 8'h01;
@@ -102,8 +103,16 @@ package ere_pkg;
     OP_TX_RSP = 4'd8,
     OP_TX_OTHER = 4'd9,
     OP_RESEND = 4'd10,
-    OP_END_RECOVERY = 4'd11
+    OP_END_RECOVERY = 4'd11,
+    OP_TX_ABORT = 4'd12
   } context_op_t;
+
+  // what the transmit sequencer does with a looked-up frame
+  typedef enum logic [1:0] {
+    TX_SEND = 2'd0,
+    TX_DISCARD = 2'd1,
+    TX_HOLD = 2'd2
+  } tx_action_t;
 
   // request into C0
   typedef struct packed {
@@ -125,6 +134,7 @@ package ere_pkg;
     logic retransmission;
     logic [3:0] tag;
     logic [SLOT_BITS-1:0] slot;
+    logic [31:0] previous_aux;
     logic [3:0] ticket;
   } context_request_t;
 
@@ -146,10 +156,13 @@ package ere_pkg;
     context_t found;
     context_t updated;
     recovery_kind_t recovery;
+    tx_action_t tx_action;
+    logic recovery_ended;
     logic [3:0] ticket;
   } context_result_t;
 
   // rewind command, recovery controller to transmit sequencer
+  // end_offset is the burst end for RECOVER_XFER_RDY
   typedef struct packed {
     logic [SLOT_BITS-1:0] slot;
     recovery_kind_t kind;

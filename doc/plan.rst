@@ -1,0 +1,392 @@
+Shorelark-ERE design plan
+=========================
+
+Shorelark-ERE is the Fibre Channel sequence-level error recovery engine of a
+dual-port tape-drive interface chip. The drive is the FCP target, and each of
+its two 4GFC port blocks holds a link layer and a buffer DMA. The engine sits in
+both frame paths of both ports. It classifies every frame, tracks each
+exchange's state, relative offset and sequence count, answers REC from the
+exchange's context, carries out SRR by rewinding data, status or transfer-ready
+to the requested offset, and keeps an FCP_RSP that asks for confirmation until
+FCP_CONF arrives.
+
+The block is built in IHP SG13G2 at 117.5 MHz, with eight single-port SRAM
+macros and about 31,000 standard cells, and is later respun in metal only. What
+you see at the ports and registers is specified in the interface document
+(Shorelark-ERE interface). This document gives the structure behind it: units,
+pipelines, memories, clocks, floorplan, power grid and timing budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Function
+   * - Header classifier
+     - ``ere_classifier``
+     - one a port
+     - Registers ``link_rx``, decodes the header and the REC and SRR payload,
+       asks for the context decision once the last word has arrived, and
+       forwards the frame to ``dma_rx`` through a delay buffer with the verdict
+       on the last word.
+   * - Exchange context manager
+     - ``ere_context``
+     - one a port
+     - 256 contexts of 128 bits in two 256x64 macros, the request arbiter, the
+       one-cycle accept decision, the two-entry bypass, the refetch tags and
+       the initialization after reset.
+   * - Retained-window manager
+     - ``ere_window``
+     - one a port, inside the transmit sequencer
+     - The last 1,024 payload words sent, in two 512x64 macros, and the table of
+       eight runs that maps an exchange's offset to a window address.
+   * - Transmit sequencer
+     - ``ere_tx_sequencer``, ``ere_crc32``
+     - one a port
+     - Delay FIFO, merge of built frames, retransmissions and live frames,
+       header regeneration, CRC-32 at 64 bits a cycle, refetch requests.
+   * - Port
+     - ``ere_port``
+     - ``u_port0``, ``u_port1``
+     - The four units above for one port.
+   * - Recovery controller
+     - ``ere_recovery``
+     - one, shared
+     - ``RECOVERY_SLOTS`` slots with their timers, the slot reservation for each
+       port and the rewind commands.
+   * - Ring node
+     - ``ere_ring_node``
+     - one, ``ring_clk``
+     - Byte-serial packets of the register ring and the crossing to ``clk``.
+   * - Registers
+     - ``ere_registers``
+     - one, ``clk``
+     - Control, timer settings, status and counters.
+   * - Wrappers
+     - ``ere_sram_512x64``, ``ere_sram_256x64``, ``ere_clock_gate``,
+       ``ere_sync``, ``ere_reset_sync``
+     - where used
+     - Every macro, clock gate and synchronizer is instantiated through these.
+
+The SRAM wrappers tie the BIST pins off, hold ``A_DLY`` at 1 as the macro's
+datasheet asks, and hold the bit mask at all ones. The clock gate wraps
+``sg13g2_slgcp_1`` and takes ``scan_en`` on its test pin.
+
+Pipelines
+---------
+
+Receive path
+~~~~~~~~~~~~
+
+Each word from ``link_rx`` is registered at the pin. The classifier decodes the
+three header words as they pass and captures the REC and SRR payload fields.
+It asks for the context decision only when the last word has arrived with its
+``err`` flag, so a frame that the link layer marks bad changes nothing. The
+frame meanwhile fills a delay buffer deeper than the decision latency, and the
+verdict joins the last word on its way to ``dma_rx``. The path keeps one word a
+cycle.
+
+Transmit path
+~~~~~~~~~~~~~
+
+Each word from ``dma_tx`` is registered at the pin and its header is parsed.
+Frames wait in a delay FIFO for the merge, which picks at each frame boundary a
+built frame first, then a retransmission, then the next live frame. The context
+operation of a live frame is issued a few cycles before the previous frame
+ends, so that its result is back when the first word leaves and context updates
+follow the order of transmission. The header is then regenerated, the CRC is
+computed in two stages, and the word leaves from the ``link_tx`` output
+register. Live FCP_DATA payload of read exchanges is written into the window as
+it is sent. Resent words are read from it.
+
+A full-size frame is 268 words. With one word a cycle and the lookup overlapped
+with the previous frame, back-to-back full-size frames take 268 cycles each,
+two fewer than the 270 of the requirement.
+
+Context pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - C0 request
+     - The arbiter picks one request. SRR and REC lookups come first. The index
+       and key are registered into both macros.
+   * - C1 read
+     - Both 256x64 macros read (5.15 ns at the slow corner).
+   * - C2 capture
+     - Each data output is registered at the macro's pins, with no logic between.
+   * - C3 decide
+     - The request's index is compared with the two bypass entries, the newest
+       of three 128-bit contexts is selected, the 16-bit key and the 32-bit
+       offset are compared, and the accept decision and the next context are
+       formed.
+   * - C4 write back
+     - The new context is written in the first cycle that the macro is free.
+
+The bypass holds the two newest C3 results until newer results replace them,
+whether they have been written or not, and the newer entry wins when both have
+the request's index. The key is compared only after the selection, so an entry
+left by an exchange whose index has since been reused can never be revived. A
+read may enter C1 only when every update older than the two bypass entries is
+already in the macros. The classifier flags an SRR at its first payload word,
+and from then until the SRR has taken C0 the port's arbiter starts no ordinary
+request. The state, offset and key fields sit in the low word, so the decision's
+critical bits come from one macro.
+
+SRR budget
+~~~~~~~~~~
+
+The requirement allows 8 cycles from an SRR's last word to the rewind command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Last word of the SRR registered at ``link_rx``.
+   * - 1
+     - The classifier presents the lookup.
+   * - 2
+     - C0, with the SRR first in the arbiter.
+   * - 3
+     - C1.
+   * - 4
+     - C2.
+   * - 5
+     - C3: accept decision, with the window check and the slot reservation
+       prepared in earlier cycles.
+   * - 6
+     - The slot is allocated in ``ere_recovery``.
+   * - 7
+     - The rewind command is registered in the transmit sequencer.
+
+One cycle is spare. An assertion in ``ere_port`` checks the bound on every SRR.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+     - Read access, slow corner
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 2 a port
+     - retained window, 1,024 words
+     - 6.42 ns
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 2 a port
+     - contexts, low and high 64 bits at one index
+     - 5.15 ns
+
+All pins of both macros are on the bottom edge in Metal2, with the data pins
+spread over the whole width and address and control near the middle. After the
+derated 6.42 ns access time the 512x64 read path has about 1.5 ns left, so
+every data output is captured by a register within about 100 um of its pin, and
+the macro's clock must not arrive later than the capture register's. The
+address hold time at the slow corner is about 0.85 ns, so the SRAM inputs get
+hold repair.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Domain
+   * - ``clk``
+     - 8.51 ns
+     - 40 ns
+     - streams, contexts, window, recovery, registers
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - ring node
+
+The two clocks are asynchronous in both modes. The only crossings are between
+the ring node and the register file: a request and acknowledge handshake
+through two-flop synchronizers, whose data is held stable while the request is
+up. Each reset asserts asynchronously and is released through
+``ere_reset_sync`` in its own domain. In shift mode ``scan_mode`` bypasses the
+reset synchronizers so that the tester owns the resets. What a reset of each
+domain alone does is specified in the interface document.
+
+In func, ``scan_mode`` and ``scan_en`` are 0. In shift, both are 1 and both
+clocks run at 25 MHz. Flops become mux-D scan flops (``sg13g2_sdfrbpq_1``) after
+the floorplan, and the chains are stitched by location after global placement.
+Chains 0 to 6 hold ``clk`` flops and chain 7 holds ``ring_clk`` flops, so no
+chain mixes clocks, and no chain ends on a synchronizer's first stage. Clock
+gates take ``scan_en`` on their test pin, and ``scan_en`` gets a buffer tree.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+Utilization is the area of every standard cell except fill and decap, over the
+core area not covered by macros, on the final routed layout. The target is 52%
+at an aspect ratio of 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Standard cells after synthesis (estimate)
+     - 0.75 mm2
+   * - With scan, clock trees, repair and spares (estimate)
+     - 0.88 mm2
+   * - Free core area at 52%
+     - 0.88 / 0.52 = 1.69 mm2
+   * - Four 512x64 macros
+     - 4 x 150,102 um2 = 0.60 mm2
+   * - Four 256x64 macros
+     - 4 x 93,180 um2 = 0.37 mm2
+   * - Core
+     - 2.67 mm2
+
+At 1.6:1 this gives a core of about 2,065 x 1,291 um, rounded to the row and
+track grid by the floorplan script. The first full pass measures the final cell
+area, and the outline is then fixed and joins the limits at RTL freeze.
+
+Macro columns
+~~~~~~~~~~~~~
+
+Each port owns half of the die, and both halves are laid out alike, port 1's
+shifted east by half the die width. A port's four macros form a column 784.5 um
+wide against the north edge and the west side of its half. From the north come
+the two window macros, facing each other across a 100 um channel (upper R0,
+lower MX), then the two context macros, facing each other across a 160 um
+channel (upper R0, lower MX). Each macro has a 10 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Height (um)
+   * - Window macros
+     - 2 x 191.34
+   * - Window channel
+     - 100
+   * - Gap between the pairs, two halos
+     - 20
+   * - Context macros
+     - 2 x 118.78
+   * - Context channel
+     - 160
+   * - Column
+     - about 900
+   * - South band below the column
+     - about 390
+
+The window channel holds the window's capture and launch registers. The
+context channel holds the whole C2 to C4 datapath, bit-sliced under the data
+pins, so the one-cycle path stays local. The strip of about 230 um east of each
+column carries the macros' traffic down to the south band. The south band holds
+each port's classifier under its receive pins and its transmit sequencer under
+its transmit pins. The recovery controller and the register file sit where the
+two halves meet, and the ring node at the west edge beside its pins. Channel
+widths are judged at global route. The channels beside the macros and the C3
+path are where congestion and critical paths are expected.
+
+Pins
+~~~~
+
+Every stream and refetch pin is on the south edge in Metal2, in the order given
+in the interface document, and port 1's pins repeat port 0's pattern shifted by
+half the die width. Ring, reset, ring clock and scan pins are on the west edge
+in Metal3.
+
+Power grid
+----------
+
+The grid has Metal1 followpins, Metal5 horizontal stripes over the rows and the
+macros, and TopMetal1 vertical stripes that carry the block's supply pins.
+Metal5 stripes cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) and join them. TopMetal2 stays empty for the chip. Signals route on
+Metal1 to Metal5. Over a macro only Metal5 is free for signals, so the Metal5
+stripe pitch leaves tracks there.
+
+Static IR drop is at most 3% of the supply on each rail, with the block fed
+where the chip's TopMetal2 straps cross its TopMetal1 pins. The integration
+notes give the strap pitch that this assumes.
+
+Spare cells
+-----------
+
+Spare groups of two scan flops and about ten gates (NAND2, NOR2, AOI21, OAI21,
+MUX2, XOR2, INV, BUF) are placed on a grid after global placement, so that
+every standard-cell site is within 80 um of a group. Their inputs are tied, and
+their flops are left free for the tree builder to hang on the nearest ``clk``
+leaf. Groups beside the ring node also get a ``ring_clk`` flop. Spare flops are
+stitched into the chains. Spares make at least 3% of the instances, counted
+without fill and decap, and the context channels get extra groups for the
+respin.
+
+Timing budgets
+--------------
+
+Sign-off is at the slow corner (slow_1p08V_125C, maximum RC) for setup and at
+both slow and fast (fast_1p32V_m40C, minimum RC) for hold, with 0.25 ns setup
+and 0.05 ns hold uncertainty and a 5% derate on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register
+     - 8.51 ns less 0.25 ns uncertainty and about 0.45 ns for clock-to-output
+       and setup, so about 7.8 ns of logic and wire.
+   * - Scan mux
+     - About 0.18 ns on every path once flops are swapped.
+   * - 512x64 read to capture
+     - About 1.5 ns after the derated access time.
+   * - C3 decision
+     - At least 0.6 ns of setup slack at sign-off in the base, kept for the
+       respin's spare gates and their longer wires.
+   * - Link side ports
+     - 3.4 ns outside the block, so 4.86 ns inside less uncertainty.
+   * - DMA side and refetch ports
+     - 4.3 ns outside the block.
+   * - Ring ports
+     - 18 ns of the 40 ns ring period.
+
+Every port is registered at the pin, so a port path is one wire and one
+register, and the port budgets leave several nanoseconds inside the block.
+
+Respin
+------
+
+Two metal-only changes are planned for the next stepping. Both revisions are
+delivered.
+
+* Change A lets the C3 accept decision take an SRR for status on an exchange
+  whose FCP_RSP waits for FCP_CONF, and resend the held response by refetch.
+  The base already resends a response by refetch for an exchange in
+  ``RSP_SENT``, so the change touches only the accept term and its next state,
+  within 25 gates.
+* Change B adds a sticky, write-1-to-clear bit in the reserved bit 7 of each
+  ``PORT_STATUS`` register, set when an SRR offset falls outside the window.
+  It needs one spare ``clk`` flop and a few gates for each port.
+
+The respin is a script on the routed base database that rewires spare cells
+and existing pins only. Layers below Metal1 stay identical, no cell is added,
+moved or resized, and the clock tree is unchanged.
