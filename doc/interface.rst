@@ -261,9 +261,13 @@ Frame classes
      - 0x08
      - first payload byte 0x14
 
-A frame with fewer than three header words, or whose class needs a payload
-word that it lacks, is truncated. A frame that starts with ``sof`` while another
-frame is still open ends the open frame as truncated.
+A frame of fewer than four words (three header words and the CRC word) is
+truncated, and so is a frame that lacks a payload byte its class needs: bytes 8
+to 11 for FCP_CMND and REC, bytes 12 to 15 for SRR. A frame that starts with
+``sof`` while another frame is still open ends the open frame as truncated, and
+the engine puts ``eof`` and ``err`` on that frame's last word on ``dma_rx``. A
+truncated frame leaves with ``err`` set. A word that arrives outside a frame is
+dropped and sets ``FRAME_ERROR``.
 
 Exchange keys
 -------------
@@ -301,9 +305,12 @@ lookup, apart from the CRC.
 A REC or SRR that carries RX_ID 0xFFFF, which the host sends when it has not
 seen the drive's first reply, is matched by S_ID and OX_ID: the engine looks at
 the hashed index and accepts the context only if its stored S_ID and OX_ID are
-the frame's. Any other request is matched by key: the context at the key's
-index must hold exactly that key, else the request misses. A request that
-misses changes no context.
+the S_ID and OX_ID of the request frame's header. Any other request is matched
+by key: the context at the key's index must hold exactly that key, else the
+request misses. A request that misses changes no context. A context in ``IDLE``
+never matches, and a context with a recovery under way counts as open for
+FCP_CMND. On ``dma_rx`` a REC or SRR carries the key that it matched, or the
+RX_ID of its payload when it missed.
 
 Exchange states
 ~~~~~~~~~~~~~~~
@@ -339,7 +346,8 @@ Exchange states
 The direction comes from the FCP_CMND payload's RDDATA (bit 1) and WRDATA
 (bit 0) flags in byte 11 of the payload, which are bits 33 and 32 of payload
 word 1. With both clear the state is
-``NODATA``. With both set the command is not tracked.
+``NODATA``. With both set the command is not tracked: it is delivered with
+``dma_rx_rx_id`` 0xFFFF, and ``UNTRACKED`` is not set.
 
 Receive path
 ------------
@@ -425,6 +433,14 @@ Context updates are made in the order that frames leave on ``link_tx``. A live
 frame that was looked up before a rewind of its exchange is looked up again
 after the rewind, before it leaves, so it continues the resent sequence.
 
+A frame is looked up when it is chosen to leave next, often before its last
+word has arrived from the DMA. Until that word arrives the context counts an
+FCP_DATA frame as full size (2,112 bytes), and the offset is then corrected to
+the frame's real length, or restored if the frame ends with ``err``. A REC
+answered in that time reports the full-size count, and an SRR of that exchange
+decided in that time finds its offset older than the window. An FCP_RSP or
+FCP_XFER_RDY whose ``err`` arrives after its lookup keeps its context change.
+
 Live frames leave in the order they arrived. While a rewind of an exchange is
 served from the window, a live frame of that exchange that reaches the head of
 the queue waits until the rewind ends, and the live frames behind it wait too.
@@ -442,7 +458,9 @@ runs are in use the oldest is dropped. Resent frames are not written again.
 
 An offset X of an exchange is inside the window when a run of the exchange holds
 it at a whole word from the run's start, and X's word is at least 264 words
-newer than the oldest word still held. An offset that the exchange has sent but
+newer than the oldest word still held. While a live frame is being written, the
+words it may still write, up to a full-size payload, count as already
+overwritten. An offset that the exchange has sent but
 that is not inside is older than the window. An offset above the context's
 offset is beyond what was sent.
 
@@ -457,8 +475,9 @@ An SRR names an exchange (OX_ID and RX_ID in payload word 0, bytes 4 to 7), a
 relative offset (payload word 1, bytes 8 to 11) and the R_CTL of the information
 unit to resend (byte 12). The decision is made in one cycle from the context,
 the window check and the slot reservation. An SRR is rejected when its key
-misses, when the exchange already holds a slot, or when no slot is reserved
-for its port. Otherwise:
+misses, when the exchange already holds a slot, when no slot is reserved for
+its port, or when the port's transmit sequencer already holds four recoveries
+that wait to be served. Otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -504,6 +523,16 @@ On acceptance the engine sends LS_ACC, then the resent frames. For data, the
 context's offset becomes X, SEQ_ID grows by one and SEQ_CNT restarts at 0. For
 transfer-ready, the context's offset becomes X, so that data from X is in order
 again. The LS_ACC leaves ``link_tx`` before any frame of the recovery.
+
+An SRR that carries RX_ID 0xFFFF is never served from the window, because the
+window is searched by key before the context is read. If its offset is below
+the context's, it is served by refetch. An accepted SRR whose offset equals the
+context's holds its slot only until the rewind command reaches the sequencer.
+
+The last resent frame of a window rewind ends its sequence, so the next live
+frame of the exchange starts a new one. The first refetched FCP_DATA frame
+advances the context as a live frame does. A live FCP_RSP of an exchange that is
+being rewound from the window waits like a live FCP_DATA frame.
 
 The SRR's last word reaches the rewind command within 8 cycles, so an SRR never
 races frames queued behind it. A window rewind resends frames of
@@ -779,7 +808,10 @@ On the west edge, from the south: ``rst_n``, ``ring_rst_n``, ``ring_clk``,
 ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, each bus bit 0 first.
 
 Every port is registered at the pin, with no logic between the port and its
-first or last register.
+first or last register. The exception is the ``ready`` input of each outgoing
+stream (``link_tx``, ``dma_rx`` and ``refetch``), which passes one multiplexer
+level to the output registers, because the next word must be chosen in the
+cycle of the transfer.
 
 Ordering rules
 --------------
