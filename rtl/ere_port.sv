@@ -108,9 +108,15 @@ module ere_port
   logic [31:0] check_run_end;
   logic [9:0] check_address;
 
+  logic rewind_space;
+  logic slot_offered;
+
   logic [RECOVERY_SLOTS-1:0] slot_held;
   logic [RECOVERY_SLOTS-1:0] stop_match;
   logic stop_held;
+
+  // offer the slot only while the sequencer can queue its rewind
+  assign slot_offered = slot_reserved && rewind_space;
 
   // classify received frames
   ere_classifier u_classifier (
@@ -179,7 +185,7 @@ module ere_port
     .check_inside(check_inside),
     .check_run_end(check_run_end),
     .check_address(check_address),
-    .slot_reserved(slot_reserved),
+    .slot_reserved(slot_offered),
     .reserved_slot(reserved_slot),
     .alloc_valid(alloc_valid),
     .alloc_command(alloc_command),
@@ -267,6 +273,7 @@ module ere_port
     .stop_key(stop_key),
     .done_valid(done_valid),
     .done_slot(done_slot),
+    .rewind_space(rewind_space),
     .tx_frame_event(events.tx_frame),
     .resent_frame_event(events.resent_frame),
     .refetch_event(events.refetch)
