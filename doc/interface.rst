@@ -391,8 +391,11 @@ verdict and class go out with the frame's last word on ``dma_rx``.
 
 The delay from a frame's last word on ``link_rx`` to its last word on ``dma_rx``
 is at most 16 cycles while ``dma_rx_ready`` is held at 1. ``link_rx_ready``
-falls only when the delay buffer is full, so the receive path keeps one word a
-cycle.
+falls only when the delay buffer is full, or when the last word of a REC or SRR
+arrives while the port already has four answers waiting to be sent. An answer
+(seven words for a REC, five for an SRR) can be longer than its request, so
+back-to-back RECs slow the receive path to the rate at which their answers
+leave.
 
 Transmit path
 -------------
@@ -590,8 +593,12 @@ The two ports share ``RECOVERY_SLOTS`` slots (16). Each accepted SRR holds one
 slot until its recovery ends: the last resent frame has left, the built
 FCP_XFER_RDY has left, or the marked frame has arrived. Each slot has a timer.
 When it runs out (``TIMEOUT`` ticks of the prescaler), the slot is marked
-expiring and stays busy until the frame in progress ends. Then it is freed, the
-exchange's rewind or refetch wait is cleared, and ``SLOT_TIMEOUT`` is set.
+expiring and stays busy until the resent frame in progress ends. At most one
+more resent frame follows, if its context lookup was made before the timer ran
+out. Then the slot is
+freed, the exchange's rewind or refetch wait is cleared, and ``SLOT_TIMEOUT``
+is set. A window rewind that has not started when its timer runs out sends
+nothing.
 
 A free slot is reserved for each port a cycle ahead. When only one slot is free
 it goes to port 0 in even cycles and port 1 in odd cycles. Both ports can take a

@@ -1,0 +1,45 @@
+# Shorelark-ERE
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/shorelark_ere.toml
+JOBS ?= 4
+
+-include tools/tools.mk
+include mk/flow.mk
+VERILATE ?= verilator
+
+.PHONY: test lint bench cases check-cases model signoff-bench signoff-early signoff
+
+# Run the checks that every change must pass
+test: check-cases lint bench
+
+# Lint the RTL
+lint:
+	$(PYTHON) scripts/lint.py
+
+# Build and run every testbench run
+bench:
+	VERILATE="$(VERILATE)" $(PYTHON) scripts/run_bench.py --jobs $(JOBS)
+
+# Write the test cases from the reference model
+cases:
+	$(PYTHON) model/make_cases.py tests/cases
+
+# Hold the committed test cases to a fresh run of their generator
+check-cases:
+	rm -rf build/cases && $(PYTHON) model/make_cases.py build/cases
+	diff -r tests/cases build/cases && echo "cases: committed files match the model"
+
+# Model-check the protocol and the context pipeline (outside CI)
+model:
+	model/murphi/run_models.sh build/model
+
+# Sign-off of the sources: lock, design and bench, with mutants
+signoff-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Sign-off of the constraints and taps on the placed layout
+signoff-early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
