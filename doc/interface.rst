@@ -66,8 +66,12 @@ A reset of one domain alone leaves the other domain running:
   ignored. The ``clk`` domain keeps running, and traffic is not disturbed.
 * A reset of either side during a ring access aborts the access. The register
   file never performs an access that the ring did not issue, and never loses
-  one that it acknowledged. The response carries the error flag whenever the
-  access may not have been performed.
+  one that it acknowledged. After an ``rst_n`` reset the response carries the
+  error flag whenever the access may not have been performed. A ``ring_rst_n``
+  reset loses the response, and an access that had already crossed to the
+  ``clk`` side may still be performed, so the ring master must send its request
+  again. The ring node takes input again from the second ``ring_clk`` edge after
+  ``ring_rst_n`` rises.
 
 Frame streams
 -------------
@@ -601,7 +605,8 @@ is set. A window rewind that has not started when its timer runs out sends
 nothing.
 
 A free slot is reserved for each port a cycle ahead. When only one slot is free
-it goes to port 0 in even cycles and port 1 in odd cycles. Both ports can take a
+it goes to port 0 in even cycles and port 1 in odd cycles, counted from 0 in
+the first cycle after the release of ``rst_n`` inside the block. Both ports can take a
 slot in the same cycle. An SRR that finds no slot reserved for its port is
 rejected.
 
@@ -685,8 +690,8 @@ the command with bit 7 cleared, the address, four data bytes (read data, or the
 written data), and a status byte that is 1 when the access failed (``rst_n``
 low, reset during the access) and 0 otherwise.
 
-A packet for another node, and every response, is passed on one ``ring_clk``
-cycle later, unchanged. A request for this node is taken off the ring, and its
+A packet for another node, and every response, is passed on two ``ring_clk``
+cycles later, unchanged. A request for this node is taken off the ring, and its
 response is sent in its place once the access is done. The ring carries one
 request at a time: the master waits for the response before it sends the next.
 An access normally completes within 16 ``ring_clk`` cycles of the last request
@@ -737,7 +742,7 @@ error flag.
    * - 0x44, 0x64
      - ``FRAME_WORDS``
      - RW
-     - bits 8:0, payload words in a resent frame, 1 to 264 (reset 256; 0 counts as 1, above 264 as 264)
+     - bits 8:0, payload words in a resent frame, 1 to 264 (reset 256; 0 counts as 1, above 264 as 264; a read returns the value written)
    * - 0x48, 0x68
      - ``PORT_STATUS``
      - W1C
