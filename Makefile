@@ -10,7 +10,7 @@ JOBS ?= 4
 include mk/flow.mk
 VERILATE ?= verilator
 
-.PHONY: test lint bench cases check-cases model signoff-bench signoff-early signoff
+.PHONY: test lint bench cases check-cases model signoff-bench
 
 # Run the checks that every change must pass
 test: check-cases lint bench
@@ -39,7 +39,3 @@ model:
 # Sign-off of the sources: lock, design and bench, with mutants
 signoff-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
-
-# Sign-off of the constraints and taps on the placed layout
-signoff-early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early

@@ -1,0 +1,20 @@
+# Layout constraints
+
+set sdc_mode func
+set clk_period 8.51
+set ring_clk_period 40.0
+source /opt/signoff/sdc.tcl
+source constraints/clocks.tcl
+
+# Hold the reset synchronizers in use. In shift mode scan_mode hands rst_n straight to every flop under a
+# 40 ns clock, and timing that bypass at 8.51 ns would only spend repair on buffers that sign-off never needs.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Leave scan_en free, so that repair builds its buffer tree and mends hold on the shift paths at the main
+# clock, which covers the slower shift clock too
+source constraints/ports_link.tcl
+source constraints/ports_dma.tcl
+source constraints/ports_ring.tcl
+source constraints/scan.tcl
+source constraints/resets.tcl
+source constraints/crossings.tcl

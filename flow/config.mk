@@ -1,0 +1,59 @@
+# Shorelark-ERE layout settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+include $(PROJECT_ROOT)/tools/tools.mk
+
+# Design
+export DESIGN_NAME = shorelark_ere
+export PLATFORM = ihp-sg13g2
+export FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD)/synth/shorelark_ere.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
+export NUM_CORES = 8
+export OR_SEED = 7
+
+# Macros and both corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+# The SRAMs are characterized at -55 C, the cells at -40 C
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# Size the outline for the planned cell area, or for OUTLINE_CELL_AREA (um2) where a netlist outgrows it
+OUTLINE_CELL_AREA ?=
+DIE_AND_CORE := $(shell python3 $(FLOW_DIR)/outline.py die $(OUTLINE_CELL_AREA)) $(shell python3 $(FLOW_DIR)/outline.py core $(OUTLINE_CELL_AREA))
+export DIE_AREA = $(wordlist 1,4,$(DIE_AND_CORE))
+export CORE_AREA = $(wordlist 5,8,$(DIE_AND_CORE))
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export RTLMP_ARGS = -halo_width 10 -halo_height 10
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,361 @@
+# Spare groups and scan chains
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Name the clock port that drives a pin, through clock gates and buffers
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set next "NULL"
+        foreach candidate [$net getITerms] {
+            if {![$candidate isOutputSignal]} {
+                continue
+            }
+            set driver [$candidate getInst]
+            foreach pin {CLK A} {
+                set input [$driver findITerm $pin]
+                if {$input ne "NULL"} {
+                    set next [$input getNet]
+                    break
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Give the centre of an instance in microns
+proc centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Collect the macros with their halos as keep-outs
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] / double($dbu) - 15}] [expr {[$box yMin] / double($dbu) - 15}] \
+            [expr {[$box xMax] / double($dbu) + 15}] [expr {[$box yMax] / double($dbu) + 15}]]
+    }
+}
+
+# Tell whether a point lies in a keep-out
+proc kept_out {x y keepouts} {
+    foreach box $keepouts {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Seed spare groups on a 100 um grid outside the macros
+set grid 100.0
+set reach 80.0
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set groups {}
+for {set x [expr {$core_left + $grid / 2}]} {$x < $core_right} {set x [expr {$x + $grid}]} {
+    for {set y [expr {$core_bottom + $grid / 2}]} {$y < $core_top} {set y [expr {$y + $grid}]} {
+        if {![kept_out $x $y $keepouts]} {
+            lappend groups [list $x $y]
+        }
+    }
+}
+
+# Add a group wherever a row point is still beyond reach, checking only nearby grid squares
+proc bucket_key {x y grid} {
+    list [expr {int(floor($x / $grid))}] [expr {int(floor($y / $grid))}]
+}
+set buckets {}
+foreach group $groups {
+    dict lappend buckets [bucket_key {*}$group $grid] $group
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    for {set x [expr {[$box xMin] / double($dbu)}]} {$x <= [$box xMax] / double($dbu)} {set x [expr {$x + 10.0}]} {
+        lassign [bucket_key $x $y $grid] i j
+        set covered 0
+        foreach di {-1 0 1} {
+            foreach dj {-1 0 1} {
+                set key [list [expr {$i + $di}] [expr {$j + $dj}]]
+                if {![dict exists $buckets $key]} {
+                    continue
+                }
+                foreach group [dict get $buckets $key] {
+                    lassign $group gx gy
+                    if {hypot($gx - $x, $gy - $y) <= $reach - 5.0} {
+                        set covered 1
+                        break
+                    }
+                }
+            }
+        }
+        if {!$covered} {
+            lappend groups [list $x $y]
+            dict lappend buckets [list $i $j] [list $x $y]
+            incr added
+        }
+    }
+}
+puts "Spare groups: [expr {[llength $groups] - $added}] on the grid, $added to reach every row"
+
+# Add groups along each context channel for the respin's accept logic
+set extra 0
+foreach inst [$block getInsts] {
+    if {[regexp {u_context[./]u_sram_high} [$inst getName]]} {
+        set box [$inst getBBox]
+        set y [expr {[$box yMin] / double($dbu) - 80.0}]
+        for {set x [expr {[$box xMin] / double($dbu) + 50.0}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + 100.0}]} {
+            lappend groups [list $x $y]
+            incr extra
+        }
+    }
+}
+puts "Spare groups: $extra more in the context channels"
+
+# Find the ring node's place from its flops, so that groups beside it get a ring_clk flop
+set ring_x 0.0
+set ring_y 0.0
+set ring_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_sdfrbpq} [[$inst getMaster] getName]] && [clock_root [$inst findITerm CLK]] eq "ring_clk"} {
+        lassign [centre $inst] x y
+        set ring_x [expr {$ring_x + $x}]
+        set ring_y [expr {$ring_y + $y}]
+        incr ring_count
+    }
+}
+if {$ring_count == 0} {
+    utl::error FLW 931 "No flop is clocked by ring_clk"
+}
+set ring_x [expr {$ring_x / $ring_count}]
+set ring_y [expr {$ring_y / $ring_count}]
+set nearest_ring_group 0
+set nearest_distance 1e9
+set index 0
+foreach group $groups {
+    set distance [expr {hypot([lindex $group 0] - $ring_x, [lindex $group 1] - $ring_y)}]
+    if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest_ring_group $index
+    }
+    incr index
+}
+
+# Build each group in one row: two clk flops, ten gates, and tie cells for their inputs
+set gate_masters {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_inv_1 sg13g2_buf_1}
+set clk_net [[$block findBTerm clk] getNet]
+set ring_clk_net [[$block findBTerm ring_clk] getNet]
+set row_height 3.78
+set spare_cells 0
+set index 0
+foreach group $groups {
+    lassign $group gx gy
+    set prefix spare_$index
+    set flops [list clk clk]
+    if {$index == $nearest_ring_group || hypot($gx - $ring_x, $gy - $ring_y) < 120.0} {
+        lappend flops ring_clk
+    }
+    set members {}
+    set tie_low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tie_low]
+    set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tie_high]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    set high [odb::dbNet_create $block ${prefix}_high]
+    [$tie_low findITerm L_LO] connect $low
+    [$tie_high findITerm L_HI] connect $high
+    lappend members $tie_low $tie_high
+    set count 0
+    foreach master $gate_masters {
+        set gate [odb::dbInst_create $block [$db findMaster $master] ${prefix}_gate_$count]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $low
+            }
+        }
+        $gate setDoNotTouch 1
+        lappend members $gate
+        incr count
+    }
+    $tie_low setDoNotTouch 1
+    $tie_high setDoNotTouch 1
+    set count 0
+    foreach clock $flops {
+        set flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] ${prefix}_flop_$count]
+        [$flop findITerm D] connect $low
+        [$flop findITerm RESET_B] connect $high
+        [$flop findITerm SCE] connect $scan_enable
+        [$flop findITerm CLK] connect [expr {$clock eq "clk" ? $clk_net : $ring_clk_net}]
+        lappend members $flop
+        incr count
+    }
+
+    # Line the members up on the row nearest the grid point, for the legalizer to settle
+    set width 0
+    foreach member $members {
+        incr width [[$member getMaster] getWidth]
+    }
+    set rows [expr {round(($gy - $core_bottom) / $row_height)}]
+    set y [expr {round(($core_bottom + $rows * $row_height) * $dbu)}]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, round($gx * $dbu - $width / 2.0)))}]
+    foreach member $members {
+        $member setLocation $x $y
+        $member setPlacementStatus PLACED
+        incr x [[$member getMaster] getWidth]
+        incr spare_cells
+    }
+    incr index
+}
+puts "Spare groups: $index groups of $spare_cells cells"
+
+# Sort the scan flops by clock
+set clk_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdfrbpq} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    if {$root eq "clk"} {
+        lappend clk_flops $inst
+    } elseif {$root eq "ring_clk"} {
+        lappend ring_flops $inst
+    } else {
+        utl::error FLW 932 "Scan flop [$inst getName] has no clock port ($root)"
+    }
+}
+
+# Order flops up the die in 40 um bands, west to east and back again
+proc serpentine {flops} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [centre $flop] x y
+        set band [expr {int(floor($y / 40.0))}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list [format %06d $band] $along $flop]
+    }
+    set sorted [lsort -index 0 [lsort -real -index 1 $keyed]]
+    lmap entry $sorted {lindex $entry 2}
+}
+
+# Split the clk flops into seven columns of equal count, west to east
+set by_x {}
+foreach flop $clk_flops {
+    lappend by_x [list [lindex [centre $flop] 0] $flop]
+}
+set by_x [lmap entry [lsort -real -index 0 $by_x] {lindex $entry 1}]
+set chains {}
+set total [llength $by_x]
+for {set chain 0} {$chain < 7} {incr chain} {
+    set first [expr {$chain * $total / 7}]
+    set last [expr {($chain + 1) * $total / 7 - 1}]
+    lappend chains [serpentine [lrange $by_x $first $last]]
+}
+lappend chains [serpentine $ring_flops]
+
+# Stitch each chain from a buffered scan_in to a buffered scan_out
+set buffer_master [$db findMaster sg13g2_buf_1]
+set chain 0
+foreach flops $chains {
+    if {![llength $flops]} {
+        utl::error FLW 933 "Scan chain $chain is empty"
+    }
+
+    # Move a synchronizer's first stage off the end, as its output may be metastable
+    set end [expr {[llength $flops] - 1}]
+    for {set i $end} {$i >= 0 && [regexp {sync_stage1} [[lindex $flops $i] getName]]} {incr i -1} {}
+    if {$i < 0} {
+        utl::error FLW 934 "Scan chain $chain holds only synchronizer first stages"
+    }
+    if {$i != $end} {
+        set flop [lindex $flops $i]
+        set flops [concat [lreplace $flops $i $i] [list $flop]]
+    }
+
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set input_net [$input getNet]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    [$buffer findITerm A] connect $input_net
+    set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm X] connect $previous
+    lassign [centre [lindex $flops 0]] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+
+    foreach flop $flops {
+        [$flop findITerm SCD] connect $previous
+        set q [$flop findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+            $q connect [odb::dbNet_create $block [$flop getName]_scan_q]
+        }
+        set previous [$q getNet]
+    }
+
+    # Drive scan_out from the chain's last flop in place of the RTL's tie, through the port buffer if placement added one
+    set output_net [$output getNet]
+    set driver "NULL"
+    foreach iterm [$output_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            utl::error FLW 936 "scan_out\[$chain\] is read by [[$iterm getInst] getName] inside the block"
+        }
+        set driver [$iterm getInst]
+    }
+    set driver_master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+    if {[regexp {^sg13g2_buf} $driver_master]} {
+        set tie_net [[$driver findITerm A] getNet]
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $previous
+        foreach iterm [$tie_net getITerms] {
+            if {[regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        if {[llength [$tie_net getITerms]] == 0} {
+            odb::dbNet_destroy $tie_net
+        }
+    } elseif {[regexp {^sg13g2_tie} $driver_master]} {
+        odb::dbInst_destroy $driver
+        set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $output_net
+        lassign [centre [lindex $flops end]] x y
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+    } else {
+        utl::error FLW 937 "scan_out\[$chain\] is driven by '$driver_master', not by a tie"
+    }
+    puts "Scan chain $chain: [llength $flops] flops, last [[lindex $flops end] getName]"
+    incr chain
+}
+
+# Join the new cells to the supply nets
+global_connect
+
+# Report the spares' share of the instances
+set instances 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} {
+        incr instances
+    }
+}
+puts [format "Spare cells: %d of %d instances, %.1f%%" $spare_cells $instances [expr {100.0 * $spare_cells / $instances}]]
+if {$spare_cells < 0.03 * $instances} {
+    utl::error FLW 935 "Spare cells are under 3% of the instances"
+}
