@@ -31,6 +31,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep a copy of the sources as read
+# The equivalence check compares the RTL with this copy first, because a netlist of older RTL leaves the
+# checker without an answer at the end of its budget rather than with a difference.
+file delete -force $out_dir/sources
+foreach source $sources {
+    set copy $out_dir/sources/[string trimleft $source /]
+    file mkdir [file dirname $copy]
+    file copy $source $copy
+}
+
 # Read the RTL in the order given, packages first
 read_rtl -top shorelark_ere {*}$sources
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
