@@ -115,6 +115,7 @@ module ere_classifier
   logic [11:0] payload_length;
   logic [7:0] hash_index;
   logic [7:0] originator_index;
+  logic payload_key_usable;
   logic make_request;
   context_request_t new_request;
   frame_end_t new_end;
@@ -263,6 +264,9 @@ module ere_classifier
   assign hash_index = next.ox_id[7:0] ^ next.ox_id[15:8] ^ next.s_id[7:0];
   assign originator_index = next.payload_ox_id[7:0] ^ next.payload_ox_id[15:8] ^ next.s_id[7:0];
 
+  // A REC or SRR naming an untracked RX_ID other than 0xFFFF passes to the DMA unanswered.
+  assign payload_key_usable = next.payload_rx_id == RX_ID_UNASSIGNED || !next.payload_rx_id[15];
+
   // form the context request of a good frame
   always_comb begin
     make_request = 1'b0;
@@ -301,11 +305,11 @@ module ere_classifier
         new_request.op = OP_RX_CONF;
       end
       CLASS_REC: begin
-        make_request = global_config.rec_enable;
+        make_request = global_config.rec_enable && payload_key_usable;
         new_request.op = OP_REC;
       end
       CLASS_SRR: begin
-        make_request = global_config.srr_enable;
+        make_request = global_config.srr_enable && payload_key_usable;
         new_request.op = OP_SRR;
       end
       default: begin
@@ -373,7 +377,8 @@ module ere_classifier
   end
 
   // flag an SRR at its first payload word
-  assign srr_start = take_word && index == 9'd3 && !pin_eof && next.frame_class == CLASS_SRR && global_config.srr_enable;
+  assign srr_start = take_word && index == 9'd3 && !pin_eof && next.frame_class == CLASS_SRR && global_config.srr_enable
+                   && payload_key_usable;
 
   always_comb begin
     srr_active_next = srr_active;

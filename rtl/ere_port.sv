@@ -4,7 +4,7 @@ module ere_port
   import ere_pkg::*;
 #(
   parameter int PORT = 0,
-  parameter int RECOVERY_SLOTS = 16
+  parameter int RECOVERY_SLOTS = 8
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -75,6 +75,7 @@ module ere_port
   input  logic stop_valid,
   input  logic [SLOT_BITS-1:0] stop_slot,
   input  logic [15:0] stop_key,
+  input  logic [RECOVERY_SLOTS-1:0] slot_timed_out,
   output logic done_valid,
   output logic [SLOT_BITS-1:0] done_slot
 );
@@ -271,6 +272,7 @@ module ere_port
     .stop_valid(stop_held),
     .stop_slot(stop_slot),
     .stop_key(stop_key),
+    .slot_timed_out(MAX_SLOTS'(slot_timed_out)),
     .done_valid(done_valid),
     .done_slot(done_slot),
     .rewind_space(rewind_space),

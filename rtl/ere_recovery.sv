@@ -3,7 +3,7 @@
 module ere_recovery
   import ere_pkg::*;
 #(
-  parameter int RECOVERY_SLOTS = 16
+  parameter int RECOVERY_SLOTS = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -30,7 +30,10 @@ module ere_recovery
 
   // register file
   output logic [RECOVERY_SLOTS-1:0] slot_busy,
-  output logic [1:0]                slot_timeout
+  output logic [1:0]                slot_timeout,
+
+  // slots whose timer has run out, for the transmit sequencers
+  output logic [RECOVERY_SLOTS-1:0] slot_timed_out
 );
 
   logic [15:0] prescale_count;
@@ -48,6 +51,7 @@ module ere_recovery
   logic [RECOVERY_SLOTS-1:0] stop_pending;
   logic [RECOVERY_SLOTS-1:0] stop_taken;
   logic [RECOVERY_SLOTS-1:0] timer_zero;
+  logic [RECOVERY_SLOTS-1:0] timer_zero_next;
   logic [RECOVERY_SLOTS-1:0] owner;
   logic [15:0] key [RECOVERY_SLOTS];
 
@@ -173,6 +177,27 @@ module ere_recovery
     end
 
     assign timer_zero[i] = timer == 16'h0000;
+
+    // predict the zero that the next edge loads
+    always_comb begin
+      if (allocate[i]) begin
+        timer_zero_next[i] = timeout == 16'h0000;
+      end else if (timer_enable) begin
+        timer_zero_next[i] = timer == 16'h0001;
+      end else begin
+        timer_zero_next[i] = timer_zero[i];
+      end
+    end
+  end
+
+  // A stop reaches its port two or more cycles after the timer runs out, so the sequencers also get
+  // this copy of the run-out timers, which is set in the cycle a timer reaches zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_timed_out <= '0;
+    end else begin
+      slot_timed_out <= busy_next & timer_zero_next;
+    end
   end
 
   // find the free slots of the next cycle

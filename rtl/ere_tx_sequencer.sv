@@ -57,6 +57,7 @@ module ere_tx_sequencer
   input  logic stop_valid,
   input  logic [SLOT_BITS-1:0] stop_slot,
   input  logic [15:0] stop_key,
+  input  logic [MAX_SLOTS-1:0] slot_timed_out,
   output logic done_valid,
   output logic [SLOT_BITS-1:0] done_slot,
   output logic rewind_space,
@@ -434,9 +435,36 @@ module ere_tx_sequencer
   logic        burst_carry;
   logic [2:0]  burst_phase;
   logic        burst_ready;
+  logic [7:0]  burst_offset_byte;
+  logic [7:0]  burst_length_byte;
+  logic [8:0]  burst_sum;
 
   assign burst_word = fifo_data[fifo_burst_pointer];
   assign burst_ready = burst_phase == 3'd4;
+
+  // pick this cycle's byte of DATA_RO and BURST_LEN
+  always_comb begin
+    case (burst_phase[1:0])
+      2'd0: begin
+        burst_offset_byte = burst_word[39:32];
+        burst_length_byte = burst_word[7:0];
+      end
+      2'd1: begin
+        burst_offset_byte = burst_word[47:40];
+        burst_length_byte = burst_word[15:8];
+      end
+      2'd2: begin
+        burst_offset_byte = burst_word[55:48];
+        burst_length_byte = burst_word[23:16];
+      end
+      default: begin
+        burst_offset_byte = burst_word[63:56];
+        burst_length_byte = burst_word[31:24];
+      end
+    endcase
+  end
+
+  assign burst_sum = {1'b0, burst_offset_byte} + {1'b0, burst_length_byte} + 9'(burst_carry);
 
   // recovery slots held by this port
 
@@ -482,6 +510,8 @@ module ere_tx_sequencer
   logic                     head_live;
   logic                     head_ending;
   logic [9:0]               head_address;
+  logic [31:0]              timed_out_by_index;
+  logic                     head_timed_out;
   logic [13:0]              rewind_span;
   logic                     link_rewinds_waiting;
 
@@ -506,6 +536,10 @@ module ere_tx_sequencer
   assign head_value = command_value[command_head];
   assign head_tag = command_tag[command_head];
   assign head_address = head_value[37:28];
+
+  // A head command whose slot timer has run out starts no rewind, lookup, refetch or transfer-ready frame.
+  assign timed_out_by_index = 32'(slot_timed_out);
+  assign head_timed_out = timed_out_by_index[head_slot];
 
   always_comb begin
     link_rewinds_waiting = 1'b0;
@@ -700,7 +734,7 @@ module ere_tx_sequencer
 
   logic refetch_load;
 
-  assign refetch_load = head_live && head_kind[1] && (!refetch_valid || refetch_ready);
+  assign refetch_load = head_live && head_kind[1] && !head_timed_out && (!refetch_valid || refetch_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -893,8 +927,9 @@ module ere_tx_sequencer
   logic [23:0] header_host;
   logic [31:0] header_end;
 
-  assign resend_wanted = rewind_active && !rewind_querying && !rewind_stopping && rewind_remaining != '0
-                      && !resend_outstanding && !prepared_valid && !header_busy && !resend_stale;
+  assign resend_wanted = rewind_active && !rewind_querying && !rewind_stopping && !head_timed_out
+                      && rewind_remaining != '0 && !resend_outstanding && !prepared_valid && !header_busy
+                      && !resend_stale;
 
   // context requests
 
@@ -1055,7 +1090,7 @@ module ere_tx_sequencer
     context_request.ticket = {2'b00, request_ticket};
   end
 
-  // burst end of a transfer-ready frame at the queue head
+  // shift the burst end in a byte a cycle, lowest byte first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_end <= '0;
@@ -1066,11 +1101,8 @@ module ere_tx_sequencer
         burst_phase <= 3'd0;
         burst_carry <= 1'b0;
       end else if (!burst_ready) begin
-        logic [8:0] sum;
-        sum = {1'b0, burst_word[32 + 8 * burst_phase[1:0] +: 8]} + {1'b0, burst_word[8 * burst_phase[1:0] +: 8]}
-            + 9'(burst_carry);
-        burst_end[8 * burst_phase[1:0] +: 8] <= sum[7:0];
-        burst_carry <= sum[8];
+        burst_end <= {burst_sum[7:0], burst_end[31:8]};
+        burst_carry <= burst_sum[8];
         burst_phase <= burst_phase + 3'd1;
       end
     end
@@ -1421,8 +1453,8 @@ module ere_tx_sequencer
 
   assign window_open = window_frames != '0;
   assign rewind_start = head_live && head_kind == COMMAND_WINDOW && !rewind_active && !head_ending
-                     && !live_outstanding && first_state != LIVE_SEND && second_state != LIVE_SEND
-                     && !window_open;
+                     && !head_timed_out && !live_outstanding && first_state != LIVE_SEND
+                     && second_state != LIVE_SEND && !window_open;
   assign rewind_ended = rewind_active && rewind_stopping && !resend_outstanding && !prepared_valid && !resend_emitting;
   assign xfer_release = xfer_emitting && emit_word && emit_last;
 
@@ -1614,7 +1646,7 @@ module ere_tx_sequencer
   assign emit_boundary = !emit_active || (emit_word && emit_last);
   assign build_available = build_count > ((emit_active && emit_source == SOURCE_BUILD) ? 3'd1 : 3'd0);
   assign xfer_available = !xfer_emitting && head_live && head_kind == COMMAND_XFER && !head_ending
-                       && xfer_phase == 2'd0;
+                       && !head_timed_out && xfer_phase == 2'd0;
   assign live_available = first_emitting
                         ? (second_present && second_state == LIVE_SEND)
                         : (first_present && first_state == LIVE_SEND && !first_started);
@@ -1915,6 +1947,8 @@ module ere_tx_sequencer
     .commit_end(header_end),
     .commit_half(lookup_exact && lookup_length[2]),
     .commit_words(lookup_words),
+    .commit_exact(lookup_exact),
+    .length_known(correct_lookup),
     .correction_valid(window_correction),
     .correction_length(window_correction_length),
     .correction_words(window_correction_words),

@@ -17,8 +17,10 @@ module ere_window
   input  logic [31:0] commit_end,
   input  logic        commit_half,
   input  logic [8:0]  commit_words,
+  input  logic        commit_exact,
 
-  // length correction of the newest committed frame
+  // length of the newest committed frame known, and its correction
+  input  logic        length_known,
   input  logic        correction_valid,
   input  logic [11:0] correction_length,
   input  logic [8:0]  correction_words,
@@ -79,6 +81,9 @@ module ere_window
   logic [8:0]              correction_taken_words;
   logic                    correction_taken_half;
   logic                    correction_taken_abort;
+  logic                    length_settled;
+  logic                    correction_applied;
+  logic                    newest_provisional;
 
   // end of the run still being written after a newer run was opened
   logic                    prior_valid;
@@ -340,6 +345,25 @@ module ere_window
         newest_end <= commit_end;
       end else if (correction_taken) begin
         newest_half <= !correction_taken_abort && correction_taken_half;
+      end
+    end
+  end
+
+  // A frame committed before its last word arrived counts at full size, so until its length is settled its run
+  // does not end at the exchange's offset, and an SRR of that exchange finds its offset older than the window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_settled <= 1'b0;
+      correction_applied <= 1'b0;
+      newest_provisional <= 1'b0;
+    end else begin
+      length_settled <= length_known && !correction_valid;
+      correction_applied <= correction_taken;
+      if (commit_valid) begin
+        newest_provisional <= !commit_exact;
+      end
+      if (length_settled || correction_applied) begin
+        newest_provisional <= 1'b0;
       end
     end
   end
@@ -761,7 +785,8 @@ module ere_window
       check_run_end <= '0;
       check_address <= '0;
     end else if (second_valid) begin
-      check_inside <= second_found && newer_than_oldest >= GUARD_WORDS && behind_horizon <= REACH_WORDS;
+      check_inside <= second_found && newer_than_oldest >= GUARD_WORDS && behind_horizon <= REACH_WORDS
+                   && !(second_newest && newest_provisional);
       if (second_newest) begin
         check_run_end <= newest_end;
       end else if (second_prior) begin

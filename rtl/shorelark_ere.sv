@@ -1,7 +1,7 @@
 // Shorelark-ERE top
 
 module shorelark_ere #(
-  parameter int RECOVERY_SLOTS = 16,
+  parameter int RECOVERY_SLOTS = 8,
   parameter logic [5:0] RING_NODE = 6'd5
 ) (
   input  logic        clk,
@@ -138,6 +138,7 @@ module shorelark_ere #(
   logic done_valid [2];
   logic [SLOT_BITS-1:0] done_slot [2];
   logic [RECOVERY_SLOTS-1:0] slot_busy;
+  logic [RECOVERY_SLOTS-1:0] slot_timed_out;
   logic [1:0] slot_timeout;
   logic access_request;
   logic access_write;
@@ -226,6 +227,7 @@ module shorelark_ere #(
     .stop_valid(stop_valid[0]),
     .stop_slot(stop_slot[0]),
     .stop_key(stop_key[0]),
+    .slot_timed_out(slot_timed_out),
     .done_valid(done_valid[0]),
     .done_slot(done_slot[0])
   );
@@ -290,6 +292,7 @@ module shorelark_ere #(
     .stop_valid(stop_valid[1]),
     .stop_slot(stop_slot[1]),
     .stop_key(stop_key[1]),
+    .slot_timed_out(slot_timed_out),
     .done_valid(done_valid[1]),
     .done_slot(done_slot[1])
   );
@@ -315,7 +318,8 @@ module shorelark_ere #(
     .done_valid(done_valid),
     .done_slot(done_slot),
     .slot_busy(slot_busy),
-    .slot_timeout(slot_timeout)
+    .slot_timeout(slot_timeout),
+    .slot_timed_out(slot_timed_out)
   );
 
   // register file
