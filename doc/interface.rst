@@ -593,7 +593,7 @@ rejected.
 Recovery slots
 ~~~~~~~~~~~~~~
 
-The two ports share ``RECOVERY_SLOTS`` slots (16). Each accepted SRR holds one
+The two ports share ``RECOVERY_SLOTS`` slots (8). Each accepted SRR holds one
 slot until its recovery ends: the last resent frame has left, the built
 FCP_XFER_RDY has left, or the marked frame has arrived. Each slot has a timer.
 When it runs out (``TIMEOUT`` ticks of the prescaler), the slot is marked

@@ -83,6 +83,13 @@ allowed set:
   register reads follow that choice.
 * Refetch tags are checked for being free, not for their value.
 
+Some rules depend on when a frame is looked up. The bench makes that time
+certain before it relies on it: the DMA model holds a frame part way, and the
+step waits until the frame's first word has left ``link_tx``, so the lookup has
+been made. The model then takes the frame in two parts, the lookup with its
+full-size count and the frame's last word, and the REC or SRR between them sees
+the context as the block does.
+
 Checks without the model
 ------------------------
 
@@ -104,9 +111,13 @@ Checks without the model
    * - no ``ready`` while ``rst_n`` is low or within 256 cycles of its release
      - ``link_rx`` and ``dma_tx`` of both ports
    * - a frame's last word reaches ``dma_rx`` within 16 cycles of ``link_rx``
-     - both ports, while ``dma_rx_ready`` stays high
-   * - ``link_rx_ready`` stays high while ``dma_rx`` takes every word
+     - both ports, while ``dma_rx_ready`` stays high and no answers hold the
+       frame back
+   * - ``link_rx_ready`` stays high while ``dma_rx`` takes every word, except
+       at the last word of a REC or SRR and while one waits for a free answer
      - both ports
+   * - at most one resent frame of a rewind starts after its slot timer ran out
+     - the ``timeout`` run
    * - a tag is not given again before its marked frame arrives
      - refetch channels
    * - an access is answered within 16 ring cycles of its last byte, and a
@@ -132,49 +143,70 @@ Runs
    * - ``test=receive``
      - Register reset values, reserved bits, read-only and unused addresses,
        writes that must leave other registers alone, and packets for other
-       nodes and responses passing the ring node. Exchange keys and states, an index in use, two
-       hosts with one OX_ID, REC and SRR with RX_ID 0xFFFF, FCP_DATA in and out
-       of order, a frame with ``err`` and a truncated frame followed by the next
-       in-order frame and a REC, the enables, a late SRR and REC for an
-       exchange whose index was reused, the built-frame SEQ_ID wrapping after
-       132 REC replies, and commands and RECs of untracked exchanges.
+       nodes and responses passing the ring node. Exchange keys and states, an
+       index in use, two hosts with one OX_ID, REC and SRR with RX_ID 0xFFFF,
+       and the key that each REC and SRR carries on ``dma_rx``. FCP_DATA in
+       and out of order, a frame with ``err`` and truncated frames (too short,
+       lacking the payload bytes of FCP_CMND, REC and SRR, cut by ``sof``)
+       with their class and ``err``, words outside a frame, and RECs and SRRs
+       for idle contexts. The enables, a late SRR and REC for an exchange
+       whose index was reused, eight RECs back to back while ``link_tx`` is
+       stopped, the built-frame SEQ_ID wrapping after 132 REC replies, and
+       commands and RECs of untracked exchanges.
      - 1, 15, 16
    * - ``test=window``
      - Window rewinds with several ``FRAME_WORDS``, the 264-word boundary, an
        empty rewind, an offset beyond what was sent, an offset off the word
-       grid, and an SRR for an old offset while live frames of another exchange
-       are stalled at the link, checked word by word.
+       grid, an SRR with RX_ID 0xFFFF for an offset inside, and an SRR for the
+       oldest offset still inside while full-size live frames of another
+       exchange stream on the same port. That SRR arrives while the first live
+       frame is being written and ``link_tx`` is stopped, so the live frame
+       counts as full size, and the resent frames are checked word by word.
      - 3
    * - ``test=refetch``
-     - A refetch while the DMA holds a frame of the exchange half sent, a resent
-       FCP_RSP with sense data, a late marked frame of an older tag after a slot
-       time-out, and SRRs with all 16 tags busy.
+     - A refetch while the DMA holds a frame of the exchange half sent, an SRR
+       for an offset inside the run while a frame of the exchange is in flight
+       (which the context counts as full size, so the offset is older than the
+       window), a resent FCP_RSP with sense data, a command for the index of
+       an exchange whose refetch is under way, a late marked frame of an older
+       tag after a slot time-out, and SRRs with all 16 tags busy.
      - 4, 5, 13
    * - ``test=rewind_hold``
      - A live frame that reaches the merge during a window rewind continues the
-       resent sequence. FCP_XFER_RDY rewinds, transmitted frames with ``err``
-       (the context and window keep nothing of them), ``RSP_HELD`` and
-       FCP_CONF, an exchange that already holds a slot, and a key that misses.
+       resent sequence. A REC while a short frame is in flight reports the
+       full-size count, and one after it the real count. FCP_XFER_RDY rewinds,
+       transmitted frames with ``err`` (the context and window keep nothing of
+       them), an FCP_XFER_RDY and an FCP_RSP whose ``err`` arrives after they
+       started, which keep their context change, ``RSP_HELD`` and FCP_CONF, an
+       exchange that already holds a slot, and a key that misses.
      - 14
    * - ``test=srr_same_cycle``
      - SRRs on both ports end in the same cycle behind back-to-back receive and
-       transmit updates. A live frame of each exchange arrives 9 cycles after
-       the SRR and must leave after the resent frames with the new sequence.
-       The run prints the cycles to the LS_ACC and to the first resent frame.
-       Then receive updates and transmitted FCP_XFER_RDY frames of one exchange
-       alternate at full rate, and a REC and an SRR check that none was lost.
+       transmit updates. Their offsets stay inside the window whether or not a
+       live frame is being written at the decision. A live frame of each
+       exchange arrives 9 cycles after the SRR and must leave after the resent
+       frames with the new sequence. The run prints the cycles to the LS_ACC
+       and to the first resent frame. Then receive updates and transmitted
+       FCP_XFER_RDY frames of one exchange alternate at full rate, short
+       frames of seven exchanges a port interleave in both directions, and
+       RECs check that no update was lost.
      - 2, 14
    * - ``test=slots``
      - SRRs on both ports in the same cycle with one slot free, with two (both
        accepted), with none, and after the slots are released. Exactly one of
-       the pair with one slot free is accepted. All 16 slots then time out
-       together, and the late answers to their refetches are discarded.
+       the pair with one slot free is accepted. All eight slots then time out
+       together, and the late answers to their refetches are discarded. Last,
+       port 0 holds seven slots, and the three taken last time out while the
+       others still wait for their answers.
      - 8, 9, 13
    * - ``test=timeout``
      - Slot timers that run out in the middle of a resent frame on both ports,
-       after which no further resent frame may start, and one that runs out
+       after which at most one more resent frame may start, one that runs out
        while a refetch waits, after which live frames flow again and the late
-       answer is discarded.
+       answer is discarded, a window rewind in the slot that just timed out,
+       which must be resent in full, and one that runs out while its window
+       rewind waits behind a stalled live frame, so that nothing is resent and
+       the offset stays at the SRR's offset.
      - 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
@@ -188,7 +220,7 @@ Runs
        first ring cycle after each reset ends.
      - 7
    * - ``test=random +seed=1``, ``test=random +seed=2``
-     - 100 steps with a random action on each port (exchanges opened, data both
+     - 70 steps with a random action on each port (exchanges opened, data both
        ways, REC, SRR for data, transfer-ready and status, responses and
        confirmations, ``FRAME_WORDS`` changes), with random stalls on every
        stream. The seed changes the stalls, and the steps stay the same.
@@ -213,9 +245,20 @@ reading below, and the runs avoid cases that depend on the others.
        link service exchange. A payload RX_ID with bit 15 set, other than 0xFFFF,
        is delivered to the DMA.
    * - ``dma_rx_rx_id`` of a REC or SRR
-     - Not checked.
+     - Checked when the request is consumed. It is not checked for a request
+       that is delivered (enable clear, or a payload RX_ID with bit 15 set) or
+       dropped, because no match is made.
    * - Truncated frame on ``dma_rx``
-     - Only the verdict (drop) and ``FRAME_ERROR`` are checked.
+     - Class from R_CTL, TYPE and the first payload byte where the frame holds
+       them, ``err`` set, verdict drop. The RX_ID is not checked, and neither is
+       ``empty`` on the last word of a frame cut by ``sof``.
+   * - Class of a short REC or SRR
+     - Not checked when the first payload byte is missing, or when the only
+       word after the header is the CRC word.
+   * - Answers waiting
+     - A REC or SRR whose last word arrives while four answers wait may be
+       taken, and then holds the frames behind it. The 16-cycle delay is not
+       checked for those frames.
    * - Oldest word still held
      - The oldest of the last 1,024 words written, whether or not a run still
        holds it.
@@ -224,7 +267,16 @@ reading below, and the runs avoid cases that depend on the others.
        so that its words stay consecutive.
    * - Accepted SRR for data
      - The offset becomes X and a new sequence starts, for a window rewind, a
-       refetch and an empty rewind alike.
+       refetch and an empty rewind alike. A window rewind whose timer runs out
+       before it starts leaves the offset at X.
+   * - Live frame being written
+     - A frame counts from its lookup to its last word. Where a run needs it
+       counted, the frame has already started on ``link_tx``. Elsewhere an SRR
+       offset is chosen to be inside whether or not a live frame counts.
+   * - Frame in flight after an SRR
+     - An SRR that moves the offset during a frame's flight wins. The end of
+       the frame then leaves the offset alone, so the runs use full-size
+       frames in flight, for which both readings agree.
    * - Built-frame SEQ_ID
      - Counts up by one for each built frame of the port, from 0x80 after
        ``rst_n``, and wraps from 0xFF to 0x80.

@@ -56,7 +56,10 @@ ID_VALUE = 0x45524501
 WINDOW_WORDS = 1024
 WINDOW_RUNS = 8
 INSIDE_MARGIN = 264
+FULL_BYTES = 2112
+FULL_WORDS = FULL_BYTES // 8
 CONTEXTS = 256
+RECOVERY_SLOTS = 8
 TAGS = 16
 UNASSIGNED = 0xFFFF
 MASK32 = 0xFFFFFFFF
@@ -99,7 +102,8 @@ class Frame:
     def __init__(self, r_ctl=0, d_id=0, cs_ctl=0, s_id=0, type_=0, f_ctl=0,
                  seq_id=0, df_ctl=0, seq_cnt=0, ox_id=0, rx_id=UNASSIGNED,
                  param=0, payload=None, pattern_bytes=None, err=False,
-                 retx=False, tag=0, raw_words=None, raw_empty=0):
+                 retx=False, tag=0, raw_words=None, raw_empty=0, raw_open=False,
+                 raw_no_sof=False):
         self.r_ctl = r_ctl
         self.d_id = d_id
         self.cs_ctl = cs_ctl
@@ -119,6 +123,8 @@ class Frame:
         self.tag = tag
         self.raw_words = raw_words
         self.raw_empty = raw_empty
+        self.raw_open = raw_open
+        self.raw_no_sof = raw_no_sof
 
     def copy(self):
         return copy.deepcopy(self)
@@ -160,17 +166,36 @@ class Frame:
         return crc32_fc(self.bytes(towards_host))
 
     def classify(self):
-        if self.type == 0x08:
-            table = {0x06: CLASS_CMND, 0x01: CLASS_DATA, 0x05: CLASS_XFER_RDY,
-                     0x07: CLASS_RSP, 0x03: CLASS_CONF}
-            if self.r_ctl in table:
-                return table[self.r_ctl]
-            if self.r_ctl == 0x32 and self.payload and (self.payload[0] >> 24) == 0x14:
-                return CLASS_SRR
-        if self.type == 0x01 and self.r_ctl == 0x22 and self.payload \
-                and (self.payload[0] >> 24) == 0x13:
-            return CLASS_REC
-        return CLASS_OTHER
+        first_byte = (self.payload[0] >> 24) if self.payload else None
+        return classify_fields(self.r_ctl, self.type, first_byte)
+
+    def raw_class(self):
+        """Class of a truncated frame, or None where its words do not tell it."""
+        words = self.raw_words
+        if len(words) < 2:
+            return None
+        first_byte = None
+        crc_only = not self.raw_open and len(words) == 4 and self.raw_empty == 4
+        if len(words) >= 4 and not crc_only:
+            first_byte = words[3] >> 56
+        frame_class = classify_fields(words[0] >> 56, words[1] >> 56, first_byte)
+        if frame_class == CLASS_OTHER and first_byte is None \
+                and ((words[0] >> 56, words[1] >> 56) in ((0x22, 0x01), (0x32, 0x08))):
+            return None
+        return frame_class
+
+
+def classify_fields(r_ctl, type_, first_byte):
+    if type_ == 0x08:
+        table = {0x06: CLASS_CMND, 0x01: CLASS_DATA, 0x05: CLASS_XFER_RDY,
+                 0x07: CLASS_RSP, 0x03: CLASS_CONF}
+        if r_ctl in table:
+            return table[r_ctl]
+        if r_ctl == 0x32 and first_byte == 0x14:
+            return CLASS_SRR
+    if type_ == 0x01 and r_ctl == 0x22 and first_byte == 0x13:
+        return CLASS_REC
+    return CLASS_OTHER
 
 
 class Context:
@@ -209,9 +234,17 @@ class Window:
     def __init__(self):
         self.written = 0
         self.runs = []
+        self.live_start = None
 
     def oldest(self):
         return max(0, self.written - WINDOW_WORDS)
+
+    def oldest_inside(self):
+        """The oldest word for the inside check, counting a live frame as full size."""
+        oldest = self.oldest()
+        if self.live_start is not None:
+            oldest = max(oldest, self.live_start + FULL_WORDS - WINDOW_WORDS)
+        return oldest
 
     def write(self, key, offset, length):
         words = (length + 7) // 8
@@ -252,7 +285,7 @@ class Window:
             if (offset - run.start_offset) % 8:
                 continue
             word = run.start_word + (offset - run.start_offset) // 8
-            if word - self.oldest() < INSIDE_MARGIN:
+            if word - self.oldest_inside() < INSIDE_MARGIN:
                 continue
             return run
         return None
@@ -324,7 +357,7 @@ GROUP_BUILT = 1
 class Engine:
     """Frame-level model of both ports, the slots and the registers."""
 
-    def __init__(self, slots=16):
+    def __init__(self, slots=RECOVERY_SLOTS):
         self.slot_count = slots
         self.reset()
 
@@ -337,6 +370,9 @@ class Engine:
         self.outputs = []
         self.unknown = set()
         self.optional_resend = False
+        self.resend_nothing = False
+        self.in_flight = None
+        self.last_srr_kind = None
         self.no_slot_ports = set()
 
     # Registers
@@ -413,27 +449,37 @@ class Engine:
 
     # Receive path
 
-    def receive(self, number, frame, truncated=False):
+    def receive(self, number, frame):
         """A frame from the host on link_rx. Returns its class, verdict and RX_ID."""
         port = self.ports[number]
-        frame_class = frame.classify()
         verdict = DELIVER
         rx_id = frame.rx_id
-        if frame.raw_words is not None:
-            truncated = True
+        rx_id_masked = False
+        truncated = frame.raw_words is not None
+        if truncated:
+            frame_class = frame.raw_class()
+        else:
+            frame_class = frame.classify()
         if frame.err or truncated:
             port.status |= FRAME_ERROR
             verdict = DROP
-            if truncated:
-                frame_class = None
+            rx_id_masked = truncated or frame_class in (CLASS_REC, CLASS_SRR)
         else:
             port.counters[REG_RX_FRAMES] += 1
             verdict, rx_id = self.receive_good(port, frame, frame_class)
-        self.emit(Output("dma_rx", number, frame, frame_class=frame_class,
-                         verdict=verdict, rx_id=rx_id, towards_host=False))
+            rx_id_masked = rx_id is None
+        output = Output("dma_rx", number, frame, frame_class=frame_class,
+                        verdict=verdict, rx_id=rx_id or 0, towards_host=False)
+        output.rx_id_masked = rx_id_masked
+        self.emit(output)
         return frame_class, verdict, rx_id
 
+    def stray_word(self, number):
+        """A word on link_rx outside a frame."""
+        self.ports[number].status |= FRAME_ERROR
+
     def receive_good(self, port, frame, frame_class):
+        """Decide a good frame. Returns its verdict and its RX_ID on dma_rx, None where free."""
         rx_id = frame.rx_id
         if frame_class == CLASS_CMND:
             return DELIVER, self.open_exchange(port, frame)
@@ -449,17 +495,19 @@ class Engine:
             if context and context.state == RSP_HELD:
                 context.state = CLOSED
             return DELIVER, rx_id
-        if frame_class == CLASS_REC and self.control & 1:
+        if frame_class == CLASS_REC:
             ox_id = frame.payload[2] >> 16
             exchange_rx_id = frame.payload[2] & 0xFFFF
-            if exchange_rx_id == UNASSIGNED or not exchange_rx_id & 0x8000:
-                self.answer_rec(port, frame, ox_id, exchange_rx_id)
-                return CONSUMED, rx_id
-        if frame_class == CLASS_SRR and self.control & 2:
+            if self.control & 1 and (exchange_rx_id == UNASSIGNED or not exchange_rx_id & 0x8000):
+                context = self.answer_rec(port, frame, ox_id, exchange_rx_id)
+                return CONSUMED, context.key if context else exchange_rx_id
+            return DELIVER, None
+        if frame_class == CLASS_SRR:
             exchange_rx_id = frame.payload[1] & 0xFFFF
-            if exchange_rx_id == UNASSIGNED or not exchange_rx_id & 0x8000:
-                self.decide_srr(port, frame)
-                return CONSUMED, rx_id
+            if self.control & 2 and (exchange_rx_id == UNASSIGNED or not exchange_rx_id & 0x8000):
+                context = self.decide_srr(port, frame)
+                return CONSUMED, context.key if context else exchange_rx_id
+            return DELIVER, None
         return DELIVER, rx_id
 
     def open_exchange(self, port, frame):
@@ -468,7 +516,7 @@ class Engine:
         flags = (frame.payload[2] & 0x3) if len(frame.payload) > 2 else 0
         if flags == 0x3:
             return UNASSIGNED
-        if context.state not in (IDLE, RSP_SENT, CLOSED):
+        if context.state not in (IDLE, RSP_SENT, CLOSED) or context.in_recovery:
             port.status |= UNTRACKED
             return UNASSIGNED
         context.generation = (context.generation + 1) & 0x7F
@@ -500,6 +548,7 @@ class Engine:
         reply = self.built_frame(port, 0x23, 0x01, 0x990000, frame.s_id,
                                  frame.ox_id, frame.rx_id, payload)
         self.send_link(port, reply, GROUP_BUILT)
+        return context
 
     def free_slot(self, number):
         """A free slot for a port, or None."""
@@ -509,6 +558,7 @@ class Engine:
         return free[0]
 
     def decide_srr(self, port, frame, slot_available=None):
+        """Decide an SRR and return the context that it matched, or None."""
         ox_id = frame.payload[1] >> 16
         rx_id = frame.payload[1] & 0xFFFF
         offset = frame.payload[2]
@@ -518,7 +568,8 @@ class Engine:
             slot_available = self.free_slot(port.number) is not None
         kind = None
         if context is not None and not context.in_recovery and slot_available:
-            kind = self.srr_kind(port, context, offset, r_ctl)
+            kind = self.srr_kind(port, context, offset, r_ctl, rx_id == UNASSIGNED)
+        self.last_srr_kind = kind
         reply_ox, reply_rx = frame.ox_id, frame.rx_id
         if kind is None:
             port.status |= SRR_REJECT
@@ -526,7 +577,7 @@ class Engine:
             reply = self.built_frame(port, 0x33, 0x08, 0x990000, frame.s_id,
                                      reply_ox, reply_rx, [0x01000000, 0x00092A00])
             self.send_link(port, reply, GROUP_BUILT)
-            return None
+            return context
         port.counters[REG_SRR_ACCEPTED] += 1
         reply = self.built_frame(port, 0x33, 0x08, 0x990000, frame.s_id,
                                  reply_ox, reply_rx, [0x02000000])
@@ -535,15 +586,16 @@ class Engine:
         self.slots[slot] = (port.number, context.key, kind)
         context.in_recovery = True
         self.recover(port, context, kind, offset)
-        return kind
+        return context
 
-    def srr_kind(self, port, context, offset, r_ctl):
+    def srr_kind(self, port, context, offset, r_ctl, unassigned=False):
         if r_ctl == 0x01 and context.state == READ:
             if offset == context.offset:
                 return "empty"
             if offset > context.offset:
                 return None
-            run = port.window.find(context.key, offset)
+            # The window is searched by key, so an SRR without one is never served from it
+            run = None if unassigned else port.window.find(context.key, offset)
             if run is not None and run.end_offset == context.offset:
                 return "window"
             if len(port.busy_tags) < TAGS:
@@ -575,7 +627,8 @@ class Engine:
             context.offset = offset
             context.seq_id = (context.seq_id + 1) & 0xFF
             context.seq_cnt = 0
-            self.resend_window(port, context, offset, end, self.optional_resend)
+            if not self.resend_nothing:
+                self.resend_window(port, context, offset, end, self.optional_resend)
             self.end_recovery(port, context)
         elif kind == "xfer_rdy":
             context.offset = offset
@@ -627,8 +680,12 @@ class Engine:
 
     # Transmit path
 
-    def transmit(self, number, frame, optional=False):
-        """A live frame from dma_tx, taken in transmission order."""
+    def transmit(self, number, frame, optional=False, in_flight=False, keep_on_err=False):
+        """A live frame from dma_tx, taken in transmission order.
+
+        With in_flight, an FCP_DATA frame is only looked up: its context counts it as
+        full size until complete() is called for its last word.
+        """
         port = self.ports[number]
         frame_class = frame.classify()
         context = None
@@ -650,6 +707,7 @@ class Engine:
         out.retx = False
         out.tag = 0
         masks = None
+        applies = not frame.err or keep_on_err
         if context is not None and frame_class == CLASS_DATA and context.state == READ:
             out.seq_id = context.seq_id
             out.seq_cnt = context.seq_cnt
@@ -658,18 +716,33 @@ class Engine:
             if frame.err:
                 masks = [FULL_MASK, FULL_MASK & ~((0x8 << 32) | (0xFF << 24) | 0xFFFF),
                          MASK32 << 32]
+            elif in_flight:
+                start = context.offset
+                port.window.live_start = port.window.written
+                self.advance(context, FULL_BYTES, bool(frame.f_ctl & END_SEQUENCE))
+                self.in_flight = (number, context, start, context.offset, frame.length)
             else:
                 port.window.write(context.key, context.offset, frame.length)
                 self.advance(context, frame.length, bool(frame.f_ctl & END_SEQUENCE))
         elif context is not None and frame_class == CLASS_XFER_RDY \
-                and context.state == WRITE and not frame.err:
+                and context.state == WRITE and applies:
             context.burst_end = (frame.payload[0] + frame.payload[1]) & MASK32
-        elif context is not None and frame_class == CLASS_RSP and not frame.err \
+        elif context is not None and frame_class == CLASS_RSP and applies \
                 and context.state in (READ, WRITE, NODATA):
             conf_req = (frame.payload[2] >> 12) & 1 if len(frame.payload) > 2 else 0
             context.state = RSP_HELD if conf_req else RSP_SENT
         self.send_link(port, out, GROUP_LIVE, optional=optional, masks=masks)
         return out
+
+    def complete(self):
+        """The last word of the frame looked up in flight has arrived."""
+        number, context, start, counted, length = self.in_flight
+        self.in_flight = None
+        port = self.ports[number]
+        port.window.live_start = None
+        port.window.write(context.key, start, length)
+        if context.offset == counted and not context.in_recovery:
+            context.offset = start + length
 
     def slot_timeout(self, number, key):
         """A slot timer of this exchange has run out."""

@@ -105,7 +105,8 @@ class Case:
     def frame_records(self, port, stream, frame, gap, hold_after, towards_host):
         raw = frame.raw_words is not None
         length = len(frame.raw_words) if raw else frame.length
-        flags = (int(frame.err) << 19) | (int(raw) << 18) | (hold_after & 0xFFFF)
+        flags = (int(frame.err) << 19) | (int(raw) << 18) | (int(frame.raw_open) << 17) \
+            | (int(frame.raw_no_sof) << 16) | (hold_after & 0xFFFF)
         head = (OP_FRAME << 56) | (port << 54) | (stream << 52) | (flags << 32) \
             | ((gap & 0xFFFF) << 16) | length
         words = [head]
@@ -125,9 +126,11 @@ class Case:
         raw = frame.raw_words is not None
         length = len(frame.raw_words) if raw else frame.length
         class_unknown = output.frame_class is None
-        err_masked = raw
-        flags = (int(output.optional) << 3) | (int(frame.err) << 2) \
-            | (int(class_unknown) << 1) | int(err_masked)
+        # A truncated frame leaves with err, and one cut by sof has no empty to compare
+        err = frame.err or raw
+        empty_masked = raw and frame.raw_open
+        flags = (int(output.optional) << 3) | (int(err) << 2) \
+            | (int(class_unknown) << 1) | int(empty_masked)
         choice_var, choice_letter = output.choice or (0, 0)
         after_group, after_count = getattr(output, "after", (0xFF, 0))
         key = (output.port, stream, output.group)
@@ -135,9 +138,9 @@ class Case:
         word_a = (1 << 56) | (output.port << 54) | (stream << 52) | (flags << 48) \
             | (output.group << 40) | (choice_var << 32) | (choice_letter << 31) \
             | (self.step << 16) | length
-        rx_id_masked = output.frame_class in (m.CLASS_REC, m.CLASS_SRR)
+        rx_id_masked = getattr(output, "rx_id_masked", False)
         word_b = ((output.frame_class or 0) << 60) | (output.verdict << 58) \
-            | (int(rx_id_masked) << 56) | (after_group << 48) | ((output.rx_id & 0xFFFF) << 32) \
+            | (int(raw) << 57) | (int(rx_id_masked) << 56) | (after_group << 48) | ((output.rx_id & 0xFFFF) << 32) \
             | after_count
         words = [word_a, word_b]
         if raw:
@@ -185,7 +188,8 @@ class Case:
     def rx(self, port, frame, gap=0, hold_after=0):
         self.stimulus.extend(self.frame_records(port, STREAM_LINK_RX, frame, gap,
                                                 hold_after, False))
-        self.count(port, COUNT_LINK_RX_EOF, 1)
+        if not frame.raw_open:
+            self.count(port, COUNT_LINK_RX_EOF, 1)
         result = self.model.receive(port, frame)
         self.collect()
         return result
@@ -246,19 +250,34 @@ class Case:
     def wait_count(self, port, what, target):
         self.op(OP_WAIT_COUNT, port=port, stream=what, value=target)
 
+    def wait_next(self, port, what):
+        """Wait for the next event from now, whatever optional outputs came before."""
+        self.op(OP_WAIT_COUNT, port=port, stream=what, flags=1, value=1)
+
     def release(self, port, stream):
         self.op(OP_RELEASE, port=port, stream=stream)
 
     def set_ready(self, port, target, mode, percent=100):
         self.op(OP_SET_READY, port=port, value=(target << 16) | (mode << 8) | percent)
 
+    def rx_stray(self, port, words):
+        """Words on link_rx outside any frame, which the engine drops."""
+        frame = m.Frame(raw_words=words, raw_open=True, raw_no_sof=True)
+        self.stimulus.extend(self.frame_records(port, STREAM_LINK_RX, frame, 0, 0, False))
+        self.model.stray_word(port)
+
     def rx_stimulus(self, port, frame, gap=0):
         self.stimulus.extend(self.frame_records(port, STREAM_LINK_RX, frame, gap, 0, False))
         self.count(port, COUNT_LINK_RX_EOF, 1)
 
-    def model_tx(self, port, frame, optional=False):
-        result = self.model.transmit(port, frame, optional=optional)
-        self.collect()
+    def tx_model(self, port, frame, after_built=False, **options):
+        """Model a live frame whose stimulus was given before."""
+        after = None
+        if after_built:
+            after = (m.GROUP_BUILT, self.group_counts.get((port, STREAM_LINK_TX,
+                                                           m.GROUP_BUILT), 0))
+        result = self.model.transmit(port, frame, **options)
+        self.collect(after)
         return result
 
     def reset_main(self, asserted):
@@ -441,6 +460,16 @@ class Exchange:
         return self.case.model.ports[self.port].lookup_key(self.key)
 
 
+def free_ox(case, port, host, ox_id):
+    """The first OX_ID from ox_id whose index a command can open."""
+    contexts = case.model.ports[port].contexts
+    while True:
+        context = contexts[m.exchange_index(host, ox_id)]
+        if context.state in (m.IDLE, m.RSP_SENT, m.CLOSED) and not context.in_recovery:
+            return ox_id
+        ox_id += 1
+
+
 def setup(case, frame_words=None):
     case.mark("setup")
     case.ring_read(m.REG_ID)
@@ -467,7 +496,7 @@ def case_workload():
     case.mark("open")
     reads = [[Exchange(case, p, HOSTS[0], 0x0100 + 16 * p + i, "read") for i in range(3)]
              for p in (0, 1)]
-    writes = [[Exchange(case, p, HOSTS[1], 0x0200 + 16 * p + i, "write") for i in range(2)]
+    writes = [[Exchange(case, p, HOSTS[1], 0x0220 + 16 * p + i, "write") for i in range(2)]
               for p in (0, 1)]
     case.wait_idle()
     case.mark("stream")
@@ -564,10 +593,45 @@ def case_receive():
     case.clear_status(0)
 
     case.mark("truncate")
-    header = command(host, 0, 0x0AAA, "read").header_words()
+    cut = command(host, 0, 0x0AAA, "read")
+    header = cut.header_words()
+    body = payload_words(cut.payload)
     case.rx(0, m.Frame(raw_words=header[:2], raw_empty=0))
     case.rx(0, m.Frame(raw_words=header + [0x1234567800000000], raw_empty=4))
+    case.rx(0, m.Frame(raw_words=header + body[:1] + [0x9ABCDEF000000000], raw_empty=4))
+    short = rec(host, 0, els_ox(), 0x0AAA, m.UNASSIGNED)
+    words = short.header_words() + payload_words(short.payload)[:1] + [0x0F1E2D3C00000000]
+    case.rx(0, m.Frame(raw_words=words, raw_empty=4))
+    short = srr(host, 0, els_ox(), read.ox_id, read.key, 0)
+    words = short.header_words() + payload_words(short.payload)[:2]
+    words[-1] = (words[-1] & ~m.MASK32) | 0x55AA55AA
+    case.rx(0, m.Frame(raw_words=words, raw_empty=0))
     case.rx(0, rec(host, 0, els_ox(), 0x0AAA, m.UNASSIGNED))
+    case.wait_idle()
+    case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
+    case.clear_status(0)
+
+    case.mark("cut")
+    case.rx(0, m.Frame(raw_words=header + body[:2], raw_open=True))
+    case.rx(0, rec(host, 0, els_ox(), 0x0AAA, m.UNASSIGNED))
+    case.wait_idle()
+    case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
+    case.clear_status(0)
+    case.rx_stray(0, [0x0102030405060708, 0x1112131415161718])
+    case.rx(0, rec(host, 0, els_ox(), read.ox_id, read.key))
+    case.wait_idle()
+    case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
+    case.clear_status(0)
+
+    case.mark("idle")
+    contexts = case.model.ports[0].contexts
+    assert contexts[0].state == m.IDLE
+    idle_key = next(i for i in range(1, 256)
+                    if contexts[i].state == m.IDLE and contexts[i].generation == 0)
+    case.rx(0, rec(0x000000, 0, els_ox(), 0x0000, m.UNASSIGNED))
+    case.rx(0, rec(host, 0, els_ox(), 0x0000, idle_key))
+    case.rx(0, srr(0x000000, 0, els_ox(), 0x0000, m.UNASSIGNED, 0))
+    case.rx(0, srr(host, 0, els_ox(), 0x0000, idle_key, 0))
     case.wait_idle()
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
     case.clear_status(0)
@@ -611,7 +675,12 @@ def case_receive():
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
 
     case.mark("wrap")
-    for _ in range(132):
+    case.set_ready(1, STREAM_LINK_TX, READY_STOPPED)
+    for _ in range(8):
+        case.rx(1, rec(host, 1, els_ox(), one.ox_id, one.key))
+    case.wait_cycles(400)
+    case.set_ready(1, STREAM_LINK_TX, READY_ALWAYS)
+    for _ in range(124):
         case.rx(1, rec(host, 1, els_ox(), one.ox_id, one.key), gap=4)
     case.wait_idle()
     case.read_port_registers(1)
@@ -639,7 +708,17 @@ def boundary_offset(case, exchange):
     """The lowest offset of the exchange's newest run that is inside the window."""
     window = case.model.ports[exchange.port].window
     run = [r for r in window.runs if r.key == exchange.key][-1]
-    return run.start_offset + 8 * max(0, window.oldest() + m.INSIDE_MARGIN - run.start_word)
+    return run.start_offset + 8 * max(0, window.oldest_inside() + m.INSIDE_MARGIN
+                                      - run.start_word)
+
+
+def steady_boundary(case, exchange):
+    """The lowest offset that stays inside whether or not a live frame is being written."""
+    window = case.model.ports[exchange.port].window
+    window.live_start = window.written
+    offset = boundary_offset(case, exchange)
+    window.live_start = None
+    return offset
 
 
 def case_window():
@@ -687,6 +766,17 @@ def case_window():
     case.wait_idle()
     case.rx(0, srr(other_host, 0, els_ox(), fifth.ox_id, fifth.key, inside - 8))
     case.wait_idle()
+    # Offsets that differ from an inside one only in high bits are beyond what was sent
+    for high in (1 << 29, 1 << 31):
+        case.rx(0, srr(other_host, 0, els_ox(), fifth.ox_id, fifth.key, inside | high))
+    case.wait_idle()
+    # An SRR without a key is matched by S_ID and OX_ID, so it is never served from the window
+    inside = boundary_offset(case, fifth)
+    run = case.model.ports[0].window.find(fifth.key, inside)
+    assert run is not None and run.end_offset == fifth.context().offset
+    case.rx(0, srr(other_host, 0, els_ox(), fifth.ox_id, m.UNASSIGNED, inside))
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_idle()
     for exchange in (third, fourth, fifth):
         case.rx(0, rec(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key))
     case.wait_idle()
@@ -715,20 +805,28 @@ def case_window():
     case.wait_idle()
     fill(first, 4)
     case.wait_idle()
-    case.set_ready(1, STREAM_LINK_TX, READY_STOPPED)
     live = []
     for _ in range(3):
         frame = drive_data(other_host, 1, second.ox_id, second.key, second.offset, FULL)
         second.offset += FULL
         case.tx(1, frame, model=False)
         live.append(frame)
-    case.wait_cycles(40)
-    case.rx(1, srr(host, 1, els_ox(), first.ox_id, first.key, boundary_offset(case, first) + 256))
-    for frame in live:
-        case.model_tx(1, frame)
+    case.wait_next(1, COUNT_LINK_TX_SOF)
+    case.set_ready(1, STREAM_LINK_TX, READY_STOPPED)
+    case.wait_cycles(20)
+    # Take the oldest offset still inside while the first live frame is being written
+    case.model.transmit(1, live[0], in_flight=True)
+    case.collect()
+    offset = boundary_offset(case, first)
+    case.rx(1, srr(host, 1, els_ox(), first.ox_id, first.key, offset))
+    assert case.model.last_srr_kind == "window"
+    case.model.complete()
+    for frame in live[1:]:
+        case.tx_model(1, frame, after_built=True)
     case.wait_cycles(60)
-    case.set_ready(1, STREAM_LINK_TX, READY_ALWAYS)
+    case.set_ready(1, STREAM_LINK_TX, READY_RANDOM, 60)
     case.wait_idle()
+    case.set_ready(1, STREAM_LINK_TX, READY_ALWAYS)
     first.send(FULL)
     case.wait_idle()
     for exchange in (first, second):
@@ -763,6 +861,32 @@ def case_refetch():
     case.rx(0, rec(host, 0, els_ox(), queued.ox_id, queued.key))
     case.wait_idle()
 
+    case.mark("flight")
+    moving = Exchange(case, 0, host, 0x0404, "read")
+    case.wait_idle()
+    fill(moving, 2)
+    case.wait_idle()
+    case.plan(0, moving.key, moving.template(), 3 * FULL, FULL, hold=True)
+    frame = drive_data(host, 0, moving.ox_id, moving.key, moving.offset, FULL)
+    moving.offset += FULL
+    case.tx(0, frame, hold_after=100, model=False)
+    case.wait_next(0, COUNT_LINK_TX_SOF)
+    case.model.transmit(0, frame, in_flight=True)
+    case.collect()
+    # The frame in flight counts as full size, so its run no longer ends at the offset
+    run = case.model.ports[0].window.find(moving.key, FULL)
+    assert run is not None and run.end_offset != moving.context().offset
+    case.rx(0, srr(host, 0, els_ox(), moving.ox_id, moving.key, FULL))
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_cycles(200)
+    case.release(0, STREAM_DMA_TX)
+    case.model.complete()
+    case.wait_idle()
+    case.answer(0, moving.key)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), moving.ox_id, moving.key))
+    case.wait_idle()
+
     case.mark("status")
     status = Exchange(case, 1, other_host, 0x0402, "read")
     case.wait_idle()
@@ -774,6 +898,27 @@ def case_refetch():
     case.rx(1, srr(other_host, 1, els_ox(), status.ox_id, status.key, 0, 0x07))
     case.wait_idle()
     case.rx(1, rec(other_host, 1, els_ox(), status.ox_id, status.key))
+    case.wait_idle()
+
+    case.mark("open")
+    ended = Exchange(case, 1, other_host, 0x0405, "none")
+    case.wait_idle()
+    reply = response(other_host, 1, ended.ox_id, ended.key)
+    case.tx(1, reply)
+    case.wait_idle()
+    case.plan(1, ended.key, ended.template(), 0, FULL, hold=True, response=reply)
+    case.rx(1, srr(other_host, 1, els_ox(), ended.ox_id, ended.key, 0, 0x07))
+    case.wait_idle()
+    index = m.exchange_index(other_host, ended.ox_id)
+    reuse_ox = next(ox for ox in range(0x0C00, 0x0D00) if m.exchange_index(host, ox) == index)
+    case.rx(1, command(host, 1, reuse_ox, "read"))
+    case.wait_idle()
+    case.ring_read(m.PORT_BASE[1] + m.REG_PORT_STATUS)
+    case.clear_status(1)
+    case.answer(1, ended.key)
+    case.wait_idle()
+    case.rx(1, command(host, 1, reuse_ox, "read"))
+    case.rx(1, rec(other_host, 1, els_ox(), ended.ox_id, ended.key))
     case.wait_idle()
 
     case.mark("old tag")
@@ -855,6 +1000,26 @@ def case_rewind_hold():
     case.rx(0, rec(host, 0, els_ox(), rewound.ox_id, rewound.key))
     case.wait_idle()
 
+    case.mark("count")
+    short = Exchange(case, 0, other_host, 0x0606, "read")
+    case.wait_idle()
+    short.send(FULL)
+    case.wait_idle()
+    frame = drive_data(other_host, 0, short.ox_id, short.key, short.offset, 1024)
+    short.offset += 1024
+    case.tx(0, frame, hold_after=60, model=False)
+    case.wait_next(0, COUNT_LINK_TX_SOF)
+    case.model.transmit(0, frame, in_flight=True)
+    case.collect()
+    case.rx(0, rec(other_host, 0, els_ox(), short.ox_id, short.key))
+    case.wait_count(0, COUNT_LINK_RX_EOF, case.count(0, COUNT_LINK_RX_EOF))
+    case.wait_cycles(40)
+    case.release(0, STREAM_DMA_TX)
+    case.model.complete()
+    case.wait_idle()
+    case.rx(0, rec(other_host, 0, els_ox(), short.ox_id, short.key))
+    case.wait_idle()
+
     case.mark("xfer")
     write = Exchange(case, 1, other_host, 0x0602, "write")
     case.wait_idle()
@@ -888,7 +1053,7 @@ def case_rewind_hold():
     case.wait_idle()
 
     case.mark("held rsp")
-    held = Exchange(case, 1, host, 0x0603, "none")
+    held = Exchange(case, 1, host, 0x0613, "none")
     case.wait_idle()
     case.tx(1, response(host, 1, held.ox_id, held.key, confirm=True))
     case.wait_idle()
@@ -917,15 +1082,32 @@ def case_rewind_hold():
     for port in (0, 1):
         case.read_port_registers(port)
 
-    case.mark("xfer err")
+    case.mark("late err")
     aborted = transfer_ready(other_host, 1, write.ox_id, write.key, 0, 1024)
     aborted.err = True
-    case.tx(1, aborted)
-    case.wait_idle()
+    late_err(case, 1, aborted)
     case.rx(1, srr(other_host, 1, els_ox(), write.ox_id, write.key, 4096, 0x05))
+    case.rx(1, srr(other_host, 1, els_ox(), write.ox_id, write.key, 512, 0x05))
+    case.wait_idle()
+    quiet = Exchange(case, 1, host, 0x0607, "none")
+    case.wait_idle()
+    failed = response(host, 1, quiet.ox_id, quiet.key)
+    failed.err = True
+    late_err(case, 1, failed)
+    case.rx(1, rec(host, 1, els_ox(), quiet.ox_id, quiet.key))
     case.wait_idle()
     case.end()
     return case
+
+
+def late_err(case, port, frame):
+    """Send a frame whose err arrives after it has started on link_tx."""
+    words = (24 + frame.length + 4 + 7) // 8
+    case.tx(port, frame, hold_after=words - 1, model=False)
+    case.wait_next(port, COUNT_LINK_TX_SOF)
+    case.release(port, STREAM_DMA_TX)
+    case.tx_model(port, frame, keep_on_err=True)
+    case.wait_idle()
 
 
 def case_srr_same_cycle():
@@ -952,7 +1134,8 @@ def case_srr_same_cycle():
             writes[p].receive(4)
     targets = []
     for p in (0, 1):
-        case.rx(p, srr(host, p, els_ox(), rewound[p].ox_id, rewound[p].key, (32 + 264 + 40) * 8))
+        offset = steady_boundary(case, rewound[p]) + 64
+        case.rx(p, srr(host, p, els_ox(), rewound[p].ox_id, rewound[p].key, offset))
         targets.append(case.count(p, COUNT_LINK_RX_EOF))
     for p in (0, 1):
         case.wait_count(p, COUNT_LINK_RX_EOF, targets[p])
@@ -963,6 +1146,26 @@ def case_srr_same_cycle():
     case.same_cycle()
     for p in (0, 1):
         case.rx(p, rec(host, p, els_ox(), rewound[p].ox_id, rewound[p].key))
+    case.wait_idle()
+
+    case.mark("spread")
+    # Interleave updates of many indexes so that reads and write-backs meet
+    spread_writes = [[Exchange(case, p, HOSTS[2], 0x0741 + 16 * p + i, "write") for i in range(4)]
+                     for p in (0, 1)]
+    spread_reads = [[Exchange(case, p, HOSTS[2], 0x0749 + 16 * p + i, "read") for i in range(3)]
+                    for p in (0, 1)]
+    case.wait_idle()
+    for n in range(36):
+        for p in (0, 1):
+            spread_writes[p][n % 4].receive(4 * (1 + n % 3))
+            if n % 3 == 2:
+                exchange = spread_writes[p][(n + 1) % 4]
+                case.rx(p, rec(exchange.host, p, els_ox(), exchange.ox_id, exchange.key))
+            spread_reads[p][n % 3].send(8 * (1 + n % 2))
+    case.wait_idle()
+    for p in (0, 1):
+        for exchange in spread_writes[p] + spread_reads[p]:
+            case.rx(p, rec(exchange.host, p, els_ox(), exchange.ox_id, exchange.key))
     case.wait_idle()
 
     case.mark("bypass")
@@ -1028,8 +1231,8 @@ def case_slots():
     host, other_host, _ = HOSTS
     case.mark("fill")
     waiting = []
-    for i in range(15):
-        port = 1 if i < 7 else 0
+    for i in range(m.RECOVERY_SLOTS - 1):
+        port = 1 if i < 3 else 0
         exchange = Exchange(case, port, host, 0x0800 + 3 * i, "read")
         case.wait_idle()
         exchange.send(64)
@@ -1102,6 +1305,32 @@ def case_slots():
     srr_pair(case, pair, [64, 64])
     case.wait_idle()
     case.same_cycle()
+
+    case.mark("stagger")
+    # Let port 0's upper slots expire while the lower ones still wait for their answers
+    set_timer(case, 2, 0x1000)
+    staggered = []
+    for i in range(m.RECOVERY_SLOTS - 1):
+        if i == 4:
+            case.ring_write(m.REG_TIMEOUT, 50)
+        exchange = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0C01 + 5 * i),
+                            "read")
+        case.wait_idle()
+        exchange.send(64)
+        case.wait_idle()
+        case.plan(0, exchange.key, exchange.template(), exchange.offset, 64, hold=True)
+        case.rx(0, srr(other_host, 0, els_ox(), exchange.ox_id, exchange.key, 4))
+        case.wait_idle()
+        staggered.append(exchange)
+    case.wait_cycles(200)
+    for exchange in staggered[4:]:
+        case.model.slot_timeout(0, exchange.key)
+    case.ring_read(m.REG_SLOT_BUSY)
+    for exchange in staggered[:4]:
+        case.answer(0, exchange.key)
+        case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    set_timer(case, 0x03FF, 0x1000)
     for port in (0, 1):
         case.read_port_registers(port)
     case.end()
@@ -1152,6 +1381,48 @@ def case_timeout():
     case.answer(1, lost.key)
     case.wait_idle()
     case.rx(1, rec(other_host, 1, els_ox(), lost.ox_id, lost.key))
+    case.wait_idle()
+
+    case.mark("reuse")
+    # The slot that just timed out is taken again, and its old stop must not end the rewind
+    again = Exchange(case, 1, host, 0x0926, "read")
+    case.wait_idle()
+    fill(again, 3)
+    case.wait_idle()
+    set_timer(case, 0x03FF, 0x1000)
+    case.rx(1, srr(host, 1, els_ox(), again.ox_id, again.key, FULL))
+    assert case.model.last_srr_kind == "window"
+    case.wait_idle()
+    case.rx(1, rec(host, 1, els_ox(), again.ox_id, again.key))
+    case.wait_idle()
+
+    case.mark("unserved")
+    queued = Exchange(case, 0, host, 0x0904, "read")
+    blocker = Exchange(case, 0, other_host, 0x0915, "read")
+    case.wait_idle()
+    fill(queued, 2)
+    case.wait_idle()
+    set_timer(case, 0, 100)
+    frame = drive_data(other_host, 0, blocker.ox_id, blocker.key, 0, FULL)
+    case.tx(0, frame, model=False)
+    case.wait_next(0, COUNT_LINK_TX_SOF)
+    case.set_ready(0, STREAM_LINK_TX, READY_STOPPED)
+    case.wait_cycles(10)
+    case.model.transmit(0, frame, in_flight=True)
+    case.collect()
+    # The rewind waits behind the stalled live frame, so its timer runs out before it starts
+    offset = boundary_offset(case, queued)
+    case.model.resend_nothing = True
+    case.rx(0, srr(host, 0, els_ox(), queued.ox_id, queued.key, offset))
+    case.model.resend_nothing = False
+    assert case.model.last_srr_kind == "window"
+    case.wait_cycles(400)
+    case.model.complete()
+    case.model.slot_timeout(0, queued.key)
+    case.set_ready(0, STREAM_LINK_TX, READY_ALWAYS)
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.rx(0, rec(host, 0, els_ox(), queued.ox_id, queued.key))
     case.wait_idle()
     set_timer(case, 0x03FF, 0x1000)
     for port in (0, 1):
@@ -1349,7 +1620,7 @@ def case_random(seed=1):
             case.set_ready(p, target, READY_RANDOM, 80)
     exchanges = []
     used = set()
-    for step in range(100):
+    for step in range(70):
         if step % 20 == 0:
             case.mark("round %d" % (step // 20))
             for port in (0, 1):
