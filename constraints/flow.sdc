@@ -6,6 +6,12 @@ set ring_clk_period 40.0
 source /opt/signoff/sdc.tcl
 source constraints/clocks.tcl
 
+# Ask 0.8 ns more setup margin of every register that the C3 decision loads. The base keeps 0.6 ns there for
+# the respin's spare gates, and the clock tree and routing take up to 0.2 ns of what placement shows.
+set c3_margin 0.8
+set c3_clock_pins [get_pins {u_port*.u_context.newest*/CLK u_port*.u_context.result_*/CLK u_port*.u_context.tag_busy*/CLK}]
+set_clock_uncertainty -setup [expr {0.25 + $c3_margin}] $c3_clock_pins
+
 # Hold the reset synchronizers in use. In shift mode scan_mode hands rst_n straight to every flop under a
 # 40 ns clock, and timing that bypass at 8.51 ns would only spend repair on buffers that sign-off never needs.
 set_case_analysis 0 [get_ports scan_mode]

@@ -59,6 +59,8 @@ place-timing: $(FLOW_RESULTS)/3_place.odb
 # Prove the placed netlist equal to the RTL, with the scan chains held still
 equivalence-place: $(PLACED_NETLIST)
 	@echo "flow: equivalence of the placed netlist"
+	@cmp -s $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || \
+	    { echo "flow: the placed netlist comes from an older synthesis, so place again"; exit 1; }
 	$(EQUIVALENCE) $(FLOW_BUILD)/equivalence $(PLACED_NETLIST) $(FLOW_BUILD)/synth/stages $(RTL_FILES)
 
 # Hold the placed design and the settings to the floorplan and scan targets
