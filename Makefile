@@ -34,7 +34,7 @@ check-cases:
 
 # Model-check the protocol and the context pipeline (outside CI)
 model:
-	model/murphi/run_models.sh build/model
+	MODEL_BUILD=$(CURDIR)/build/model model/murphi/run_models.sh
 
 # Sign-off of the sources: lock, design and bench, with mutants
 signoff-bench:
