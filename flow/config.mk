@@ -30,7 +30,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 
-# Size the outline for the planned cell area, or for OUTLINE_CELL_AREA (um2) where a netlist outgrows it
+# Size the outline for the routed cell area of the plan, or for OUTLINE_CELL_AREA (um2) in a trial
 OUTLINE_CELL_AREA ?=
 DIE_AND_CORE := $(shell python3 $(FLOW_DIR)/outline.py die $(OUTLINE_CELL_AREA)) $(shell python3 $(FLOW_DIR)/outline.py core $(OUTLINE_CELL_AREA))
 export DIE_AREA = $(wordlist 1,4,$(DIE_AND_CORE))
@@ -46,6 +46,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl

@@ -241,33 +241,60 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Order flops up the die in 40 um bands, west to east and back again
-proc serpentine {flops} {
+# Order flops outward from a point in 40 um rings, sweeping each ring across and back
+proc outward {flops origin_x origin_y} {
     set keyed {}
     foreach flop $flops {
         lassign [centre $flop] x y
-        set band [expr {int(floor($y / 40.0))}]
-        set along [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list [format %06d $band] $along $flop]
+        set ring [expr {int(floor(hypot($x - $origin_x, $y - $origin_y) / 40.0))}]
+        set angle [expr {atan2($y - $origin_y, $x - $origin_x)}]
+        set across [expr {$ring % 2 ? -$angle : $angle}]
+        lappend keyed [list [format %06d $ring] $across $flop]
     }
     set sorted [lsort -index 0 [lsort -real -index 1 $keyed]]
     lmap entry $sorted {lindex $entry 2}
 }
 
-# Split the clk flops into seven columns of equal count, west to east
-set by_x {}
-foreach flop $clk_flops {
-    lappend by_x [list [lindex [centre $flop] 0] $flop]
+# Split flops by their bearing from a point into sectors of equal count, two for each chain. A chain runs
+# out through its first sector and back through its second, so that both its ends lie near the point.
+proc out_and_back {flops chains origin_x origin_y} {
+    set by_bearing {}
+    foreach flop $flops {
+        lassign [centre $flop] x y
+        lappend by_bearing [list [expr {atan2($y - $origin_y, $x - $origin_x)}] $flop]
+    }
+    set by_bearing [lmap entry [lsort -real -index 0 $by_bearing] {lindex $entry 1}]
+    set total [llength $by_bearing]
+    set sectors [expr {2 * $chains}]
+    set ordered {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {2 * $chain * $total / $sectors}]
+        set middle [expr {(2 * $chain + 1) * $total / $sectors}]
+        set last [expr {(2 * $chain + 2) * $total / $sectors}]
+        set out [outward [lrange $by_bearing $first [expr {$middle - 1}]] $origin_x $origin_y]
+        set back [lreverse [outward [lrange $by_bearing $middle [expr {$last - 1}]] $origin_x $origin_y]]
+        lappend ordered [concat $out $back]
+    }
+    return $ordered
 }
-set by_x [lmap entry [lsort -real -index 0 $by_x] {lindex $entry 1}]
-set chains {}
-set total [llength $by_x]
-for {set chain 0} {$chain < 7} {incr chain} {
-    set first [expr {$chain * $total / 7}]
-    set last [expr {($chain + 1) * $total / 7 - 1}]
-    lappend chains [serpentine [lrange $by_x $first $last]]
+
+# Start and end the seven clk chains at the scan pins
+set pin_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+set origin_x [expr {[$pin_box xMax] / double($dbu)}]
+set origin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set chains [out_and_back $clk_flops 7 $origin_x $origin_y]
+
+# Run the ring chain out through every second ring_clk flop by distance from the pins and back through the
+# others, as those flops lie in a few scattered clusters that no sector split would pair up
+set out {}
+set back {}
+foreach {near next} [outward $ring_flops $origin_x $origin_y] {
+    lappend out $near
+    if {$next ne ""} {
+        lappend back $next
+    }
 }
-lappend chains [serpentine $ring_flops]
+lappend chains [concat $out [lreverse $back]]
 
 # Stitch each chain from a buffered scan_in to a buffered scan_out
 set buffer_master [$db findMaster sg13g2_buf_1]

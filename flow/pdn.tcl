@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Run Metal5 straps over rows and macros alike, each centred between two rails. Metal5 lies parallel to
 # the rails, so a strap over a rail would cut that rail's via stacks to TopMetal1 along its whole length
-# (PDN-0179). A pair every ten rows leaves 87% of the Metal5 tracks, the only signal layer over a macro.
+# (PDN-0179). A pair every ten rows leaves about 86% of the Metal5 tracks, the only signal layer over a macro.
 set row_height 3.78
 set strap_width 2.0
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing [expr {$row_height - $strap_width}] \

@@ -9,4 +9,8 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
 }
 read_def $::env(PLACED_DEF)
 
-save_image -resolution 3.0 $::env(IMAGE)
+# Leave out the supply nets, whose straps would hide the cells and macros
+save_image -resolution 2.0 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE)

@@ -32,6 +32,7 @@ GROUPS = [
 WEST = ["rst_n", "ring_rst_n", "ring_clk", "ring_in_valid", "ring_in_data", "ring_out_valid", "ring_out_data",
         "scan_mode", "scan_en", "scan_in", "scan_out"]
 CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
+CAPTURE_REACH = 100.0
 
 
 class Report:
@@ -68,6 +69,8 @@ def read_lef(paths):
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
                     pin = words[1]
+                elif name and pin and words[0] == "RECT" and pin not in masters[name].setdefault("rects", {}):
+                    masters[name]["rects"][pin] = [float(value) for value in words[1:5]]
                 elif name and pin and words[0] == "DIRECTION":
                     masters[name]["pins"][pin] = words[1]
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
@@ -471,6 +474,65 @@ def design_pin_net(design, name):
     return None
 
 
+def macro_pin_point(entry, masters, pin):
+    """Centre of a macro pin, for the orientations that the floorplan uses."""
+    width, height = masters[entry["master"]]["size"]
+    x1, y1, x2, y2 = masters[entry["master"]]["rects"][pin]
+    x = (x1 + x2) / 2
+    y = (y1 + y2) / 2
+    if entry["orient"] == "FS":
+        y = height - y
+    return entry["x"] + x, entry["y"] + y
+
+
+def check_capture(design, masters, report):
+    faults = []
+    distances = []
+    for name, entry in design["components"].items():
+        if entry["master"] not in (WINDOW, CONTEXT):
+            continue
+        for pin, net in design["instance_pins"].get(name, {}).items():
+            if not pin.startswith("A_DOUT["):
+                continue
+            px, py = macro_pin_point(entry, masters, pin)
+            flops = capture_flops(design, net)
+            if not flops:
+                faults.append(f"{name}/{pin} reaches no register through buffers")
+                continue
+            for flop in flops:
+                flop_entry = design["components"][flop]
+                width, height = masters[flop_entry["master"]]["size"]
+                distance = abs(flop_entry["x"] + width / 2 - px) + abs(flop_entry["y"] + height / 2 - py)
+                distances.append(distance)
+                if distance > CAPTURE_REACH:
+                    faults.append(f"{flop} lies {distance:.0f} um from {name}/{pin}")
+    detail = f"{len(distances)} registers, farthest {max(distances):.0f} um from its pin" if distances else ""
+    if not distances:
+        faults.append("no capture register found")
+    report.check("capture registers", faults, detail)
+
+
+def capture_flops(design, net):
+    """Registers whose data input a net reaches, through any depth of buffers."""
+    flops = []
+    frontier = [net]
+    seen = {net}
+    while frontier:
+        net = frontier.pop()
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                continue
+            master = design["components"][inst]["master"]
+            if pin == "D" and master.startswith("sg13g2_sdfrbpq"):
+                flops.append(inst)
+            elif pin == "A" and re.match(r"sg13g2_buf_", master):
+                next_net = design["instance_pins"][inst].get("X")
+                if next_net and next_net not in seen:
+                    seen.add(next_net)
+                    frontier.append(next_net)
+    return flops
+
+
 def check_layers(design, settings, project, report):
     faults = []
     low = settings.get("MIN_ROUTING_LAYER")
@@ -512,6 +574,7 @@ def main():
     check_keepouts(design, masters, boxes, report)
     check_pins(design, report)
     check_chains(design, masters, report)
+    check_capture(design, masters, report)
     check_layers(design, settings, project, report)
     if report.faults:
         print(f"check-floorplan: FAIL, {report.faults} faults")

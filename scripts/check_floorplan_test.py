@@ -42,6 +42,14 @@ def cell_in_halo(text):
     return changed
 
 
+def move_capture(text):
+    """Move one window capture register 400 um east of its pin."""
+    pattern = r"(- u_port0\\?\.u_tx_sequencer\\?\.u_window\\?\.upper_capture\\?\[5\\?\]\S* \S+ .*?(?:FIRM|PLACED|FIXED) \( )(-?\d+)( -?\d+ \))"
+    changed, count = re.subn(pattern, lambda m: m.group(1) + str(int(m.group(2)) + 400000) + m.group(3), text, count=1, flags=re.S)
+    assert count == 1, "no capture register found"
+    return changed
+
+
 def mix_clocks(text):
     """Hang one ring_clk flop of chain 7 on clk."""
     nets = text[text.index("\nNETS "):]
@@ -67,14 +75,16 @@ def main():
     with open(args.config) as stream:
         config = stream.read()
 
-    # Each case: a wrong layout or setting, and the check that must fail on it
+    # Each case: a wrong layout or setting, and the checks that must fail on it. A turned macro also takes
+    # its data pins away from their capture registers.
     cases = [
         ("placed layout as built", text, config, None),
-        ("two pins swapped", swap_pins(text), config, "pin order"),
-        ("lower context macro turned", flip_macro(text), config, "macro orientation"),
-        ("cell in a macro halo", cell_in_halo(text), config, "keep-outs"),
-        ("ring_clk flop on clk", mix_clocks(text), config, "scan chains"),
-        ("signals up to TopMetal1", text, re.sub(r"MAX_ROUTING_LAYER = \S+", "MAX_ROUTING_LAYER = TopMetal1", config), "routing layers"),
+        ("two pins swapped", swap_pins(text), config, {"pin order"}),
+        ("lower context macro turned", flip_macro(text), config, {"macro orientation", "capture registers"}),
+        ("cell in a macro halo", cell_in_halo(text), config, {"keep-outs"}),
+        ("ring_clk flop on clk", mix_clocks(text), config, {"scan chains"}),
+        ("capture register far from its pin", move_capture(text), config, {"capture registers"}),
+        ("signals up to TopMetal1", text, re.sub(r"MAX_ROUTING_LAYER = \S+", "MAX_ROUTING_LAYER = TopMetal1", config), {"routing layers"}),
     ]
     failures = 0
     baseline = None
@@ -95,7 +105,7 @@ def main():
             print(f"ok   {title}: exit {result.returncode}, failed {sorted(failed) or 'nothing'}")
             continue
         added = failed - baseline
-        good = result.returncode == 1 and added == {expected}
+        good = result.returncode == 1 and added == expected
         failures += not good
         print(f"{'ok  ' if good else 'BAD '} {title}: exit {result.returncode}, newly failed {sorted(added) or 'nothing'}")
     print(f"check-floorplan-test: {len(cases) - 1 - failures} passed, {failures} failed")
