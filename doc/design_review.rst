@@ -1,9 +1,9 @@
 Shorelark-ERE design review
 ===========================
 
-The plan was reviewed twice before design work, each time by reviewers who had
-only the requirements and the plan and who worked concrete cases through it.
-The first review gave findings 1 to 12 and the second gave findings 13 to 16.
+The plan was reviewed twice by working concrete cases through the requirements
+and the plan. The first review gave findings 1 to 12 and the second gave
+findings 13 to 16.
 Each finding below has its failing case, its severity, the fix that is now in
 the specification, and the test, model check or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``). Model checks are the Murphi models

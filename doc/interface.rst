@@ -394,12 +394,15 @@ verdict and class go out with the frame's last word on ``dma_rx``.
      - drop
 
 The delay from a frame's last word on ``link_rx`` to its last word on ``dma_rx``
-is at most 16 cycles while ``dma_rx_ready`` is held at 1. ``link_rx_ready``
-falls only when the delay buffer is full, or when the last word of a REC or SRR
-arrives while the port already has four answers waiting to be sent. An answer
-(seven words for a REC, five for an SRR) can be longer than its request, so
-back-to-back RECs slow the receive path to the rate at which their answers
-leave.
+is at most 16 cycles while ``dma_rx_ready`` is held at 1 and fewer than four
+answers are owed. ``link_rx_ready`` falls only when the delay buffer or its
+queue of frame ends is full. A port owes at most four answers. A REC or SRR
+that finds four owed waits in the delay buffer, with every frame behind it,
+until one of them has been sent, and ``link_rx_ready`` falls once the buffer
+has filled behind it. As many frames as the buffer holds can enter
+before that. An answer (seven words for a REC, five for an SRR) can be longer
+than its request, so back-to-back RECs slow the receive path to the rate at
+which their answers leave, and no request or answer is dropped.
 
 Transmit path
 -------------

@@ -244,27 +244,41 @@ Utilization is the area of every standard cell except fill and decap, over the
 core area not covered by macros, on the final routed layout. The target is 52%
 at an aspect ratio of 1.6.
 
+The outline is sized from the measured netlist. Synthesis with every register
+kept gives 78,190 cells, 17,716 of them registers, in 1.44 mm2. The first
+estimate of 0.75 mm2 grown by 17% to 0.88 mm2 does not hold for this design,
+because registers take 36% of its area and the scan flop alone is 30% larger
+than the plain one. The growth is therefore taken from the placed layout of the
+same netlist, with an allowance for the clock tree and the repair after routing.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - Standard cells after synthesis (estimate)
-     - 0.75 mm2
-   * - With scan, clock trees, repair and spares (estimate)
-     - 0.88 mm2
+   * - Standard cells after synthesis (measured)
+     - 1.44 mm2
+   * - Scan flops in place of plain flops, 17,716 x 14.5 um2
+     - 0.26 mm2
+   * - Spare groups and repair at placement (measured)
+     - 0.20 mm2
+   * - Clock trees and repair after routing (estimate)
+     - 0.07 mm2
+   * - Standard cells on the routed layout
+     - 1.97 mm2
    * - Free core area at 52%
-     - 0.88 / 0.52 = 1.69 mm2
+     - 1.97 / 0.52 = 3.79 mm2
    * - Four 512x64 macros
      - 4 x 150,102 um2 = 0.60 mm2
    * - Four 256x64 macros
      - 4 x 93,180 um2 = 0.37 mm2
    * - Core
-     - 2.67 mm2
+     - 4.76 mm2
 
-At 1.6:1 this gives a core of about 2,065 x 1,291 um, rounded to the row and
-track grid by the floorplan script. The first full pass measures the final cell
-area, and the outline is then fixed and joins the limits at RTL freeze.
+At 1.6:1 this gives a core of 2,760.96 x 1,727.46 um on the row and track grid,
+inside a die of 2,781.12 x 1,750.14 um. The placed layout of run place-4
+fills 50.3% of the free core, which leaves 1.7 points for the clock tree and
+the repair after routing. The outline joins the limits at RTL freeze.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -294,17 +308,23 @@ channel (upper R0, lower MX). Each macro has a 10 um halo.
    * - Column
      - about 900
    * - South band below the column
-     - about 390
+     - about 830
 
-The window channel holds the window's capture and launch registers. The
-context channel holds the whole C2 to C4 datapath, bit-sliced under the data
-pins, so the one-cycle path stays local. The strip of about 230 um east of each
-column carries the macros' traffic down to the south band. The south band holds
-each port's classifier under its receive pins and its transmit sequencer under
-its transmit pins. The recovery controller and the register file sit where the
-two halves meet, and the ring node at the west edge beside its pins. Channel
-widths are judged at global route. The channels beside the macros and the C3
-path are where congestion and critical paths are expected.
+The window channel holds the window's capture and launch registers. Each
+capture register is placed under its data pin before global placement and held
+there, even bits in the row next to the halo and odd bits in the row after it,
+because the pins are 11.2 um apart and a scan flop is 16.8 um wide. The context's
+C2 capture registers are placed the same way in the context channel, which holds
+the rest of the C2 to C4 datapath, so the one-cycle path stays local. The strip
+of about 590 um east of each column carries the macros' traffic down to the
+south band. The south band holds each port's classifier under its receive pins
+and its transmit sequencer under its transmit pins. The recovery controller and
+the register file sit where the two halves meet, and the ring node at the west
+edge beside its pins.
+
+The channel widths are judged at the first global route, where the context
+channels, which hold the densest logic, and the mouths of the window channels
+are the places to watch.
 
 Pins
 ~~~~
@@ -314,15 +334,43 @@ in the interface document, and port 1's pins repeat port 0's pattern shifted by
 half the die width. Ring, reset, ring clock and scan pins are on the west edge
 in Metal3.
 
+Every scan chain starts and ends near its pins. The clk flops are split by
+their bearing from the scan pins into fourteen sectors of equal count, and each
+of chains 0 to 6 runs out through one sector and back through the next. Chain 7
+runs out through every second ring_clk flop by distance from the pins and back
+through the others.
+
 Power grid
 ----------
 
-The grid has Metal1 followpins, Metal5 horizontal stripes over the rows and the
-macros, and TopMetal1 vertical stripes that carry the block's supply pins.
-Metal5 stripes cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``) and join them. TopMetal2 stays empty for the chip. Signals route on
-Metal1 to Metal5. Over a macro only Metal5 is free for signals, so the Metal5
-stripe pitch leaves tracks there.
+The grid has Metal1 followpins, Metal5 horizontal straps over the rows and the
+macros, and TopMetal1 vertical straps that carry the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Joined to
+   * - Metal1
+     - Followpins, 0.44 um
+     - TopMetal1, by via stacks where they cross
+   * - Metal5
+     - A VDD and VSS pair every ten rows (37.8 um), 2.0 um wide, each strap centred
+       between two rails
+     - TopMetal1 where they cross, and each SRAM's Metal4 supply pins
+   * - TopMetal1
+     - A pair every 75.6 um, 4.0 um wide, the block's supply pins
+     - The chip's TopMetal2 straps
+
+Metal5 runs parallel to the rails, so a Metal5 strap that lies over a rail
+blocks every via stack from that rail to TopMetal1 along the whole rail. The
+grid tool then reports the rails as unconnected channels and stops
+(PDN-0179). Each strap is therefore centred between two rails, with 0.58 um to
+the metal of the nearest via stack. Every context macro is crossed by at least
+three pairs, and every window macro by at least five, which join its ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins. Over a macro only Metal5 is free for signals,
+and the straps leave about 86% of its tracks. TopMetal2 stays empty for the chip.
 
 Static IR drop is at most 3% of the supply on each rail, with the block fed
 where the chip's TopMetal2 straps cross its TopMetal1 pins. The integration
@@ -358,10 +406,13 @@ and 0.05 ns hold uncertainty and a 5% derate on cells and nets.
    * - Scan mux
      - About 0.18 ns on every path once flops are swapped.
    * - 512x64 read to capture
-     - About 1.5 ns after the derated access time.
+     - About 1.5 ns after the derated access time, with the capture register
+       within 20 um of its pin.
    * - C3 decision
      - At least 0.6 ns of setup slack at sign-off in the base, kept for the
-       respin's spare gates and their longer wires.
+       respin's spare gates and their longer wires. The layout constraints ask
+       0.8 ns more of every register that the decision loads, so synthesis and
+       repair keep the margin and 0.2 ns for the clock tree and routing.
    * - Link side ports
      - 3.4 ns outside the block, so 4.86 ns inside less uncertainty.
    * - DMA side and refetch ports
@@ -371,6 +422,12 @@ and 0.05 ns hold uncertainty and a 5% derate on cells and nets.
 
 Every port is registered at the pin, so a port path is one wire and one
 register, and the port budgets leave several nanoseconds inside the block.
+
+An SRAM must not be clocked later than its capture registers. Its clock pin is
+taken off the clock net before the tree is built and joined afterwards to the
+input of the leaf buffer that drives its capture registers. The macro then
+sees the clock one buffer earlier than they do, which also adds to the hold
+margin of its address and data inputs.
 
 Respin
 ------

@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner with
+ideal clocks and wires estimated from placement, under the functional
+constraints unless the row says otherwise. Hold, routing overflow and DRC wait
+for the first clock tree and routing, so their columns are empty until then.
+Area is the cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - first complete RTL
+     - synthesis, 127,759 cells
+     - -1.48 (synthesis estimate)
+     - -449
+     -
+     -
+     -
+     - 3,047,394
+     - flow_first_placement.rst
+   * - place-1
+     - first complete RTL
+     - detailed placement
+     - -3.64 (layout constraints)
+     - -35,315
+     - not run
+     - 0.099 (placement)
+     - not run
+     - 3,686,995
+     - flow_first_placement.rst
+   * - place-2
+     - first complete RTL
+     - detailed placement
+     - +0.227
+     - 0
+     - not run
+     - 0.099 (placement)
+     - not run
+     - 3,622,566
+     - flow_first_placement.rst
+   * - place-3
+     - reworked sequencer, 16 slots
+     - detailed placement
+     - -0.099
+     - not recorded
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - flow_first_placement.rst (report only)
+   * - synth-slots
+     - b17e8b9 with only the parameter changed, 8 and 24 slots
+     - synthesis, 78,352 and 82,243 cells
+     -
+     -
+     -
+     -
+     -
+     - 2,414,038 and 2,479,439
+     - size_recovery_slots.rst
+   * - equivalence-1
+     - placed netlist of place-3
+     - proved equal to its RTL in 44 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - equivalence_placed.rst
+   * - place-4
+     - 513d56a
+     - detailed placement
+     - +0.749
+     - 0
+     - not run
+     - 0.099 (placement)
+     - not run
+     - 2,882,474
+     - place_capture.rst
