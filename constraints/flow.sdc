@@ -24,3 +24,9 @@ source constraints/ports_ring.tcl
 source constraints/scan.tcl
 source constraints/resets.tcl
 source constraints/crossings.tcl
+
+# Time scan_en over four main clock periods. It only switches in shift mode, where the clock has 40 ns, and
+# functional mode holds it at 0, so charging it the 8.51 ns period would spend repair on its buffer tree for
+# nothing. The hold check stays on the launching edge.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]

@@ -58,3 +58,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree, with timing repair in the hook once the constraints follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+
+# Routing and finishing
+include $(FLOW_DIR)/route.mk

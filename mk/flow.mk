@@ -16,30 +16,51 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
     OBJECTS_DIR=$(FLOW_BUILD)/objects \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place-timing equivalence-place check-floorplan check-floorplan-test early placement-image
+.PHONY: synth floorplan place cts global-route route finish layout place-timing equivalence-place check-floorplan \
+    check-floorplan-test early placement-image layout-image congestion-image FORCE
+
+# Record the content of each stage's inputs. A record changes only with that content, and a change drops the
+# stage's results and all later ones, since the open flow follows file dates alone.
+INPUTS = $(FLOW_BUILD)/inputs
+RECORD = python3 scripts/stage_inputs.py
+SYNTH_INPUTS = design.json $(RTL_FILES) $(wildcard constraints/*) $(TOOLS_DIR)synth.tcl
+LAYOUT_INPUTS = flow/config.mk $(TOOLS_DIR)tools.mk flow/outline.py $(addprefix flow/,floorplan.tcl pins.tcl \
+    tapcell.tcl tracks.tcl scan_replace.tcl pdn.tcl capture.tcl global_place.tcl resize.tcl check_place.tcl)
+CTS_INPUTS = $(wildcard flow/cts_*.tcl)
+ROUTE_INPUTS = flow/route.mk $(wildcard flow/route_*.tcl)
+FINISH_INPUTS = $(wildcard flow/finish_*.tcl)
+
+$(INPUTS)/synth.txt: FORCE
+	@$(RECORD) $@ --inputs $(SYNTH_INPUTS)
+
+$(INPUTS)/layout.txt: FORCE
+	@$(RECORD) $@ --inputs $(LAYOUT_INPUTS) --drop '../results/[2-6]_*' '../results/*.guide'
+
+$(INPUTS)/cts.txt: FORCE
+	@$(RECORD) $@ --inputs $(CTS_INPUTS) --drop '../results/[4-6]_*' '../results/*.guide'
+
+$(INPUTS)/route.txt: FORCE
+	@$(RECORD) $@ --inputs $(ROUTE_INPUTS) --drop '../results/[5-6]_*' '../results/*.guide'
+
+$(INPUTS)/finish.txt: FORCE
+	@$(RECORD) $@ --inputs $(FINISH_INPUTS) --drop '../results/6_*'
 
 # Synthesize the RTL with every register kept
 synth: $(SYNTH_NETLIST)
 
-$(FLOW_BUILD)/synth/shorelark_ere.v: $(RTL_FILES) $(wildcard constraints/*) $(TOOLS_DIR)synth.tcl
+$(FLOW_BUILD)/synth/shorelark_ere.v: $(INPUTS)/synth.txt
 	@echo "flow: synthesis of $(words $(RTL_FILES)) files"
 	$(SYNTHESIZE) $(FLOW_BUILD)/synth $(RTL_FILES)
 
 # Hand a new netlist to the open flow, and drop the stages built from the old one
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/flow.sdc
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/[1-6]_* $(FLOW_RESULTS)/*.guide
 	cp $(SYNTH_NETLIST) $@
 	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# Drop the layout stages whenever a setting or hook changes, as the open flow tracks only its inputs
-$(FLOW_RESULTS)/settings.stamp: flow/config.mk $(wildcard flow/*.tcl flow/*.py constraints/*) $(TOOLS_DIR)tools.mk
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
-	touch $@
-
 # Floorplan: outline, macros, pins, rows, scan flops and grid
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/settings.stamp
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(INPUTS)/layout.txt
 	@echo "flow: floorplan"
 	$(ORFS) floorplan
 
@@ -51,6 +72,28 @@ place: floorplan
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb flow/write_placed.tcl
 	PLACED_ODB=$< PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) $(PLACE_ROUTE_SCRIPT) flow/write_placed.tcl
+
+# Clock trees, then timing repair on them
+cts: place $(INPUTS)/cts.txt
+	@echo "flow: clock trees"
+	$(ORFS) cts
+
+# Global routing with its repair and antenna diodes
+global-route: cts $(INPUTS)/route.txt
+	@echo "flow: global routing"
+	$(ORFS) grt
+
+# Detailed routing
+route: global-route
+	@echo "flow: detailed routing"
+	$(ORFS) route
+
+# Fill, final netlist and DEF, and the GDS merged with the SRAM layouts
+finish: route $(INPUTS)/finish.txt
+	@echo "flow: fill and GDS"
+	$(ORFS) finish
+
+layout: finish
 
 # Report placed timing in functional mode at the slow corner, near-critical endpoints by unit and the worst paths
 place-timing: $(FLOW_RESULTS)/3_place.odb
@@ -75,6 +118,14 @@ check-floorplan-test: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/shorelark_ere.toml --early $(PLACED_DEF)
 
-# Draw the placed layout
+# Draw the placed and the routed layout, and the congestion of the first global route
 placement-image: $(PLACED_DEF)
-	PLACED_DEF=$(PLACED_DEF) IMAGE=doc/images/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/placement_image.tcl
+	LAYOUT_DEF=$(PLACED_DEF) IMAGE=doc/images/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
+
+layout-image: $(FLOW_RESULTS)/6_final.def
+	LAYOUT_DEF=$< IMAGE=doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
+
+congestion-image: $(PLACED_DEF)
+	python3 scripts/congestion_map.py --def $(PLACED_DEF) --congestion $(FLOW_BUILD)/reports/congestion.rpt \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef --out doc/images/congestion.png
