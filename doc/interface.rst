@@ -454,7 +454,10 @@ FCP_XFER_RDY whose ``err`` arrives after its lookup keeps its context change.
 Live frames leave in the order they arrived. While a rewind of an exchange is
 served from the window, a live frame of that exchange that reaches the head of
 the queue waits until the rewind ends, and the live frames behind it wait too.
-The retransmission uses the link at one word a cycle in the meantime.
+The retransmission uses the link in the meantime. A resent frame of five words
+leaves every ten cycles, and a short live frame takes about as long, so frames
+much shorter than ten words leave with idle cycles between them. Longer frames,
+full-size ones among them, leave back to back at one word a cycle.
 
 Retained window
 ~~~~~~~~~~~~~~~
@@ -605,7 +608,8 @@ more resent frame follows, if its context lookup was made before the timer ran
 out. Then the slot is
 freed, the exchange's rewind or refetch wait is cleared, and ``SLOT_TIMEOUT``
 is set. A window rewind that has not started when its timer runs out sends
-nothing.
+nothing, and a built FCP_XFER_RDY or a refetch request that has not yet been
+sent is dropped, since the host's own timers take over once the slot is gone.
 
 A free slot is reserved for each port a cycle ahead. When only one slot is free
 it goes to port 0 in even cycles and port 1 in odd cycles, counted from 0 in

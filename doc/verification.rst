@@ -149,10 +149,11 @@ Runs
        and out of order, a frame with ``err`` and truncated frames (too short,
        lacking the payload bytes of FCP_CMND, REC and SRR, cut by ``sof``)
        with their class and ``err``, words outside a frame, and RECs and SRRs
-       for idle contexts. The enables, a late SRR and REC for an exchange
-       whose index was reused, eight RECs back to back while ``link_tx`` is
-       stopped, the built-frame SEQ_ID wrapping after 132 REC replies, and
-       commands and RECs of untracked exchanges.
+       for idle contexts. A frame cut by a one-word frame, and host frames of
+       the classes FCP_XFER_RDY and FCP_RSP. The enables, a late SRR and REC
+       for an exchange whose index was reused, eight RECs back to back while
+       ``link_tx`` is stopped, the built-frame SEQ_ID wrapping after 132 REC
+       replies, and commands and RECs of untracked exchanges.
      - 1, 15, 16
    * - ``test=window``
      - Window rewinds with several ``FRAME_WORDS``, the 264-word boundary, an
@@ -162,6 +163,12 @@ Runs
        exchange stream on the same port. That SRR arrives while the first live
        frame is being written and ``link_tx`` is stopped, so the live frame
        counts as full size, and the resent frames are checked word by word.
+       A run whose last frame fills half its last word, a run that crosses a
+       16 KB offset and is no longer the newest, and a run whose first offset
+       passes 512 KB as old words are dropped, each rewound. Last,
+       a rewind of short frames (``FRAME_WORDS`` 33) on both ports while the
+       host sends 4-word FCP_DATA frames back to back on the same port, with
+       a slot timer of about twice the rewind's length.
      - 3
    * - ``test=refetch``
      - A refetch while the DMA holds a frame of the exchange half sent, an SRR
@@ -178,7 +185,11 @@ Runs
        transmitted frames with ``err`` (the context and window keep nothing of
        them), an FCP_XFER_RDY and an FCP_RSP whose ``err`` arrives after they
        started, which keep their context change, ``RSP_HELD`` and FCP_CONF, an
-       exchange that already holds a slot, and a key that misses.
+       exchange that already holds a slot, and a key that misses. A live
+       frame that starts on ``dma_tx`` with an SRR of its exchange, so that
+       it is looked up during the rewind, and frames of a tracked exchange
+       that are not FCP (a BA_ACC, and R_CTL 0x01 with TYPE 0x01), which
+       leave unchanged.
      - 14
    * - ``test=srr_same_cycle``
      - SRRs on both ports end in the same cycle behind back-to-back receive and
@@ -189,15 +200,17 @@ Runs
        and to the first resent frame. Then receive updates and transmitted
        FCP_XFER_RDY frames of one exchange alternate at full rate, short
        frames of seven exchanges a port interleave in both directions, and
-       RECs check that no update was lost.
+       RECs check that no update was lost. Last, untracked frames between
+       short tracked ones while ``link_tx`` stalls at random.
      - 2, 14
    * - ``test=slots``
      - SRRs on both ports in the same cycle with one slot free, with two (both
        accepted), with none, and after the slots are released. Exactly one of
        the pair with one slot free is accepted. All eight slots then time out
-       together, and the late answers to their refetches are discarded. Last,
+       together, and the late answers to their refetches are discarded. Then
        port 0 holds seven slots, and the three taken last time out while the
-       others still wait for their answers.
+       others still wait for their answers. Last, port 1 gets slot 0 as the
+       last free slot and keeps it until the DMA answers.
      - 8, 9, 13
    * - ``test=timeout``
      - Slot timers that run out in the middle of a resent frame on both ports,
@@ -206,13 +219,18 @@ Runs
        answer is discarded, a window rewind in the slot that just timed out,
        which must be resent in full, and one that runs out while its window
        rewind waits behind a stalled live frame, so that nothing is resent and
-       the offset stays at the SRR's offset.
+       the offset stays at the SRR's offset. A rewind of short frames
+       (``FRAME_WORDS`` 33) whose timer runs out while frames are still to be
+       looked up.
      - 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
        Ring accesses during and right after the reset, transfers offered from
        the first cycle after it, re-initialized contexts and registers,
        ``rst_n`` during a ring write, and ``rst_n`` with ``scan_mode`` set.
+       Last, with ``scan_mode`` set, ``rst_n`` pulses shorter than a ``clk``
+       cycle at 24 points around a slot time-out, each followed by a read of
+       ``PORT_STATUS``, which must be 0.
      - 6, 7
    * - ``test=reset_ring``
      - ``ring_rst_n`` alone at several points of a ring write and a ring read,
@@ -285,11 +303,258 @@ reading below, and the runs avoid cases that depend on the others.
        are used.
    * - One free slot
      - A lone SRR may be rejected, because the slot is reserved for the other
-       port in every other cycle. The runs take the last slots with SRRs on
-       both ports in the same cycle.
+       port in every other cycle. The runs take the last slot with SRRs on
+       both ports in the same cycle, or with two SRRs of one exchange whose
+       last words are seven cycles apart, so that exactly one of them finds
+       the slot reserved.
+   * - Pace of a rewind
+     - The runs hold a rewind of ``FRAME_WORDS`` 33 to a slot timer of about
+       twice its words while the receive path asks for lookups at its full
+       rate. With ``FRAME_WORDS`` 1 a resent frame of five words leaves every
+       ten cycles, as the interface specification allows, and no run judges
+       that pace.
+   * - ``rst_n`` with ``scan_mode`` set
+     - The reset reaches the flops without the synchronizer, and a pulse that
+       spans no ``clk`` edge clears all that a longer reset clears.
    * - Ring pass-through
      - A packet for another node, and a response, leave at most two cycles
        after they arrive, because both ring ports are registered at the pin.
    * - Ring access cut by ``ring_rst_n``
      - The response may be lost. A write is then either performed or not, and a
        response without the error flag means that it was performed.
+
+Mutants
+-------
+
+The sign-off's mutant check changes one bit of the RTL at a time (an operator,
+a condition, a constant, a register or its reset) and runs all twelve runs
+against each mutant. A mutant is caught when a run fails or hangs. The last run
+of the check (``signoff run signoff/shorelark_ere.toml --only
+lock,design,bench,mutants``) caught 26 of 30 mutants over all modules, against
+a bar of 26, and 19 of 20 in control logic, against a bar of 14.
+
+The table lists, by their numbers in the sign-off's mutant list, the mutants
+that only one step of the runs catches and those that no run catches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 4
+     - ``u_recovery.slot_timeout`` has no reset
+     - Caught by ``test=reset_main``
+   * - 90
+     - ``read_allowed`` is 0 with one request in the context pipeline
+     - Caught by ``test=window``
+   * - 101
+     - ``stop_held`` of port 1 ignores ``stop_valid``
+     - Caught by ``test=slots``
+   * - 13
+     - ``A_REN`` of the upper window macro of port 1 tied to 1
+     - Equivalent
+   * - 20
+     - ``result_s_id`` of the context manager has no reset
+     - Equivalent
+   * - 26
+     - ``write_older`` ignores ``start_read``
+     - Equivalent
+   * - 28
+     - One carry term of the window's offset check loses bit 29 of the
+       SRR's offset
+     - Not reachable within the time of the runs
+   * - 98
+     - Bit 29 of one port's ``RX_FRAMES`` stuck at 0
+     - Not reachable within the time of the runs
+
+Mutant 4 keeps a slot time-out of the cycle before a reset. The register is
+loaded in every cycle, and its input is 0 while the rest of the block is in
+reset, so a reset that spans a ``clk`` edge clears it anyway. With
+``scan_mode`` set, ``rst_n`` reaches the flops directly and can end before the
+next edge. The ``pulse`` step of ``test=reset_main`` waits for a refetch that
+the DMA does not answer, with a timer of 100 cycles, and pulses ``rst_n`` for
+half a cycle. It does so at 24 points, one cycle apart, around the cycle of the
+time-out, and reads ``PORT_STATUS`` after each pulse. With the mutant the pulse
+in that cycle leaves ``SLOT_TIMEOUT`` set.
+
+Mutant 90 lets the context pipeline take a request only when it is empty, so it
+looks up once in four cycles. The receive path goes first, and 4-word frames
+from the host then take every lookup, so a window rewind on the same port waits
+until the host stops. The ``rx load`` step of ``test=window`` sends 250 such
+frames on each port after an SRR for a rewind of about 370 cycles, with the
+slot timer at 800 ticks of one cycle. With the mutant the rewind times out
+after its first frame.
+
+Mutant 101 takes the idle slot number of the stop channel, which is 0, as a
+stop whenever port 1 holds slot 0. Port 1 reserves the highest free slot, so it
+gets slot 0 only as the last free one. The ``slot 0`` step of ``test=slots``
+fills slots 1 to 7 with refetches that wait for the DMA, then sends two SRRs of
+one exchange on port 1 whose last words are seven cycles apart. Exactly one of
+them finds slot 0 reserved, and either way the exchange holds slot 0. With the
+mutant the slot is freed at once and ``SLOT_BUSY`` reads 7 bits set.
+
+The three equivalent mutants change no output for any input:
+
+* Mutant 13 makes the macro drive the written word on its output during a
+  write. The window captures both macro outputs in every cycle, and the
+  transmit sequencer takes read data only in the cycle after a read, which is
+  captured before any later write changes the output.
+* Mutant 20 removes the reset of the destination address of a built frame. The
+  sequencer stores that address only when ``build_valid`` is 1, which needs
+  ``result_valid``, and ``result_valid`` rises only at an edge that also loads
+  the address.
+* Mutant 26 lets a dirty older bypass entry be marked written in a cycle in
+  which a read takes the macro. A read may start while that entry is dirty only
+  when no request is in the pipeline, and that state does not arise, because
+  the entry stays dirty across a cycle only when a read took the macro in that
+  cycle, and that read is then in the pipeline. An enumeration of the valid and
+  dirty bits of C1 to C3 and of both bypass entries from reset gives 40
+  reachable states, none of them with a dirty older entry and an empty
+  pipeline.
+
+Mutants 28 and 98 need far more traffic than the runs can give in 40 seconds.
+Mutant 28 differs only when the run of the SRR's exchange starts at an offset
+of 512 MB or more, which takes about 68 million cycles at one full-size frame
+per 270 cycles. Mutant 98 needs 2\ :sup:`29` good frames received on one port.
+
+Coverage
+--------
+
+The sign-off's coverage check builds the bench with Verilator's line coverage,
+runs all twelve runs and merges them, with every instance of a module counted
+as one. Its last run (``signoff run signoff/shorelark_ere.toml --only
+lock,design,bench,coverage``) covered 98.56% of the lines (2,319 of 2,353) and
+97.18% of the branches (896 of 922), against 90% for each. The table splits the
+same coverage data by module. It counts source lines and branch points, with
+the constant functions of ``ere_crc32`` left out, so its line totals differ from
+the sign-off's by a few lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Lines
+     - Covered
+     - Branches
+     - Covered
+   * - ``ere_classifier``
+     - 260
+     - 100.0%
+     - 118
+     - 99.2%
+   * - ``ere_context``
+     - 367
+     - 100.0%
+     - 134
+     - 97.0%
+   * - ``ere_crc32``
+     - 22
+     - 100.0%
+     - 8
+     - 87.5%
+   * - ``ere_port``
+     - 12
+     - 100.0%
+     - 10
+     - 100.0%
+   * - ``ere_recovery``
+     - 125
+     - 100.0%
+     - 34
+     - 100.0%
+   * - ``ere_registers``
+     - 108
+     - 99.1%
+     - 63
+     - 98.4%
+   * - ``ere_reset_sync``
+     - 8
+     - 100.0%
+     - 4
+     - 100.0%
+   * - ``ere_ring_node``
+     - 82
+     - 100.0%
+     - 51
+     - 98.0%
+   * - ``ere_sync``
+     - 7
+     - 100.0%
+     - 4
+     - 100.0%
+   * - ``ere_tx_sequencer``
+     - 962
+     - 98.4%
+     - 369
+     - 97.3%
+   * - ``ere_window``
+     - 398
+     - 96.7%
+     - 127
+     - 93.7%
+
+No coverage exclusion is set, because both totals pass. The branches that no
+run reaches are listed below with the reason, so that you can judge them again
+after a change to the RTL or the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Branch
+     - Why no run reaches it
+   * - ``ere_classifier.sv:191``, ``ere_tx_sequencer.sv:303``
+     - The word count stops at 511.
+     - A Fibre Channel frame has at most 269 words.
+   * - ``ere_crc32.sv:106``
+     - A first word that carries no bytes into the CRC.
+     - The first word of a frame always holds eight header bytes.
+   * - ``ere_registers.sv:262``
+     - An unused offset in a port's registers.
+     - All eight offsets of a port are registers.
+   * - ``ere_tx_sequencer.sv:885``
+     - ``FRAME_WORDS`` above 264.
+     - The register file limits the value before the sequencer sees it.
+   * - ``ere_context.sv:601``, ``ere_context.sv:617``
+     - A resend or end-of-recovery lookup that misses.
+     - An exchange keeps its context while it holds a slot, because its index
+       counts as open.
+   * - ``ere_context.sv:579``
+     - A refetched FCP_RSP that asks for confirmation.
+     - The DMA resends the response it sent, which left the exchange in
+       ``RSP_SENT``. Respin change A makes this branch reachable.
+   * - ``ere_context.sv:628``
+     - An aborted FCP_DATA frame whose context has moved.
+     - Reachable by a frame that ends with ``err`` after an SRR of its exchange
+       was accepted during its flight. The model does not yet take ``err`` on a
+       frame that it looked up in flight.
+   * - ``ere_tx_sequencer.sv:1389``, ``ere_tx_sequencer.sv:2130``
+     - A queued FCP_XFER_RDY or refetch request dropped by a time-out.
+     - Reachable when a slot times out while its command waits behind another
+       recovery. The specification does not say whether that frame or request
+       is still sent, so no run relies on it.
+   * - ``ere_tx_sequencer.sv:1489``, ``ere_tx_sequencer.sv:1492``
+     - A rewind that finds less in the window than the SRR's check found.
+     - The 264-word margin keeps the range in the window until the rewind
+       starts.
+   * - ``ere_tx_sequencer.sv:1315``, ``1342``, ``1347``, ``1355``
+     - The second queued live frame held, passed or looked up in the cycle in
+       which the first one ends.
+     - Two live frames that close together are not produced by any run.
+   * - ``ere_window.sv:188``
+     - A carry past 8 MB in the end offset of a run that is no longer the
+       newest.
+     - The exchange must send about 4,000 full-size frames, more than the runs
+       have time for.
+   * - ``ere_window.sv:395`` to ``ere_window.sv:422``
+     - A frame ends, or its length is corrected, in the cycle in which the next
+       frame is committed.
+     - Two live frames that close together are not produced by any run.
+   * - ``ere_window.sv:792``
+     - An SRR for a run that a frame still writes after a newer run opened.
+     - No run times an SRR into those few cycles.
+   * - ``ere_ring_node.sv:152``
+     - A new access while the acknowledge of the last one is still high.
+     - The acknowledge falls long before the six bytes of the next request
+       arrive.

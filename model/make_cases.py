@@ -35,6 +35,7 @@ OP_WATCHDOG = 20
 OP_RING_PASS = 21
 OP_SCAN_MODE = 22
 OP_DEADLINE = 23
+OP_RESET_PULSE = 24
 
 # Streams
 STREAM_LINK_RX = 0
@@ -280,15 +281,24 @@ class Case:
         self.collect(after)
         return result
 
+    def forget(self):
+        """Start the model again, as a reset of the clk domain does."""
+        self.model.reset()
+        self.model_tags = {}
+        self.requests = {}
+        self.plans = {}
+        self.group_counts = {}
+        self.step += 1
+
     def reset_main(self, asserted):
         self.op(OP_RESET_MAIN, value=int(asserted))
         if asserted:
-            self.model.reset()
-            self.model_tags = {}
-            self.requests = {}
-            self.plans = {}
-            self.group_counts = {}
-            self.step += 1
+            self.forget()
+
+    def reset_pulse(self):
+        """Pulse rst_n low between two clk edges."""
+        self.op(OP_RESET_PULSE)
+        self.forget()
 
     def reset_ring(self, asserted):
         self.op(OP_RESET_RING, value=int(asserted))
@@ -298,12 +308,7 @@ class Case:
         self.op(OP_RING_ABORT, flags=(RING_NODE << 8) | address, value=value,
                 extra=[setup_word, (mask << 32) | expect])
         if main:
-            self.model.reset()
-            self.model_tags = {}
-            self.requests = {}
-            self.plans = {}
-            self.group_counts = {}
-            self.step += 1
+            self.forget()
 
     def plan(self, port, key, template, end_offset, frame_bytes, hold=False, response=None):
         """Tell the DMA what it resends for an exchange."""
@@ -614,6 +619,8 @@ def case_receive():
     case.mark("cut")
     case.rx(0, m.Frame(raw_words=header + body[:2], raw_open=True))
     case.rx(0, rec(host, 0, els_ox(), 0x0AAA, m.UNASSIGNED))
+    case.rx(0, m.Frame(raw_words=header[:2], raw_open=True))
+    case.rx(0, m.Frame(raw_words=header[:1], raw_empty=0))
     case.wait_idle()
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
     case.clear_status(0)
@@ -639,6 +646,9 @@ def case_receive():
     case.mark("classes")
     case.rx(0, confirm(host, 0, read.ox_id, read.key))
     case.rx(0, other_frame(host, 0, read.ox_id, read.key))
+    for r_ctl in (0x05, 0x07):
+        case.rx(0, m.Frame(r_ctl=r_ctl, d_id=PORT_IDS[0], s_id=host, type_=0x08, f_ctl=0x090000,
+                           ox_id=read.ox_id, rx_id=read.key, payload=[0, 0, 0]))
     case.rx(0, rec(host, 0, els_ox(), read.ox_id, read.key))
     case.rx(0, rec(host, 0, els_ox(), nodata.ox_id, nodata.key))
     case.rx(0, rec(host, 0, els_ox(), nodata.ox_id, nodata.key ^ 0x0200))
@@ -833,6 +843,79 @@ def case_window():
         case.rx(1, rec(exchange.host, 1, els_ox(), exchange.ox_id, exchange.key))
     case.wait_idle()
     case.read_port_registers(1)
+
+    case.mark("half")
+    # The run's last frame fills half its last word, which the rewind must resend as it was
+    half = Exchange(case, 1, host, free_ox(case, 1, host, 0x0381), "read")
+    case.wait_idle()
+    fill(half, 2)
+    half.send(1028)
+    case.wait_idle()
+    case.rx(1, srr(host, 1, els_ox(), half.ox_id, half.key, FULL))
+    assert case.model.last_srr_kind == "window"
+    case.wait_idle()
+    case.rx(1, rec(host, 1, els_ox(), half.ox_id, half.key))
+    case.wait_idle()
+
+    case.mark("16 KB")
+    # The rewound run crosses a 16 KB offset and is no longer the newest run
+    crossing = Exchange(case, 0, host, free_ox(case, 0, host, 0x0361), "read")
+    newer = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0371), "read")
+    case.wait_idle()
+    fill(crossing, 8)
+    case.wait_idle()
+    newer.send(64)
+    case.wait_idle()
+    case.rx(0, srr(host, 0, els_ox(), crossing.ox_id, crossing.key, crossing.offset - 2 * FULL))
+    assert case.model.last_srr_kind == "window"
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), crossing.ox_id, crossing.key))
+    case.wait_idle()
+
+    case.mark("512 KB")
+    # The run's first offset passes 512 KB as old words are dropped, which carries into the
+    # upper half of its counter
+    long_stream = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0391), "read")
+    case.wait_idle()
+    for _ in range(5):
+        fill(long_stream, 50)
+        case.wait_idle()
+    case.rx(0, srr(other_host, 0, els_ox(), long_stream.ox_id, long_stream.key,
+                   long_stream.offset - 2 * FULL))
+    assert case.model.last_srr_kind == "window"
+    case.wait_idle()
+    case.rx(0, rec(other_host, 0, els_ox(), long_stream.ox_id, long_stream.key))
+    case.wait_idle()
+
+    case.mark("rx load")
+    # The receive path asks for a lookup every fourth cycle and goes first, so the rewind's
+    # lookups must still find room. Its timer allows about twice its length at one word a cycle.
+    sources = [Exchange(case, p, host, free_ox(case, p, host, 0x0341), "read") for p in (0, 1)]
+    sinks = [Exchange(case, p, other_host, free_ox(case, p, other_host, 0x0351), "write")
+             for p in (0, 1)]
+    case.wait_idle()
+    for source in sources:
+        fill(source, 4)
+    case.wait_idle()
+    for p in (0, 1):
+        case.ring_write(m.PORT_BASE[p] + m.REG_FRAME_WORDS, 33)
+    set_timer(case, 0, 800)
+    for _ in range(20):
+        for sink in sinks:
+            sink.receive(4)
+    for p, source in enumerate(sources):
+        case.rx(p, srr(host, p, els_ox(), source.ox_id, source.key, source.offset - 2448))
+        assert case.model.last_srr_kind == "window"
+    for _ in range(250):
+        for sink in sinks:
+            sink.receive(4)
+    case.wait_idle()
+    set_timer(case, 0x03FF, 0x1000)
+    for p, source in enumerate(sources):
+        case.rx(p, rec(host, p, els_ox(), source.ox_id, source.key))
+    case.wait_idle()
+    for port in (0, 1):
+        case.read_port_registers(port)
     case.end()
     return case
 
@@ -1082,6 +1165,36 @@ def case_rewind_hold():
     for port in (0, 1):
         case.read_port_registers(port)
 
+    case.mark("race")
+    # The live frame reaches the context pipeline while the SRR holds it, so it is looked up
+    # during the rewind and must wait for it
+    raced = [Exchange(case, p, host, 0x0631 + p, "read") for p in (0, 1)]
+    case.wait_idle()
+    for exchange in raced:
+        fill(exchange, 4)
+    case.wait_idle()
+    for p, exchange in enumerate(raced):
+        case.rx(p, srr(host, p, els_ox(), exchange.ox_id, exchange.key, 2400))
+        exchange.send(FULL, after_built=True)
+    case.wait_idle()
+    for p, exchange in enumerate(raced):
+        case.rx(p, rec(host, p, els_ox(), exchange.ox_id, exchange.key))
+    case.wait_idle()
+
+    case.mark("not fcp")
+    for p, exchange in enumerate(raced):
+        ba_acc = m.Frame(r_ctl=0x84, d_id=host, s_id=PORT_IDS[p], type_=0x00, f_ctl=0x980000,
+                         ox_id=exchange.ox_id, rx_id=exchange.key, payload=[0, 0xFFFF])
+        case.tx(p, ba_acc)
+        case.tx(p, m.Frame(r_ctl=0x01, d_id=host, s_id=PORT_IDS[p], type_=0x01,
+                           f_ctl=0x800000, ox_id=exchange.ox_id, rx_id=exchange.key,
+                           payload=[0x11111111, 0x22222222]))
+        exchange.send(512)
+    case.wait_idle()
+    for p, exchange in enumerate(raced):
+        case.rx(p, rec(host, p, els_ox(), exchange.ox_id, exchange.key))
+    case.wait_idle()
+
     case.mark("late err")
     aborted = transfer_ready(other_host, 1, write.ox_id, write.key, 0, 1024)
     aborted.err = True
@@ -1186,6 +1299,22 @@ def case_srr_same_cycle():
         bursts[p].receive(4)
         case.rx(p, rec(HOSTS[2], p, els_ox(), bursts[p].ox_id, bursts[p].key))
     case.wait_idle()
+
+    case.mark("mixed")
+    # Untracked frames pass without a lookup, between short tracked ones, while link_tx stalls
+    mixed = [Exchange(case, p, HOSTS[2], 0x0761 + p, "read") for p in (0, 1)]
+    case.wait_idle()
+    for p in (0, 1):
+        case.set_ready(p, STREAM_LINK_TX, READY_RANDOM, 50)
+    for n in range(40):
+        for p, exchange in enumerate(mixed):
+            exchange.send(8 * (1 + n % 5))
+            case.tx(p, drive_data(HOSTS[2], p, 0x0A70 + n, 0x8A70 + n, 0, 8 + 8 * (n % 3)))
+    case.wait_idle()
+    for p, exchange in enumerate(mixed):
+        case.set_ready(p, STREAM_LINK_TX, READY_ALWAYS)
+        case.rx(p, rec(HOSTS[2], p, els_ox(), exchange.ox_id, exchange.key))
+    case.wait_idle()
     for p in (0, 1):
         case.read_port_registers(p)
     case.end()
@@ -1223,6 +1352,36 @@ def srr_pair(case, exchanges, offsets, choice=None):
         else:
             case.expect_frame(output)
     return other
+
+
+def srr_twice(case, exchange, offset, choice):
+    """Two SRRs of one exchange, ending an odd number of cycles apart, so that the last free
+    slot is reserved for their port at exactly one of them."""
+    port = exchange.port
+    frames = [srr(exchange.host, port, els_ox(), exchange.ox_id, exchange.key, offset)
+              for _ in range(2)]
+    case.rx_stimulus(port, frames[0])
+    case.rx_stimulus(port, frames[1], gap=1)
+    other = m.copy.deepcopy(case.model)
+    other.no_slot_ports = {port}
+    other.receive(port, frames[0])
+    other.no_slot_ports = set()
+    other.receive(port, frames[1])
+    for frame in frames:
+        case.model.receive(port, frame)
+    for output in other.take_outputs():
+        if output.stream == "link_tx":
+            output.choice = (choice, 0)
+            case.expect_frame(output)
+            case.count(port, COUNT_LINK_TX_SOF, 1)
+    for output in case.model.take_outputs():
+        if output.stream == "link_tx":
+            output.choice = (choice, 1)
+            case.expect_frame(output)
+        elif output.stream == "refetch":
+            case.expect_refetch(output)
+        else:
+            case.expect_frame(output)
 
 
 def case_slots():
@@ -1331,6 +1490,44 @@ def case_slots():
         case.wait_idle()
     case.ring_read(m.REG_SLOT_BUSY)
     set_timer(case, 0x03FF, 0x1000)
+
+    case.mark("slot 0")
+    # Port 1 reserves the highest free slot, so it gets slot 0 only as the last free one
+    held = []
+    for i in range(m.RECOVERY_SLOTS - 1):
+        exchange = Exchange(case, 0, host, free_ox(case, 0, host, 0x0D01 + 5 * i), "read")
+        case.wait_idle()
+        exchange.send(64)
+        case.wait_idle()
+        case.plan(0, exchange.key, exchange.template(), exchange.offset, 64, hold=True)
+        case.rx(0, srr(host, 0, els_ox(), exchange.ox_id, exchange.key, 4))
+        case.wait_idle()
+        held.append(exchange)
+    case.answer(0, held[0].key)
+    case.wait_idle()
+    last = [Exchange(case, 1, host, free_ox(case, 1, host, 0x0D41 + i), "read") for i in (0, 1)]
+    case.wait_idle()
+    for exchange in last:
+        exchange.send(64)
+    case.wait_idle()
+    for exchange in last:
+        case.plan(1, exchange.key, exchange.template(), exchange.offset, 64, hold=True)
+    case.rx(1, srr(host, 1, els_ox(), last[0].ox_id, last[0].key, 4))
+    case.wait_idle()
+    srr_twice(case, last[1], 4, choice=2)
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.wait_cycles(200)
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.answer(1, last[1].key)
+    case.wait_idle()
+    case.rx(1, rec(host, 1, els_ox(), last[1].ox_id, last[1].key))
+    case.wait_idle()
+    for exchange in held[1:]:
+        case.answer(0, exchange.key)
+    case.answer(1, last[0].key)
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
     for port in (0, 1):
         case.read_port_registers(port)
     case.end()
@@ -1363,6 +1560,30 @@ def case_timeout():
         case.ring_read(m.PORT_BASE[p] + m.REG_PORT_STATUS)
         spare[p].send(FULL)
     case.wait_idle()
+
+    case.mark("short")
+    # Short resent frames, so that the timer runs out while frames are still to be looked up
+    cut = [Exchange(case, p, host, 0x0931 + 16 * p, "read") for p in (0, 1)]
+    case.wait_idle()
+    for p in (0, 1):
+        fill(cut[p], 4)
+        case.ring_write(m.PORT_BASE[p] + m.REG_FRAME_WORDS, 33)
+    case.wait_idle()
+    case.model.optional_resend = True
+    for p in (0, 1):
+        case.op(OP_DEADLINE, port=p, flags=cut[p].ox_id, value=8 + 400 + 16)
+    for p in (0, 1):
+        case.rx(p, srr(host, p, els_ox(), cut[p].ox_id, cut[p].key, 2400))
+        assert case.model.last_srr_kind == "window"
+    case.model.optional_resend = False
+    case.wait_idle(600)
+    for p in (0, 1):
+        case.model.slot_timeout(p, cut[p].key)
+        case.ring_write(m.PORT_BASE[p] + m.REG_FRAME_WORDS, 256)
+    case.ring_read(m.REG_SLOT_BUSY)
+    for p in (0, 1):
+        case.ring_read(m.PORT_BASE[p] + m.REG_PORT_STATUS)
+        case.clear_status(p)
 
     case.mark("refetch")
     lost = Exchange(case, 1, other_host, 0x0903, "read")
@@ -1506,6 +1727,29 @@ def case_reset_main():
     case.rx(1, command(other_host, 1, stream.ox_id, "read"))
     case.wait_idle()
     case.read_port_registers(1)
+
+    case.mark("pulse")
+    # With scan_mode set, rst_n reaches the flops directly, and a pulse between two edges must
+    # still clear every status bit. The slot times out about 100 cycles after the refetch
+    # request, so the pulse steps over the cycles around that.
+    case.op(OP_SCAN_MODE, value=1)
+    for delay in range(90, 114):
+        set_timer(case, 0, 100)
+        waiting = Exchange(case, 0, host, 0x0A21, "read")
+        case.wait_idle()
+        waiting.send(64)
+        case.wait_idle()
+        case.plan(0, waiting.key, waiting.template(), waiting.offset, 64, hold=True)
+        case.rx(0, srr(host, 0, els_ox(), waiting.ox_id, waiting.key, 4))
+        case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+        case.wait_cycles(delay)
+        case.reset_pulse()
+        case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
+    case.wait_cycles(8)
+    case.op(OP_SCAN_MODE, value=0)
+    case.wait_cycles(300)
+    case.ring_read(m.REG_GLOBAL_STATUS)
+    case.read_port_registers(0)
     case.end()
     return case
 

@@ -65,7 +65,7 @@ def main():
     for plusargs in bench["plusargs"]:
         if options.only and options.only not in plusargs:
             continue
-        name = plusargs.replace("+", " ").strip().replace(" ", ",")
+        name = ",".join(part.lstrip("+") for part in plusargs.split())
         arguments = ["+verilator+quiet"] + shlex.split(plusargs) + [f"+period_ns={period}"]
         started = time.time()
         try:
