@@ -18,10 +18,9 @@ PLACE_ROUTE_SCRIPT = $(PLACE_ROUTE_EXE) -exit -no_init -threads 8
 # Prove a layout's netlist against the RTL: $(EQUIVALENCE) FOLDER NETLIST STAGES FILES
 EQUIVALENCE = $(TOOLS_DIR)equivalence.sh
 
-# Draw global placement from the flow's seed
-export GLOBAL_PLACEMENT_ARGS += -random_seed $(OR_SEED)
-
-# Build each clock tree in clusters of at most 8 sinks, the kit's fanout limit, and bound its skew, which the
-# tree builder would otherwise spend on data paths
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+# Simulator of the scan shift and four-state reset runs: $(VARIABLE) FILE_LIST PLUSARGS. The cell models are
+# run without their specify blocks, whose zero-delay checks on the SRAM models would flag every address change.
+SIMULATOR_EXE ?= poppy
+SCAN_SHIFT_SIMULATION = $(SIMULATOR_EXE) sim --threads 4 -nospecify --top ere_scan_shift_tb -f
+RESET_X_SIMULATION = $(SIMULATOR_EXE) sim --threads 4 -nospecify --top ere_reset_x_tb -f
 endif
