@@ -8,9 +8,10 @@ JOBS ?= 4
 
 -include tools/tools.mk
 include mk/flow.mk
+include mk/checks.mk
 VERILATE ?= verilator
 
-.PHONY: test lint bench cases check-cases model signoff-bench
+.PHONY: test lint bench cases check-cases model signoff-bench signoff check-layout
 
 # Run the checks that every change must pass
 test: check-cases lint bench
@@ -39,3 +40,17 @@ model:
 # Sign-off of the sources: lock, design and bench, with mutants
 signoff-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Hold the routed layout to the floorplan and scan targets
+check-layout: $(FLOW_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
+
+# Build the block to GDS, then run the whole sign-off and the project's own checks of the layout. Every
+# check runs even when an earlier one fails, and the target fails if any did.
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
+	for check in scan-shift reset-x check-spares check-layout; do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -458,8 +458,8 @@ def scan_loads(design, net, drivers, chain):
             master = design["components"][inst]["master"]
             if pin == "SCD":
                 shift.append((inst, inverted))
-            elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
-                output = "X" if master.startswith("sg13g2_buf") else "Y"
+            elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate\w*)_", master):
+                output = "Y" if master.startswith("sg13g2_inv") else "X"
                 next_net = design["instance_pins"][inst].get(output)
                 if next_net and next_net not in seen:
                     seen.add(next_net)

@@ -1,0 +1,34 @@
+# Scan, reset and spare checks
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
+
+PYTHON ?= python3
+FLOW_BUILD ?= $(CURDIR)/build/flow
+CHECKS_BUILD ?= $(CURDIR)/build/checks
+NETLIST ?= $(FLOW_BUILD)/results/6_final.v
+DEF ?= $(FLOW_BUILD)/results/6_final.def
+
+.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test
+
+# Shift every chain of the netlist and compare each length with the flops on the chain
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work $(CHECKS_BUILD)/scan_shift \
+	    --simulator "$(SCAN_SHIFT_SIMULATION)"
+
+# Run the RTL from unknown state through each reset, and check that no control output is unknown
+reset-x-rtl:
+	$(PYTHON) scripts/reset_x.py --work $(CHECKS_BUILD)/reset_x_rtl --simulator "$(RESET_X_SIMULATION)"
+
+# Repeat it on the netlist, which sees the unknown conditions that RTL reads as false
+reset-x: reset-x-rtl
+	$(PYTHON) scripts/reset_x.py --netlist $(NETLIST) --work $(CHECKS_BUILD)/reset_x_netlist \
+	    --simulator "$(RESET_X_SIMULATION)"
+
+# Count the spare cells and check their share, reach, clocks and chains
+check-spares:
+	$(PYTHON) scripts/check_spares.py --def $(DEF)
+
+# Show that each of these checks fails on a wrong netlist, RTL or DEF
+layout-checks-test:
+	$(PYTHON) scripts/layout_checks_test.py --netlist $(NETLIST) --def $(DEF) --work $(CHECKS_BUILD)/layout_checks_test \
+	    --scan-simulator "$(SCAN_SHIFT_SIMULATION)" --reset-simulator "$(RESET_X_SIMULATION)"
