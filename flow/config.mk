@@ -3,6 +3,7 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR := $(PROJECT_ROOT)/flow
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/tools/layout.mk
 
 # Design
 export DESIGN_NAME = shorelark_ere

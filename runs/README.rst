@@ -90,3 +90,23 @@ Area is the cell and macro area.
      - not run
      - 2,882,474
      - place_capture.rst
+   * - cts-1
+     - 513d56a
+     - clock trees, skew bound 0.15 ns
+     - not recorded
+     -
+     - not recorded
+     -
+     -
+     -
+     - layout_first_pass.rst (48 levels, 3.6 ns latency, not kept)
+   * - layout-1
+     - 513d56a
+     - GDS, sign-off of timing, layout, logic and decks
+     - +0.426
+     - 0
+     - -0.008 (fast corner, 2 endpoints)
+     - 432 tracks on 301 edges (first global route)
+     - 0 (router and kit's main rules)
+     - 2,958,679 (cells 1,985,547)
+     - layout_first_pass.rst
