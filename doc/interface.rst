@@ -583,9 +583,11 @@ Refetch
      - 4
      - Tag of this request.
 
-The DMA drops what it has queued for the exchange and resends from the offset
-(or the response, for status), with ``dma_tx_retx`` and the request's tag on the
-first frame. From the request on, the engine discards frames of the exchange
+The DMA must answer every refetch request that it takes with exactly one
+marked frame, even when the exchange has ended or the data is gone, because
+the request's tag stays busy until that frame arrives. It drops what it has
+queued for the exchange and resends from the offset (or the response, for
+status), with ``dma_tx_retx`` and the request's tag on the first frame. From the request on, the engine discards frames of the exchange
 that arrive on ``dma_tx`` until a marked frame with the newest tag of that
 exchange arrives. A marked frame with any other tag, or of an exchange that
 waits for no refetch, is discarded. A discarded frame is taken from ``dma_tx``

@@ -5,7 +5,8 @@ const
   GENERATIONS: 2;
   VERSIONS: 2;
   SLOTS: 2;
-  HISTORY: 3;
+  BYPASS: 2;
+  SRR_C0: 2;
   LATEST_SRR_C0: 3;
   SLOT_RUN: false;
 
@@ -16,11 +17,14 @@ const
   EARLY_READ: 3;
   SHARED_LAST_SLOT: 4;
   RESERVATION_LAG: 5;
+  NO_SRR_FLAG: 6;
+  STUCK_SRR_FLAG: 7;
 
 type
   port_t: 0..1;
   index_t: scalarset(INDEXES);
-  gen_t: 0..GENERATIONS-1;
+  gen_t: scalarset(GENERATIONS);
+  version_t: scalarset(VERSIONS);
   slot_t: 0..SLOTS-1;
   age_t: 0..LATEST_SRR_C0;
   since_t: 0..4;
@@ -34,7 +38,7 @@ type
   end;
 
   high_t: record
-    count: 0..VERSIONS-1;
+    count: version_t;
   end;
 
   context_t: record
@@ -67,7 +71,10 @@ type
     written: boolean;
   end;
 
-  rx_phase_t: enum { RX_IDLE, SRR_FLAG, SRR_LAST, SRR_PRESENT, FRAME_LAST, FRAME_PRESENT };
+  rx_phase_t: enum {
+    RX_IDLE, SRR_FLAG, SRR_LAST, SRR_PRESENT, BAD_SRR_FLAG, BAD_SRR_LAST,
+    FRAME_LAST, FRAME_PRESENT
+  };
 
   grant_t: record
     valid: boolean;
@@ -82,7 +89,7 @@ type
     c1: stage_t;
     c2: stage_t;
     c3: stage_t;
-    history: array[0..HISTORY-1] of result_t;
+    bypass: array[0..BYPASS-1] of result_t;
     rx_phase: rx_phase_t;
     rx_pending: request_t;
     rx_since: since_t;
@@ -135,18 +142,23 @@ end;
 
 function srr_flag(var o: port_state_t): boolean;
 begin
+  if FAULT = NO_SRR_FLAG then
+    return o.rx_request.valid & o.rx_request.request.op = OP_SRR;
+  end;
   return o.rx_phase = SRR_FLAG
        | o.rx_phase = SRR_LAST
        | o.rx_phase = SRR_PRESENT
+       | o.rx_phase = BAD_SRR_FLAG
+       | o.rx_phase = BAD_SRR_LAST
        | (o.rx_request.valid & o.rx_request.request.op = OP_SRR);
 end;
 
-function unwritten(var o: port_state_t): 0..HISTORY;
-var n: 0..HISTORY;
+function unwritten(var o: port_state_t): 0..BYPASS;
+var n: 0..BYPASS;
 begin
   n := 0;
-  for i: 0..HISTORY-1 do
-    if o.history[i].valid & !o.history[i].written then
+  for i: 0..BYPASS-1 do
+    if o.bypass[i].valid & !o.bypass[i].written then
       n := n + 1;
     end;
   end;
@@ -194,32 +206,53 @@ end;
 function select_context(var o: port_state_t): context_t;
 var found: boolean;
     value: context_t;
-    first: 0..1;
-    last: 0..1;
+    first: 0..BYPASS-1;
+    last: 0..BYPASS-1;
     step: -1..1;
 begin
   found := false;
   value := o.c3.data;
   first := 0;
-  last := 1;
+  last := BYPASS-1;
   step := 1;
   if FAULT = OLDEST_WINS then
-    first := 1;
+    first := BYPASS-1;
     last := 0;
     step := -1;
   end;
   for i := first to last by step do
-    if !found & o.history[i].valid & o.history[i].index = o.c3.request.index then
+    if !found & o.bypass[i].valid & o.bypass[i].index = o.c3.request.index then
       if FAULT != KEY_BEFORE_SELECT | o.c3.request.op = OP_OPEN then
         found := true;
-        value := o.history[i].value;
-      elsif o.history[i].value.low.gen = o.c3.request.gen then
+        value := o.bypass[i].value;
+      elsif o.bypass[i].value.low.gen = o.c3.request.gen then
         found := true;
-        value := o.history[i].value;
+        value := o.bypass[i].value;
       end;
     end;
   end;
   return value;
+end;
+
+-- With two of each, the next generation or version is the other one.
+function next_gen(g: gen_t): gen_t;
+begin
+  for h: gen_t do
+    if h != g then
+      return h;
+    end;
+  end;
+  return g;
+end;
+
+function next_version(v: version_t): version_t;
+begin
+  for w: version_t do
+    if w != v then
+      return w;
+    end;
+  end;
+  return v;
 end;
 
 function key_hit(c: context_t; r: request_t): boolean;
@@ -233,8 +266,9 @@ end;
 -- Environment of port 0
 
 -- Commands, confirmations and SRRs come from the receive path, whose
--- frames end at least 4 cycles apart, and 6 for an SRR, which is flagged
--- two words before its end.
+-- frames end at least 4 cycles apart, and 6 for an SRR. The classifier
+-- flags an SRR from the cycle after its first payload word, which is the
+-- cycle before its last word.
 ruleset i: index_t do
 rule "receive a command"
   !SLOT_RUN & port.rx_phase = RX_IDLE & port.rx_since >= 3
@@ -273,9 +307,19 @@ begin
 end;
 end;
 
+-- A flagged SRR whose last word carries err, or that is cut short, asks
+-- for no decision.
+rule "receive an SRR that ends bad"
+  !SLOT_RUN & port.rx_phase = RX_IDLE & port.rx_since >= 4
+==>
+begin
+  port.rx_phase := BAD_SRR_FLAG;
+end;
+
 -- Environment of the recovery controller
 
--- The SRRs of one port reach C2 at least 6 cycles apart.
+-- The SRRs of one port reach C2 at least 5 cycles apart, one cycle closer
+-- than SRR frames can come.
 ruleset p: port_t do
 rule "SRR reaches C2"
   SLOT_RUN & !peer[p].srr_c2 & peer[p].since >= 4
@@ -298,7 +342,7 @@ end;
 
 -- Pipeline of port 0
 
-procedure step_pipeline(send: boolean; i: index_t; g: gen_t);
+procedure step_pipeline();
 var
   old: port_state_t;
   r: request_t;
@@ -308,7 +352,7 @@ var
   hit: boolean;
   rx_go: boolean;
   tx_go: boolean;
-  oldest: -1..HISTORY-1;
+  oldest: -1..BYPASS-1;
 begin
   old := port;
   rx_go := rx_taken(old);
@@ -327,17 +371,17 @@ begin
     next := selected;
     switch r.op
     case OP_OPEN:
-      if !selected.low.open then
-        next.low.gen := (selected.low.gen + 1) % GENERATIONS;
+      -- An exchange under recovery counts as open.
+      if !selected.low.open & !selected.low.rewinding then
+        next.low.gen := next_gen(selected.low.gen);
         next.low.open := true;
-        next.low.rewinding := false;
-        next.high.count := 0;
+        next.high.count := next_version(selected.high.count);
         writes := true;
       end;
     case OP_UPDATE:
       if hit & selected.low.open then
         next.low.rewinding := false;
-        next.high.count := (selected.high.count + 1) % VERSIONS;
+        next.high.count := next_version(selected.high.count);
         writes := true;
       end;
     case OP_CLOSE:
@@ -356,18 +400,19 @@ begin
     end;
   end;
 
-  -- Issue into C0, else write back the oldest result
+  -- Issue into C1, else write back the oldest result
   if rx_go | tx_go then
     if rx_go then
       r := old.rx_request.request;
-      if r.op = OP_SRR then
-        assert r.age + 5 <= 8 "an SRR misses its rewind command bound";
+      if r.op = OP_SRR & r.age > SRR_C0 then
+        error "an SRR misses its C0 cycle";
       end;
       clear_latch(port.rx_request);
     else
       r := old.tx_request.request;
       clear_latch(port.tx_request);
     end;
+    undefine r.age;
     port.c1.valid := true;
     port.c1.request := r;
     port.c1.data.low := old.low[r.index];
@@ -375,15 +420,15 @@ begin
   else
     clear_stage(port.c1);
     oldest := -1;
-    for i: 0..HISTORY-1 do
-      if old.history[i].valid & !old.history[i].written then
+    for i: 0..BYPASS-1 do
+      if old.bypass[i].valid & !old.bypass[i].written then
         oldest := i;
       end;
     end;
     if oldest >= 0 then
-      port.low[old.history[oldest].index] := old.history[oldest].value.low;
-      port.high[old.history[oldest].index] := old.history[oldest].value.high;
-      port.history[oldest].written := true;
+      port.low[old.bypass[oldest].index] := old.bypass[oldest].value.low;
+      port.high[old.bypass[oldest].index] := old.bypass[oldest].value.high;
+      port.bypass[oldest].written := true;
     end;
   end;
 
@@ -391,24 +436,18 @@ begin
   port.c2 := old.c1;
   port.c3 := old.c2;
 
-  -- Push the new result
+  -- Push the new result, which replaces the older entry
   if writes then
-    if port.history[HISTORY-1].valid & !port.history[HISTORY-1].written then
-      error "an unwritten result leaves the write-back queue";
+    if port.bypass[BYPASS-1].valid & !port.bypass[BYPASS-1].written then
+      error "an unwritten result leaves the bypass";
     end;
-    for i := HISTORY-1 to 1 by -1 do
-      port.history[i] := port.history[i-1];
+    for i := BYPASS-1 to 1 by -1 do
+      port.bypass[i] := port.bypass[i-1];
     end;
-    port.history[0].valid := true;
-    port.history[0].index := old.c3.request.index;
-    port.history[0].value := next;
-    port.history[0].written := false;
-  end;
-
-  -- Forget a written result that the bypass no longer holds
-  if port.history[HISTORY-1].valid & port.history[HISTORY-1].written then
-    undefine port.history[HISTORY-1];
-    port.history[HISTORY-1].valid := false;
+    port.bypass[0].valid := true;
+    port.bypass[0].index := old.c3.request.index;
+    port.bypass[0].value := next;
+    port.bypass[0].written := false;
   end;
 
   -- Age a waiting SRR
@@ -429,8 +468,15 @@ begin
     port.rx_phase := SRR_LAST;
   case SRR_LAST:
     port.rx_since := 0;
-    port.rx_pending.age := 0;
+    port.rx_pending.age := 1;
     port.rx_phase := SRR_PRESENT;
+  case BAD_SRR_FLAG:
+    port.rx_phase := BAD_SRR_LAST;
+  case BAD_SRR_LAST:
+    if FAULT != STUCK_SRR_FLAG then
+      port.rx_since := 0;
+      port.rx_phase := RX_IDLE;
+    end;
   case FRAME_LAST:
     port.rx_since := 0;
     port.rx_phase := FRAME_PRESENT;
@@ -439,7 +485,7 @@ begin
       port.rx_since := port.rx_since + 1;
     end;
     if old.rx_phase = SRR_PRESENT then
-      if port.rx_pending.age + 1 = LATEST_SRR_C0 then
+      if port.rx_pending.age = LATEST_SRR_C0 then
         error "an SRR misses its rewind command bound";
       end;
       port.rx_pending.age := port.rx_pending.age + 1;
@@ -447,23 +493,10 @@ begin
     if !port.rx_request.valid then
       port.rx_request.valid := true;
       port.rx_request.request := port.rx_pending;
-      if old.rx_phase = SRR_PRESENT then
-        port.rx_request.request.age := port.rx_pending.age + 1;
-      end;
       undefine port.rx_pending;
       port.rx_phase := RX_IDLE;
     end;
   end;
-
-  -- Present the next transmit request, which may come in every cycle
-  if send then
-    port.tx_request.valid := true;
-    undefine port.tx_request.request;
-    port.tx_request.request.op := OP_UPDATE;
-    port.tx_request.request.index := i;
-    port.tx_request.request.gen := g;
-  end;
-
 end;
 
 -- Recovery controller
@@ -567,40 +600,52 @@ end;
 -- The pipeline run has a slot reserved in every cycle, because an SRR
 -- without one writes nothing, as a miss does. The slot run checks the
 -- reservation.
--- A transmit request advances an exchange and ends its recovery, as the
--- last frame resent from the window does.
-ruleset send: boolean; i: index_t; g: gen_t do
 rule "clock"
-  (SLOT_RUN -> !send)
-  & (!send | !port.tx_request.valid | tx_taken(port))
+  true
 ==>
 begin
   if SLOT_RUN then
     step_slots();
   else
-    step_pipeline(send, i, g);
+    step_pipeline();
   end;
+end;
+
+-- A transmit request may come in every cycle. It advances an exchange and
+-- ends its recovery, as the last frame resent from the window does.
+ruleset i: index_t; g: gen_t do
+rule "clock and present a transmit request"
+  !SLOT_RUN & (!port.tx_request.valid | tx_taken(port))
+==>
+begin
+  step_pipeline();
+  port.tx_request.valid := true;
+  undefine port.tx_request.request;
+  port.tx_request.request.op := OP_UPDATE;
+  port.tx_request.request.index := i;
+  port.tx_request.request.gen := g;
 end;
 end;
 
 -- Start after initialization
 
+ruleset g: gen_t; v: version_t do
 startstate
 begin
   for i: index_t do
-    port.low[i].gen := 0;
+    port.low[i].gen := g;
     port.low[i].open := false;
     port.low[i].rewinding := false;
-    port.high[i].count := 0;
+    port.high[i].count := v;
     port.reference[i].low := port.low[i];
     port.reference[i].high := port.high[i];
   end;
   clear_stage(port.c1);
   clear_stage(port.c2);
   clear_stage(port.c3);
-  for i: 0..HISTORY-1 do
-    undefine port.history[i];
-    port.history[i].valid := false;
+  for i: 0..BYPASS-1 do
+    undefine port.bypass[i];
+    port.bypass[i].valid := false;
   end;
   port.rx_phase := RX_IDLE;
   undefine port.rx_pending;
@@ -621,13 +666,17 @@ begin
   end;
   parity := 0;
 end;
+end;
 
 -- Properties checked in every state
 
 invariant "macros and reference agree once written"
   forall i: index_t do
-    (forall h: 0..HISTORY-1 do
-       !(port.history[h].valid & port.history[h].index = i & !port.history[h].written)
+    (forall b: 0..BYPASS-1 do
+       !(port.bypass[b].valid & port.bypass[b].index = i & !port.bypass[b].written)
      end)
     -> (port.low[i] = port.reference[i].low & port.high[i] = port.reference[i].high)
   end;
+
+liveness "every transmit request is taken"
+  !port.tx_request.valid;

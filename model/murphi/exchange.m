@@ -7,6 +7,7 @@ const
   TAGS: 2;
   SLOTS: 1;
   LINK_DEPTH: 3;
+  LINK_SIZE: LINK_DEPTH + 2*EXCHANGES;
   DMA_DEPTH: 2;
   BUILT_DEPTH: 2;
   LOSSES: 2;
@@ -14,22 +15,23 @@ const
   TRIES: 5;
   RESPIN: false;
   HOST_RETRIES: false;
+  DATA_AFTER_RSP: false;
 
   -- fault switches, 0 is the design
   FAULT: 0;
   NO_TAG_CHECK: 1;
   TIMEOUT_CLEARS_WAIT: 2;
   STOP_KEEPS_OFFSET: 3;
-  NO_DATA_SRR_AFTER_RSP: 4;
-  INITIATIVE_IN_READ_ONLY: 5;
-  DMA_DROPS_ANSWER: 6;
+  INITIATIVE_IN_READ_ONLY: 4;
+  DMA_DROPS_ANSWER: 5;
+  XFER_KEEPS_SLOT: 6;
 
 type
   exchange_t: scalarset(EXCHANGES);
   offset_t: 0..LENGTH;
   data_offset_t: 0..LENGTH-1;
   tag_t: 0..TAGS-1;
-  seq_t: 0..TRIES+TIMEOUTS;
+  seq_t: 0..2*TRIES+TIMEOUTS;
   tries_t: 0..TRIES;
   position_t: 0..WINDOW-1;
 
@@ -62,8 +64,8 @@ type
   end;
 
   link_t: record
-    count: 0..LINK_DEPTH;
-    frame: array[0..LINK_DEPTH-1] of frame_t;
+    count: 0..LINK_SIZE;
+    frame: array[0..LINK_SIZE-1] of frame_t;
   end;
 
   dma_queue_t: record
@@ -130,7 +132,9 @@ type
     started: boolean;
     done: boolean;
     aborted: boolean;
+    gave_up: boolean;
     held: boolean;
+    after_response: boolean;
     asked: boolean;
     kind: kind_t;
     received: array[data_offset_t] of boolean;
@@ -145,7 +149,6 @@ type
     progress: boolean;
     gap: boolean;
     srr_iu: iu_t;
-    srr_offset: offset_t;
     tries: tries_t;
   end;
 
@@ -169,19 +172,19 @@ var
 
 procedure push_link(var l: link_t; f: frame_t);
 begin
-  assert l.count < LINK_DEPTH "link queue overflow";
+  assert l.count < LINK_SIZE "link queue overflow";
   l.frame[l.count] := f;
   l.count := l.count + 1;
 end;
 
-procedure drop_link(var l: link_t; i: 0..LINK_DEPTH-1);
+procedure drop_link(var l: link_t; i: 0..LINK_SIZE-1);
 begin
-  for j := 0 to LINK_DEPTH-2 do
+  for j := 0 to LINK_SIZE-2 do
     if j >= i then
       l.frame[j] := l.frame[j+1];
     end;
   end;
-  undefine l.frame[LINK_DEPTH-1];
+  undefine l.frame[LINK_SIZE-1];
   l.count := l.count - 1;
 end;
 
@@ -221,7 +224,7 @@ end;
 
 function link_holds(l: link_t; x: exchange_t): boolean;
 begin
-  for i := 0 to LINK_DEPTH-1 do
+  for i := 0 to LINK_SIZE-1 do
     if i < l.count then
       if l.frame[i].exchange = x then
         return true;
@@ -334,7 +337,6 @@ begin
   host[x].gap := false;
   host[x].owner := false;
   host[x].srr_iu := iu;
-  host[x].srr_offset := offset;
   host[x].tries := host[x].tries - 1;
 end;
 
@@ -362,9 +364,12 @@ begin
   end;
 end;
 
+-- The host takes every frame that reaches it, whether or not its link to
+-- the drive has room. A reply may use the room that the host keeps free
+-- there, two frames for each exchange.
 ruleset x: exchange_t do
 rule "host receives"
-  link_tx.count > 0 & link_tx.frame[0].exchange = x & link_rx.count < LINK_DEPTH
+  link_tx.count > 0 & link_tx.frame[0].exchange = x
 ==>
 var f: frame_t;
 begin
@@ -420,6 +425,8 @@ begin
     end;
     host[x].response := true;
     host[x].conf := f.conf;
+    host[x].held := f.conf;
+    host[x].after_response := true;
     if host[x].kind = READ & first_missing(x) < LENGTH & host[x].pending != P_SRR then
       host[x].gap := true;
     end;
@@ -430,6 +437,11 @@ begin
     end;
     host[x].pending := P_NONE;
     -- Act only on an answer that is newer than the last frame received.
+    if !host[x].done & !host[x].progress
+       & (f.state = RSP_SENT | f.state = RSP_HELD | f.state = CLOSED) then
+      host[x].held := f.state = RSP_HELD;
+      host[x].after_response := true;
+    end;
     if !host[x].done & !host[x].progress & host[x].tries > 0 then
       if host[x].kind = READ & first_missing(x) < f.offset then
         send_srr(x, IU_DATA, first_missing(x));
@@ -440,7 +452,6 @@ begin
         send_srr(x, IU_XFER, f.offset);
       elsif !host[x].response
             & (f.state = RSP_SENT | f.state = RSP_HELD | f.state = CLOSED) then
-        host[x].held := f.state = RSP_HELD;
         send_srr(x, IU_STATUS, 0);
       end;
     end;
@@ -461,7 +472,9 @@ begin
       host[x].pending := P_NONE;
       if host[x].srr_iu = IU_DATA & !host[x].done then
         host[x].response := false;
+        host[x].after_response := false;
       end;
+      undefine host[x].srr_iu;
     end;
   case F_SRR_RJT:
     if host[x].pending != P_SRR & !host[x].asked then
@@ -475,6 +488,13 @@ begin
         host[x].aborted := true;
         host[x].done := true;
       end;
+      -- Data that is still missing once the response has come can only
+      -- be resent where the drive takes a data SRR after the response.
+      if host[x].srr_iu = IU_DATA & host[x].after_response & !host[x].done then
+        host[x].gave_up := true;
+        host[x].done := true;
+      end;
+      undefine host[x].srr_iu;
     end;
   else
     error "host receives a frame that only the drive receives";
@@ -484,7 +504,7 @@ end;
 
 -- Links
 
-ruleset i: 0..LINK_DEPTH-1 do
+ruleset i: 0..LINK_SIZE-1 do
 rule "lose a frame sent to the drive"
   losses < LOSSES & i < link_rx.count
 ==>
@@ -551,8 +571,8 @@ begin
           accept := true;
           start_refetch(x, IU_DATA, offset, t);
         end;
-      elsif (c.state = RSP_SENT | c.state = RSP_HELD) & offset < c.offset
-            & t >= 0 & FAULT != NO_DATA_SRR_AFTER_RSP then
+      elsif DATA_AFTER_RSP & (c.state = RSP_SENT | (RESPIN & c.state = RSP_HELD))
+            & offset < c.offset & t >= 0 then
         -- Data lost behind a response is refetched, and the response with it.
         accept := true;
         context[x].state := S_READ;
@@ -785,6 +805,7 @@ rule "host times out and sends REC"
 begin
   push_link(link_rx, reply(F_REC, x));
   host[x].pending := P_REC;
+  undefine host[x].srr_iu;
   host[x].progress := false;
 end;
 end;
@@ -814,7 +835,9 @@ begin
   x := f.exchange;
   if f.class = F_XFER then
     context[x].owner := false;
-    end_recovery(x);
+    if FAULT != XFER_KEEPS_SLOT then
+      end_recovery(x);
+    end;
   end;
   push_link(link_tx, f);
 end;
@@ -838,7 +861,10 @@ begin
   push_link(link_tx, f);
   context[x].offset := context[x].offset + 1;
   context[x].count := context[x].count + 1;
+  -- The last resent frame ends its sequence.
   if context[x].offset = rewind.finish then
+    context[x].seq := context[x].seq + 1;
+    context[x].count := 0;
     end_recovery(x);
     undefine rewind;
     rewind.active := false;
@@ -885,6 +911,7 @@ begin
   if c.refetch_wait then
     if f.marked & (f.tag = c.tag | FAULT = NO_TAG_CHECK) then
       context[x].refetch_wait := false;
+      undefine context[x].tag;
       end_recovery(x);
     else
       accept := false;
@@ -965,6 +992,7 @@ begin
   end;
   if FAULT = TIMEOUT_CLEARS_WAIT then
     context[x].refetch_wait := false;
+    undefine context[x].tag;
   end;
   end_recovery(x);
 end;
@@ -1000,7 +1028,9 @@ begin
     host[x].started := false;
     host[x].done := false;
     host[x].aborted := false;
+    host[x].gave_up := false;
     host[x].held := false;
+    host[x].after_response := false;
     host[x].asked := false;
     for o: data_offset_t do
       host[x].received[o] := false;
@@ -1037,6 +1067,9 @@ invariant "one owner of the sequence initiative"
 
 invariant "an exchange is aborted only for a held response"
   forall x: exchange_t do host[x].aborted -> (host[x].held & !RESPIN) end;
+
+invariant "lost data is given up only after a held response"
+  DATA_AFTER_RSP -> forall x: exchange_t do host[x].gave_up -> (host[x].held & !RESPIN) end;
 
 invariant "every busy tag has its answer under way"
   forall t: tag_t do
