@@ -37,19 +37,20 @@ check-cases:
 model:
 	MODEL_BUILD=$(CURDIR)/build/model model/murphi/run_models.sh
 
-# Sign-off of the sources: lock, design and bench, with mutants
+# Sign-off of the sources: lock, design, bench, coverage and mutants
 signoff-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Hold the routed layout to the floorplan and scan targets
 check-layout: $(FLOW_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
 
 # Build the block to GDS, then run the whole sign-off and the project's own checks of the layout. Every
-# check runs even when an earlier one fails, and the target fails if any did.
+# check runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: finish
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for check in scan-shift reset-x check-spares check-layout; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

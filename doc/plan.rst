@@ -244,41 +244,48 @@ Utilization is the area of every standard cell except fill and decap, over the
 core area not covered by macros, on the final routed layout. The target is 52%
 at an aspect ratio of 1.6.
 
-The outline is sized from the measured netlist. Synthesis with every register
+The outline is sized from the routed layout. Synthesis with every register
 kept gives 78,190 cells, 17,716 of them registers, in 1.44 mm2. The first
 estimate of 0.75 mm2 grown by 17% to 0.88 mm2 does not hold for this design,
 because registers take 36% of its area and the scan flop alone is 30% larger
-than the plain one. The growth is therefore taken from the placed layout of the
-same netlist, with an allowance for the clock tree and the repair after routing.
+than the plain one. The first routed layout of the frozen RTL (run signoff-1)
+measured the growth.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - Standard cells after synthesis (measured)
+   * - Standard cells after synthesis
      - 1.44 mm2
-   * - Scan flops in place of plain flops, 17,716 x 14.5 um2
-     - 0.26 mm2
-   * - Spare groups and repair at placement (measured)
-     - 0.20 mm2
-   * - Clock trees and repair after routing (estimate)
-     - 0.07 mm2
-   * - Standard cells on the routed layout
-     - 1.97 mm2
+   * - Standard cells on the routed layout, with scan flops, spares, clock
+       trees and repair (run signoff-1)
+     - 1,986,719 um2
    * - Free core area at 52%
-     - 1.97 / 0.52 = 3.79 mm2
+     - 1,986,719 / 0.52 = 3,820,613 um2
    * - Four 512x64 macros
      - 4 x 150,102 um2 = 0.60 mm2
    * - Four 256x64 macros
      - 4 x 93,180 um2 = 0.37 mm2
    * - Core
-     - 4.76 mm2
+     - 4.79 mm2
 
-At 1.6:1 this gives a core of 2,760.96 x 1,727.46 um on the row and track grid,
-inside a die of 2,781.12 x 1,750.14 um. The placed layout of run place-4
-fills 50.3% of the free core, which leaves 1.7 points for the clock tree and
-the repair after routing. The outline joins the limits at RTL freeze.
+At 1.6:1 this gives a core of 2,769.60 x 1,731.24 um on the row and track grid,
+inside a die of 2,789.76 x 1,753.92 um, which is 4,893,016 um2. Run signoff-1
+was built on a slightly smaller outline, sized from an estimate of 1.97 mm2 of
+cells, with a die of 2,781.12 x 1,750.14 um, and its cells filled 52.3% of the
+free core.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 545e026, the last change to ``rtl/``. The first
+full pass of layout and sign-off (run signoff-1, commit e1e5eab) called for no
+change to the RTL: its failures were in the constraints, the sign-off
+configuration and the routed hold repair. From here on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. The
+outline above, with a die area of 4,893,016 um2, is the one that joins the
+limits as the goal on ``die_area_um2``.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -423,11 +430,26 @@ and 0.05 ns hold uncertainty and a 5% derate on cells and nets.
 Every port is registered at the pin, so a port path is one wire and one
 register, and the port budgets leave several nanoseconds inside the block.
 
-An SRAM must not be clocked later than its capture registers. Its clock pin is
-taken off the clock net before the tree is built and joined afterwards to the
-input of the leaf buffer that drives its capture registers. The macro then
-sees the clock one buffer earlier than they do, which also adds to the hold
-margin of its address and data inputs.
+Clock trees
+-----------
+
+Each tree is built in clusters of at most eight sinks, the kit's fanout limit,
+with its skew bounded at 0.25 ns. Without the bound the tree builder spends
+skew on data paths, and with a tighter one it pads the tree with delay. The
+constraints are read again once the tree exists, so that the port budgets count
+from its mean arrival.
+
+An SRAM must not be clocked later than its capture registers, or its read path
+loses the difference. The tree builder balances the macros with the registers. After the tree a
+hook compares, by the latest arrival at the slow corner, each SRAM's clock
+with that of its earliest capture register, and moves the macro's pin up the
+tree one buffer at a time until it is at least 50 ps ahead, as far as the
+fanout limit allows. On the first routed layout every SRAM was already 82 to
+138 ps ahead (``runs/layout_first_pass.rst``).
+
+The last hold and setup misses are repaired on the routed layout, with
+extracted wires and 0.05 ns of hold margin, which covers the 12% that the
+fast corner takes off the nominal capacitance.
 
 Respin
 ------

@@ -6,8 +6,8 @@ import os
 import re
 import sys
 
-# Standard-cell area of the routed layout: 1.44 mm2 from synthesis, grown by scan flops, spares, repair and the clock tree
-PLANNED_CELL_AREA = 1_970_000.0
+# Standard-cell area of the routed layout at RTL freeze, fill, decap and taps aside (run signoff-1)
+PLANNED_CELL_AREA = 1_986_719.0
 UTILIZATION = 0.52
 ASPECT = 1.6
 
