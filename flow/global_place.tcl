@@ -61,23 +61,34 @@ proc kept_out {x y keepouts} {
     return 0
 }
 
-# Seed spare groups on a 100 um grid outside the macros
+# Seed spare groups on a 100 um grid outside the macros. A group is a strip of cells in one row, so near the
+# core's east and west edges its centre is kept half a strip inside them, where the cells will stand.
 set grid 100.0
 set reach 80.0
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
+set gate_masters {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_inv_1 sg13g2_buf_1}
+set half_strip 0.0
+foreach master [concat $gate_masters {sg13g2_tielo sg13g2_tiehi sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}] {
+    set half_strip [expr {$half_strip + [[$db findMaster $master] getWidth] / 2.0 / $dbu}]
+}
+proc strip_centre {x left right half} {
+    expr {max($left + $half, min($right - $half, $x))}
+}
 set groups {}
 for {set x [expr {$core_left + $grid / 2}]} {$x < $core_right} {set x [expr {$x + $grid}]} {
     for {set y [expr {$core_bottom + $grid / 2}]} {$y < $core_top} {set y [expr {$y + $grid}]} {
         if {![kept_out $x $y $keepouts]} {
-            lappend groups [list $x $y]
+            lappend groups [list [strip_centre $x $core_left $core_right $half_strip] $y]
         }
     }
 }
 
-# Add a group wherever a row point is still beyond reach, checking only nearby grid squares
+# Add a group wherever a row point is still beyond reach, checking only nearby grid squares. Points are
+# taken every 10 um and at each row's end, and held to 5 um less than the reach, as legalization moves a
+# group's cells by a few microns.
 proc bucket_key {x y grid} {
     list [expr {int(floor($x / $grid))}] [expr {int(floor($y / $grid))}]
 }
@@ -89,7 +100,12 @@ set added 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    for {set x [expr {[$box xMin] / double($dbu)}]} {$x <= [$box xMax] / double($dbu)} {set x [expr {$x + 10.0}]} {
+    set points {}
+    for {set x [expr {[$box xMin] / double($dbu)}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + 10.0}]} {
+        lappend points $x
+    }
+    lappend points [expr {[$box xMax] / double($dbu)}]
+    foreach x $points {
         lassign [bucket_key $x $y $grid] i j
         set covered 0
         foreach di {-1 0 1} {
@@ -108,8 +124,9 @@ foreach row [$block getRows] {
             }
         }
         if {!$covered} {
-            lappend groups [list $x $y]
-            dict lappend buckets [list $i $j] [list $x $y]
+            set centre [list [strip_centre $x $core_left $core_right $half_strip] $y]
+            lappend groups $centre
+            dict lappend buckets [list $i $j] $centre
             incr added
         }
     }
@@ -160,7 +177,6 @@ foreach group $groups {
 }
 
 # Build each group in one row: two clk flops, ten gates, and tie cells for their inputs
-set gate_masters {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_inv_1 sg13g2_buf_1}
 set clk_net [[$block findBTerm clk] getNet]
 set ring_clk_net [[$block findBTerm ring_clk] getNet]
 set row_height 3.78

@@ -110,3 +110,13 @@ Area is the cell and macro area.
      - 0 (router and kit's main rules)
      - 2,958,679 (cells 1,985,547)
      - layout_first_pass.rst
+   * - signoff-1
+     - 545e026 (flow of e1e5eab)
+     - GDS and the whole sign-off, both modes, three corners
+     - +0.426
+     - 0
+     - +0.057
+     - 432 tracks on 301 edges (first global route)
+     - 0 (router and kit's main rules)
+     - cells 1,986,719, die 4,867,335
+     - signoff_first.rst
