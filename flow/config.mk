@@ -54,7 +54,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.1
+# Aim hold at 0.05 ns on estimated wires; the repair on the extracted routed layout closes what is left
+export HOLD_SLACK_MARGIN = 0.05
+
+# Keep 15% of each capacitance and slew limit in hand: sign-off's slow corner takes 12% more capacitance than
+# the flow's estimates and extraction, and a repair buffer that met its limit by 6% broke it there
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2

@@ -1,0 +1,90 @@
+Sign-off on the frozen outline
+==============================
+
+Runs signoff-2 and signoff-3 are ``make signoff SIGNOFF_ARGS=--record`` on
+clean clones of commits 4b41b87 and 3095830, the first ones on the outline
+sized at RTL freeze (die 2,789.76 x 1,753.92 um). Each took 28 minutes on 8
+threads. The sign-off itself passed in signoff-2, and each run failed one of
+the project's checks or one electrical item, as below.
+
+Signoff-2
+---------
+
+.. code-block:: text
+
+   SIGNOFF PASS shorelark_ere: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: die_area_um2=4.893e+06 core_area_um2=4.7948e+06 cell_area_um2=1.9818e+06 power_mw=104.61
+            setup_slack_ns=0.58962 hold_slack_ns=0.058
+   FAIL  spare reach (every site within 80 um)
+           16 sites in 2 rows lie farther than 80 um from a spare group, the farthest 83.8 um at (2779.4, 1740.7)
+
+The spare groups are seeded on a 100 um grid, and groups are added where a
+point of a row is farther than 75 um from a seed. A group is a strip of about
+60 um of cells, and near the core's east edge the strip is pushed inward: the
+group seeded at x = 2,760 um had its centre at 2,732 um. The wider outline put
+that seed closer to the edge than before. The flow now measures the reach from
+the centre that the strip will have, and from each row's end. The farthest
+site is then 74.3 um from a group.
+
+Signoff-3
+---------
+
+.. code-block:: text
+
+   FAIL  electrical   capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer18203/X 315.6 fF (at most 300)
+   SIGNOFF FAIL shorelark_ere (not signed off): 27 passed; failed: electrical
+   figures: cell_area_um2=2.0126e+06 power_mw=105.75 setup_slack_ns=0.79252 hold_slack_ns=0.027092
+   FAIL  utilization   placed cells fill 52.7% of the free core, over the final 52%
+
+The repair buffer drove 282 fF by the flow's nominal extraction, under the
+limit of 300 fF, and 316 fF at sign-off's slow corner, which takes 12% more
+capacitance. Every repair of slew and capacitance now keeps 15% of the limit
+in hand, in the stages of the flow and in the repair on the routed layout.
+
+The cells grew by 31,000 um2 from signoff-2, for the same netlist and
+settings but for the spare seeds, and filled 52.7% of the free core, over the
+0.5 points that the project's check allows around 52%. Hold repair added 2,053
+delay cells in the tree and global routing stages, against 1,842 in
+signoff-2, aiming at 0.1 ns of hold slack on estimated wires. Since the repair
+on the extracted routed layout now closes the last hold misses with 0.05 ns in
+hand, the earlier stages aim at 0.05 ns too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-1
+     - signoff-2
+     - signoff-3
+   * - Die (um)
+     - 2,781.12 x 1,750.14
+     - 2,789.76 x 1,753.92
+     - 2,789.76 x 1,753.92
+   * - Standard cells (um2)
+     - 1,986,719
+     - 1,981,791
+     - 2,012,600
+   * - Share of the free core
+     - 52.3%
+     - 51.9%
+     - 52.7%
+   * - Worst setup slack (ns)
+     - +0.426
+     - +0.590
+     - +0.793
+   * - Worst hold slack (ns)
+     - +0.057
+     - +0.058
+     - +0.027
+   * - Power on test=workload (mW)
+     - 105.63
+     - 104.61
+     - 105.75
+   * - Sign-off verdict
+     - FAIL (record only)
+     - PASS
+     - FAIL (one capacitance)
+   * - Project checks
+     - pass
+     - spare reach fails
+     - utilization fails
