@@ -120,3 +120,33 @@ Area is the cell and macro area.
      - 0 (router and kit's main rules)
      - cells 1,986,719, die 4,867,335
      - signoff_first.rst
+   * - signoff-2
+     - 545e026 (flow of 4b41b87)
+     - GDS and the whole sign-off, frozen outline
+     - +0.590
+     - 0
+     - +0.058
+     - not recorded
+     - 0
+     - cells 1,981,791, die 4,893,016
+     - signoff_outline.rst (spare reach fails)
+   * - signoff-3
+     - 545e026 (flow of 3095830)
+     - GDS and the whole sign-off
+     - +0.793
+     - 0
+     - +0.027
+     - not recorded
+     - 0
+     - cells 2,012,600, die 4,893,016
+     - signoff_outline.rst (one capacitance, utilization 52.7%)
+   * - signoff-4
+     - 545e026 (flow of eec2be5)
+     - GDS and the whole sign-off, SIGNOFF PASS, project checks pass
+     - +0.805
+     - 0
+     - +0.081
+     - 403 tracks on 274 edges (first global route)
+     - 0
+     - cells 1,995,163, die 4,893,016
+     - signoff_outline.rst

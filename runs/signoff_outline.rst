@@ -88,3 +88,29 @@ hand, the earlier stages aim at 0.05 ns too.
      - pass
      - spare reach fails
      - utilization fails
+
+Signoff-4
+---------
+
+Run signoff-4 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit eec2be5, with both fixes above. It took 28 minutes, and every check
+passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS shorelark_ere: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: die_area_um2=4.893e+06 core_area_um2=4.7948e+06 cell_area_um2=1.9952e+06 wire_length_um=6.9778e+06
+            power_mw=103.81 period_ns=8.51 setup_slack_ns=0.80502 hold_slack_ns=0.080733
+   scan-shift: PASS, 8 chains, 18630 flops
+   reset-x: PASS (RTL and routed netlist)
+   PASS  spare share (at least 3%)  4550 gates and 914 flops in 455 groups, 5.15%
+   PASS  spare reach (every site within 80 um)  farthest 74.4 um
+   PASS  utilization  1995163 um2 of cells, 52.2% of the free core
+   check-floorplan: PASS
+
+Its first global route ended with 403 tracks of overflow on 274 edges, again
+at the mouths of the context channels, and detailed routing with no
+violation. The registers of the C3 decision keep 1.39 ns of setup slack. IR
+drop is 0.065% on VDD and 0.042% on VSS. The lock is N/A because the clone had
+no lock beside it; the repository's own sign-off of the sources compares it.
+The figures were written to ``runs/signoff.csv``.

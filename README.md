@@ -8,63 +8,71 @@ that context, carries out SRR by rewinding data, status or transfer-ready to the
 requested offset, and holds an FCP_RSP that asks for confirmation until FCP_CONF
 arrives. The block is built in IHP SG13G2 at 117.5 MHz with eight SRAM macros.
 
-<img src="doc/images/placement.png" width="480" alt="Placed layout">
+<img src="doc/images/layout.png" width="560" alt="Routed layout">
 
-The picture shows the placed block of run place-4 (RTL of commit 513d56a, flow of commit 7bc95ca): the
-two ports' macro columns against the north edge, window pairs above context
-pairs, and every stream pin on the south edge.
+The picture shows the routed block of run signoff-4 (commit eec2be5), with
+the supply straps and fill cells left out: the two ports' macro columns
+against the north edge, window pairs above context pairs, Metal5 wires over
+the macros, and every stream pin on the south edge.
+
+## Status
+
+The RTL is frozen at commit 545e026. Run signoff-4, `make signoff` on a clean
+clone of commit eec2be5, gave **SIGNOFF PASS** in both modes at the slow,
+typical and fast corners, and the project's own checks of the layout passed.
+The lock was compared in the repository itself (`make signoff-bench`), as the
+clone had no lock beside it. The kit's extra DRC rules and its density rules
+were not run, because the sign-off leaves them to the release run for a block
+of over 10,000 cells.
 
 ## Targets and results
 
-The figures come from the runs named beside them (see [runs/](runs/README.rst)).
-Nothing has been routed yet, so no figure below is signed off.
+Figures are from run signoff-4 unless the last column names another run (see
+[runs/](runs/README.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 8.51 ns, 0.25 ns setup uncertainty, 5% derate | worst slack +0.749 ns placed (ideal clocks, estimated wires); +0.79 ns on `clk` data paths | place-4 |
-| Placed timing goal | worst slack no worse than -0.43 ns | +0.749 ns | place-4 |
-| C3 decision margin | at least 0.6 ns at sign-off | 1.68 ns placed | place-4 |
-| Hold, fast corner | 50 ps uncertainty | not measured (needs the clock tree) | |
-| Ring clock | 40 ns | worst slack +19.8 ns placed | place-4 |
-| Throughput | a full-size frame in at most 270 cycles | 268 cycles | bench `test=workload`, commit 513d56a |
-| SRR to rewind command | within 8 cycles | held by an assertion on every SRR of every run | bench, commit 513d56a |
-| Size | about 31,000 cells (limit 62,000) | 78,190 cells, 17,716 registers, 1.44 mm2 of cells | synthesis of commit 513d56a |
-| Outline | near 1.6:1 at 52% utilization after routing | die 2,781.12 x 1,750.14 um, core 1.598:1, 50.3% at placement | place-4 |
-| Pins | streams on the south edge in the port block's order; ring, reset and scan on the west | pin sides and order pass | check-floorplan on place-4 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow; not yet routed | |
-| Static IR drop | 3% a rail | not run | |
-| Spares | at least 3% of instances, no row beyond 80 um of a group | 6,304 cells in 450 groups, 7.3% of instances (flow's count) | place-4 |
-| Equivalence | placed netlist equal to the RTL | proved in 15 s | place-4 |
-| Mutants | sign-off's bars | 25 of 30 caught (bar 26), 16 of 20 in control (bar 14) | sign-off bench run, commit 513d56a |
+| Main clock, slow corner (1.08 V, 125 C) | 8.51 ns, 0.25 ns setup uncertainty, 5% derate | worst setup slack +0.805 ns | signoff-4 |
+| Hold, all corners | 50 ps uncertainty | worst hold slack +0.081 ns | signoff-4 |
+| C3 decision margin | at least 0.6 ns at sign-off | 1.39 ns | signoff-4 |
+| Ring clock and scan shift | 40 ns | met in both modes | signoff-4 |
+| Port budgets and port skew | link 3.4 ns, DMA and refetch 4.3 ns, ring 18 ns | met; `clk` port skew 0.08 ns at the slow corner | signoff-4 |
+| Throughput | a full-size frame in at most 270 cycles | 268 cycles | bench `test=workload` |
+| SRR to rewind command | within 8 cycles | held by an assertion on every SRR of every run | bench |
+| Size | about 31,000 cells (limit 62,000) | 78,182 cells after synthesis, 17,716 registers | signoff-4 |
+| Outline | near 1.6:1 at 52% utilization | die 2,789.76 x 1,753.92 um (4,893,016 um2), core 1.600:1, 52.2% of the free core | signoff-4 |
+| Pins | streams on the south edge in the port block's order; ring, reset and scan on the west | pin sides and order pass | check-layout on signoff-4 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no signal above | signoff-4 |
+| Static IR drop | at most 3% a rail | 0.065% on VDD, 0.042% on VSS | signoff-4 |
+| Power | (for the record) | 103.8 mW on `test=workload` at the typical corner | signoff-4 |
+| DRC and LVS | clean, no waiver | clean (the kit's main rules) | signoff-4 |
+| Spares | at least 3% of instances, no row beyond 80 um of a group | 4,550 gates and 914 flops in 455 groups, 5.15% of instances; farthest site 74.4 um from a group | check-spares on signoff-4 |
+| Scan | chains stitched and shifting | 8 chains, 18,630 flops, every bit out in order | scan-shift on signoff-4 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.2% of branches | signoff-4 |
+| Mutants | sign-off's bars | 26 of 30 caught (bar 26), 19 of 20 in control logic (bar 14) | signoff-4 |
 | Respin A and B | metal-only, signed off | not started | |
 
-## What is closed and what is open
+## What is open
 
-Closed:
-
-- The specification (doc/interface.rst, doc/plan.rst) and the review table
-  (doc/design_review.rst), with the sixteen findings of two plan reviews.
-- The reference model, the RTL of every unit at full size, and the testbench,
-  whose runs all pass against the model.
-- Constraints for the functional and shift modes, and the flow through
-  detailed placement on the planned floorplan. The placed block meets the
-  8.51 ns clock at the slow corner with ideal clocks, and its netlist is proved
-  equal to the RTL.
-
-Open:
-
-- Size. The design has 78,190 cells, against about 31,000 in the
-  specification and the limit of 62,000. The breakdown by unit is in
+- Size. The design has 78,182 cells, against about 31,000 in the
+  specification and the limit of 62,000, which the sign-off's size check
+  allows 1.5 times. The breakdown by unit is in
   [runs/size_recovery_slots.rst](runs/size_recovery_slots.rst). No function
   was cut and nothing was padded.
-- Mutants. Five survivors need better tests (signoff/pending).
-- Clock trees, routing, GDS and the full sign-off have not been run. Hold,
-  IR drop, DRC, LVS, antennas and routed timing are therefore unknown.
-- The protocol models (model/murphi/) are not yet confirmed: the context
-  pipeline model ran past its five-minute limit and must be cut down.
-- The respin has not been started.
-
-The block is not signed off.
+- Four rules of the interface fail a property of the protocol models: E_STAT
+  bit 30 of a REC answer, a slot time-out during a refetch, the offset after
+  a window rewind stopped by its timer, and an SRR for data after the
+  response. They are described in [doc/models.rst](doc/models.rst), and the
+  RTL follows the interface until the specification is settled.
+- Four mutants survive, argued as equivalent or out of reach of a bench run
+  in [doc/verification.rst](doc/verification.rst).
+- The sign-off's RTL check rests 30 of its 55,718 compare points, all on the
+  transmit data of port 0, on 20,000 random cycles rather than a proof.
+- Each spare group's tie-low cell drives about 22 inputs, and placement's
+  repair splits every such net with a buffer, 450 cells in all. One tie cell
+  for the flops and one for the gates would save them.
+- The kit's extra DRC rules and density rules have not been run.
+- The metal-only respin has not been started.
 
 ## Using the repository
 
@@ -78,16 +86,20 @@ Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | Checks the committed test cases against the reference model, lints the RTL and runs every testbench run. This is the test command. |
-| `make signoff-bench` | Sign-off of the sources: lock, design, bench and mutants. |
-| `make model` | Model-checks the exchange protocol and the context pipeline (outside CI). |
+| `make signoff-bench` | Sign-off of the sources: lock, design, bench, coverage and mutants. |
+| `make model` | Model-checks the exchange protocol and the context pipeline (outside CI, about seven minutes). |
 | `make synth` | Synthesis of the RTL, with every register kept. |
 | `make place` | Floorplan, grid, scan, spares and placement. |
 | `make equivalence-place` | Proves the placed netlist equal to the RTL. |
 | `make early` | Sign-off of the constraints and taps on the placed layout. |
 | `make check-floorplan` | Holds the placed layout to the floorplan and scan targets. |
-| `make placement-image` | Draws the placed layout into doc/images/. |
+| `make cts`, `make global-route`, `make route`, `make finish` | Clock trees, routing, fill, and the GDS merged with the SRAM layouts. |
+| `make signoff` | Builds the block to GDS, then runs the whole sign-off and the project's scan shift, four-state reset, spare and floorplan checks (about 30 minutes on 8 threads). `SIGNOFF_ARGS=--record` renews runs/signoff.csv. |
+| `make placement-image`, `make layout-image`, `make congestion-image` | Draw the placed and routed layout and the congestion of the first global route into doc/images/. |
 
-`.ci/run` runs these in order on a clean checkout.
+`.ci/run` runs `make test`, the sign-off of the sources, the flow through
+placement with its equivalence, early sign-off and floorplan checks, on a clean
+checkout. `make signoff` runs outside CI.
 
 ## Documents
 
@@ -97,7 +109,9 @@ Debian package `rumur`.
   grid and timing budgets.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what
   covers each.
-- [doc/verification.rst](doc/verification.rst): the reference model and the
-  testbench.
+- [doc/verification.rst](doc/verification.rst): the reference model, the
+  testbench, coverage and mutants.
+- [doc/models.rst](doc/models.rst): the protocol models and where they depart
+  from the interface.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
