@@ -90,6 +90,13 @@ been made. The model then takes the frame in two parts, the lookup with its
 full-size count and the frame's last word, and the REC or SRR between them sees
 the context as the block does.
 
+A live FCP_DATA frame leaves with the offset of its context, which is not
+always the offset that the DMA made its payload for. After a slot time-out
+during a refetch, or after a window rewind that its timer stopped, the next
+live frame leaves at the SRR's offset with the payload of a later one. The
+model keeps the payload's own offset with such a frame, the expected record
+carries both offsets, and the frame is compared word by word with that payload.
+
 Checks without the model
 ------------------------
 
@@ -101,7 +108,8 @@ Checks without the model
    * - CRC-32 of every frame
      - ``link_tx``, and ``dma_rx`` frames received without ``err``
    * - FCP_DATA payload matches the pattern of its header's offset
-     - ``link_tx`` and ``dma_rx``
+     - ``link_tx`` and ``dma_rx``, except a frame expected with the payload of
+       another offset
    * - ``valid`` stays high with the word unchanged until the transfer
      - every output stream and refetch channel
    * - ``sof`` and ``eof`` framing, ``empty`` 0 or 4 on the last word only
@@ -176,7 +184,10 @@ Runs
        (which the context counts as full size, so the offset is older than the
        window), a resent FCP_RSP with sense data, a command for the index of
        an exchange whose refetch is under way, a late marked frame of an older
-       tag after a slot time-out, and SRRs with all 16 tags busy.
+       tag after a slot time-out, and SRRs with all 16 tags busy. Before the
+       last, the host asks for status twice before the first refetch is
+       answered, and after the time-out a third time. The DMA answers both
+       requests in order, and only the answer with the newest tag is sent.
      - 4, 5, 13
    * - ``test=rewind_hold``
      - A live frame that reaches the merge during a window rewind continues the
@@ -189,7 +200,10 @@ Runs
        frame that starts on ``dma_tx`` with an SRR of its exchange, so that
        it is looked up during the rewind, and frames of a tracked exchange
        that are not FCP (a BA_ACC, and R_CTL 0x01 with TYPE 0x01), which
-       leave unchanged.
+       leave unchanged. A REC and an SRR for transfer-ready on a write before
+       its first FCP_XFER_RDY, write data lost twice on one exchange so that
+       two SRRs for transfer-ready are accepted, and SRRs for data after an
+       FCP_RSP with and without a confirmation request.
      - 14
    * - ``test=srr_same_cycle``
      - SRRs on both ports end in the same cycle behind back-to-back receive and
@@ -200,12 +214,20 @@ Runs
        and to the first resent frame. Then receive updates and transmitted
        FCP_XFER_RDY frames of one exchange alternate at full rate, short
        frames of seven exchanges a port interleave in both directions, and
-       RECs check that no update was lost. Last, untracked frames between
-       short tracked ones while ``link_tx`` stalls at random.
+       RECs check that no update was lost. Then untracked frames between
+       short tracked ones while ``link_tx`` stalls at random. Commands reopen
+       an index while a frame with the old key arrives on ``dma_tx``, its
+       lookup stepped from four cycles before the command's to seven after.
+       Four refetches of each port time out on one prescaler tick while SRRs
+       arrive back to back, at twelve delays, so that the ends of the
+       recoveries are looked up in the cycles just before an SRR's. Last, an
+       SRR with ``err`` and one cut by ``sof`` while full-size frames stream on
+       ``dma_tx`` of the same port.
      - 2, 14
    * - ``test=slots``
-     - SRRs on both ports in the same cycle with one slot free, with two (both
-       accepted), with none, and after the slots are released. Exactly one of
+     - SRRs on both ports in the same cycle with one slot free, and one cycle
+       apart in both orders, with two (both accepted), with none, and after
+       the slots are released. Exactly one of
        the pair with one slot free is accepted. All eight slots then time out
        together, and the late answers to their refetches are discarded. Then
        port 0 holds seven slots, and the three taken last time out while the
@@ -218,10 +240,12 @@ Runs
        while a refetch waits, after which live frames flow again and the late
        answer is discarded, a window rewind in the slot that just timed out,
        which must be resent in full, and one that runs out while its window
-       rewind waits behind a stalled live frame, so that nothing is resent and
-       the offset stays at the SRR's offset. A rewind of short frames
-       (``FRAME_WORDS`` 33) whose timer runs out while frames are still to be
-       looked up.
+       rewind waits behind a stalled live frame, so that nothing is resent,
+       the offset stays at the SRR's offset and the next live frame leaves
+       there. A rewind of short frames (``FRAME_WORDS`` 33) whose timer runs
+       out while frames are still to be looked up. Last, a frame that the DMA
+       started before a refetch request and that is still on ``dma_tx`` when
+       the slot times out.
      - 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
@@ -243,6 +267,110 @@ Runs
        confirmations, ``FRAME_WORDS`` changes), with random stalls on every
        stream. The seed changes the stalls, and the steps stay the same.
      - all
+
+Protocol model counterexamples
+------------------------------
+
+Each failing copy of the two protocol models (Shorelark-ERE protocol models,
+section Broken copies) has a step that sends its stimulus and checks what would
+show the fault at the pins. The pipeline steps also rely on the assertions in
+``ere_port`` and ``ere_context``, which the bench build enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Stimulus
+     - Run and step
+   * - ``pipeline_oldest_wins``
+     - Back-to-back updates of one index, then a third request of it
+     - ``srr_same_cycle``, ``bypass``
+   * - ``pipeline_key_before_select``
+     - A command reopens an index, and a request with the old key follows
+     - ``srr_same_cycle``, ``reopen`` (a frame on ``dma_tx`` in the next
+       cycle), and ``receive``, ``reuse`` (an SRR and a REC right behind the
+       command)
+   * - ``pipeline_no_srr_flag``
+     - A live frame of the exchange queued right behind the SRR
+     - ``rewind_hold``, ``race``
+   * - ``pipeline_no_srr_flag_bound``
+     - Transmit lookups in the cycles just before an SRR's lookup, against
+       the 8-cycle bound that ``a_srr_decided`` and ``a_srr_rewind`` assert
+     - ``srr_same_cycle``, ``expiry``
+   * - ``pipeline_stuck_srr_flag``
+     - An SRR that ends bad while ``dma_tx`` streams
+     - ``srr_same_cycle``, ``bad srr``
+   * - ``slots_shared_last_slot``
+     - Both ports' SRRs in the same cycle with one slot free
+     - ``slots``, ``one free``
+   * - ``slots_reservation_lag``
+     - Both ports' SRRs one cycle apart with one slot free
+     - ``slots``, ``apart``
+   * - ``exchange_no_tag_check``
+     - A late marked frame of an older tag
+     - ``refetch``, ``old tag``
+   * - ``exchange_timeout_clears_wait``
+     - A refetch times out with a frame still on ``dma_tx``
+     - ``timeout``, ``stale``
+   * - ``exchange_stop_keeps_offset``
+     - A window rewind times out before it starts, then the next live frame
+     - ``timeout``, ``unserved``
+   * - ``exchange_initiative_in_read_only``
+     - REC and SRR for transfer-ready before the first FCP_XFER_RDY
+     - ``rewind_hold``, ``early``
+   * - ``exchange_dma_drops_answer``
+     - A second SRR for status before the first refetch is answered
+     - ``refetch``, ``status 2``
+   * - ``exchange_xfer_keeps_slot``
+     - Write data lost twice on one exchange
+     - ``rewind_hold``, ``relost``
+   * - ``exchange_gives_up``
+     - The last data frame lost before the response
+     - ``rewind_hold``, ``post rsp``
+
+In ``reopen`` the frame with the old key leaves unchanged whichever lookup
+comes first, so the step needs no choice. The ``expiry`` step starts its SRR
+trains at twelve delays, because the prescaler's phase against the SRRs cannot
+be set from the pins. The DMA model answers every refetch request, and a tag
+that ``status 2`` leaves busy makes the ``tags`` step after it fail.
+
+Where the models depart from the interface, the bench follows the interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Topic
+     - What the bench expects
+     - Run and step
+   * - REC E_STAT bit 30
+     - 0 on a write, before its first FCP_XFER_RDY and after its burst is
+       complete
+     - ``rewind_hold``, ``early``
+   * - Refetch wait when a slot times out
+     - Cleared. A frame that was still on ``dma_tx`` leaves at the SRR's
+       offset with the payload of its own offset.
+     - ``timeout``, ``stale``
+   * - Offset after a window rewind that its timer stops
+     - The SRR's offset, in the REC answer and on the next live frame, which
+       carries the payload of its own offset
+     - ``timeout``, ``unserved``
+   * - SRR for data after FCP_RSP
+     - Rejected in ``RSP_SENT``, ``RSP_HELD`` and ``CLOSED``. An SRR for status
+       in ``RSP_SENT`` still resends the response.
+     - ``rewind_hold``, ``post rsp``
+
+Two stimuli fail on the RTL as it stands and are not in the runs:
+
+* A refetch for status times out, an FCP_CMND reopens the index, and the DMA
+  then sends its marked answer with the old key. The interface (SRR, Refetch)
+  discards a marked frame of an exchange that waits for no refetch.
+  The block sends the FCP_RSP on ``link_tx`` and counts it in ``TX_FRAMES``.
+* Seven refetches of port 0 time out on one prescaler tick while SRRs arrive
+  back to back on port 0. The assertion ``a_end_room`` of the transmit
+  sequencer fails, one slot stays busy after its time-out, and the late answer
+  of its exchange is sent. The interface (SRR, Recovery slots) frees
+  every slot whose timer runs out and clears its exchange's wait. With four
+  refetches a port, as in ``expiry``, the queue does not overflow.
 
 Readings of the specification
 -----------------------------
@@ -306,7 +434,11 @@ reading below, and the runs avoid cases that depend on the others.
        port in every other cycle. The runs take the last slot with SRRs on
        both ports in the same cycle, or with two SRRs of one exchange whose
        last words are seven cycles apart, so that exactly one of them finds
-       the slot reserved.
+       the slot reserved. An SRR is decided a fixed number of cycles after its
+       last word, the same on both ports. Where the two ports' SRRs end one
+       cycle apart, the later one is always rejected, and the runs send two
+       such pairs seven cycles apart, so that the earlier SRR is accepted in
+       exactly one pair.
    * - Pace of a rewind
      - The runs hold a rewind of ``FRAME_WORDS`` 33 to a slot timer of about
        twice its words while the receive path asks for lookups at its full
@@ -330,8 +462,9 @@ The sign-off's mutant check changes one bit of the RTL at a time (an operator,
 a condition, a constant, a register or its reset) and runs all twelve runs
 against each mutant. A mutant is caught when a run fails or hangs. The last run
 of the check (``signoff run signoff/shorelark_ere.toml --only
-lock,design,bench,mutants``) caught 26 of 30 mutants over all modules, against
-a bar of 26, and 19 of 20 in control logic, against a bar of 14.
+lock,design,bench,coverage,mutants``, with the runs described above) caught 26
+of 30 mutants over all modules, against a bar of 26, and 19 of 20 in control
+logic, against a bar of 14.
 
 The table lists, by their numbers in the sign-off's mutant list, the mutants
 that only one step of the runs catches and those that no run catches.
@@ -424,8 +557,8 @@ Coverage
 The sign-off's coverage check builds the bench with Verilator's line coverage,
 runs all twelve runs and merges them, with every instance of a module counted
 as one. Its last run (``signoff run signoff/shorelark_ere.toml --only
-lock,design,bench,coverage``) covered 98.56% of the lines (2,319 of 2,353) and
-97.18% of the branches (896 of 922), against 90% for each. The table splits the
+lock,design,bench,coverage,mutants``) covered 98.56% of the lines (2,319 of
+2,353) and 97.29% of the branches (897 of 922), against 90% for each. The table splits the
 same coverage data by module. It counts source lines and branch points, with
 the constant functions of ``ere_crc32`` left out, so its line totals differ from
 the sign-off's by a few lines.
@@ -447,7 +580,7 @@ the sign-off's by a few lines.
      - 367
      - 100.0%
      - 134
-     - 97.0%
+     - 97.8%
    * - ``ere_crc32``
      - 22
      - 100.0%
@@ -516,8 +649,8 @@ after a change to the RTL or the runs.
    * - ``ere_tx_sequencer.sv:885``
      - ``FRAME_WORDS`` above 264.
      - The register file limits the value before the sequencer sees it.
-   * - ``ere_context.sv:601``, ``ere_context.sv:617``
-     - A resend or end-of-recovery lookup that misses.
+   * - ``ere_context.sv:601``
+     - A resend lookup that misses.
      - An exchange keeps its context while it holds a slot, because its index
        counts as open.
    * - ``ere_context.sv:579``

@@ -103,7 +103,7 @@ class Frame:
                  seq_id=0, df_ctl=0, seq_cnt=0, ox_id=0, rx_id=UNASSIGNED,
                  param=0, payload=None, pattern_bytes=None, err=False,
                  retx=False, tag=0, raw_words=None, raw_empty=0, raw_open=False,
-                 raw_no_sof=False):
+                 raw_no_sof=False, data_offset=None):
         self.r_ctl = r_ctl
         self.d_id = d_id
         self.cs_ctl = cs_ctl
@@ -125,6 +125,7 @@ class Frame:
         self.raw_empty = raw_empty
         self.raw_open = raw_open
         self.raw_no_sof = raw_no_sof
+        self.data_offset = data_offset
 
     def copy(self):
         return copy.deepcopy(self)
@@ -132,6 +133,11 @@ class Frame:
     @property
     def pattern(self):
         return self.pattern_bytes is not None
+
+    @property
+    def pattern_offset(self):
+        """Offset that the payload pattern starts at, which a regenerated header may not show."""
+        return self.param if self.data_offset is None else self.data_offset
 
     @property
     def length(self):
@@ -147,7 +153,7 @@ class Frame:
         if not self.pattern:
             return list(self.payload)
         host = self.pattern_host(towards_host)
-        return [pattern_field(host, self.ox_id, self.param + 4 * i)
+        return [pattern_field(host, self.ox_id, self.pattern_offset + 4 * i)
                 for i in range(self.pattern_bytes // 4)]
 
     def header_words(self):
@@ -709,6 +715,7 @@ class Engine:
         masks = None
         applies = not frame.err or keep_on_err
         if context is not None and frame_class == CLASS_DATA and context.state == READ:
+            out.data_offset = frame.pattern_offset
             out.seq_id = context.seq_id
             out.seq_cnt = context.seq_cnt
             out.param = context.offset

@@ -27,7 +27,7 @@ OP_RESET_RING = 12
 OP_RING_ABORT = 13
 OP_MARK = 14
 OP_END = 15
-OP_SAME_CYCLE = 16
+OP_EOF_SPACING = 16
 OP_LATENCY = 17
 OP_MEASURE = 18
 OP_FIGURE = 19
@@ -152,9 +152,13 @@ class Case:
         crc = frame.crc(output.towards_host)
         if output.stream == "dma_rx" and frame.err:
             crc ^= m.MASK32
+        # A regenerated header can carry another offset than the one its payload was made for
+        moved = frame.pattern and frame.pattern_offset != frame.param
         words.extend(frame.header_words())
         words.extend(output.masks)
-        words.append((crc << 32) | (1 if frame.pattern else 0))
+        words.append((crc << 32) | (int(moved) << 1) | (1 if frame.pattern else 0))
+        if moved:
+            words.append(frame.pattern_offset)
         if not frame.pattern:
             words.extend(payload_words(frame.payload))
         self.expected.extend(words)
@@ -342,8 +346,9 @@ class Case:
         self.op(OP_DMA_ANSWER, port=port, flags=key, value=which)
         self.model_answer(port, key, which)
 
-    def same_cycle(self):
-        self.op(OP_SAME_CYCLE)
+    def eof_spacing(self, spacing=0):
+        """Check that the last SRRs of the two ports ended spacing cycles apart, port 1 later."""
+        self.op(OP_EOF_SPACING, value=spacing)
 
     def latency(self, port):
         self.op(OP_LATENCY, port=port)
@@ -1027,6 +1032,37 @@ def case_refetch():
     case.read_port_registers(0)
     case.clear_status(0)
 
+    case.mark("status 2")
+    # The host asks for status again before the first refetch is answered. The second SRR finds
+    # the slot still held and is rejected. After the time-out a third is accepted, the DMA answers
+    # both requests in order, and only the answer with the newest tag is sent.
+    again = Exchange(case, 0, host, free_ox(case, 0, host, 0x0406), "none")
+    case.wait_idle()
+    reply = response(host, 0, again.ox_id, again.key, sense=True)
+    case.tx(0, reply)
+    case.wait_idle()
+    case.plan(0, again.key, again.template(), 0, FULL, hold=True, response=reply)
+    set_timer(case, 0, 300)
+    case.rx(0, srr(host, 0, els_ox(), again.ox_id, again.key, 0, 0x07))
+    case.wait_idle()
+    case.rx(0, srr(host, 0, els_ox(), again.ox_id, again.key, 0, 0x07))
+    assert case.model.last_srr_kind is None
+    case.wait_idle()
+    case.wait_cycles(600)
+    case.model.slot_timeout(0, again.key)
+    set_timer(case, 0x03FF, 0x1000)
+    case.rx(0, srr(host, 0, els_ox(), again.ox_id, again.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    case.wait_idle()
+    case.answer(0, again.key, which=1)
+    case.wait_idle()
+    case.answer(0, again.key, which=0)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), again.ox_id, again.key))
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
+
     case.mark("tags")
     set_timer(case, 0, 300)
     waiting = []
@@ -1209,6 +1245,85 @@ def case_rewind_hold():
     late_err(case, 1, failed)
     case.rx(1, rec(host, 1, els_ox(), quiet.ox_id, quiet.key))
     case.wait_idle()
+
+    case.mark("early")
+    # Before the first FCP_XFER_RDY of a write, a REC reports that the drive does not hold the
+    # initiative, and an SRR for transfer-ready finds no burst to ask for again
+    early = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0608), "write")
+    case.wait_idle()
+    case.rx(0, rec(other_host, 0, els_ox(), early.ox_id, early.key))
+    case.rx(0, srr(other_host, 0, els_ox(), early.ox_id, early.key, 0, 0x05))
+    assert case.model.last_srr_kind is None
+    case.wait_idle()
+    case.tx(0, transfer_ready(other_host, 0, early.ox_id, early.key, 0, 4096))
+    case.wait_idle()
+    case.rx(0, rec(other_host, 0, els_ox(), early.ox_id, early.key))
+    case.rx(0, srr(other_host, 0, els_ox(), early.ox_id, early.key, 0, 0x05))
+    assert case.model.last_srr_kind == "xfer_rdy"
+    case.wait_idle()
+    early.receive(2048)
+    early.receive(2048)
+    case.wait_idle()
+    case.rx(0, rec(other_host, 0, els_ox(), early.ox_id, early.key))
+    case.wait_idle()
+
+    case.mark("relost")
+    # Write data is lost twice, so the host asks for transfer-ready twice on one exchange. The
+    # first recovery ends when its FCP_XFER_RDY leaves, so the second SRR is accepted too.
+    relost = Exchange(case, 1, host, free_ox(case, 1, host, 0x0609), "write")
+    case.wait_idle()
+    case.tx(1, transfer_ready(host, 1, relost.ox_id, relost.key, 0, 8192))
+    case.wait_idle()
+    for lost in (2048, 4096):
+        relost.receive(2048)
+        relost.offset += 2048
+        relost.receive(2048)
+        case.wait_idle()
+        case.rx(1, srr(host, 1, els_ox(), relost.ox_id, relost.key, lost, 0x05))
+        assert case.model.last_srr_kind == "xfer_rdy"
+        case.wait_idle()
+        relost.offset = lost
+    relost.receive(2048)
+    relost.receive(2048)
+    case.wait_idle()
+    case.rx(1, rec(host, 1, els_ox(), relost.ox_id, relost.key))
+    case.wait_idle()
+    case.tx(1, response(host, 1, relost.ox_id, relost.key))
+    case.wait_idle()
+    case.read_port_registers(1)
+    case.clear_status(1)
+
+    case.mark("post rsp")
+    # The last data frame of a read is lost just before its response. An SRR for data is then
+    # rejected, with or without a confirmation request, and only the response can be resent.
+    ended = Exchange(case, 0, host, free_ox(case, 0, host, 0x0614), "read")
+    confirmed = Exchange(case, 1, other_host, free_ox(case, 1, other_host, 0x0615), "read")
+    case.wait_idle()
+    for exchange in (ended, confirmed):
+        fill(exchange, 3)
+    case.wait_idle()
+    reply = response(host, 0, ended.ox_id, ended.key)
+    case.tx(0, reply)
+    case.tx(1, response(other_host, 1, confirmed.ox_id, confirmed.key, confirm=True))
+    case.wait_idle()
+    for exchange in (ended, confirmed):
+        case.rx(exchange.port, srr(exchange.host, exchange.port, els_ox(), exchange.ox_id,
+                                   exchange.key, 2 * FULL))
+        assert case.model.last_srr_kind is None
+    case.wait_idle()
+    case.plan(0, ended.key, ended.template(), ended.offset, FULL, response=reply)
+    case.rx(0, srr(host, 0, els_ox(), ended.ox_id, ended.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    case.rx(1, confirm(other_host, 1, confirmed.ox_id, confirmed.key))
+    case.wait_idle()
+    for exchange in (ended, confirmed):
+        case.rx(exchange.port, srr(exchange.host, exchange.port, els_ox(), exchange.ox_id,
+                                   exchange.key, 2 * FULL))
+        case.rx(exchange.port, rec(exchange.host, exchange.port, els_ox(), exchange.ox_id,
+                                   exchange.key))
+    case.wait_idle()
+    for port in (0, 1):
+        case.read_port_registers(port)
     case.end()
     return case
 
@@ -1256,7 +1371,7 @@ def case_srr_same_cycle():
     for p in (0, 1):
         rewound[p].send(FULL, after_built=True)
     case.wait_idle()
-    case.same_cycle()
+    case.eof_spacing()
     for p in (0, 1):
         case.rx(p, rec(host, p, els_ox(), rewound[p].ox_id, rewound[p].key))
     case.wait_idle()
@@ -1315,10 +1430,102 @@ def case_srr_same_cycle():
         case.set_ready(p, STREAM_LINK_TX, READY_ALWAYS)
         case.rx(p, rec(HOSTS[2], p, els_ox(), exchange.ox_id, exchange.key))
     case.wait_idle()
+
+    case.mark("reopen")
+    # A command reopens an index while a frame with the old key follows on dma_tx. The gap steps
+    # the frame's lookup from before the command's to several cycles after it. Either order
+    # sends the frame unchanged and leaves the new exchange open.
+    for gap in range(12):
+        p = gap % 2
+        old = Exchange(case, p, HOSTS[0], free_ox(case, p, HOSTS[0], 0x07A1 + 2 * gap), "read")
+        case.wait_idle()
+        old.send(64)
+        case.tx(p, response(HOSTS[0], p, old.ox_id, old.key))
+        case.wait_idle()
+        index = m.exchange_index(HOSTS[0], old.ox_id)
+        reuse_ox = next(ox for ox in range(0x0E00, 0x0F00)
+                        if m.exchange_index(HOSTS[1], ox) == index)
+        case.rx(p, command(HOSTS[1], p, reuse_ox, "read"))
+        case.tx(p, drive_data(HOSTS[0], p, old.ox_id, old.key, old.offset, 64), gap=gap)
+        case.wait_idle()
+        new_key = case.model.ports[p].contexts[index].key
+        assert new_key != old.key and case.model.ports[p].contexts[index].state == m.READ
+        case.rx(p, rec(HOSTS[1], p, els_ox(), reuse_ox, new_key))
+        case.rx(p, rec(HOSTS[0], p, els_ox(), old.ox_id, old.key))
+        case.wait_idle()
+        case.tx(p, drive_data(HOSTS[1], p, reuse_ox, new_key, 0, 64))
+        case.wait_idle()
+
+    case.mark("expiry")
+    # Four refetches of a port time out on one prescaler tick, so their ends are looked up close
+    # together while SRRs arrive back to back on the same port. The delay before the train moves
+    # the ends across the six cycles between two SRRs.
+    for delay in range(12):
+        expiry_trial(case, delay, 0x0900 + 0x10 * delay)
+    for p in (0, 1):
+        case.ring_read(m.PORT_BASE[p] + m.REG_PORT_STATUS)
+        case.clear_status(p)
+
+    case.mark("bad srr")
+    # An SRR that ends with err, and one cut short by the next frame's sof, while full-size frames
+    # stream on dma_tx of the same port. Neither may hold back the transmit lookups.
+    streams = [Exchange(case, p, HOSTS[2], free_ox(case, p, HOSTS[2], 0x07E1), "read")
+               for p in (0, 1)]
+    case.wait_idle()
+    for p in (0, 1):
+        for _ in range(6):
+            streams[p].send(FULL)
+    for p in (0, 1):
+        bad = srr(HOSTS[2], p, els_ox(), streams[p].ox_id, streams[p].key, 0)
+        bad.err = True
+        case.rx(p, bad, gap=300)
+        cut = srr(HOSTS[2], p, els_ox(), streams[p].ox_id, streams[p].key, 0)
+        words = cut.header_words() + payload_words(cut.payload)[:2]
+        case.rx(p, m.Frame(raw_words=words, raw_open=True), gap=300)
+        case.rx(p, host_data(HOSTS[2], p, 0x0E99, 0x8E99, 0, 64))
+    case.wait_idle()
+    for p in (0, 1):
+        case.rx(p, rec(HOSTS[2], p, els_ox(), streams[p].ox_id, streams[p].key))
+    case.wait_idle()
     for p in (0, 1):
         case.read_port_registers(p)
     case.end()
     return case
+
+
+def expiry_trial(case, delay, ox_id):
+    """Let four refetches of each port time out on one tick while SRRs arrive back to back on
+    both ports. The SRRs name a key that misses, so their answers do not depend on when the slots
+    are freed."""
+    expiring = [[Exchange(case, p, HOSTS[0], free_ox(case, p, HOSTS[0], ox_id + 4 * i), "read")
+                 for i in range(4)] for p in (0, 1)]
+    case.wait_idle()
+    for p in (0, 1):
+        for exchange in expiring[p]:
+            exchange.send(64)
+    case.wait_idle()
+    set_timer(case, 255, 2)
+    for p in (0, 1):
+        for exchange in expiring[p]:
+            case.plan(p, exchange.key, exchange.template(), exchange.offset, 64, hold=True)
+    for i in range(4):
+        for p in (0, 1):
+            exchange = expiring[p][i]
+            case.rx(p, srr(exchange.host, p, els_ox(), exchange.ox_id, exchange.key, 4))
+    for number in range(96):
+        for p in (0, 1):
+            case.rx(p, srr(HOSTS[0], p, els_ox(), 0x0FFF, 0x0042, 0),
+                    gap=delay + p if number == 0 else 0)
+    case.wait_idle()
+    for p in (0, 1):
+        for exchange in expiring[p]:
+            case.model.slot_timeout(p, exchange.key)
+    case.ring_read(m.REG_SLOT_BUSY)
+    set_timer(case, 0x03FF, 0x1000)
+    for p in (0, 1):
+        for exchange in expiring[p]:
+            case.answer(p, exchange.key)
+    case.wait_idle()
 
 
 def srr_pair(case, exchanges, offsets, choice=None):
@@ -1384,6 +1591,36 @@ def srr_twice(case, exchange, offset, choice):
             case.expect_frame(output)
 
 
+def srr_apart(case, exchanges, first, choice):
+    """Two pairs of SRRs, one on each port, whose last words are one cycle apart, the second pair
+    seven cycles after the first. With one slot free, the slot alternates between the ports from
+    cycle to cycle, so the SRR that ends second never finds it reserved, and the SRR that ends
+    first finds it in exactly one of the two pairs."""
+    second = 1 - first
+    frames = {p: [srr(e.host, p, els_ox(), e.ox_id, e.key, e.offset) for e in exchanges[p]]
+              for p in (0, 1)}
+    case.rx_stimulus(first, frames[first][0])
+    case.rx_stimulus(second, frames[second][0], gap=1)
+    case.rx_stimulus(first, frames[first][1], gap=1)
+    case.rx_stimulus(second, frames[second][1], gap=1)
+    other = m.copy.deepcopy(case.model)
+    for model, taken in ((other, 0), (case.model, 1)):
+        for n in (0, 1):
+            model.no_slot_ports = {second} if n == taken else {first, second}
+            model.receive(first, frames[first][n])
+            model.receive(second, frames[second][n])
+        model.no_slot_ports = set()
+    for output in other.take_outputs():
+        if output.stream == "link_tx":
+            output.choice = (choice, 0)
+            case.expect_frame(output)
+            case.count(output.port, COUNT_LINK_TX_SOF, 1)
+    for output in case.model.take_outputs():
+        if output.stream == "link_tx":
+            output.choice = (choice, 1)
+        case.expect_frame(output)
+
+
 def case_slots():
     case = new_case("slots")
     setup(case)
@@ -1410,7 +1647,7 @@ def case_slots():
     case.mark("one free")
     other = srr_pair(case, pair, [64, 64], choice=1)
     case.wait_idle()
-    case.same_cycle()
+    case.eof_spacing()
     for port in (0, 1):
         base = m.PORT_BASE[port]
         for offset in (m.REG_SRR_ACCEPTED, m.REG_PORT_STATUS):
@@ -1421,6 +1658,24 @@ def case_slots():
         case.clear_status(port)
         case.model.unknown.add((port, m.REG_SRR_ACCEPTED))
         case.model.unknown.add((port, m.REG_SRR_REJECTED))
+
+    case.mark("apart")
+    # With one slot free, the two ports' SRRs end one cycle apart, in both orders
+    for first in (0, 1):
+        apart = [[Exchange(case, p, other_host, free_ox(case, p, other_host, 0x08A1 + 4 * i), "read")
+                  for i in range(2)] for p in (0, 1)]
+        case.wait_idle()
+        for p in (0, 1):
+            for exchange in apart[p]:
+                exchange.send(64)
+        case.wait_idle()
+        srr_apart(case, apart, first, choice=3 + first)
+        case.wait_idle()
+        case.eof_spacing(1 if first == 0 else -1)
+        case.ring_read(m.REG_SLOT_BUSY)
+        for port in (0, 1):
+            case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
+            case.clear_status(port)
 
     case.mark("none")
     case.answer(waiting[0].port, waiting[0].key)
@@ -1435,12 +1690,12 @@ def case_slots():
         case.plan(e.port, e.key, e.template(), e.offset, 64, hold=True)
     srr_pair(case, fillers, [4, 4])
     case.wait_idle()
-    case.same_cycle()
+    case.eof_spacing()
     waiting.extend(fillers)
     case.ring_read(m.REG_SLOT_BUSY)
     srr_pair(case, pair, [64, 64])
     case.wait_idle()
-    case.same_cycle()
+    case.eof_spacing()
     for port in (0, 1):
         case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
         case.clear_status(port)
@@ -1463,7 +1718,7 @@ def case_slots():
     case.ring_read(m.REG_SLOT_BUSY)
     srr_pair(case, pair, [64, 64])
     case.wait_idle()
-    case.same_cycle()
+    case.eof_spacing()
 
     case.mark("stagger")
     # Let port 0's upper slots expire while the lower ones still wait for their answers
@@ -1646,6 +1901,40 @@ def case_timeout():
     case.rx(0, rec(host, 0, els_ox(), queued.ox_id, queued.key))
     case.wait_idle()
     set_timer(case, 0x03FF, 0x1000)
+    # The next live frame leaves at the SRR's offset, with the payload of the offset it was made for
+    queued.send(FULL)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), queued.ox_id, queued.key))
+    case.wait_idle()
+
+    case.mark("stale")
+    # The DMA has started a frame before the refetch request, and that frame is still on dma_tx
+    # when the slot times out. The wait is cleared by then, so the frame leaves at the SRR's
+    # offset with the payload of its own offset.
+    stale = Exchange(case, 1, host, free_ox(case, 1, host, 0x0941), "read")
+    case.wait_idle()
+    fill(stale, 2)
+    case.wait_idle()
+    set_timer(case, 0, 300)
+    case.plan(1, stale.key, stale.template(), 4 + FULL, FULL, hold=True)
+    frame = drive_data(host, 1, stale.ox_id, stale.key, stale.offset, FULL)
+    stale.offset += FULL
+    case.tx(1, frame, hold_after=1, model=False)
+    case.wait_cycles(20)
+    case.rx(1, srr(host, 1, els_ox(), stale.ox_id, stale.key, 4))
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_count(1, COUNT_REFETCH, case.count(1, COUNT_REFETCH))
+    case.wait_cycles(600)
+    case.model.slot_timeout(1, stale.key)
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.release(1, STREAM_DMA_TX)
+    case.tx_model(1, frame)
+    case.wait_idle()
+    set_timer(case, 0x03FF, 0x1000)
+    case.answer(1, stale.key)
+    case.wait_idle()
+    case.rx(1, rec(host, 1, els_ox(), stale.ox_id, stale.key))
+    case.wait_idle()
     for port in (0, 1):
         case.read_port_registers(port)
     case.end()
