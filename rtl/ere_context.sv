@@ -533,7 +533,7 @@ module ere_context
     if (c3.transmit_data) begin
       decide_hit = hit && state_read;
       if (!decide_hit) begin
-        decide_action = TX_SEND;
+        decide_action = c3.retransmission ? TX_DISCARD : TX_SEND;
       end else if (current.rewinding) begin
         decide_action = TX_HOLD;
       end else if (current.refetch_wait && !(c3.retransmission && tag_match)) begin
@@ -564,7 +564,7 @@ module ere_context
     // send a response or other frame
     if (c3.transmit_rsp || c3.transmit_other) begin
       if (!hit) begin
-        decide_action = TX_SEND;
+        decide_action = c3.retransmission ? TX_DISCARD : TX_SEND;
       end else if (current.rewinding) begin
         decide_action = TX_HOLD;
       end else if (current.refetch_wait) begin

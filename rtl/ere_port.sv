@@ -223,7 +223,9 @@ module ere_port
   assign stop_held = stop_valid && |(slot_held & stop_match) && !(done_valid && done_slot == stop_slot);
 
   // send frames
-  ere_tx_sequencer u_tx_sequencer (
+  ere_tx_sequencer #(
+    .RECOVERY_SLOTS(RECOVERY_SLOTS)
+  ) u_tx_sequencer (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

@@ -2,6 +2,9 @@
 
 module ere_tx_sequencer
   import ere_pkg::*;
+#(
+  parameter int RECOVERY_SLOTS = 8
+)
 (
   input  logic clk,
   input  logic rst_n,
@@ -69,7 +72,9 @@ module ere_tx_sequencer
   localparam int FIFO_DEPTH = 16;
   localparam int QUEUE_DEPTH = 4;
   localparam int COMMAND_DEPTH = 4;
-  localparam int END_DEPTH = 4;
+  // Hold one end for every slot that the port can hold, since all of them can time out on one tick
+  localparam int END_BITS = $clog2(RECOVERY_SLOTS);
+  localparam int END_DEPTH = 2 ** END_BITS;
   localparam int PREFETCH_DEPTH = 4;
   localparam logic [11:0] FULL_PAYLOAD_BYTES = 12'(FULL_PAYLOAD_WORDS * 8);
 
@@ -681,9 +686,9 @@ module ere_tx_sequencer
 
   logic [SLOT_BITS-1:0] end_slot [END_DEPTH];
   logic [15:0]          end_key [END_DEPTH];
-  logic [1:0]           end_head;
-  logic [1:0]           end_tail;
-  logic [2:0]           end_count;
+  logic [END_BITS-1:0]  end_head;
+  logic [END_BITS-1:0]  end_tail;
+  logic [END_BITS:0]    end_count;
   logic                 end_push;
   logic                 end_pop;
 
@@ -695,7 +700,7 @@ module ere_tx_sequencer
 
     ere_clock_gate u_gate (
       .clk(clk),
-      .enable(stop_valid && end_count != 3'(END_DEPTH) && end_tail == 2'(i)),
+      .enable(stop_valid && end_count != (END_BITS+1)'(END_DEPTH) && end_tail == END_BITS'(i)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -720,13 +725,13 @@ module ere_tx_sequencer
       end_tail <= '0;
       end_count <= '0;
     end else begin
-      if (end_push && end_count != 3'(END_DEPTH)) begin
-        end_tail <= end_tail + 2'd1;
+      if (end_push && end_count != (END_BITS+1)'(END_DEPTH)) begin
+        end_tail <= end_tail + 1'b1;
       end
       if (end_pop) begin
-        end_head <= end_head + 2'd1;
+        end_head <= end_head + 1'b1;
       end
-      end_count <= end_count + 3'(end_push && end_count != 3'(END_DEPTH)) - 3'(end_pop);
+      end_count <= end_count + (END_BITS+1)'(end_push && end_count != (END_BITS+1)'(END_DEPTH)) - (END_BITS+1)'(end_pop);
     end
   end
 
@@ -2167,7 +2172,7 @@ module ere_tx_sequencer
     a_transfer_room: assert (!(rewind_valid && rewind_command.kind == RECOVER_XFER_RDY
                                && xfer_busy && !xfer_release && !xfer_cancel))
       else $error("transfer-ready command arrived while another is pending");
-    a_end_room: assert (!(end_push && end_count == 3'(END_DEPTH)))
+    a_end_room: assert (!(end_push && end_count == (END_BITS+1)'(END_DEPTH)))
       else $error("stop arrived with the end queue full");
     a_build_room: assert (!(build_valid && build_count == 3'(BUILD_DEPTH)))
       else $error("build request arrived with the build queue full");
