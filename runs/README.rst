@@ -150,3 +150,13 @@ Area is the cell and macro area.
      - 0
      - cells 1,995,163, die 4,893,016
      - signoff_outline.rst
+   * - signoff-5
+     - 090f806
+     - GDS and the whole sign-off, SIGNOFF PASS, project checks pass
+     - +0.788
+     - 0
+     - +0.073
+     - 854 tracks on 527 edges (first global route)
+     - 0
+     - cells 1,997,591, die 4,893,016
+     - signoff_outline.rst

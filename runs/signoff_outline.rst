@@ -114,3 +114,30 @@ violation. The registers of the C3 decision keep 1.39 ns of setup slack. IR
 drop is 0.065% on VDD and 0.042% on VSS. The lock is N/A because the clone had
 no lock beside it; the repository's own sign-off of the sources compares it.
 The figures were written to ``runs/signoff.csv``.
+
+Signoff-5
+---------
+
+Run signoff-5 repeats signoff-4 on commit 090f806, whose RTL fixes the two
+faults that bench steps found after the freeze (a marked frame whose key
+misses is now discarded, and the queue of cut-short ends holds one for every
+slot). Synthesis gives 78,663 cells, 481 more than before, most of them the
+four added ends of each port's queue.
+
+.. code-block:: text
+
+   SIGNOFF PASS shorelark_ere: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: synth_cells=78663 die_area_um2=4.893e+06 core_area_um2=4.7948e+06 cell_area_um2=1.9976e+06
+            wire_length_um=7.0942e+06 power_mw=105.27 setup_slack_ns=0.78841 hold_slack_ns=0.072678
+   scan-shift: PASS, 8 chains, 18804 flops
+   PASS  spare share (at least 3%)  4550 gates and 914 flops in 455 groups, 5.22%
+   PASS  spare reach (every site within 80 um)  farthest 74.1 um
+   PASS  utilization  1997591 um2 of cells, 52.3% of the free core
+   check-floorplan: PASS
+
+The first global route ended with 854 tracks of overflow on 527 edges, two of
+them short of tracks outright, twice that of signoff-4 and again at the
+context channels, and detailed routing still closed with no violation. The
+C3 registers keep 1.47 ns, IR drop is 0.044% on VDD and 0.036% on VSS, and the
+``clk`` port skew is 0.076 ns. Its figures replace signoff-4's in
+``runs/signoff.csv``.

@@ -10,15 +10,16 @@ arrives. The block is built in IHP SG13G2 at 117.5 MHz with eight SRAM macros.
 
 <img src="doc/images/layout.png" width="560" alt="Routed layout">
 
-The picture shows the routed block of run signoff-4 (commit eec2be5), with
+The picture shows the routed block of run signoff-5 (commit 090f806), with
 the supply straps and fill cells left out: the two ports' macro columns
 against the north edge, window pairs above context pairs, Metal5 wires over
 the macros, and every stream pin on the south edge.
 
 ## Status
 
-The RTL is frozen at commit 545e026. Run signoff-4, `make signoff` on a clean
-clone of commit eec2be5, gave **SIGNOFF PASS** in both modes at the slow,
+The RTL was frozen at commit 545e026, and changed once since, at commit
+090f806, for two faults that bench steps found. Run signoff-5, `make signoff`
+on a clean clone of that commit, gave **SIGNOFF PASS** in both modes at the slow,
 typical and fast corners, and the project's own checks of the layout passed.
 The lock was compared in the repository itself (`make signoff-bench`), as the
 clone had no lock beside it. The kit's extra DRC rules and its density rules
@@ -27,34 +28,34 @@ of over 10,000 cells.
 
 ## Targets and results
 
-Figures are from run signoff-4 unless the last column names another run (see
+Figures are from run signoff-5 unless the last column names another run (see
 [runs/](runs/README.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 8.51 ns, 0.25 ns setup uncertainty, 5% derate | worst setup slack +0.805 ns | signoff-4 |
-| Hold, all corners | 50 ps uncertainty | worst hold slack +0.081 ns | signoff-4 |
-| C3 decision margin | at least 0.6 ns at sign-off | 1.39 ns | signoff-4 |
-| Ring clock and scan shift | 40 ns | met in both modes | signoff-4 |
-| Port budgets and port skew | link 3.4 ns, DMA and refetch 4.3 ns, ring 18 ns | met; `clk` port skew 0.08 ns at the slow corner | signoff-4 |
+| Main clock, slow corner (1.08 V, 125 C) | 8.51 ns, 0.25 ns setup uncertainty, 5% derate | worst setup slack +0.788 ns | signoff-5 |
+| Hold, all corners | 50 ps uncertainty | worst hold slack +0.073 ns | signoff-5 |
+| C3 decision margin | at least 0.6 ns at sign-off | 1.47 ns | signoff-5 |
+| Ring clock and scan shift | 40 ns | met in both modes | signoff-5 |
+| Port budgets and port skew | link 3.4 ns, DMA and refetch 4.3 ns, ring 18 ns | met; `clk` port skew 0.076 ns at the slow corner | signoff-5 |
 | Throughput | a full-size frame in at most 270 cycles | 268 cycles | bench `test=workload` |
 | SRR to rewind command | within 8 cycles | held by an assertion on every SRR of every run | bench |
-| Size | about 31,000 cells (limit 62,000) | 78,182 cells after synthesis, 17,716 registers | signoff-4 |
-| Outline | near 1.6:1 at 52% utilization | die 2,789.76 x 1,753.92 um (4,893,016 um2), core 1.600:1, 52.2% of the free core | signoff-4 |
-| Pins | streams on the south edge in the port block's order; ring, reset and scan on the west | pin sides and order pass | check-layout on signoff-4 |
-| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no signal above | signoff-4 |
-| Static IR drop | at most 3% a rail | 0.065% on VDD, 0.042% on VSS | signoff-4 |
-| Power | (for the record) | 103.8 mW on `test=workload` at the typical corner | signoff-4 |
-| DRC and LVS | clean, no waiver | clean (the kit's main rules) | signoff-4 |
-| Spares | at least 3% of instances, no row beyond 80 um of a group | 4,550 gates and 914 flops in 455 groups, 5.15% of instances; farthest site 74.4 um from a group | check-spares on signoff-4 |
-| Scan | chains stitched and shifting | 8 chains, 18,630 flops, every bit out in order | scan-shift on signoff-4 |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.2% of branches | signoff-4 |
-| Mutants | sign-off's bars | 26 of 30 caught (bar 26), 19 of 20 in control logic (bar 14) | signoff-4 |
+| Size | about 31,000 cells (limit 62,000) | 78,663 cells after synthesis | signoff-5 |
+| Outline | near 1.6:1 at 52% utilization | die 2,789.76 x 1,753.92 um (4,893,016 um2), core 1.600:1, 52.3% of the free core | signoff-5 |
+| Pins | streams on the south edge in the port block's order; ring, reset and scan on the west | pin sides and order pass | check-layout on signoff-5 |
+| Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no signal above | signoff-5 |
+| Static IR drop | at most 3% a rail | 0.044% on VDD, 0.036% on VSS | signoff-5 |
+| Power | (for the record) | 105.3 mW on `test=workload` at the typical corner | signoff-5 |
+| DRC and LVS | clean, no waiver | clean (the kit's main rules) | signoff-5 |
+| Spares | at least 3% of instances, no row beyond 80 um of a group | 4,550 gates and 914 flops in 455 groups, 5.22% of instances; farthest site 74.1 um from a group | check-spares on signoff-5 |
+| Scan | chains stitched and shifting | 8 chains, 18,804 flops, every bit out in order | scan-shift on signoff-5 |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | signoff-5 |
+| Mutants | sign-off's bars | 26 of 30 caught (bar 26), 18 of 20 in control logic (bar 14) | signoff-5 |
 | Respin A and B | metal-only, signed off | not started | |
 
 ## What is open
 
-- Size. The design has 78,182 cells, against about 31,000 in the
+- Size. The design has 78,663 cells, against about 31,000 in the
   specification and the limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in
   [runs/size_recovery_slots.rst](runs/size_recovery_slots.rst). No function
