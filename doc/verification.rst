@@ -184,7 +184,10 @@ Runs
        (which the context counts as full size, so the offset is older than the
        window), a resent FCP_RSP with sense data, a command for the index of
        an exchange whose refetch is under way, a late marked frame of an older
-       tag after a slot time-out, and SRRs with all 16 tags busy. Before the
+       tag after a slot time-out, and SRRs with all 16 tags busy. In
+       ``late rsp`` a refetch for status times out, a command reopens the
+       index, and the DMA then sends its marked FCP_RSP with the old key,
+       which must be discarded and left out of ``TX_FRAMES``. Before the
        last, the host asks for status twice before the first refetch is
        answered, and after the time-out a third time. The DMA answers both
        requests in order, and only the answer with the newest tag is sent.
@@ -220,7 +223,11 @@ Runs
        lookup stepped from four cycles before the command's to seven after.
        Four refetches of each port time out on one prescaler tick while SRRs
        arrive back to back, at twelve delays, so that the ends of the
-       recoveries are looked up in the cycles just before an SRR's. Last, an
+       recoveries are looked up in the cycles just before an SRR's. In
+       ``seven``, seven refetches of port 0 time out on one tick while SRRs
+       arrive back to back on port 0, so that all seven ends wait in the
+       transmit sequencer together. ``SLOT_BUSY`` must read 0 after the
+       time-outs, and the late answers must be discarded. Last, an
        SRR with ``err`` and one cut by ``sof`` while full-size frames stream on
        ``dma_tx`` of the same port.
      - 2, 14
@@ -331,8 +338,12 @@ show the fault at the pins. The pipeline steps also rely on the assertions in
 In ``reopen`` the frame with the old key leaves unchanged whichever lookup
 comes first, so the step needs no choice. The ``expiry`` step starts its SRR
 trains at twelve delays, because the prescaler's phase against the SRRs cannot
-be set from the pins. The DMA model answers every refetch request, and a tag
-that ``status 2`` leaves busy makes the ``tags`` step after it fail.
+be set from the pins. The ``seven`` step writes ``PRESCALE`` 0 and then 255
+right before its SRRs, so that all seven timers start between the same two
+ticks. The cycle of the tick against the SRRs still depends on the ring
+crossing, so the step starts its SRR train at six delays, one SRR's length in
+all. The DMA model answers every refetch request, and a tag that ``status 2``
+leaves busy makes the ``tags`` step after it fail.
 
 Where the models depart from the interface, the bench follows the interface:
 
@@ -359,18 +370,21 @@ Where the models depart from the interface, the bench follows the interface:
        in ``RSP_SENT`` still resends the response.
      - ``rewind_hold``, ``post rsp``
 
-Two stimuli fail on the RTL as it stands and are not in the runs:
+Faults found by the runs
+------------------------
 
-* A refetch for status times out, an FCP_CMND reopens the index, and the DMA
-  then sends its marked answer with the old key. The interface (SRR, Refetch)
-  discards a marked frame of an exchange that waits for no refetch.
-  The block sends the FCP_RSP on ``link_tx`` and counts it in ``TX_FRAMES``.
-* Seven refetches of port 0 time out on one prescaler tick while SRRs arrive
-  back to back on port 0. The assertion ``a_end_room`` of the transmit
-  sequencer fails, one slot stays busy after its time-out, and the late answer
-  of its exchange is sent. The interface (SRR, Recovery slots) frees
-  every slot whose timer runs out and clears its exchange's wait. With four
-  refetches a port, as in ``expiry``, the queue does not overflow.
+Two steps failed on the RTL of commit 1af2ca6 and pass since commit 090f806:
+
+* ``refetch``, ``late rsp``. The context manager sent every marked frame whose
+  key missed, so the late FCP_RSP with the old key left on ``link_tx`` and was
+  counted in ``TX_FRAMES``. The interface (SRR, Refetch) discards a marked
+  frame of an exchange that waits for no refetch.
+* ``srr_same_cycle``, ``seven``. The transmit sequencer had room for four ends
+  of recoveries that a time-out cut short. At two of the six delays the seven
+  ends overflowed it (assertion ``a_end_room``), a slot stayed busy after its
+  time-out, and the late answer of its exchange was sent. The interface (SRR,
+  Recovery slots) frees every slot whose timer runs out. With four refetches a
+  port, as in ``expiry``, the queue does not overflow.
 
 Readings of the specification
 -----------------------------
@@ -462,9 +476,9 @@ The sign-off's mutant check changes one bit of the RTL at a time (an operator,
 a condition, a constant, a register or its reset) and runs all twelve runs
 against each mutant. A mutant is caught when a run fails or hangs. The last run
 of the check (``signoff run signoff/shorelark_ere.toml --only
-lock,design,bench,coverage,mutants``, with the runs described above) caught 26
-of 30 mutants over all modules, against a bar of 26, and 19 of 20 in control
-logic, against a bar of 14.
+lock,design,bench,coverage,mutants``, on the RTL of commit 090f806 with the runs
+described above) caught 26 of 30 mutants over all modules, against a bar of 26,
+and 19 of 20 in control logic, against a bar of 14.
 
 The table lists, by their numbers in the sign-off's mutant list, the mutants
 that only one step of the runs catches and those that no run catches.
@@ -481,6 +495,9 @@ that only one step of the runs catches and those that no run catches.
    * - 90
      - ``read_allowed`` is 0 with one request in the context pipeline
      - Caught by ``test=window``
+   * - 93
+     - Every write to a port's registers also writes its ``FRAME_WORDS``
+     - Caught by ``test=receive``
    * - 101
      - ``stop_held`` of port 1 ignores ``stop_valid``
      - Caught by ``test=slots``
@@ -518,6 +535,13 @@ until the host stops. The ``rx load`` step of ``test=window`` sends 250 such
 frames on each port after an SRR for a rewind of about 370 cycles, with the
 slot timer at 800 ticks of one cycle. With the mutant the rewind times out
 after its first frame.
+
+Mutant 93 lets every write to a port's registers change ``FRAME_WORDS`` of
+that port. The ``registers`` step of ``test=receive``
+writes both registers of each port and then reads that port's ``FRAME_WORDS``,
+which must still hold 256. On the RTL of commit 1af2ca6 the mutant fell in port
+1, which the step already checked that way, and on that of commit 090f806 it
+falls in port 0.
 
 Mutant 101 takes the idle slot number of the stop channel, which is 0, as a
 stop whenever port 1 holds slot 0. Port 1 reserves the highest free slot, so it
@@ -557,11 +581,12 @@ Coverage
 The sign-off's coverage check builds the bench with Verilator's line coverage,
 runs all twelve runs and merges them, with every instance of a module counted
 as one. Its last run (``signoff run signoff/shorelark_ere.toml --only
-lock,design,bench,coverage,mutants``) covered 98.56% of the lines (2,319 of
-2,353) and 97.29% of the branches (897 of 922), against 90% for each. The table splits the
-same coverage data by module. It counts source lines and branch points, with
-the constant functions of ``ere_crc32`` left out, so its line totals differ from
-the sign-off's by a few lines.
+lock,design,bench,coverage,mutants``, on the RTL of commit 090f806) covered
+98.56% of the lines (2,319 of 2,353) and 97.30% of the branches (901 of 926),
+against 90% for each. The table splits the same coverage data by module. It
+counts source lines and branch points, with the constant functions of
+``ere_crc32`` left out, so its line totals differ from the sign-off's by a few
+lines.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +604,7 @@ the sign-off's by a few lines.
    * - ``ere_context``
      - 367
      - 100.0%
-     - 134
+     - 138
      - 97.8%
    * - ``ere_crc32``
      - 22
@@ -637,7 +662,7 @@ after a change to the RTL or the runs.
    * - Where
      - Branch
      - Why no run reaches it
-   * - ``ere_classifier.sv:191``, ``ere_tx_sequencer.sv:303``
+   * - ``ere_classifier.sv:191``, ``ere_tx_sequencer.sv:308``
      - The word count stops at 511.
      - A Fibre Channel frame has at most 269 words.
    * - ``ere_crc32.sv:106``
@@ -646,7 +671,7 @@ after a change to the RTL or the runs.
    * - ``ere_registers.sv:262``
      - An unused offset in a port's registers.
      - All eight offsets of a port are registers.
-   * - ``ere_tx_sequencer.sv:885``
+   * - ``ere_tx_sequencer.sv:890``
      - ``FRAME_WORDS`` above 264.
      - The register file limits the value before the sequencer sees it.
    * - ``ere_context.sv:601``
@@ -662,16 +687,16 @@ after a change to the RTL or the runs.
      - Reachable by a frame that ends with ``err`` after an SRR of its exchange
        was accepted during its flight. The model does not yet take ``err`` on a
        frame that it looked up in flight.
-   * - ``ere_tx_sequencer.sv:1389``, ``ere_tx_sequencer.sv:2130``
+   * - ``ere_tx_sequencer.sv:1394``, ``ere_tx_sequencer.sv:2135``
      - A queued FCP_XFER_RDY or refetch request dropped by a time-out.
      - Reachable when a slot times out while its command waits behind another
        recovery. The specification does not say whether that frame or request
        is still sent, so no run relies on it.
-   * - ``ere_tx_sequencer.sv:1489``, ``ere_tx_sequencer.sv:1492``
+   * - ``ere_tx_sequencer.sv:1494``, ``ere_tx_sequencer.sv:1497``
      - A rewind that finds less in the window than the SRR's check found.
      - The 264-word margin keeps the range in the window until the rewind
        starts.
-   * - ``ere_tx_sequencer.sv:1315``, ``1342``, ``1347``, ``1355``
+   * - ``ere_tx_sequencer.sv:1320``, ``1347``, ``1352``, ``1360``
      - The second queued live frame held, passed or looked up in the cycle in
        which the first one ends.
      - Two live frames that close together are not produced by any run.

@@ -556,9 +556,10 @@ def case_receive():
     case.ring_write(m.PORT_BASE[0] + m.REG_FRAME_WORDS, 0xFFFF)
     case.ring_read(m.PORT_BASE[0] + m.REG_FRAME_WORDS)
     case.ring_write(m.PORT_BASE[0] + m.REG_FRAME_WORDS, 256)
-    case.ring_write(m.PORT_BASE[1] + m.REG_PORT_ID, 0x00ABCDEF)
-    case.ring_write(m.PORT_BASE[1] + m.REG_PORT_STATUS, 0x7F)
-    case.ring_read(m.PORT_BASE[1] + m.REG_FRAME_WORDS)
+    for port, port_id in ((0, 0x00123456), (1, 0x00ABCDEF)):
+        case.ring_write(m.PORT_BASE[port] + m.REG_PORT_ID, port_id)
+        case.ring_write(m.PORT_BASE[port] + m.REG_PORT_STATUS, 0x7F)
+        case.ring_read(m.PORT_BASE[port] + m.REG_FRAME_WORDS)
     case.ring_read(m.PORT_BASE[1] + m.REG_PORT_ID)
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_ID)
     case.ring_write(m.REG_CONTROL, 0x2, node=3)
@@ -1008,6 +1009,37 @@ def case_refetch():
     case.rx(1, command(host, 1, reuse_ox, "read"))
     case.rx(1, rec(other_host, 1, els_ox(), ended.ox_id, ended.key))
     case.wait_idle()
+
+    case.mark("late rsp")
+    # A status refetch times out and a command reopens the index before the DMA answers. The
+    # marked response then carries a key that misses, and it must be discarded.
+    expired = Exchange(case, 1, other_host, free_ox(case, 1, other_host, 0x0E45), "none")
+    case.wait_idle()
+    reply = response(other_host, 1, expired.ox_id, expired.key)
+    case.tx(1, reply)
+    case.wait_idle()
+    case.plan(1, expired.key, expired.template(), 0, FULL, hold=True, response=reply)
+    set_timer(case, 0, 300)
+    case.rx(1, srr(other_host, 1, els_ox(), expired.ox_id, expired.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    case.wait_idle()
+    case.wait_cycles(600)
+    case.model.slot_timeout(1, expired.key)
+    case.ring_read(m.REG_SLOT_BUSY)
+    set_timer(case, 0x03FF, 0x1000)
+    index = m.exchange_index(other_host, expired.ox_id)
+    reuse_ox = next(ox for ox in range(0x0C00, 0x0D00) if m.exchange_index(host, ox) == index)
+    case.rx(1, command(host, 1, reuse_ox, "read"))
+    case.wait_idle()
+    new_key = case.model.ports[1].contexts[index].key
+    assert new_key != expired.key
+    case.answer(1, expired.key)
+    case.wait_idle()
+    case.rx(1, rec(host, 1, els_ox(), reuse_ox, new_key))
+    case.rx(1, rec(other_host, 1, els_ox(), expired.ox_id, expired.key))
+    case.wait_idle()
+    case.read_port_registers(1)
+    case.clear_status(1)
 
     case.mark("old tag")
     late = Exchange(case, 0, other_host, 0x0403, "read")
@@ -1466,6 +1498,15 @@ def case_srr_same_cycle():
         case.ring_read(m.PORT_BASE[p] + m.REG_PORT_STATUS)
         case.clear_status(p)
 
+    case.mark("seven")
+    # Seven refetches of port 0 time out on one tick while SRRs arrive back to back on port 0, so
+    # that their ends wait in the sequencer together. The delay before the train moves the tick
+    # across the six cycles between two SRRs, because the ends pile up only at some of them.
+    for delay in range(6):
+        seven_trial(case, delay, 0x0B01 + 0x20 * delay)
+    case.read_port_registers(0)
+    case.clear_status(0)
+
     case.mark("bad srr")
     # An SRR that ends with err, and one cut short by the next frame's sof, while full-size frames
     # stream on dma_tx of the same port. Neither may hold back the transmit lookups.
@@ -1526,6 +1567,39 @@ def expiry_trial(case, delay, ox_id):
         for exchange in expiring[p]:
             case.answer(p, exchange.key)
     case.wait_idle()
+
+
+def seven_trial(case, delay, ox_id):
+    """Let seven refetches of port 0 time out on one tick while SRRs arrive back to back on port 0.
+    Every slot must be freed, and the late answers discarded."""
+    expiring = [Exchange(case, 0, HOSTS[0], free_ox(case, 0, HOSTS[0], ox_id + 4 * i), "read")
+                for i in range(m.RECOVERY_SLOTS - 1)]
+    case.wait_idle()
+    for exchange in expiring:
+        exchange.send(64)
+    case.wait_idle()
+    for exchange in expiring:
+        case.plan(0, exchange.key, exchange.template(), exchange.offset, 64, hold=True)
+    # Restart the prescaler right before the SRRs. With PRESCALE 0 it ticks in every cycle, so the
+    # next tick comes 256 cycles after the second write, and all seven timers start between the
+    # same two ticks.
+    case.ring_write(m.REG_TIMEOUT, 2)
+    case.ring_write(m.REG_PRESCALE, 0)
+    case.ring_write(m.REG_PRESCALE, 255)
+    for exchange in expiring:
+        case.rx(0, srr(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key, 4))
+        assert case.model.last_srr_kind == "refetch_data"
+    for number in range(100):
+        case.rx(0, srr(HOSTS[0], 0, els_ox(), 0x0FFF, 0x0042, 0), gap=delay if number == 0 else 0)
+    case.wait_idle()
+    for exchange in expiring:
+        case.model.slot_timeout(0, exchange.key)
+    case.ring_read(m.REG_SLOT_BUSY)
+    set_timer(case, 0x03FF, 0x1000)
+    for exchange in expiring:
+        case.answer(0, exchange.key)
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
 
 
 def srr_pair(case, exchanges, offsets, choice=None):

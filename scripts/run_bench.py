@@ -62,12 +62,14 @@ def main():
     # run each plusargs entry from the project root
     failures = []
     total = 0.0
+    ran = 0
     for plusargs in bench["plusargs"]:
         if options.only and options.only not in plusargs:
             continue
         name = ",".join(part.lstrip("+") for part in plusargs.split())
         arguments = ["+verilator+quiet"] + shlex.split(plusargs) + [f"+period_ns={period}"]
         started = time.time()
+        ran += 1
         try:
             run = subprocess.run([str(build / "obj" / "bench")] + arguments, cwd=ROOT, stdout=subprocess.PIPE,
                                  stderr=subprocess.STDOUT, text=True, timeout=bench.get("seconds", 40) * 3)
@@ -90,6 +92,9 @@ def main():
             failures.append(name)
             print("\n".join(lines[-15:]))
     print(f"bench: {total:.1f} s in all runs")
+    if ran == 0:
+        print(f"bench: no run matches {options.only!r}")
+        return 1
     if failures:
         print("bench: failed runs: " + ", ".join(failures))
         return 1

@@ -50,7 +50,7 @@ Figures are from run signoff-5 unless the last column names another run (see
 | Spares | at least 3% of instances, no row beyond 80 um of a group | 4,550 gates and 914 flops in 455 groups, 5.22% of instances; farthest site 74.1 um from a group | check-spares on signoff-5 |
 | Scan | chains stitched and shifting | 8 chains, 18,804 flops, every bit out in order | scan-shift on signoff-5 |
 | Coverage | 90% of lines and branches | 98.6% of lines, 97.3% of branches | signoff-5 |
-| Mutants | sign-off's bars | 26 of 30 caught (bar 26), 18 of 20 in control logic (bar 14) | signoff-5 |
+| Mutants | sign-off's bars | 26 of 30 caught (bar 26), 19 of 20 in control logic (bar 14) | sign-off of the sources on the bench of this commit |
 | Respin A and B | metal-only, signed off | not started | |
 
 ## What is open
