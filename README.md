@@ -73,6 +73,13 @@ Figures are from run signoff-5 unless the last column names another run (see
   repair splits every such net with a buffer, 450 cells in all. One tie cell
   for the flops and one for the gates would save them.
 - The kit's extra DRC rules and density rules have not been run.
+- The first global route of signoff-5 ended with 854 tracks of overflow, two
+  edges short of tracks outright, at the mouths of the context channels.
+  Detailed routing closed with no violation, but those channels have the
+  least room on the die.
+- The bench step that overflowed the old queue of cut-short ends reaches that
+  state at only two of its six alignments, so a later timing change in the
+  RTL could keep it from reaching it.
 - The metal-only respin has not been started.
 
 ## Using the repository
