@@ -67,8 +67,9 @@ Figures are from run signoff-5 unless the last column names another run (see
   RTL follows the interface until the specification is settled.
 - Four mutants survive, argued as equivalent or out of reach of a bench run
   in [doc/verification.rst](doc/verification.rst).
-- The sign-off's RTL check rests 30 of its 55,718 compare points, all on the
-  transmit data of port 0, on 20,000 random cycles rather than a proof.
+- The sign-off's RTL check rests 19 of its 56,240 compare points, on the
+  transmit data of port 0, on 20,000 random cycles rather than a proof
+  (signoff-5).
 - Each spare group's tie-low cell drives about 22 inputs, and placement's
   repair splits every such net with a buffer, 450 cells in all. One tie cell
   for the flops and one for the gates would save them.
