@@ -11,7 +11,7 @@ to the requested offset, and keeps an FCP_RSP that asks for confirmation until
 FCP_CONF arrives.
 
 The block is built in IHP SG13G2 at 117.5 MHz, with eight single-port SRAM
-macros and about 31,000 standard cells, and is later respun in metal only. What
+macros and about 78,700 standard cells, and is later respun in metal only. What
 you see at the ports and registers is specified in the interface document
 (Shorelark-ERE interface). This document gives the structure behind it: units,
 pipelines, memories, clocks, floorplan, power grid and timing budgets.
@@ -243,6 +243,48 @@ Size
 Utilization is the area of every standard cell except fill and decap, over the
 core area not covered by macros, on the final routed layout. The target is 52%
 at an aspect ratio of 1.6.
+
+The planned size is the measured one: about 78,700 cells after synthesis at 8
+recovery slots, against the specification's estimate of about 31,000. No unit
+can shrink without dropping a function, because most cells are registers and
+the multiplexers in front of them (the delay buffers, the window runs, the
+build queues and the context pipeline's 128-bit stages and bypass). The
+breakdown comes from a synthesis with the units kept apart (79,313 cells in
+all, ``runs/size_recovery_slots.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, port 0
+     - Cells, port 1
+   * - Transmit sequencer, without window and CRC
+     - 11,595
+     - 11,697
+   * - Header classifier
+     - 9,705
+     - 9,706
+   * - Retained-window manager
+     - 9,032
+     - 9,093
+   * - Exchange context manager
+     - 4,952
+     - 5,007
+   * - CRC-32
+     - 1,728
+     - 1,735
+   * - Recovery controller (shared)
+     - 2,231
+     -
+   * - Register file (shared)
+     - 2,037
+     -
+   * - Ring node (shared)
+     - 454
+     -
+   * - Top-level registers and glue
+     - 341
+     -
 
 The outline is sized from the routed layout. Synthesis with every register
 kept gives 78,190 cells, 17,716 of them registers, in 1.44 mm2. The first

@@ -8,7 +8,7 @@ CHECKS_BUILD ?= $(CURDIR)/build/checks
 NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
 
-.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test
+.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
 scan-shift:
@@ -32,3 +32,12 @@ check-spares:
 layout-checks-test:
 	$(PYTHON) scripts/layout_checks_test.py --netlist $(NETLIST) --def $(DEF) --work $(CHECKS_BUILD)/layout_checks_test \
 	    --scan-simulator "$(SCAN_SHIFT_SIMULATION)" --reset-simulator "$(RESET_X_SIMULATION)"
+
+# Report the worst path of each path group on the signed-off layout, setup at the slow corner and hold at the
+# fast one, with the sign-off's extracted wires (one corner a session)
+SIGNOFF_OUT ?= build/signoff/full
+path-groups: $(DEF)
+	CORNER=slow LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc \
+	    REPORT=$(SIGNOFF_OUT)/path_groups_slow.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
+	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=constraints/func.sdc \
+	    REPORT=$(SIGNOFF_OUT)/path_groups_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
