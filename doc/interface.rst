@@ -519,14 +519,20 @@ that wait to be served. Otherwise:
      - ``WRITE``
      - at most the context's offset and below the burst end
      - Accepted. The engine sends FCP_XFER_RDY for X.
+   * - 0x01 (data)
+     - ``RSP_SENT``, exchange opened as a read
+     - below the context's offset
+     - Accepted if a refetch tag is free. The state returns to ``READ`` and
+       data from X is refetched. The DMA resends the data from X and then the
+       response.
+   * - 0x01 (data)
+     - ``RSP_SENT``
+     - any other
+     - Rejected.
    * - 0x07 (status)
      - ``RSP_SENT``
      - any
      - Accepted if a refetch tag is free. Refetch of the response.
-   * - 0x07 (status)
-     - ``RSP_HELD``
-     - any
-     - Rejected (the response waits for FCP_CONF).
    * - any other
      - any other
      - any
@@ -537,13 +543,61 @@ context's offset becomes X, SEQ_ID grows by one and SEQ_CNT restarts at 0. For
 transfer-ready, the context's offset becomes X, so that data from X is in order
 again. The LS_ACC leaves ``link_tx`` before any frame of the recovery.
 
+An SRR for data after the response is always served by refetch, even when the
+window still holds X, because the response must follow the data. The refetched
+frames advance the context as live frames of a read do, and the resent FCP_RSP
+sets the state to ``RSP_SENT`` or ``RSP_HELD`` from its FCP_CONF_REQ bit, as
+the first one did. The context remembers whether an exchange was opened as a
+read, so an SRR for data on a write or no-data exchange after its response is
+rejected.
+
+Held responses
+~~~~~~~~~~~~~~
+
+The two revisions of the block differ only in how they answer an SRR on an
+exchange in ``RSP_HELD`` and in bit 7 of ``PORT_STATUS`` (see `Register
+map`_). The base is the first stepping. The respin is the metal-only change of
+the next stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R_CTL in the SRR, state ``RSP_HELD``
+     - Base
+     - Respin
+   * - 0x01 (data)
+     - Rejected.
+     - Rejected.
+   * - 0x05 (transfer-ready)
+     - Rejected.
+     - Rejected.
+   * - 0x07 (status)
+     - Rejected.
+     - Accepted if a refetch tag is free. Refetch of the response.
+
+The other conditions of an acceptance (key, slot, reservation and the
+sequencer's four recoveries) hold in both revisions. In the respin the
+exchange stays in ``RSP_HELD`` while the response is refetched, and FCP_CONF
+still closes it. If FCP_CONF arrives before the resent response, the exchange
+closes, and the resent response, which asks for confirmation again, holds it
+once more until the next FCP_CONF.
+
+Note that neither revision resends data once the response waits for FCP_CONF.
+A read whose last data frame is lost just before a response that asks for
+confirmation has no recovery, and the host can only abort the exchange. In the
+base the same holds for a lost response that asks for confirmation.
+
 An SRR that carries RX_ID 0xFFFF is never served from the window, because the
 window is searched by key before the context is read. If its offset is below
 the context's, it is served by refetch. An accepted SRR whose offset equals the
 context's holds its slot only until the rewind command reaches the sequencer.
 
 The last resent frame of a window rewind ends its sequence, so the next live
-frame of the exchange starts a new one. The first refetched FCP_DATA frame
+frame of the exchange starts a new one. A window rewind that ends before its
+last frame, because its timer ran out or because the window no longer holds the
+range when the rewind starts, leaves the exchange at the offset that it had
+reached before the SRR, with a new sequence: SEQ_ID grows by one and SEQ_CNT
+restarts at 0. Frames already resent are not taken back. The first refetched FCP_DATA frame
 advances the context as a live frame does. A live FCP_RSP of an exchange that is
 being rewound from the window waits like a live FCP_DATA frame.
 
@@ -608,10 +662,31 @@ When it runs out (``TIMEOUT`` ticks of the prescaler), the slot is marked
 expiring and stays busy until the resent frame in progress ends. At most one
 more resent frame follows, if its context lookup was made before the timer ran
 out. Then the slot is
-freed, the exchange's rewind or refetch wait is cleared, and ``SLOT_TIMEOUT``
-is set. A window rewind that has not started when its timer runs out sends
-nothing, and a built FCP_XFER_RDY or a refetch request that has not yet been
-sent is dropped, since the host's own timers take over once the slot is gone.
+freed and ``SLOT_TIMEOUT`` is set. The host's own timers take over once the
+slot is gone, and the exchange goes on as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recovery when the timer runs out
+     - Exchange after the slot is freed
+   * - Window rewind, started or not
+     - The rewind stops after the frames already looked up (a rewind that has
+       not started sends nothing). The exchange goes on from the offset that it
+       had reached before the SRR, with a new sequence, and its held live
+       frames flow again.
+   * - Refetch whose request has been presented on ``refetch``
+     - The exchange keeps waiting for the marked frame with its newest tag, and
+       frames of the exchange on ``dma_tx`` are discarded until it arrives.
+       Only the slot is freed.
+   * - Refetch whose request has not been presented
+     - The request is dropped, its tag is freed and the wait ends.
+   * - FCP_XFER_RDY not yet sent
+     - The frame is dropped.
+
+While an exchange waits for a marked frame without a slot, a new SRR can be
+accepted for it. A new refetch gives the wait its own tag, which becomes the
+newest, and a window rewind or an empty recovery leaves the wait as it is.
 
 A free slot is reserved for each port a cycle ahead. When only one slot is free
 it goes to port 0 in even cycles and port 1 in odd cycles, counted from 0 in
@@ -627,8 +702,12 @@ to 7; payload word 1: OX_ID and RX_ID) is answered from the context. The LS_ACC
 payload is, in 4-byte fields: 0x02000000, OX_ID and RX_ID of the exchange, the
 originator's S_ID, the port's ``PORT_ID``, the data transfer count (the
 context's offset) and E_STAT. E_STAT bit 31 is 1 (the drive is the responder),
-bit 30 is 1 in state ``READ`` (the drive holds the sequence initiative), bit 29
-is 1 in state ``CLOSED`` or ``RSP_SENT`` (complete). Other bits are 0.
+bit 30 is 1 while the drive holds the sequence initiative, bit 29 is 1 in
+state ``CLOSED`` or ``RSP_SENT`` (complete). Other bits are 0. The drive holds
+the initiative in state ``READ``, in state ``NODATA``, and in state ``WRITE``
+while no transfer-ready is outstanding, which is while the burst end of the
+context equals its offset. Both are 0 when a write opens, so bit 30 is 1 until
+the first FCP_XFER_RDY has been looked up.
 
 Built frames
 ~~~~~~~~~~~~
@@ -808,11 +887,29 @@ bits, wrap, and clear only at ``rst_n``.
      - ``REFETCH``
      - a refetch request was sent
    * - 7
-     - reserved
-     - never, reads 0
+     - ``SRR_OUTSIDE``
+     - an SRR's offset fell outside the window (respin only, see below)
 
 A status bit that is set by the hardware and written with 1 by the ring in the
-same cycle stays set: the set wins. Writing 0 leaves a bit unchanged.
+same cycle stays set: the set wins. Writing 0 leaves a bit unchanged. Every bit
+resets to 0 at ``rst_n``.
+
+In the base, bit 7 is reserved: it reads 0 and ignores writes. In the respin,
+bit 7 of port N's ``PORT_STATUS`` is ``SRR_OUTSIDE``, sticky and cleared by
+writing 1, like bits 0 to 6. It is set by an SRR received on port N whose R_CTL
+is 0x01 (data), whose key or S_ID and OX_ID match an exchange in state
+``READ``, and whose offset X the window cannot serve:
+
+* X is older than the window, or
+* X is beyond what was sent (above the context's offset), or
+* X is below the context's offset and the SRR carries RX_ID 0xFFFF, which is
+  never served from the window.
+
+The bit is set whether the SRR is then accepted or rejected (for example for
+want of a slot or a refetch tag). An SRR whose offset equals the context's
+offset, an SRR that misses, an SRR for transfer-ready or status, and an SRR for
+data in any state other than ``READ`` leave it unchanged. It is set when the
+SRR is decided, which is before its LS_ACC or LS_RJT leaves ``link_tx``.
 
 Pin order
 ---------

@@ -88,6 +88,7 @@ module ere_context
     logic conf_req;
     exchange_state_t open_state;
     logic retransmission;
+    logic clear_wait;
     logic [3:0] tag;
     logic [31:0] previous_aux;
     logic [3:0] ticket;
@@ -162,10 +163,14 @@ module ere_context
   logic any_flag;
   logic state_read;
   logic state_write;
+  logic state_sent;
+  (* keep *) logic response_held;
+  (* keep *) logic status_resend_state;
   logic srr_open;
   logic srr_empty;
   logic srr_window;
   logic srr_refetch;
+  logic srr_late_data;
   logic srr_xfer;
   logic srr_status;
   logic decide_write;
@@ -179,6 +184,7 @@ module ere_context
   logic [31:0] advanced_offset;
   logic [31:0] advanced_aux;
   logic [31:0] new_sequence_aux;
+  logic [31:0] restored_offset;
 
   // C4 result
   logic result_valid;
@@ -197,6 +203,10 @@ module ere_context
   logic [15:0] result_request_ox_id;
   logic [15:0] result_request_rx_id;
   logic [9:0] result_window_address;
+
+  // The respin sets a status bit from these nets, so each keeps a net of its own.
+  (* keep *) logic result_srr;
+  (* keep *) logic found_read;
 
   // initialize every index after reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,6 +271,7 @@ module ere_context
     chosen_stage.end_sequence = chosen.end_sequence;
     chosen_stage.conf_req = chosen.conf_req;
     chosen_stage.retransmission = chosen.retransmission;
+    chosen_stage.clear_wait = chosen.clear_wait;
     chosen_stage.tag = chosen.tag;
     chosen_stage.previous_aux = chosen.previous_aux;
     chosen_stage.ticket = chosen.ticket;
@@ -426,21 +437,31 @@ module ere_context
 
   assign state_read = current.state == STATE_READ;
   assign state_write = current.state == STATE_WRITE;
+  assign state_sent = current.state == STATE_RSP_SENT;
+  assign response_held = current.state == STATE_RSP_HELD;
+
+  // The respin widens this term to RSP_HELD by rewiring its loads, so it keeps a net of its own.
+  assign status_resend_state = current.state == STATE_RSP_SENT;
   assign any_flag = current.in_recovery || current.rewinding || current.refetch_wait;
-  assign reusable = !current.in_recovery && (current.state == STATE_IDLE || current.state == STATE_RSP_SENT || current.state == STATE_CLOSED);
+  assign reusable = !current.in_recovery && (current.state == STATE_IDLE || state_sent || current.state == STATE_CLOSED);
 
   // decide the SRR
   assign srr_open = hit && !current.in_recovery && slot_reserved;
   assign srr_empty = c3.iu_data && state_read && offset_equal;
   assign srr_window = c3.iu_data && state_read && !offset_equal && !offset_beyond && window_inside;
   assign srr_refetch = c3.iu_data && state_read && !offset_equal && !offset_beyond && !window_inside && tag_free;
+  assign srr_late_data = c3.iu_data && state_sent && current.read_command && !offset_equal && !offset_beyond && tag_free;
   assign srr_xfer = c3.iu_xfer && state_write && !offset_beyond && below_burst_end;
-  assign srr_status = c3.iu_status && current.state == STATE_RSP_SENT && tag_free;
+  assign srr_status = c3.iu_status && status_resend_state && tag_free;
 
   // advance the sequence fields
   assign advanced_offset = current.offset + 32'(c3.length);
   assign new_sequence_aux = {16'd0, aux_seq_id(current.aux) + 8'd1, current.aux[7:0]};
   assign advanced_aux = c3.end_sequence ? new_sequence_aux : {aux_seq_cnt(current.aux) + 16'd1, current.aux[15:0]};
+
+  // Rebuild the rewind's end from its low 14 bits. The context never lags the end by 16 KB or more,
+  // because the range lay in the 8 KB window.
+  assign restored_offset = {current.offset[31:14] + 18'(c3.offset[13:0] < current.offset[13:0]), c3.offset[13:0]};
 
   always_comb begin
     updated = current;
@@ -464,6 +485,7 @@ module ere_context
         updated.s_id_low = c3.s_id[15:0];
         updated.s_id_high = c3.s_id[23:16];
         updated.state = c3.open_state;
+        updated.read_command = c3.open_state == STATE_READ;
         updated.generation = current.generation + 7'd1;
       end
     end
@@ -480,7 +502,7 @@ module ere_context
 
     // close on confirmation
     if (c3.receive_conf) begin
-      decide_accept = hit && current.state == STATE_RSP_HELD;
+      decide_accept = hit && response_held;
       decide_write = decide_accept;
       if (decide_accept) begin
         updated.state = STATE_CLOSED;
@@ -495,16 +517,18 @@ module ere_context
 
     // decide an SRR
     if (c3.srr) begin
-      decide_accept = srr_open && (srr_empty || srr_window || srr_refetch || srr_xfer || srr_status);
+      decide_accept = srr_open && (srr_empty || srr_window || srr_refetch || srr_late_data || srr_xfer || srr_status);
       decide_write = decide_accept;
       decide_verdict = VERDICT_CONSUMED;
+
+      // Class the recovery of a rejected SRR too, because the respin's status bit reads the class of every SRR.
       if (srr_empty) begin
         decide_recovery = RECOVER_EMPTY;
       end else if (srr_window) begin
         decide_recovery = RECOVER_WINDOW;
-      end else if (srr_refetch) begin
+      end else if (c3.iu_data) begin
         decide_recovery = RECOVER_REFETCH_DATA;
-      end else if (srr_xfer) begin
+      end else if (c3.iu_xfer) begin
         decide_recovery = RECOVER_XFER_RDY;
       end else begin
         decide_recovery = RECOVER_REFETCH_STATUS;
@@ -521,9 +545,12 @@ module ere_context
         if (srr_window) begin
           updated.rewinding = 1'b1;
         end
-        if (srr_refetch || srr_status) begin
+        if (srr_refetch || srr_late_data || srr_status) begin
           updated.refetch_wait = 1'b1;
           updated.tag = free_tag;
+        end
+        if (srr_late_data) begin
+          updated.state = STATE_READ;
         end
         updated.in_recovery = !srr_empty;
       end
@@ -544,7 +571,7 @@ module ere_context
         decide_action = TX_SEND;
         decide_accept = 1'b1;
         decide_write = 1'b1;
-        decide_ended = current.refetch_wait;
+        decide_ended = current.refetch_wait && current.in_recovery;
         updated.offset = advanced_offset;
         updated.aux = advanced_aux;
         updated.refetch_wait = 1'b0;
@@ -572,7 +599,7 @@ module ere_context
           decide_action = TX_SEND;
           decide_accept = 1'b1;
           decide_write = 1'b1;
-          decide_ended = 1'b1;
+          decide_ended = current.in_recovery;
           updated.refetch_wait = 1'b0;
           updated.in_recovery = 1'b0;
           if (c3.transmit_rsp) begin
@@ -616,8 +643,14 @@ module ere_context
       decide_ended = hit && current.in_recovery;
       if (hit) begin
         updated.rewinding = 1'b0;
-        updated.refetch_wait = 1'b0;
         updated.in_recovery = 1'b0;
+        if (c3.clear_wait) begin
+          updated.refetch_wait = 1'b0;
+        end
+        if (current.rewinding) begin
+          updated.offset = restored_offset;
+          updated.aux = new_sequence_aux;
+        end
       end
     end
 
@@ -662,7 +695,7 @@ module ere_context
       tag_busy <= '0;
     end else begin
       for (int i = 0; i < TAGS; i++) begin
-        if (c3_valid && c3.srr && decide_accept && (srr_refetch || srr_status) && free_tag == 4'(i)) begin
+        if (c3_valid && c3.srr && decide_accept && (srr_refetch || srr_late_data || srr_status) && free_tag == 4'(i)) begin
           tag_busy[i] <= 1'b1;
         end else if (tag_release_valid && tag_release == 4'(i)) begin
           tag_busy[i] <= 1'b0;
@@ -760,7 +793,8 @@ module ere_context
       build_request.originator_id = {result_found.s_id_high, result_found.s_id_low};
       build_request.transfer_count = result_found.offset;
       build_request.exchange_status[31] = 1'b1;
-      build_request.exchange_status[30] = result_found.state == STATE_READ;
+      build_request.exchange_status[30] = found_read || result_found.state == STATE_NODATA
+                                          || (result_found.state == STATE_WRITE && result_found.aux == result_found.offset);
       build_request.exchange_status[29] = result_found.state == STATE_CLOSED || result_found.state == STATE_RSP_SENT;
     end else begin
       build_request.kind = BUILD_REC_RJT;
@@ -768,7 +802,9 @@ module ere_context
   end
 
   // hand an accepted SRR to the recovery controller
-  assign alloc_valid = result_valid && result_op == OP_SRR && result_accept;
+  assign result_srr = result_valid && result_op == OP_SRR;
+  assign found_read = result_found.state == STATE_READ;
+  assign alloc_valid = result_srr && result_accept;
 
   always_comb begin
     alloc_command = '0;
@@ -785,7 +821,7 @@ module ere_context
 
   // report events
   assign srr_accepted = alloc_valid;
-  assign srr_rejected = result_valid && result_op == OP_SRR && !result_accept;
+  assign srr_rejected = result_srr && !result_accept;
   assign untracked = result_valid && result_op == OP_OPEN && !result_accept;
   assign data_dropped = result_valid && result_op == OP_RX_DATA && !result_accept;
   assign rec_miss = result_valid && result_op == OP_REC && !result_hit;

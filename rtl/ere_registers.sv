@@ -51,7 +51,12 @@ module ere_registers
   logic port_index;
   logic [4:0] port_offset;
   logic [31:0] read_value;
+  logic [STATUS_BITS-1:0] status_value;
   logic address_used;
+
+  // The respin adds a status bit from these strobes, so each keeps a net of its own.
+  (* keep *) logic [1:0] status_write;
+  (* keep *) logic [1:0] status_read;
 
   port_events_t events_registered [2];
   logic [1:0] slot_timeout_registered;
@@ -168,6 +173,8 @@ module ere_registers
 
     assign port_write = write_strobe && port_select[p];
     assign frame_words_written = access_write_data[8:0];
+    assign status_write[p] = port_write && port_offset == OFFSET_PORT_STATUS;
+    assign status_read[p] = perform && port_select[p] && port_offset == OFFSET_PORT_STATUS;
 
     // write the port settings
     always_ff @(posedge clk or negedge rst_n) begin
@@ -210,7 +217,7 @@ module ere_registers
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         port_status[p] <= '0;
-      end else if (port_write && port_offset == OFFSET_PORT_STATUS) begin
+      end else if (status_write[p]) begin
         port_status[p] <= (port_status[p] & ~access_write_data[STATUS_BITS-1:0]) | status_set[p];
       end else begin
         port_status[p] <= port_status[p] | status_set[p];
@@ -253,7 +260,7 @@ module ere_registers
       case (port_offset)
         OFFSET_PORT_ID: read_value = {8'd0, port_id[port_index]};
         OFFSET_FRAME_WORDS: read_value = {23'd0, frame_words[port_index]};
-        OFFSET_PORT_STATUS: read_value = {25'd0, port_status[port_index]};
+        OFFSET_PORT_STATUS: read_value = 32'h0000_0000;
         OFFSET_RX_FRAMES: read_value = rx_frames[port_index];
         OFFSET_TX_FRAMES: read_value = tx_frames[port_index];
         OFFSET_SRR_ACCEPTED: read_value = srr_accepted[port_index];
@@ -274,12 +281,15 @@ module ere_registers
     end
   end
 
+  // read the status of the selected port
+  assign status_value = ({STATUS_BITS{status_read[0]}} & port_status[0]) | ({STATUS_BITS{status_read[1]}} & port_status[1]);
+
   // answer the access
   // Leave these without reset, so that a reset of this domain cannot change
   // them while the ring node samples them.
   always_ff @(posedge clk) begin
     if (perform) begin
-      access_read_data <= read_value;
+      access_read_data <= read_value | 32'(status_value);
       access_error <= !address_used;
     end
   end

@@ -686,17 +686,40 @@ module ere_tx_sequencer
 
   logic [SLOT_BITS-1:0] end_slot [END_DEPTH];
   logic [15:0]          end_key [END_DEPTH];
+  logic [13:0]          end_offset [END_DEPTH];
+  logic                 end_clear_wait [END_DEPTH];
+  logic [13:0]          cancel_offset;
+  logic                 cancel_refetch;
   logic [END_BITS-1:0]  end_head;
   logic [END_BITS-1:0]  end_tail;
   logic [END_BITS:0]    end_count;
   logic                 end_push;
   logic                 end_pop;
 
+  // Keep the end of a cancelled window rewind, and whether the stop drops a refetch that was never
+  // presented, so that the context goes on from the right offset and waits only for a request it sent.
+  always_comb begin
+    cancel_offset = '0;
+    cancel_refetch = 1'b0;
+    for (int i = 0; i < COMMAND_DEPTH; i++) begin
+      if (command_valid[i] && command_slot[i] == stop_slot) begin
+        if (command_kind[i] == COMMAND_WINDOW) begin
+          cancel_offset = command_value[i][27:14];
+        end
+        if (command_kind[i][1]) begin
+          cancel_refetch = 1'b1;
+        end
+      end
+    end
+  end
+
   // Fill the free tail entry with every stop, and count it only when it ends a recovery here.
   for (genvar i = 0; i < END_DEPTH; i++) begin : g_end
     logic entry_clk;
     logic [SLOT_BITS-1:0] slot;
     logic [15:0] key;
+    logic [13:0] offset;
+    logic clear_wait;
 
     ere_clock_gate u_gate (
       .clk(clk),
@@ -709,14 +732,20 @@ module ere_tx_sequencer
       if (!rst_n) begin
         slot <= '0;
         key <= '0;
+        offset <= '0;
+        clear_wait <= 1'b0;
       end else begin
         slot <= stop_slot;
         key <= stop_key;
+        offset <= cancel_offset;
+        clear_wait <= cancel_refetch;
       end
     end
 
     assign end_slot[i] = slot;
     assign end_key[i] = key;
+    assign end_offset[i] = offset;
+    assign end_clear_wait[i] = clear_wait;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -962,6 +991,8 @@ module ere_tx_sequencer
   logic [3:0]  request_tag;
   logic [1:0]  request_ticket;
   logic [SLOT_BITS-1:0] end_request_slot;
+  logic [13:0] end_request_offset;
+  logic        end_request_clear_wait;
 
   logic [2:0]  first_state;
   logic        first_started;
@@ -1020,6 +1051,8 @@ module ere_tx_sequencer
       request_tag <= '0;
       request_ticket <= TICKET_OTHER;
       end_request_slot <= '0;
+      end_request_offset <= '0;
+      end_request_clear_wait <= 1'b0;
     end else begin
       request_length <= '0;
       request_end_sequence <= 1'b0;
@@ -1035,10 +1068,14 @@ module ere_tx_sequencer
         request_op <= OP_END_RECOVERY;
         request_key <= end_key[end_head];
         end_request_slot <= end_slot[end_head];
+        end_request_offset <= end_offset[end_head];
+        end_request_clear_wait <= end_clear_wait[end_head];
       end else if (pick_head_end) begin
         request_op <= OP_END_RECOVERY;
         request_key <= head_key;
         end_request_slot <= head_slot;
+        end_request_offset <= head_value[27:14];
+        end_request_clear_wait <= 1'b0;
       end else if (pick_resend) begin
         request_op <= OP_RESEND;
         request_key <= head_key;
@@ -1086,6 +1123,9 @@ module ere_tx_sequencer
       end
     end else if (request_op == OP_TX_XFER) begin
       context_request.offset = burst_end;
+    end else if (request_op == OP_END_RECOVERY) begin
+      context_request.offset = 32'(end_request_offset);
+      context_request.clear_wait = end_request_clear_wait;
     end
     context_request.length = request_length;
     context_request.end_sequence = request_end_sequence;
