@@ -40,7 +40,7 @@ failed build or a crash fails the check. The last line is ``MODELS PASS`` or
 
 Each log holds the verifier's progress and, for a failing copy, the trace that
 leads to the error. The whole run takes about seven minutes, most of it spent
-compiling the 24 verifiers.
+compiling the 22 verifiers.
 
 Exchange model
 --------------
@@ -56,8 +56,16 @@ frames, window retransmissions and live frames in that order, keeps the
 retained window, and sends refetch requests with tags. Context updates are made
 when a frame leaves for the host, so they follow the order of transmission. The
 DMA answers a refetch by dropping what it queued and resending from the offset,
-with the mark and tag on the first frame. The slot timer may run out at any
-point of a recovery.
+with the mark and tag on the first frame, and then the response once it has
+sent one. The slot timer may run out at any point of a recovery.
+
+The engine follows the interface's rules for a recovery after the response. An
+SRR for data on an exchange in ``RSP_SENT`` is accepted for an offset below the
+context's, the exchange returns to ``READ``, and the DMA refetches the data and
+the response after it. An SRR for data on an exchange in ``RSP_HELD`` is
+rejected in both revisions, and an SRR for status there is accepted only with
+``RESPIN``. A refetched response sets the state from its confirmation request,
+whatever the state was.
 
 A frame of the model is one data frame's worth of payload, and offsets count
 frames. Each exchange is named directly, which is what the engine-assigned key
@@ -122,24 +130,27 @@ The model checks these properties:
    * - An exchange is aborted only when an SRR for status on a held response
        is rejected in the base
      - outcome
+   * - Data that the host still misses is given up only after a response that
+       asks for confirmation
+     - outcome
    * - Every exchange completes, or ends where the interface leaves it no
        recovery
      - deadlock (from every state, completion can still be reached)
 
-Where the model departs from the interface
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rules settled by the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three rules of the interface document fail a property of the model. The model
-uses the rule below instead, and a broken copy with the interface's rule keeps
-the counterexample.
+Four rules of the first interface document failed a property of the model.
+The interface now states the rule that the model uses, and a broken copy with
+the earlier rule keeps the counterexample.
 
 .. list-table::
    :header-rows: 1
 
    * - Topic
-     - Interface
-     - Model
-     - Copy with the interface's rule
+     - Earlier rule
+     - Rule now
+     - Copy with the earlier rule
    * - REC E_STAT bit 30
      - 1 in ``READ`` only
      - 1 in ``READ``, in ``NODATA``, and in ``WRITE`` while no transfer-ready
@@ -151,24 +162,20 @@ the counterexample.
        slot is freed
      - ``exchange_timeout_clears_wait``
    * - Offset after a window rewind that its timer stops
-     - Not stated (the testbench expects the SRR's offset)
+     - Not stated (the testbench expected the SRR's offset)
      - The offset that the exchange had reached, with a new sequence
      - ``exchange_stop_keeps_offset``
+   * - SRR for data after the response
+     - Rejected in ``RSP_SENT`` and ``RSP_HELD``, so a read whose last data
+       frame is lost just before its response can only be aborted
+     - Accepted in ``RSP_SENT``, with the data and the response refetched.
+       Still rejected in ``RSP_HELD`` in both revisions.
+     - ``exchange_gives_up``
 
 The model also relies on a DMA that answers every refetch request that it
-takes with exactly one marked frame. The interface says that the DMA drops what
-it queued, but not that it must still send the marked frame of an earlier
-request. The copy ``exchange_dma_drops_answer`` shows a tag that is never
-freed when that frame is dropped.
-
-The model follows the interface in rejecting an SRR for data once the exchange
-is in ``RSP_SENT`` or ``RSP_HELD``. A read whose last data frame is lost just
-before its response then has no recovery, and the host can only abort it. The
-copy ``exchange_gives_up`` shows that case. The constant ``DATA_AFTER_RSP``
-switches on the alternative, in which such an SRR is accepted in ``RSP_SENT``
-(and in ``RSP_HELD`` with the respin) and the data and the response are
-refetched. With it, no exchange is given up except for a held response in the
-base, and every property still holds.
+takes with exactly one marked frame, which the interface now requires. The
+copy ``exchange_dma_drops_answer`` shows a tag that is never freed when that
+frame is dropped.
 
 Configurations
 ~~~~~~~~~~~~~~
@@ -181,7 +188,8 @@ Configurations
    * - ``exchange``
      - None
    * - ``exchange_respin``
-     - ``RESPIN``, so that an SRR for status on a held response is accepted
+     - ``RESPIN``, so that an SRR for status on a held response is accepted.
+       An SRR for data there is still rejected.
    * - ``exchange_two``
      - Two exchanges of two frames, a window of two, one loss, one time-out,
        three tries
@@ -189,8 +197,6 @@ Configurations
      - Four frames, and a host that asks again after a REC shows missing data.
        Completion is not checked, because such a host can use up its tries
        while a refetch answer is slow.
-   * - ``exchange_data_after_response``, ``exchange_respin_data_after_response``
-     - ``DATA_AFTER_RSP``, without and with ``RESPIN``
 
 What the exchange model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,7 +213,12 @@ What the exchange model leaves out
   layer marks bad.
 * The second port. The ports share only the slots and the register file.
 * The host reads the exchange state from the REC answer, where a real host
-  infers it from E_STAT bits 29 and 30 and the data count.
+  infers it from E_STAT bits 29 and 30 and the data count. A REC answer that
+  shows ``READ`` again tells the host that an SRR for data after the response
+  was taken even though its LS_ACC was lost.
+* The record of a read command in the context. The host asks for data only on
+  reads, so the rejection of an SRR for data on a write or no-data exchange
+  after its response is left to the testbench.
 * The slot timer runs out at once, so the one resent frame that may follow an
   expiry is not modelled.
 
@@ -339,7 +350,11 @@ Results
 
 The figures are from one ``make model`` run of the files as they stand here,
 with rumur 2025.02.02 on four threads. A broken copy stops at the first error
-that a thread reaches, so its state count changes from run to run.
+that a thread reaches, so its state count changes from run to run. The three
+copies that send data at a wrong offset (``exchange_no_tag_check``,
+``exchange_timeout_clears_wait`` and ``exchange_stop_keeps_offset``) can also
+leave data lost behind a response, which a thread may reach first, so they are
+checked without the property for given-up data.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +366,7 @@ that a thread reaches, so its state count changes from run to run.
    * - ``pipeline``
      - no error
      - 21,424,761
-     - 95
+     - 103
    * - ``pipeline_progress``
      - no error
      - 66,096
@@ -362,28 +377,20 @@ that a thread reaches, so its state count changes from run to run.
      - 0
    * - ``exchange``
      - no error
-     - 22,776
+     - 40,231
      - 0
    * - ``exchange_respin``
      - no error
-     - 26,879
-     - 0
+     - 44,451
+     - 1
    * - ``exchange_two``
      - no error
-     - 166,591
-     - 4
+     - 221,603
+     - 5
    * - ``exchange_retries``
      - no error
-     - 2,968,603
-     - 9
-   * - ``exchange_data_after_response``
-     - no error
-     - 39,549
-     - 0
-   * - ``exchange_respin_data_after_response``
-     - no error
-     - 66,783
-     - 1
+     - 4,169,855
+     - 14
 
 Broken copies
 ~~~~~~~~~~~~~
@@ -401,30 +408,30 @@ Broken copies
        The third request of that index finds the newer result unwritten and
        the older one written, takes the older, and C3 decides on a stale
        context.
-     - 29,183
+     - 57,732
    * - ``pipeline_key_before_select``
      - The key is compared before the bypass selection
      - A command reopens an index and an update with the old key follows in
        the next cycle. It skips the new entry, takes the context with the old
        key from the macros, and revives the dead exchange.
-     - 19,362
+     - 18,767
    * - ``pipeline_early_read``
      - A read may enter C1 at any time
      - Back-to-back updates of one index leave two results unwritten while
        reads keep entering, and a third result pushes an unwritten one out of
        the bypass.
-     - 88,145
+     - 30,420
    * - ``pipeline_no_srr_flag``
      - Ordinary requests are not stopped while an SRR is flagged
      - Transmit updates issued in the SRR's last cycles fill C1 to C3, so the
        SRR misses C0 in cycle 2.
-     - 49,261
+     - 26,219
    * - ``pipeline_no_srr_flag_bound``
      - As above, checked against the 8-cycle bound only (``SRR_C0`` 3)
      - Three transmit updates issued in the cycles just before the SRR's
        request keep it out of C0 past cycle 3, so its rewind command would
        come after cycle 8.
-     - 620,648
+     - 523,001
    * - ``pipeline_stuck_srr_flag``
      - The flag of an SRR that ends bad is never dropped
      - A waiting transmit request is never taken.
@@ -432,52 +439,52 @@ Broken copies
    * - ``slots_shared_last_slot``
      - The last free slot is reserved for both ports
      - SRRs of both ports reach C3 together and both take the slot.
-     - 250
+     - 731
    * - ``slots_reservation_lag``
      - A slot reserved for a port whose C3 holds an SRR is offered again
      - Port 0's SRR takes in one cycle the slot that port 1's SRR took in the
        cycle before, which shows busy only after that.
-     - 379
+     - 455
    * - ``exchange_no_tag_check``
      - Any marked frame ends a refetch wait
      - A refetch from offset 1 times out, and the host's next SRR asks for
        offset 0. The late marked frame of the first request is taken as the
        answer and leaves at offset 0 with the data of offset 1.
-     - 131,823
+     - 5,841
    * - ``exchange_timeout_clears_wait``
-     - The interface's rule, under which a slot time-out clears the refetch
-       wait
+     - The earlier rule, under which a slot time-out clears the refetch wait
      - A refetch from offset 0 times out while a frame that the DMA queued
        before the request is still on ``dma_tx``. That frame leaves at offset
        0 with the data of a later offset.
-     - 1,185
+     - 1,452
    * - ``exchange_stop_keeps_offset``
-     - A stopped window rewind leaves the offset at the SRR's offset
+     - The earlier rule, under which a stopped window rewind leaves the offset
+       at the SRR's offset
      - A window rewind times out before it starts, and the next live frame
        leaves at the SRR's offset with the data of a later offset.
-     - 2,778
+     - 6,072
    * - ``exchange_initiative_in_read_only``
-     - The interface's rule for E_STAT bit 30
+     - The earlier rule for E_STAT bit 30
      - The host times out on a write before the DMA has sent FCP_XFER_RDY.
        The REC answer says that the drive does not hold the initiative, so the
        host asks for a transfer-ready. The live one leaves first, and the SRR
        is accepted while the host holds the initiative.
-     - 577
+     - 184
    * - ``exchange_dma_drops_answer``
      - The DMA takes a new refetch request before it has sent the marked frame
        of the last one
      - A refetch of a response times out, the host asks again, and the first
        request's tag stays busy with no answer under way.
-     - 5,746
+     - 679
    * - ``exchange_xfer_keeps_slot``
      - The slot of an SRR for transfer-ready is not freed when the
        FCP_XFER_RDY leaves
      - Write data is lost twice, the second SRR for transfer-ready finds the
        exchange holding a slot, and the write can never complete.
-     - 22,962
+     - 40,417
    * - ``exchange_gives_up``
-     - Nothing. The copy forbids giving up on lost data under the interface's
-       rule.
-     - The last data frame of a read is lost, the response arrives, and the
-       SRR for data is rejected.
-     - 2,850
+     - The earlier rule, under which an SRR for data is rejected in
+       ``RSP_SENT``
+     - The last data frame of a read is lost, a response without a
+       confirmation request arrives, and the SRR for data is rejected.
+     - 1,647

@@ -27,8 +27,9 @@ Run one test from the project root, so that ``tests/cases`` is found::
     build/bench/sim +test=window
     build/bench/sim +test=random +seed=3
 
-``+period_ns`` sets the ``clk`` period (8.51 ns by default), and ``+seed`` seeds
-the random stalls of the random run. A run prints each step as it starts, each
+``+period_ns`` sets the ``clk`` period (8.51 ns by default), ``+seed`` seeds
+the random stalls of the random run, and ``+cases`` names the folder of the
+test cases (``tests/cases`` by default). A run prints each step as it starts, each
 refetch request and every error with its cycle, stream and the expected and
 seen words. The last line is ``BENCH PASS`` or ``BENCH FAIL``. A run stops after
 20 errors, when an expected output is still missing 50,000 cycles after its step
@@ -59,7 +60,8 @@ and writes two files a run into ``tests/cases``:
      - Every expected output: frames on ``dma_rx`` and ``link_tx`` with their
        header, payload, CRC, class, verdict and key, and refetch requests.
 
-Both are 64-bit words read by ``$readmemh``. The payload of every FCP_DATA frame
+Both are 64-bit words read by ``$readmemh``. ``make cases`` also writes the
+respin's cases into ``tests/cases_respin`` (see `Respin`_). The payload of every FCP_DATA frame
 is a pattern made from the host address, the OX_ID and the relative offset of
 each 4-byte field, so a frame is described by its header and length. The DMA
 model in the testbench holds a plan for each exchange that may be refetched. On
@@ -90,12 +92,12 @@ been made. The model then takes the frame in two parts, the lookup with its
 full-size count and the frame's last word, and the REC or SRR between them sees
 the context as the block does.
 
-A live FCP_DATA frame leaves with the offset of its context, which is not
-always the offset that the DMA made its payload for. After a slot time-out
-during a refetch, or after a window rewind that its timer stopped, the next
-live frame leaves at the SRR's offset with the payload of a later one. The
-model keeps the payload's own offset with such a frame, the expected record
-carries both offsets, and the frame is compared word by word with that payload.
+A live FCP_DATA frame leaves with the offset of its context. The expected
+record can carry a second offset, the one that the DMA made the payload for,
+where the two differ, and the frame is then compared word by word with that
+payload. No step produces such a frame since the rules for a slot time-out
+during a refetch and for a stopped window rewind were settled, because the
+exchange then keeps discarding stale frames or goes on from its own offset.
 
 Checks without the model
 ------------------------
@@ -173,10 +175,12 @@ Runs
        counts as full size, and the resent frames are checked word by word.
        A run whose last frame fills half its last word, a run that crosses a
        16 KB offset and is no longer the newest, and a run whose first offset
-       passes 512 KB as old words are dropped, each rewound. Last,
+       passes 512 KB as old words are dropped, each rewound. Then
        a rewind of short frames (``FRAME_WORDS`` 33) on both ports while the
        host sends 4-word FCP_DATA frames back to back on the same port, with
-       a slot timer of about twice the rewind's length.
+       a slot timer of about twice the rewind's length. Last, SRRs for data
+       that the window can and cannot serve, with the ``SRR_OUTSIDE`` bit of
+       each port (``outside`` and ``set wins``, see `Respin`_).
      - 3
    * - ``test=refetch``
      - A refetch while the DMA holds a frame of the exchange half sent, an SRR
@@ -204,9 +208,12 @@ Runs
        it is looked up during the rewind, and frames of a tracked exchange
        that are not FCP (a BA_ACC, and R_CTL 0x01 with TYPE 0x01), which
        leave unchanged. A REC and an SRR for transfer-ready on a write before
-       its first FCP_XFER_RDY, write data lost twice on one exchange so that
-       two SRRs for transfer-ready are accepted, and SRRs for data after an
-       FCP_RSP with and without a confirmation request.
+       its first FCP_XFER_RDY, and write data lost twice on one exchange so
+       that two SRRs for transfer-ready are accepted. SRRs for status, data
+       and transfer-ready on a held response, and FCP_CONF before the resent
+       response (``held st`` and ``held cf``, see `Respin`_). Last, SRRs for
+       data after an FCP_RSP with and without a confirmation request, and on
+       a write after its response.
      - 14
    * - ``test=srr_same_cycle``
      - SRRs on both ports end in the same cycle behind back-to-back receive and
@@ -224,10 +231,12 @@ Runs
        Four refetches of each port time out on one prescaler tick while SRRs
        arrive back to back, at twelve delays, so that the ends of the
        recoveries are looked up in the cycles just before an SRR's. In
-       ``seven``, seven refetches of port 0 time out on one tick while SRRs
-       arrive back to back on port 0, so that all seven ends wait in the
-       transmit sequencer together. ``SLOT_BUSY`` must read 0 after the
-       time-outs, and the late answers must be discarded. Last, an
+       ``seven``, seven refetches of one port time out on one tick while an
+       SRR, paused after its first payload word, stops that port's transmit
+       lookups, so that all seven ends wait in its transmit sequencer at
+       once, first on port 0 and then on port 1. ``SLOT_BUSY`` must read 0 after the
+       time-outs, and the late answers, which the exchanges still wait for,
+       must be sent. Last, an
        SRR with ``err`` and one cut by ``sof`` while full-size frames stream on
        ``dma_tx`` of the same port.
      - 2, 14
@@ -236,7 +245,8 @@ Runs
        apart in both orders, with two (both accepted), with none, and after
        the slots are released. Exactly one of
        the pair with one slot free is accepted. All eight slots then time out
-       together, and the late answers to their refetches are discarded. Then
+       together, and the late answers to their refetches are sent, because
+       the exchanges still wait for them. Then
        port 0 holds seven slots, and the three taken last time out while the
        others still wait for their answers. Last, port 1 gets slot 0 as the
        last free slot and keeps it until the DMA answers.
@@ -244,15 +254,15 @@ Runs
    * - ``test=timeout``
      - Slot timers that run out in the middle of a resent frame on both ports,
        after which at most one more resent frame may start, one that runs out
-       while a refetch waits, after which live frames flow again and the late
-       answer is discarded, a window rewind in the slot that just timed out,
-       which must be resent in full, and one that runs out while its window
-       rewind waits behind a stalled live frame, so that nothing is resent,
-       the offset stays at the SRR's offset and the next live frame leaves
-       there. A rewind of short frames (``FRAME_WORDS`` 33) whose timer runs
-       out while frames are still to be looked up. Last, a frame that the DMA
-       started before a refetch request and that is still on ``dma_tx`` when
-       the slot times out.
+       while a refetch waits, after which the live frame is still discarded
+       and the late answer is sent, a window rewind in the slot that just
+       timed out, which must be resent in full, and one that runs out while
+       its window rewind waits behind a stalled live frame, so that nothing
+       is resent and the exchange goes on from its old offset in a new
+       sequence. A rewind of short frames (``FRAME_WORDS`` 33) whose timer
+       runs out while frames are still to be looked up. Last, a frame that
+       the DMA started before a refetch request and that is still on
+       ``dma_tx`` when the slot times out, which must be discarded.
      - 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
@@ -332,43 +342,81 @@ show the fault at the pins. The pipeline steps also rely on the assertions in
      - Write data lost twice on one exchange
      - ``rewind_hold``, ``relost``
    * - ``exchange_gives_up``
-     - The last data frame lost before the response
+     - The last data frame lost before a response without a confirmation
+       request, then an SRR for data
      - ``rewind_hold``, ``post rsp``
 
 In ``reopen`` the frame with the old key leaves unchanged whichever lookup
 comes first, so the step needs no choice. The ``expiry`` step starts its SRR
 trains at twelve delays, because the prescaler's phase against the SRRs cannot
-be set from the pins. The ``seven`` step writes ``PRESCALE`` 0 and then 255
-right before its SRRs, so that all seven timers start between the same two
-ticks. The cycle of the tick against the SRRs still depends on the ring
-crossing, so the step starts its SRR train at six delays, one SRR's length in
-all. The DMA model answers every refetch request, and a tag that ``status 2``
-leaves busy makes the ``tags`` step after it fail.
+be set from the pins. The DMA model answers every refetch request, and a tag
+that ``status 2`` leaves busy makes the ``tags`` step after it fail.
 
-Where the models depart from the interface, the bench follows the interface:
+The ``seven`` step does not depend on that phase. It writes ``PRESCALE`` 0 and
+then 255 right before its SRRs, so that every timer starts between the same two
+ticks and runs out on the second, 512 cycles after the write. The other port
+first takes one slot as a witness. Six SRRs then take a slot each, and the
+seventh is sent twice, seven cycles apart, so that exactly one of the two finds
+the last free slot reserved for its port. Once the refetch requests have left,
+the port receives an SRR whose words stop after the first payload word, as a
+link layer may pause within a frame. From that word until the SRR's last word
+has been taken, the port's transmit lookups wait, so no end of a recovery can
+be looked up. A live frame sent on ``dma_tx`` during the pause asks for its
+lookup before the tick, and the seven ends then queue behind it. About 700
+cycles into the pause the step reads ``SLOT_BUSY``, which must have exactly
+seven bits set, and ``PORT_STATUS`` of both ports, where only the witness's port
+shows ``SLOT_TIMEOUT``. The witness's slot has then been freed by the tick, and
+none of the seven has, so all seven ends are waiting. If the tick had not come,
+eight bits would be set, and if the pause let lookups through, none would be.
+The SRR is then let go, and all seven slots must be freed. The step runs once
+with port 0 holding the seven slots and once with port 1.
+
+Settled rules
+-------------
+
+Four rules of the interface failed a property of the exchange model, and the
+interface (Shorelark-ERE interface, sections SRR, Recovery slots and REC) now
+states the rule that keeps it. The model and the cases follow the settled
+rules, and each rule has a step whose outputs differ from those of the
+earlier rule. The table gives what each step sees on the RTL of commit
+090f806, which has the earlier rules (``python3 scripts/run_bench.py
+--design`` with a copy of ``design.json`` that names that RTL).
 
 .. list-table::
    :header-rows: 1
 
-   * - Topic
-     - What the bench expects
+   * - Rule
      - Run and step
-   * - REC E_STAT bit 30
-     - 0 on a write, before its first FCP_XFER_RDY and after its burst is
-       complete
+     - What fails on the RTL of commit 090f806
+   * - E_STAT bit 30 is 1 in ``READ``, in ``NODATA``, and in ``WRITE`` while
+       the burst end equals the offset
      - ``rewind_hold``, ``early``
-   * - Refetch wait when a slot times out
-     - Cleared. A frame that was still on ``dma_tx`` leaves at the SRR's
-       offset with the payload of its own offset.
+     - The REC answers before the first FCP_XFER_RDY and after the burst has
+       arrived carry bit 30 clear (word 5 ``...80000000``, expected
+       ``...c0000000``). RECs of no-data and write exchanges in ``receive``,
+       ``srr_same_cycle``, ``rewind_hold`` and ``random`` fail the same way.
+   * - A slot that times out during a refetch is freed, and the exchange
+       keeps waiting for the marked frame with its newest tag
      - ``timeout``, ``stale``
-   * - Offset after a window rewind that its timer stops
-     - The SRR's offset, in the REC answer and on the next live frame, which
-       carries the payload of its own offset
+     - The frame that the DMA started before the request leaves ``link_tx``
+       at offset 4 with the payload of offset 0x1080, where it must be
+       discarded. In ``slots`` (``release``), ``refetch`` (``tags``) and
+       ``srr_same_cycle`` (``expiry``) the late answers are discarded, where
+       they must be sent, and the run stops with outputs missing.
+   * - A window rewind that its timer stops leaves the exchange at the offset
+       that it had reached, in a new sequence
      - ``timeout``, ``unserved``
-   * - SRR for data after FCP_RSP
-     - Rejected in ``RSP_SENT``, ``RSP_HELD`` and ``CLOSED``. An SRR for status
-       in ``RSP_SENT`` still resends the response.
+     - The REC answer reports the SRR's offset 0x100 instead of 0x1080, and
+       the next live frame leaves at 0x100 with SEQ_ID 1 instead of 0x1080
+       with SEQ_ID 2.
+   * - An SRR for data is accepted in ``RSP_SENT`` on a read, and data from
+       X and then the response are refetched
      - ``rewind_hold``, ``post rsp``
+     - The SRR is answered with LS_RJT instead of LS_ACC, no refetch request
+       is made, and the run stops with the refetched frames missing.
+
+The copy of each earlier rule in the exchange model is listed under `Protocol
+model counterexamples`_, with the same steps.
 
 Faults found by the runs
 ------------------------
@@ -380,11 +428,96 @@ Two steps failed on the RTL of commit 1af2ca6 and pass since commit 090f806:
   counted in ``TX_FRAMES``. The interface (SRR, Refetch) discards a marked
   frame of an exchange that waits for no refetch.
 * ``srr_same_cycle``, ``seven``. The transmit sequencer had room for four ends
-  of recoveries that a time-out cut short. At two of the six delays the seven
-  ends overflowed it (assertion ``a_end_room``), a slot stayed busy after its
-  time-out, and the late answer of its exchange was sent. The interface (SRR,
-  Recovery slots) frees every slot whose timer runs out. With four refetches a
-  port, as in ``expiry``, the queue does not overflow.
+  of recoveries that a time-out cut short. The step then sent SRRs back to
+  back at six delays instead of pausing one, and at two of the delays a fifth
+  end arrived while four waited (assertion ``a_end_room``), so a slot stayed
+  busy after its time-out. The interface (SRR, Recovery slots) frees every
+  slot whose timer runs out. With four refetches a port, as in ``expiry``, the
+  queue does not overflow. On the RTL of commit 090f806 the SRRs back to back
+  never left more than four ends waiting at any of the six delays. The step
+  as it stands was run on the RTL of commit 1af2ca6 with the bench and model
+  of commit 1650ca8, and it fails in both of its trials: three of the seven
+  ends are lost on each port (``a_end_room`` three times), and ``SLOT_BUSY``
+  reads 0x70 after port 0's time-outs and 0xE0 after port 1's, where 0 is
+  expected.
+
+Respin
+------
+
+The respin's RTL is the base RTL with the patch ``eco/respin.patch``, which
+``make respin-rtl`` applies to a copy in ``build/respin/rtl`` and which fails
+when the patch does not apply. ``eco/design.json`` describes the respin as
+``design.json`` does the base, with the patched files, the same testbench files
+and runs, and ``+cases=tests/cases_respin`` on every run. ``make bench-respin``
+applies the patch and runs the testbench from that description::
+
+    python3 scripts/run_bench.py --design eco/design.json --build build/bench_respin
+
+The respin's cases are written by the same generator with ``--revision
+respin``, which switches the reference model to the respin's two changes: an
+SRR for status on an exchange in ``RSP_HELD`` is accepted and the held response
+is refetched, and bit 7 of ``PORT_STATUS`` is ``SRR_OUTSIDE``. Every run keeps
+the same stimulus in both revisions, and only the expected outputs and register
+values differ, so the testbench learns the revision only from the case files.
+``make test`` runs both benches, and ``make check-cases`` checks both folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and step
+     - Stimulus
+     - Base
+     - Respin
+   * - ``rewind_hold``, ``held rsp``
+     - SRR for status on a no-data exchange whose FCP_RSP asks for
+       confirmation, then REC, FCP_CONF, REC and SRR for status
+     - LS_RJT, no refetch
+     - LS_ACC, refetch of the response (IU 2), the response resent, then
+       ``CLOSED`` after FCP_CONF and the last SRR rejected
+   * - ``rewind_hold``, ``held st``
+     - As above on a read, with sense data, and an SRR for data and one for
+       transfer-ready while the response is held
+     - SRR for status rejected
+     - SRR for status accepted and the response resent, REC still reports
+       ``RSP_HELD`` (E_STAT bit 29 clear)
+   * -
+     -
+     - SRRs for data and transfer-ready rejected, FCP_CONF closes the
+       exchange, and an SRR for status on ``CLOSED`` is rejected
+     - as base
+   * - ``rewind_hold``, ``held cf``
+     - SRR for status on a held response while the DMA holds its refetch
+       answer, FCP_CONF before the answer, then the answer (only where a
+       request was made), REC, FCP_CONF and REC
+     - SRR rejected, no answer, ``CLOSED`` throughout
+     - The slot is busy until the answer. FCP_CONF closes the exchange, the
+       resent response holds it again (REC shows ``RSP_HELD``), and the second
+       FCP_CONF closes it.
+   * - ``window``, ``outside``
+     - SRRs for data inside the window, at the offset, for status, for
+       transfer-ready, for data on a write and after a response, and with a
+       key that misses. Then an offset older than the window on port 0,
+       writes of 0x7F and 0x80 to its ``PORT_STATUS``, a rejected SRR of an
+       exchange that holds a slot, an offset beyond what was sent on port 1,
+       a write of 0xFFFFFFFF, and an offset below with RX_ID 0xFFFF.
+     - Bit 7 reads 0 after every SRR and every write.
+     - Bit 7 is set on the SRR's own port by the older offset, the rejected
+       SRR, the offset beyond and the RX_ID 0xFFFF request, and by nothing
+       else. A write of 0x7F leaves it set, a write with bit 7 set clears it.
+   * - ``window``, ``set wins``
+     - 60 trials. An SRR beyond what was sent is delayed by 4 to 63 cycles
+       while a ring write of 0x88 to ``PORT_STATUS`` is under way, and the
+       register is read after each.
+     - Reads 0x08 or 0
+     - Reads 0x88 or 0, never 0x80 or 0x08
+
+The ``set wins`` step relies on SRR_REJECT (bit 3) and SRR_OUTSIDE (bit 7)
+being set in the same cycle by the same SRR, which is when the SRR is decided.
+The cycle in which the ring write reaches the register file cannot be set from
+the pins, so the step moves the SRR one cycle at a time across it. Where the
+write comes first both bits stay set, where it comes later both are cleared,
+and in the cycle where the two meet both must stay set. A respin in which the
+write wins over the set of bit 7 reads 0x08 in that trial.
 
 Readings of the specification
 -----------------------------
@@ -428,7 +561,9 @@ reading below, and the runs avoid cases that depend on the others.
    * - Accepted SRR for data
      - The offset becomes X and a new sequence starts, for a window rewind, a
        refetch and an empty rewind alike. A window rewind whose timer runs out
-       before it starts leaves the offset at X.
+       before it starts sets the offset back to where it was and starts a
+       second new sequence, so the next live frame carries SEQ_ID two above
+       the last one sent before the SRR.
    * - Live frame being written
      - A frame counts from its lookup to its last word. Where a run needs it
        counted, the frame has already started on ``link_tx``. Elsewhere an SRR
@@ -570,10 +705,32 @@ The three equivalent mutants change no output for any input:
   reachable states, none of them with a dirty older entry and an empty
   pipeline.
 
-Mutants 28 and 98 need far more traffic than the runs can give in 40 seconds.
-Mutant 28 differs only when the run of the SRR's exchange starts at an offset
-of 512 MB or more, which takes about 68 million cycles at one full-size frame
-per 270 cycles. Mutant 98 needs 2\ :sup:`29` good frames received on one port.
+No stimulus that the interface allows reaches mutants 28 or 98 within the 40
+seconds of the runs, and no step tries. The ``test=window`` run of the bench
+at commit 1650ca8 simulates 92,075 cycles in 1.2 s, about 77,000 cycles a
+second.
+
+Mutant 28 changes the test that an SRR's offset lies in the 16 KB block after
+the one where a run starts. It can change the outcome only when bit 29 of the
+run's first offset is set, so the run of the SRR's exchange must start at
+512 MB or more. A run's first offset is the context's offset when the run
+opens. An FCP_CMND opens the context at offset 0, and only a frame that leaves
+``link_tx`` raises the offset, by its own payload length, because a live
+frame's offset field from the DMA is replaced by the context's. An accepted
+SRR can only lower the offset or leave it, since an offset beyond what was
+sent is rejected, and a refetched frame continues from the SRR's offset. No
+register holds an offset. An exchange therefore reaches 512 MB only after
+2\ :sup:`29` bytes of its payload have left ``link_tx`` at 8 bytes a cycle,
+which is at least 67 million cycles, or 254,201 full-size frames of 268
+cycles (68 million cycles). That is about 15 minutes of simulation.
+
+Mutant 98 sticks bit 29 of one port's ``RX_FRAMES`` at 0. The counter clears
+only at ``rst_n``, ignores ring writes and counts one for each good received
+frame, and a good frame is at least four words long. The bit first rises after
+2\ :sup:`29` frames, at least 2\ :sup:`31` cycles, which is 18 s of the
+block's time and about 8 hours of simulation. The scan chains could load the
+counter, but they exist only in the netlist, and the bench may not reach
+inside the design.
 
 Coverage
 --------

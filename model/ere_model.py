@@ -34,6 +34,12 @@ SRR_REJECT = 1 << 3
 REC_MISS = 1 << 4
 SLOT_TIMEOUT = 1 << 5
 REFETCH = 1 << 6
+SRR_OUTSIDE = 1 << 7
+
+# Revisions
+BASE = "base"
+RESPIN = "respin"
+REVISIONS = (BASE, RESPIN)
 
 # Register addresses
 REG_ID = 0x00
@@ -215,6 +221,7 @@ class Context:
         self.seq_id = 0
         self.seq_cnt = 0
         self.burst_end = 0
+        self.opened_read = False
         self.refetch_wait = False
         self.tag = None
         self.in_recovery = False
@@ -363,9 +370,15 @@ GROUP_BUILT = 1
 class Engine:
     """Frame-level model of both ports, the slots and the registers."""
 
-    def __init__(self, slots=RECOVERY_SLOTS):
+    def __init__(self, slots=RECOVERY_SLOTS, revision=BASE):
+        assert revision in REVISIONS
         self.slot_count = slots
+        self.revision = revision
         self.reset()
+
+    @property
+    def status_bits(self):
+        return 0xFF if self.revision == RESPIN else 0x7F
 
     def reset(self):
         self.ports = [Port(0), Port(1)]
@@ -428,7 +441,7 @@ class Engine:
             elif address == base + REG_FRAME_WORDS:
                 port.frame_words = value & 0x1FF
             elif address == base + REG_PORT_STATUS:
-                port.status &= ~value & 0x7F
+                port.status &= ~value & self.status_bits
 
     # Output helpers
 
@@ -533,6 +546,7 @@ class Engine:
         context.seq_id = 0
         context.seq_cnt = 0
         context.burst_end = 0
+        context.opened_read = flags == 0x2
         context.refetch_wait = False
         context.tag = None
         context.in_recovery = False
@@ -545,7 +559,7 @@ class Engine:
             payload = [0x01000000, 0x00031F00]
         else:
             status = 1 << 31
-            if context.state == READ:
+            if self.holds_initiative(context):
                 status |= 1 << 30
             if context.state in (CLOSED, RSP_SENT):
                 status |= 1 << 29
@@ -555,6 +569,13 @@ class Engine:
                                  frame.ox_id, frame.rx_id, payload)
         self.send_link(port, reply, GROUP_BUILT)
         return context
+
+    @staticmethod
+    def holds_initiative(context):
+        """E_STAT bit 30: the drive holds the sequence initiative."""
+        if context.state == WRITE:
+            return context.burst_end == context.offset
+        return context.state in (READ, NODATA)
 
     def free_slot(self, number):
         """A free slot for a port, or None."""
@@ -572,6 +593,9 @@ class Engine:
         context = port.lookup_request(frame.s_id, ox_id, rx_id)
         if slot_available is None:
             slot_available = self.free_slot(port.number) is not None
+        if self.revision == RESPIN and context is not None \
+                and self.outside_window(port, context, offset, r_ctl, rx_id == UNASSIGNED):
+            port.status |= SRR_OUTSIDE
         kind = None
         if context is not None and not context.in_recovery and slot_available:
             kind = self.srr_kind(port, context, offset, r_ctl, rx_id == UNASSIGNED)
@@ -594,6 +618,16 @@ class Engine:
         self.recover(port, context, kind, offset)
         return context
 
+    @staticmethod
+    def outside_window(port, context, offset, r_ctl, unassigned):
+        """An SRR for data on a read whose offset the window cannot serve."""
+        if r_ctl != 0x01 or context.state != READ or offset == context.offset:
+            return False
+        if offset > context.offset or unassigned:
+            return True
+        run = port.window.find(context.key, offset)
+        return run is None or run.end_offset != context.offset
+
     def srr_kind(self, port, context, offset, r_ctl, unassigned=False):
         if r_ctl == 0x01 and context.state == READ:
             if offset == context.offset:
@@ -611,31 +645,46 @@ class Engine:
             if offset <= context.offset and offset < context.burst_end:
                 return "xfer_rdy"
             return None
-        if r_ctl == 0x07 and context.state == RSP_SENT:
+        # Data lost behind a response is refetched, and the response after it
+        if r_ctl == 0x01 and context.state == RSP_SENT and context.opened_read:
+            if offset < context.offset and len(port.busy_tags) < TAGS:
+                return "refetch_data"
+            return None
+        held = context.state == RSP_HELD and self.revision == RESPIN
+        if r_ctl == 0x07 and (context.state == RSP_SENT or held):
             if len(port.busy_tags) < TAGS:
                 return "refetch_status"
         return None
 
-    def end_recovery(self, port, context):
-        context.refetch_wait = False
+    def free_slots(self, port, context):
+        """Free the slot of an exchange, and leave any refetch wait as it is."""
         context.in_recovery = False
         for number, slot in enumerate(self.slots):
             if slot is not None and slot[0] == port.number and slot[1] == context.key:
                 self.slots[number] = None
 
+    def end_recovery(self, port, context):
+        context.refetch_wait = False
+        context.tag = None
+        self.free_slots(port, context)
+
     def recover(self, port, context, kind, offset):
         if kind == "empty":
             context.seq_id = (context.seq_id + 1) & 0xFF
             context.seq_cnt = 0
-            self.end_recovery(port, context)
+            self.free_slots(port, context)
         elif kind == "window":
             end = context.offset
             context.offset = offset
             context.seq_id = (context.seq_id + 1) & 0xFF
             context.seq_cnt = 0
-            if not self.resend_nothing:
+            if self.resend_nothing:
+                # A rewind stopped before it starts goes on from where it was, in a new sequence
+                context.offset = end
+                context.seq_id = (context.seq_id + 1) & 0xFF
+            else:
                 self.resend_window(port, context, offset, end, self.optional_resend)
-            self.end_recovery(port, context)
+            self.free_slots(port, context)
         elif kind == "xfer_rdy":
             context.offset = offset
             ready = self.built_frame(port, 0x05, 0x08, 0x890000, context.s_id,
@@ -650,6 +699,7 @@ class Engine:
             context.tag = tag
             port.status |= REFETCH
             if kind == "refetch_data":
+                context.state = READ
                 context.offset = offset
                 context.seq_id = (context.seq_id + 1) & 0xFF
                 context.seq_cnt = 0
@@ -698,10 +748,12 @@ class Engine:
         if not frame.rx_id & 0x8000 and frame_class in (CLASS_DATA, CLASS_XFER_RDY,
                                                         CLASS_RSP, CLASS_OTHER):
             context = port.lookup_key(frame.rx_id)
+        answered = False
         if context is not None and context.refetch_wait:
             if frame.retx and frame.tag == context.tag:
                 port.busy_tags.discard(frame.tag)
                 self.end_recovery(port, context)
+                answered = True
             else:
                 if frame.retx:
                     port.busy_tags.discard(frame.tag)
@@ -735,7 +787,7 @@ class Engine:
                 and context.state == WRITE and applies:
             context.burst_end = (frame.payload[0] + frame.payload[1]) & MASK32
         elif context is not None and frame_class == CLASS_RSP and applies \
-                and context.state in (READ, WRITE, NODATA):
+                and (answered or context.state in (READ, WRITE, NODATA)):
             conf_req = (frame.payload[2] >> 12) & 1 if len(frame.payload) > 2 else 0
             context.state = RSP_HELD if conf_req else RSP_SENT
         self.send_link(port, out, GROUP_LIVE, optional=optional, masks=masks)
@@ -752,11 +804,14 @@ class Engine:
             context.offset = start + length
 
     def slot_timeout(self, number, key):
-        """A slot timer of this exchange has run out."""
+        """A slot timer of this exchange has run out after its refetch request left.
+
+        The exchange keeps waiting for the marked frame with its newest tag.
+        """
         port = self.ports[number]
         context = port.lookup_key(key)
         if context is not None:
-            self.end_recovery(port, context)
+            self.free_slots(port, context)
         port.status |= SLOT_TIMEOUT
 
 
@@ -771,6 +826,7 @@ class DmaPlan:
         self.response = response
 
     def data_frames(self, offset, tag):
+        """Data from an offset, and the response after it where one was sent."""
         frames = []
         while offset < self.end_offset:
             length = min(self.frame_bytes, self.end_offset - offset)
@@ -781,6 +837,11 @@ class DmaPlan:
             frame.tag = tag if not frames else 0
             frames.append(frame)
             offset += length
+        if self.response is not None:
+            frame = self.response.copy()
+            frame.retx = not frames
+            frame.tag = tag if not frames else 0
+            frames.append(frame)
         return frames
 
     def status_frame(self, tag):

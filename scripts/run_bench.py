@@ -21,12 +21,13 @@ CELL_MODELS = ["tb/cells/sg13g2_slgcp_1.sv"]
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--build", default="build/bench")
     parser.add_argument("--only", help="run only the runs whose plusargs contain this text")
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / options.design).read_text())
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     sram_dir = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
@@ -49,7 +50,11 @@ def main():
     for folder in design.get("inc", []) + bench.get("inc", []):
         command.append(f"-I{ROOT / folder}")
     command += sources
-    print("bench: building", flush=True)
+    missing = [name for name in sources if not Path(name).is_file()]
+    if missing:
+        print("bench: missing " + ", ".join(missing))
+        return 1
+    print(f"bench: building from {options.design}", flush=True)
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (build / "build.log").write_text(result.stdout)
@@ -80,7 +85,7 @@ def main():
             code = "timeout"
         seconds = time.time() - started
         total += seconds
-        (build / f"{name}.log").write_text(output)
+        (build / (name.replace("/", "_") + ".log")).write_text(output)
         # skip the simulator's own closing notices
         lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
         passed = code == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output

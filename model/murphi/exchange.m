@@ -15,7 +15,6 @@ const
   TRIES: 5;
   RESPIN: false;
   HOST_RETRIES: false;
-  DATA_AFTER_RSP: false;
 
   -- fault switches, 0 is the design
   FAULT: 0;
@@ -25,6 +24,7 @@ const
   INITIATIVE_IN_READ_ONLY: 4;
   DMA_DROPS_ANSWER: 5;
   XFER_KEEPS_SLOT: 6;
+  NO_DATA_AFTER_RSP: 7;
 
 type
   exchange_t: scalarset(EXCHANGES);
@@ -436,11 +436,14 @@ begin
       error "host receives a REC reply that it does not expect";
     end;
     host[x].pending := P_NONE;
-    -- Act only on an answer that is newer than the last frame received.
+    -- Act only on an answer that is newer than the last frame received. A
+    -- read that is open again took an SRR for data whose LS_ACC was lost.
     if !host[x].done & !host[x].progress
        & (f.state = RSP_SENT | f.state = RSP_HELD | f.state = CLOSED) then
       host[x].held := f.state = RSP_HELD;
       host[x].after_response := true;
+    elsif !host[x].done & !host[x].progress & f.state = S_READ then
+      host[x].after_response := false;
     end;
     if !host[x].done & !host[x].progress & host[x].tries > 0 then
       if host[x].kind = READ & first_missing(x) < f.offset then
@@ -488,8 +491,8 @@ begin
         host[x].aborted := true;
         host[x].done := true;
       end;
-      -- Data that is still missing once the response has come can only
-      -- be resent where the drive takes a data SRR after the response.
+      -- Data that is still missing once the response has come is given
+      -- up when the drive rejects the SRR for it.
       if host[x].srr_iu = IU_DATA & host[x].after_response & !host[x].done then
         host[x].gave_up := true;
         host[x].done := true;
@@ -571,9 +574,9 @@ begin
           accept := true;
           start_refetch(x, IU_DATA, offset, t);
         end;
-      elsif DATA_AFTER_RSP & (c.state = RSP_SENT | (RESPIN & c.state = RSP_HELD))
-            & offset < c.offset & t >= 0 then
+      elsif FAULT != NO_DATA_AFTER_RSP & c.state = RSP_SENT & offset < c.offset & t >= 0 then
         -- Data lost behind a response is refetched, and the response with it.
+        -- A response that waits for FCP_CONF is never followed by data again.
         accept := true;
         context[x].state := S_READ;
         start_refetch(x, IU_DATA, offset, t);
@@ -956,7 +959,9 @@ begin
       end;
       context[x].owner := false;
     case F_RSP:
-      if context[x].state = S_READ | context[x].state = S_WRITE | context[x].state = S_NODATA then
+      -- A refetched response sets the state again, whatever it was.
+      if c.refetch_wait
+         | context[x].state = S_READ | context[x].state = S_WRITE | context[x].state = S_NODATA then
         if f.conf then
           context[x].state := RSP_HELD;
         else
@@ -1069,7 +1074,7 @@ invariant "an exchange is aborted only for a held response"
   forall x: exchange_t do host[x].aborted -> (host[x].held & !RESPIN) end;
 
 invariant "lost data is given up only after a held response"
-  DATA_AFTER_RSP -> forall x: exchange_t do host[x].gave_up -> (host[x].held & !RESPIN) end;
+  forall x: exchange_t do host[x].gave_up -> host[x].held end;
 
 invariant "every busy tag has its answer under way"
   forall t: tag_t do

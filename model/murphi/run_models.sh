@@ -83,8 +83,10 @@ retries=(
   -e 's/^  HOST_RETRIES: false;/  HOST_RETRIES: true;/' -e 's/^  LENGTH: 3;/  LENGTH: 4;/'
   -e "$no_liveness"
 )
-proposal='s/^  DATA_AFTER_RSP: false;/  DATA_AFTER_RSP: true;/'
 respin='s/^  RESPIN: false;/  RESPIN: true;/'
+# A copy that sends data at a wrong offset can also leave data lost behind a
+# response, which a thread may reach first, so it leaves out that property
+keep_data='/^invariant "lost data is given up/,+1d'
 
 # Check the context pipeline, its progress and the slot reservation
 check pipeline pass "$pipeline" -e "$no_liveness"
@@ -115,25 +117,21 @@ check exchange_respin pass "$exchange" -e "$respin"
 check exchange_two pass "$exchange" "${two_exchanges[@]}"
 check exchange_retries pass "$exchange" "${retries[@]}"
 
-# Check a data SRR after the response, which the interface rejects
-check exchange_gives_up "lost data is given up only after a held response" "$exchange" \
-  -e 's/^  DATA_AFTER_RSP -> forall/  forall/'
-check exchange_data_after_response pass "$exchange" -e "$proposal"
-check exchange_respin_data_after_response pass "$exchange" -e "$proposal" -e "$respin"
-
 # Check the broken variants of the messages
 check exchange_no_tag_check "data frame carries data of another offset" "$exchange" \
-  "${retries[@]}" -e "$(fault 1)"
+  "${retries[@]}" -e "$(fault 1)" -e "$keep_data"
 check exchange_timeout_clears_wait "data frame carries data of another offset" "$exchange" \
-  -e "$(fault 2)"
+  -e "$(fault 2)" -e "$keep_data"
 check exchange_stop_keeps_offset "data frame carries data of another offset" "$exchange" \
-  -e "$(fault 3)"
+  -e "$(fault 3)" -e "$keep_data"
 check exchange_initiative_in_read_only "one owner of the sequence initiative" "$exchange" \
   -e "$(fault 4)"
 check exchange_dma_drops_answer "every busy tag has its answer under way" "$exchange" \
   -e "$(fault 5)"
 check exchange_xfer_keeps_slot "every exchange completes" "$exchange" \
   -e "$(fault 6)"
+check exchange_gives_up "lost data is given up only after a held response" "$exchange" \
+  -e "$(fault 7)"
 
 if [ $failures -ne 0 ]; then
   echo "MODELS FAIL ($failures)"
