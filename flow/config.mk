@@ -36,6 +36,7 @@ OUTLINE_CELL_AREA ?=
 DIE_AND_CORE := $(shell python3 $(FLOW_DIR)/outline.py die $(OUTLINE_CELL_AREA)) $(shell python3 $(FLOW_DIR)/outline.py core $(OUTLINE_CELL_AREA))
 export DIE_AREA = $(wordlist 1,4,$(DIE_AND_CORE))
 export CORE_AREA = $(wordlist 5,8,$(DIE_AND_CORE))
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/respin_nets.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export RTLMP_ARGS = -halo_width 10 -halo_height 10

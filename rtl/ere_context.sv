@@ -165,7 +165,7 @@ module ere_context
   logic state_write;
   logic state_sent;
   (* keep *) logic response_held;
-  (* keep *) logic status_resend_state;
+  (* keep *) logic status_resend;
   logic srr_open;
   logic srr_empty;
   logic srr_window;
@@ -440,8 +440,9 @@ module ere_context
   assign state_sent = current.state == STATE_RSP_SENT;
   assign response_held = current.state == STATE_RSP_HELD;
 
-  // The respin widens this term to RSP_HELD by rewiring its loads, so it keeps a net of its own.
-  assign status_resend_state = current.state == STATE_RSP_SENT;
+  // The respin widens this term to RSP_HELD by rewiring its loads, so it keeps a net of its own. It holds the
+  // SRR's kind too, because synthesis may hand the loads of a plain state decode to this net.
+  assign status_resend = c3.iu_status && current.state == STATE_RSP_SENT;
   assign any_flag = current.in_recovery || current.rewinding || current.refetch_wait;
   assign reusable = !current.in_recovery && (current.state == STATE_IDLE || state_sent || current.state == STATE_CLOSED);
 
@@ -452,7 +453,7 @@ module ere_context
   assign srr_refetch = c3.iu_data && state_read && !offset_equal && !offset_beyond && !window_inside && tag_free;
   assign srr_late_data = c3.iu_data && state_sent && current.read_command && !offset_equal && !offset_beyond && tag_free;
   assign srr_xfer = c3.iu_xfer && state_write && !offset_beyond && below_burst_end;
-  assign srr_status = c3.iu_status && status_resend_state && tag_free;
+  assign srr_status = status_resend && tag_free;
 
   // advance the sequence fields
   assign advanced_offset = current.offset + 32'(c3.length);
