@@ -495,8 +495,9 @@ values differ, so the testbench learns the revision only from the case files.
        FCP_CONF closes it.
    * - ``window``, ``outside``
      - SRRs for data inside the window, at the offset, for status, for
-       transfer-ready, for data on a write and after a response, and with a
-       key that misses. Then an offset older than the window on port 0,
+       transfer-ready, for data on a write, for data beyond and below the
+       offset after a response (the second accepted), and with a key that
+       misses. Then an offset older than the window on port 0,
        writes of 0x7F and 0x80 to its ``PORT_STATUS``, a rejected SRR of an
        exchange that holds a slot, an offset beyond what was sent on port 1,
        a write of 0xFFFFFFFF, and an offset below with RX_ID 0xFFFF.
@@ -505,19 +506,51 @@ values differ, so the testbench learns the revision only from the case files.
        SRR, the offset beyond and the RX_ID 0xFFFF request, and by nothing
        else. A write of 0x7F leaves it set, a write with bit 7 set clears it.
    * - ``window``, ``set wins``
-     - 60 trials. An SRR beyond what was sent is delayed by 4 to 63 cycles
-       while a ring write of 0x88 to ``PORT_STATUS`` is under way, and the
-       register is read after each.
-     - Reads 0x08 or 0
-     - Reads 0x88 or 0, never 0x80 or 0x08
+     - 96 trials. An SRR beyond what was sent is delayed by 12 to 35 cycles,
+       and a ring access to ``PORT_STATUS`` starts with it: a read, or a
+       write of 0x80 followed by a read. Each delay is tried twice with each.
+     - Bit 7 reads 0 in every trial.
+     - At some delay, a read sees bit 7 set and a write of 0x80 leaves it set.
 
-The ``set wins`` step relies on SRR_REJECT (bit 3) and SRR_OUTSIDE (bit 7)
-being set in the same cycle by the same SRR, which is when the SRR is decided.
-The cycle in which the ring write reaches the register file cannot be set from
-the pins, so the step moves the SRR one cycle at a time across it. Where the
-write comes first both bits stay set, where it comes later both are cleared,
-and in the cycle where the two meet both must stay set. A respin in which the
-write wins over the set of bit 7 reads 0x08 in that trial.
+The cycle in which a ring access reaches the register file cannot be set from
+the pins, so ``set wins`` moves the SRR one cycle at a time across it and lets
+the testbench judge all trials together (operation ``OP_RACE_CHECK``). A read
+sees the bit only when it was set before the access, and a clearing write
+leaves it set only when the set came in the same cycle or later. Both can
+therefore hold at one delay only in trials whose clock phases put the access a
+cycle apart, with the set and the write in one cycle in the write's trial. If
+the write wins, a write leaves the bit set only when the set came later, and
+the two never meet. On the respin's RTL the reads see the bit up to a
+delay of 27 cycles and the writes leave it set from 27 on. A copy of the
+respin's register file in which the write wins fails the step, because its
+writes leave the bit set only from 29 on. The range of delays suits the latency of the RTL
+as it stands, and the step fails, rather than passing, if a change of latency
+moves the meeting out of it.
+
+With the other revision's cases, the base RTL and the respin's RTL each fail
+eight of the twelve runs, mostly on ``PORT_STATUS`` reads, where many steps
+make SRRs outside the window. In ``rewind_hold`` the first step that differs
+is ``held rsp``. Each new step was also checked alone on the other revision's
+RTL, with cases in which only that step expects the other revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Respin's expectations on the base RTL
+     - Base expectations on the respin's RTL
+   * - ``rewind_hold``, ``held st``
+     - LS_RJT where LS_ACC is expected, and the run stops with the refetch
+       missing
+     - An unexpected refetch request (IU 2), LS_ACC where LS_RJT is expected,
+       and in ``held cf`` another unexpected request
+   * - ``window``, ``outside``
+     - ``PORT_STATUS`` reads 0x40 where 0xC0 is expected, and so on for each
+       SRR that sets the bit
+     - ``PORT_STATUS`` reads 0xC0 where 0x40 is expected
+   * - ``window``, ``set wins``
+     - No delay where the set and the write met (no trial saw the bit)
+     - Reads with bit 7 set where it must stay clear
 
 Readings of the specification
 -----------------------------

@@ -975,6 +975,10 @@ def outside(case):
     case.rx(1, srr(host, 1, els_ox(), ended.ox_id, ended.key, FULL + 8, 0x01))
     case.rx(1, srr(other_host, 1, els_ox(), near.ox_id, near.key ^ 0x0100, 0))
     case.wait_idle()
+    case.plan(1, ended.key, ended.template(), ended.offset, FULL, response=reply)
+    case.rx(1, srr(host, 1, els_ox(), ended.ox_id, ended.key, 8, 0x01))
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_idle()
     read_status(case)
     case.clear_status(1)
 
