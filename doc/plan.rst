@@ -334,10 +334,11 @@ Macro columns
 
 Each port owns half of the die, and both halves are laid out alike, port 1's
 shifted east by half the die width. A port's four macros form a column 784.5 um
-wide against the north edge and the west side of its half. From the north come
-the two window macros, facing each other across a 100 um channel (upper R0,
-lower MX), then the two context macros, facing each other across a 160 um
-channel (upper R0, lower MX). Each macro has a 10 um halo.
+wide against the north edge, standing 50.4 um (105 sites) east of the west
+side of its half. From the north come the two window macros, facing each other
+across a 100 um channel (upper R0, lower MX), then the two context macros,
+facing each other across a 200 um channel (upper R0, lower MX). Each macro has
+a 10 um halo.
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +354,11 @@ channel (upper R0, lower MX). Each macro has a 10 um halo.
    * - Context macros
      - 2 x 118.78
    * - Context channel
-     - 160
+     - 200
    * - Column
-     - about 900
+     - about 940
    * - South band below the column
-     - about 830
+     - about 790
 
 The window channel holds the window's capture and launch registers. Each
 capture register is placed under its data pin before global placement and held
@@ -365,15 +366,34 @@ there, even bits in the row next to the halo and odd bits in the row after it,
 because the pins are 11.2 um apart and a scan flop is 16.8 um wide. The context's
 C2 capture registers are placed the same way in the context channel, which holds
 the rest of the C2 to C4 datapath, so the one-cycle path stays local. The strip
-of about 590 um east of each column carries the macros' traffic down to the
+of about 560 um east of each column carries the macros' traffic down to the
 south band. The south band holds each port's classifier under its receive pins
 and its transmit sequencer under its transmit pins. The recovery controller and
 the register file sit where the two halves meet, and the ring node at the west
 edge beside its pins.
 
-The channel widths are judged at the first global route, where the context
-channels, which hold the densest logic, and the mouths of the window channels
-are the places to watch.
+Every net between a context channel and the rest of the block leaves through
+one of the channel's two ends, because the macros block Metal1 to Metal4 and
+leave only Metal5, which runs east and west, over them. Much of that traffic
+then turns south around the lower context macro to the classifier below the
+column. At the first global route of run signoff-5, with a 160 um channel and
+the columns against the west side of each half, the ends of the context
+channels were the most crowded places on the die. At port 0 the nets that
+turned west had only the 10 um margin between the macros and the die edge.
+The floorplan therefore has these features, judged at the first global route
+as the runs record:
+
+* The context channel is 200 um wide, which gives each of its ends a quarter
+  more horizontal tracks than at 160 um.
+* The lane of 50.4 um west of each column has no rows, so it carries wires
+  alone. The west end of each context channel opens onto its lane, and port
+  0's no longer ends at the die's margin.
+* During global placement the placer may fill only 75% of each context
+  channel's area at its density target, and 55% of the last 80 um at either
+  end and of an 80 um wide strip beside the east end, from the channel down to
+  80 um below the lower context macro. The caps are dropped once global
+  placement is done, because the legalizer would take a capped area for a hard
+  blockage and empty it.
 
 Pins
 ~~~~
@@ -434,8 +454,16 @@ every standard-cell site is within 80 um of a group. Their inputs are tied, and
 their flops are left free for the tree builder to hang on the nearest ``clk``
 leaf. Groups beside the ring node also get a ``ring_clk`` flop. Spare flops are
 stitched into the chains. Spares make at least 3% of the instances, counted
-without fill and decap, and the context channels get extra groups for the
-respin.
+without fill and decap, and each context channel gets eight extra groups for
+the respin, along its middle and clear of its ends.
+
+A group's 21 gate inputs and the D pins of its flops share three tie-low
+cells, none of which drives more than eight inputs, the kit's fanout limit,
+and one tie-high cell holds the flops' resets. With one tie-low cell for the
+whole group, repair split every such net and put a buffer in front of the
+flops (451 buffers in run signoff-5). With at most eight inputs a tie, repair
+leaves the nets alone, so the respin takes a spare input off a tie cell and
+never off a buffer.
 
 Timing budgets
 --------------
@@ -502,11 +530,35 @@ delivered.
 * Change A lets the C3 accept decision take an SRR for status on an exchange
   whose FCP_RSP waits for FCP_CONF, and resend the held response by refetch.
   The base already resends a response by refetch for an exchange in
-  ``RSP_SENT``, so the change touches only the accept term and its next state,
-  within 25 gates.
+  ``RSP_SENT``, so the change touches only the state term of the status
+  acceptance. In the base that term (``status_resend``, an SRR for status on
+  an exchange in ``RSP_SENT``) and the decode of ``RSP_HELD``
+  (``response_held``) are nets of their own in each context manager. The
+  respin feeds the loads of the first with the term OR the SRR's kind AND
+  ``response_held``, from a spare AOI21 and inverter in each port, which is 4
+  gates in all. The accept, the next context and the tag all follow from that
+  term. The term holds the SRR's kind as well as the state, because synthesis
+  may hand the loads of any equal net to a kept one, and a plain decode of
+  ``RSP_SENT`` also serves the acceptance of data after the response.
 * Change B adds a sticky, write-1-to-clear bit in the reserved bit 7 of each
   ``PORT_STATUS`` register, set when an SRR offset falls outside the window.
-  It needs one spare ``clk`` flop and a few gates for each port.
+  The C3 decision classes the recovery of every SRR, rejected ones too, so
+  that in C4 an SRR for data on a ``READ`` exchange whose offset the window
+  cannot serve is one that hits, found the state ``READ`` and has the class
+  of a data refetch. The base keeps the C4 terms ``result_srr`` and
+  ``found_read`` and the register file's write and read strobes of
+  ``PORT_STATUS`` (``status_write``, ``status_read``) as nets. Each port's bit
+  takes one spare ``clk`` flop on the ``clk`` reset and eight gates, five for
+  the set term and three for the sticky bit, and bit 7 of the read data
+  register takes three more in front of its D pin, so 19 gates and 2 flops in
+  all.
+
+A hook at the start of the floorplan marks each of these nets as not to be
+touched, so that repair neither buffers nor restructures it and the respin
+finds it by name. The respin's RTL is a patch that the build applies to a copy
+of the RTL, and the respin's netlist must be proved equal to it. Change A's
+two gates and their wires add to the C3 decision, which is what the 0.6 ns
+kept there pays for.
 
 The respin is a script on the routed base database that rewires spare cells
 and existing pins only. Layers below Metal1 stay identical, no cell is added,

@@ -40,7 +40,7 @@ foreach port {0 1} {
 set window_height [expr {[[[dict get $slots 0 upper] getMaster] getHeight] / double($dbu)}]
 set context_height [expr {[[[dict get $slots 0 high] getMaster] getHeight] / double($dbu)}]
 set window_channel 100.0
-set context_channel 160.0
+set context_channel 200.0
 set stack {}
 set top $core_top
 foreach {part orient height gap} [list \
@@ -54,9 +54,12 @@ foreach {part orient height gap} [list \
     set top [expr {$y - $gap}]
 }
 
-# Place port 1 as port 0, shifted east by half the die
+# Place port 1 as port 0, shifted east by half the die. Each column stands a lane of 105 sites east of its
+# half's edge, so that the west end of port 0's context channel opens onto routing room as port 1's does.
+# Against the die edge only the 10 um margin was left there, for the nets that turn south to the classifier.
+set lane [expr {105 * 0.48}]
 foreach port {0 1} {
-    set x [expr {$core_left + $port * $half_width}]
+    set x [expr {$core_left + $port * $half_width + $lane}]
     foreach {part orient y} $stack {
         set inst [dict get $slots $port $part]
         $inst setOrient $orient
@@ -71,4 +74,60 @@ foreach port {0 1} {
             [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
             [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
+}
+
+# Cut the rows out of each lane, from below the lower context macro's halo up to the north edge, so that the
+# lane carries wires alone and needs no tracks for pins
+foreach port {0 1} {
+    set column_x [expr {round(($core_left + $port * $half_width + $lane) * $dbu)}]
+    set lane_left [expr {$column_x - round($lane * $dbu)}]
+    set lane_bottom [expr {[[[dict get $slots $port low] getBBox] yMin] - round($halo * $dbu)}]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $lane_bottom || [$box xMax] <= $lane_left || [$box xMin] >= $column_x} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        lassign [$row getOrigin] x y
+        set pieces [list $x [expr {($lane_left - $x) / $site_width}] $column_x [expr {([$box xMax] - $column_x) / $site_width}]]
+        foreach {start sites} $pieces suffix {west east} {
+            if {$sites > 0} {
+                odb::dbRow_create $block [$row getName]_$suffix $site $start $y [$row getOrient] [$row getDirection] \
+                    $sites [$row getSpacing]
+            }
+        }
+        odb::dbRow_destroy $row
+        incr cut
+    }
+    puts [format "Lane of port %d: rows cut from x %.2f to %.2f in %d rows" $port \
+        [expr {$lane_left / double($dbu)}] [expr {$column_x / double($dbu)}] $cut]
+}
+
+# Cap the cell density in each context channel, lowest over the 80 um at either end and in the strip beside
+# the east end, down past the lower context macro. Every net between the channel and the rest of the block
+# leaves through those ends and turns there, as the macros block Metal1 to Metal4, so the ends keep their
+# tracks for that traffic rather than for the pins of more cells. The placer fills the share of the area
+# that a cap leaves at its own target density.
+set mouth 80.0
+foreach port {0 1} {
+    set high [[dict get $slots $port high] getBBox]
+    set low [[dict get $slots $port low] getBBox]
+    set left [expr {[$high xMin] / double($dbu)}]
+    set right [expr {[$high xMax] / double($dbu)}]
+    set bottom [expr {[$low yMax] / double($dbu) + $halo}]
+    set top [expr {[$high yMin] / double($dbu) - $halo}]
+    set below [expr {[$low yMin] / double($dbu) - $mouth}]
+    foreach {x1 y1 x2 y2 density} [list \
+            $left $bottom [expr {$left + $mouth}] $top 55.0 \
+            [expr {$left + $mouth}] $bottom [expr {$right - $mouth}] $top 75.0 \
+            [expr {$right - $mouth}] $bottom $right $top 55.0 \
+            $right $below [expr {$right + $mouth}] $top 55.0] {
+        set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        $blockage setMaxDensity $density
+    }
+    puts [format "Context channel of port %d: (%.2f, %.2f) to (%.2f, %.2f), 75%% of it open to cells, 55%% at its ends" \
+        $port $left $bottom $right $top]
 }

@@ -6,6 +6,17 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Drop the density caps of the context channels once global placement has spread the cells, since the
+# legalizer takes a capped area for a hard blockage and would empty the channels
+set capped 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+        incr capped
+    }
+}
+puts "Density caps released: $capped"
+
 # Name the clock port that drives a pin, through clock gates and buffers
 proc clock_root {iterm} {
     set net [$iterm getNet]
@@ -71,7 +82,7 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set gate_masters {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_inv_1 sg13g2_buf_1}
 set half_strip 0.0
-foreach master [concat $gate_masters {sg13g2_tielo sg13g2_tiehi sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}] {
+foreach master [concat $gate_masters {sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tiehi sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}] {
     set half_strip [expr {$half_strip + [[$db findMaster $master] getWidth] / 2.0 / $dbu}]
 }
 proc strip_centre {x left right half} {
@@ -133,16 +144,31 @@ foreach row [$block getRows] {
 }
 puts "Spare groups: [expr {[llength $groups] - $added}] on the grid, $added to reach every row"
 
-# Add groups along each context channel for the respin's accept logic
+# Add eight groups along the middle of each context channel for the respin's accept logic, clear of the
+# channel's ends, which carry its traffic to the rest of the block
 set extra 0
-foreach inst [$block getInsts] {
-    if {[regexp {u_context[./]u_sram_high} [$inst getName]]} {
-        set box [$inst getBBox]
-        set y [expr {[$box yMin] / double($dbu) - 80.0}]
-        for {set x [expr {[$box xMin] / double($dbu) + 50.0}]} {$x < [$box xMax] / double($dbu)} {set x [expr {$x + 100.0}]} {
-            lappend groups [list $x $y]
-            incr extra
+foreach port {0 1} {
+    set high ""
+    set low ""
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} {
+            continue
         }
+        if {[regexp "^u_port${port}\[./\]u_context\[./\]u_sram_high" [$inst getName]]} {
+            set high [$inst getBBox]
+        } elseif {[regexp "^u_port${port}\[./\]u_context\[./\]u_sram_low" [$inst getName]]} {
+            set low [$inst getBBox]
+        }
+    }
+    if {$high eq "" || $low eq ""} {
+        utl::error FLW 938 "No context macros found for port $port"
+    }
+    set y [expr {([$high yMin] + [$low yMax]) / 2.0 / $dbu}]
+    set first [expr {[$high xMin] / double($dbu) + 110.0}]
+    set step [expr {([$high xMax] / double($dbu) - 110.0 - $first) / 7.0}]
+    for {set i 0} {$i < 8} {incr i} {
+        lappend groups [list [expr {$first + $i * $step}] $y]
+        incr extra
     }
 }
 puts "Spare groups: $extra more in the context channels"
@@ -176,7 +202,10 @@ foreach group $groups {
     incr index
 }
 
-# Build each group in one row: two clk flops, ten gates, and tie cells for their inputs
+# Build each group in one row: two clk flops, ten gates, and tie cells for their inputs. Each tie-low cell
+# holds at most eight inputs, the kit's fanout limit, since repair would otherwise buffer the free flop inputs
+# off a longer net, and the respin would then cut a spare input out of a buffer tree.
+set tie_fanout 8
 set clk_net [[$block findBTerm clk] getNet]
 set ring_clk_net [[$block findBTerm ring_clk] getNet]
 set row_height 3.78
@@ -190,36 +219,52 @@ foreach group $groups {
         lappend flops ring_clk
     }
     set members {}
-    set tie_low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tie_low]
-    set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tie_high]
-    set low [odb::dbNet_create $block ${prefix}_low]
-    set high [odb::dbNet_create $block ${prefix}_high]
-    [$tie_low findITerm L_LO] connect $low
-    [$tie_high findITerm L_HI] connect $high
-    lappend members $tie_low $tie_high
+    set gates {}
+    set tied_low {}
     set count 0
     foreach master $gate_masters {
         set gate [odb::dbInst_create $block [$db findMaster $master] ${prefix}_gate_$count]
         foreach iterm [$gate getITerms] {
             if {[$iterm isInputSignal]} {
-                $iterm connect $low
+                lappend tied_low $iterm
             }
         }
-        $gate setDoNotTouch 1
         lappend members $gate
+        lappend gates $gate
         incr count
     }
-    $tie_low setDoNotTouch 1
+    set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tie_high]
+    set high [odb::dbNet_create $block ${prefix}_high]
+    [$tie_high findITerm L_HI] connect $high
     $tie_high setDoNotTouch 1
+    lappend members $tie_high
     set count 0
     foreach clock $flops {
         set flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] ${prefix}_flop_$count]
-        [$flop findITerm D] connect $low
+        lappend tied_low [$flop findITerm D]
         [$flop findITerm RESET_B] connect $high
         [$flop findITerm SCE] connect $scan_enable
         [$flop findITerm CLK] connect [expr {$clock eq "clk" ? $clk_net : $ring_clk_net}]
         lappend members $flop
         incr count
+    }
+
+    # Tie the low inputs in runs of at most eight, gates first and then the flops
+    for {set first 0; set count 0} {$first < [llength $tied_low]} {incr first $tie_fanout; incr count} {
+        set tie_low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tie_low_$count]
+        set low [odb::dbNet_create $block ${prefix}_low_$count]
+        [$tie_low findITerm L_LO] connect $low
+        foreach iterm [lrange $tied_low $first [expr {$first + $tie_fanout - 1}]] {
+            $iterm connect $low
+        }
+        $tie_low setDoNotTouch 1
+
+        # Stand the tie cell just ahead of its first load in the strip
+        set position [lsearch -exact $members [[lindex $tied_low $first] getInst]]
+        set members [linsert $members $position $tie_low]
+    }
+    foreach gate $gates {
+        $gate setDoNotTouch 1
     }
 
     # Line the members up on the row nearest the grid point, for the legalizer to settle

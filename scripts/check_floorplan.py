@@ -16,8 +16,9 @@ HALO = 10.0
 TARGET_UTILIZATION = 0.52
 ASPECT = 1.6
 WINDOW_CHANNEL = 100.0
-CONTEXT_CHANNEL = 160.0
+CONTEXT_CHANNEL = 200.0
 PAIR_GAP = 2 * HALO
+LANE = 105 * 0.48
 ROW_HEIGHT = 3.78
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHIP_LAYERS = ["TopMetal2"]
@@ -283,7 +284,7 @@ def check_macros(design, masters, core, report):
 
     faults = []
     for port in (0, 1):
-        column_x = core[0] + port * half
+        column_x = core[0] + port * half + LANE
         stack = [macro_box(found[(port, part)][1], masters) for part in ("upper", "lower", "high", "low")]
         for part, box in zip(("upper", "lower", "high", "low"), stack):
             if abs(box[0] - column_x) > 0.01:
@@ -295,7 +296,7 @@ def check_macros(design, masters, core, report):
         for gap, planned, what in zip(gaps, (WINDOW_CHANNEL, PAIR_GAP, CONTEXT_CHANNEL), ("window channel", "gap between the pairs", "context channel")):
             if abs(gap - planned) > ROW_HEIGHT:
                 faults.append(f"port {port} {what} is {gap:.2f} um, planned {planned:.0f}")
-    report.check("macro columns", faults, f"columns at x {core[0]:.2f} and {core[0] + half:.2f}")
+    report.check("macro columns", faults, f"columns at x {core[0] + LANE:.2f} and {core[0] + half + LANE:.2f}")
     return boxes
 
 
