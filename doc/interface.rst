@@ -596,8 +596,8 @@ The last resent frame of a window rewind ends its sequence, so the next live
 frame of the exchange starts a new one. A window rewind that ends before its
 last frame, because its timer ran out or because the window no longer holds the
 range when the rewind starts, leaves the exchange at the offset that it had
-reached before the SRR, with a new sequence: SEQ_ID grows by one and SEQ_CNT
-restarts at 0. Frames already resent are not taken back. The first refetched FCP_DATA frame
+reached before the SRR, with a new sequence: SEQ_ID grows by one more, so it
+stands two above its value before the SRR, and SEQ_CNT restarts at 0. Frames already resent are not taken back. The first refetched FCP_DATA frame
 advances the context as a live frame does. A live FCP_RSP of an exchange that is
 being rewound from the window waits like a live FCP_DATA frame.
 
