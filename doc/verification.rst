@@ -262,7 +262,20 @@ Runs
        sequence. A rewind of short frames (``FRAME_WORDS`` 33) whose timer
        runs out while frames are still to be looked up. Last, a frame that
        the DMA started before a refetch request and that is still on
-       ``dma_tx`` when the slot times out, which must be discarded.
+       ``dma_tx`` when the slot times out, which must be discarded. Then
+       ``race``: the DMA answers a refetch 8 to 11 cycles before its slot
+       timer runs out, so that the stop reaches the transmit sequencer
+       while the marked frame is being looked up, and a second SRR of the
+       exchange follows the answer by 1 to 6 cycles and is decided before
+       the stop's end request. The second SRR starts a new recovery, which
+       must run to its own end. In ``race rjt`` a third SRR sent at once is
+       rejected, and in ``raceslot`` the new marked frame frees the slot
+       before its timer runs out, so ``SLOT_BUSY`` reads 0 and
+       ``PORT_STATUS`` shows no ``SLOT_TIMEOUT``. Seven trials on both ports
+       use time-outs of 9 to 400 cycles with ``PRESCALE`` 0. The model takes
+       the first marked frame in two parts, and the SRRs ask for offsets 4
+       and 8, so that both are refetches whether or not that frame has
+       ended at the decision.
      - 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
@@ -440,6 +453,32 @@ Two steps failed on the RTL of commit 1af2ca6 and pass since commit 090f806:
   ends are lost on each port (``a_end_room`` three times), and ``SLOT_BUSY``
   reads 0x70 after port 0's time-outs and 0xE0 after port 1's, where 0 is
   expected.
+
+The ``race`` step of ``timeout`` fails on the RTL of commit 1a9a328. Two paths
+end a refetch: the marked frame's lookup and the end request of a stop. A stop
+that reached the transmit sequencer while the marked frame was still in the
+lookup pipeline queued an end request behind it, the frame's result freed the
+slot, and the end request reached the context a few cycles later with no check
+of slot or recovery. An SRR of the same exchange decided in between was
+accepted, often in the same slot, and the stale end request then cleared the
+new recovery. On that RTL the first trial of ``race rjt`` answers the third
+SRR with LS_ACC (4 words) where LS_RJT (5 words) is expected and makes a
+refetch request for it, and the run stops with outputs missing::
+
+    ERROR: cycle 18664: p0_refetch: unexpected request rx_id 010c iu 0 offset 00000004 tag 1
+    ERROR: cycle 18668: p0_link_tx: frame 33010200000a0100 0899000087000000 7011ffff00000000
+      does not match the next expected frame ...: length 4 words empty 0, expected 5 words empty 4
+
+Each trial fails on the race when it runs alone. The other ``race rjt``
+trials fail as the first does, and in the ``raceslot`` trials the new marked
+frame no longer ends the recovery, and the slot stays busy until its
+timer runs out, so ``SLOT_BUSY`` reads 0x01 (0x80 on port 1) where 0 is
+expected, and ``PORT_STATUS`` later reads 0x20 (``SLOT_TIMEOUT``). The end
+request now carries its slot, and the context acts on it only while the
+exchange holds a recovery in that slot. A slot whose stop has queued an end
+request is freed by that request, not by the marked frame, so a new SRR takes
+another slot. With that change the step passes, and so do the other runs of
+the base and of the respin's bench.
 
 Respin
 ------
