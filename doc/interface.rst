@@ -684,6 +684,12 @@ slot is gone, and the exchange goes on as below.
    * - FCP_XFER_RDY not yet sent
      - The frame is dropped.
 
+If the timer runs out while the marked frame is already being looked up, the
+frame still ends the recovery, but the slot stays busy until the stop has
+passed the exchange's context, a few cycles later, and ``SLOT_TIMEOUT`` is
+set. An SRR of the exchange accepted in those cycles is given another slot,
+and the stop leaves its recovery alone.
+
 While an exchange waits for a marked frame without a slot, a new SRR can be
 accepted for it. A new refetch gives the wait its own tag, which becomes the
 newest, and a window rewind or an empty recovery leaves the wait as it is.

@@ -10,7 +10,7 @@
  );
  
    // request as carried from C1 to C3
-@@ -440,9 +441,8 @@
+@@ -445,9 +446,8 @@
    assign state_sent = current.state == STATE_RSP_SENT;
    assign response_held = current.state == STATE_RSP_HELD;
  
@@ -22,7 +22,7 @@
    assign any_flag = current.in_recovery || current.rewinding || current.refetch_wait;
    assign reusable = !current.in_recovery && (current.state == STATE_IDLE || state_sent || current.state == STATE_CLOSED);
  
-@@ -827,6 +827,9 @@
+@@ -834,6 +834,9 @@
    assign data_dropped = result_valid && result_op == OP_RX_DATA && !result_accept;
    assign rec_miss = result_valid && result_op == OP_REC && !result_hit;
  

@@ -57,7 +57,9 @@ module ere_context
 );
 
   // request as carried from C1 to C3
+  // Keep the slot first, so that the other fields keep the bit positions that the respin's ECO names.
   typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
     logic transmit;
     context_op_t op;
     logic open;
@@ -159,6 +161,7 @@ module ere_context
   logic below_burst_end;
   logic window_inside;
   logic tag_match;
+  logic slot_match;
   logic reusable;
   logic any_flag;
   logic state_read;
@@ -273,6 +276,7 @@ module ere_context
     chosen_stage.retransmission = chosen.retransmission;
     chosen_stage.clear_wait = chosen.clear_wait;
     chosen_stage.tag = chosen.tag;
+    chosen_stage.slot = chosen.slot;
     chosen_stage.previous_aux = chosen.previous_aux;
     chosen_stage.ticket = chosen.ticket;
     if (chosen.read_data) begin
@@ -434,6 +438,7 @@ module ere_context
   assign below_burst_end = c3.offset < current.aux;
   assign window_inside = check_inside && !c3.by_originator && check_run_end == current.offset;
   assign tag_match = c3.tag == current.tag;
+  assign slot_match = c3.slot == current.slot;
 
   assign state_read = current.state == STATE_READ;
   assign state_write = current.state == STATE_WRITE;
@@ -638,11 +643,13 @@ module ere_context
     end
 
     // end a recovery
+    // Act only on the recovery that the request was sent for. A marked frame can end a refetch while
+    // its end request waits, and a new SRR of the exchange can be accepted before that request arrives.
     if (c3.end_recovery) begin
-      decide_accept = hit;
-      decide_write = hit;
-      decide_ended = hit && current.in_recovery;
-      if (hit) begin
+      decide_accept = hit && current.in_recovery && slot_match;
+      decide_write = decide_accept;
+      decide_ended = decide_accept;
+      if (decide_accept) begin
         updated.rewinding = 1'b0;
         updated.in_recovery = 1'b0;
         if (c3.clear_wait) begin

@@ -695,6 +695,9 @@ module ere_tx_sequencer
   logic [END_BITS:0]    end_count;
   logic                 end_push;
   logic                 end_pop;
+  logic [RECOVERY_SLOTS-1:0] end_held;
+  logic [RECOVERY_SLOTS-1:0] end_waiting;
+  logic                 end_result_held;
 
   // Keep the end of a cancelled window rewind, and whether the stop drops a refetch that was never
   // presented, so that the context goes on from the right offset and waits only for a request it sent.
@@ -1126,6 +1129,7 @@ module ere_tx_sequencer
     end else if (request_op == OP_END_RECOVERY) begin
       context_request.offset = 32'(end_request_offset);
       context_request.clear_wait = end_request_clear_wait;
+      context_request.slot = end_request_slot;
     end
     context_request.length = request_length;
     context_request.end_sequence = request_end_sequence;
@@ -1445,11 +1449,35 @@ module ere_tx_sequencer
     if (resend_finished && resend_frame_last_emitted) begin
       done_set[head_slot] = 1'b1;
     end
-    if (live_result && context_result.recovery_ended) begin
+    // Leave the slot busy when its stop has queued an end request, and let that request free it. The
+    // request's done comes too late for the slot to be taken again before the request reaches the context.
+    if (live_result && context_result.recovery_ended && !end_result_held) begin
       done_set[context_result.found.slot] = 1'b1;
     end
     if (request_taken && request_op == OP_END_RECOVERY) begin
       done_set[end_request_slot] = 1'b1;
+    end
+  end
+
+  // mark the slots whose end request is queued
+  always_comb begin
+    end_result_held = 1'b0;
+    for (int i = 0; i < RECOVERY_SLOTS; i++) begin
+      end_waiting[i] = end_held[i]
+                    || (end_push && end_count != (END_BITS+1)'(END_DEPTH) && stop_slot == SLOT_BITS'(i));
+      if (context_result.found.slot == SLOT_BITS'(i)) begin
+        end_result_held = end_waiting[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_held <= '0;
+    end else begin
+      for (int i = 0; i < RECOVERY_SLOTS; i++) begin
+        end_held[i] <= end_waiting[i] && !(done_pick_valid && done_pick == SLOT_BITS'(i));
+      end
     end
   end
 
