@@ -73,3 +73,16 @@ from = ["ring_rst_n"]
 to = ["u_reset_sync_ring.sync_stage1", "u_reset_sync_ring.sync_stage2"]
 modes = ["func"]
 reason = "asserted at once and released on the second ring_clk edge"
+
+# hand-off views that integration takes, rebuilt by make views
+[[rebuilt]]
+committed = "views/base/shorelark_ere.lef"
+built = "build/views/base/shorelark_ere.lef"
+
+[[rebuilt]]
+committed = "views/base/shorelark_ere_*.lib"
+built = "build/views/base/shorelark_ere_*.lib"
+
+[[rebuilt]]
+committed = "views/base/shorelark_ere_*.sdc"
+built = "build/views/base/shorelark_ere_*.sdc"

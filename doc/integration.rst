@@ -1,0 +1,535 @@
+Shorelark-ERE integration notes
+===============================
+
+Shorelark-ERE is a hard block of 2,789.76 x 1,753.92 um in IHP SG13G2. It sits
+between the two 4GFC port blocks and the register ring of the chip, runs on
+``clk`` at 117.5 MHz and ``ring_clk`` at 25 MHz, and uses Metal1 to Metal5 for
+signals and TopMetal1 for its supply pins. TopMetal2 is left to the chip. These
+notes tell you what the chip must provide and what it can take from the block.
+What the block does at its ports and registers is specified in the interface
+document (Shorelark-ERE interface), and its structure in the design plan
+(Shorelark-ERE design plan).
+
+Views
+-----
+
+``make views`` builds the views of every revision whose routed layout exists:
+the base, and the respin once it has been built. Each revision gets a folder of
+its own under ``build/views/``, and ``make views-update`` copies the views that
+integration takes into ``views/base/`` and ``views/respin/``. The sign-off holds
+the committed copies to a fresh build, Liberty figures within 1% or 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Committed
+     - Made by
+   * - Layout, merged with the SRAM layouts
+     - ``shorelark_ere.gds``
+     - no
+     - the flow's final stage, copied
+   * - Abstract
+     - ``shorelark_ere.lef``
+     - yes
+     - the place-and-route program's abstract writer
+   * - Timing models, one a corner
+     - ``shorelark_ere_slow_1p08V_125C.lib``, ``shorelark_ere_typ_1p20V_25C.lib``,
+       ``shorelark_ere_fast_1p32V_m40C.lib``
+     - yes
+     - the place-and-route program, one session a corner
+   * - Netlist for simulation and timing
+     - ``shorelark_ere.v``
+     - no
+     - the place-and-route program, without fill cells
+   * - Netlist for LVS
+     - ``shorelark_ere_physical.v``
+     - no
+     - the place-and-route program, every cell and the supply connections
+   * - Parasitics, one a corner
+     - ``shorelark_ere_<corner>.spef``
+     - no
+     - OpenROAD's extractor with the platform's rules
+   * - Constraints, one a mode
+     - ``shorelark_ere_func.sdc``, ``shorelark_ere_shift.sdc``
+     - yes
+     - the project's constraints, read on the routed layout and written back as
+       plain SDC
+
+The fill cells are the only cells left out of the simulation and timing
+netlist, because they touch no signal net. Tie cells stay, because they drive
+logic, and so do the 61 antenna diodes, because each one loads its net and the
+parasitics name it. The kit's Verilog models cover both. Use the physical
+netlist, which holds every placed cell and the supply connections, for LVS of
+the chip.
+
+The parasitics come from one extraction with the platform's rules, which are
+typical. The slow corner scales every capacitance by 1.12 and the fast corner
+by 0.88, as the sign-off does, through the ``C_UNIT`` line of each file. The
+place-and-route program's own extractor read about 5% more capacitance (the
+median over all nets), so it is not used for these views.
+
+Each constraints file stands alone. It names no file of the sign-off
+installation, and every port budget is written with ``-reference_pin`` on the
+register nearest the mean clock arrival at all three corners, which is what the
+project's constraints compute on the routed layout. Read it with the block's
+netlist, since it names that register and the registers that carry the C3
+margin.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads one corner alone, from the
+functional constraints with their ``set_driving_cell`` lines taken out. With
+several corners in one session the fast model would take the slow corner's
+clock-to-output, and a driver on the clock port would be counted into every
+arc. The models hold the functional mode (``scan_mode`` and ``scan_en`` at 0),
+so the scan inputs carry no arcs. Time the shift mode flat, with the netlist,
+the parasitics and ``shorelark_ere_shift.sdc``.
+
+The setup and hold values of the inputs contain the block's own 5% derate,
+because a chip-level timer does not derate a check arc. The clock-to-output
+arcs are not derated, because your own derate applies to them as cell delays.
+Each output has an early and a late clock-to-output arc, the early one in the
+group with an ``sdf_cond``. The clock pins carry the tree's minimum and maximum
+insertion delay, 1.51 and 1.89 ns at the slow corner for a sharp clock edge.
+Build the chip's ``clk`` tree so that the block's registers and the port block's
+registers meet, with these latencies counted.
+
+The models time the inputs of a gate one by one, as the sign-off's timer does,
+also where one signal reaches a gate through two of its inputs. The
+place-and-route program would otherwise take such inputs as switching together,
+which makes the early edge at the gate's output up to 30 ps sooner. At port 0,
+``p0_dma_rx_ready`` reaches the register of ``dma_rx_eof`` through two inputs
+of one AND-OR-invert gate, and the model then asked 34.5 ps more hold at the
+slow corner than the signed-off block needs. The second input changes at the
+earliest about 0.7 ns after the first, so the two never switch together there, and
+the larger hold would only have cost hold buffers in the chip.
+
+``make views`` holds every model to the block's own timing at its ports. For
+each input that has a budget it compares the setup and hold margin for a rising
+and a falling input, and for each output the early and late arrival, between
+OpenSTA on the netlist with the corner's parasitics and OpenSTA on a top that
+holds only the model. A figure must agree within 10 ps or 2%, whichever is
+larger. The reset inputs have no budget and are not compared. The read-back
+accepts an input without an input delay only if the mode's constraints bound it
+with ``set_max_delay -ignore_clock_latency``, as they bound both resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figures compared
+     - Largest difference
+     - Hold of ``p0_dma_rx_ready`` (rise), block and model
+     - Result
+   * - slow_1p08V_125C
+     - 3,088
+     - +4.3 ps, late arrival of ``p0_dma_rx_rx_id[14]`` (fall)
+     - 0.8329 and 0.8330 ns
+     - pass
+   * - typ_1p20V_25C
+     - 3,088
+     - +2.1 ps, late arrival of ``p0_dma_rx_data[51]`` (fall)
+     - 0.5624 and 0.5627 ns
+     - pass
+   * - fast_1p32V_m40C
+     - 3,088
+     - -1.5 ps, early arrival of ``ring_out_data[1]`` (rise)
+     - 0.3856 and 0.3860 ns
+     - pass
+
+These figures come from the views of run signoff-5. Every hold figure now
+agrees within 1.1 ps. With the gate's inputs taken as switching together, the
+model's hold of ``p0_dma_rx_ready`` had been 0.8674, 0.5833 and 0.4008 ns.
+``make views-test`` shows the check failing on copies of the slow model with one
+setup value raised by 50 ps, one clock-to-output value raised by 80 ps and one
+hold value lowered by 30 ps. Note that a hold error below 2% of the hold value
+(16 ps at ``p0_dma_rx_ready`` at the slow corner) passes the check.
+
+Pin order
+---------
+
+Every stream and refetch pin is on the south edge in Metal2, in the port
+block's order, and every ring, reset, ring clock and scan pin is on the west
+edge in Metal3. The table below was written by ``scripts/integration_tables.py``
+from the routed DEF of run signoff-5. Positions are the pin centres along the
+edge, measured from the block's lower left corner. South pins are 0.2 um wide
+on a 3.36 um pitch, and port 1's groups repeat port 0's 1,394.88 um further
+east. Within a group the pins run in the order of the interface document
+(control signals and extra fields first, then ``data`` from bit 0), and each
+bus starts at bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - From (um)
+     - To (um)
+   * - ``p0_link_rx``
+     - south
+     - Metal2
+     - 72
+     - 75.84
+     - 314.40
+   * - ``p0_dma_rx``
+     - south
+     - Metal2
+     - 94
+     - 317.76
+     - 630.24
+   * - ``p0_refetch``
+     - south
+     - Metal2
+     - 56
+     - 633.60
+     - 818.40
+   * - ``p0_dma_tx``
+     - south
+     - Metal2
+     - 77
+     - 821.76
+     - 1077.12
+   * - ``p0_link_tx``
+     - south
+     - Metal2
+     - 72
+     - 1080.48
+     - 1319.04
+   * - ``clk``
+     - south
+     - Metal2
+     - 1
+     - 1394.88
+     - 1394.88
+   * - ``p1_link_rx``
+     - south
+     - Metal2
+     - 72
+     - 1470.72
+     - 1709.28
+   * - ``p1_dma_rx``
+     - south
+     - Metal2
+     - 94
+     - 1712.64
+     - 2025.12
+   * - ``p1_refetch``
+     - south
+     - Metal2
+     - 56
+     - 2028.48
+     - 2213.28
+   * - ``p1_dma_tx``
+     - south
+     - Metal2
+     - 77
+     - 2216.64
+     - 2472.00
+   * - ``p1_link_tx``
+     - south
+     - Metal2
+     - 72
+     - 2475.36
+     - 2713.92
+   * - ``rst_n``
+     - west
+     - Metal3
+     - 1
+     - 21.00
+     - 21.00
+   * - ``ring_rst_n``
+     - west
+     - Metal3
+     - 1
+     - 25.20
+     - 25.20
+   * - ``ring_clk``
+     - west
+     - Metal3
+     - 1
+     - 29.40
+     - 29.40
+   * - ``ring_in_valid``
+     - west
+     - Metal3
+     - 1
+     - 33.60
+     - 33.60
+   * - ``ring_in_data``
+     - west
+     - Metal3
+     - 8
+     - 37.80
+     - 67.20
+   * - ``ring_out_valid``
+     - west
+     - Metal3
+     - 1
+     - 71.40
+     - 71.40
+   * - ``ring_out_data``
+     - west
+     - Metal3
+     - 8
+     - 75.60
+     - 105.00
+   * - ``scan_mode``
+     - west
+     - Metal3
+     - 1
+     - 109.20
+     - 109.20
+   * - ``scan_en``
+     - west
+     - Metal3
+     - 1
+     - 113.40
+     - 113.40
+   * - ``scan_in``
+     - west
+     - Metal3
+     - 8
+     - 117.60
+     - 147.00
+   * - ``scan_out``
+     - west
+     - Metal3
+     - 8
+     - 151.20
+     - 180.60
+
+West pins are 4.2 um apart. Run the script on a newer DEF to check the table:
+``python3 scripts/integration_tables.py build/flow/results/6_final.def``.
+
+Supply hookup
+-------------
+
+The block has two supply pins, ``VDD`` and ``VSS``, both on TopMetal1 and both
+declared in the abstract. Each is a set of 37 vertical straps, 4.0 um wide,
+running from y = 10.7 um to y = 1,743.2 um. A VSS strap starts at x = 28.08 um
+and a VDD strap at x = 42.08 um, and the pair repeats every 75.6 um.
+
+Your TopMetal2 straps run horizontally across the block and join the TopMetal1
+pins by TopVia2 wherever they cross a pin of their own net. The block draws
+nothing on TopMetal2, and its abstract has no obstruction on TopMetal1 or
+TopMetal2, so every crossing can take vias. It blocks Metal1 to Metal5 over the
+whole outline, so route no chip signal across the block. ``make views`` places
+the abstract in a test top in OpenROAD, crosses it with TopMetal2 straps at a
+75.6 um pitch and checks that the grid tool joins them. On the base of run
+signoff-5 it placed 851 vias on each net, every TopMetal1 strap crossed by 23
+straps.
+
+The specification allows 3% of static drop on each rail, shared between the
+block and the chip, because the two drops add. The sign-off measured 0.044% on
+VDD and 0.036% on VSS in run signoff-5, with each TopMetal1 pin fed along its
+whole length, which is what TopMetal2 straps at a pitch of about 75.6 um come
+close to. Keep your straps at that pitch or closer over the block. The drop at a
+wider pitch has not been analysed.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period in func
+     - Period in shift
+     - Notes
+   * - ``clk``
+     - 8.51 ns
+     - 40 ns
+     - Main clock, on the south edge between the two ports. Every stream and the
+       register file run on it.
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - Register ring clock, asynchronous to ``clk``, on the west edge.
+   * - ``rst_n``
+     - \-
+     - \-
+     - Reset of the ``clk`` domain, active low.
+   * - ``ring_rst_n``
+     - \-
+     - \-
+     - Reset of the ``ring_clk`` domain, active low.
+
+The constraints drive both clock ports from an ``sg13g2_buf_8`` and allow
+0.25 ns of setup and 0.05 ns of hold uncertainty. Each reset asserts
+asynchronously and is released through a two-flop synchronizer of its own
+domain, so the release may come at any time relative to the clock and takes
+effect within three cycles. A reset of one domain leaves the other running.
+After ``rst_n`` is released the block writes an idle context to all 256 indexes
+of each port and keeps every ``ready`` output low until that is done
+(``INIT_DONE`` in ``GLOBAL_STATUS``), so do not expect a transfer in the first
+256 cycles. The resets have no budget in the constraints: each is bounded by
+one period of its own clock, from the port to the synchronizer.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` 8.51 ns, ``ring_clk`` 40 ns
+   * - shift
+     - 1
+     - 1
+     - both 40 ns
+
+In shift mode ``scan_mode`` bypasses the reset synchronizers so that the tester
+owns both resets, and every clock gate is held open. Hold both pins at 0 in the
+field.
+
+Scan chains
+-----------
+
+Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` through mux-D scan flops
+(``sg13g2_sdfrbpq_1``), shifts on the rising edge and takes ``scan_en`` as its
+enable. The lengths below were counted from the routed DEF of run signoff-5 by
+``scripts/integration_tables.py``, which follows each chain through the buffers
+and inverters that repair added, and they agree with the scan shift simulation
+of the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Scan flops each
+   * - 0 to 6
+     - ``clk``
+     - 2,670
+   * - 7
+     - ``ring_clk``
+     - 114
+
+No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
+18,804 flops include the spare flops.
+
+Port budgets
+------------
+
+Every port is registered at the pin. The exception is the ``ready`` input of
+each outgoing stream (``link_tx``, ``dma_rx`` and ``refetch``), which passes one
+multiplexer level to the output registers. The budgets below are the time
+outside the block, counted from the mean clock arrival at the block's
+registers, with a hold budget of 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Func budget
+     - Driver
+     - Load on outputs
+   * - ``pN_link_rx_*``, ``pN_link_tx_*``
+     - 3.4 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``pN_dma_rx_*``, ``pN_dma_tx_*``, ``pN_refetch_*``
+     - 4.3 ns
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - 18 ns of the 40 ns ring period
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``scan_*``
+     - 4.3 ns in func, 10 ns in shift
+     - ``sg13g2_buf_4``
+     - 10 fF
+
+The block assumes that the link layer abuts its south edge, so a link signal
+crosses no more than its own wire, and that the buffer DMA sits across the port
+block, within 4.3 ns of its registers. It also assumes the port block's part of
+the stream rules in the interface document: ``valid`` never depends on
+``ready``, ``empty`` is 0 or 4 on ``dma_tx`` (only bit 2 is read), and the DMA
+answers every refetch request that it takes with exactly one marked frame. If
+your port block needs a larger budget, time it flat with the netlist, the
+parasitics and the constraints of the block, and tell the block owner.
+
+Ring crossing
+-------------
+
+The block is one node of the chip's register ring, with node number
+``RING_NODE`` (5 unless the top sets it). Connect ``ring_in_*`` to the previous
+node's output and ``ring_out_*`` to the next node's input, all on
+``ring_clk``. A packet for another node leaves two ``ring_clk`` cycles after it
+arrives. The crossing from ``ring_clk`` to ``clk`` is inside the block, between
+the ring node and the register file, through a request and acknowledge
+handshake with two-flop synchronizers. The chip needs no crossing of its own for
+the ring, but ``ring_clk`` must stay asynchronous to ``clk`` in the chip's
+constraints (each direction bounded by one ``clk`` period, with no hold check),
+as the block's constraints have it.
+
+Spare cells
+-----------
+
+The block carries 455 spare groups for metal-only changes, 5.22% of its
+instances without fill and decap (run signoff-5). Each group has ten gates with
+their inputs tied (two NAND2, two NOR2, one each of AOI21, OAI21, MUX2, XOR2, INV
+and BUF, all of drive 1) and two scan flops hung on the nearest ``clk`` leaf and
+stitched into the chains. The four groups beside the ring node hold a third
+flop, on ``ring_clk``. The groups stand on a grid laid after global placement, so every
+standard-cell site is within 80 um of a group (the farthest was 74.1 um), and
+the context channels hold extra groups. Their instances are named
+``spare_<group>_gate_<n>`` and ``spare_<group>_flop_<n>``.
+
+The respin uses some of them. The table below is filled from the respin's run
+record once the respin has been built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In the base
+     - Used by the respin
+     - Left after the respin
+   * - Gates
+     - 4,550
+     - to be filled
+     - to be filled
+   * - ``clk`` flops
+     - 910
+     - to be filled
+     - to be filled
+   * - ``ring_clk`` flops
+     - 4
+     - to be filled
+     - to be filled
+
+What the chip does
+------------------
+
+The block is finished with filler cells only. It has no metal or active fill,
+and neither the kit's density rules nor its extra DRC rules were run on it,
+because the sign-off leaves them to the release run for a block of this size.
+Insert the chip's fill over the block (Activ, GatPoly and Metal1 to TopMetal2)
+to meet the kit's density rules, and run the kit's full DRC deck, extra rules
+included, on the chip. The block's antenna figures are in the abstract, and the
+antenna diodes that the block needs are already inside it.
+
+Respin
+------
+
+The metal-only respin is built from the base's routed database by ``make
+respin``. It applies the RTL change to a copy of the sources, runs the ECO
+script on the base layout to rewire spare cells and existing pins, and writes
+the respin's database, netlist and GDS under ``build/respin/``. ``make
+signoff-respin`` builds the base and the respin and runs the respin's sign-off
+and the layout checks, and ``make compare-gds`` compares the layers below Metal1
+of the two GDS files. After the respin is built, ``make views`` writes its views
+beside the base's, with the same outline, pins and pin order.
