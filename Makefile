@@ -9,12 +9,14 @@ JOBS ?= 4
 -include tools/tools.mk
 include mk/flow.mk
 include mk/checks.mk
+include mk/respin.mk
+include mk/views.mk
 VERILATE ?= verilator
 
-.PHONY: test lint bench cases check-cases model signoff-bench signoff check-layout
+.PHONY: test lint bench bench-respin cases check-cases model signoff-bench signoff check-layout
 
 # Run the checks that every change must pass
-test: check-cases lint bench
+test: check-cases lint bench bench-respin
 
 # Lint the RTL
 lint:
@@ -24,14 +26,22 @@ lint:
 bench:
 	VERILATE="$(VERILATE)" $(PYTHON) scripts/run_bench.py --jobs $(JOBS)
 
-# Write the test cases from the reference model
+# Build and run every testbench run on the patched copy of the RTL, with the respin's cases
+bench-respin: respin-rtl
+	VERILATE="$(VERILATE)" $(PYTHON) scripts/run_bench.py --design eco/design.json --build build/bench_respin --jobs $(JOBS)
+
+# Write the test cases of both revisions from the reference model
 cases:
 	$(PYTHON) model/make_cases.py tests/cases
+	$(PYTHON) model/make_cases.py --revision respin tests/cases_respin
 
 # Hold the committed test cases to a fresh run of their generator
 check-cases:
-	rm -rf build/cases && $(PYTHON) model/make_cases.py build/cases
-	diff -r tests/cases build/cases && echo "cases: committed files match the model"
+	rm -rf build/cases build/cases_respin
+	$(PYTHON) model/make_cases.py build/cases
+	$(PYTHON) model/make_cases.py --revision respin build/cases_respin
+	diff -r tests/cases build/cases && diff -r tests/cases_respin build/cases_respin \
+	    && echo "cases: committed files match the model"
 
 # Model-check the protocol and the context pipeline (outside CI)
 model:
@@ -42,13 +52,14 @@ signoff-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Hold the routed layout to the floorplan and scan targets
-check-layout: $(FLOW_RESULTS)/6_final.def
+LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
+check-layout: $(LAYOUT_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
 
-# Build the block to GDS, then run the whole sign-off and the project's own checks of the layout. Every
-# check runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
-signoff: finish
+# Build the block to GDS and its hand-off views, then run the whole sign-off and the project's own checks of
+# the layout. Every check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: finish views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	for check in scan-shift reset-x check-spares check-layout; do \

@@ -7,8 +7,9 @@ FLOW_BUILD ?= $(CURDIR)/build/flow
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
+RESET_X_SOURCES ?= $(CURDIR)
 
-.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups
+.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups drc-extra
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
 scan-shift:
@@ -17,7 +18,8 @@ scan-shift:
 
 # Run the RTL from unknown state through each reset, and check that no control output is unknown
 reset-x-rtl:
-	$(PYTHON) scripts/reset_x.py --work $(CHECKS_BUILD)/reset_x_rtl --simulator "$(RESET_X_SIMULATION)"
+	$(PYTHON) scripts/reset_x.py --work $(CHECKS_BUILD)/reset_x_rtl --sources $(RESET_X_SOURCES) \
+	    --simulator "$(RESET_X_SIMULATION)"
 
 # Repeat it on the netlist, which sees the unknown conditions that RTL reads as false
 reset-x: reset-x-rtl
@@ -41,3 +43,11 @@ path-groups: $(DEF)
 	    REPORT=$(SIGNOFF_OUT)/path_groups_slow.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
 	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=constraints/func.sdc \
 	    REPORT=$(SIGNOFF_OUT)/path_groups_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
+
+# Run the kit's extra DRC rules on the final GDS, which neither the sign-off of a block of this size nor its
+# release runs. The configuration is the project's with those rules switched on (over an hour on 8 threads).
+drc-extra: $(DEF)
+	mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/signoff/extra_rules.toml
+	grep -q '^extra_rules = true$$' build/signoff/extra_rules.toml
+	$(SIGNOFF) run build/signoff/extra_rules.toml --only drc --out build/signoff/extra_rules
