@@ -3,7 +3,8 @@ Shorelark-ERE design review
 
 The plan was reviewed twice by working concrete cases through the requirements
 and the plan. The first review gave findings 1 to 12 and the second gave
-findings 13 to 16.
+findings 13 to 16. Findings 17 to 27 come from the closure of the base and
+from the respin, whose risks are findings 28 to 31.
 Each finding below has its failing case, its severity, the fix that is now in
 the specification, and the test, model check or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``). Model checks are the Murphi models
@@ -146,3 +147,122 @@ run by ``make model``.
      - C3 selects by index, newest first, and only then compares the key. A
        miss writes nothing, except when a command opens a new exchange.
      - ``test=receive``, context pipeline model
+   * - 17
+     - A REC answer gives E_STAT bit 30 (sequence initiative) only in
+       ``READ``. A host that holds the initiative of a write with no
+       transfer-ready outstanding, or of a no-data exchange, is told that it
+       does not (exchange model, copy ``exchange_initiative_in_read_only``).
+     - medium
+     - Bit 30 is 1 in ``READ``, in ``NODATA``, and in ``WRITE`` while no
+       transfer-ready is outstanding.
+     - ``test=rewind_hold`` (step ``early``), exchange model
+   * - 18
+     - A slot that times out during a refetch clears the exchange's refetch
+       wait, so frames that the DMA had queued before its answer leave under
+       the rewound offset (copy ``exchange_timeout_clears_wait``).
+     - high
+     - Only the slot is freed. The exchange keeps waiting for the marked
+       frame with its newest tag, unless the request was never presented.
+     - ``test=timeout`` (step ``stale``), exchange model
+   * - 19
+     - The offset after a window rewind that its timer stops is not stated,
+       and the RTL went on from the SRR's offset, so the next live frame
+       repeats or skips data (copy ``exchange_stop_keeps_offset``).
+     - high
+     - The exchange goes on from the offset that it had reached, with a new
+       sequence. The end queue carries the rewind's end to the context.
+     - ``test=timeout`` (step ``unserved``), exchange model
+   * - 20
+     - A read whose last data frame is lost just before a response without a
+       confirmation request is found by the host only at FCP_RSP. The SRR for
+       data is then rejected and the exchange can only be aborted (copy
+       ``exchange_gives_up``).
+     - high
+     - An SRR for data is accepted in ``RSP_SENT`` on a read, and the data
+       and then the response are refetched. On a held response both revisions
+       still reject it, as the interface states.
+     - ``test=rewind_hold`` (step ``post rsp``), exchange model
+   * - 21
+     - The first global route overflowed by 854 tracks at the ends of the
+       context channels and in the 10 um die margin west of port 0's column
+       (signoff-5).
+     - medium
+     - Context channels of 200 um, a 50.4 um lane without rows west of each
+       column, and density caps in the channels during global placement.
+     - ``runs/context_channels.rst``
+   * - 22
+     - Each spare group's one tie-low cell drove about 22 inputs, over the
+       fanout limit, so repair put 451 buffers between tie cells and spare
+       inputs, and the respin would have taken inputs off a buffer tree.
+     - low
+     - Three tie-low cells a group, none with more than eight loads.
+     - ``runs/context_channels.rst``, check-spares
+   * - 23
+     - Mutants 28 and 98 change outputs only at an offset of 512 MB or after
+       2\ :sup:`29` frames, which the bench cannot reach within its time.
+     - low
+     - None in the design. No port stimulus or register sets the offset or
+       the counter, so the two stay as survivors within the bar.
+     - ``doc/verification.rst`` (Mutants)
+   * - 24
+     - The step that overflowed the old queue of cut-short ends reached that
+       state at only two of six alignments.
+     - medium
+     - The step holds the port's transmit lookups with a paused SRR, so all
+       seven ends wait at once on either port, and it fails unless
+       ``SLOT_BUSY`` shows seven slots in the pause.
+     - ``test=srr_same_cycle`` (step ``seven``)
+   * - 25
+     - The sign-off's RTL check leaves 19 compare points of the transmit data
+       and CRC undecided on signoff-5, and 20 on signoff-8.
+     - low
+     - None in the design. The points are XOR trees of about 48 leaves that
+       synthesis groups differently, with no shared node to cut at. The
+       check's own miter, proved again with a limit of 200,000 conflicts in
+       place of 3,000, closes every point of both runs.
+     - README (What is open)
+   * - 26
+     - The kit's extra DRC rules are run neither by the sign-off of a block
+       of this size nor by its release.
+     - medium
+     - They are run once on the final base GDS by ``make drc-extra``, and
+       each marker is fixed or listed.
+     - README (What is open)
+   * - 27
+     - A marked frame ends a refetch while the stop of its timed-out slot
+       queues an end request behind it. The marked frame frees the slot, a
+       new SRR of the same exchange is accepted, often in the same slot, and
+       the stale end request then ends the new recovery.
+     - high
+     - The end request carries its slot, and the context ends a recovery
+       only while the exchange is in recovery on that slot. Once a stop has
+       queued an end request, only that request frees the slot.
+     - ``test=timeout`` (steps ``race rjt`` and ``raceslot``)
+   * - 28
+     - Change A adds two gates and the wires to a spare group in front of the
+       C3 decision, which could take its setup slack below zero.
+     - high
+     - The base keeps at least 0.6 ns of C3 slack at sign-off, and the ECO
+       chooses spares by distance and slack.
+     - Sign-off of both revisions (C3 figure in the README)
+   * - 29
+     - The respin's netlist is edited by hand, not synthesized, so it could
+       differ from the respin's RTL.
+     - high
+     - The respin's sign-off proves the ECO netlist equal to the
+       resynthesized respin RTL, register by register.
+     - ``make signoff-respin`` (equiv)
+   * - 30
+     - Rewired nets are short and new, so hold on them could fail at the fast
+       corner.
+     - medium
+     - Hold is checked at every corner on the respin's extracted layout.
+     - ``make signoff-respin`` (slack)
+   * - 31
+     - Change B takes two spare flops that sit in scan chains. Rewiring their
+       D and reset pins must leave the chain order and the shift path
+       unchanged.
+     - medium
+     - The ECO rewires only D and RESET_B of a spare flop, never its scan
+       pins, and the scan shift check runs on the respin.
+     - scan-shift on the respin

@@ -682,10 +682,13 @@ Mutants
 The sign-off's mutant check changes one bit of the RTL at a time (an operator,
 a condition, a constant, a register or its reset) and runs all twelve runs
 against each mutant. A mutant is caught when a run fails or hangs. The last run
-of the check (``signoff run signoff/shorelark_ere.toml --only
-lock,design,bench,coverage,mutants``, on the RTL of commit 090f806 with the runs
-described above) caught 26 of 30 mutants over all modules, against a bar of 26,
-and 19 of 20 in control logic, against a bar of 14.
+of the check, in run signoff-8 on the RTL of commit c26c08a with the runs
+described above, caught 27 of 30 mutants over all modules, against a bar of 26,
+and 19 of 20 in control logic, against a bar of 14. The survivors were 13, 26,
+28 and 99. The check set mutant 20 aside by one of its rules, without proof,
+and drew another, and the stuck bit of
+``RX_FRAMES`` that was mutant 98 on earlier RTL is now mutant 99. The answers
+below keep the earlier numbers.
 
 The table lists, by their numbers in the sign-off's mutant list, the mutants
 that only one step of the runs catches and those that no run catches.
@@ -809,10 +812,11 @@ Coverage
 
 The sign-off's coverage check builds the bench with Verilator's line coverage,
 runs all twelve runs and merges them, with every instance of a module counted
-as one. Its last run (``signoff run signoff/shorelark_ere.toml --only
-lock,design,bench,coverage,mutants``, on the RTL of commit 090f806) covered
-98.56% of the lines (2,319 of 2,353) and 97.30% of the branches (901 of 926),
-against 90% for each. The table splits the same coverage data by module. It
+as one. Its last run, in run signoff-8 on the RTL of commit c26c08a, covered
+98.50% of the lines and 97.35% of the branches, against 90% for each. The
+table below comes from the run on the RTL of commit 090f806 (98.56% of the
+lines, 2,319 of 2,353, and 97.30% of the branches, 901 of 926) and splits that
+coverage data by module. It
 counts source lines and branch points, with the constant functions of
 ``ere_crc32`` left out, so its line totals differ from the sign-off's by a few
 lines.
