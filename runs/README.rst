@@ -160,3 +160,63 @@ Area is the cell and macro area.
      - 0
      - cells 1,997,591, die 4,893,016
      - signoff_outline.rst
+   * - signoff-6
+     - c5d4e0f (settled rules, flow of 1650ca8)
+     - GDS and the sign-off up to its RTL check, which the kernel stopped for memory; floorplan check fails (utilization 53.1%)
+     - not recorded
+     - 0
+     - not recorded
+     - 797 tracks on 581 edges (first global route)
+     - not run
+     - die 4,893,016
+     - context_channels.rst
+   * - ch-0 to ch-5
+     - 090f806 and c5d4e0f
+     - global route, floorplan trials for the context channels
+     - see record
+     -
+     -
+     - 854 down to 226 tracks
+     -
+     -
+     - context_channels.rst
+   * - signoff-7
+     - 448087f (wider channels, spare ties)
+     - GDS; sign-off stopped once the end-request race was found; floorplan check fails (utilization 53.0%)
+     - not recorded
+     - 0
+     - not recorded
+     - 226 tracks on 174 edges (first global route)
+     - not run
+     - die 4,893,016
+     - context_channels.rst
+   * - signoff-8
+     - c26c08a (race fix; the final base)
+     - GDS and the whole sign-off, SIGNOFF PASS, project checks pass
+     - +0.583
+     - 0
+     - +0.027
+     - 429 tracks on 323 edges (first global route)
+     - 0
+     - cells 2,030,065, die 4,893,016
+     - signoff_base.rst
+   * - respin-1, respin-2
+     - c5d4e0f and c26c08a bases, respin patch
+     - metal-only ECO, equivalence and frozen checks
+     - see record
+     -
+     -
+     -
+     -
+     - no cell added, moved or resized
+     - respin_eco.rst
+   * - signoff-respin-1
+     - bf4f370 on the base of signoff-8
+     - ECO and the whole respin sign-off: every check passes but rebuilt, whose respin views were committed after the run; project checks and the GDS comparison pass
+     - +0.582
+     - 0
+     - +0.027
+     - (the base's)
+     - 0
+     - cells 2,030,065, die 4,893,016
+     - respin_eco.rst

@@ -13,3 +13,17 @@ shorelark_ere,setup_slack_ns,0.582888
 shorelark_ere,synth_cells,79500
 shorelark_ere,timed_endpoints,112514
 shorelark_ere,wire_length_um,7.25144e+06
+shorelark_ere-respin,bench_frame_cycles,268
+shorelark_ere-respin,cell_area_um2,2.03007e+06
+shorelark_ere-respin,core_area_um2,4.79484e+06
+shorelark_ere-respin,die_area_um2,4.89302e+06
+shorelark_ere-respin,excepted_endpoints,36320
+shorelark_ere-respin,exceptions,12
+shorelark_ere-respin,hold_slack_ns,0.026591
+shorelark_ere-respin,max_delays_ns,48.51
+shorelark_ere-respin,period_ns,8.51
+shorelark_ere-respin,power_mw,104.294
+shorelark_ere-respin,setup_slack_ns,0.582078
+shorelark_ere-respin,synth_cells,79280
+shorelark_ere-respin,timed_endpoints,112522
+shorelark_ere-respin,wire_length_um,7.25561e+06
