@@ -478,18 +478,21 @@ as the block's constraints have it.
 Spare cells
 -----------
 
-The block carries 455 spare groups for metal-only changes, 5.22% of its
-instances without fill and decap (run signoff-5). Each group has ten gates with
+The block carries 430 spare groups for metal-only changes, 4.88% of its
+instances without fill and decap (run signoff-8). Each group has ten gates with
 their inputs tied (two NAND2, two NOR2, one each of AOI21, OAI21, MUX2, XOR2, INV
 and BUF, all of drive 1) and two scan flops hung on the nearest ``clk`` leaf and
-stitched into the chains. The four groups beside the ring node hold a third
-flop, on ``ring_clk``. The groups stand on a grid laid after global placement, so every
-standard-cell site is within 80 um of a group (the farthest was 74.1 um), and
-the context channels hold extra groups. Their instances are named
-``spare_<group>_gate_<n>`` and ``spare_<group>_flop_<n>``.
+stitched into the chains. The groups beside the ring node hold a third flop, on
+``ring_clk``. Each group's inputs are held by three tie-low cells of at most
+eight loads and one tie-high cell for the flops' resets, so no buffer stands
+between a tie cell and a spare input. The groups stand on a grid laid after
+global placement, so every standard-cell site is within 80 um of a group (the
+farthest was 77.6 um), and each context channel holds eight extra groups. Their
+instances are named ``spare_<group>_gate_<n>`` and ``spare_<group>_flop_<n>``.
 
-The respin uses some of them. The table below is filled from the respin's run
-record once the respin has been built.
+The respin takes 25 gates and 2 ``clk`` flops from 12 groups
+(``runs/respin_eco.rst``). One ``clk`` flop of the base was upsized by repair
+and is not counted as free.
 
 .. list-table::
    :header-rows: 1
@@ -498,29 +501,51 @@ record once the respin has been built.
      - In the base
      - Used by the respin
      - Left after the respin
-   * - Gates
-     - 4,550
-     - to be filled
-     - to be filled
-   * - ``clk`` flops
-     - 910
-     - to be filled
-     - to be filled
-   * - ``ring_clk`` flops
+   * - NAND2
+     - 860
+     - 14
+     - 846
+   * - NOR2
+     - 860
      - 4
-     - to be filled
-     - to be filled
+     - 856
+   * - AOI21
+     - 430
+     - 3
+     - 427
+   * - INV
+     - 430
+     - 2
+     - 428
+   * - BUF
+     - 430
+     - 2
+     - 428
+   * - OAI21, MUX2, XOR2
+     - 430 each
+     - 0
+     - 430 each
+   * - ``clk`` flops
+     - 860 (859 free)
+     - 2
+     - 857
+   * - ``ring_clk`` flops
+     - 5
+     - 0
+     - 5
 
 What the chip does
 ------------------
 
 The block is finished with filler cells only. It has no metal or active fill,
-and neither the kit's density rules nor its extra DRC rules were run on it,
-because the sign-off leaves them to the release run for a block of this size.
-Insert the chip's fill over the block (Activ, GatPoly and Metal1 to TopMetal2)
-to meet the kit's density rules, and run the kit's full DRC deck, extra rules
-included, on the chip. The block's antenna figures are in the abstract, and the
-antenna diodes that the block needs are already inside it.
+and its density was not checked, because fill and density belong to the chip:
+the chip's fill is drawn over the whole die, across the block's edges, and the
+kit's density windows are judged over the die. Insert the chip's fill over the
+block (Activ, GatPoly and Metal1 to TopMetal2) to meet the kit's density
+rules, and run the kit's full DRC deck, extra rules included, on the chip. The
+sign-off of a block of over 10,000 cells leaves the extra rules out, even at a
+release. They were run once on the base's GDS (see the README for what
+finished). The antenna diodes that the block needs are already inside it.
 
 Respin
 ------
