@@ -329,6 +329,14 @@ reason from a report, a review or a failing test, given in its commit. The
 outline above, with a die area of 4,893,016 um2, is the one that joins the
 limits as the goal on ``die_area_um2``.
 
+The RTL changed four times after the freeze, each time for a reason in its
+commit: two faults that bench steps built from the models found (commit
+090f806), the four interface rules that the protocol models settled (927de21),
+the named nets that the respin rewires (9ebabcb), and the race between a stale
+end of recovery and a new SRR of the same exchange (c26c08a). The last three
+added 837 cells (78,663 at 090f806, 79,500 at c26c08a), and the locked outline now holds 53.1% of the free
+core (run signoff-8).
+
 Macro columns
 ~~~~~~~~~~~~~
 
