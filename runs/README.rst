@@ -220,3 +220,23 @@ Area is the cell and macro area.
      - 0
      - cells 2,030,065, die 4,893,016
      - respin_eco.rst
+   * - release-base
+     - 76b85ae (base of c26c08a)
+     - clean clone, GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS, project checks pass
+     - +0.583
+     - 0
+     - +0.027
+     - 429 tracks on 323 edges (first global route)
+     - 0
+     - cells 2,030,065, die 4,893,016
+     - signoff_base.rst
+   * - release-respin
+     - 2cc975d, in the clone of release-base
+     - ECO, views and the respin's whole sign-off with ``--release``: SIGNOFF PASS, project checks and the GDS comparison pass
+     - +0.582
+     - 0
+     - +0.027
+     - (the base's)
+     - 0
+     - cells 2,030,065, die 4,893,016
+     - respin_eco.rst

@@ -149,3 +149,33 @@ What was not run
 The kit's extra DRC rules and its density rules are not part of the sign-off
 of a block of this size. The extra rules are run separately on this GDS by
 ``make drc-extra`` (see the README).
+
+Release runs
+------------
+
+On a clean clone of commit 76b85ae, ``make signoff SIGNOFF_ARGS=--release``
+rebuilt the base, its views and the sign-off (run release-base, 53 minutes on
+a shared machine), and after commit 2cc975d was pulled into the same clone,
+``make signoff-respin SIGNOFF_ARGS=--release`` built and signed off the respin
+(run release-respin, 42 minutes). Both passed, and the project's checks
+passed on both. The verdicts and a few of the respin's check lines:
+
+.. code-block:: text
+
+   release-base
+   PASS  rebuilt      6 of 6 items passed, 4 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS shorelark_ere: 30 passed; not applicable: lock, frozen, levels, faults
+
+   release-respin
+   PASS  equiv        6 of 6 items passed, 295 s
+   PASS  frozen       6 of 6 items passed, 507 s
+   PASS  lvs          11 of 11 items passed, 1336 s
+   PASS  drc          3 of 3 items passed, 1518 s
+   SIGNOFF PASS shorelark_ere-respin: 31 passed; not applicable: lock, levels, faults
+   compare-gds: 10 layers below Metal1 and 24 in the metal stack
+   compare-gds: 545835 and 545835 placed cells below Metal1
+   compare-gds: PASS (116 s)
+
+The lock check read N/A in the clone, which has no locked limits beside it. It
+passes in the repository (``make signoff-bench``).
