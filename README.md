@@ -46,10 +46,11 @@ to a copy of the RTL. signoff/pending is empty.
 ## Targets and results
 
 Base figures come from run signoff-8, `make signoff` on a clean clone of commit
-c26c08a. Respin figures come from run signoff-respin-1, `make signoff-respin` on the base of signoff-8 at commit bf4f370. The runs are listed in
+c26c08a. Respin figures come from run signoff-respin-1, `make signoff-respin` at commit
+bf4f370 on the base of signoff-8. The runs are listed in
 [runs/](runs/README.rst).
 
-| Target | Specification | Base (signoff-8, c26c08a) | Respin (signoff-respin-1, `make signoff-respin` on the base of signoff-8 at commit bf4f370) |
+| Target | Specification | Base (signoff-8, c26c08a) | Respin (signoff-respin-1, bf4f370) |
 |---|---|---|---|
 | Main clock, slow corner (1.08 V, 125 C) | 8.51 ns, 0.25 ns setup uncertainty, 5% derate | worst setup slack +0.583 ns | +0.582 ns |
 | Hold, all corners | 50 ps uncertainty | worst hold slack +0.027 ns (fast corner) | +0.027 ns (fast corner) |
