@@ -108,8 +108,10 @@ bf4f370 on the base of signoff-8. The runs are listed in
   latch-up decks 1 to 3 and the metal deck 5) finished with no marker. Deck 0
   (front-end rules) and deck 4 (the last latch-up deck) had not finished after
   two hours, on this GDS or on signoff-5's. The sign-off run around them was
-  stopped to keep memory for the release runs, and their result is not known,
-  so those two decks are left to the chip's run of the full deck.
+  stopped to keep memory for the release runs, and both decks then ended
+  without completing: deck 0 had reported 16 of its 179 rules, all without a
+  marker, and deck 4 none. Their result is therefore not known, and those two
+  decks are left to the chip's run of the full deck.
 - Metal fill and the kit's density rules are the chip's. The block is a
   macro of the chip, whose fill is drawn over the whole die, across the
   block's edges, and whose density windows are judged there. The block's GDS
