@@ -25,11 +25,11 @@ set_dont_use {sg13g2_sdf* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_dl* sg13g2_ebufn
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count 8
 
-# Keep every register of the RTL under its own name and polarity
+# Keep every register of the RTL under its own name and polarity, and let the CRC's XOR rows share gates
 set_reset_inputs {rst_n ring_rst_n}
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -rebuild parities
 
 # Keep a copy of the sources as read
 # The equivalence check compares the RTL with this copy first, because a netlist of older RTL leaves the
@@ -52,8 +52,9 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-# Build and report
-synthesize -stages $out_dir/stages
+# Build at the top effort, since the logic area hardly moves with the clock and only the longer search of
+# the mapping saves area
+synthesize -effort max -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
