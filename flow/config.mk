@@ -49,7 +49,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture.tcl
-export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/plan_trees.tcl
+# Place for timing, so that a late net's loads stay together and repair has fewer long wires to buffer
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl

@@ -93,8 +93,9 @@ foreach macro $macros {
     }
 }
 
-# Repair setup and hold on the propagated clocks
+# Repair setup and hold on the propagated clocks, then size down what the slack allows
 repair_timing_helper
+repair_timing -recover_power 100
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Drop the density caps of the context channels once global placement has spread the cells, since the
@@ -432,6 +433,11 @@ foreach flops $chains {
     puts "Scan chain $chain: [llength $flops] flops, last [[lindex $flops end] getName]"
     incr chain
 }
+
+# Plan the spare flops' scan enable, and free the upper levels of every planned tree
+source [file join [file dirname [info script]] trees.tcl]
+plan_trees spare_tree
+release_trees
 
 # Join the new cells to the supply nets
 global_connect

@@ -25,7 +25,7 @@ INPUTS = $(FLOW_BUILD)/inputs
 RECORD = python3 scripts/stage_inputs.py
 SYNTH_INPUTS = design.json $(RTL_FILES) $(wildcard constraints/*) $(TOOLS_DIR)synth.tcl
 LAYOUT_INPUTS = flow/config.mk $(TOOLS_DIR)layout.mk flow/outline.py $(addprefix flow/,respin_nets.tcl floorplan.tcl pins.tcl \
-    tapcell.tcl tracks.tcl scan_replace.tcl pdn.tcl capture.tcl global_place.tcl resize.tcl check_place.tcl)
+    tapcell.tcl tracks.tcl scan_replace.tcl pdn.tcl capture.tcl global_place.tcl plan_trees.tcl trees.tcl resize.tcl check_place.tcl)
 CTS_INPUTS = $(wildcard flow/cts_*.tcl)
 ROUTE_INPUTS = flow/route.mk $(wildcard flow/route_*.tcl) $(TOOLS_DIR)route_repair.tcl
 FINISH_INPUTS = $(wildcard flow/finish_*.tcl)
