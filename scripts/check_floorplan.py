@@ -14,10 +14,6 @@ WINDOW = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 CONTEXT = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 HALO = 10.0
 TARGET_UTILIZATION = 0.52
-
-# The outline is locked at RTL freeze, sized for 52% of the planned cells. Fixes to the RTL after the freeze
-# may fill it up to 1.5 points more, since the die no longer follows the cell area.
-UTILIZATION_GROWTH = 0.015
 ASPECT = 1.6
 WINDOW_CHANNEL = 100.0
 CONTEXT_CHANNEL = 200.0
@@ -245,9 +241,8 @@ def check_utilization(design, masters, core, report):
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
     utilization = cell_area / free
     faults = []
-    if utilization > TARGET_UTILIZATION + UTILIZATION_GROWTH:
-        faults.append(f"placed cells fill {100 * utilization:.1f}% of the free core, over the frozen outline's "
-                      f"{100 * TARGET_UTILIZATION:.0f}% and its {100 * UTILIZATION_GROWTH:.1f} points for later fixes")
+    if utilization > TARGET_UTILIZATION + 0.005:
+        faults.append(f"placed cells fill {100 * utilization:.1f}% of the free core, over the final {100 * TARGET_UTILIZATION:.0f}%")
     report.check("utilization", faults, f"{cell_area:.0f} um2 of cells, {100 * utilization:.1f}% of the free core")
 
 

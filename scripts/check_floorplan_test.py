@@ -50,6 +50,13 @@ def move_capture(text):
     return changed
 
 
+def add_cells(text):
+    """Add 2,500 unplaced buffers of the largest drive, over two points of the free core."""
+    end = text.index("\nEND COMPONENTS")
+    extra = "".join(f"\n    - added_cell_{index} sg13g2_buf_16 + UNPLACED ;" for index in range(2500))
+    return text[:end] + extra + text[end:]
+
+
 def mix_clocks(text):
     """Hang one ring_clk flop of chain 7 on clk."""
     nets = text[text.index("\nNETS "):]
@@ -84,6 +91,7 @@ def main():
         ("cell in a macro halo", cell_in_halo(text), config, {"keep-outs"}),
         ("ring_clk flop on clk", mix_clocks(text), config, {"scan chains"}),
         ("capture register far from its pin", move_capture(text), config, {"capture registers"}),
+        ("cells over the outline's area", add_cells(text), config, {"utilization"}),
         ("signals up to TopMetal1", text, re.sub(r"MAX_ROUTING_LAYER = \S+", "MAX_ROUTING_LAYER = TopMetal1", config), {"routing layers"}),
     ]
     failures = 0
