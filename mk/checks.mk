@@ -9,7 +9,7 @@ NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
 RESET_X_SOURCES ?= $(CURDIR)
 
-.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups drc-extra
+.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups drc-extra area-record area-record-test
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
 scan-shift:
@@ -51,3 +51,22 @@ drc-extra: $(DEF)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/signoff/extra_rules.toml
 	grep -q '^extra_rules = true$$' build/signoff/extra_rules.toml
 	$(SIGNOFF) run build/signoff/extra_rules.toml --only drc --out build/signoff/extra_rules
+
+# Classify every cell of the final layout by the stage and reason that added it, with the buffer trees of the
+# nets that repair split
+AREA_RECORD ?= $(FLOW_BUILD)/area_record.rst
+AREA_STAGES = place=3_place cts=4_cts global-route=5_1_grt route=5_2_route
+AREA_TITLE ?= Cell area by origin
+AREA_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+area-record: $(DEF)
+	mkdir -p $(FLOW_BUILD)/area
+	for stage in $(AREA_STAGES); do \
+	    STAGE_ODB=$(FLOW_RESULTS)/$${stage#*=}.odb CELL_LIST=$(FLOW_BUILD)/area/$${stage#*=}.txt \
+	        $(PLACE_ROUTE_SCRIPT) flow/list_cells.tcl > $(FLOW_BUILD)/area/$${stage#*=}.log || exit 1; \
+	done
+	$(PYTHON) scripts/area_record.py --def $(DEF) --liberty $(AREA_LIBERTY) --title "$(AREA_TITLE)" --out $(AREA_RECORD) \
+	    $(foreach stage,$(AREA_STAGES),--stage $(firstword $(subst =, ,$(stage)))=$(FLOW_BUILD)/area/$(lastword $(subst =, ,$(stage))).txt)
+
+# Show that the record fails on a wrong layout
+area-record-test: $(DEF)
+	$(PYTHON) scripts/area_record_test.py --def $(DEF) --liberty $(AREA_LIBERTY) --work $(CHECKS_BUILD)/area_record_test
