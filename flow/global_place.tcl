@@ -434,8 +434,11 @@ foreach flops $chains {
     incr chain
 }
 
-# Plan the spare flops' scan enable, and free the upper levels of every planned tree
+# Plan the trees again on the timed placement, which moves some of their pins far from where the first
+# placement grouped them, and plan the spare flops' scan enable. Then free the upper levels of every tree.
 source [file join [file dirname [info script]] trees.tcl]
+unplan_trees
+plan_trees tree
 plan_trees spare_tree
 release_trees
 

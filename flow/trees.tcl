@@ -142,3 +142,39 @@ proc release_trees {} {
     }
     puts "Planned trees: $released upper buffers released to repair"
 }
+
+# Take the planned trees out again, each leaf's pins back onto the net above the tree
+proc unplan_trees {} {
+    set block [ord::get_db_block]
+    set trees [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^tree_(\d+)_(\d+)_\d+$} [$inst getName] -> tree level]} {
+            dict lappend trees $tree [list $level $inst]
+        }
+    }
+    set removed 0
+    dict for {tree members} $trees {
+        set top [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
+        set root [[[lindex [lsearch -inline -index 0 -integer $members $top] 1] findITerm A] getNet]
+        foreach member $members {
+            lassign $member level inst
+            set output [[output_of $inst] getNet]
+            $inst setDoNotTouch 0
+            $output setDoNotTouch 0
+            if {$level == 0} {
+                foreach iterm [loads_of $output] {
+                    $iterm disconnect
+                    $iterm connect $root
+                }
+            }
+        }
+        foreach member $members {
+            set inst [lindex $member 1]
+            set output [[output_of $inst] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    puts "Planned trees: $removed buffers taken out for a new plan"
+}
