@@ -32,7 +32,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
-# Leave the kit's extra DRC rules to the release run, which takes them on a block of this size
+# Leave out the kit's extra DRC rules, which a release of a block of over 10,000 cells leaves out too. They
+# run by hand, a deck at a time (make drc-extra).
 [decks]
 extra_rules = false
 
