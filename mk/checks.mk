@@ -45,12 +45,17 @@ path-groups: $(DEF)
 	    REPORT=$(SIGNOFF_OUT)/path_groups_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
 
 # Run the kit's extra DRC rules on the final GDS, which neither the sign-off of a block of this size nor its
-# release runs. The configuration is the project's with those rules switched on (over an hour on 8 threads).
+# release runs. The sign-off, with those rules switched on in a copy of the configuration, cuts them into six
+# decks; each deck then runs alone with its own report, and its time and memory are kept (hours for decks 0
+# and 4). EXTRA_DECKS picks some, and EXTRA_CUT reuses the decks of an earlier cut.
+EXTRA_DECKS ?= 0 1 2 3 4 5
+EXTRA_OUT ?= build/signoff/extra_rules
 drc-extra: $(DEF)
 	mkdir -p build/signoff
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/signoff/extra_rules.toml
 	grep -q '^extra_rules = true$$' build/signoff/extra_rules.toml
-	$(SIGNOFF) run build/signoff/extra_rules.toml --only drc --out build/signoff/extra_rules
+	$(PYTHON) scripts/extra_decks.py --signoff $(SIGNOFF) --config build/signoff/extra_rules.toml --out $(EXTRA_OUT) \
+	    --decks $(EXTRA_DECKS) $(if $(EXTRA_CUT),--cut $(EXTRA_CUT))
 
 # Classify every cell of the final layout by the stage and reason that added it, with the buffer trees of the
 # nets that repair split
