@@ -1,18 +1,18 @@
 name,figure,value
 shorelark_ere,bench_frame_cycles,268
-shorelark_ere,cell_area_um2,2.03007e+06
+shorelark_ere,cell_area_um2,1.96703e+06
 shorelark_ere,core_area_um2,4.79484e+06
 shorelark_ere,die_area_um2,4.89302e+06
 shorelark_ere,excepted_endpoints,36308
 shorelark_ere,exceptions,12
-shorelark_ere,hold_slack_ns,0.026572
+shorelark_ere,hold_slack_ns,0.073864
 shorelark_ere,max_delays_ns,48.51
 shorelark_ere,period_ns,8.51
-shorelark_ere,power_mw,104.292
-shorelark_ere,setup_slack_ns,0.582888
-shorelark_ere,synth_cells,79500
-shorelark_ere,timed_endpoints,112514
-shorelark_ere,wire_length_um,7.25144e+06
+shorelark_ere,power_mw,99.36
+shorelark_ere,setup_slack_ns,0.419976
+shorelark_ere,synth_cells,76513
+shorelark_ere,timed_endpoints,112512
+shorelark_ere,wire_length_um,7.12665e+06
 shorelark_ere-respin,bench_frame_cycles,268
 shorelark_ere-respin,cell_area_um2,2.03007e+06
 shorelark_ere-respin,core_area_um2,4.79484e+06
