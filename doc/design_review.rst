@@ -266,3 +266,68 @@ run by ``make model``.
      - The ECO rewires only D and RESET_B of a spare flop, never its scan
        pins, and the scan shift check runs on the respin.
      - scan-shift on the respin
+   * - 32
+     - With fewer buffers after the area recovery, hold at the fast corner
+       has less delay in hand, most of all at the SRAM inputs, whose clocks
+       stand 50 ps ahead of their launching registers.
+     - high
+     - Hold is repaired after the tree and again on the routed, extracted
+       layout with a margin of 0.05 ns, and signed off at the fast corner.
+     - ``make signoff`` (slack, hold figure in the README)
+   * - 33
+     - The planned scan enable and reset leaves are kept from repair, so a
+       slew, capacitance or noise miss on them would not be mended.
+     - medium
+     - Leaves hold at most eight pins within 100 um, and one over 60 um gets
+       a stronger buffer, and the trees are planned again on the timed
+       placement. The routed layout's slew, capacitance and fanout are
+       signed off. The router's noise estimate flags no planned leaf of
+       signoff-9; it flagged one upper net at placement, which is left to
+       repair, and none after global routing.
+     - ``make signoff`` (electrical); placement log of the base
+   * - 34
+     - Leaf buffers of the clock tree now aim at 150 ps of slew at the slow
+       corner, nearer the sign-off limit of 150 ps at the typical corner.
+     - medium
+     - The clock-pin slew is signed off at the typical corner.
+     - ``make signoff`` (clocks, clock slew figure in the README)
+   * - 35
+     - Sizing for area after the tree and the top synthesis effort take slack
+       from paths that had it, and the C3 decision must keep 0.6 ns for
+       change A.
+     - high
+     - The layout constraints ask 0.8 ns more of every register that the C3
+       decision loads, and the C3 slack is measured on both revisions.
+     - ``make signoff`` and ``make signoff-respin`` (C3 figure in the README)
+   * - 36
+     - The respin's ECO finds its nets and spares by query on a netlist that
+       synthesis and layout have changed, so it may pick other spares or
+       miss a net.
+     - high
+     - The ECO stops on a missing net or a missing spare, and the respin is
+       proved equal to its resynthesized RTL and compared below Metal1.
+     - ``make signoff-respin`` (equiv, frozen, compare-gds)
+   * - 37
+     - Spare groups must stay within 80 um of every row while repair and the
+       planned trees take room.
+     - medium
+     - The spare check measures the share and the farthest row on the final
+       layout.
+     - check-spares in ``make signoff``
+   * - 38
+     - Shared tie cells of SRAM pins carry up to eight pins, and a long tie net
+       beside switching wires could couple a glitch into a macro's control or
+       test pin.
+     - medium
+     - Ties are shared only within 45 um along the macro's edge, where the
+       pins stand in a row. The router's estimate of such noise was not run
+       on tie nets, which it leaves as they are.
+     - Not covered by a test
+   * - 39
+     - In some trial placements the legalizer moved one repair cell by up to
+       346 um, which cost 2.3 ns on its path at placement.
+     - medium
+     - Timing is repaired after the tree and on the routed layout, and the
+       routed base is signed off. The displacement itself is not bounded by
+       any check.
+     - ``make signoff`` (slack)

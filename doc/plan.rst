@@ -334,8 +334,13 @@ commit: two faults that bench steps built from the models found (commit
 090f806), the four interface rules that the protocol models settled (927de21),
 the named nets that the respin rewires (9ebabcb), and the race between a stale
 end of recovery and a new SRR of the same exchange (c26c08a). The last three
-added 837 cells (78,663 at 090f806, 79,500 at c26c08a), and the locked outline now holds 53.1% of the free
+added 837 cells (78,663 at 090f806, 79,500 at c26c08a), and the locked outline then held 53.1% of the free
 core (run signoff-8).
+
+Release 1.1 takes the area back in the layout and in synthesis, with the RTL unchanged. Synthesis at its top
+effort gives 76,521 cells. The scan enable and reset trees are planned, the SRAM ties shared, the clock
+leaves sized for the slew that sign-off allows, and placement is timing-driven. The routed base fills 51.5%
+of the free core. The causes, the changes and the trials are in ``runs/area_recovery.rst``.
 
 Macro columns
 ~~~~~~~~~~~~~

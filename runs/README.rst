@@ -240,3 +240,23 @@ Area is the cell and macro area.
      - 0
      - cells 2,030,065, die 4,893,016
      - respin_eco.rst
+   * - area-1 to area-13, synth-2
+     - 19bb73f, flow and synthesis trials
+     - placement to routing, one change at a time
+     - see record
+     -
+     -
+     -
+     -
+     - routed cells 2,004,297 to 1,980,178
+     - area_recovery.rst
+   * - signoff-9
+     - 4fc25f7, release 1.1's base
+     - GDS, views and the whole sign-off with ``--record``: every check passes but rebuilt, whose committed views were release 1.0's; project checks pass
+     - +0.420
+     - 0
+     - +0.074
+     - 341 tracks on 275 edges (first global route)
+     - 0
+     - cells 1,967,033, die 4,893,016
+     - area_recovery.rst
