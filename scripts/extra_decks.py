@@ -5,10 +5,8 @@ import argparse
 import os
 import re
 import shlex
-import signal
 import subprocess
 import sys
-import time
 from xml.etree import ElementTree
 
 DECKS = 6
@@ -20,33 +18,31 @@ def progress(message):
 
 
 def cut_decks(signoff, config, folder):
-    """Start the sign-off's DRC with the extra rules, and stop it once it has written its cut decks"""
+    """Have the sign-off's DRC cut its decks, with a klayout that fails at once first on the path, so that each of
+    its runs ends as soon as its command line is written and the sign-off ends by itself"""
     drc = os.path.join(folder, "drc")
-    wanted = [os.path.join(drc, f"extra{deck}.drc") for deck in range(DECKS)] + [os.path.join(drc, "checked.gds")]
-    commands = [os.path.join(drc, f"extra{deck}.log.cmd") for deck in (0, 1)]
-    process = subprocess.Popen([signoff, "run", config, "--only", "drc", "--out", folder], stdout=subprocess.DEVNULL,
-                               stderr=subprocess.STDOUT, start_new_session=True)
-    try:
-        for _ in range(360):
-            if all(os.path.exists(path) for path in wanted + commands):
-                time.sleep(5)
-                return drc
-            if process.poll() is not None:
-                break
-            time.sleep(5)
-        raise SystemExit(f"extra-decks: FAIL: the sign-off wrote no cut decks into {drc}")
-    finally:
-        if process.poll() is None:
-            os.killpg(process.pid, signal.SIGTERM)
-            process.wait()
+    stand_in = os.path.join(folder, "stand_in")
+    os.makedirs(stand_in, exist_ok=True)
+    link = os.path.join(stand_in, "klayout")
+    if not os.path.lexists(link):
+        os.symlink("/bin/false", link)
+    environment = dict(os.environ, PATH=stand_in + os.pathsep + os.environ["PATH"])
+    with open(os.path.join(folder, "cut.log"), "w") as log:
+        subprocess.run([signoff, "run", config, "--only", "drc", "-j", "8", "--out", os.path.join(folder, "run")],
+                       stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=3600)
+    drc = os.path.join(folder, "run", "drc")
+    wanted = [os.path.join(drc, name) for deck in range(DECKS) for name in (f"extra{deck}.drc", f"extra{deck}.log.cmd")]
+    missing = [path for path in wanted + [os.path.join(drc, "checked.gds")] if not os.path.exists(path)]
+    if missing:
+        raise SystemExit(f"extra-decks: FAIL: the sign-off wrote no {os.path.basename(missing[0])} into {drc}")
+    return drc
 
 
 def deck_command(drc, deck, report):
     """The sign-off's command line for a deck, with the report in the deck's own folder"""
-    with open(os.path.join(drc, "extra0.log.cmd")) as stream:
+    with open(os.path.join(drc, f"extra{deck}.log.cmd")) as stream:
         words = shlex.split(stream.read())
     words = words[words.index("klayout"):]
-    words[words.index("-r") + 1] = os.path.join(drc, f"extra{deck}.drc")
     words = [f"report={report}" if word.startswith("report=") else word for word in words]
     return words
 
