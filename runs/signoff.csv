@@ -14,16 +14,16 @@ shorelark_ere,synth_cells,76513
 shorelark_ere,timed_endpoints,112512
 shorelark_ere,wire_length_um,7.12665e+06
 shorelark_ere-respin,bench_frame_cycles,268
-shorelark_ere-respin,cell_area_um2,2.03007e+06
+shorelark_ere-respin,cell_area_um2,1.96703e+06
 shorelark_ere-respin,core_area_um2,4.79484e+06
 shorelark_ere-respin,die_area_um2,4.89302e+06
 shorelark_ere-respin,excepted_endpoints,36320
 shorelark_ere-respin,exceptions,12
-shorelark_ere-respin,hold_slack_ns,0.026591
+shorelark_ere-respin,hold_slack_ns,0.073865
 shorelark_ere-respin,max_delays_ns,48.51
 shorelark_ere-respin,period_ns,8.51
-shorelark_ere-respin,power_mw,104.294
-shorelark_ere-respin,setup_slack_ns,0.582078
-shorelark_ere-respin,synth_cells,79280
-shorelark_ere-respin,timed_endpoints,112522
-shorelark_ere-respin,wire_length_um,7.25561e+06
+shorelark_ere-respin,power_mw,99.3632
+shorelark_ere-respin,setup_slack_ns,0.430242
+shorelark_ere-respin,synth_cells,76572
+shorelark_ere-respin,timed_endpoints,112520
+shorelark_ere-respin,wire_length_um,7.12912e+06
