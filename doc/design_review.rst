@@ -225,9 +225,10 @@ run by ``make model``.
      - The kit's extra DRC rules are run neither by the sign-off of a block
        of this size nor by its release.
      - medium
-     - They are run once on the final base GDS by ``make drc-extra``, and
-       each marker is fixed or listed.
-     - README (What is open)
+     - They are run on the final base GDS by ``make drc-extra``, each of
+       the six decks alone, and each marker is fixed or listed. On release
+       1.1's base all six completed with no marker.
+     - ``runs/drc_extra.rst``
    * - 27
      - A marked frame ends a refetch while the stop of its timed-out slot
        queues an end request behind it. The marked frame frees the slot, a
@@ -331,3 +332,12 @@ run by ``make model``.
        routed base is signed off. The displacement itself is not bounded by
        any check.
      - ``make signoff`` (slack)
+   * - 40
+     - Synthesis now rebuilds the CRC's XOR rows to share gates, and the
+       sign-off's RTL check leaves 244 compare points of the base to random
+       cycles, against 20 on release 1.0.
+     - medium
+     - The sign-off proves the final netlist equal to the synthesized one,
+       and the equivalence checker proves the placed netlist equal to the
+       RTL in CI; the random cycles found no difference.
+     - ``make equivalence-place``; ``make signoff`` (equiv, rtl)

@@ -478,8 +478,8 @@ as the block's constraints have it.
 Spare cells
 -----------
 
-The block carries 430 spare groups for metal-only changes, 4.88% of its
-instances without fill and decap (run signoff-8). Each group has ten gates with
+The block carries 430 spare groups for metal-only changes, 5.15% of its
+instances without fill and decap (run signoff-9). Each group has ten gates with
 their inputs tied (two NAND2, two NOR2, one each of AOI21, OAI21, MUX2, XOR2, INV
 and BUF, all of drive 1) and two scan flops hung on the nearest ``clk`` leaf and
 stitched into the chains. The groups beside the ring node hold a third flop, on
@@ -487,10 +487,10 @@ stitched into the chains. The groups beside the ring node hold a third flop, on
 eight loads and one tie-high cell for the flops' resets, so no buffer stands
 between a tie cell and a spare input. The groups stand on a grid laid after
 global placement, so every standard-cell site is within 80 um of a group (the
-farthest was 77.6 um), and each context channel holds eight extra groups. Their
+farthest was 78.8 um), and each context channel holds eight extra groups. Their
 instances are named ``spare_<group>_gate_<n>`` and ``spare_<group>_flop_<n>``.
 
-The respin takes 25 gates and 2 ``clk`` flops from 12 groups
+The respin takes 27 gates and 2 ``clk`` flops from 10 groups
 (``runs/respin_eco.rst``). One ``clk`` flop of the base was upsized by repair
 and is not counted as free.
 
@@ -519,8 +519,8 @@ and is not counted as free.
      - 428
    * - BUF
      - 430
-     - 2
-     - 428
+     - 4
+     - 426
    * - OAI21, MUX2, XOR2
      - 430 each
      - 0
@@ -530,9 +530,9 @@ and is not counted as free.
      - 2
      - 857
    * - ``ring_clk`` flops
-     - 5
+     - 4
      - 0
-     - 5
+     - 4
 
 What the chip does
 ------------------

@@ -293,3 +293,55 @@ moves the bit, and only the equivalence check would show that.
 
 Two runs of ``make respin`` on the same base write the same DEF. Their GDS
 files differ in bytes, as the stream holds the time it was written.
+
+Respin on the base of release 1.1
+---------------------------------
+
+Run signoff-respin-2 is ``make signoff-respin SIGNOFF_ARGS=--record`` at commit 29fd8ef, on the recovered
+base of signoff-9. The ECO script is unchanged and found its nets and spares by query on the new netlist.
+Synthesis, the planned trees and the timed placement had moved most cells, so its choices differ from
+release 1.0's.
+
+.. code-block:: text
+
+   ECO: C3 status term of port 0, 1.289 ns of setup slack after the change
+   ECO: C3 status term of port 1, 1.552 ns of setup slack after the change
+   ECO: tree_0_0_936_net is full, so spare_172_gate_9/A moves behind a buffer
+   ECO: 29 spares rewired, 74 nets rerouted, 7 s in all, 4 s to route
+
+A spare flop of change B takes its reset from a leaf of the planned reset tree, which already held eight
+pins, so the ECO put a spare buffer in front of it. Every check of the respin's sign-off passed but
+rebuilt, whose committed views were still release 1.0's; they were renewed in the next commit. The frozen
+check counted no cell added, removed, resized or moved and 75 nets rerouted. The comparison of the two
+GDS files found the 10 layers below Metal1 and all 558,089 placed cells equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Used
+     - Left
+   * - NAND2
+     - 14
+     - 846
+   * - NOR2
+     - 4
+     - 856
+   * - AOI21
+     - 3
+     - 427
+   * - INV
+     - 2
+     - 428
+   * - BUF
+     - 4
+     - 426
+   * - OAI21, MUX2, XOR2
+     - 0
+     - 430 each
+   * - ``clk`` flops
+     - 2
+     - 857, and one that repair upsized
+   * - ``ring_clk`` flops
+     - 0
+     - 4
