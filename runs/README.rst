@@ -260,3 +260,43 @@ Area is the cell and macro area.
      - 0
      - cells 1,967,033, die 4,893,016
      - area_recovery.rst
+   * - signoff-respin-2
+     - 29fd8ef on the base of signoff-9
+     - ECO and the respin's whole sign-off with ``--record``: every check passes but rebuilt, whose committed respin views were release 1.0's; project checks and the GDS comparison pass
+     - +0.430
+     - 0
+     - +0.074
+     - (the base's)
+     - 0
+     - cells 1,967,033, die 4,893,016
+     - respin_eco.rst
+   * - release11-base
+     - 37081f8
+     - clean clone beside the locked limits, GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS with the lock check, project checks pass; the DEF equals signoff-9's
+     - +0.420
+     - 0
+     - +0.074
+     - 341 tracks on 275 edges (first global route)
+     - 0
+     - cells 1,967,033, die 4,893,016
+     - area_recovery.rst
+   * - release11-respin
+     - 37081f8, in the clone of release11-base
+     - ECO, views and the respin's whole sign-off with ``--release``: SIGNOFF PASS with the lock check, project checks and the GDS comparison pass
+     - +0.430
+     - 0
+     - +0.074
+     - (the base's)
+     - 0
+     - cells 1,967,033, die 4,893,016
+     - respin_eco.rst
+   * - drc-extra-2
+     - signoff-9's GDS
+     - the kit's extra DRC rules, each of the six decks alone: all six complete (decks 0 and 4 in 1 h 49 min and 1 h 55 min), no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc_extra.rst
