@@ -489,8 +489,10 @@ relative offset (payload word 1, bytes 8 to 11) and the R_CTL of the information
 unit to resend (byte 12). The decision is made in one cycle from the context,
 the window check and the slot reservation. An SRR is rejected when its key
 misses, when the exchange already holds a slot, when no slot is reserved for
-its port, or when the port's transmit sequencer already holds four recoveries
-that wait to be served. Otherwise:
+its port, when the port's transmit sequencer already holds four recoveries
+that wait to be served, or when an FCP_XFER_RDY that the port builds for an
+earlier SRR has not yet left. Each port builds one transfer-ready at a time.
+Otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +659,15 @@ Recovery slots
 
 The two ports share ``RECOVERY_SLOTS`` slots (8). Each accepted SRR holds one
 slot until its recovery ends: the last resent frame has left, the built
-FCP_XFER_RDY has left, or the marked frame has arrived. Each slot has a timer.
+FCP_XFER_RDY has left, or the marked frame has arrived. A slot is freed only by
+the end of the recovery that holds it. A recovery ends once, by its own end or
+by its timer, whichever comes first, and a later end of the same recovery frees
+nothing and changes no context. A slot that a new SRR has taken, on either
+port, stays busy until that SRR's recovery ends. The end of a recovery is
+passed to the exchange's context before the slot is freed when the
+recovery's FCP_XFER_RDY has left or its rewind found nothing to resend, so
+such a slot stays busy while the port's context lookups wait, for example behind an SRR whose words have paused on
+``link_rx``. Each slot has a timer.
 When it runs out (``TIMEOUT`` ticks of the prescaler), the slot is marked
 expiring and stays busy until the resent frame in progress ends. At most one
 more resent frame follows, if its context lookup was made before the timer ran
@@ -711,9 +721,21 @@ context's offset) and E_STAT. E_STAT bit 31 is 1 (the drive is the responder),
 bit 30 is 1 while the drive holds the sequence initiative, bit 29 is 1 in
 state ``CLOSED`` or ``RSP_SENT`` (complete). Other bits are 0. The drive holds
 the initiative in state ``READ``, in state ``NODATA``, and in state ``WRITE``
-while no transfer-ready is outstanding, which is while the burst end of the
-context equals its offset. Both are 0 when a write opens, so bit 30 is 1 until
+while no transfer-ready is outstanding, which is while the context's offset is
+at or past its burst end. Both are 0 when a write opens, so bit 30 is 1 until
 the first FCP_XFER_RDY has been looked up.
+
+A host that sends FCP_DATA past the burst end still ends its data sequence
+with the sequence initiative passed to the drive, so bit 30 is 1 once the
+offset has passed the burst end, as it is when the offset reaches it. The
+burst end is not a limit on the data that the receive path accepts. E_STAT
+takes the bits of the Exchange Status Block (Fibre Channel Framing and
+Signaling, section Exchange Status Block), whose bit 30 tells whether the
+responder holds the sequence initiative, and the REC answer carries it as
+Fibre Channel Link Services gives it (section Read Exchange Concise). In an
+FCP write the initiator passes the initiative back at the end of each data
+sequence and the target takes it to send the next FCP_XFER_RDY or the
+FCP_RSP (Fibre Channel Protocol for SCSI, section FCP_DATA IU).
 
 Built frames
 ~~~~~~~~~~~~

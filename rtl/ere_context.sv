@@ -802,7 +802,7 @@ module ere_context
       build_request.transfer_count = result_found.offset;
       build_request.exchange_status[31] = 1'b1;
       build_request.exchange_status[30] = found_read || result_found.state == STATE_NODATA
-                                          || (result_found.state == STATE_WRITE && result_found.aux == result_found.offset);
+                                          || (result_found.state == STATE_WRITE && result_found.offset >= result_found.aux);
       build_request.exchange_status[29] = result_found.state == STATE_CLOSED || result_found.state == STATE_RSP_SENT;
     end else begin
       build_request.kind = BUILD_REC_RJT;

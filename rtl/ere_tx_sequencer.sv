@@ -1415,6 +1415,7 @@ module ere_tx_sequencer
   // slot bookkeeping
 
   logic [MAX_SLOTS-1:0] busy_mask;
+  logic [RECOVERY_SLOTS-1:0] head_end_sent;
   logic                 stop_held;
   logic                 stop_at_head;
   logic [15:0]          tag_release_set;
@@ -1423,10 +1424,14 @@ module ere_tx_sequencer
   // A stop for the head command that is running ends it there, any other stop cancels its queued command and ends at once.
   logic [31:0] busy_by_index;
   logic [31:0] done_by_index;
+  logic [31:0] ending_by_index;
 
+  // A stop that comes after the head end request of its slot has been picked is ignored, since that request
+  // frees the slot. Queued as a second end, it would free the slot again once a new SRR had taken it.
   assign busy_by_index = 32'(slot_busy);
   assign done_by_index = 32'(done_pending);
-  assign stop_held = stop_valid && busy_by_index[stop_slot] && !done_by_index[stop_slot];
+  assign ending_by_index = 32'(head_end_sent);
+  assign stop_held = stop_valid && busy_by_index[stop_slot] && !done_by_index[stop_slot] && !ending_by_index[stop_slot];
   assign stop_at_head = head_present && head_slot == stop_slot
                      && (rewind_active || head_ending || xfer_emitting);
   assign end_push = stop_held && !stop_at_head;
@@ -1477,6 +1482,18 @@ module ere_tx_sequencer
     end else begin
       for (int i = 0; i < RECOVERY_SLOTS; i++) begin
         end_held[i] <= end_waiting[i] && !(done_pick_valid && done_pick == SLOT_BITS'(i));
+      end
+    end
+  end
+
+  // mark the slots whose head end request is on its way
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_end_sent <= '0;
+    end else begin
+      for (int i = 0; i < RECOVERY_SLOTS; i++) begin
+        head_end_sent[i] <= (head_end_sent[i] || (request_load && pick_head_end && head_slot == SLOT_BITS'(i)))
+                            && !(done_pick_valid && done_pick == SLOT_BITS'(i));
       end
     end
   end
