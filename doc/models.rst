@@ -5,7 +5,8 @@ The ordering and replay rules of the engine are checked with two Murphi models
 in ``model/murphi``. The exchange model follows the frames of an exchange
 between the host and the drive, with lost frames, REC, SRR and FCP_CONF. The
 context pipeline model follows one port's context pipeline cycle by cycle, and
-in a separate run the recovery controller's slot reservation for both ports.
+in a separate run the recovery controller and port 0's transmit sequencer,
+which reserve, hold and free the recovery slots.
 Each model is small, at the size where requests first collide, and each has
 broken copies that must fail. The models are checked with rumur, which writes a
 C verifier for each copy.
@@ -39,8 +40,9 @@ failed build or a crash fails the check. The last line is ``MODELS PASS`` or
      - Threads of each verifier
 
 Each log holds the verifier's progress and, for a failing copy, the trace that
-leads to the error. The whole run takes about seven minutes, most of it spent
-compiling the 22 verifiers.
+leads to the error. The whole run takes about fourteen minutes. The
+``pipeline`` and ``slots`` checks take five of them, and most of the rest is
+spent compiling the 23 verifiers.
 
 Exchange model
 --------------
@@ -290,6 +292,13 @@ must see.
    * - ``SLOTS``
      - 2
      - Recovery slots in the slot run
+   * - ``COMMANDS``, ``ENDS``
+     - 2, 2
+     - Entries of the sequencer's rewind command queue (4 in the design) and
+       end queue (one for each slot, as in the design)
+   * - ``TIMEOUT``
+     - 1
+     - Longest slot time-out in ticks. Each run starts with 0 or 1.
 
 The model checks these properties:
 
@@ -312,13 +321,71 @@ The model checks these properties:
      - deadlock
    * - Two ports never take one slot
      - ownership
+   * - A done frees only the allocation of a slot that its port holds
+     - ownership
+   * - No end request or rewind command is dropped from a full queue
+     - data
 
-The slot run (``SLOT_RUN``) replaces both ports by SRRs that reach C2 at any
-time, at least five cycles apart on a port, and recoveries that end at any
-time. It checks the reservation of a free slot for each port a cycle ahead, the
-even and odd rule for the last free slot, the allocation for both ports in one
-cycle, and the slot that is offered to nobody while a port's C3 holds an SRR
-with its reservation.
+The slot run (``SLOT_RUN``) follows the recovery controller and port 0's
+transmit sequencer cycle by cycle in place of the pipeline. The controller
+keeps each slot's busy bit, owner, timer, expiring and stop-pending bits. It
+chooses one stop a port a cycle, lowest slot first, and sends it a cycle later,
+frees a slot on the done of either port without an owner check, and reserves a
+slot for each port a cycle ahead by the even and odd rule, withdrawing a
+reservation that the other port takes in that cycle. The sequencer keeps its
+own busy and done-pending bits, the rewind command queue with its
+cancellation, the end queue, the request register with its pick order (stop
+end, head end, resend, live frame), the window rewind with its stop, the
+transfer-ready frame, the refetch with its marked frame and that frame's
+four-cycle lookup, and the port's filter of stops. It sets a done from each of
+its four sources and raises one a cycle, lowest slot first.
+
+In each cycle the prescaler may tick, and the context may take the waiting
+request unless an SRR of the port is flagged. The frame engine may wait before
+it starts its head command, a window lookup may find the range or not, and a
+resent frame may be the last. SRRs of port 0 are flagged at least five cycles
+apart and ask for an empty, window, transfer-ready or refetch recovery, and the
+DMA answers a refetch at any time. Port 1 only competes for slots. Its SRRs
+reach C3 at least five cycles apart, and it ends each recovery once, at any
+time, ignoring its stops.
+
+Each allocation of a slot takes the other of two generations, and every
+command, request, end and done carries the generation of the allocation that
+it belongs to. A done is an error when its slot is free, held by the other
+port or held by a later allocation, even though the slot shows busy. Two
+generations are enough because a request that waits past a second allocation
+could also have been taken during the first one.
+
+Slot release
+~~~~~~~~~~~~
+
+In release 1.1 the sequencer ignores a stop only for a slot that is not busy,
+whose done is pending, or whose head command is running (a rewind, a head end
+that waits to be picked, or a transfer-ready frame being sent). The head
+command is popped when its head end is picked, so a stop that arrives from then
+until that end request is taken queues a second end request for the slot. The
+first request frees the slot, an SRR of the same port takes it again (port 0
+takes the lowest free slot), and the second request, taken after the new
+rewind command has reached the sequencer, frees the new recovery. The copy
+``slots_no_ending_flag`` keeps this logic and fails with a done for a slot that
+its port does not hold. An owner check in the controller would not stop it,
+because that done comes from the port that owns the new allocation.
+
+The model checks the fix of release 1.2, with which ``slots`` passes. The
+sequencer keeps a flag for each slot, set when the slot's head end request is
+picked and cleared when the slot's done is raised. A stop for a slot whose flag
+is set is ignored, as a stop for a slot whose done is pending is. The other
+ends of a recovery need no flag: a done that is set becomes pending in the
+next cycle, and a stop that queues an end request comes once an allocation.
+
+The second end request must wait in the request register until the new rewind
+command has arrived, at least nine cycles after the first end request is
+taken. The model lets the context leave a request waiting in any cycle. Two
+runs of the 1.1 logic outside the checks bound this, both with SRRs of port 0
+six cycles apart as at the pins. When the context waits only while an SRR is
+flagged, no second done is found. When it may also wait in one other cycle,
+the second done is found. The design would have to get that cycle from a
+receive request or an unwritten bypass entry, which the model does not follow.
 
 What the pipeline model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,10 +396,25 @@ four threads, and after the reductions below it still took 317 seconds with
 the completion check. It is therefore cut as follows.
 
 * The pipeline run reserves a slot for every SRR, and the slot run replaces the
-  ports by the timing of their SRRs at C2. An SRR without a slot writes
-  nothing, which a key miss already covers.
+  pipeline by the timing of the SRRs. An SRR without a slot writes nothing,
+  which a key miss already covers.
 * Completion of transmit requests is checked with one index
   (``pipeline_progress``). The two-index run checks every other property.
+* The slot run with both sequencers, the design's four-entry command queue and
+  time-outs up to two ticks passed 14 million states in five minutes without
+  finishing. It now has a sequencer on port 0 only, a command queue of two and
+  a time-out of one tick. Because the prescaler may tick in any cycle, a
+  time-out of one tick lets a timer run out in any cycle from the second after
+  its allocation. Port 1's sequencer is the same as port 0's, and a done that a
+  sequencer sets for a slot it does not hold is dropped there.
+* The frame engine waits only before it starts its head command. It looks up
+  the window in one cycle, sends a transfer-ready frame in one cycle and
+  finishes a resent frame in the cycle after the context takes its request.
+  Stops may still arrive at any point of these steps.
+* Live frames other than marked frames, and corrections, are left out. They
+  only hold the request register, as a context that does not take the request
+  does.
+* The slot run does not check that every busy slot can still be freed.
 
 The model also leaves out REC lookups, which write nothing and take C0 as an
 FCP_CONF that misses does, and receive data frames, which update a context as
@@ -366,19 +448,19 @@ checked without the property for given-up data.
    * - ``pipeline``
      - no error
      - 21,424,761
-     - 103
+     - 118
    * - ``pipeline_progress``
      - no error
      - 66,096
      - 1
    * - ``slots``
      - no error
-     - 1,792
-     - 0
+     - 13,152,626
+     - 190
    * - ``exchange``
      - no error
      - 40,231
-     - 0
+     - 1
    * - ``exchange_respin``
      - no error
      - 44,451
@@ -386,7 +468,7 @@ checked without the property for given-up data.
    * - ``exchange_two``
      - no error
      - 221,603
-     - 5
+     - 6
    * - ``exchange_retries``
      - no error
      - 4,169,855
@@ -408,30 +490,30 @@ Broken copies
        The third request of that index finds the newer result unwritten and
        the older one written, takes the older, and C3 decides on a stale
        context.
-     - 57,732
+     - 26,541
    * - ``pipeline_key_before_select``
      - The key is compared before the bypass selection
      - A command reopens an index and an update with the old key follows in
        the next cycle. It skips the new entry, takes the context with the old
        key from the macros, and revives the dead exchange.
-     - 18,767
+     - 15,697
    * - ``pipeline_early_read``
      - A read may enter C1 at any time
      - Back-to-back updates of one index leave two results unwritten while
        reads keep entering, and a third result pushes an unwritten one out of
        the bypass.
-     - 30,420
+     - 65,981
    * - ``pipeline_no_srr_flag``
      - Ordinary requests are not stopped while an SRR is flagged
      - Transmit updates issued in the SRR's last cycles fill C1 to C3, so the
        SRR misses C0 in cycle 2.
-     - 26,219
+     - 37,286
    * - ``pipeline_no_srr_flag_bound``
      - As above, checked against the 8-cycle bound only (``SRR_C0`` 3)
      - Three transmit updates issued in the cycles just before the SRR's
        request keep it out of C0 past cycle 3, so its rewind command would
        come after cycle 8.
-     - 523,001
+     - 342,089
    * - ``pipeline_stuck_srr_flag``
      - The flag of an SRR that ends bad is never dropped
      - A waiting transmit request is never taken.
@@ -439,43 +521,50 @@ Broken copies
    * - ``slots_shared_last_slot``
      - The last free slot is reserved for both ports
      - SRRs of both ports reach C3 together and both take the slot.
-     - 731
+     - 1,863
    * - ``slots_reservation_lag``
      - A slot reserved for a port whose C3 holds an SRR is offered again
      - Port 0's SRR takes in one cycle the slot that port 1's SRR took in the
        cycle before, which shows busy only after that.
-     - 455
+     - 1,379
+   * - ``slots_no_ending_flag``
+     - The sequencer of release 1.1, which has no ending flag
+     - The head end of a recovery is picked, and its stop arrives before the
+       end request is taken, so a second end request is queued. The first
+       frees the slot, an SRR of the same port takes it again, and the second
+       frees the new recovery.
+     - 167,976
    * - ``exchange_no_tag_check``
      - Any marked frame ends a refetch wait
      - A refetch from offset 1 times out, and the host's next SRR asks for
        offset 0. The late marked frame of the first request is taken as the
        answer and leaves at offset 0 with the data of offset 1.
-     - 5,841
+     - 68,631
    * - ``exchange_timeout_clears_wait``
      - The earlier rule, under which a slot time-out clears the refetch wait
      - A refetch from offset 0 times out while a frame that the DMA queued
        before the request is still on ``dma_tx``. That frame leaves at offset
        0 with the data of a later offset.
-     - 1,452
+     - 1,419
    * - ``exchange_stop_keeps_offset``
      - The earlier rule, under which a stopped window rewind leaves the offset
        at the SRR's offset
      - A window rewind times out before it starts, and the next live frame
        leaves at the SRR's offset with the data of a later offset.
-     - 6,072
+     - 6,697
    * - ``exchange_initiative_in_read_only``
      - The earlier rule for E_STAT bit 30
      - The host times out on a write before the DMA has sent FCP_XFER_RDY.
        The REC answer says that the drive does not hold the initiative, so the
        host asks for a transfer-ready. The live one leaves first, and the SRR
        is accepted while the host holds the initiative.
-     - 184
+     - 1,852
    * - ``exchange_dma_drops_answer``
      - The DMA takes a new refetch request before it has sent the marked frame
        of the last one
      - A refetch of a response times out, the host asks again, and the first
        request's tag stays busy with no answer under way.
-     - 679
+     - 6,816
    * - ``exchange_xfer_keeps_slot``
      - The slot of an SRR for transfer-ready is not freed when the
        FCP_XFER_RDY leaves
@@ -487,4 +576,4 @@ Broken copies
        ``RSP_SENT``
      - The last data frame of a read is lost, a response without a
        confirmation request arrives, and the SRR for data is rejected.
-     - 1,647
+     - 775

@@ -9,6 +9,9 @@ const
   SRR_C0: 2;
   LATEST_SRR_C0: 3;
   SLOT_RUN: false;
+  COMMANDS: 2;
+  ENDS: 2;
+  TIMEOUT: 1;
 
   -- fault switches, 0 is the design
   FAULT: 0;
@@ -19,6 +22,7 @@ const
   RESERVATION_LAG: 5;
   NO_SRR_FLAG: 6;
   STUCK_SRR_FLAG: 7;
+  NO_ENDING_FLAG: 8;
 
 type
   port_t: 0..1;
@@ -97,27 +101,123 @@ type
     tx_request: latch_t;
   end;
 
+  -- the recovery controller and the transmit sequencer of port 0
+  slot_gen_t: scalarset(2);
+  ticks_t: 0..TIMEOUT;
+  command_index_t: 0..COMMANDS-1;
+  end_index_t: 0..ENDS-1;
+  kind_t: enum { KIND_EMPTY, KIND_WINDOW, KIND_XFER, KIND_REFETCH };
+  rewind_phase_t: enum { REWIND_IDLE, REWIND_QUERY, REWIND_SEND };
+  resend_phase_t: enum { RESEND_IDLE, RESEND_WAITING, RESEND_FLIGHT };
+  refetch_phase_t: enum {
+    REFETCH_IDLE, REFETCH_QUEUED, REFETCH_SENT, REFETCH_MARKED, REFETCH_LOOKUP
+  };
+  tx_op_t: enum { TX_END, TX_RESEND, TX_LIVE };
+
+  -- one allocation of a slot
+  recovery_t: record
+    valid: boolean;
+    slot: slot_t;
+    generation: slot_gen_t;
+  end;
+
+  command_t: record
+    valid: boolean;
+    slot: slot_t;
+    kind: kind_t;
+    generation: slot_gen_t;
+  end;
+
+  tx_request_t: record
+    valid: boolean;
+    op: tx_op_t;
+    slot: slot_t;
+    generation: slot_gen_t;
+  end;
+
+  -- a marked frame's lookup from C1 to its result
+  lookup_t: record
+    stage: 0..4;
+    slot: slot_t;
+    generation: slot_gen_t;
+    ended: boolean;
+  end;
+
   -- a port seen from the recovery controller
   peer_state_t: record
+    flagged: boolean;
+    flag_cycle: 0..3;
+    srr_c1: boolean;
     srr_c2: boolean;
     srr_c3: boolean;
     since: since_t;
     reservation: grant_t;
-    alloc: grant_t;
-    done: grant_t;
+    alloc: command_t;
+    rewind: command_t;
+    stop: recovery_t;
   end;
 
   slot_entry_t: record
     busy: boolean;
     port: port_t;
-    ending: boolean;
+    generation: slot_gen_t;
+    timer: ticks_t;
+    expiring: boolean;
+    stop_pending: boolean;
+    timed_out: boolean;
   end;
+
+  -- The generation fields are not in the design. They name the allocation
+  -- that a command, request or done belongs to.
+  sequencer_t: record
+    held: array[slot_t] of boolean;
+    busy: array[slot_t] of boolean;
+    generation: array[slot_t] of slot_gen_t;
+    done_pending: array[slot_t] of boolean;
+    done_generation: array[slot_t] of slot_gen_t;
+    ending: array[slot_t] of boolean;
+    end_held: array[slot_t] of boolean;
+    done: recovery_t;
+    commands: array[command_index_t] of command_t;
+    command_count: 0..COMMANDS;
+    space: boolean;
+    head_ending: boolean;
+    rewind: rewind_phase_t;
+    stopping: boolean;
+    last_issued: boolean;
+    resend: resend_phase_t;
+    xfer_busy: boolean;
+    xfer_emitting: boolean;
+    request: tx_request_t;
+    ends: array[end_index_t] of recovery_t;
+    end_count: 0..ENDS;
+    refetch: array[slot_t] of refetch_phase_t;
+    refetch_generation: array[slot_t] of slot_gen_t;
+    live_outstanding: boolean;
+    lookup: lookup_t;
+  end;
+
+  -- inputs of one port in one cycle
+  choice_t: record
+    ready: boolean;
+    go: boolean;
+    outcome: boolean;
+  end;
+
+  slot_flags_t: array[slot_t] of boolean;
+  slot_gens_t: array[slot_t] of slot_gen_t;
+  peer_table_t: array[port_t] of peer_state_t;
+  slot_table_t: array[slot_t] of slot_entry_t;
+  sequencer_table_t: array[port_t] of sequencer_t;
+  choice_table_t: array[port_t] of choice_t;
 
 var
   port: port_state_t;
-  peer: array[port_t] of peer_state_t;
-  slot: array[slot_t] of slot_entry_t;
+  peer: peer_table_t;
+  slot: slot_table_t;
+  sequencer: sequencer_table_t;
   parity: 0..1;
+  timeout: ticks_t;
 
 -- Helpers
 
@@ -138,6 +238,21 @@ procedure clear_grant(var g: grant_t);
 begin
   g.valid := false;
   undefine g.slot;
+end;
+
+procedure clear_recovery(var r: recovery_t);
+begin
+  r.valid := false;
+  undefine r.slot;
+  undefine r.generation;
+end;
+
+procedure clear_command(var c: command_t);
+begin
+  c.valid := false;
+  undefine c.slot;
+  undefine c.kind;
+  undefine c.generation;
 end;
 
 function srr_flag(var o: port_state_t): boolean;
@@ -318,25 +433,47 @@ end;
 
 -- Environment of the recovery controller
 
--- The SRRs of one port reach C2 at least 5 cycles apart, one cycle closer
--- than SRR frames can come.
+-- The SRRs of port 0 are flagged at least 5 cycles apart, one cycle closer
+-- than SRR frames can come. An SRR is flagged for four cycles up to its C0
+-- cycle.
 ruleset p: port_t do
-rule "SRR reaches C2"
-  SLOT_RUN & !peer[p].srr_c2 & peer[p].since >= 4
+rule "SRR is flagged"
+  SLOT_RUN & p = 0 & !peer[p].flagged & peer[p].since >= 4
 ==>
 begin
-  peer[p].srr_c2 := true;
+  peer[p].flagged := true;
+  peer[p].flag_cycle := 0;
 end;
 end;
 
-ruleset p: port_t; s: slot_t do
-rule "recovery ends"
-  SLOT_RUN & slot[s].busy & slot[s].port = p & !slot[s].ending & !peer[p].done.valid
+-- The SRRs of port 1 only compete for slots, so they are followed from C3.
+ruleset p: port_t do
+rule "SRR reaches C3"
+  SLOT_RUN & p = 1 & !peer[p].srr_c3 & peer[p].since >= 4
 ==>
 begin
-  slot[s].ending := true;
-  peer[p].done.valid := true;
-  peer[p].done.slot := s;
+  peer[p].srr_c3 := true;
+end;
+end;
+
+-- An accepted SRR asks for one kind of recovery, chosen as it is allocated.
+ruleset p: port_t; k: kind_t do
+rule "SRR asks for a recovery"
+  SLOT_RUN & peer[p].alloc.valid & isundefined(peer[p].alloc.kind)
+  & (p = 0 | k = KIND_EMPTY)
+==>
+begin
+  peer[p].alloc.kind := k;
+end;
+end;
+
+-- The DMA answers a presented refetch with its marked frame at any time.
+ruleset p: port_t; s: slot_t do
+rule "marked frame arrives"
+  SLOT_RUN & sequencer[p].refetch[s] = REFETCH_SENT
+==>
+begin
+  sequencer[p].refetch[s] := REFETCH_MARKED;
 end;
 end;
 
@@ -499,116 +636,675 @@ begin
   end;
 end;
 
+-- Transmit sequencer of port 0
+
+function head_timed_out(var q: sequencer_t; var table: slot_table_t): boolean;
+begin
+  return q.command_count > 0 & table[q.commands[0].slot].timed_out;
+end;
+
+-- The allocation of slot s that the sequencer holds in this cycle, or g
+-- when it holds none
+function held_generation(var q: sequencer_t; var rewind: command_t; s: slot_t; g: slot_gen_t): slot_gen_t;
+begin
+  if rewind.valid & rewind.slot = s then
+    return rewind.generation;
+  elsif q.busy[s] then
+    return q.generation[s];
+  end;
+  return g;
+end;
+
+-- Keep the done of the allocation that the sequencer holds when two ends of
+-- one slot meet in a cycle, since the design then raises a single done.
+procedure set_done(var set: slot_flags_t; var generation: slot_gens_t;
+                   var q: sequencer_t; var rewind: command_t; s: slot_t; g: slot_gen_t);
+begin
+  if !set[s] | g = held_generation(q, rewind, s, g) then
+    generation[s] := g;
+  end;
+  set[s] := true;
+end;
+
+procedure step_sequencer(p: port_t; c: choice_t; var q: sequencer_t; var from: peer_state_t;
+                         var table: slot_table_t);
+var
+  n: sequencer_t;
+  stop: recovery_t;
+  rewind: command_t;
+  head: command_t;
+  taken: boolean;
+  load: boolean;
+  present: boolean;
+  timed_out: boolean;
+  active: boolean;
+  rewinds_waiting: boolean;
+  stop_held: boolean;
+  at_head: boolean;
+  end_push: boolean;
+  end_kept: boolean;
+  xfer_cancel: boolean;
+  finished: boolean;
+  held_result: boolean;
+  resend_wanted: boolean;
+  pop: boolean;
+  push: boolean;
+  mask: boolean;
+  live: -1..SLOTS-1;
+  pick: -1..SLOTS-1;
+  count: 0..COMMANDS;
+  set: slot_flags_t;
+  set_generation: slot_gens_t;
+  started: slot_flags_t;
+begin
+  n := q;
+  stop := from.stop;
+  rewind := from.rewind;
+  taken := q.request.valid & c.ready;
+  load := !q.request.valid | taken;
+  present := q.command_count > 0;
+  undefine head;
+  if present then
+    head := q.commands[0];
+  end;
+  timed_out := head_timed_out(q, table);
+  active := q.rewind != REWIND_IDLE;
+  rewinds_waiting := false;
+  for i: command_index_t do
+    if i < q.command_count & q.commands[i].valid
+       & (q.commands[i].kind = KIND_WINDOW | q.commands[i].kind = KIND_XFER) then
+      rewinds_waiting := true;
+    end;
+  end;
+  for s: slot_t do
+    set[s] := false;
+    undefine set_generation[s];
+    started[s] := false;
+  end;
+
+  -- Take a stop for a held slot
+  -- The port drops a stop that meets the done of its slot. The sequencer
+  -- ignores one for a slot that is not busy, whose done is pending or whose
+  -- head end request has been picked, and release 1.1 has no flag for the last.
+  stop_held := false;
+  at_head := false;
+  if stop.valid then
+    stop_held := q.held[stop.slot] & !(q.done.valid & q.done.slot = stop.slot)
+               & q.busy[stop.slot] & !q.done_pending[stop.slot]
+               & (FAULT = NO_ENDING_FLAG | !q.ending[stop.slot]);
+    at_head := present & head.slot = stop.slot
+             & (active | q.head_ending | q.xfer_emitting);
+  end;
+  end_push := stop_held & !at_head;
+  end_kept := end_push & q.end_count != ENDS;
+  if end_push & !end_kept then
+    error "an end request is lost";
+  end;
+
+  -- Cancel the queued commands of a stopped slot
+  xfer_cancel := false;
+  if end_push then
+    for i: command_index_t do
+      if i < q.command_count & q.commands[i].valid & q.commands[i].slot = stop.slot then
+        n.commands[i].valid := false;
+        if q.commands[i].kind = KIND_XFER then
+          xfer_cancel := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- Collect the ends of this cycle
+  if rewind.valid & rewind.kind = KIND_EMPTY then
+    set_done(set, set_generation, q, rewind, rewind.slot, rewind.generation);
+  end;
+  finished := q.resend = RESEND_FLIGHT;
+  if finished & q.last_issued then
+    set_done(set, set_generation, q, rewind, head.slot, head.generation);
+  end;
+  if q.lookup.stage = 4 & q.lookup.ended then
+    held_result := q.end_held[q.lookup.slot] | (end_kept & stop.slot = q.lookup.slot);
+    if !held_result then
+      set_done(set, set_generation, q, rewind, q.lookup.slot, q.lookup.generation);
+    end;
+  end;
+  if taken & q.request.op = TX_END then
+    set_done(set, set_generation, q, rewind, q.request.slot, q.request.generation);
+  end;
+
+  -- Mark the ends as pending and raise one done, lowest slot first
+  pick := -1;
+  for s: slot_t do
+    if pick = -1 & q.done_pending[s] then
+      pick := s;
+    end;
+  end;
+  for s: slot_t do
+    mask := q.busy[s] | (rewind.valid & rewind.slot = s);
+    if set[s] & mask then
+      if !q.done_pending[s]
+         | set_generation[s] = held_generation(q, rewind, s, set_generation[s]) then
+        n.done_generation[s] := set_generation[s];
+      end;
+      n.done_pending[s] := true;
+    end;
+  end;
+  clear_recovery(n.done);
+  if pick >= 0 then
+    n.done.valid := true;
+    n.done.slot := pick;
+    n.done.generation := q.done_generation[pick];
+    n.busy[pick] := false;
+    undefine n.generation[pick];
+    n.done_pending[pick] := false;
+    undefine n.done_generation[pick];
+  end;
+  if rewind.valid then
+    n.busy[rewind.slot] := true;
+    n.generation[rewind.slot] := rewind.generation;
+  end;
+
+  -- Track the slots that the port holds
+  for s: slot_t do
+    if from.alloc.valid & from.alloc.slot = s then
+      n.held[s] := true;
+    elsif q.done.valid & q.done.slot = s then
+      n.held[s] := false;
+    end;
+  end;
+
+  -- Pick the next context request
+  resend_wanted := q.rewind = REWIND_SEND & !q.stopping & !timed_out & !q.last_issued
+                 & q.resend = RESEND_IDLE;
+  live := -1;
+  if !rewinds_waiting & !active & !q.head_ending & !q.live_outstanding then
+    for s: slot_t do
+      if live = -1 & q.refetch[s] = REFETCH_MARKED then
+        live := s;
+      end;
+    end;
+  end;
+  pop := false;
+  if load then
+    n.request.valid := false;
+    undefine n.request.op;
+    undefine n.request.slot;
+    undefine n.request.generation;
+    if q.end_count != 0 then
+      n.request.valid := true;
+      n.request.op := TX_END;
+      n.request.slot := q.ends[0].slot;
+      n.request.generation := q.ends[0].generation;
+    elsif q.head_ending then
+      n.request.valid := true;
+      n.request.op := TX_END;
+      n.request.slot := head.slot;
+      n.request.generation := head.generation;
+      n.head_ending := false;
+      started[head.slot] := true;
+      pop := true;
+    elsif resend_wanted then
+      n.request.valid := true;
+      n.request.op := TX_RESEND;
+      n.resend := RESEND_WAITING;
+      n.last_issued := c.outcome;
+    elsif live >= 0 then
+      n.request.valid := true;
+      n.request.op := TX_LIVE;
+      n.request.slot := live;
+      n.request.generation := q.refetch_generation[live];
+      n.refetch[live] := REFETCH_LOOKUP;
+      n.live_outstanding := true;
+    end;
+  end;
+
+  -- Move the end queue
+  count := 0;
+  for i: end_index_t do
+    clear_recovery(n.ends[i]);
+  end;
+  for i: end_index_t do
+    if i < q.end_count & !(i = 0 & load) then
+      n.ends[count] := q.ends[i];
+      count := count + 1;
+    end;
+  end;
+  if end_kept then
+    n.ends[count] := stop;
+    count := count + 1;
+  end;
+  n.end_count := count;
+
+  -- Start, stop and end the window rewind
+  if q.rewind = REWIND_IDLE then
+    if present & head.valid & head.kind = KIND_WINDOW & !q.head_ending & !timed_out
+       & !q.live_outstanding & c.go then
+      n.rewind := REWIND_QUERY;
+      n.stopping := false;
+      n.last_issued := false;
+    end;
+  elsif q.rewind = REWIND_QUERY then
+    if c.outcome then
+      n.rewind := REWIND_SEND;
+    else
+      n.rewind := REWIND_IDLE;
+      n.head_ending := true;
+    end;
+  end;
+  if stop_held & at_head & active & !q.last_issued then
+    n.stopping := true;
+  end;
+  if active & q.stopping & q.resend = RESEND_IDLE then
+    n.rewind := REWIND_IDLE;
+    n.stopping := false;
+    n.head_ending := true;
+  end;
+  if finished then
+    n.resend := RESEND_IDLE;
+    if q.last_issued then
+      n.rewind := REWIND_IDLE;
+      pop := true;
+    end;
+  end;
+
+  -- Send the transfer-ready frame
+  if q.xfer_emitting then
+    n.xfer_emitting := false;
+    n.xfer_busy := false;
+    n.head_ending := true;
+  elsif present & head.valid & head.kind = KIND_XFER & !q.head_ending & !timed_out & c.go then
+    n.xfer_emitting := true;
+  end;
+  if xfer_cancel then
+    n.xfer_busy := false;
+  end;
+
+  -- Present a refetch, or drop a cancelled head
+  if present & head.valid & head.kind = KIND_REFETCH & !timed_out & c.go then
+    pop := true;
+    if q.refetch[head.slot] = REFETCH_QUEUED & q.refetch_generation[head.slot] = head.generation then
+      n.refetch[head.slot] := REFETCH_SENT;
+    end;
+  end;
+  if present & !head.valid then
+    pop := true;
+  end;
+
+  -- Step the marked frame's lookup
+  if q.lookup.stage = 4 then
+    n.lookup.stage := 0;
+    undefine n.lookup.slot;
+    undefine n.lookup.generation;
+    undefine n.lookup.ended;
+    n.live_outstanding := false;
+  elsif q.lookup.stage > 0 then
+    n.lookup.stage := q.lookup.stage + 1;
+  end;
+
+  -- Decide the request that the context takes
+  -- Requests are decided in the order they are taken, so the decision is
+  -- made here and its result comes four cycles later.
+  if taken then
+    switch q.request.op
+    case TX_END:
+      if q.refetch[q.request.slot] != REFETCH_IDLE
+         & q.refetch_generation[q.request.slot] = q.request.generation then
+        n.refetch[q.request.slot] := REFETCH_IDLE;
+        undefine n.refetch_generation[q.request.slot];
+      end;
+    case TX_RESEND:
+      n.resend := RESEND_FLIGHT;
+    case TX_LIVE:
+      n.lookup.stage := 1;
+      n.lookup.slot := q.request.slot;
+      n.lookup.generation := q.request.generation;
+      n.lookup.ended := q.refetch[q.request.slot] = REFETCH_LOOKUP
+                      & q.refetch_generation[q.request.slot] = q.request.generation;
+      if n.lookup.ended then
+        n.refetch[q.request.slot] := REFETCH_IDLE;
+        undefine n.refetch_generation[q.request.slot];
+      end;
+    end;
+  end;
+
+  -- Retire the head and queue the new command
+  count := q.command_count;
+  if pop then
+    for i: command_index_t do
+      if i + 1 < count then
+        n.commands[i] := n.commands[i + 1];
+      end;
+    end;
+    count := count - 1;
+    clear_command(n.commands[count]);
+  end;
+  push := rewind.valid & rewind.kind != KIND_EMPTY;
+  if push then
+    if q.command_count = COMMANDS then
+      error "a rewind command is lost";
+    end;
+    n.commands[count] := rewind;
+    count := count + 1;
+    if rewind.kind = KIND_XFER then
+      n.xfer_busy := true;
+    end;
+    if rewind.kind = KIND_REFETCH then
+      n.refetch[rewind.slot] := REFETCH_QUEUED;
+      n.refetch_generation[rewind.slot] := rewind.generation;
+    end;
+  end;
+  n.command_count := count;
+  n.space := q.command_count + (push ? 1 : 0) != COMMANDS
+           & !(q.xfer_busy | (push & rewind.kind = KIND_XFER));
+
+  -- Mark the slots whose head end request has been picked
+  for s: slot_t do
+    n.ending[s] := (q.ending[s] | started[s]) & pick != s;
+    n.end_held[s] := (q.end_held[s] | (end_kept & stop.slot = s)) & pick != s;
+  end;
+
+  sequencer[p] := n;
+end;
+
+-- Port 1 ends each recovery once, at any time after its rewind command, and
+-- ignores stops.
+procedure step_other_port(p: port_t; c: choice_t; var q: sequencer_t; var from: peer_state_t);
+var
+  n: sequencer_t;
+  found: boolean;
+begin
+  n := q;
+  clear_recovery(n.done);
+  found := false;
+  if c.go then
+    for s: slot_t do
+      if q.busy[s] & (c.outcome | !found) then
+        found := true;
+        n.done.valid := true;
+        n.done.slot := s;
+        n.done.generation := q.generation[s];
+      end;
+    end;
+    n.busy[n.done.slot] := false;
+    undefine n.generation[n.done.slot];
+  end;
+  if from.rewind.valid then
+    n.busy[from.rewind.slot] := true;
+    n.generation[from.rewind.slot] := from.rewind.generation;
+  end;
+  sequencer[p] := n;
+end;
+
 -- Recovery controller
 
-procedure step_slots();
+function first_generation(): slot_gen_t;
+begin
+  for h: slot_gen_t do
+    return h;
+  end;
+end;
+
+-- With two generations, the next allocation of a slot takes the other one.
+function other_generation(g: slot_gen_t): slot_gen_t;
+begin
+  for h: slot_gen_t do
+    if h != g then
+      return h;
+    end;
+  end;
+  return g;
+end;
+
+procedure step_slots(tick: boolean; choice: choice_table_t);
 var
-  old_peer: array[port_t] of peer_state_t;
-  old_slot: array[slot_t] of slot_entry_t;
+  old_peer: peer_table_t;
+  old_slot: slot_table_t;
+  old_sequencer: sequencer_table_t;
+  release: slot_flags_t;
+  allocate: slot_flags_t;
+  taken: slot_flags_t;
+  busy_next: slot_flags_t;
+  expire: boolean;
+  zero_next: boolean;
+  offered: boolean;
+  found: boolean;
+  done: recovery_t;
   free_count: 0..SLOTS;
-  first_free: -1..SLOTS-1;
-  second_free: -1..SLOTS-1;
-  excluded: array[slot_t] of boolean;
+  lowest: -1..SLOTS-1;
+  highest: -1..SLOTS-1;
 begin
   old_peer := peer;
   old_slot := slot;
+  old_sequencer := sequencer;
+
+  for p: port_t do
+    if p = 0 then
+      step_sequencer(p, choice[p], old_sequencer[p], old_peer[p], old_slot);
+    else
+      step_other_port(p, choice[p], old_sequencer[p], old_peer[p]);
+    end;
+  end;
+
+  -- Check each done against the allocation that it frees
+  for s: slot_t do
+    release[s] := false;
+    allocate[s] := false;
+    taken[s] := false;
+  end;
+  for p: port_t do
+    done := old_sequencer[p].done;
+    if done.valid then
+      if !old_slot[done.slot].busy | old_slot[done.slot].port != p
+         | old_slot[done.slot].generation != done.generation then
+        error "done for a slot that its port does not hold";
+      end;
+      release[done.slot] := true;
+    end;
+  end;
+
+  -- Allocate the slots of accepted SRRs
+  for p: port_t do
+    if old_peer[p].alloc.valid then
+      if old_slot[old_peer[p].alloc.slot].busy | allocate[old_peer[p].alloc.slot] then
+        error "both ports take one slot";
+      end;
+      allocate[old_peer[p].alloc.slot] := true;
+      slot[old_peer[p].alloc.slot].port := p;
+    end;
+  end;
+
+  -- Choose one stop a port, lowest slot first
+  for p: port_t do
+    clear_recovery(peer[p].stop);
+    found := false;
+    for s: slot_t do
+      if !found & old_slot[s].stop_pending & !release[s] & old_slot[s].port = p then
+        found := true;
+        taken[s] := true;
+        peer[p].stop.valid := true;
+        peer[p].stop.slot := s;
+        peer[p].stop.generation := old_slot[s].generation;
+      end;
+    end;
+  end;
+
+  -- Count down the timers and mark the run-out slots
+  for s: slot_t do
+    busy_next[s] := allocate[s] | (old_slot[s].busy & !release[s]);
+    expire := old_slot[s].busy & !old_slot[s].expiring & old_slot[s].timer = 0 & !release[s];
+    if allocate[s] then
+      slot[s].generation := other_generation(old_slot[s].generation);
+      slot[s].timer := timeout;
+      zero_next := timeout = 0;
+    elsif old_slot[s].busy & tick & old_slot[s].timer != 0 then
+      slot[s].timer := old_slot[s].timer - 1;
+      zero_next := old_slot[s].timer = 1;
+    else
+      zero_next := old_slot[s].busy & old_slot[s].timer = 0;
+    end;
+    slot[s].busy := busy_next[s];
+    slot[s].expiring := (old_slot[s].expiring | expire) & !release[s];
+    slot[s].stop_pending := (old_slot[s].stop_pending | expire) & !release[s] & !taken[s];
+    slot[s].timed_out := busy_next[s] & zero_next;
+    if !busy_next[s] then
+      undefine slot[s].port;
+      undefine slot[s].timer;
+    end;
+  end;
+
+  -- Reserve slots for the next cycle, the last free one by parity
+  free_count := 0;
+  lowest := -1;
+  highest := -1;
+  for s: slot_t do
+    if !busy_next[s] then
+      free_count := free_count + 1;
+      if lowest = -1 then
+        lowest := s;
+      end;
+      highest := s;
+    end;
+  end;
+  for p: port_t do
+    clear_grant(peer[p].reservation);
+  end;
+  if free_count >= 1 then
+    if free_count >= 2 | parity = 1 | FAULT = SHARED_LAST_SLOT then
+      peer[0].reservation.valid := true;
+      peer[0].reservation.slot := lowest;
+    end;
+    if free_count >= 2 | parity = 0 | FAULT = SHARED_LAST_SLOT then
+      peer[1].reservation.valid := true;
+      peer[1].reservation.slot := highest;
+    end;
+  end;
+  parity := 1 - parity;
 
   -- Decide SRRs in C3
+  -- A reservation was formed before the other port's allocation in this
+  -- cycle was known, so it is withdrawn when that port takes its slot.
   for p: port_t do
+    offered := old_peer[p].reservation.valid & old_sequencer[p].space;
+    if offered & FAULT != RESERVATION_LAG & old_peer[1 - p].alloc.valid
+       & old_peer[1 - p].alloc.slot = old_peer[p].reservation.slot then
+      offered := false;
+    end;
+    clear_command(peer[p].alloc);
+    if old_peer[p].srr_c3 & offered then
+      peer[p].alloc.valid := true;
+      peer[p].alloc.slot := old_peer[p].reservation.slot;
+    end;
+
+    -- Forward the allocation as the rewind command
+    peer[p].rewind := old_peer[p].alloc;
+    if old_peer[p].alloc.valid then
+      peer[p].rewind.generation := slot[old_peer[p].alloc.slot].generation;
+    end;
+
+    -- Move the SRRs on from their flag to C3
     peer[p].srr_c3 := old_peer[p].srr_c2;
-    peer[p].srr_c2 := false;
-    if old_peer[p].srr_c2 then
+    peer[p].srr_c2 := old_peer[p].srr_c1;
+    peer[p].srr_c1 := false;
+    if old_peer[p].flagged & old_peer[p].flag_cycle = 3 then
+      peer[p].srr_c1 := true;
+      peer[p].flagged := false;
+      undefine peer[p].flag_cycle;
+    elsif old_peer[p].flagged then
+      peer[p].flag_cycle := old_peer[p].flag_cycle + 1;
+    end;
+    if (old_peer[p].flagged & old_peer[p].flag_cycle = 0)
+       | (p = 1 & old_peer[p].srr_c3) then
       peer[p].since := 0;
     elsif peer[p].since < 4 then
       peer[p].since := peer[p].since + 1;
     end;
-    clear_grant(peer[p].alloc);
-    if old_peer[p].srr_c3 & old_peer[p].reservation.valid then
-      peer[p].alloc.valid := true;
-      peer[p].alloc.slot := old_peer[p].reservation.slot;
-    end;
-    clear_grant(peer[p].done);
   end;
+end;
 
-  -- Allocate and free slots
-  for p: port_t do
-    if old_peer[p].alloc.valid then
-      if old_slot[old_peer[p].alloc.slot].busy
-         | (p = 1 & old_peer[0].alloc.valid
-            & old_peer[0].alloc.slot = old_peer[1].alloc.slot) then
-        error "both ports take one slot";
-      end;
-      slot[old_peer[p].alloc.slot].busy := true;
-      slot[old_peer[p].alloc.slot].port := p;
-      slot[old_peer[p].alloc.slot].ending := false;
-    end;
+-- A choice that changes nothing is fixed, so that each successor is
+-- reached once. The frame engine waits only before it starts a head command.
+function go_used(var q: sequencer_t): boolean;
+begin
+  if q.command_count = 0 | q.rewind != REWIND_IDLE | q.head_ending | q.xfer_emitting
+     | !q.commands[0].valid | head_timed_out(q, slot) then
+    return false;
   end;
-  for p: port_t do
-    if old_peer[p].done.valid then
-      undefine slot[old_peer[p].done.slot];
-      slot[old_peer[p].done.slot].busy := false;
-    end;
-  end;
+  return q.commands[0].kind != KIND_WINDOW | !q.live_outstanding;
+end;
 
-  -- Reserve slots for the next cycle
-  -- A slot offered to a port whose C3 holds an SRR can be allocated in the
-  -- next cycle before it shows busy, so it is offered to nobody then.
-  for s: slot_t do
-    excluded[s] := false;
+-- The outcome is whether a window lookup finds the range, or whether a
+-- resent frame is the last one.
+function outcome_used(var q: sequencer_t; ready: boolean): boolean;
+begin
+  if q.rewind = REWIND_QUERY then
+    return true;
   end;
-  if FAULT != RESERVATION_LAG then
-    for p: port_t do
-      if old_peer[p].srr_c3 & old_peer[p].reservation.valid then
-        excluded[old_peer[p].reservation.slot] := true;
-      end;
-    end;
+  return q.rewind = REWIND_SEND & !q.stopping & !head_timed_out(q, slot) & !q.last_issued
+       & q.resend = RESEND_IDLE & (!q.request.valid | ready)
+       & q.end_count = 0 & !q.head_ending;
+end;
+
+-- The context takes no transmit request while an SRR is flagged.
+function choice_fits(p: port_t; ready: boolean; step: boolean): boolean;
+begin
+  if p = 1 then
+    return true;
   end;
-  free_count := 0;
-  first_free := -1;
-  second_free := -1;
-  for s: slot_t do
-    if !slot[s].busy & !excluded[s] then
-      free_count := free_count + 1;
-      if first_free = -1 then
-        first_free := s;
-      elsif second_free = -1 then
-        second_free := s;
-      end;
-    end;
+  return (!ready | (sequencer[p].request.valid & !peer[p].flagged))
+       & (!step | go_used(sequencer[p]) | outcome_used(sequencer[p], ready));
+end;
+
+-- Port 1 ends the recovery of its lowest or of its highest slot.
+function other_fits(other: 0..2): boolean;
+begin
+  switch other
+  case 0:
+    return true;
+  case 1:
+    return exists s: slot_t do sequencer[1].busy[s] end;
+  else
+    return forall s: slot_t do sequencer[1].busy[s] end;
   end;
-  parity := 1 - parity;
-  for p: port_t do
-    clear_grant(peer[p].reservation);
-  end;
-  if free_count >= 2 then
-    peer[0].reservation.valid := true;
-    peer[0].reservation.slot := first_free;
-    peer[1].reservation.valid := true;
-    peer[1].reservation.slot := second_free;
-  elsif free_count = 1 then
-    for p: port_t do
-      if p = parity | FAULT = SHARED_LAST_SLOT then
-        peer[p].reservation.valid := true;
-        peer[p].reservation.slot := first_free;
-      end;
-    end;
-  end;
+end;
+
+function tick_used(): boolean;
+begin
+  return exists s: slot_t do slot[s].busy & slot[s].timer != 0 end;
 end;
 
 -- Clock
 
 -- The pipeline run has a slot reserved in every cycle, because an SRR
 -- without one writes nothing, as a miss does. The slot run checks the
--- reservation.
+-- reservation and the release of slots.
 rule "clock"
-  true
+  !SLOT_RUN
 ==>
 begin
-  if SLOT_RUN then
-    step_slots();
-  else
-    step_pipeline();
-  end;
+  step_pipeline();
+end;
+
+-- The prescaler may tick in any cycle, a port's context request may wait
+-- any number of cycles, and the frame engine of each port may wait before
+-- each of its steps.
+ruleset tick: boolean; ready: boolean; step: boolean; other: 0..2 do
+rule "clock the slots"
+  SLOT_RUN & (!tick | tick_used())
+  & !(peer[0].alloc.valid & isundefined(peer[0].alloc.kind))
+  & !(peer[1].alloc.valid & isundefined(peer[1].alloc.kind))
+  & choice_fits(0, ready, step) & other_fits(other)
+==>
+var
+  choice: choice_table_t;
+begin
+  choice[0].ready := ready;
+  choice[0].go := step;
+  choice[0].outcome := step;
+  choice[1].ready := false;
+  choice[1].go := other > 0;
+  choice[1].outcome := other = 2;
+  step_slots(tick, choice);
+end;
 end;
 
 -- A transmit request may come in every cycle. It advances an exchange and
@@ -629,7 +1325,7 @@ end;
 
 -- Start after initialization
 
-ruleset g: gen_t; v: version_t do
+ruleset g: gen_t; v: version_t; t: ticks_t do
 startstate
 begin
   for i: index_t do
@@ -653,18 +1349,60 @@ begin
   clear_latch(port.rx_request);
   clear_latch(port.tx_request);
   for p: port_t do
+    peer[p].flagged := false;
+    undefine peer[p].flag_cycle;
+    peer[p].srr_c1 := false;
     peer[p].srr_c2 := false;
     peer[p].srr_c3 := false;
     peer[p].since := 4;
     clear_grant(peer[p].reservation);
-    clear_grant(peer[p].alloc);
-    clear_grant(peer[p].done);
+    clear_command(peer[p].alloc);
+    clear_command(peer[p].rewind);
+    clear_recovery(peer[p].stop);
+    undefine sequencer[p];
+    for s: slot_t do
+      sequencer[p].held[s] := false;
+      sequencer[p].busy[s] := false;
+      sequencer[p].done_pending[s] := false;
+      sequencer[p].ending[s] := false;
+      sequencer[p].end_held[s] := false;
+      sequencer[p].refetch[s] := REFETCH_IDLE;
+    end;
+    for i: command_index_t do
+      clear_command(sequencer[p].commands[i]);
+    end;
+    for i: end_index_t do
+      clear_recovery(sequencer[p].ends[i]);
+    end;
+    clear_recovery(sequencer[p].done);
+    sequencer[p].command_count := 0;
+    sequencer[p].space := true;
+    sequencer[p].head_ending := false;
+    sequencer[p].rewind := REWIND_IDLE;
+    sequencer[p].stopping := false;
+    sequencer[p].last_issued := false;
+    sequencer[p].resend := RESEND_IDLE;
+    sequencer[p].xfer_busy := false;
+    sequencer[p].xfer_emitting := false;
+    sequencer[p].request.valid := false;
+    sequencer[p].end_count := 0;
+    sequencer[p].live_outstanding := false;
+    sequencer[p].lookup.stage := 0;
   end;
   for s: slot_t do
     undefine slot[s];
     slot[s].busy := false;
+    slot[s].generation := first_generation();
+    slot[s].expiring := false;
+    slot[s].stop_pending := false;
+    slot[s].timed_out := false;
   end;
   parity := 0;
+  if SLOT_RUN then
+    timeout := t;
+  else
+    timeout := 0;
+  end;
 end;
 end;
 

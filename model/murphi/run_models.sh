@@ -88,7 +88,7 @@ respin='s/^  RESPIN: false;/  RESPIN: true;/'
 # response, which a thread may reach first, so it leaves out that property
 keep_data='/^invariant "lost data is given up/,+1d'
 
-# Check the context pipeline, its progress and the slot reservation
+# Check the context pipeline, its progress, and the reservation and release of slots
 check pipeline pass "$pipeline" -e "$no_liveness"
 check pipeline_progress pass "$pipeline" -e "$one_index"
 check slots pass "$pipeline" -e "$slots" -e "$no_liveness"
@@ -110,6 +110,8 @@ check slots_shared_last_slot "both ports take one slot" "$pipeline" \
   -e "$slots" -e "$(fault 4)" -e "$no_liveness"
 check slots_reservation_lag "both ports take one slot" "$pipeline" \
   -e "$slots" -e "$(fault 5)" -e "$no_liveness"
+check slots_no_ending_flag "done for a slot that its port does not hold" "$pipeline" \
+  -e "$slots" -e "$(fault 8)" -e "$no_liveness"
 
 # Check the messages: base, respin, two exchanges and a host that retries
 check exchange pass "$exchange" -e ''
