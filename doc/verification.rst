@@ -135,6 +135,11 @@ Checks without the model
      - the ring
    * - a full-size frame on ``link_tx`` takes at most 270 cycles
      - the workload run
+   * - no frame of the live frame's exchange leaves ``link_tx`` while an SRR
+       is held after its first payload word
+     - ``seven`` and ``slot end``
+   * - reads see ``SRR_REJECT`` up to the delay that the step was built for
+     - ``set wins``
 
 Runs
 ----
@@ -211,7 +216,9 @@ Runs
        its first FCP_XFER_RDY, and write data lost twice on one exchange so
        that two SRRs for transfer-ready are accepted. SRRs for status, data
        and transfer-ready on a held response, and FCP_CONF before the resent
-       response (``held st`` and ``held cf``, see `Respin`_). Last, SRRs for
+       response (``held st`` and ``held cf``, see `Respin`_). In ``past end``
+       the host sends data past the burst end, and a REC then reports that
+       the drive holds the initiative. Last, SRRs for
        data after an FCP_RSP with and without a confirmation request, and on
        a write after its response.
      - 14
@@ -248,8 +255,12 @@ Runs
        together, and the late answers to their refetches are sent, because
        the exchanges still wait for them. Then
        port 0 holds seven slots, and the three taken last time out while the
-       others still wait for their answers. Last, port 1 gets slot 0 as the
-       last free slot and keeps it until the DMA answers.
+       others still wait for their answers. Then port 1 gets slot 0 as the
+       last free slot and keeps it until the DMA answers. Last, ``slot end``:
+       a slot's timer runs out while the end of its transfer-ready recovery
+       waits to be looked up, and a new SRR of the port takes the slot again,
+       which it must keep until its own timer runs out (see `Faults found by
+       the runs`_).
      - 8, 9, 13
    * - ``test=timeout``
      - Slot timers that run out in the middle of a resent frame on both ports,
@@ -366,23 +377,49 @@ be set from the pins. The DMA model answers every refetch request, and a tag
 that ``status 2`` leaves busy makes the ``tags`` step after it fail.
 
 The ``seven`` step does not depend on that phase. It writes ``PRESCALE`` 0 and
-then 255 right before its SRRs, so that every timer starts between the same two
-ticks and runs out on the second, 512 cycles after the write. The other port
-first takes one slot as a witness. Six SRRs then take a slot each, and the
-seventh is sent twice, seven cycles apart, so that exactly one of the two finds
-the last free slot reserved for its port. Once the refetch requests have left,
-the port receives an SRR whose words stop after the first payload word, as a
+then 255 right before its SRRs, so that the timers run out on the second tick
+after they start, 512 to 768 cycles after the write. Seven SRRs take a slot
+each on the port. Once their refetch requests have left, the other port takes
+the last slot as a witness, with an SRR sent twice, seven cycles apart, so that
+exactly one of the two finds the last free slot reserved for its port. The
+witness's timer starts last, so when it has run out, so have the seven. The
+port then receives an SRR whose words stop after the first payload word, as a
 link layer may pause within a frame. From that word until the SRR's last word
 has been taken, the port's transmit lookups wait, so no end of a recovery can
 be looked up. A live frame sent on ``dma_tx`` during the pause asks for its
 lookup before the tick, and the seven ends then queue behind it. About 700
-cycles into the pause the step reads ``SLOT_BUSY``, which must have exactly
-seven bits set, and ``PORT_STATUS`` of both ports, where only the witness's port
-shows ``SLOT_TIMEOUT``. The witness's slot has then been freed by the tick, and
-none of the seven has, so all seven ends are waiting. If the tick had not come,
-eight bits would be set, and if the pause let lookups through, none would be.
+cycles into the pause the step reads ``PORT_STATUS`` of both ports, where only
+the witness's port shows ``SLOT_TIMEOUT``, and ``SLOT_BUSY``, which must have
+exactly seven bits set. The seven are then busy only because their ends wait.
 The SRR is then let go, and all seven slots must be freed. The step runs once
 with port 0 holding the seven slots and once with port 1.
+
+The step rests on two timings of the design and checks both from the outputs,
+so that a change of either fails the step with a message that names it, rather
+than letting it pass with no end waiting:
+
+* The held SRR must hold the transmit lookups from its first payload word. The
+  testbench fails the run when a frame of the live frame's exchange leaves
+  ``link_tx`` before the SRR is let go (operation ``OP_HOLD_CHECK``), and a
+  failed ``SLOT_BUSY`` read then adds that the busy slots are not those whose
+  ends wait.
+* Every timer must have run out before the reads. A failed read of the
+  witness's ``PORT_STATUS`` adds that the slots were read too early.
+
+Both were seen to fail on doctored cases, run on the RTL of release 1.1 with
+E_STAT bit 30 expected by that release's rule, so that the steps before
+``seven`` pass. Unchanged, the run passes. With the SRR held after its third
+word (``HELD_WORDS`` 3), before its first payload word, the live frame leaves
+during the pause in both trials. With a pause of 150 cycles
+(``HOLD_CYCLES``), the witness has not timed out::
+
+    ERROR: cycle 30544: p0_link_tx: a frame of OX_ID 0bc1 left while an SRR was held after its first payload word, so the SRR did not hold the port's transmit lookups
+    ERROR: cycle 31415: ring: read of 14 gives 00000000, expected 7 bits set
+    ERROR: cycle 31415: ring: the busy slots are not exactly those whose ends wait behind the held SRR
+
+    ERROR: cycle 30771: ring: read of 68 gives 00000048, expected 00000068 (mask ffffffff)
+    ERROR: cycle 30771: ring: the last slot taken has not timed out, so the slots were read before every timer had run out
+    ERROR: cycle 30865: ring: read of 14 gives 000000ff, expected 7 bits set
 
 Settled rules
 -------------
@@ -480,6 +517,60 @@ request is freed by that request, not by the marked frame, so a new SRR takes
 another slot. With that change the step passes, and so do the other runs of
 the base and of the respin's bench.
 
+Two steps fail on the RTL of release 1.1 (RTL last changed at commit c26c08a).
+
+The ``slot end`` step of ``slots`` takes a slot's end twice. An FCP_XFER_RDY
+recovery ends when its frame has left, and the transmit sequencer then asks the
+context to end it. The step holds that request with an SRR paused after its
+first payload word, while the slot's timer runs out. Each trial opens a write
+on one port, with an FCP_XFER_RDY sent for 4,096 bytes, and sets ``PRESCALE``
+511 and ``TIMEOUT`` 2. A refetch takes the slot that the port takes next (the
+lowest free on port 0, the highest on port 1), five fillers take refetch slots
+behind it, and the first refetch is answered, which frees its slot. With
+``TIMEOUT`` 3, an SRR for transfer-ready then takes that slot, and a witness
+refetch on the other port takes a slot after it. Its timer runs out after the
+fillers' and no earlier than the transfer-ready's, whatever the prescaler's
+phase. While ``link_tx`` is stopped, the port receives the paused SRR, whose key
+misses. ``link_tx`` then lets the LS_ACC and the FCP_XFER_RDY go. A live frame
+sent once the witness's refetch request has left must stay on ``dma_tx``
+until the pause ends, and 1,650 cycles into the pause the witness's port must
+show ``SLOT_TIMEOUT``, so every stop has arrived while the end request waited.
+The paused SRR is then let go, and a refetch SRR of another exchange of the port
+follows it by 0 to 15 cycles. That recovery must hold its slot: ``SLOT_BUSY``
+must show one bit, and about 1,300 cycles later its timer must have run out
+(``SLOT_TIMEOUT`` on its port, ``SLOT_BUSY`` 0). The step runs 16 delays on each
+port. On the RTL of release 1.1 the slot's stop queues a second end, the first
+end frees the slot, the new SRR takes it, and the stale end frees it under the
+new recovery, so ``SLOT_BUSY`` reads 0 and the time-out never comes. Delays 0
+to 4 fail on both ports, and 5 to 15 pass::
+
+    cycle 18776: step p0 gap0
+    ERROR: cycle 21695: ring: read of 14 gives 00000000, expected 1 bits set
+    ERROR: cycle 23467: ring: read of 48 gives 00000000, expected 00000020 (mask ffffffff)
+
+The trials on port 1 fail the same way, with the read of its ``PORT_STATUS``
+at 0x68. A copy of the RTL in which a stop is not queued while the end request
+of its slot waits to be taken passes all the trials. On that copy the step's
+own timing checks were seen to fail on doctored cases: held after its third
+word, the paused SRR lets the live frame go ("the SRR did not hold the port's
+transmit lookups"), and with a pause of 300 cycles the witness has not timed
+out ("the slots were read before every timer had run out").
+
+In ``past end`` of ``rewind_hold`` the host sends 4,096 bytes of a write whose
+FCP_XFER_RDY asked for 2,048, and the REC between its last frame and the next
+FCP_XFER_RDY must report bit 30 of E_STAT set. The interface (REC) now sets it
+while the offset is at or past the burst end. The RTL of release 1.1 sets it only
+when the two are equal::
+
+    ERROR: cycle 14389: p1_link_tx: frame 23010301000b0100 0199000093000000 7021ffff00000000 does not match the next expected frame 23010301000b0100 0199000093000000 7021ffff00000000: word 5 is 0000100080000000, expected 00001000c0000000 (mask ffffffffffffffff)
+
+The same rule changes the REC answers of writes whose host sent data with no
+FCP_XFER_RDY, so that the burst end is 0. These steps fail the same way on the
+RTL of release 1.1: ``check`` of ``workload`` (four answers), ``data``, ``port
+1`` and ``wrap`` of ``receive``, ``spread`` of ``srr_same_cycle``, and the RECs
+after ``idle rst`` of ``reset_ring``. A copy of the RTL that sets the bit while
+the offset is at or past the burst end passes them all.
+
 Respin
 ------
 
@@ -562,9 +653,21 @@ the write wins, a write leaves the bit set only when the set came later, and
 the two never meet. On the respin's RTL the reads see the bit up to a
 delay of 27 cycles and the writes leave it set from 27 on. A copy of the
 respin's register file in which the write wins fails the step, because its
-writes leave the bit set only from 29 on. The range of delays suits the latency of the RTL
-as it stands, and the step fails, rather than passing, if a change of latency
-moves the meeting out of it.
+writes leave the bit set only from 29 on.
+
+The delays 12 to 35 are centred on the latency of the RTL as it stands, so the
+step measures that latency in both revisions and fails when it has changed.
+Each SRR of the step is rejected, and its decision sets ``SRR_REJECT`` a
+cycle after ``SRR_OUTSIDE``. The read trials record that bit too,
+and ``OP_RACE_CHECK`` finds the last delay at which a read saw it. On the RTL
+of release 1.1, base and respin alike, that is delay 26 (one of the two reads
+at 26 sees it). The case gives the delay that the step was built for, and the
+run fails when the reads find another, or when they see the bit at every delay
+or at none. A copy of the base RTL with one more register stage on the status
+events of the register file moves the edge by one cycle, and the window run
+fails::
+
+    ERROR: cycle 129338: race: reads see SRR_REJECT up to delay 25, the step was built for 26: the latency from an SRR's last word to its decision, or from a ring access to the register file, has changed, so move the delays
 
 With the other revision's cases, the base RTL and the respin's RTL each fail
 eight of the twelve runs, mostly on ``PORT_STATUS`` reads, where many steps

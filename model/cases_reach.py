@@ -12,7 +12,7 @@ HOLD_CYCLES = 700
 def seven_step(case, cases):
     """Let seven recoveries of one port time out on one tick while that port's transmit lookups
     are held off, so that all seven ends wait in its sequencer at once. Each port takes its turn,
-    and the other port's single recovery shows that the tick has come."""
+    and the other port's single recovery, taken last, shows that every timer has run out."""
     case.mark("seven")
     for port in (0, 1):
         seven_trial(case, cases, port, choice=20 + port)
@@ -46,18 +46,14 @@ def seven_trial(case, cases, port, choice):
     case.ring_write(m.REG_PRESCALE, 0)
     case.ring_write(m.REG_PRESCALE, 255)
 
-    # take the witness's slot first, while two or more are free
-    for exchange in [witness] + expiring[:1]:
-        frame = cases.srr(host, exchange.port, cases.els_ox(), exchange.ox_id, exchange.key, 4)
-        case.rx(exchange.port, frame)
-        assert case.model.last_srr_kind == "refetch_data"
-    for exchange in expiring[1:-1]:
+    # Take seven slots on the port, then the last one for the witness. Its timer starts last, so
+    # once it has run out, so have the seven. The last slot goes to each port in alternate cycles,
+    # so of two SRRs an odd number of cycles apart exactly one takes it.
+    for exchange in expiring:
         case.rx(port, cases.srr(host, port, cases.els_ox(), exchange.ox_id, exchange.key, 4))
         assert case.model.last_srr_kind == "refetch_data"
-
-    # The last slot goes to each port in alternate cycles, so of two SRRs an odd number of
-    # cycles apart exactly one takes it.
-    cases.srr_twice(case, expiring[-1], 4, choice)
+    case.wait_count(port, cases.COUNT_REFETCH, case.count(port, cases.COUNT_REFETCH))
+    cases.srr_twice(case, witness, 4, choice)
     for p in (0, 1):
         case.wait_count(p, cases.COUNT_REFETCH, case.count(p, cases.COUNT_REFETCH))
 
@@ -67,17 +63,20 @@ def seven_trial(case, cases, port, choice):
     case.count(port, cases.COUNT_LINK_RX_EOF, 1)
     case.wait_cycles(16)
 
-    # Queue a live frame whose lookup then waits ahead of the ends.
+    # Queue a live frame whose lookup then waits ahead of the ends. It must not leave while the SRR
+    # is held, or the lookups were not held.
+    case.op(cases.OP_HOLD_CHECK, port=port, flags=live.ox_id, value=1)
     live.send(64)
     case.wait_cycles(HOLD_CYCLES)
 
     # Read the slots while the ends wait. The witness's slot is free, and the seven are busy.
     case.model.slot_timeout(other, witness.key)
-    case.ring_read(m.REG_SLOT_BUSY)
-    case.ring_read(m.PORT_BASE[other] + m.REG_PORT_STATUS)
+    case.ring_read(m.PORT_BASE[other] + m.REG_PORT_STATUS, note=cases.NOTE_TICK)
+    case.ring_read(m.REG_SLOT_BUSY, note=cases.NOTE_ENDS)
     case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
 
     # release the SRR, then look up the ends
+    case.op(cases.OP_HOLD_CHECK, port=port, flags=live.ox_id, value=0)
     case.release(port, cases.STREAM_LINK_RX)
     case.model.receive(port, held)
     case.collect()

@@ -574,7 +574,7 @@ class Engine:
     def holds_initiative(context):
         """E_STAT bit 30: the drive holds the sequence initiative."""
         if context.state == WRITE:
-            return context.burst_end == context.offset
+            return context.offset >= context.burst_end
         return context.state in (READ, NODATA)
 
     def free_slot(self, number):

@@ -40,6 +40,7 @@ OP_SCAN_MODE = 22
 OP_DEADLINE = 23
 OP_RESET_PULSE = 24
 OP_RACE_CHECK = 25
+OP_HOLD_CHECK = 26
 
 # Streams
 STREAM_LINK_RX = 0
@@ -65,6 +66,10 @@ READ_POPCOUNT = 1
 READ_EITHER = 2
 READ_CHOICE = 3
 READ_RECORD = 4
+
+# Reasons that the testbench gives when a ring read fails
+NOTE_TICK = 1
+NOTE_ENDS = 2
 
 RING_NODE = 5
 PORT_IDS = (0x0A0100, 0x0B0100)
@@ -226,7 +231,7 @@ class Case:
             self.model.write_register(address, value)
 
     def ring_read(self, address, value=None, mask=m.MASK32, mode=READ_EQUAL, status=None,
-                  other=0, choice=0, node=RING_NODE):
+                  other=0, choice=0, node=RING_NODE, note=0):
         expected, error = self.model.read_register(address)
         if value is None:
             value = expected
@@ -237,7 +242,7 @@ class Case:
                 mask = 0
         if address == m.REG_SLOT_BUSY and mode == READ_EQUAL and value not in (0, 0xFFFF):
             mode = READ_POPCOUNT
-        second = (mask << 32) | (mode << 24) | (status << 16) | (choice << 8)
+        second = (mask << 32) | (mode << 24) | (status << 16) | (choice << 8) | note
         extra = [second]
         if mode in (READ_EITHER, READ_CHOICE, READ_RECORD):
             extra.append(other)
@@ -1020,6 +1025,11 @@ def outside(case):
     read_status(case)
 
 
+# The last delay at which a read sees SRR_REJECT, which the SRR sets a cycle after SRR_OUTSIDE in
+# both revisions. The delays are centred on it.
+RACE_EDGE = 26
+
+
 def outside_race(case):
     """A clearing write in the cycles around the SRR that sets SRR_OUTSIDE."""
     host = HOSTS[2]
@@ -1041,10 +1051,10 @@ def outside_race(case):
             if write:
                 case.ring_write(status, m.SRR_OUTSIDE)
             case.ring_read(status, value=value, mask=m.SRR_OUTSIDE, mode=READ_RECORD,
-                           other=(write << 31) | delay)
+                           other=(write << 31) | (m.SRR_REJECT << 16) | delay)
             case.wait_idle()
             case.clear_status(0)
-    case.op(OP_RACE_CHECK, value=int(case.revision == m.RESPIN))
+    case.op(OP_RACE_CHECK, value=(RACE_EDGE << 8) | int(case.revision == m.RESPIN))
 
 
 
@@ -1422,6 +1432,25 @@ def case_rewind_hold():
     early.receive(2048)
     case.wait_idle()
     case.rx(0, rec(other_host, 0, els_ox(), early.ox_id, early.key))
+    case.wait_idle()
+
+    case.mark("past end")
+    # The host sends data past the burst end, which the receive path takes at the offset. The
+    # drive then holds the initiative, until the next FCP_XFER_RDY moves the burst end past it.
+    past = Exchange(case, 1, other_host, free_ox(case, 1, other_host, 0x0619), "write")
+    case.wait_idle()
+    case.tx(1, transfer_ready(other_host, 1, past.ox_id, past.key, 0, 2048))
+    case.wait_idle()
+    past.receive(1024)
+    case.rx(1, rec(other_host, 1, els_ox(), past.ox_id, past.key))
+    past.receive(1024)
+    past.receive(2048)
+    case.rx(1, rec(other_host, 1, els_ox(), past.ox_id, past.key))
+    case.wait_idle()
+    assert past.context().offset == 4096 and past.context().burst_end == 2048
+    case.tx(1, transfer_ready(other_host, 1, past.ox_id, past.key, 4096, 2048))
+    case.wait_idle()
+    case.rx(1, rec(other_host, 1, els_ox(), past.ox_id, past.key))
     case.wait_idle()
 
     case.mark("relost")
@@ -1857,7 +1886,7 @@ def srr_apart(case, exchanges, first, choice):
 
 
 def case_slots():
-    case = new_case("slots")
+    case = new_case("slots", watchdog=400000)
     setup(case)
     host, other_host, _ = HOSTS
     case.mark("fill")
@@ -2018,10 +2047,124 @@ def case_slots():
     case.answer(1, last[0].key)
     case.wait_idle()
     case.ring_read(m.REG_SLOT_BUSY)
+    slot_end_step(case)
     for port in (0, 1):
         case.read_port_registers(port)
     case.end()
     return case
+
+
+def slot_end_step(case):
+    """Let a slot's timer run out while the end of its transfer-ready recovery waits to be looked
+    up, then take the slot again with a new SRR of the same port. The new recovery must keep its
+    slot until it ends."""
+    case.mark("slot end")
+    for port in (0, 1):
+        for gap in SLOT_END_GAPS:
+            slot_end_trial(case, port, gap, 0x0E01 + 0x100 * port + 8 * gap)
+    set_timer(case, 0x03FF, 0x1000)
+
+
+# Delays of the new SRR after the held one, across the cycles in which the ends are looked up
+SLOT_END_GAPS = range(0, 16)
+
+# Recoveries whose ends are looked up between the first and the second end of the slot
+SLOT_END_FILLERS = 5
+
+# Cycles by which the witness's SRR follows the one for transfer-ready, and the live frame the
+# witness's refetch request
+SLOT_END_LATER = 100
+
+# Cycles of the hold after the live frame, past three ticks of a 512-cycle prescaler
+SLOT_END_HOLD = 1650
+
+# Cycles from the reads after the new SRR to past its third tick
+SLOT_END_EXPIRY = 1300
+
+
+def slot_end_trial(case, port, gap, ox_id):
+    host = HOSTS[0]
+    other = 1 - port
+    case.mark("p%d gap%d" % (port, gap))
+    write = Exchange(case, port, host, free_ox(case, port, host, ox_id), "write")
+    reads = [Exchange(case, port, host, free_ox(case, port, host, ox_id + 1 + i), "read")
+             for i in range(SLOT_END_FILLERS + 3)]
+    first, newer, live, fillers = reads[0], reads[1], reads[2], reads[3:]
+    witness = Exchange(case, other, host, free_ox(case, other, host, ox_id), "read")
+    case.wait_idle()
+    case.tx(port, transfer_ready(host, port, write.ox_id, write.key, 0, 4096))
+    for exchange in reads + [witness]:
+        exchange.send(64)
+    case.wait_idle()
+    for exchange in [first, newer, witness] + fillers:
+        case.plan(exchange.port, exchange.key, exchange.template(), exchange.offset, 64, hold=True)
+
+    # Take the slot that the port takes next with a refetch, the fillers' slots behind it, and
+    # free the first one again. The fillers' timers run out on their second tick.
+    set_timer(case, 511, 2)
+    for exchange in [first] + fillers:
+        case.rx(port, srr(host, port, els_ox(), exchange.ox_id, exchange.key, 4))
+        assert case.model.last_srr_kind == "refetch_data"
+    case.wait_count(port, COUNT_REFETCH, case.count(port, COUNT_REFETCH))
+    case.answer(port, first.key)
+
+    # Take that slot for transfer-ready with a timer of three ticks, which runs out after the
+    # fillers' whatever the prescaler's phase, and then the witness's slot on the other port.
+    # Once the witness has timed out, so has the transfer-ready.
+    case.ring_write(m.REG_TIMEOUT, 3)
+    case.set_ready(port, STREAM_LINK_TX, READY_STOPPED)
+    case.rx(port, srr(host, port, els_ox(), write.ox_id, write.key, 0, 0x05))
+    assert case.model.last_srr_kind == "xfer_rdy"
+    case.rx(other, srr(host, other, els_ox(), witness.ox_id, witness.key, 4), gap=SLOT_END_LATER)
+    assert case.model.last_srr_kind == "refetch_data"
+
+    # Hold an SRR after its first payload word, which holds the port's transmit lookups, and let
+    # the FCP_XFER_RDY leave. Its end then waits while the stops of all six slots arrive.
+    held = srr(host, port, els_ox(), 0x0FFF, 0x0042, 0)
+    case.stimulus.extend(case.frame_records(port, STREAM_LINK_RX, held, 0, reach.HELD_WORDS,
+                                            False))
+    case.count(port, COUNT_LINK_RX_EOF, 1)
+    case.wait_cycles(16)
+    case.set_ready(port, STREAM_LINK_TX, READY_ALWAYS)
+
+    # A live frame sent once the FCP_XFER_RDY has left must wait for the release too
+    case.wait_count(other, COUNT_REFETCH, case.count(other, COUNT_REFETCH))
+    case.wait_cycles(SLOT_END_LATER)
+    case.op(OP_HOLD_CHECK, port=port, flags=live.ox_id, value=1)
+    live.send(64)
+    case.wait_cycles(SLOT_END_HOLD)
+    case.model.slot_timeout(other, witness.key)
+    case.ring_read(m.PORT_BASE[other] + m.REG_PORT_STATUS, note=NOTE_TICK)
+    case.clear_status(other)
+    for exchange in fillers:
+        case.model.slot_timeout(port, exchange.key)
+
+    # Let the ends go, with a new refetch on the port right behind them
+    case.op(OP_HOLD_CHECK, port=port, flags=live.ox_id, value=0)
+    case.release(port, STREAM_LINK_RX)
+    case.model.receive(port, held)
+    case.collect()
+    case.rx(port, srr(host, port, els_ox(), newer.ox_id, newer.key, 4), gap=gap)
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
+    case.ring_read(m.PORT_BASE[other] + m.REG_PORT_STATUS)
+    case.clear_status(port)
+
+    # The new recovery keeps its slot until its own timer runs out
+    case.wait_cycles(SLOT_END_EXPIRY)
+    case.model.slot_timeout(port, newer.key)
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
+    case.clear_status(port)
+
+    # send the late answers
+    case.ring_write(m.REG_TIMEOUT, 0x1000)
+    for exchange in fillers + [newer, witness]:
+        case.answer(exchange.port, exchange.key)
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
 
 
 def case_timeout():
