@@ -83,6 +83,98 @@ foreach net {VDD VSS} {
 }
 puts "Supply pins unconnected: $open"
 
+# Write the resized placement from before legalization as DEF. This session holds only the legalized design,
+# so a second session of the same program reads the stage's database.
+set unlegalized_odb $::env(RESULTS_DIR)/3_4_place_resized.odb
+set unlegalized_def $::env(RESULTS_DIR)/3_4_place_resized.def
+set script $::env(OBJECTS_DIR)/write_unlegalized.tcl
+set stream [open $script w]
+puts $stream "read_db $unlegalized_odb"
+puts $stream "write_def $unlegalized_def"
+close $stream
+file delete -force $unlegalized_def
+set log $::env(OBJECTS_DIR)/write_unlegalized.log
+set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $script > $log 2>@1}]
+if {$failed || ![file exists $unlegalized_def]} {
+    lappend faults "displacement: no DEF written from $unlegalized_odb, see $log"
+}
+
+# Measure how far legalization moved each instance, along x plus along y, against the floorplan check's bound
+set displacement_bound 300.0
+set legal_place {}
+foreach inst [$block getInsts] {
+    dict set legal_place [string map {\\ {}} [$inst getName]] [$inst getLocation]
+}
+set largest -1.0
+set farthest ""
+set far_moves 0
+set compared 0
+set unparsed 0
+if {[file exists $unlegalized_def]} {
+    set stream [open $unlegalized_def]
+    set inside 0
+    set missing 0
+    while {[gets $stream line] >= 0} {
+        if {[string match "COMPONENTS *" $line]} {
+            set inside 1
+            continue
+        }
+        if {[string match "END COMPONENTS*" $line]} {
+            break
+        }
+        if {!$inside} {
+            continue
+        }
+        if {![regexp {^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> name master x y]} {
+            incr unparsed
+            if {$unparsed <= 10} {
+                lappend faults "displacement: no place read from '[string trim $line]'"
+            }
+            continue
+        }
+        set name [string map {\\ {}} $name]
+        if {![dict exists $legal_place $name]} {
+            incr missing
+            if {$missing <= 10} {
+                lappend faults "displacement: $name of the unlegalized placement is missing after legalization"
+            }
+            continue
+        }
+        lassign [dict get $legal_place $name] legal_x legal_y
+        dict unset legal_place $name
+        incr compared
+        set moved [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / double($dbu)}]
+        if {$moved > $largest} {
+            set largest $moved
+            set farthest [format "%s (%s) from (%.2f, %.2f) to (%.2f, %.2f)" $name $master [expr {$x / double($dbu)}] \
+                [expr {$y / double($dbu)}] [expr {$legal_x / double($dbu)}] [expr {$legal_y / double($dbu)}]]
+        }
+        if {$moved > $displacement_bound} {
+            incr far_moves
+            if {$far_moves <= 10} {
+                lappend faults [format "displacement: legalization moved %s by %.1f um, over %.0f um" \
+                    $name $moved $displacement_bound]
+            }
+        }
+    }
+    close $stream
+    if {$compared == 0} {
+        lappend faults "displacement: no instance read from $unlegalized_def"
+    }
+    if {$missing > 10 || $unparsed > 10} {
+        lappend faults "displacement: $missing instances missing after legalization and $unparsed lines unread in all"
+    }
+    foreach name [lrange [dict keys $legal_place] 0 9] {
+        lappend faults "displacement: $name has no place in the unlegalized placement"
+    }
+}
+if {$compared} {
+    puts [format "Legalization displacement: largest %.1f um, %s; %d of %d instances over %.0f um" \
+        $largest $farthest $far_moves $compared $displacement_bound]
+} else {
+    puts "Legalization displacement: not measured"
+}
+
 # Fail the step on any fault
 foreach fault $faults {
     puts "FAULT $fault"

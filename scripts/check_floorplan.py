@@ -34,6 +34,10 @@ WEST = ["rst_n", "ring_rst_n", "ring_clk", "ring_in_valid", "ring_in_data", "rin
         "scan_mode", "scan_en", "scan_in", "scan_out"]
 CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
 CAPTURE_REACH = 100.0
+# One and a half times the largest move of release 1.1's base (204 um, a tree buffer taken off the macro
+# column), rounded down. The 346 um move of the trial placements fails it.
+DISPLACEMENT_BOUND = 300.0
+UNLEGALIZED_DEF = "3_4_place_resized.def"
 
 
 class Report:
@@ -534,6 +538,54 @@ def capture_flops(design, net):
     return flops
 
 
+def read_places(path):
+    """Master and origin of every component of a DEF, with the statements that give no place."""
+    with open(path) as stream:
+        text = stream.read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = {}
+    unread = []
+    for words in statements(text, "COMPONENTS"):
+        if "PLACED" in words or "FIXED" in words:
+            at = words.index("PLACED" if "PLACED" in words else "FIXED")
+            places[unescape(words[1])] = (words[2], int(words[at + 2]) / dbu, int(words[at + 3]) / dbu)
+        else:
+            unread.append(" ".join(words))
+    return places, unread
+
+
+def check_displacement(design, path, report):
+    """Compare each instance of the legal placement with its place before legalization."""
+    if not os.path.isfile(path):
+        report.check("legalization displacement", [f"no unlegalized placement at {path}"])
+        return
+    unlegalized, unread = read_places(path)
+    faults = [f"{line} has no place" for line in unread]
+    moves = []
+    for name, entry in design["components"].items():
+        if name not in unlegalized:
+            faults.append(f"{name} is not in the unlegalized placement")
+            continue
+        master, x, y = unlegalized[name]
+        if master != entry["master"]:
+            faults.append(f"{name} is a {entry['master']}, a {master} before legalization")
+        moves.append((abs(entry["x"] - x) + abs(entry["y"] - y), name, master, x, y, entry["x"], entry["y"]))
+    for name in sorted(set(unlegalized) - set(design["components"])):
+        faults.append(f"{name} of the unlegalized placement is gone")
+    if not moves:
+        faults.append(f"no instance of {path} found in the layout")
+        report.check("legalization displacement", faults)
+        return
+    moves.sort(reverse=True)
+    for moved, name, master, *_ in moves:
+        if moved <= DISPLACEMENT_BOUND:
+            break
+        faults.append(f"{name} ({master}) moved {moved:.1f} um, over {DISPLACEMENT_BOUND:.0f} um")
+    moved, name, master, x, y, legal_x, legal_y = moves[0]
+    report.check("legalization displacement", faults,
+                 f"largest {moved:.1f} um, {name} ({master}) from ({x:.2f}, {y:.2f}) to ({legal_x:.2f}, {legal_y:.2f})")
+
+
 def check_layers(design, settings, project, report):
     faults = []
     low = settings.get("MIN_ROUTING_LAYER")
@@ -558,6 +610,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--unlegalized", help="DEF of the placement before legalization, by default "
+                        f"{UNLEGALIZED_DEF} beside a placed DEF named 3_place.def")
     args = parser.parse_args()
 
     project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -577,6 +631,15 @@ def main():
     check_chains(design, masters, report)
     check_capture(design, masters, report)
     check_layers(design, settings, project, report)
+
+    # Measure legalization on the placed DEF only, since later steps move and resize cells again
+    unlegalized = args.unlegalized
+    if unlegalized is None and os.path.basename(args.def_file) == "3_place.def":
+        unlegalized = os.path.join(os.path.dirname(args.def_file), UNLEGALIZED_DEF)
+    if unlegalized:
+        check_displacement(design, unlegalized, report)
+    else:
+        print("NOTE  legalization displacement is measured on the placed DEF (3_place.def), not on this one")
     if report.faults:
         print(f"check-floorplan: FAIL, {report.faults} faults")
         return 1

@@ -70,53 +70,77 @@ def mix_clocks(text):
     return head + body
 
 
+def move_far(text):
+    """Move one repair buffer of the south band 400 um east along its row, away from its unlegalized place."""
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pattern = r"(\n\s*- rebuffer\d+ sg13g2_buf_\S+ .*?PLACED \( )(\d+) (\d+)( \))"
+    for match in re.finditer(pattern, text):
+        x, y = int(match.group(2)), int(match.group(3))
+        if y < 500 * dbu and x < 1500 * dbu:
+            moved = f"{match.group(1)}{x + 400 * dbu} {y}{match.group(4)}"
+            return text[:match.start()] + moved + text[match.end():]
+    raise AssertionError("no repair buffer found in the south band")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--unlegalized", help="DEF of the placement before legalization, by default "
+                        "3_4_place_resized.def beside the placed DEF")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    unlegalized = args.unlegalized or os.path.join(os.path.dirname(args.def_file), "3_4_place_resized.def")
+    if not os.path.isfile(unlegalized):
+        print(f"check-floorplan-test: FAIL, no unlegalized placement at {unlegalized}")
+        return 1
     with open(args.def_file) as stream:
         text = stream.read()
     with open(args.config) as stream:
         config = stream.read()
 
     # Each case: a wrong layout or setting, and the checks that must fail on it. A turned macro also takes
-    # its data pins away from their capture registers.
+    # its data pins away from their capture registers. Only the layout as built and the last case are compared
+    # with the unlegalized placement, since the other cases move cells for checks of their own.
     cases = [
-        ("placed layout as built", text, config, None),
-        ("two pins swapped", swap_pins(text), config, {"pin order"}),
-        ("lower context macro turned", flip_macro(text), config, {"macro orientation", "capture registers"}),
-        ("cell in a macro halo", cell_in_halo(text), config, {"keep-outs"}),
-        ("ring_clk flop on clk", mix_clocks(text), config, {"scan chains"}),
-        ("capture register far from its pin", move_capture(text), config, {"capture registers"}),
-        ("cells over the outline's area", add_cells(text), config, {"utilization"}),
-        ("signals up to TopMetal1", text, re.sub(r"MAX_ROUTING_LAYER = \S+", "MAX_ROUTING_LAYER = TopMetal1", config), {"routing layers"}),
+        ("placed layout as built", text, config, True, None),
+        ("two pins swapped", swap_pins(text), config, False, {"pin order"}),
+        ("lower context macro turned", flip_macro(text), config, False, {"macro orientation", "capture registers"}),
+        ("cell in a macro halo", cell_in_halo(text), config, False, {"keep-outs"}),
+        ("ring_clk flop on clk", mix_clocks(text), config, False, {"scan chains"}),
+        ("capture register far from its pin", move_capture(text), config, False, {"capture registers"}),
+        ("cells over the outline's area", add_cells(text), config, False, {"utilization"}),
+        ("signals up to TopMetal1", text, re.sub(r"MAX_ROUTING_LAYER = \S+", "MAX_ROUTING_LAYER = TopMetal1", config), False, {"routing layers"}),
+        ("cell moved far by legalization", move_far(text), config, True, {"legalization displacement"}),
     ]
     failures = 0
     baseline = None
-    for index, (title, layout, settings, expected) in enumerate(cases):
+    for index, (title, layout, settings, compared, expected) in enumerate(cases):
         def_path = os.path.join(args.work, f"case{index}.def")
         config_path = os.path.join(args.work, f"case{index}.mk")
         with open(def_path, "w") as stream:
             stream.write(layout)
         with open(config_path, "w") as stream:
             stream.write(settings)
-        result = subprocess.run([sys.executable, CHECKER, "--def", def_path, "--config", config_path], capture_output=True, text=True)
+        command = [sys.executable, CHECKER, "--def", def_path, "--config", config_path]
+        if compared:
+            command += ["--unlegalized", unlegalized]
+        result = subprocess.run(command, capture_output=True, text=True)
         failed = {" ".join(line.split()[1:]) for line in result.stdout.splitlines() if line.startswith("FAIL  ")}
 
         # Judge each wrong case by what it adds to the layout as built, which may already miss a target
         if expected is None:
             baseline = failed
             good = result.returncode in (0, 1) and "Traceback" not in result.stderr
-            print(f"ok   {title}: exit {result.returncode}, failed {sorted(failed) or 'nothing'}")
+            failures += not good
+            print(f"{'ok  ' if good else 'BAD '} {title}: exit {result.returncode}, failed {sorted(failed) or 'nothing'}")
             continue
         added = failed - baseline
         good = result.returncode == 1 and added == expected
         failures += not good
         print(f"{'ok  ' if good else 'BAD '} {title}: exit {result.returncode}, newly failed {sorted(added) or 'nothing'}")
-    print(f"check-floorplan-test: {len(cases) - 1 - failures} passed, {failures} failed")
+    print(f"check-floorplan-test: {len(cases) - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 

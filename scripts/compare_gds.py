@@ -15,6 +15,8 @@ import klayout.db as db
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2")
 LAYOUTS = []
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+DEFAULT_LAYERS = os.path.join(KIT, "libs.tech", "klayout", "tech", "sg13g2.lyp")
+DEFAULT_TECH_LEF = os.path.join(PLATFORM, "lef", "sg13g2_tech.lef")
 
 
 def layer_names(table):
@@ -62,7 +64,7 @@ def base_cells(layout, metal_numbers):
 
 
 def placements(top, holding):
-    """Count the top cell's instances of cells below Metal1 by master, position and orientation"""
+    """Count a cell's instances of cells below Metal1 by master, position and orientation"""
     counted = collections.Counter()
     for instance in top.each_inst():
         master = instance.cell.name
@@ -74,6 +76,47 @@ def placements(top, holding):
             key += (instance.a.x, instance.a.y, instance.b.x, instance.b.y, instance.na, instance.nb)
         counted[key] += 1
     return counted
+
+
+def own_labels(layout, metal_numbers):
+    """Count each cell's own labels on the layers below Metal1 by layer, string, place, orientation and size"""
+    labels = collections.defaultdict(collections.Counter)
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer in metal_numbers:
+            continue
+        for cell in layout.each_cell():
+            for shape in cell.shapes(index).each(db.Shapes.STexts):
+                label = shape.text
+                labels[cell.name][(info.layer, info.datatype, label.string, label.x, label.y, label.trans.rot,
+                                   label.size, label.font, int(label.halign), int(label.valign))] += 1
+    return labels
+
+
+def labelled_cells(layout, labels):
+    """Find the cells whose hierarchy holds a label below Metal1"""
+    own = {layout.cell_by_name(name) for name in labels}
+    return {cell.name for cell in layout.each_cell()
+            if cell.cell_index() in own or any(child in own for child in cell.called_cells())}
+
+
+def placed_labels(layout, labels):
+    """Count the labels of the top cell as placed, through every level of the hierarchy"""
+    totals = {}
+    for index in layout.each_cell_bottom_up():
+        cell = layout.cell(index)
+        total = sum(labels.get(cell.name, {}).values())
+        for instance in cell.each_inst():
+            total += totals[instance.cell_index] * (instance.size() if instance.is_regular_array() else 1)
+        totals[index] = total
+    return totals[layout.top_cell().cell_index()]
+
+
+def describe_label(cell, key, dbu):
+    layer, datatype, string, x, y, rotation = key[:6]
+    orientation = ("r0", "r90", "r180", "r270", "m0", "m45", "m90", "m135")[rotation]
+    return (f"'{string}' on {layer}/{datatype} in {cell} at ({x * dbu:.3f}, {y * dbu:.3f}) {orientation}, "
+            f"size {key[6] * dbu:g} um")
 
 
 def layer_change(pair):
@@ -103,9 +146,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base")
     parser.add_argument("revised")
-    parser.add_argument("--layers", default=os.path.join(KIT, "libs.tech", "klayout", "tech", "sg13g2.lyp"),
+    parser.add_argument("--layers", default=DEFAULT_LAYERS,
                         help="the kit's layer table")
-    parser.add_argument("--tech-lef", default=os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"))
+    parser.add_argument("--tech-lef", default=DEFAULT_TECH_LEF)
     parser.add_argument("--report", help="file that gets the report as well")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -182,6 +225,38 @@ def main():
     for key in unmatched:
         say(f"  ADDED {describe(key, dbu)}")
     differences += sum(gone.values()) + sum(new.values())
+
+    # Compare each cell's own labels below Metal1, then the places of labelled cells inside every cell but the
+    # top, whose placements are compared above
+    labels = [own_labels(layout, metal_numbers) for layout in LAYOUTS]
+    for side, layout, found_labels in zip(("base", "revised"), LAYOUTS, labels):
+        own = sum(sum(counted.values()) for counted in found_labels.values())
+        say(f"compare-gds: {own} labels below Metal1 in {len(found_labels)} cells of the {side}, "
+            f"{placed_labels(layout, found_labels)} as placed")
+    for cell in sorted(set(labels[0]) | set(labels[1])):
+        gone = labels[0][cell] - labels[1][cell]
+        new = labels[1][cell] - labels[0][cell]
+        unmatched = list(new)
+        for key in sorted(gone):
+            moved = [other for other in unmatched if other[:3] == key[:3]]
+            if moved:
+                say(f"  LABEL MOVED {describe_label(cell, key, dbu)} to {describe_label(cell, moved[0], dbu)}")
+                unmatched.remove(moved[0])
+            else:
+                say(f"  LABEL REMOVED {describe_label(cell, key, dbu)}")
+        for key in unmatched:
+            say(f"  LABEL ADDED {describe_label(cell, key, dbu)}")
+        differences += sum(gone.values()) + sum(new.values())
+    labelled = labelled_cells(base, labels[0]) | labelled_cells(revised, labels[1])
+    for name in sorted({cell.name for cell in base.each_cell()} & {cell.name for cell in revised.each_cell()}):
+        if name == base.top_cell().name:
+            continue
+        counts = [placements(layout.cell(name), labelled) for layout in LAYOUTS]
+        for key in sorted(counts[0] - counts[1]):
+            say(f"  LABELLED CELL REMOVED {describe(key, dbu)} in {name}")
+        for key in sorted(counts[1] - counts[0]):
+            say(f"  LABELLED CELL ADDED {describe(key, dbu)} in {name}")
+        differences += sum((counts[0] - counts[1]).values()) + sum((counts[1] - counts[0]).values())
 
     # List the metal and via layers that changed, for the record
     say("compare-gds: metal and via layers (for the record)")

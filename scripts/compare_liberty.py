@@ -107,8 +107,11 @@ def main():
     parser.add_argument("--sdc", required=True, help="standalone SDC of the mode the model was written in")
     parser.add_argument("--work", required=True)
     parser.add_argument("--block-timing", help="figures of an earlier block run, to time the model alone")
-    parser.add_argument("--tolerance-ps", type=float, default=10.0)
     parser.add_argument("--tolerance-pct", type=float, default=2.0)
+    parser.add_argument("--floor-ps", type=float, default=2.0, help="allowed where the relative tolerance is less")
+    # The bound is a little over twice the largest difference of release 1.1's views (3.6 ps), and a 15 ps
+    # change fails it even on a figure that was already 3.6 ps off the other way
+    parser.add_argument("--bound-ps", type=float, default=8.0, help="largest difference allowed on any figure")
     parser.add_argument("--sta", default="sta -threads 4")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
@@ -139,9 +142,13 @@ def main():
             block = run_sta(sta, args.work, "block", args.libs, args.netlist, "shorelark_ere", args.spef, sdc, delays)
         model = model_job.result()
 
-    # Compare every figure of either side
+    # Compare every figure of either side. A figure passes within the relative tolerance, or within the floor
+    # where that is less (figures near zero), and never beyond the bound, because 2% of a 0.83 ns hold arc is
+    # 17 ps, a third of the hold uncertainty.
     failures = []
     worst = {}
+    worst_relative = None
+    nearest = None
     for key in sorted(set(block) | set(model)):
         port, kind, edge = key
         if key not in model or key not in block:
@@ -149,21 +156,34 @@ def main():
             failures.append(f"{port} {kind} {edge}: missing in the {side}")
             continue
         difference = model[key] - block[key]
-        limit = max(args.tolerance_ps / 1000.0, abs(block[key]) * args.tolerance_pct / 100.0)
+        limit = min(args.bound_ps / 1000.0, max(args.floor_ps / 1000.0, abs(block[key]) * args.tolerance_pct / 100.0))
+        figure = (difference, port, kind, edge, block[key], model[key], limit)
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
-            worst[kind] = (difference, port, edge, block[key], model[key])
+            worst[kind] = figure
+        relative = abs(difference) / max(abs(block[key]), 1e-9)
+        if worst_relative is None or relative > worst_relative[0]:
+            worst_relative = (relative, figure)
+        if nearest is None or abs(difference) / limit > nearest[0]:
+            nearest = (abs(difference) / limit, figure)
         if abs(difference) > limit:
             failures.append(f"{port} {kind} {edge}: block {block[key]:.4f} ns, model {model[key]:.4f} ns, "
-                            f"off by {difference * 1000:+.1f} ps")
+                            f"off by {difference * 1000:+.1f} ps, limit {limit * 1000:.1f} ps")
 
-    # Report the largest difference of each kind
-    print(f"compare-liberty: {len(block)} figures of the block, {len(model)} of the model, "
-          f"tolerance {args.tolerance_ps:g} ps or {args.tolerance_pct:g}%")
+    # Report the largest difference of each kind, the largest relative one and the one nearest its limit
+    print(f"compare-liberty: {len(block)} figures of the block, {len(model)} of the model, tolerance "
+          f"{args.tolerance_pct:g}% or {args.floor_ps:g} ps where that is less, at most {args.bound_ps:g} ps")
     print(f"{'kind':14} {'count':>6} {'worst port':32} {'edge':5} {'block ns':>9} {'model ns':>9} {'off ps':>7}")
     for kind in sorted(worst):
-        difference, port, edge, block_value, model_value = worst[kind]
+        difference, port, _, edge, block_value, model_value, _ = worst[kind]
         count = sum(1 for key in block if key[1] == kind)
         print(f"{kind:14} {count:6} {port:32} {edge:5} {block_value:9.4f} {model_value:9.4f} {difference * 1000:+7.1f}")
+    for label, found in (("largest relative difference", worst_relative), ("nearest its limit", nearest)):
+        if found is None:
+            continue
+        difference, port, kind, edge, block_value, model_value, limit = found[1]
+        print(f"compare-liberty: {label}: {port} {kind} {edge}, block {block_value:.4f} ns, model {model_value:.4f} ns, "
+              f"off by {difference * 1000:+.2f} ps ({100 * abs(difference) / max(abs(block_value), 1e-9):.1f}%), "
+              f"{100 * abs(difference) / limit:.0f}% of its {limit * 1000:.1f} ps limit")
     for line in failures[:40]:
         print(f"compare-liberty: FAIL {line}")
     if len(failures) > 40:

@@ -52,6 +52,8 @@ def main():
          "p1_link_tx_data[5] late_output fall"),
         ("hold_minus_30ps", shift_arc(model, "p0_dma_rx_ready", "hold_rising", "rise_constraint", -0.03), False,
          "p0_dma_rx_ready hold rise"),
+        ("hold_plus_15ps", shift_arc(model, "p0_dma_tx_data[1]", "hold_rising", "rise_constraint", 0.015), False,
+         "p0_dma_tx_data[1] hold rise"),
     ]
     failures = 0
     for name, text, should_pass, expected in cases:
