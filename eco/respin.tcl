@@ -274,42 +274,7 @@ proc new_net {name} {
     return $net
 }
 
-# Find an existing net by its RTL name, in which the database escapes the brackets
-proc existing_net {name} {
-    set block [ord::get_db_block]
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    if {$net eq "NULL"} {
-        set net [$block findNet $name]
-    }
-    if {$net eq "NULL"} {
-        utl::error ECO 2 "The base has no net $name"
-    }
-    return $net
-}
-
-# Find the register behind a named net, through any buffers on its output
-proc register_of {name} {
-    set net [existing_net $name]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            break
-        }
-        if {[$driver findITerm CLK] ne "NULL"} {
-            return $driver
-        }
-        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    utl::error ECO 3 "No register drives $name"
-}
+source [file join [file dirname [info script]] queries.tcl]
 
 # Keep to the fanout limit of the kit's Liberty
 set fanout_limit 8
@@ -322,13 +287,13 @@ global_route -start_incremental
 
 # Change A: an SRR for status is also accepted on a held response. The accept decision and the next context
 # read the status case through one term, the SRR kind and RSP_SENT, so its loads move to that term ORed with
-# the SRR kind and RSP_HELD. Bit 48 of the C3 stage register is its iu_status field.
+# the SRR kind and RSP_HELD. The term's gate reads the iu_status field of the C3 stage register.
 set decisions {}
 foreach port {0 1} {
     set context u_port$port.u_context
     set resend [existing_net $context.status_resend]
     set held [existing_net $context.response_held]
-    set status [existing_net "$context.c3\[48\]"]
+    set status [stage_field_net $context.status_resend $context.c3]
     set either [new_net eco_status_resend_$port]
     set neither [new_net eco_status_resend_n_$port]
     puts [format "ECO: C3 status term of port %d, %.3f ns of setup slack in the base" $port [net_slack $resend]]

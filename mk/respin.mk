@@ -17,7 +17,7 @@ RESPIN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
     FLOW_BUILD=$(RESPIN_BUILD) WORK_HOME=$(RESPIN_BUILD) FLOW_VARIANT=respin RESULTS_DIR=$(RESPIN_RESULTS) \
     LOG_DIR=$(RESPIN_BUILD)/logs REPORTS_DIR=$(RESPIN_BUILD)/reports OBJECTS_DIR=$(RESPIN_BUILD)/objects
 
-.PHONY: respin respin-rtl respin-synth compare-gds compare-gds-test signoff-respin signoff-bench-respin
+.PHONY: respin respin-rtl respin-synth compare-gds compare-gds-test signoff-respin signoff-bench-respin respin-query-test
 
 # Copy the RTL and apply the respin's patch to the copy
 respin-rtl: $(RESPIN_RTL)/.patched
@@ -37,7 +37,7 @@ $(RESPIN_SYNTH_NETLIST): $(RESPIN_RTL)/.patched $(RESPIN_DESIGN) $(wildcard cons
 	$(SYNTHESIZE) $(RESPIN_BUILD)/synth $(RESPIN_RTL_FILES)
 
 # Rewire the spares on the routed base and route the touched nets
-$(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_BASE)/6_final.odb eco/respin.tcl flow/route_global.tcl
+$(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_BASE)/6_final.odb eco/respin.tcl eco/queries.tcl flow/route_global.tcl
 	@echo "respin: ECO on $(RESPIN_BASE)"
 	mkdir -p $(RESPIN_BUILD)/logs
 	set -o pipefail; ECO_BASE=$(RESPIN_BASE) ECO_RESULTS=$(RESPIN_RESULTS) ECO_REPORTS=$(RESPIN_BUILD)/reports \
@@ -80,3 +80,7 @@ signoff-respin: finish
 # Sign-off of the respin's sources: lock, design and bench on the patched copy
 signoff-bench-respin: respin-rtl
 	$(SIGNOFF) run $(RESPIN_CONFIG) --only lock,design,bench --out build/signoff/bench_respin
+
+# Show the respin's net queries finding the C3 status field, and stopping on a doctored base
+respin-query-test:
+	ECO_BASE=$(RESPIN_BASE) $(PLACE_ROUTE_SCRIPT) eco/queries_test.tcl
