@@ -9,7 +9,8 @@ NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
 RESET_X_SOURCES ?= $(CURDIR)
 
-.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups drc-extra area-record area-record-test
+.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups drc-extra drc-extra-respin area-record area-record-test \
+    tie-noise tie-noise-test
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
 scan-shift:
@@ -44,18 +45,26 @@ path-groups: $(DEF)
 	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=constraints/func.sdc \
 	    REPORT=$(SIGNOFF_OUT)/path_groups_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
 
-# Run the kit's extra DRC rules on the final GDS, which neither the sign-off of a block of this size nor its
-# release runs. The sign-off, with those rules switched on in a copy of the configuration, cuts them into six
-# decks; each deck then runs alone with its own report, and its time and memory are kept (hours for decks 0
-# and 4). EXTRA_DECKS picks some, and EXTRA_CUT reuses the decks of an earlier cut.
-EXTRA_DECKS ?= 0 1 2 3 4 5
-EXTRA_OUT ?= build/signoff/extra_rules
+# Run the sign-off's DRC with the kit's extra rules, which a release of a block over 10,000 cells leaves out, on
+# the final GDS of each revision. The configuration is the revision's own with only extra_rules switched on,
+# and the run is stopped at EXTRA_CUTOFF. With more than two cores the sign-off splits the extra rules into six
+# decks and runs up to four at once, about 20 GB and two hours on this block, so EXTRA_JOBS stays at 3.
+EXTRA_JOBS ?= 3
+EXTRA_CUTOFF ?= 4h
+EXTRA_FOLDER = build/signoff/extra
+define drc_extra
+	mkdir -p $(EXTRA_FOLDER)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > $(EXTRA_FOLDER)/$(notdir $(1))
+	test "$$(diff $(1) $(EXTRA_FOLDER)/$(notdir $(1)) | grep -c '^[<>]')" = 2
+	set -o pipefail; /usr/bin/time -v timeout $(EXTRA_CUTOFF) $(SIGNOFF) run $(EXTRA_FOLDER)/$(notdir $(1)) --only drc \
+	    -j $(EXTRA_JOBS) --out $(2) 2>&1 | tee $(EXTRA_FOLDER)/$(notdir $(2)).log
+endef
+
 drc-extra: $(DEF)
-	mkdir -p build/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/signoff/extra_rules.toml
-	grep -q '^extra_rules = true$$' build/signoff/extra_rules.toml
-	$(PYTHON) scripts/extra_decks.py --signoff $(SIGNOFF) --config build/signoff/extra_rules.toml --out $(EXTRA_OUT) \
-	    --decks $(EXTRA_DECKS) $(if $(EXTRA_CUT),--cut $(EXTRA_CUT))
+	$(call drc_extra,$(CONFIG),build/signoff/drc-extra)
+
+drc-extra-respin:
+	$(call drc_extra,signoff/shorelark_ere_respin.toml,build/signoff/drc-extra-respin)
 
 # Classify every cell of the final layout by the stage and reason that added it, with the buffer trees of the
 # nets that repair split
@@ -75,3 +84,28 @@ area-record: $(DEF)
 # Show that the record fails on a wrong layout
 area-record-test: $(DEF)
 	$(PYTHON) scripts/area_record_test.py --def $(DEF) --liberty $(AREA_LIBERTY) --work $(CHECKS_BUILD)/area_record_test
+
+# Bound the coupled noise on the tie nets of the SRAM pins, which timing takes as quiet and the router's noise
+# estimate leaves out. TIE_CORNER picks typ, slow or fast; the macros are characterized at -55 C for the fast
+# corner, where the cells are at -40 C.
+TIE_CORNER ?= typ
+TIE_CELLS_typ = typ_1p20V_25C
+TIE_CELLS_slow = slow_1p08V_125C
+TIE_CELLS_fast = fast_1p32V_m40C
+TIE_MACROS_typ = typ_1p20V_25C
+TIE_MACROS_slow = slow_1p08V_125C
+TIE_MACROS_fast = fast_1p32V_m55C
+TIE_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TIE_SPEF ?= $(SIGNOFF_OUT)/parasitics/$(TIE_CELLS_$(TIE_CORNER)).spef
+TIE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TIE_LIBERTY = --liberty $(TIE_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(TIE_CELLS_$(TIE_CORNER)).lib \
+    $(foreach sram,$(TIE_SRAMS),--sram-liberty $(TIE_KIT)/sg13g2_sram/lib/$(sram)_$(TIE_MACROS_$(TIE_CORNER)).lib)
+tie-noise:
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) scripts/tie_noise.py --spef $(TIE_SPEF) --def $(DEF) $(TIE_LIBERTY) \
+	    --record $(CHECKS_BUILD)/tie_noise_$(TIE_CORNER).json
+
+# Show that the bound rises and fails when a coupling of the worst tie net is raised, and that a cut SPEF fails
+tie-noise-test:
+	$(PYTHON) scripts/tie_noise_test.py --spef $(TIE_SPEF) --def $(DEF) $(TIE_LIBERTY) \
+	    --work $(CHECKS_BUILD)/tie_noise_test

@@ -46,7 +46,7 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # Leave out the kit's extra DRC rules, which a release of a block of over 10,000 cells leaves out too. They
-# run by hand, a deck at a time (make drc-extra).
+# run in a copy of this configuration with only this key changed (make drc-extra, drc-extra-respin).
 [decks]
 extra_rules = false
 
