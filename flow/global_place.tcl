@@ -388,6 +388,9 @@ foreach flops $chains {
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
 
+    # Keep the port buffer, which repair would otherwise take out for area, as sign-off wants one at every port
+    $buffer setDoNotTouch 1
+
     foreach flop $flops {
         [$flop findITerm SCD] connect $previous
         set q [$flop findITerm Q]
@@ -435,12 +438,43 @@ foreach flops $chains {
 }
 
 # Plan the trees again on the timed placement, which moves some of their pins far from where the first
-# placement grouped them, and plan the spare flops' scan enable. Then free the upper levels of every tree.
+# placement grouped them, with the spare flops' scan enables. Leave the scan enables of the ring_clk flops to
+# repair: the crossing bound of one main clock period, counted from the main clock's mean arrival, leaves
+# scan_en under 2 ns to reach them, which a tree planned by place alone does not keep.
 source [file join [file dirname [info script]] trees.tcl]
 unplan_trees
-plan_trees tree
-plan_trees spare_tree
-release_trees
+plan_trees tree [lmap flop $ring_flops {$flop findITerm SCE}]
+
+# Put each tie cell of macro pins at the middle of its pins, just outside the macro, for the legalizer to
+# place beside them. Timing-driven placement sees a tie net as quiet and may leave a shared tie far away, and
+# its long wire then picks up the noise of the wires beside it.
+set moved_ties 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [loads_of $net]
+    if {![llength $loads] || [llength [lmap iterm $loads {expr {[[$iterm getInst] isBlock] ? [continue] : 1}}]]} {
+        continue
+    }
+    set points [lsort -integer -index 0 [lmap iterm $loads {pin_point $iterm}]]
+    lassign [lindex $points [expr {[llength $points] / 2}]] x y
+    set macro [[[lindex $loads 0] getInst] getBBox]
+    set master [$inst getMaster]
+    if {$y - [$macro yMin] < [$macro yMax] - $y} {
+        set y [expr {[$macro yMin] - [$master getHeight]}]
+    } else {
+        set y [$macro yMax]
+    }
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    incr moved_ties
+}
+puts "Tie cells of macro pins put beside their pins: $moved_ties"
 
 # Join the new cells to the supply nets
 global_connect
