@@ -62,7 +62,7 @@ check-layout: $(LAYOUT_DEF)
 signoff: finish views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	for check in scan-shift reset-x check-spares check-layout; do \
+	for check in scan-shift reset-x check-spares check-layout tie-noise-corners; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -10,7 +10,7 @@ DEF ?= $(FLOW_BUILD)/results/6_final.def
 RESET_X_SOURCES ?= $(CURDIR)
 
 .PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups drc-extra drc-extra-respin area-record area-record-test \
-    tie-noise tie-noise-test
+    tie-noise tie-noise-corners tie-noise-test
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
 scan-shift:
@@ -104,6 +104,10 @@ tie-noise:
 	mkdir -p $(CHECKS_BUILD)
 	$(PYTHON) scripts/tie_noise.py --spef $(TIE_SPEF) --def $(DEF) $(TIE_LIBERTY) \
 	    --record $(CHECKS_BUILD)/tie_noise_$(TIE_CORNER).json
+
+# Run the tie noise bound at every corner
+tie-noise-corners:
+	for corner in typ slow fast; do $(MAKE) --no-print-directory tie-noise TIE_CORNER=$$corner || exit 1; done
 
 # Show that the bound rises and fails when a coupling of the worst tie net is raised, and that a cut SPEF fails
 tie-noise-test:

@@ -70,8 +70,9 @@ signoff-respin: finish
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) run $(RESPIN_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/respin || status=1; \
-	for check in scan-shift reset-x check-layout compare-gds; do \
+	for check in scan-shift reset-x check-layout compare-gds tie-noise-corners; do \
 	    $(MAKE) --no-print-directory $$check NETLIST=$(RESPIN_RESULTS)/6_final.v DEF=$(RESPIN_RESULTS)/6_final.def \
+	        SIGNOFF_OUT=build/signoff/respin \
 	        LAYOUT_DEF=$(RESPIN_RESULTS)/6_final.def RESET_X_SOURCES=$(RESPIN_BUILD) \
 	        CHECKS_BUILD=$(RESPIN_BUILD)/checks || { echo "signoff-respin: $$check failed"; status=1; }; \
 	done; \
