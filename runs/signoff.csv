@@ -1,29 +1,29 @@
 name,figure,value
 shorelark_ere,bench_frame_cycles,268
-shorelark_ere,cell_area_um2,1.96703e+06
+shorelark_ere,cell_area_um2,1.97107e+06
 shorelark_ere,core_area_um2,4.79484e+06
 shorelark_ere,die_area_um2,4.89302e+06
-shorelark_ere,excepted_endpoints,36308
+shorelark_ere,excepted_endpoints,36340
 shorelark_ere,exceptions,12
-shorelark_ere,hold_slack_ns,0.073864
+shorelark_ere,hold_slack_ns,0.051896
 shorelark_ere,max_delays_ns,48.51
 shorelark_ere,period_ns,8.51
-shorelark_ere,power_mw,99.36
-shorelark_ere,setup_slack_ns,0.419976
-shorelark_ere,synth_cells,76513
-shorelark_ere,timed_endpoints,112512
-shorelark_ere,wire_length_um,7.12665e+06
+shorelark_ere,power_mw,99.2838
+shorelark_ere,setup_slack_ns,0.615117
+shorelark_ere,synth_cells,77152
+shorelark_ere,timed_endpoints,112608
+shorelark_ere,wire_length_um,7.50387e+06
 shorelark_ere-respin,bench_frame_cycles,268
-shorelark_ere-respin,cell_area_um2,1.96703e+06
+shorelark_ere-respin,cell_area_um2,1.97107e+06
 shorelark_ere-respin,core_area_um2,4.79484e+06
 shorelark_ere-respin,die_area_um2,4.89302e+06
-shorelark_ere-respin,excepted_endpoints,36320
+shorelark_ere-respin,excepted_endpoints,36352
 shorelark_ere-respin,exceptions,12
-shorelark_ere-respin,hold_slack_ns,0.073865
+shorelark_ere-respin,hold_slack_ns,0.051896
 shorelark_ere-respin,max_delays_ns,48.51
 shorelark_ere-respin,period_ns,8.51
-shorelark_ere-respin,power_mw,99.3632
-shorelark_ere-respin,setup_slack_ns,0.430242
-shorelark_ere-respin,synth_cells,76572
-shorelark_ere-respin,timed_endpoints,112520
-shorelark_ere-respin,wire_length_um,7.12912e+06
+shorelark_ere-respin,power_mw,99.2856
+shorelark_ere-respin,setup_slack_ns,0.615064
+shorelark_ere-respin,synth_cells,77312
+shorelark_ere-respin,timed_endpoints,112616
+shorelark_ere-respin,wire_length_um,7.50834e+06
