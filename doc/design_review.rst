@@ -4,7 +4,9 @@ Shorelark-ERE design review
 The plan was reviewed twice by working concrete cases through the requirements
 and the plan. The first review gave findings 1 to 12 and the second gave
 findings 13 to 16. Findings 17 to 27 come from the closure of the base and
-from the respin, whose risks are findings 28 to 31.
+from the respin, whose risks are findings 28 to 31. Findings 32 to 40 come
+from the area recovery of release 1.1, and 41 to 47 from release 1.2, which
+decided each weakness that 1.1 had found by reasoning.
 Each finding below has its failing case, its severity, the fix that is now in
 the specification, and the test, model check or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``). Model checks are the Murphi models
@@ -225,9 +227,9 @@ run by ``make model``.
      - The kit's extra DRC rules are run neither by the sign-off of a block
        of this size nor by its release.
      - medium
-     - They are run on the final base GDS by ``make drc-extra``, each of
-       the six decks alone, and each marker is fixed or listed. On release
-       1.1's base all six completed with no marker.
+     - The sign-off's own DRC runs them on the final GDS of each revision,
+       with a configuration that differs from the sign-off's only in
+       ``extra_rules`` (``make drc-extra``, ``make drc-extra-respin``).
      - ``runs/drc_extra.rst``
    * - 27
      - A marked frame ends a refetch while the stop of its timed-out slot
@@ -320,18 +322,19 @@ run by ``make model``.
        beside switching wires could couple a glitch into a macro's control or
        test pin.
      - medium
-     - Ties are shared only within 45 um along the macro's edge, where the
-       pins stand in a row. The router's estimate of such noise was not run
-       on tie nets, which it leaves as they are.
-     - Not covered by a test
+     - Ties are shared only within 45 um along the macro's edge, and each
+       tie is placed at the middle of its pins before legalization. The
+       glitch on every tie net is bounded from the extraction and held to
+       30% of the supply. On release 1.1 one shared tie stood 160 um from
+       its pins and its net failed that bound.
+     - ``make tie-noise``, ``runs/tie_noise.rst``
    * - 39
      - In some trial placements the legalizer moved one repair cell by up to
        346 um, which cost 2.3 ns on its path at placement.
      - medium
-     - Timing is repaired after the tree and on the routed layout, and the
-       routed base is signed off. The displacement itself is not bounded by
-       any check.
-     - ``make signoff`` (slack)
+     - The placement checks fail when legalization moves any instance more
+       than 300 um, 1.5 times the 204 um measured on release 1.1's base.
+     - Placement checks in the flow; ``make check-floorplan-test``
    * - 40
      - Synthesis now rebuilds the CRC's XOR rows to share gates, and the
        sign-off's RTL check leaves 244 compare points of the base to random
@@ -341,3 +344,65 @@ run by ``make model``.
        and the equivalence checker proves the placed netlist equal to the
        RTL in CI; the random cycles found no difference.
      - ``make equivalence-place``; ``make signoff`` (equiv, rtl)
+   * - 41
+     - The head end request of a transfer-ready or empty rewind is picked, and
+       the slot's stop arrives before the context takes it. A second end
+       request is queued, the first frees the slot, a new SRR of the same port
+       takes it, and the second frees the new recovery (releases 1.0 and 1.1).
+     - high
+     - A slot is freed only by the end of the recovery that holds it. The
+       sequencer ignores a stop for a slot whose head end request is on its
+       way. Erratum in the integration notes.
+     - ``test=slots`` (step ``slot end``); context pipeline model (``slots``,
+       ``slots_no_ending_flag``); ``runs/faults_release_1_1.rst``
+   * - 42
+     - A host sends write data past the burst end, and a REC then answers
+       E_STAT bit 30 as 0 although the drive holds the sequence initiative
+       (releases 1.0 and 1.1).
+     - medium
+     - Bit 30 is 1 in ``WRITE`` while the offset is at or past the burst end.
+       Erratum in the integration notes.
+     - ``test=rewind_hold`` (step ``past end``) and the steps whose hosts send
+       data with no FCP_XFER_RDY
+   * - 43
+     - The fix adds a term to the sequencer's stop filter and a wider compare
+       to the REC answer, beside the one-cycle SRR decision and the slot
+       logic, so it could break another slot rule or the C3 timing.
+     - high
+     - Every bench run of both revisions, the slot run of the pipeline model,
+       and the C3 slack measured on the rebuilt base and respin.
+     - ``make test``; ``make model``; ``make signoff`` and
+       ``make signoff-respin`` (C3 figure in the README)
+   * - 44
+     - The base is rebuilt from the fixed RTL with new tree and tie plans, so
+       hold at the fast corner and the electrical limits are met afresh.
+     - high
+     - Hold is repaired as in 1.1 and signed off at the fast corner on both
+       revisions.
+     - ``make signoff``, ``make signoff-respin`` (slack, electrical)
+   * - 45
+     - The respin's ECO finds its nets on a netlist that synthesis has
+       changed, and named the C3 status field by its bit index.
+     - high
+     - The field is found by a query that stops on no match or two, and the
+       respin is proved equal to its resynthesized RTL and compared below
+       Metal1, labels included.
+     - ``make respin-query-test``; ``make signoff-respin`` (equiv, frozen,
+       compare-gds)
+   * - 46
+     - A chip built on release 1.0 or 1.1 keeps both faults of findings 41
+       and 42.
+     - high
+     - The integration notes give each as an erratum with what the host or
+       the drive sees and a workaround.
+     - Integration notes, Errata of releases 1.0 and 1.1
+   * - 47
+     - A check added for this release could pass a fault that it was made to
+       find.
+     - medium
+     - Each is seen to fail on a doctored input: a moved or added label below
+       Metal1, a hold arc changed by 15 ps, a cell moved 400 um by
+       legalization, a tie coupling raised tenfold and a cut SPEF, a C3 gate
+       with no or two stage bits, and a bench step whose latency moved.
+     - ``make compare-gds-test``, ``views-test``, ``check-floorplan-test``,
+       ``tie-noise-test``, ``respin-query-test``; doc/verification.rst

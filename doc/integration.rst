@@ -558,3 +558,43 @@ signoff-respin`` builds the base and the respin and runs the respin's sign-off
 and the layout checks, and ``make compare-gds`` compares the layers below Metal1
 of the two GDS files. After the respin is built, ``make views`` writes its views
 beside the base's, with the same outline, pins and pin order.
+
+Errata of releases 1.0 and 1.1
+------------------------------
+
+Release 1.2 corrects two faults of the RTL that releases 1.0 (commit 2cc975d)
+and 1.1 (commit 37081f8) share, in both revisions. A chip that takes either
+earlier release has them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - What the host or the drive sees, and when
+     - Workaround
+   * - A recovery slot freed by a second end
+     - A recovery whose FCP_XFER_RDY has left, or whose window rewind found
+       nothing to resend, waits for its end to be looked up in the context.
+       If the slot's timer runs out in those cycles, a second end of the same
+       recovery is queued. The first end frees the slot, and when a new SRR
+       of the same port takes that slot a few cycles later, the second end
+       frees it again. The new recovery then runs without a slot:
+       ``SLOT_BUSY`` shows the slot free, no ``SLOT_TIMEOUT`` comes when its
+       timer would run out, and a later SRR can be given the same slot, so
+       that a stop of one recovery can end the other and cut its
+       retransmission short. If the new SRR is for the same exchange, the
+       second end also ends its recovery in the context. The lookups wait
+       long enough for this when an SRR pauses within its words on
+       ``link_rx`` or the receive path is busy.
+     - Program ``TIMEOUT`` long enough that no slot runs out before a
+       transfer-ready or an empty rewind has ended, which leaves lost
+       recoveries to the host's own timers.
+   * - E_STAT bit 30 of a write after data past the burst end
+     - A REC for a ``WRITE`` exchange whose host has sent more data than its
+       last FCP_XFER_RDY asked for, or data with no FCP_XFER_RDY at all,
+       answers bit 30 as 0, although the drive holds the sequence initiative.
+       A host that trusts the bit waits for an FCP_XFER_RDY or an FCP_RSP
+       that the drive may not send until the host acts.
+     - The host can read the data transfer count of the same answer, which
+       is correct: a count at or past the burst end means that no
+       transfer-ready is outstanding.

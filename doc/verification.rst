@@ -785,11 +785,12 @@ Mutants
 The sign-off's mutant check changes one bit of the RTL at a time (an operator,
 a condition, a constant, a register or its reset) and runs all twelve runs
 against each mutant. A mutant is caught when a run fails or hangs. The last run
-of the check, in run signoff-8 on the RTL of commit c26c08a with the runs
-described above, caught 27 of 30 mutants over all modules, against a bar of 26,
-and 19 of 20 in control logic, against a bar of 14. The survivors were 13, 26,
-28 and 99. The check set mutant 20 aside by one of its rules, without proof,
-and drew another, and the stuck bit of
+of the check, in run signoff-10 on the RTL of commit e7ad5f8 with the runs
+described above, caught 26 of 30 mutants over all modules, against a bar of 26,
+and 19 of 20 in control logic, against a bar of 14. The survivors were 13, 20,
+26 and 28, and 99 in control logic. In run signoff-8 on the RTL of commit
+c26c08a the check had set mutant 20 aside by one of its rules, without proof,
+and drawn another, and the stuck bit of
 ``RX_FRAMES`` that was mutant 98 on earlier RTL is now mutant 99. The answers
 below keep the earlier numbers.
 

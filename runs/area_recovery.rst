@@ -260,9 +260,12 @@ signoff-8. Buffer counts are from the two cell records.
      - 429 tracks on 323 edges
      - 341 tracks on 275 edges
 
-The worst setup path of signoff-9 is the reset release into ``u_port1.u_context.older[34]``, a recovery
-check with +0.420 ns. It runs through about 30 slew and fanout buffers that repair put on the reset tree's
-upper levels, which span the die and are left to repair, before the planned leaf. With timing-driven
+The worst setup path of signoff-9 (+0.420 ns) is a data path, ``u_port0.u_tx_sequencer.emit_source[1]`` to
+``emit_data_q[36]``. This record first named the reset release here; the worst path of each group on
+signoff-9's layout and extraction (``make path-groups``) puts the reset release into a context register at
++1.584 ns, a recovery check through about 28 slew and fanout buffers that repair put on the reset tree's
+upper levels, which span the die and are left to repair, before the planned leaf. Release 1.2 plans those
+levels (README). With timing-driven
 placement, the buffers that the placer's own repair adds while it places carry the setup repair's names,
 so more repeaters fall in that class and fewer in the fanout class.
 

@@ -1,74 +1,90 @@
-The kit's extra DRC rules on the base of release 1.1
-=====================================================
+The kit's extra DRC rules
+=========================
 
 The sign-off of a block of over 10,000 cells leaves out the kit's extra DRC rules, and so does its release.
-They were run by hand on the GDS of signoff-9 (the base of release 1.1), a deck at a time. The sign-off's DRC,
-with ``[decks] extra_rules = true`` in a copy of the configuration, cuts the kit's extra rule deck into six
-decks and writes the GDS that it checks. Each deck then ran as its own KLayout process, on one thread, with
-the command line that the sign-off recorded for it and its report in a folder of its own. A deck counts only
-if its log ends with the deck's completion line.
+``make drc-extra`` and ``make drc-extra-respin`` run them through the sign-off's own DRC: each revision's
+configuration is copied with only ``[decks] extra_rules = true`` changed (the target checks that no other
+line differs), and ``signoff run COPY --only drc -j 3`` checks the final GDS, with its report in
+``build/signoff/drc-extra`` or ``build/signoff/drc-extra-respin``. With more than two cores the sign-off cuts
+the extra rules into six decks and runs them with its main decks, three at a time at ``-j 3``. The run is
+stopped at a wall time of 4 h (``EXTRA_CUTOFF``), and ``/usr/bin/time`` keeps its wall time and the peak
+memory of its largest process.
 
-At release 1.0, decks 0 and 4 never completed: the sign-off run around them was stopped for memory, so their
-result was unknown. Here, decks 0 and 4 started first, side by side, and ran beside the sign-off runs of
-both revisions; the other four ran one after another (``scripts/extra_decks.py --cut`` on the decks of that
-cut, as ``make drc-extra EXTRA_DECKS="5 1 2 3" EXTRA_CUT=...`` runs it). The machine had 47 GB, and no run was short of memory.
+How the figures of release 1.1 were obtained
+--------------------------------------------
+
+The figures first given for release 1.1 (run drc-extra-2) came from outside the sign-off. A KLayout that
+failed at once was put first on the path, so that the sign-off, with the extra rules switched on, only wrote
+its cut decks, and those decks were then run by hand, each as its own KLayout process. That ran the
+sign-off's own check outside it and steered the command with a stand-in tool. The stand-in and the script
+that ran the decks are gone. All six decks completed with no marker, deck 0 in 1 h 49 min and deck 4 in
+1 h 55 min.
+
+The sign-off's own run with the extra rules on signoff-9's GDS, the base of release 1.1 (run drc-extra-3,
+with the command that ``make drc-extra`` runs), then passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8529 s
+   deck: ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - GDS
+     - Result
+     - Wall time
+     - Largest process
+   * - drc-extra-3
+     - release 1.1's base
+     - pass, 862 rules, no marker
+     - 2 h 22 min
+     - 7.9 GB
+   * - drc-extra-4
+     - release 1.2's base (signoff-10)
+     - RESULT_BASE
+     - TIME_BASE
+     - MEM_BASE
+   * - drc-extra-respin-1
+     - release 1.2's respin (signoff-respin-3)
+     - RESULT_RESPIN
+     - TIME_RESPIN
+     - MEM_RESPIN
+
+The decks of drc-extra-3, with the time and the memory that each KLayout log gives at its end:
 
 .. list-table::
    :header-rows: 1
 
    * - Deck
      - Rules
-     - Wall time
-     - Peak memory
-     - Rules reported
-     - Markers
-   * - 0
-     - front end and the rest
-     - 1 h 49 min
-     - 7.4 GB
-     - 194
-     - 0
-   * - 1
-     - latch-up LU.a
-     - 14 min
-     - 3.2 GB
-     - 1
-     - 0
-   * - 2
-     - latch-up LU.d
-     - 21 min
-     - 4.6 GB
-     - 1
-     - 0
-   * - 3
-     - latch-up LU.d1
-     - 19 min
-     - 5.2 GB
-     - 1
-     - 0
-   * - 4
+     - Time
+     - Memory at the end
+   * - extra 0
+     - front end and the rest of the extra rules
+     - 2 h 4 min
+     - 6.2 GB
+   * - extra 1 to 3
+     - latch-up LU.a, LU.d and LU.d1
+     - 15, 20 and 24 min
+     - 1.8, 2.0 and 2.7 GB
+   * - extra 4
      - latch-up LU.c and LU.c1
-     - 1 h 55 min
-     - 4.0 GB
-     - 2
-     - 0
-   * - 5
+     - 2 h 16 min
+     - 3.8 GB
+   * - extra 5
      - metal and via rules
-     - 10 min
-     - 4.4 GB
-     - 93
-     - 0
+     - 12 min
+     - 4.0 GB
+   * - front, back, wells
+     - the main rules
+     - 11, 10 and 14 min
+     - 4.6, 3.1 and 2.6 GB
 
-All six decks completed with no marker. The last lines of the two long decks' logs:
-
-.. code-block:: text
-
-   deck 0: Number of DRC errors for maximum rule set: 0
-           KLayout DRC run for maximum ruleSet completed in 6557.91 seconds
-   deck 4: Rule LU.c: 0 error(s)
-           Rule LU.c1: 0 error(s)
-           Number of DRC errors for maximum rule set: 0
-           KLayout DRC run for maximum ruleSet completed in 6907.14 seconds
-
-The decks read the GDS that the sign-off's DRC checks, written by the cut. The kit's density rules are the
-chip's (README, What is open).
+Three decks run at once, so the run holds about 13 GB of decks and about 4 GB in the sign-off's own process.
+A whole sign-off takes up to 25 GB beside it, so two runs with the extra rules and a sign-off do not fit in
+the machine's 47 GB together.
