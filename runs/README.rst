@@ -292,7 +292,7 @@ Area is the cell and macro area.
      - respin_eco.rst
    * - drc-extra-2
      - signoff-9's GDS
-     - the kit's extra DRC rules, each of the six decks alone: all six complete (decks 0 and 4 in 1 h 49 min and 1 h 55 min), no marker
+     - the kit's extra DRC rules, each of the six decks run by hand outside the sign-off: all six complete (decks 0 and 4 in 1 h 49 min and 1 h 55 min), no marker
      -
      -
      -
@@ -300,3 +300,43 @@ Area is the cell and macro area.
      - 0
      -
      - drc_extra.rst
+   * - drc-extra-3
+     - signoff-9's GDS
+     - the sign-off's own DRC with the extra rules (``--only drc -j 3``): pass, 862 rules, no marker, 2 h 22 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc_extra.rst
+   * - tree-plan-e7
+     - 37081f8's netlist, planned upper tree levels
+     - GDS, then the sign-off's slack and electrical checks: pass; reset release +3.759 ns (signoff-9: +1.584), reset tree repair buffers 47 (450)
+     - +0.370
+     - 0
+     - +0.058
+     -
+     -
+     - cells 1,967,445
+     - README (Status)
+   * - signoff-10
+     - 25601be, release 1.2's base
+     - GDS, views and the whole sign-off with ``--record``: every check passes but rebuilt, whose views were committed during the run; project checks pass
+     - +0.615
+     - 0
+     - +0.052
+     - 655 tracks on 512 edges (first global route)
+     - 0
+     - cells 1,971,073, die 4,893,016
+     - faults_release_1_1.rst
+   * - signoff-respin-3
+     - f8f17c0 on the base of signoff-10
+     - ECO and the respin's whole sign-off with ``--record``: SIGNOFF PASS; project checks and the GDS comparison, labels included, pass
+     - +0.615
+     - 0
+     - +0.052
+     - (the base's)
+     - 0
+     - cells 1,971,073, die 4,893,016
+     - respin_eco.rst

@@ -345,3 +345,26 @@ GDS files found the 10 layers below Metal1 and all 558,089 placed cells equal.
    * - ``ring_clk`` flops
      - 0
      - 4
+
+Respin on the base of release 1.2
+---------------------------------
+
+Run signoff-respin-3 is ``make signoff-respin SIGNOFF_ARGS=--record`` on the rebuilt base of signoff-10,
+with the respin's patch applied on top of the fixed RTL. The script now finds the C3 status field by a
+query (``make respin-query-test``) in place of its bit index. On both ports the status term's gate reads
+``c3[48]``, as before.
+
+.. code-block:: text
+
+   ECO: u_port0.u_context.status_resend reads u_port0.u_context.c3[48] on pin B of sg13g2_and2_1 _104734_
+   ECO: u_port1.u_context.status_resend reads u_port1.u_context.c3[48] on pin B_N of sg13g2_nor2b_1 _109166_
+   ECO: C3 status term of port 0, 1.392 ns of setup slack after the change
+   ECO: C3 status term of port 1, 1.361 ns of setup slack after the change
+   ECO: 28 spares rewired, 73 nets rerouted, 9 s in all, 6 s to route
+
+Three nets were full, so a spare buffer took part of their loads: a leaf of the planned reset tree, and
+both ports' ``status_read`` nets. The respin's sign-off passed with ``--record``, the frozen check counted
+no change of placement, base layers, clock tree, pins, pin order or outline, and the comparison below
+Metal1 found the 10 layers, all 555,722 placed cells and all 56 labels equal. Spares used: 14 NAND2,
+4 NOR2, 3 AOI21, 2 INV, 3 BUF and 2 ``clk`` flops, which leaves 846, 856, 427, 428, 427 and 857. The
+C3 decision keeps 1.024 ns of setup slack at sign-off (``make path-groups`` on the respin).

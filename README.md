@@ -12,130 +12,158 @@ that changes only metal.
 
 <img src="doc/images/layout.png" width="560" alt="Routed layout of the base">
 
-The picture shows the routed base of run signoff-9 (commit 4fc25f7), with the
+The picture shows the routed base of run signoff-10 (the layout of commit 25601be), with the
 supply straps and fill cells left out: the two ports' macro columns against
-the north edge, each with a wiring lane on its west side, window pairs above
+the north edge, each with a wiring lane beside it, window pairs above
 context pairs, Metal5 wires over the macros, and every stream pin on the south
 edge.
 
 ## Status
 
-Release 1.1 signs off both revisions, with the base's area recovered to 51.5%
-of the free core in the locked outline and pins. The release commit is
-37081f8. In a clean clone of it with the locked limits beside it,
-`make signoff SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** for the base (run
-release11-base), and `make signoff-respin SIGNOFF_ARGS=--release` in the same
-clone gave **SIGNOFF PASS** for the respin (run release11-respin), in both
-modes at the slow, typical and fast corners, with nothing open and the lock
-check passing. The project's scan shift, four-state reset and floorplan
-checks passed on both, the spare check on the base, and the comparison of
-the two GDS files below Metal1 found no difference. signoff/pending is empty.
+Release 1.2 fixes two faults of the RTL that releases 1.0 and 1.1 share, in
+both revisions, and decides by a test or a run each weakness that release 1.1
+had found by reasoning. The release commit is RELEASE_COMMIT. In a clean clone of
+it with the locked limits beside it, `make signoff SIGNOFF_ARGS=--release`
+gave RELEASE_BASE for the base (run release12-base), and
+`make signoff-respin SIGNOFF_ARGS=--release` in the same clone gave
+RELEASE_RESPIN for the respin (run release12-respin), in both modes at the
+slow, typical and fast corners, with the lock check running. signoff/pending
+is empty.
 
-Release 1.1 changes no function. The RTL, the testbench and its cases are
-release 1.0's. Synthesis runs at its top effort, the scan enable and reset
-trees are planned, the SRAMs' ties are shared, the clock tree's leaves are
-sized for the slew that sign-off allows, and placement is timing-driven. Where
-the area of 1.0 went, what was changed and every trial are in
-[runs/area_recovery.rst](runs/area_recovery.rst), with the cell records of both
-releases beside it.
+The faults, each an erratum of releases 1.0 and 1.1 in
+[doc/integration.rst](doc/integration.rst):
 
-The base's figures were recorded by run signoff-9 at commit 4fc25f7 and the
-respin's by run signoff-respin-2 at commit 29fd8ef, on the same layout. The
-commits after them change no input of the layout, and of the sign-off only
-the committed views and the recorded figures, which the release runs check;
-the release clone rebuilt the same DEF. The RTL was frozen at commit
-545e026 and last changed at c26c08a (the reasons are in
-[doc/plan.rst](doc/plan.rst)). The respin's RTL is eco/respin.patch, which the
-build applies to a copy of the RTL.
+- A recovery slot could be freed by a second end of the recovery that had
+  held it, after a new SRR of the same port had taken it again. The bench
+  step `slot end` of `test=slots` fails on release 1.1's RTL (delays 0 to 4 on
+  both ports) and the context pipeline model finds the same sequence. The
+  transmit sequencer now ignores a stop for a slot whose head end request is
+  on its way.
+- A REC for a write whose host had sent data past the burst end answered
+  E_STAT bit 30 as 0. Bit 30 is now 1 while the offset is at or past the
+  burst end (step `past end` of `test=rewind_hold`).
 
-Release 1.0 (commit 2cc975d) stays buildable from its commit: check it out and
-run `make signoff` and `make signoff-respin`, each with
-`SIGNOFF_ARGS=--release`. Its figures are in the table below.
+The failing transcripts on 37081f8's RTL are in
+[runs/faults_release_1_1.rst](runs/faults_release_1_1.rst). The base was
+rebuilt by `make` from the fixed RTL, and the respin's ECO script ran again on
+it with its patch applied on top of the fixed RTL. Two changes of the layout
+scripts came with the rebuild: the upper levels of the scan enable and reset
+trees are planned like their leaves, which raised the reset release's slack
+from +1.584 to +3.008 ns, and each tie cell of macro pins is placed at the
+middle of its pins.
+
+The weaknesses that release 1.1 listed, and what decided each
+([doc/design_review.rst](doc/design_review.rst), findings 38, 39, 41 to 47):
+
+| Weakness of 1.1 | Test or run | Release 1.1 | Release 1.2 |
+|---|---|---|---|
+| A second done of a slot could free a slot reserved again | step `slot end`; model checks `slots`, `slots_no_ending_flag` | fails: a real fault | passes |
+| E_STAT bit 30 after data past the burst end | step `past end` | fails: a real fault | passes |
+| Two steps rest on the pipeline's latency | `set wins` and `seven` measure the latency from the outputs and fail with a message when it moves; seen failing on RTL with one more register stage and on doctored cases | as built | as built |
+| The ECO names the C3 status bit by its index | a query that stops on no match or two; `make respin-query-test` | finds `c3[48]` on both ports | finds `c3[48]`; doctored bases stop |
+| The GDS comparison ignores labels | labels below Metal1 compared; the test moves and adds a label | 56 labels in 11 cells, equal | equal (signoff-respin-3) |
+| 2% lets a 15 ps change of a 0.84 ns hold pass | bound of min(8 ps, max(2 ps, 2%)); the test adds 15 ps | largest difference 3.65 ps | every corner within the bound, nearest at 52% of its limit |
+| Shared tie noise not estimated | `make tie-noise` at three corners, against 30% of the supply | one tie 160 um from its pins; 244 mV at worst by the ramp bound | 184 mV at worst |
+| Legalizer displacement unbounded | placement checks fail over 300 um | 204 um at worst | 179 um at worst |
+
+The kit's extra DRC rules now run through the sign-off's own DRC (`make
+drc-extra`, `make drc-extra-respin`), with a configuration that differs from
+each revision's only in `extra_rules`; the stand-in that steered the
+sign-off for release 1.1's figures is gone. On release 1.1's base the run
+passed 862 rules with no marker in 2 h 22 min. EXTRA_DRC_STATUS
+([runs/drc_extra.rst](runs/drc_extra.rst)).
+
+The base's figures were recorded by run signoff-10 and the respin's by run
+signoff-respin-3, on the RTL, constraints and layout scripts of commit
+25601be and the views of f8f17c0. The commits after them change the project
+checks that `make signoff` runs besides the sign-off (the tie noise bound at
+three corners), the recorded figures and documents. The
+respin's RTL is eco/respin.patch, which the build applies to a copy of the
+RTL.
+
+Earlier releases stay buildable from their commits: check out 37081f8
+(release 1.1) or 2cc975d (release 1.0), put the locked limits beside the
+clone, and run `make signoff` and `make signoff-respin`, each with
+`SIGNOFF_ARGS=--release`. Both carry the two errata.
 
 ## Targets and results
 
-Figures of 1.1 come from runs signoff-9 and signoff-respin-2, and those of 1.0
-from runs signoff-8 (commit c26c08a) and signoff-respin-1 (bf4f370). The runs
-are listed in [runs/](runs/README.rst).
+Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
+1.1 from runs signoff-9 and signoff-respin-2. The runs are listed in
+[runs/](runs/README.rst).
 
-| Target | Specification | Base 1.1 (signoff-9) | Respin 1.1 (signoff-respin-2) | Base 1.0 (signoff-8) | Respin 1.0 (signoff-respin-1) |
+| Target | Specification | Base 1.2 (signoff-10) | Respin 1.2 (signoff-respin-3) | Base 1.1 (signoff-9) | Respin 1.1 (signoff-respin-2) |
 |---|---|---|---|---|---|
-| Main clock, slow corner (1.08 V, 125 C) | 8.51 ns, 0.25 ns setup uncertainty, 5% derate | worst setup slack +0.420 ns | +0.430 ns | +0.583 ns | +0.582 ns |
-| Hold, all corners | 50 ps uncertainty | worst hold slack +0.074 ns (fast corner) | +0.074 ns | +0.027 ns | +0.027 ns |
-| C3 decision | at least 0.6 ns of setup slack at sign-off | 1.116 ns | 1.070 ns | 1.445 ns | 1.427 ns |
+| Main clock, slow corner (1.08 V, 125 C) | 8.51 ns, 0.25 ns setup uncertainty, 5% derate | worst setup slack +0.615 ns | +0.615 ns | +0.420 ns | +0.430 ns |
+| Hold, all corners | 50 ps uncertainty | worst hold slack +0.052 ns (fast corner) | +0.052 ns | +0.074 ns | +0.074 ns |
+| C3 decision | at least 0.6 ns of setup slack at sign-off | 1.027 ns | 1.024 ns | 1.116 ns | 1.070 ns |
+| Reset release (for the record) | | +3.008 ns | +3.008 ns | +1.584 ns | |
 | Ring clock and scan shift | 40 ns | met in both modes | met in both modes | met | met |
-| Port budgets and port skew | link 3.4 ns, DMA and refetch 4.3 ns, ring 18 ns | met; `clk` port skew 0.073 ns | met; 0.073 ns | met; 0.084 ns | met; 0.084 ns |
-| Clock-pin slew | at most 150 ps at the typical corner (sign-off) | 100.8 ps | 100.8 ps | 63.6 ps | 63.6 ps |
+| Port budgets and port skew | link 3.4 ns, DMA and refetch 4.3 ns, ring 18 ns | met; `clk` port skew 0.116 ns | met; 0.116 ns | met; 0.073 ns | met; 0.073 ns |
+| Clock-pin slew | at most 150 ps at the typical corner (sign-off) | 97.6 ps | 97.6 ps | 100.8 ps | 100.8 ps |
 | Throughput | a full-size frame in at most 270 cycles | 268 cycles (`test=workload`) | 268 cycles | 268 cycles | 268 cycles |
 | SRR to rewind command | within 8 cycles | held by an assertion on every SRR of every run | held | held | held |
-| Size | about 31,000 cells (limit 62,000) | 76,513 cells after synthesis | 76,572 after synthesis of the patched RTL; 27 spare gates and 2 spare flops rewired | 79,500 | 79,280; 25 gates and 2 flops rewired |
-| Outline | near 1.6:1 at 52% utilization; die at most 4,893,100 um2 | die 2,789.76 x 1,753.92 um (4,893,016 um2), core 1.600:1, 51.5% of the free core (1,967,033 um2 of cells) | same outline, pins and cells | same outline, 53.1% (2,030,065 um2) | same as its base |
+| Size | about 31,000 cells (limit 62,000) | 77,152 cells after synthesis | 77,312 after synthesis of the patched RTL; 26 spare gates and 2 spare flops rewired | 76,513 | 76,572; 27 gates and 2 flops rewired |
+| Outline | near 1.6:1 at 52% utilization; die at most 4,893,100 um2 | die 2,789.76 x 1,753.92 um (4,893,016 um2), core 1.600:1, 51.6% of the free core (1,971,073 um2 of cells) | same outline, pins and cells | same outline, 51.5% (1,967,033 um2) | same as its base |
 | Pins | streams on the south edge in the port block's order; ring, reset and scan on the west | pin sides and order pass | pins and pin order frozen | pass | frozen |
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | the ECO's wires on Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
-| Static IR drop | at most 3% a rail | 0.052% | 0.052% | 0.046% | 0.046% |
-| Power | (for the record) | 99.4 mW on `test=workload` at the typical corner | 99.4 mW | 104.3 mW | 104.3 mW |
-| DRC and LVS | clean, no waiver | clean (the kit's main rules); the kit's extra rules, which a release of this size leaves out, clean in all six decks (run drc-extra-2, [runs/drc_extra.rst](runs/drc_extra.rst)) | clean (the kit's main rules) | clean (main rules); extra decks 0 and 4 never completed | clean (main rules) |
-| Spares | at least 3% of instances, no row beyond 80 um of a group | 4,300 gates and 864 flops in 430 groups, 5.15% of instances; farthest site 78.8 um | left: 846 NAND2, 856 NOR2, 427 AOI21, 428 INV, 426 BUF, 430 each of OAI21, MUX2 and XOR2, 857 `clk` flops at drive 1 and 4 `ring_clk` flops | 4.88%, 77.6 um | 857 `clk` flops left |
-| Metal-only respin | layers below Metal1 identical, no cell added, moved or resized, clock tree unchanged | | frozen passes: 0 cells added, removed, resized or moved, 75 nets rerouted; the GDS comparison below Metal1 is empty | | frozen passes, 73 nets rerouted |
-| Scan | chains stitched and shifting | 8 chains, 19,100 flops, every bit out in order | 8 chains, 19,100 flops | 19,101 flops | 19,101 flops |
-| Coverage | 90% of lines and branches | 98.5% of lines, 97.3% of branches | 98.5%, 97.5% | 98.5%, 97.3% | 98.5%, 97.5% |
-| Mutants | sign-off's bars (26 of 30, 14 of 20) | 27 of 30, 19 of 20 in control logic | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-
-Buffers by class, against 1.0's (from the cell records): slew, capacitance and
-fanout buffers 2,265 (10,258), planned tree buffers 5,631 (none), setup
-buffers and inverters 8,765 (4,772), clock tree buffers 3,242 (3,246, at 45,035
-um2 in place of 57,101), hold buffers and delay cells 1,498 (1,431), tie cells
-2,075 (3,458).
+| Static IR drop | at most 3% a rail | 0.049% | 0.049% | 0.052% | 0.052% |
+| Power | (for the record) | 99.3 mW on `test=workload` at the typical corner | 99.3 mW | 99.4 mW | 99.4 mW |
+| DRC and LVS | clean, no waiver | clean (the kit's main rules); extra rules: EXTRA_BASE_CELL | clean (main rules); extra rules: EXTRA_RESPIN_CELL | clean (main rules); extra rules clean (drc-extra-3, the sign-off's own run) | clean (main rules) |
+| Spares | at least 3% of instances, no row beyond 80 um of a group | 4,300 gates and 864 flops in 430 groups, 5.20% of instances; farthest site 77.6 um | left: 846 NAND2, 856 NOR2, 427 AOI21, 428 INV, 427 BUF, 430 each of OAI21, MUX2 and XOR2, 857 `clk` flops | 5.15%, 78.8 um | 857 `clk` flops left |
+| Metal-only respin | layers below Metal1 identical, no cell added, moved or resized, clock tree unchanged | | frozen passes: 0 changes of placement, base layers, clock tree, pins, pin order or outline; 73 nets rerouted; the GDS comparison below Metal1, labels included, is empty | | frozen passes, 75 nets rerouted |
+| Scan | chains stitched and shifting | 8 chains, 19,116 flops, every bit out in order | 8 chains, 19,116 flops | 19,100 flops | 19,100 flops |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.6% of branches | 98.6%, 97.7% | 98.5%, 97.3% | 98.5%, 97.5% |
+| Mutants | sign-off's bars (26 of 30, 14 of 20) | 26 of 30, 19 of 20 in control logic | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 |
 
 ## Exit criteria
 
 | Criterion | Evidence |
 |---|---|
-| 1. The base and the respin each pass sign-off against these targets | release11-base and release11-respin: SIGNOFF PASS with `--release` at 37081f8, lock check passing; signoff-9 and signoff-respin-2 for the figures ([runs/area_recovery.rst](runs/area_recovery.rst), [runs/respin_eco.rst](runs/respin_eco.rst)) |
-| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds`: 10 layers below Metal1 and all 558,089 placed cells equal; the metal that changed is listed for the record. `make compare-gds-test` shows a moved cell and a resized one failing it |
-| 3. Spare coverage is measured and met in the base | check-spares on signoff-9: 5.15% of instances, every site within 78.8 um of a group, flops on `clk` leaves and chains |
+| 1. The base and the respin each pass sign-off against these targets | release12-base and release12-respin with `--release` at RELEASE_COMMIT, lock check running; signoff-10 and signoff-respin-3 for the figures |
+| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
+| 3. Spare coverage is measured and met in the base | check-spares on signoff-10: 5.20% of instances, every site within 77.6 um of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
-| Utilization at or below 52.0% | check-layout on signoff-9: 51.5% of the free core, under the floorplan check's restored bound of half a point over 52% |
+| Utilization at or below 52.0% | check-layout on signoff-10: 51.6% of the free core, under the floorplan check's bound of half a point over 52% |
 
 ## What is open
 
-- Size. The base has 76,513 cells after synthesis, against about 31,000 in
+- Size. The base has 77,152 cells after synthesis, against about 31,000 in
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
   No function was cut and nothing was padded.
-- Four mutants of the base survive: 13 and 26 change no output (argued in
+- Five mutants of the base survive: 13, 20 and 26 change no output (argued in
   [doc/verification.rst](doc/verification.rst)), and 28 and 99 need an
   exchange offset of 512 MB or 2^29 received frames, which no port stimulus
   reaches within the bench's time and which the bench may not preload.
-- The sign-off's RTL check rests 244 of its 57,278 compare points on 20,000
-  random cycles on the base (241 of 57,284 on the respin), against 20 on
-  release 1.0. They are CRC and transmit-data bits, XOR trees that synthesis
-  now rebuilds to share gates, so that they no longer match the RTL's form
-  node for node. The random cycles found no difference, the sign-off's
-  equivalence of the final and synthesized netlists is a full proof, and
-  `make equivalence-place` (in CI) proves the placed netlist equal to the
-  RTL. The check's own miter was not run again with a larger limit on 1.1.
+- The sign-off's RTL check rests the next states of 260 of 18,209 registers
+  of the base on 64 random runs of 20,000 cycles (245 of 18,211 on the
+  respin; 244 of 18,193 on release 1.1). They are CRC and transmit-data bits,
+  XOR trees that synthesis rebuilds to share gates. The random runs found no
+  difference, the sign-off's equivalence of the final and synthesized
+  netlists is a full proof, and `make equivalence-place` (in CI) proves the
+  placed netlist equal to the RTL with the equivalence checker.
+- EXTRA_DRC_OPEN
 - Metal fill and the kit's density rules are the chip's. The block is a
   macro of the chip, whose fill is drawn over the whole die, across the
   block's edges, and whose density windows are judged there. The block's GDS
   holds filler cells only.
-- The first global route of the base ends with 341 tracks of overflow on 275
-  edges, none short of tracks; detailed routing closes with no violation.
-- The worst setup path of 1.1 is the reset release into a context register
-  (+0.420 ns, a recovery check), through about 30 slew and fanout buffers that
-  repair put on the upper levels of the planned reset tree, which are left to
-  repair. Planning those levels with stronger drivers would shorten it.
-- Weaknesses found by reasoning and not shown by a test: a second done of a
-  slot in the cycle of its stop could free a slot that was just reserved
-  again; a host that sends data past the burst end reads E_STAT bit 30 as 0;
-  the race step and the seven-end step rest on the pipeline's current
-  latency; the ECO script names the C3 stage's `iu_status` bit by its index in
-  the stage register, which only the equivalence check would catch if the
-  stage changed; the GDS comparison ignores text labels; the models' 2%
-  tolerance lets a 15 ps change of a 0.83 ns hold pass; shared SRAM tie cells
-  carry up to eight pins, whose coupled noise was not estimated; and in some
-  trial placements the legalizer moved one repair cell by up to 346 um, which
-  no check bounds ([doc/design_review.rst](doc/design_review.rst), 32 to 39).
+- The first global route of the base ends with 655 tracks of overflow on 512
+  edges (341 on 275 at release 1.1), none short of tracks; detailed routing
+  closes with no violation. The planned upper tree levels hold their
+  buffers where the plan put them.
+- The tie noise margin of 30% of the supply is not the macros' figure, since
+  their datasheets give none, and the bound reads neighbour edges from
+  Liberty ([runs/tie_noise.rst](runs/tie_noise.rst)).
+- Worst hold is +0.052 ns at the fast corner, against +0.074 ns at release
+  1.1, after the rebuild.
+- The context pipeline model finds release 1.1's slot fault only when the
+  context may leave a request waiting in one cycle more than the SRR flags
+  explain. The bench step shows it on the RTL with a paused SRR.
+- Two rules that the RTL already had were missing from the interface and are
+  now stated there: an SRR is rejected while the port's FCP_XFER_RDY for an
+  earlier SRR waits to leave, and the slot of a transfer-ready recovery is
+  freed only once its end has been looked up.
 
 ## Using the repository
 
