@@ -340,3 +340,33 @@ Area is the cell and macro area.
      - 0
      - cells 1,971,073, die 4,893,016
      - respin_eco.rst
+   * - release12-base
+     - bb3204d
+     - clean clone beside the locked limits, GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (31 checks) with the lock check, project checks pass; the DEF equals signoff-10's
+     - +0.615
+     - 0
+     - +0.052
+     -
+     - 0
+     - cells 1,971,073, die 4,893,016
+     - README (Status)
+   * - release12-respin
+     - bb3204d, in the clone of release12-base
+     - ECO, views and the respin's whole sign-off with ``--release``: SIGNOFF PASS (32 checks) with the lock check, project checks and the GDS comparison pass
+     - +0.615
+     - 0
+     - +0.052
+     - (the base's)
+     - 0
+     - cells 1,971,073, die 4,893,016
+     - respin_eco.rst
+   * - drc-extra-4
+     - signoff-10's GDS
+     - the sign-off's own DRC with the extra rules (``make drc-extra``): pass, 862 rules, no marker, 2 h 50 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc_extra.rst

@@ -46,14 +46,14 @@ Release 1.2
      - 7.9 GB
    * - drc-extra-4
      - release 1.2's base (signoff-10)
-     - RESULT_BASE
-     - TIME_BASE
-     - MEM_BASE
+     - pass, 862 rules, no marker
+     - 2 h 50 min
+     - 7.8 GB
    * - drc-extra-respin-1
      - release 1.2's respin (signoff-respin-3)
-     - RESULT_RESPIN
-     - TIME_RESPIN
-     - MEM_RESPIN
+     - not run: no room beside the release runs in the machine's memory
+     - 
+     - 
 
 The decks of drc-extra-3, with the time and the memory that each KLayout log gives at its end:
 
@@ -88,3 +88,12 @@ The decks of drc-extra-3, with the time and the memory that each KLayout log giv
 Three decks run at once, so the run holds about 13 GB of decks and about 4 GB in the sign-off's own process.
 A whole sign-off takes up to 25 GB beside it, so two runs with the extra rules and a sign-off do not fit in
 the machine's 47 GB together.
+
+The sign-off's report of drc-extra-4 (``make drc-extra`` at commit 25601be's layout):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10223 s
+   deck: ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ
+
+The respin's run (``make drc-extra-respin``) was not made for release 1.2 and stays open in the README.

@@ -22,11 +22,11 @@ edge.
 
 Release 1.2 fixes two faults of the RTL that releases 1.0 and 1.1 share, in
 both revisions, and decides by a test or a run each weakness that release 1.1
-had found by reasoning. The release commit is RELEASE_COMMIT. In a clean clone of
+had found by reasoning. The release commit is bb3204d. In a clean clone of
 it with the locked limits beside it, `make signoff SIGNOFF_ARGS=--release`
-gave RELEASE_BASE for the base (run release12-base), and
+gave **SIGNOFF PASS** for the base (run release12-base), and
 `make signoff-respin SIGNOFF_ARGS=--release` in the same clone gave
-RELEASE_RESPIN for the respin (run release12-respin), in both modes at the
+**SIGNOFF PASS** for the respin (run release12-respin), in both modes at the
 slow, typical and fast corners, with the lock check running. signoff/pending
 is empty.
 
@@ -70,7 +70,7 @@ The kit's extra DRC rules now run through the sign-off's own DRC (`make
 drc-extra`, `make drc-extra-respin`), with a configuration that differs from
 each revision's only in `extra_rules`; the stand-in that steered the
 sign-off for release 1.1's figures is gone. On release 1.1's base the run
-passed 862 rules with no marker in 2 h 22 min. EXTRA_DRC_STATUS
+passed 862 rules with no marker in 2 h 22 min. On release 1.2's base it passed the same 862 rules with no marker in 2 h 50 min (run drc-extra-4); the respin's run was not made
 ([runs/drc_extra.rst](runs/drc_extra.rst)).
 
 The base's figures were recorded by run signoff-10 and the respin's by run
@@ -109,7 +109,7 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | the ECO's wires on Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
 | Static IR drop | at most 3% a rail | 0.049% | 0.049% | 0.052% | 0.052% |
 | Power | (for the record) | 99.3 mW on `test=workload` at the typical corner | 99.3 mW | 99.4 mW | 99.4 mW |
-| DRC and LVS | clean, no waiver | clean (the kit's main rules); extra rules: EXTRA_BASE_CELL | clean (main rules); extra rules: EXTRA_RESPIN_CELL | clean (main rules); extra rules clean (drc-extra-3, the sign-off's own run) | clean (main rules) |
+| DRC and LVS | clean, no waiver | clean (the kit's main rules); extra rules: clean, 862 rules (drc-extra-4, the sign-off's own run) | clean (main rules); extra rules: not run | clean (main rules); extra rules clean (drc-extra-3, the sign-off's own run) | clean (main rules) |
 | Spares | at least 3% of instances, no row beyond 80 um of a group | 4,300 gates and 864 flops in 430 groups, 5.20% of instances; farthest site 77.6 um | left: 846 NAND2, 856 NOR2, 427 AOI21, 428 INV, 427 BUF, 430 each of OAI21, MUX2 and XOR2, 857 `clk` flops | 5.15%, 78.8 um | 857 `clk` flops left |
 | Metal-only respin | layers below Metal1 identical, no cell added, moved or resized, clock tree unchanged | | frozen passes: 0 changes of placement, base layers, clock tree, pins, pin order or outline; 73 nets rerouted; the GDS comparison below Metal1, labels included, is empty | | frozen passes, 75 nets rerouted |
 | Scan | chains stitched and shifting | 8 chains, 19,116 flops, every bit out in order | 8 chains, 19,116 flops | 19,100 flops | 19,100 flops |
@@ -120,7 +120,7 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 | Criterion | Evidence |
 |---|---|
-| 1. The base and the respin each pass sign-off against these targets | release12-base and release12-respin with `--release` at RELEASE_COMMIT, lock check running; signoff-10 and signoff-respin-3 for the figures |
+| 1. The base and the respin each pass sign-off against these targets | release12-base and release12-respin with `--release` at bb3204d, lock check running; signoff-10 and signoff-respin-3 for the figures |
 | 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
 | 3. Spare coverage is measured and met in the base | check-spares on signoff-10: 5.20% of instances, every site within 77.6 um of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
@@ -143,7 +143,7 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   difference, the sign-off's equivalence of the final and synthesized
   netlists is a full proof, and `make equivalence-place` (in CI) proves the
   placed netlist equal to the RTL with the equivalence checker.
-- EXTRA_DRC_OPEN
+- The kit's extra DRC rules were not run on release 1.2's respin (`make drc-extra-respin`). A run takes about 2 h 50 min and 15 GB beside a sign-off's 25 GB, and the machine's 47 GB held only one such run beside the release runs, so the base's ran and the respin's was left for the next session. The respin's layers below Metal1, placed cells and labels equal the base's, and its metal differs on 73 rerouted nets, which is no substitute for the run.
 - Metal fill and the kit's density rules are the chip's. The block is a
   macro of the chip, whose fill is drawn over the whole die, across the
   block's edges, and whose density windows are judged there. The block's GDS
