@@ -178,7 +178,7 @@ only, the Debian package `rumur`.
 |---|---|
 | `make test` | Checks the committed test cases of both revisions against the reference model, lints the RTL and runs every testbench run on the base and on the respin. This is the test command. |
 | `make signoff-bench` | Sign-off of the sources: lock, design, bench, coverage and mutants. |
-| `make model` | Model-checks the exchange protocol and the context pipeline (outside CI, about seven minutes). |
+| `make model` | Model-checks the exchange protocol and the context pipeline (outside CI, about fourteen minutes). |
 | `make synth` | Synthesis of the RTL, with every register kept. |
 | `make place` | Floorplan, grid, scan, spares and placement. |
 | `make equivalence-place` | Proves the placed netlist equal to the RTL. |
@@ -190,7 +190,9 @@ only, the Debian package `rumur`.
 | `make signoff-respin` | Builds the base and the respin, then runs the respin's sign-off, its scan shift, four-state reset and floorplan checks, and the comparison of the two GDS files below Metal1. |
 | `make views` | Builds the hand-off views of each revision (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC for each mode), reads each back and compares the models with the block. `make views-update` copies the committed ones into views/. |
 | `make path-groups` | Reports the worst path of each path group on the signed-off base. |
-| `make drc-extra` | Runs the kit's extra DRC rules on the base GDS, each of the six decks alone with its own report, time and memory (hours, outside CI). |
+| `make drc-extra`, `make drc-extra-respin` | Runs the sign-off's DRC with the kit's extra rules on each revision's GDS, in a copy of its configuration that differs only in `extra_rules` (about 3 hours, outside CI). |
+| `make tie-noise`, `make tie-noise-test` | Bounds the coupled noise on the SRAM pins' tie nets at one corner, and shows the bound failing on a doctored extraction. |
+| `make respin-query-test` | Shows the respin's query for the C3 status field finding it on the routed base and stopping on two doctored copies. |
 | `make area-record` | Classifies every cell of the final layout by the stage and reason that added it, with the buffer trees of the nets that repair split. `make area-record-test` shows it failing on a wrong layout. |
 | `make placement-image`, `make layout-image`, `make congestion-image` | Draw the placed and routed layout and the congestion of the first global route into doc/images/. |
 
