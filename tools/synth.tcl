@@ -43,7 +43,8 @@ foreach source $sources {
 
 # Read the RTL in the order given, packages first
 read_rtl -top shorelark_ere {*}$sources
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+# The grade's layout constraints, which set the main clock's period
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep every clock gate, also one whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]

@@ -9,8 +9,9 @@ SYNTHESIS_EXE ?= gatesyn
 PLACE_ROUTE_EXE ?= $(shell command -v laypnr)
 EQUIVALENCE_EXE ?= eqcheck
 
-# Synthesize the RTL into a folder: $(SYNTHESIZE) FOLDER FILES
-SYNTHESIZE = $(SYNTHESIS_EXE) $(TOOLS_DIR)synth.tcl
+# Synthesize the RTL into a folder under the constraints of SYNTH_SDC: $(SYNTHESIZE) FOLDER FILES
+SYNTH_SDC ?= constraints/flow.sdc
+SYNTHESIZE = SYNTH_SDC=$(SYNTH_SDC) $(SYNTHESIS_EXE) $(TOOLS_DIR)synth.tcl
 
 # Run a layout script in the place-and-route program
 PLACE_ROUTE_SCRIPT = $(PLACE_ROUTE_EXE) -exit -no_init -threads 8
