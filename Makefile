@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/shorelark_ere.toml
+include mk/grade.mk
+CONFIG := $(GRADE_CONFIG)
 JOBS ?= 4
 
 -include tools/tools.mk
@@ -13,10 +14,10 @@ include mk/respin.mk
 include mk/views.mk
 VERILATE ?= verilator
 
-.PHONY: test lint bench bench-respin cases check-cases model signoff-bench signoff check-layout
+.PHONY: test lint bench bench-respin cases check-cases grades check-grades model signoff-bench signoff check-layout
 
 # Run the checks that every change must pass
-test: check-cases lint bench bench-respin
+test: check-cases check-grades lint bench bench-respin
 
 # Lint the RTL
 lint:
@@ -28,7 +29,17 @@ bench:
 
 # Build and run every testbench run on the patched copy of the RTL, with the respin's cases
 bench-respin: respin-rtl
-	VERILATE="$(VERILATE)" $(PYTHON) scripts/run_bench.py --design eco/design.json --build build/bench_respin --jobs $(JOBS)
+	VERILATE="$(VERILATE)" $(PYTHON) scripts/run_bench.py --design $(GRADE_RESPIN_DESIGN) --build build/bench_respin$(GRADE_SUFFIX) --jobs $(JOBS)
+
+# Write the 125 MHz grade's design descriptions from the main grade's
+grades:
+	$(PYTHON) scripts/grade_design.py
+
+# Hold the committed design descriptions of the 125 MHz grade to a fresh run of their generator, and show
+# that the comparison fails on a changed copy
+check-grades:
+	$(PYTHON) scripts/grade_design.py --check
+	$(PYTHON) scripts/grade_design.py --check-test --work build/grade_design_test
 
 # Write the test cases of both revisions from the reference model
 cases:
@@ -49,7 +60,7 @@ model:
 
 # Sign-off of the sources: lock, design, bench, coverage and mutants
 signoff-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_SIGNOFF)/bench
 
 # Hold the routed layout to the floorplan and scan targets
 LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -61,7 +72,7 @@ check-layout: $(LAYOUT_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: finish views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full || status=1; \
 	for check in scan-shift reset-x check-spares check-layout tie-noise-corners; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

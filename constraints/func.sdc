@@ -1,19 +1,4 @@
-# Functional mode
+# Functional mode of the 117.5 MHz grade
 
-set sdc_mode func
 set clk_period 8.51
-set ring_clk_period 40.0
-source /opt/signoff/sdc.tcl
-source constraints/clocks.tcl
-
-# Hold the reset synchronizers in use, as in the field
-set_case_analysis 0 [get_ports scan_mode]
-# Hold every scan flop on its functional input and every clock gate on its enable
-set_case_analysis 0 [get_ports scan_en]
-
-source constraints/ports_link.tcl
-source constraints/ports_dma.tcl
-source constraints/ports_ring.tcl
-source constraints/scan.tcl
-source constraints/resets.tcl
-source constraints/crossings.tcl
+source constraints/func_mode.tcl

@@ -2,16 +2,18 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR := $(PROJECT_ROOT)/flow
+include $(PROJECT_ROOT)/mk/grade.mk
 include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/tools/layout.mk
 
 # Design
 export DESIGN_NAME = shorelark_ere
 export PLATFORM = ihp-sg13g2
-export FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+export FLOW_BUILD ?= $(GRADE_FLOW_BUILD)
 export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD)/synth/shorelark_ere.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+# The grade's layout constraints, which set the main clock's period (mk/grade.mk)
+export SDC_FILE = $(PROJECT_ROOT)/$(GRADE_FLOW_SDC)
 export FLOW_SDC = $(SDC_FILE)
 export OPENROAD_EXE = $(PLACE_ROUTE_EXE)
 export NUM_CORES = 8

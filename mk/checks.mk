@@ -1,15 +1,16 @@
 # Scan, reset and spare checks
 
+include $(dir $(lastword $(MAKEFILE_LIST)))grade.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 PYTHON ?= python3
-FLOW_BUILD ?= $(CURDIR)/build/flow
-CHECKS_BUILD ?= $(CURDIR)/build/checks
+FLOW_BUILD ?= $(GRADE_FLOW_BUILD)
+CHECKS_BUILD ?= $(GRADE_CHECKS_BUILD)
 NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
 RESET_X_SOURCES ?= $(CURDIR)
 
-.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups drc-extra drc-extra-respin area-record area-record-test \
+.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups grade-start drc-extra drc-extra-respin area-record area-record-test \
     tie-noise tie-noise-corners tie-noise-test
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
@@ -38,12 +39,26 @@ layout-checks-test:
 
 # Report the worst path of each path group on the signed-off layout, setup at the slow corner and hold at the
 # fast one, with the sign-off's extracted wires (one corner a session)
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= $(GRADE_SIGNOFF)/full
 path-groups: $(DEF)
-	CORNER=slow LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=constraints/func.sdc \
+	CORNER=slow LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=$(GRADE_FUNC_SDC) \
 	    REPORT=$(SIGNOFF_OUT)/path_groups_slow.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
-	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=constraints/func.sdc \
+	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=$(GRADE_FUNC_SDC) \
 	    REPORT=$(SIGNOFF_OUT)/path_groups_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
+
+# Time the 117.5 MHz grade's routed base under this grade's functional constraints, with the sign-off's own
+# extraction, slack and electrical checks, then report the worst path of each group from that extraction: the
+# starting figure of a grade. The configuration is the grade's own with only its layout files taken from the
+# 117.5 MHz grade's build.
+START_OUT = $(GRADE_SIGNOFF)/start
+START_CONFIG = $(GRADE_SIGNOFF)/start_config/$(notdir $(GRADE_CONFIG))
+grade-start: $(GRADE_BUILD)/flow/results/6_final.def
+	mkdir -p $(dir $(START_CONFIG))
+	sed 's|"build/flow$(GRADE_SUFFIX)/|"build/flow/|' $(GRADE_CONFIG) > $(START_CONFIG)
+	test "$$(diff $(GRADE_CONFIG) $(START_CONFIG) | grep -c '^[<>]')" = "$(if $(GRADE_SUFFIX),6,0)"
+	$(SIGNOFF) run $(START_CONFIG) --only parasitics,slack,electrical --out $(START_OUT) || true
+	test -s $(START_OUT)/report.json
+	$(MAKE) --no-print-directory path-groups DEF=$(GRADE_BUILD)/flow/results/6_final.def SIGNOFF_OUT=$(START_OUT)
 
 # Run the sign-off's DRC with the kit's extra rules, which a release of a block over 10,000 cells leaves out, on
 # the final GDS of each revision. The configuration is the revision's own with only extra_rules switched on,
@@ -51,7 +66,7 @@ path-groups: $(DEF)
 # decks and runs up to four at once, about 20 GB and two hours on this block, so EXTRA_JOBS stays at 3.
 EXTRA_JOBS ?= 3
 EXTRA_CUTOFF ?= 4h
-EXTRA_FOLDER = build/signoff/extra
+EXTRA_FOLDER = $(GRADE_SIGNOFF)/extra
 define drc_extra
 	mkdir -p $(EXTRA_FOLDER)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > $(EXTRA_FOLDER)/$(notdir $(1))
@@ -61,10 +76,10 @@ define drc_extra
 endef
 
 drc-extra: $(DEF)
-	$(call drc_extra,$(CONFIG),build/signoff/drc-extra)
+	$(call drc_extra,$(GRADE_CONFIG),$(GRADE_SIGNOFF)/drc-extra)
 
 drc-extra-respin:
-	$(call drc_extra,signoff/shorelark_ere_respin.toml,build/signoff/drc-extra-respin)
+	$(call drc_extra,$(GRADE_RESPIN_CONFIG),$(GRADE_SIGNOFF)/drc-extra-respin)
 
 # Classify every cell of the final layout by the stage and reason that added it, with the buffer trees of the
 # nets that repair split

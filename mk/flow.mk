@@ -1,8 +1,10 @@
 # Layout flow
 
+include $(dir $(lastword $(MAKEFILE_LIST)))grade.mk
+SYNTH_SDC := $(GRADE_FLOW_SDC)
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
-FLOW_BUILD ?= $(CURDIR)/build/flow
+FLOW_BUILD ?= $(GRADE_FLOW_BUILD)
 FLOW_RESULTS = $(FLOW_BUILD)/results
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/shorelark_ere.v
@@ -23,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # stage's results and all later ones, since the open flow follows file dates alone.
 INPUTS = $(FLOW_BUILD)/inputs
 RECORD = python3 scripts/stage_inputs.py
-SYNTH_INPUTS = design.json $(RTL_FILES) $(wildcard constraints/*) $(TOOLS_DIR)synth.tcl
+SYNTH_INPUTS = $(GRADE_DESIGN) $(RTL_FILES) $(wildcard constraints/*) $(TOOLS_DIR)synth.tcl
 LAYOUT_INPUTS = flow/config.mk $(TOOLS_DIR)layout.mk flow/outline.py $(addprefix flow/,respin_nets.tcl floorplan.tcl pins.tcl \
     tapcell.tcl tracks.tcl scan_replace.tcl pdn.tcl capture.tcl global_place.tcl plan_trees.tcl trees.tcl resize.tcl check_place.tcl)
 CTS_INPUTS = $(wildcard flow/cts_*.tcl)
@@ -57,7 +59,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/[1-6]_* $(FLOW_RESULTS)/*.guide
 	cp $(SYNTH_NETLIST) $@
-	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(GRADE_FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Floorplan: outline, macros, pins, rows, scan flops and grid
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(INPUTS)/layout.txt
@@ -97,7 +99,7 @@ layout: finish
 
 # Report placed timing in functional mode at the slow corner, near-critical endpoints by unit and the worst paths
 place-timing: $(FLOW_RESULTS)/3_place.odb
-	PLACED_ODB=$< FLOW_SDC=constraints/func.sdc REPORT=$(FLOW_BUILD)/reports/place_timing.txt $(PLACE_ROUTE_SCRIPT) flow/report_place_timing.tcl
+	PLACED_ODB=$< FLOW_SDC=$(GRADE_FUNC_SDC) REPORT=$(FLOW_BUILD)/reports/place_timing.txt $(PLACE_ROUTE_SCRIPT) flow/report_place_timing.tcl
 
 # Prove the placed netlist equal to the RTL, with the scan chains held still
 equivalence-place: $(PLACED_NETLIST)
@@ -116,16 +118,16 @@ check-floorplan-test: $(PLACED_DEF)
 
 # Judge the constraints and taps of the placed layout
 early: $(PLACED_DEF)
-	signoff run signoff/shorelark_ere.toml --early $(PLACED_DEF)
+	signoff run $(GRADE_CONFIG) --early $(PLACED_DEF) --out $(GRADE_SIGNOFF)/early
 
 # Draw the placed and the routed layout, and the congestion of the first global route
 placement-image: $(PLACED_DEF)
-	LAYOUT_DEF=$(PLACED_DEF) IMAGE=doc/images/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
+	LAYOUT_DEF=$(PLACED_DEF) IMAGE=doc/images/placement$(GRADE_SUFFIX).png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
 
 layout-image: $(FLOW_RESULTS)/6_final.def
-	LAYOUT_DEF=$< IMAGE=doc/images/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
+	LAYOUT_DEF=$< IMAGE=doc/images/layout$(GRADE_SUFFIX).png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_image.tcl
 
 congestion-image: $(PLACED_DEF)
 	python3 scripts/congestion_map.py --def $(PLACED_DEF) --congestion $(FLOW_BUILD)/reports/congestion.rpt \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef --out doc/images/congestion.png
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef --out doc/images/congestion$(GRADE_SUFFIX).png

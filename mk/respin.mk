@@ -1,16 +1,17 @@
 # Respin
 
+include $(dir $(lastword $(MAKEFILE_LIST)))grade.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
-RESPIN_BUILD ?= $(CURDIR)/build/respin
+RESPIN_BUILD ?= $(GRADE_RESPIN_BUILD)
 RESPIN_BASE ?= $(FLOW_RESULTS)
 RESPIN_RESULTS = $(RESPIN_BUILD)/results
 RESPIN_RTL = $(RESPIN_BUILD)/rtl
-RESPIN_DESIGN = eco/design.json
+RESPIN_DESIGN = $(GRADE_RESPIN_DESIGN)
 RESPIN_RTL_FILES = $(addprefix $(RESPIN_RTL)/,$(notdir $(shell python3 -c \
     "import json; print(' '.join(json.load(open('$(RESPIN_DESIGN)'))['files']))")))
 RESPIN_SYNTH_NETLIST = $(RESPIN_BUILD)/synth/shorelark_ere.v
-RESPIN_CONFIG = signoff/shorelark_ere_respin.toml
+RESPIN_CONFIG = $(GRADE_RESPIN_CONFIG)
 
 # The open flow's make on the respin's folders, for the final report and the GDS merge
 RESPIN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -69,10 +70,10 @@ signoff-respin: finish
 	$(MAKE) --no-print-directory respin respin-synth
 	$(MAKE) --no-print-directory views
 	status=0; \
-	$(SIGNOFF) run $(RESPIN_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/respin || status=1; \
+	$(SIGNOFF) run $(RESPIN_CONFIG) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/respin || status=1; \
 	for check in scan-shift reset-x check-layout compare-gds tie-noise-corners; do \
 	    $(MAKE) --no-print-directory $$check NETLIST=$(RESPIN_RESULTS)/6_final.v DEF=$(RESPIN_RESULTS)/6_final.def \
-	        SIGNOFF_OUT=build/signoff/respin \
+	        SIGNOFF_OUT=$(GRADE_SIGNOFF)/respin \
 	        LAYOUT_DEF=$(RESPIN_RESULTS)/6_final.def RESET_X_SOURCES=$(RESPIN_BUILD) \
 	        CHECKS_BUILD=$(RESPIN_BUILD)/checks || { echo "signoff-respin: $$check failed"; status=1; }; \
 	done; \
@@ -80,7 +81,7 @@ signoff-respin: finish
 
 # Sign-off of the respin's sources: lock, design and bench on the patched copy
 signoff-bench-respin: respin-rtl
-	$(SIGNOFF) run $(RESPIN_CONFIG) --only lock,design,bench --out build/signoff/bench_respin
+	$(SIGNOFF) run $(RESPIN_CONFIG) --only lock,design,bench --out $(GRADE_SIGNOFF)/bench_respin
 
 # Show the respin's net queries finding the C3 status field, and stopping on a doctored base
 respin-query-test:

@@ -1,15 +1,16 @@
 # Hand-off views
 
+include $(dir $(lastword $(MAKEFILE_LIST)))grade.mk
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 
 PYTHON ?= python3
-VIEWS_BUILD ?= $(CURDIR)/build/views
+VIEWS_BUILD ?= $(GRADE_VIEWS_BUILD)
 VIEWS_STA ?= sta -threads 4
 VIEWS_TIMING_SCRIPT ?= $(PLACE_ROUTE_EXE) -exit -no_init -threads 4
 
 # Each revision's routed results. The respin joins once its final database exists.
 VIEWS_base_RESULTS ?= $(FLOW_RESULTS)
-VIEWS_respin_RESULTS ?= $(or $(RESPIN_RESULTS),$(CURDIR)/build/respin/results)
+VIEWS_respin_RESULTS ?= $(or $(RESPIN_RESULTS),$(GRADE_RESPIN_BUILD)/results)
 VIEWS_REVISIONS ?= base $(if $(wildcard $(VIEWS_respin_RESULTS)/6_final.odb),respin)
 
 # Libraries of each corner, named as the sign-off names its corners
@@ -37,6 +38,10 @@ VIEWS_LEFS = TECH_LEF=$(VIEWS_PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(VIEWS_PLATF
 VIEWS_SOURCES = flow/write_views.tcl flow/extract_views.tcl flow/write_view_sdc.tcl flow/write_timing_model.tcl \
     $(wildcard constraints/*)
 
+# Each mode's constraints in the grade
+VIEWS_SDC_func = $(GRADE_FUNC_SDC)
+VIEWS_SDC_shift = $(GRADE_SHIFT_SDC)
+
 .PHONY: views views-update views-test
 .SECONDEXPANSION:
 
@@ -52,9 +57,9 @@ views: $(foreach revision,$(VIEWS_REVISIONS),$(VIEWS_BUILD)/$(revision)/views.do
 # Copy the views that integration takes into views/
 views-update: views
 	for revision in $(VIEWS_REVISIONS); do \
-	    mkdir -p views/$$revision; \
+	    mkdir -p $(GRADE_VIEWS)/$$revision; \
 	    cp $(VIEWS_BUILD)/$$revision/shorelark_ere.lef $(VIEWS_BUILD)/$$revision/shorelark_ere_*.lib \
-	        $(VIEWS_BUILD)/$$revision/shorelark_ere_func.sdc $(VIEWS_BUILD)/$$revision/shorelark_ere_shift.sdc views/$$revision/; \
+	        $(VIEWS_BUILD)/$$revision/shorelark_ere_func.sdc $(VIEWS_BUILD)/$$revision/shorelark_ere_shift.sdc $(GRADE_VIEWS)/$$revision/; \
 	done
 
 # Copy the merged GDS
@@ -90,7 +95,7 @@ $(VIEWS_BUILD)/%_func.sdc $(VIEWS_BUILD)/%_shift.sdc: $$(dir $$@)shorelark_ere.v
 	    VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow_1p08V_125C)" VIEWS_LIBS_TYP="$(VIEWS_LIBS_typ_1p20V_25C)" \
 	    VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast_1p32V_m40C)" VIEWS_SPEF_SLOW=$(@D)/shorelark_ere_slow_1p08V_125C.spef \
 	    VIEWS_SPEF_TYP=$(@D)/shorelark_ere_typ_1p20V_25C.spef VIEWS_SPEF_FAST=$(@D)/shorelark_ere_fast_1p32V_m40C.spef \
-	    VIEWS_MODE_SDC=constraints/$$mode.sdc VIEWS_MODE=$$mode VIEWS_SDC_OUT=$(@D)/shorelark_ere_$$mode.sdc \
+	    VIEWS_MODE_SDC=$$(if [ $$mode = func ]; then echo $(VIEWS_SDC_func); else echo $(VIEWS_SDC_shift); fi) VIEWS_MODE=$$mode VIEWS_SDC_OUT=$(@D)/shorelark_ere_$$mode.sdc \
 	    $(VIEWS_TIMING_SCRIPT) flow/write_view_sdc.tcl > $(@D)/sdc_$$mode.log 2>&1 || { tail $(@D)/sdc_$$mode.log; exit 1; }; \
 	done
 
