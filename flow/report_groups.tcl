@@ -36,6 +36,7 @@ set groups [list \
     "Link output ports" [list -to [get_ports {p*_link_tx_*}]] \
     "DMA and refetch input ports" [list -from [get_ports {p*_dma_* p*_refetch_*}]] \
     "DMA and refetch output ports" [list -to [get_ports {p*_dma_* p*_refetch_*}]] \
+    "Transmit sequencer, register to register" [list -from [get_cells -hierarchical u_port*.u_tx_sequencer.*] -to [get_cells -hierarchical u_port*.u_tx_sequencer.*]] \
     "Ring crossing, ring node to register file" [list -from [get_cells -hierarchical u_ring_node.*] -to [get_cells -hierarchical u_registers.*]] \
     "Ring crossing, register file to ring node" [list -from [get_cells -hierarchical u_registers.*] -to [get_cells -hierarchical u_ring_node.*]] \
     "Ring ports" [list -through [get_ports {ring_in_* ring_out_*}]] \

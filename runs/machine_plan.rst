@@ -1,0 +1,103 @@
+Machine plan of release 1.3
+===========================
+
+Release 1.3 adds the 125 MHz grade of both revisions and closes release 1.2's
+open extra-rule DRC run on its respin. This file plans the runs on the build
+machine (15 cores, 47 GB, no swap) before the first of them, and records what
+each pair of runs that shared the machine was measured to use.
+
+Figures that the plan rests on
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Memory (peak)
+     - Time
+     - Threads
+     - Where the figure comes from
+   * - whole sign-off of one revision (``make signoff``, ``make signoff-respin``)
+     - about 25 GB
+     - about 45 to 60 minutes
+     - 8 and more, in bursts
+     - release 1.2's runs release12-base and release12-respin
+   * - extra-rule DRC (``make drc-extra``, ``make drc-extra-respin``) at -j 3
+     - about 15 GB (largest process 7.8 GB)
+     - about 3 hours (2 h 50 min on release 1.2's base)
+     - 3
+     - run drc-extra-4 (runs/drc_extra.rst)
+   * - layout flow to GDS (``make finish``) of one grade
+     - under 2 GB
+     - about 7 minutes
+     - 8
+     - the clean clone of c1953d8 below (04:46 to 04:53)
+   * - ECO of the respin (``make respin``)
+     - about 1 GB
+     - under a minute
+     - 8
+     - the same clone (04:53)
+   * - sign-off of parasitics, slack and electrical only
+     - to be measured
+     - to be measured
+     - 8
+     - ``make grade-start``
+
+Release 1.2's two release sign-offs, run side by side in two clean clones,
+peaked at 46.4 GB of used memory, within 1 GB of the machine's size. That is
+not repeated: at most one whole sign-off runs at a time, with at most one
+extra-rule DRC run beside it (about 40 GB together), and layout flows of 8
+threads run beside the extra-rule DRC only while no whole sign-off runs.
+
+Runs that release 1.3 needs
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Run
+     - Folder
+     - Beside it
+   * - 1
+     - release 1.2's respin: ``make finish``, ``make respin``, then
+       ``make drc-extra-respin``, in a clean clone of c1953d8 with the lock of
+       its time beside it
+     - /var/cache/shorelark/rel12
+     - the 125 MHz grade's flows and partial sign-offs (no whole sign-off)
+   * - 2
+     - the 125 MHz grade's starting figure, ``make grade-start GRADE=125``, on
+       the 117.5 MHz grade's routed base
+     - the working tree
+     - run 1
+   * - 3
+     - the 125 MHz grade's layout flows, each judged at placement and global
+       route, then routed
+     - the working tree
+     - run 1
+   * - 4
+     - whole sign-off of the 125 MHz base, then of its respin
+       (``make signoff GRADE=125``, ``make signoff-respin GRADE=125``)
+     - the working tree
+     - at most one extra-rule DRC run; the peak of that pair is measured once
+   * - 5
+     - ``make drc-extra GRADE=125`` and ``make drc-extra-respin GRADE=125``, each
+       on its release commit's GDS in a clean clone
+     - a clean clone of the release commit
+     - at most one whole sign-off
+   * - 6
+     - the four release sign-offs with ``--release`` (117.5 MHz and 125 MHz,
+       base and respin), one at a time, in a clean clone of the release commit
+       with the locked limits beside it
+     - a clean clone of the release commit
+     - at most one extra-rule DRC run
+
+The plan holds about six whole sign-offs and three extra-rule DRC runs, some
+ten hours of the machine with the pairs above, which is more than one working
+session. Work lands between runs, and a session that ends stops every run, so
+no result is taken from a run that did not complete.
+
+Measured pairs
+--------------
+
+Filled in as each pair runs.
