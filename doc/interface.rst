@@ -24,7 +24,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Main clock, 117.5 MHz (8.51 ns). Every stream and the register file run on it.
+     - Main clock, 117.5 MHz (8.51 ns), or 125 MHz (8.0 ns) in the 125 MHz grade.
+       Every stream and the register file run on it.
    * - ``rst_n``
      - in
      - Reset of the ``clk`` domain, active low, asserted asynchronously.
@@ -46,6 +47,21 @@ Clocks and resets
    * - ``scan_out[7:0]``
      - out
      - Scan chain outputs. They read 0 in the RTL, before the chains are stitched.
+
+The block comes in two speed grades of the same RTL, outline and pins. The
+117.5 MHz grade is the main one. The 125 MHz grade runs ``clk`` at 8.0 ns and
+is signed off at that period; nothing else differs at the ports or registers:
+the ring clock stays at 25 MHz, scan shift at 40 ns, every port budget keeps
+its nanoseconds (3.4 ns on the link side, 4.3 ns on the DMA side, 18 ns on the
+ring), and every latency in this document is counted in ``clk`` cycles in both
+grades. What is set in nanoseconds or in ``ring_clk`` cycles therefore spans a
+different count of ``clk`` cycles: a ring access takes about 6% more ``clk``
+cycles in the 125 MHz grade (an SRR decision that a ring read of the same cycle
+just saw at 8.51 ns is seen by reads up to two ``clk`` cycles later at 8.0 ns),
+and a slot time-out of ``TIMEOUT`` ticks of ``PRESCALE`` + 1 cycles lasts 6%
+less time, so firmware that sets time-outs in microseconds scales ``PRESCALE``
+or ``TIMEOUT`` by 8.51 / 8.0. The timing views, the layout and the spare map
+are the grade's own (Shorelark-ERE integration notes, Speed grades).
 
 Each reset is released inside the block through a two-flop synchronizer in its
 own domain, so the release may come at any time relative to the clock. The

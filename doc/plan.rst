@@ -513,6 +513,40 @@ and 0.05 ns hold uncertainty and a 5% derate on cells and nets.
 Every port is registered at the pin, so a port path is one wire and one
 register, and the port budgets leave several nanoseconds inside the block.
 
+The 125 MHz grade runs the same RTL, outline and pins at 8.0 ns. Its budgets
+are those above with 0.51 ns less in every path of the main clock; the port
+budgets outside the block keep their nanoseconds, so the block's share of each
+port path shrinks by the same 0.51 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 117.5 MHz grade
+     - 125 MHz grade
+   * - Register to register
+     - about 7.8 ns of logic and wire
+     - about 7.3 ns of logic and wire
+   * - 512x64 read to capture
+     - about 1.2 ns after the macro's 6.80 ns access at the slow corner, less
+       uncertainty and setup
+     - about 0.7 ns: the access time binds, with the macro clocked with its
+       capture registers
+   * - C3 decision
+     - at least 0.6 ns of setup slack at sign-off
+     - the same 0.6 ns, for the same respin, under the same 0.8 ns margin in
+       the layout constraints
+   * - Link side ports
+     - 3.4 ns outside, 4.86 ns inside less uncertainty
+     - 3.4 ns outside, 4.35 ns inside less uncertainty
+   * - DMA side and refetch ports
+     - 4.3 ns outside, 3.96 ns inside less uncertainty
+     - 4.3 ns outside, 3.45 ns inside less uncertainty
+   * - Ring ports and the ring crossing
+     - 18 ns of the 40 ns ring period; the crossing within one main clock
+       period
+     - the same 18 ns; the crossing within 8.0 ns
+
 Clock trees
 -----------
 

@@ -370,3 +370,43 @@ Area is the cell and macro area.
      - 0
      -
      - drc_extra.rst
+   * - grade125-start
+     - c1953d8's layout, rebuilt at 8be6d8e, under the 125 MHz grade's constraints
+     - the sign-off's parasitics, slack and electrical checks at 8.0 ns (``make grade-start GRADE=125``): pass; C3 decision +0.517 ns, short of 0.6
+     - +0.105
+     - 0
+     - +0.052
+     -
+     -
+     - cells 1,971,073
+     - grade_125_start.rst
+   * - place125-1
+     - 8be6d8e, 125 MHz grade, synthesized at 8.0 ns (79,189 cells)
+     - placement: fails the placement check, 31 cells moved over 300 um by legalization, kept out of port 0's window channel by the macro placer's soft blockages
+     - not judged
+     -
+     -
+     -
+     -
+     - cells 1,894,881 (placed)
+     - grade_125.rst
+   * - place125-2
+     - e6b40c8, 125 MHz grade, window channel open
+     - placement, clock trees and global route: legalization 167 um at most; no setup miss at global route under the layout constraints
+     - +0.652 (placed, ideal clocks)
+     - 0
+     -
+     - 357 tracks on 299 edges (first global route)
+     -
+     -
+     - grade_125.rst
+   * - signoff125-1
+     - e6b40c8's layout (the flow of place125-2 routed), 125 MHz grade
+     - GDS, views and the whole sign-off with ``--record``: 25 checks pass; bench, gatesim, coverage and mutants fail on the locked window step's calibration at 8.0 ns, rebuilt on views not yet committed; project checks pass
+     - +0.255
+     - 0
+     - +0.050
+     - 357 tracks on 299 edges (first global route)
+     - 0
+     - cells 1,986,411 (51.98% of the free core), die 4,893,016
+     - grade_125.rst

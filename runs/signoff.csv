@@ -27,3 +27,17 @@ shorelark_ere-respin,setup_slack_ns,0.615064
 shorelark_ere-respin,synth_cells,77312
 shorelark_ere-respin,timed_endpoints,112616
 shorelark_ere-respin,wire_length_um,7.50834e+06
+shorelark_ere_125,bench_frame_cycles,268
+shorelark_ere_125,cell_area_um2,1.98641e+06
+shorelark_ere_125,core_area_um2,4.79484e+06
+shorelark_ere_125,die_area_um2,4.89302e+06
+shorelark_ere_125,excepted_endpoints,36340
+shorelark_ere_125,exceptions,12
+shorelark_ere_125,hold_slack_ns,0.050425
+shorelark_ere_125,max_delays_ns,48
+shorelark_ere_125,period_ns,8
+shorelark_ere_125,power_mw,105.369
+shorelark_ere_125,setup_slack_ns,0.254571
+shorelark_ere_125,synth_cells,79181
+shorelark_ere_125,timed_endpoints,112610
+shorelark_ere_125,wire_length_um,7.3385e+06

@@ -1,0 +1,157 @@
+The 125 MHz grade's layout
+==========================
+
+The 125 MHz grade is built by the same flow as the 117.5 MHz grade with
+``GRADE=125``: the same RTL, macro places, channels, pins, scan plan, spare
+grid and tie placement, with synthesis, the layout constraints, repair and
+sign-off at 8.0 ns. Its starting figure, release 1.2's layout timed at 8.0 ns,
+is in grade_125_start.rst.
+
+Runs
+----
+
+place125-1 (8be6d8e)
+    Synthesis at 8.0 ns gave 79,189 cells (77,160 at 8.51 ns), 2,443,744 um2
+    with the macros. Placement failed the placement check: legalization moved
+    31 cells over the 300 um bound, the worst ``load_slew16130`` by 330 um,
+    from port 0's window channel to the channel's east end. The cells were
+    write-data buffers of the window macros (``A_DIN``), repair buffers and
+    spare group 370. The macro placer draws soft blockages across port 0's
+    window channel out to its middle, beside the halos (none in port 1's), and
+    the legalizer keeps every cell out of them: legalizing the same placement
+    again with the two blockages removed moved no cell over 200 um. The
+    117.5 MHz grade carries the same blockages, and its legalization moved
+    cells up to 178.5 um (release 1.2's placement check), within the bound.
+
+place125-2 (e6b40c8)
+    The grade drops every soft blockage that reaches beyond its macro's halo,
+    after macro placement (``OPEN_MACRO_CHANNELS``). Legalization moved no cell
+    more than 167.3 um. Placed timing with ideal clocks: +0.652 ns (a reset
+    recovery path), no ``clk`` endpoint under 0.5 ns. The clock tree's repair
+    and the global route's repair found no setup miss under the layout
+    constraints, which ask 0.8 ns more of the C3 registers. The first global
+    route ended at 357 tracks of overflow on 299 gcell edges, none short of
+    tracks (655 on 512 for the 117.5 MHz grade), and detailed routing closed
+    with no violation.
+
+signoff125-1 (the layout of place125-2, routed)
+    The whole sign-off with ``--record`` at 8.0 ns. Slack, electrical,
+    clocks, sdc, power, ir, drc, lvs, equivalence, rtl and the other layout
+    checks pass, and so do the project's scan shift, four-state reset, spare,
+    floorplan and tie noise checks. bench, gatesim, coverage and mutants fail
+    on one step: the locked bench's window run expects the edge of its ring
+    race at delay 26, the latency of a ring access in ``clk`` cycles at
+    8.51 ns, and at 8.0 ns the edge is at delay 28 (``reads see SRR_REJECT up
+    to delay 28 and miss it from delay 29``); the run's functional checks
+    pass. Coverage and mutants need every run to pass first, so they were not
+    measured at 8.0 ns. rebuilt failed because the grade's views were not yet
+    committed. The four bench items are listed in signoff/pending.
+
+Worst path of each group
+------------------------
+
+Setup at the slow corner and hold at the fast one, each with one corner loaded,
+on the sign-off's extraction (``make path-groups GRADE=125``), beside the
+starting figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2's layout at 8.0 ns (setup, hold)
+     - signoff125-1 (setup, hold)
+     - signoff125-1's worst path and what limits it
+   * - DMA and refetch inputs
+     - +0.105, +0.076
+     - +0.255, +0.077
+     - ``p0_dma_rx_ready`` to ``u_port0.u_classifier.link_rx_ready``: eleven
+       levels of the classifier's flow-control compare after the input's
+       ``or2_1``; no repair inverter on the path (the ``inv_1`` on it drives
+       37 fF at 0.24 ns of slew)
+   * - Transmit sequencer, register to register
+     - +0.155, +0.052
+     - +0.474, +0.050
+     - ``u_port0.u_tx_sequencer.command_head[1]`` to ``u_window.query_hit[0]``;
+       hold: ``sram_data[3]`` into the upper window macro, the block's worst
+   * - SRAM read to capture
+     - +0.685, +1.652
+     - +0.681, +1.551
+     - the macro's access time
+   * - C3 decision
+     - +0.517, +0.106
+     - +1.064, +0.119
+     - ``u_port1.u_context.c3[76]`` to ``newest[106]``; a repair ``inv_1``
+       (rebuffer6560) drives 192 fF at 1.20 ns of slew on it (0.94 ns), which
+       the kept margin absorbs
+   * - Reset release, ``clk``
+     - +2.498, +0.635
+     - +1.347, +1.141
+     - recovery through the planned reset tree
+   * - DMA and refetch outputs
+     - +1.959, +0.162
+     - +1.800, +0.147
+     - the 4.3 ns port budget
+   * - Ring crossing, ring node to register file
+     - +2.112
+     - +2.132
+     - the crossing bound of one main clock period
+   * - Link outputs
+     - +2.503, +0.138
+     - +2.684, +0.207
+     - the 3.4 ns port budget
+   * - Link inputs
+     - +3.033, +0.087
+     - +2.839, +0.083
+     - the 3.4 ns port budget
+   * - Ring crossing, register file to ring node
+     - +6.655
+     - +6.544
+     - the crossing bound
+   * - Ring ports
+     - +19.576, +0.236
+     - +19.760, +0.320
+     - the 18 ns ring budget
+   * - Reset release, ``ring_clk``
+     - +34.564, +1.153
+     - +34.904, +1.098
+     - the 40 ns ring clock
+
+What the grade's own repair changed, against release 1.2's layout: the DMA
+ready path of port 1 no longer carries the three ``inv_1`` inverters (the
+repair at 8.0 ns rebuilt that cone), and the C3 decision went from 0.517 to
+1.064 ns, as the layout constraints ask 0.8 ns more of its registers and the
+repair now had to meet it. The reset release lost 1.15 ns of recovery slack to
+the faster clock and keeps 1.35 ns.
+
+Figures of signoff125-1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 125 MHz grade (signoff125-1)
+     - 117.5 MHz grade (signoff-10)
+   * - Cells after synthesis (sign-off count)
+     - 79,181
+     - 77,152
+   * - Cell area, utilization of the free core
+     - 1,986,411 um2, 51.98%
+     - 1,971,073 um2, 51.58%
+   * - Worst setup, hold
+     - +0.255 ns, +0.050 ns
+     - +0.615 ns, +0.052 ns
+   * - Power on ``test=workload``, typical corner
+     - 105.4 mW
+     - 99.3 mW
+   * - Spares
+     - 4,300 gates and 865 flops in 430 groups, 5.06% of instances, farthest
+       site 76.3 um
+     - 5.20%, 77.6 um
+   * - Repair buffers named ``rebuffer`` in the final netlist
+     - 8,617
+     - 8,360
+
+Utilization is 878 um2 under 52.0% of the free core, about a hundred small
+cells: any later change of the grade's base that adds cells is judged against
+it first.
