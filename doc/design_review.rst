@@ -5,8 +5,9 @@ The plan was reviewed twice by working concrete cases through the requirements
 and the plan. The first review gave findings 1 to 12 and the second gave
 findings 13 to 16. Findings 17 to 27 come from the closure of the base and
 from the respin, whose risks are findings 28 to 31. Findings 32 to 40 come
-from the area recovery of release 1.1, and 41 to 47 from release 1.2, which
-decided each weakness that 1.1 had found by reasoning.
+from the area recovery of release 1.1, 41 to 47 from release 1.2, which
+decided each weakness that 1.1 had found by reasoning, and 48 to 55 from the
+125 MHz grade of release 1.3.
 Each finding below has its failing case, its severity, the fix that is now in
 the specification, and the test, model check or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``). Model checks are the Murphi models
@@ -406,3 +407,79 @@ run by ``make model``.
        with no or two stage bits, and a bench step whose latency moved.
      - ``make compare-gds-test``, ``views-test``, ``check-floorplan-test``,
        ``tie-noise-test``, ``respin-query-test``; doc/verification.rst
+   * - 48
+     - At 8.0 ns every path loses 0.51 ns, and the C3 decision kept 0.517 ns
+       on release 1.2's layout, short of the 0.6 ns that change A needs.
+     - high
+     - The grade is synthesized and repaired at 8.0 ns under the same layout
+       constraints, which ask 0.8 ns more of every register that the decision
+       loads; its placement in the context channel is unchanged.
+     - ``make grade-start GRADE=125`` (runs/grade_125_start.rst: 0.517 ns);
+       ``make signoff GRADE=125`` and ``make path-groups GRADE=125``
+       (signoff125-1: 1.064 ns); the respin's sign-off at 8.0 ns
+   * - 49
+     - More setup repair at 8.0 ns could cost hold at the fast corner, where
+       the main grade kept +0.052 ns.
+     - medium
+     - Hold is repaired as in the main grade, on the routed layout with
+       extracted wires, and judged with one corner loaded.
+     - signoff125-1: +0.050 ns at the fast corner (into an SRAM data pin), the
+       sign-off's slack check in both modes at three corners
+   * - 50
+     - The grade's cells could overrun the 52.0% of the free core that the
+       floorplan check bounds, since synthesis and repair at 8.0 ns add cells.
+     - medium
+     - The outline is the main grade's; the grade's cells are counted by the
+       floorplan check on the routed layout.
+     - ``make check-layout GRADE=125``: 51.98% (878 um2 under 52.0%) on
+       signoff125-1
+   * - 51
+     - The ECO's queries could find no or two matches on the grade's netlist,
+       which synthesis and repair at 8.0 ns changed.
+     - high
+     - The same queries, which stop on no match or two, on the grade's routed
+       base; the respin is frozen against that base and compared below
+       Metal1.
+     - ``make respin GRADE=125`` (27 spares, 72 nets), ``make compare-gds
+       GRADE=125`` (pass), the respin's sign-off at 8.0 ns (equiv, frozen)
+   * - 52
+     - The port budgets keep their nanoseconds at 8.0 ns, so each port path
+       inside the block has 0.51 ns less, most of all the DMA ready inputs,
+       whose repair chain kept +0.105 ns on release 1.2's layout.
+     - high
+     - The grade's repair rebuilt the ready cone; the integration notes tell
+       the chip that its own share of each port path shrinks too.
+     - signoff125-1: DMA inputs +0.255 ns, link inputs +2.839 ns, DMA outputs
+       +1.800 ns, link outputs +2.684 ns; integration notes, Speed grades
+   * - 53
+     - A script that both grades share could change the 117.5 MHz grade's
+       layout, which release 1.2 signed off.
+     - high
+     - The grade's changes are chosen by GRADE alone (constraints, design
+       descriptions, OPEN_MACRO_CHANNELS); the main grade is rebuilt and its
+       DEF compared with release 1.2's byte for byte.
+     - ``make finish`` at 8be6d8e and at 9a89ead: DEF, netlist and SPEF equal
+       to c1953d8's; the release sign-offs of both grades
+   * - 54
+     - The locked bench is calibrated for 8.51 ns: its window step expects the
+       race edge of a ring access at delay 26, and at 8.0 ns a ring access
+       spans two more ``clk`` cycles, so the step fails in the grade while its
+       functional checks pass. In the respin the sweep also misses the cycle
+       where a set and a clearing write of one status bit meet, so that race
+       is not exercised at 8.0 ns. Coverage and mutants then cannot be
+       measured at 8.0 ns.
+     - medium
+     - None in this release: the bench and its cases are held as they were at
+       release 1.2. A case set built for 8.0 ns would move the step's delays.
+     - signoff125-1 (bench, gatesim, coverage, mutants), listed in
+       signoff/pending; coverage and mutants stand on the main grade's runs
+       of the same RTL and bench (signoff-10)
+   * - 55
+     - Port 0's window channel carries soft blockages of the macro placer in
+       both grades, which keep the legalizer from placing cells there.
+     - low
+     - The 125 MHz grade drops them after macro placement; the main grade
+       keeps them as signed off, where they cost legalization moves up to
+       178.5 um, within the 300 um bound.
+     - place125-1 (31 cells over 300 um) and place125-2 (167 um);
+       ``make check-floorplan`` on each grade

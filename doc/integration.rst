@@ -93,7 +93,9 @@ because a chip-level timer does not derate a check arc. The clock-to-output
 arcs are not derated, because your own derate applies to them as cell delays.
 Each output has an early and a late clock-to-output arc, the early one in the
 group with an ``sdf_cond``. The clock pins carry the tree's minimum and maximum
-insertion delay, 1.51 and 1.89 ns at the slow corner for a sharp clock edge.
+insertion delay at the slow corner for a sharp clock edge: 1.30 and 1.69 ns in
+the 117.5 MHz grade (the views of run signoff-10), 1.38 and 1.81 ns in the
+125 MHz grade (signoff125-1).
 Build the chip's ``clk`` tree so that the block's registers and the port block's
 registers meet, with these latencies counted.
 
@@ -533,6 +535,77 @@ and is not counted as free.
      - 4
      - 0
      - 4
+
+Speed grades
+------------
+
+The block is delivered in two speed grades, built by one flow from the same
+RTL: ``make ... GRADE=117.5`` (the default, the main grade) and
+``make ... GRADE=125``. A chip takes one of them, in the same place: the
+outline, pins, pin order, supply pins, macros and modes are the same, and so
+are the register map and every latency in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - 117.5 MHz grade
+     - 125 MHz grade
+   * - ``clk`` in func
+     - 8.51 ns
+     - 8.0 ns
+   * - ``ring_clk``, scan shift
+     - 40 ns
+     - 40 ns
+   * - Uncertainty and derate that the block was signed off with
+     - 0.25 ns setup, 0.05 ns hold, 5% on cells and nets
+     - the same
+   * - Port budgets outside the block
+     - link 3.4 ns, DMA and refetch 4.3 ns, ring 18 ns, from the mean clock
+       arrival
+     - the same nanoseconds, so the port block's own share of each port path
+       is 0.51 ns shorter
+   * - Views
+     - ``views/base/``, ``views/respin/``
+     - ``views_125/base/``, ``views_125/respin/``
+   * - Build folders
+     - ``build/flow``, ``build/respin``, ``build/views``
+     - ``build/flow_125``, ``build/respin_125``, ``build/views_125``
+   * - ``clk`` insertion delay, slow corner, sharp edge (min, max)
+     - 1.30, 1.69 ns
+     - 1.38, 1.81 ns
+   * - Power on ``test=workload``, typical corner
+     - 99.3 mW
+     - 105.4 mW
+   * - Spare groups
+     - 430, 5.20% of instances
+     - 430, 5.06% of instances
+
+What the chip must give the 125 MHz grade:
+
+- ``clk`` at 8.0 ns with no more than 0.25 ns of setup and 0.05 ns of hold
+  uncertainty, and a tree that meets the port block's registers with the
+  grade's own insertion delays.
+- The port budgets of the table above at 8.0 ns. The link layer and the buffer
+  DMA keep their 3.4 ns and 4.3 ns outside the block, and so have 0.51 ns less
+  of their own period than at 8.51 ns.
+- The supply for 105.4 mW at the typical corner on the workload run, 6% more
+  than the main grade.
+- Firmware that sets slot time-outs in microseconds scales ``PRESCALE`` or
+  ``TIMEOUT`` by 8.51 / 8.0, since each tick is counted in ``clk`` cycles.
+
+What differs between the grades besides the period is the layout: synthesis
+and repair at 8.0 ns give other cells, so the timing views, netlist, parasitics
+and GDS are the grade's own and must not be mixed with the other grade's. The
+spare groups are seeded on the same grid in both grades, with the same 430
+names and functions, but legalization places them differently: the first gate
+of a group stands 6.7 um from its place in the other grade at the median and
+53.8 um at most, so take the spare map from the grade's own DEF. The 125 MHz grade's floorplan
+differs in one point: the macro placer's soft blockages across port 0's window
+channel are removed, which lets legalization keep that channel's cells where
+placement put them. The respin is the same patch and the same ECO script,
+applied to the grade's own routed base (27 spare gates and flops and 72 nets
+in the 125 MHz grade, 28 and 73 in the main grade).
 
 What the chip does
 ------------------

@@ -410,3 +410,13 @@ Area is the cell and macro area.
      - 0
      - cells 1,986,411 (51.98% of the free core), die 4,893,016
      - grade_125.rst
+   * - signoff125-respin-1
+     - 9a89ead's ECO on the base of signoff125-1
+     - ECO (27 spares, 72 nets rerouted) and the respin's whole sign-off with ``--record``: 27 checks pass, frozen, equivalence and rebuilt among them; bench and gatesim fail and coverage and mutants stay open on the locked window step, as in the base; project checks and the GDS comparison, labels included, pass
+     - +0.254
+     - 0
+     - +0.050
+     - (the base's)
+     - 0
+     - cells 1,986,411, die 4,893,016
+     - grade_125.rst

@@ -47,6 +47,22 @@ signoff125-1 (the layout of place125-2, routed)
     measured at 8.0 ns. rebuilt failed because the grade's views were not yet
     committed. The four bench items are listed in signoff/pending.
 
+signoff125-respin-1 (9a89ead's ECO on the base of signoff125-1)
+    ``make signoff-respin GRADE=125 SIGNOFF_ARGS=--record``. The respin's ECO
+    script found its nets by the same queries on the grade's netlist, rewired
+    27 spares and rerouted 72 nets. frozen (placement, base layers, clock tree,
+    pins, pin order, outline), equivalence with the resynthesized respin RTL,
+    rebuilt, slack and every layout check pass, and so do the project's
+    checks and the GDS comparison below Metal1, labels included. The window
+    step fails as in the base, and in the respin's run also a second check of
+    the step: ``no delay where the set and a clearing write met (18 reads and
+    6 writes with the bit set)``. The delays that the step sweeps were chosen
+    around the edge at 8.51 ns, and at 8.0 ns the sweep no longer reaches the
+    cycle where a set and a clearing write of the same status bit meet, so
+    that race is not exercised in the respin at 8.0 ns. Setup +0.254 ns, the
+    C3 decision 1.010 ns (``u_port0.u_context.newest[61]`` to
+    ``newest[60]``), hold +0.050 ns.
+
 Worst path of each group
 ------------------------
 

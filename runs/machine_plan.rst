@@ -38,10 +38,10 @@ Figures that the plan rests on
      - 8
      - the same clone (04:53)
    * - sign-off of parasitics, slack and electrical only
-     - to be measured
-     - to be measured
+     - 2.7 GB in its largest process
+     - 5 min 27 s
      - 8
-     - ``make grade-start``
+     - ``make grade-start GRADE=125`` (run grade125-start)
 
 Release 1.2's two release sign-offs, run side by side in two clean clones,
 peaked at 46.4 GB of used memory, within 1 GB of the machine's size. That is
@@ -100,4 +100,32 @@ no result is taken from a run that did not complete.
 Measured pairs
 --------------
 
-Filled in as each pair runs.
+Used memory was sampled every 10 s with ``free``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Other runs at the time
+     - Peak of used memory
+     - Time of the sign-off
+   * - signoff125-1 (whole sign-off, 10.5 GB in its largest process) beside
+       release 1.2's respin extra-rule DRC
+     - ``make views-update GRADE=125`` for a few minutes
+     - 38.9 GB
+     - 40 min
+   * - signoff125-respin-1 (14.2 GB in its largest process) beside the same
+       extra-rule DRC
+     - a 117.5 MHz flow to GDS (8 threads, 7 min), that grade's views, and
+       path-group reports
+     - 42.7 GB
+     - 42 min
+
+A sign-off beside an extra-rule DRC run holds under 40 GB, but with a flow and
+the views on top the machine came within 4.3 GB of its size. The release runs
+therefore go one sign-off at a time beside one extra-rule DRC run, with nothing
+else on the machine.
+
+The partial sign-off of ``make grade-start`` (parasitics, slack, electrical)
+took 5 min 27 s and 2.7 GB in its largest process. A layout flow of one grade
+to GDS took 7 min (8 threads, under 2 GB), and the respin's ECO 41 s.

@@ -41,3 +41,17 @@ shorelark_ere_125,setup_slack_ns,0.254571
 shorelark_ere_125,synth_cells,79181
 shorelark_ere_125,timed_endpoints,112610
 shorelark_ere_125,wire_length_um,7.3385e+06
+shorelark_ere_125-respin,bench_frame_cycles,268
+shorelark_ere_125-respin,cell_area_um2,1.98641e+06
+shorelark_ere_125-respin,core_area_um2,4.79484e+06
+shorelark_ere_125-respin,die_area_um2,4.89302e+06
+shorelark_ere_125-respin,excepted_endpoints,36352
+shorelark_ere_125-respin,exceptions,12
+shorelark_ere_125-respin,hold_slack_ns,0.050484
+shorelark_ere_125-respin,max_delays_ns,48
+shorelark_ere_125-respin,period_ns,8
+shorelark_ere_125-respin,power_mw,105.372
+shorelark_ere_125-respin,setup_slack_ns,0.254397
+shorelark_ere_125-respin,synth_cells,76760
+shorelark_ere_125-respin,timed_endpoints,112618
+shorelark_ere_125-respin,wire_length_um,7.34288e+06

@@ -6,9 +6,10 @@ paths of both 4GFC host ports, classifies every FCP frame, keeps the state,
 relative offset and sequence count of 256 exchanges a port, answers REC from
 that context, carries out SRR by rewinding data, status or transfer-ready to the
 requested offset, and holds an FCP_RSP that asks for confirmation until FCP_CONF
-arrives. The block is built in IHP SG13G2 at 117.5 MHz with eight SRAM macros,
-and is delivered in two revisions: the base, and a respin for the next stepping
-that changes only metal.
+arrives. The block is built in IHP SG13G2 with eight SRAM macros at 117.5 MHz, its main
+speed grade, and at 125 MHz, a faster grade of the same RTL, outline and pins.
+Each grade is delivered in two revisions: the base, and a respin for the next
+stepping that changes only metal.
 
 <img src="doc/images/layout.png" width="560" alt="Routed layout of the base">
 
@@ -19,6 +20,50 @@ context pairs, Metal5 wires over the macros, and every stream pin on the south
 edge.
 
 ## Status
+
+### Release 1.3, in progress: the 125 MHz grade
+
+`make ... GRADE=125` builds the 125 MHz grade (8.0 ns) from the same RTL,
+macros, outline, pins and respin as the 117.5 MHz grade, with build, view and
+sign-off folders of its own; `GRADE=117.5` is the default and builds release
+1.2's layout byte for byte (DEF, netlist and SPEF compared with a clean clone
+of c1953d8 at 8be6d8e and again at 9a89ead, and its views rebuilt unchanged).
+The grade's first layout, run signoff125-1 (commit e6b40c8's scripts), and its
+respin, run signoff125-respin-1 (9a89ead), meet 8.0 ns at every corner with the
+sign-off's extraction, and pass every layout, logic, timing and project check:
+
+| Figure at 8.0 ns | Release 1.2's layout (grade125-start) | 125 MHz base (signoff125-1) | 125 MHz respin (signoff125-respin-1) |
+|---|---|---|---|
+| Worst setup (slow corner) | +0.105 ns, DMA ready input through three `inv_1` repair inverters | +0.255 ns, `p0_dma_rx_ready` to `u_port0.u_classifier.link_rx_ready`, eleven levels of the flow-control compare | +0.254 ns, the same path |
+| C3 decision (at least 0.6 ns for change A) | 0.517 ns | 1.064 ns | 1.010 ns |
+| Worst hold (fast corner) | +0.052 ns | +0.050 ns, `sram_data[3]` into an SRAM data pin | +0.050 ns |
+| Cells, utilization of the free core | 77,152, 51.58% | 79,181 after synthesis, 51.98% (bound 52.0%) | 76,760 after synthesis of the patched RTL; same placed cells |
+| Power on `test=workload`, typical corner | | 105.4 mW | 105.4 mW |
+| Spares | | 5.06% of instances, farthest site 76.3 um | 27 used, 72 nets rerouted |
+
+The worst path of each group and the runs are in
+[runs/grade_125_start.rst](runs/grade_125_start.rst) and
+[runs/grade_125.rst](runs/grade_125.rst). One floorplan point differs between
+the grades: in the 125 MHz grade the macro placer's soft blockages across port
+0's window channel are dropped, since with them legalization moved 31 cells
+over the 300 um bound (run place125-1).
+
+Open in the grade, and listed in signoff/pending: the locked bench's window
+step expects the race edge of a ring access at delay 26, measured at 8.51 ns.
+At 8.0 ns a ring access spans two more `clk` cycles, the edge lies at 28, and
+the step's calibration check fails in the bench and in both gate-level runs,
+while the run's functional checks pass. In the respin the step's sweep also no
+longer reaches the cycle where a set and a clearing write of one status bit
+meet, so that race goes unexercised at 8.0 ns. The sign-off's coverage and mutants
+need every run to pass, so they are not measured at 8.0 ns; the RTL and bench
+are the main grade's, where they pass. The bench and its cases are held as at
+release 1.2, so the grade's sign-off is OPEN, not PASS, until a case set for
+8.0 ns is allowed. Still to come in this release: the extra-rule DRC of both
+revisions of the grade, and the four release sign-offs in a clean clone of the
+release commit. Release 1.2's respin passed its extra-rule DRC in a clean clone
+of c1953d8 (see below).
+
+### Release 1.2
 
 Release 1.2 fixes two faults of the RTL that releases 1.0 and 1.1 share, in
 both revisions, and decides by a test or a run each weakness that release 1.1
@@ -81,10 +126,22 @@ three corners), the recorded figures and documents. The
 respin's RTL is eco/respin.patch, which the build applies to a copy of the
 RTL.
 
-Earlier releases stay buildable from their commits: check out 37081f8
-(release 1.1) or 2cc975d (release 1.0), put the locked limits beside the
-clone, and run `make signoff` and `make signoff-respin`, each with
-`SIGNOFF_ARGS=--release`. Both carry the two errata.
+Earlier releases stay buildable from their commits: check out bb3204d
+(release 1.2; c1953d8 adds only the README and runs/), 37081f8 (release 1.1)
+or 2cc975d (release 1.0), put the lock of that release's time into the lock
+folder beside the clone that `signoff lock` reads, and run `make signoff` and
+`make signoff-respin`, each with `SIGNOFF_ARGS=--release`. Today's lock holds
+files that these releases lack or hold otherwise (the 125 MHz grade's limits
+among them), so a clone of one of them fails the lock check beside it. The
+lock of each release's time is:
+
+| Release | Commit | Locked files beside the clone | `signoff lock` in a clean clone |
+|---|---|---|---|
+| 1.2 | bb3204d, c1953d8 | its own `signoff/shorelark_ere.limits.toml` | LOCK PASS, 1 file (c1953d8) |
+| 1.1 | 37081f8 | its own `signoff/shorelark_ere.limits.toml`, its own `tb/` and `tests/`, and a `tb/pending` of the one row `*` | LOCK PASS, 54 files |
+| 1.0 | 2cc975d | its own `signoff/shorelark_ere.limits.toml` | LOCK PASS, 1 file |
+
+Releases 1.0 and 1.1 carry the two errata.
 
 ## Targets and results
 
@@ -128,6 +185,17 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 ## What is open
 
+- 125 MHz grade: the locked bench's window step fails at 8.0 ns on its
+  calibration (race edge at delay 28 where the step was built for 26), so the
+  grade's bench and gate-level checks fail and its coverage and mutants are
+  not measured; the four items are in signoff/pending, and the grade's
+  sign-off is OPEN. Its extra-rule DRC and the release sign-offs of both
+  grades are still to run.
+- 125 MHz grade: utilization is 51.98% of the free core, 878 um2 under the
+  52.0% that the floorplan check bounds.
+- 125 MHz grade: the C3 path of signoff125-1 carries a repair `inv_1`
+  (rebuffer6560) that drives 192 fF at 1.20 ns of slew; the decision still
+  keeps 1.064 ns.
 - Size. The base has 77,152 cells after synthesis, against about 31,000 in
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
@@ -143,7 +211,9 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   difference, the sign-off's equivalence of the final and synthesized
   netlists is a full proof, and `make equivalence-place` (in CI) proves the
   placed netlist equal to the RTL with the equivalence checker.
-- The kit's extra DRC rules were not run on release 1.2's respin (`make drc-extra-respin`). A run takes about 2 h 50 min and 15 GB beside a sign-off's 25 GB, and the machine's 47 GB held only one such run beside the release runs, so the base's ran and the respin's was left for the next session. The respin's layers below Metal1, placed cells and labels equal the base's, and its metal differs on 73 rerouted nets, which is no substitute for the run.
+- The kit's extra DRC rules on release 1.2's respin (`make drc-extra-respin`)
+  run in a clean clone of c1953d8 beside the lock of its time; the result is
+  recorded in [runs/drc_extra.rst](runs/drc_extra.rst) once the run ends.
 - Metal fill and the kit's density rules are the chip's. The block is a
   macro of the chip, whose fill is drawn over the whole die, across the
   block's edges, and whose density windows are judged there. The block's GDS
@@ -176,7 +246,10 @@ only, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | Checks the committed test cases of both revisions against the reference model, lints the RTL and runs every testbench run on the base and on the respin. This is the test command. |
+| `make test` | Checks the committed test cases of both revisions against the reference model, holds the 125 MHz grade's generated design descriptions and configurations to their generator, lints the RTL and runs every testbench run on the base and on the respin. This is the test command. |
+| `GRADE=125` | Given to any target below, builds, checks and signs off the 125 MHz grade in its own folders (`build/flow_125`, `build/respin_125`, `build/views_125`, `build/signoff_125`, views in `views_125/`). `GRADE=117.5` is the default. |
+| `make grades`, `make check-grades` | Write the 125 MHz grade's design descriptions and sign-off configurations from the main grade's, and hold the committed ones to a fresh run. |
+| `make grade-start GRADE=125` | Times the 117.5 MHz grade's routed base under the 125 MHz grade's constraints with the sign-off's extraction, and reports the worst path of each group. |
 | `make signoff-bench` | Sign-off of the sources: lock, design, bench, coverage and mutants. |
 | `make model` | Model-checks the exchange protocol and the context pipeline (outside CI, about fourteen minutes). |
 | `make synth` | Synthesis of the RTL, with every register kept. |
