@@ -420,3 +420,13 @@ Area is the cell and macro area.
      - 0
      - cells 1,986,411, die 4,893,016
      - grade_125.rst
+   * - paths-12
+     - c1953d8's layout (signoff-10's), the extraction of grade125-start
+     - ``make path-groups`` under the 117.5 MHz grade's constraints: the worst path of each group of release 1.2's base
+     - +0.615
+     - 0
+     - +0.052
+     -
+     -
+     -
+     - signoff_base.rst

@@ -171,3 +171,105 @@ Figures of signoff125-1
 Utilization is 878 um2 under 52.0% of the free core, about a hundred small
 cells: any later change of the grade's base that adds cells is judged against
 it first.
+
+Cells by origin
+---------------
+
+``make area-record`` and ``make area-record GRADE=125`` on the final layouts
+(runs/area_release_1_3.rst and runs/area_release_1_3_125.rst, both generated
+by scripts/area_record.py). The respins add no cell: they rewire spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin and function
+     - 117.5 MHz grade (cells, um2)
+     - 125 MHz grade (cells, um2)
+   * - Standard cells without fill
+     - 99,373, 1,972,519
+     - 102,063, 1,986,453
+   * - Registers
+     - 18,252, 1,161,452
+     - 18,252, 1,159,819
+   * - Synthesis logic, inverters
+     - 45,597 and 6,580; 504,007
+     - 44,487 and 9,614; 515,249
+   * - Planned trees (reset, scan enable)
+     - 6,000, 59,638
+     - 6,045, 60,957
+   * - Clock tree
+     - 3,205, 42,970
+     - 3,250, 43,339
+   * - Setup buffering, buffers and inverters
+     - 4,140 and 4,218; 56,189
+     - 3,635 and 4,982; 54,732
+   * - Setup remapping
+     - 431, 4,129
+     - 643, 6,034
+   * - Fanout buffers
+     - 1,319, 9,800
+     - 1,351, 9,863
+   * - Slew and capacitance buffers
+     - 206, 2,188
+     - 149, 1,521
+   * - Hold buffers and delay cells
+     - 819 and 383; 12,140
+     - 934 and 521; 15,065
+   * - Port buffers
+     - 754, 5,638
+     - 744, 5,547
+   * - Spares (flops, logic, buffers, inverters, ties)
+     - 6,884, 107,150
+     - 6,885, 107,204
+   * - Antenna diodes
+     - 86, 468
+     - 74, 403
+   * - Spares used by the respin
+     - 28 (26 gates, 2 flops), 73 nets rerouted
+     - 27, 72 nets rerouted
+
+At 8.0 ns synthesis maps more of the logic into inverters and fewer gates, and
+the routed layout carries 18% more hold cells (1,455 against 1,202), as repair
+for setup sharpened the fast paths too.
+
+Global route
+------------
+
+The first global route of the grade ended with 357 tracks of overflow on 299
+gcell edges, none short of tracks, against 655 on 512 for the 117.5 MHz
+grade; the detailed route closed with no violation in both. By the router's
+congestion report of that route (274 gcells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gcells
+     - 117.5 MHz grade
+     - 125 MHz grade
+   * - East end of port 0's context channel, beside and partly over the lower
+       context macro (x 780 to 940 um)
+     - 321 tracks on 192 gcells, 61 of capacity 10 or less
+     - 106 tracks on 65 gcells, 39 of capacity 10 or less
+   * - East end of port 1's context channel (x 2,175 to 2,335 um)
+     - 128 tracks on 100 gcells
+     - 56 tracks on 45 gcells
+   * - Port 0's lane, beside the lower context macro (x 0 to 100 um,
+       y 700 to 1,000 um)
+     - counted under the rest
+     - 128 tracks on 109 gcells, all of capacity 15 to 17
+   * - East ends of the window channels
+     -
+     - 41 tracks on 29 gcells
+   * - The rest
+     - 203 tracks on 174 gcells
+     - 26 tracks on 26 gcells
+
+The reason at the context channels' east ends is the one of release 1.2: a
+gcell that lies partly over a macro keeps only the tracks beside it (5 to 10
+where the open gcells have 17), and every net between the channel and the
+rest of the block turns there. The grade's overflow there fell by two thirds
+with no change aimed at it; it comes with the grade's netlist and placement.
+In port 0's lane the nets that leave the context channel westwards turn south
+to the classifier beside the die's edge, in gcells with their full 17 tracks.
+No change to the gcell grid or the channels' ends was tried in this release,
+since a change of the grade's layout would restart its sign-offs.

@@ -133,6 +133,75 @@ one.
 The full paths are written to ``build/signoff/full/path_groups_slow.txt`` and
 ``path_groups_fast.txt``.
 
+The table above is release 1.0's base (signoff-8). Release 1.2's base, the
+layout of c1953d8 and of signoff-10, gives the table below (run paths-12:
+``make path-groups`` on the sign-off's extraction of that layout, made by
+sign-off 1.6d in run grade125-start; its overall figures equal signoff-10's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst path
+     - Setup (ns)
+     - What limits it
+     - Hold (ns)
+   * - DMA and refetch inputs
+     - ``p1_dma_rx_ready`` to ``u_port1.u_classifier.dma_rx_data[58]``
+     - +0.615
+     - three ``inv_1`` repair inverters after the input's ``or2_1``, one of
+       them on 98 fF at 0.62 ns of slew (1.14 ns for the three)
+     - +0.076
+   * - Transmit sequencer, register to register
+     - ``u_port1.u_tx_sequencer.command_head[0]`` to ``u_window.query_hit[0]``
+     - +0.665
+     - the window's query compare
+     - +0.052, ``sram_data[11]`` into the lower window macro of port 0, the
+       block's worst hold
+   * - C3 decision
+     - ``u_port0.u_context.c3_select_older`` to ``tag_busy[15]``
+     - +1.027
+     - an ``and3_2`` on 317 fF of wire at 1.01 ns of slew
+     - +0.106
+   * - SRAM read to capture
+     - lower window macro of port 1, ``A_DOUT[1]`` to ``lower_capture[1]``
+     - +1.195
+     - the macro's access time of 6.80 ns
+     - +1.652
+   * - DMA and refetch outputs
+     - ``u_port1.u_classifier.dma_rx_sof`` to ``p1_dma_rx_sof``
+     - +2.469
+     - the 4.3 ns budget
+     - +0.162
+   * - Ring crossing, ring node to register file
+     - ``u_ring_node.access_address[7]`` to ``u_registers.access_read_data[26]``
+     - +2.622
+     - one main clock period
+     -
+   * - Reset release, ``clk``
+     - ``u_reset_sync_clk.sync_stage2`` to ``u_port1.u_context.c1[87]``
+     - +3.008
+     - recovery through the planned reset tree
+     - +0.635
+   * - Link outputs
+     - ``u_port0.u_tx_sequencer.link_tx_data[25]`` to its pin
+     - +3.013
+     - the 3.4 ns budget
+     - +0.138
+   * - Link inputs
+     - ``p1_link_rx_sof`` to ``u_port1.u_classifier.pin_sof``
+     - +3.543
+     - the 3.4 ns budget
+     - +0.087
+   * - Ring ports
+     - ``u_ring_node.ring_out_data[7]`` to its pin
+     - +19.576
+     - the 18 ns budget
+     - +0.236
+
+The 125 MHz grade's tables are in grade_125_start.rst (this layout at 8.0 ns)
+and grade_125.rst (the grade's own layout).
+
 Utilization
 -----------
 

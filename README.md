@@ -193,6 +193,16 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   grades are still to run.
 - 125 MHz grade: utilization is 51.98% of the free core, 878 um2 under the
   52.0% that the floorplan check bounds.
+- 125 MHz grade: the first global route ends with 357 tracks of overflow on
+  299 gcell edges, none short of tracks, and the detailed route is clean. The
+  overflow lies at the east ends of the context channels (162 tracks; gcells
+  partly over the lower context macros keep 5 to 10 tracks against 17 in the
+  open, and every net of the channel turns there), in port 0's lane beside its
+  lower context macro (128 tracks, nets turning south to the classifier), at
+  the window channels' east ends (41) and elsewhere (26)
+  ([runs/grade_125.rst](runs/grade_125.rst), Global route). It fell from 655 with
+  no change aimed at it; no change of the gcell grid or the channel ends was
+  tried.
 - 125 MHz grade: the C3 path of signoff125-1 carries a repair `inv_1`
   (rebuffer6560) that drives 192 fF at 1.20 ns of slew; the decision still
   keeps 1.064 ns.
