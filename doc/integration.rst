@@ -581,6 +581,10 @@ are the register map and every latency in ``clk`` cycles.
      - 430, 5.20% of instances
      - 430, 5.06% of instances
 
+The 117.5 MHz grade of release 1.3 is release 1.2's layout byte for byte (DEF,
+netlist and SPEF), and its committed views are unchanged: a chip that took
+release 1.2's views of that grade keeps them.
+
 What the chip must give the 125 MHz grade:
 
 - ``clk`` at 8.0 ns with no more than 0.25 ns of setup and 0.05 ns of hold

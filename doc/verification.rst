@@ -38,6 +38,20 @@ ended, or at its watchdog.
 ``make cases`` writes the test cases again, and ``make check-cases`` fails when
 the committed files differ from a fresh run of the writer.
 
+The 125 MHz grade runs the same bench and cases at ``+period_ns=8.0``, which its
+design description gives the sign-off. Every run passes there but one step of
+``test=window``: the race step places an SRR's decision against a ring read by
+the last delay at which the read still sees ``SRR_REJECT``, and fails when that
+edge moves, as a guard on the two latencies. The writer puts the edge at delay
+26 (``RACE_EDGE`` in model/make_cases.py), the edge at 8.51 ns. A ring access
+takes a fixed number of 40 ns ``ring_clk`` cycles, so at 8.0 ns it spans two
+more ``clk`` cycles and the edge lies at 28; the step's checks of the read and
+write data pass. In the respin's cases the step also reports that no delay of
+its sweep met a set and a clearing write of the status bit, so that race goes
+unexercised at 8.0 ns. The bench and its cases are held as at release 1.2, so
+the step stays failing in the grade (signoff/pending); a case set for the
+grade would give the writer the period and move the delays with the edge.
+
 Reference model and test cases
 ------------------------------
 
