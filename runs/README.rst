@@ -430,3 +430,13 @@ Area is the cell and macro area.
      -
      -
      - signoff_base.rst
+   * - drc-extra-respin-1
+     - c1953d8 in a clean clone, the lock of its time beside it
+     - ``make finish``, ``make respin``, ``make drc-extra-respin``: the sign-off's own DRC with the extra rules on release 1.2's respin: pass, 862 rules, no marker, 2 h 35 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc_extra.rst

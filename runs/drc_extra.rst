@@ -50,10 +50,22 @@ Release 1.2
      - 2 h 50 min
      - 7.8 GB
    * - drc-extra-respin-1
-     - release 1.2's respin (signoff-respin-3)
-     - not run: no room beside the release runs in the machine's memory
-     - 
-     - 
+     - release 1.2's respin: ``make finish``, ``make respin`` and
+       ``make drc-extra-respin`` in a clean clone of c1953d8 with the lock of
+       its time beside it (its own limits file), so that no later rebuild
+       could change its GDS
+     - pass, 862 rules, no marker; the GDS holds every shape and cell of the
+       database
+     - 2 h 35 min
+     - 7.8 GB
+
+drc-extra-respin-1 ran from 04:53 to 07:29 beside the 125 MHz grade's runs
+(runs/machine_plan.rst), with sign-off 1.6d:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9315 s
+   deck: ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ
 
 The decks of drc-extra-3, with the time and the memory that each KLayout log gives at its end:
 
