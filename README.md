@@ -171,7 +171,7 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 | Layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | the ECO's wires on Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
 | Static IR drop | at most 3% a rail | 0.049% | 0.049% | 0.052% | 0.052% |
 | Power | (for the record) | 99.3 mW on `test=workload` at the typical corner | 99.3 mW | 99.4 mW | 99.4 mW |
-| DRC and LVS | clean, no waiver | clean (the kit's main rules); extra rules: clean, 862 rules (drc-extra-4, the sign-off's own run) | clean (main rules); extra rules: clean, 862 rules (drc-extra-respin-1, in release 1.3's session) | clean (main rules); extra rules clean (drc-extra-3, the sign-off's own run) | clean (main rules) |
+| DRC and LVS | clean, no waiver | clean (the kit's main rules); extra rules: clean, 862 rules (drc-extra-4, the sign-off's own run) | clean (main rules); extra rules: clean, 862 rules (drc-extra-respin-1, run for release 1.3) | clean (main rules); extra rules clean (drc-extra-3, the sign-off's own run) | clean (main rules) |
 | Spares | at least 3% of instances, no row beyond 80 um of a group | 4,300 gates and 864 flops in 430 groups, 5.20% of instances; farthest site 77.6 um | left: 846 NAND2, 856 NOR2, 427 AOI21, 428 INV, 427 BUF, 430 each of OAI21, MUX2 and XOR2, 857 `clk` flops | 5.15%, 78.8 um | 857 `clk` flops left |
 | Metal-only respin | layers below Metal1 identical, no cell added, moved or resized, clock tree unchanged | | frozen passes: 0 changes of placement, base layers, clock tree, pins, pin order or outline; 73 nets rerouted; the GDS comparison below Metal1, labels included, is empty | | frozen passes, 75 nets rerouted |
 | Scan | chains stitched and shifting | 8 chains, 19,116 flops, every bit out in order | 8 chains, 19,116 flops | 19,100 flops | 19,100 flops |
