@@ -93,9 +93,9 @@ Runs that release 1.3 needs
      - at most one extra-rule DRC run
 
 The plan holds about six whole sign-offs and three extra-rule DRC runs, some
-ten hours of the machine with the pairs above, which is more than one working
-session. Work lands between runs, and a session that ends stops every run, so
-no result is taken from a run that did not complete.
+ten hours of the machine with the pairs above, more than the machine is held
+for at one stretch. Work lands between runs, and a stop of the machine ends
+every run, so no result is taken from a run that did not complete.
 
 Measured pairs
 --------------
