@@ -459,7 +459,8 @@ run by ``make model``.
        descriptions, OPEN_MACRO_CHANNELS); the main grade is rebuilt and its
        DEF compared with release 1.2's byte for byte.
      - ``make finish`` at 8be6d8e and at 9a89ead: DEF, netlist and SPEF equal
-       to c1953d8's; the release sign-offs of both grades
+       to c1953d8's; release13-base at 11113b0: SIGNOFF PASS with the DEF equal
+       to c1953d8's, and the views unchanged
    * - 54
      - The locked bench is calibrated for 8.51 ns: its window step expects the
        race edge of a ring access at delay 26, and at 8.0 ns a ring access

@@ -440,3 +440,53 @@ Area is the cell and macro area.
      - 0
      -
      - drc_extra.rst
+   * - release13-base
+     - 11113b0, clean clone beside the locked limits
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (31 checks) with the lock check; project checks pass; the DEF equals release 1.2's
+     - +0.615
+     - 0
+     - +0.052
+     -
+     - 0
+     - cells 1,971,073, die 4,893,016
+     - release_1_3.rst
+   * - release13-respin
+     - 11113b0, in the clone of release13-base
+     - ECO, views and the respin's whole sign-off with ``--release``: SIGNOFF PASS (32 checks); project checks and the GDS comparison pass
+     - +0.615
+     - 0
+     - +0.052
+     - (the base's)
+     - 0
+     - cells 1,971,073, die 4,893,016
+     - release_1_3.rst
+   * - release13-base-125
+     - 11113b0, in the same clone, ``GRADE=125``
+     - the whole sign-off with ``--release``: SIGNOFF FAIL, 27 checks pass; bench, gatesim, coverage and mutants on the locked window step; project checks pass
+     - +0.255
+     - 0
+     - +0.050
+     - 357 tracks on 299 edges (first global route)
+     - 0
+     - cells 1,986,411, die 4,893,016
+     - release_1_3.rst
+   * - release13-respin-125
+     - 11113b0, in the same clone, ``GRADE=125``
+     - the respin's whole sign-off with ``--release``: SIGNOFF FAIL, 28 checks pass (frozen, equiv among them); the same four checks; project checks and the GDS comparison pass
+     - +0.254
+     - 0
+     - +0.050
+     - (the base's)
+     - 0
+     - cells 1,986,411, die 4,893,016
+     - release_1_3.rst
+   * - drc-extra-125
+     - 11113b0, second clean clone, ``GRADE=125``
+     - the sign-off's own DRC with the extra rules on the grade's base: pass, 862 rules, no marker, 2 h 15 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_1_3.rst

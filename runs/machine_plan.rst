@@ -121,6 +121,9 @@ Used memory was sampled every 10 s with ``free``.
      - 42.7 GB
      - 42 min
 
+The four release sign-offs (release13-base to release13-respin-125, 37 to 44
+min each), each beside one extra-rule DRC run, peaked at 41.9 GB.
+
 A sign-off beside an extra-rule DRC run holds under 40 GB, but with a flow and
 the views on top the machine came within 4.3 GB of its size. The release runs
 therefore go one sign-off at a time beside one extra-rule DRC run, with nothing

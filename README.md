@@ -17,20 +17,39 @@ The picture shows the routed base of run signoff-10 (the layout of commit 25601b
 supply straps and fill cells left out: the two ports' macro columns against
 the north edge, each with a wiring lane beside it, window pairs above
 context pairs, Metal5 wires over the macros, and every stream pin on the south
-edge.
+edge. The 125 MHz grade's routed base (run signoff125-1) is drawn in
+[doc/images/layout_125.png](doc/images/layout_125.png) by `make layout-image GRADE=125`.
 
 ## Status
 
-### Release 1.3, in progress: the 125 MHz grade
+### Release 1.3: the 125 MHz grade
 
-`make ... GRADE=125` builds the 125 MHz grade (8.0 ns) from the same RTL,
-macros, outline, pins and respin as the 117.5 MHz grade, with build, view and
-sign-off folders of its own; `GRADE=117.5` is the default and builds release
-1.2's layout byte for byte (DEF, netlist and SPEF compared with a clean clone
-of c1953d8 at 8be6d8e and again at 9a89ead, and its views rebuilt unchanged).
-The grade's first layout, run signoff125-1 (commit e6b40c8's scripts), and its
-respin, run signoff125-respin-1 (9a89ead), meet 8.0 ns at every corner with the
-sign-off's extraction, and pass every layout, logic, timing and project check:
+Release 1.3 is commit 11113b0. It adds a 125 MHz grade (8.0 ns) of both
+revisions, built by the same flow from the same RTL, macros, outline, pins and
+respin as the 117.5 MHz grade, which stays the main grade: `make ... GRADE=125`
+builds it in folders of its own. Each sign-off ran with `--release` in a clean
+clone of 11113b0 with the locked limits beside it, so that the lock check ran
+([runs/release_1_3.rst](runs/release_1_3.rst)):
+
+| Grade and revision | Run | Verdict | Setup, hold | C3 decision |
+|---|---|---|---|---|
+| 117.5 MHz base | release13-base | **SIGNOFF PASS**, 31 checks | +0.615, +0.052 ns | 1.027 ns |
+| 117.5 MHz respin | release13-respin | **SIGNOFF PASS**, 32 checks | +0.615, +0.052 ns | 1.024 ns |
+| 125 MHz base | release13-base-125 | SIGNOFF FAIL: 27 checks pass; bench, gatesim, coverage, mutants (the window step below) | +0.255, +0.050 ns | 1.064 ns |
+| 125 MHz respin | release13-respin-125 | SIGNOFF FAIL: 28 checks pass; the same four | +0.254, +0.050 ns | 1.010 ns |
+
+The project's scan shift, four-state reset, spare, floorplan and tie noise
+checks passed in all four, and the GDS comparison below Metal1, labels
+included, in both respins. The 117.5 MHz grade is release 1.2's layout byte for
+byte: its DEF in release13-base equals c1953d8's, and its views are unchanged,
+so integration keeps release 1.2's views of that grade. The 125 MHz grade's
+miss is one step of the locked bench, described below; everything else of the
+grade, slack and the electrical, layout, logic and LVS checks included, passes
+at 8.0 ns.
+
+The grade's figures come from runs signoff125-1 and signoff125-respin-1 (the
+layout that the release runs rebuilt, with the same figures), beside release
+1.2's layout timed at 8.0 ns:
 
 | Figure at 8.0 ns | Release 1.2's layout (grade125-start) | 125 MHz base (signoff125-1) | 125 MHz respin (signoff125-respin-1) |
 |---|---|---|---|
@@ -57,10 +76,15 @@ longer reaches the cycle where a set and a clearing write of one status bit
 meet, so that race goes unexercised at 8.0 ns. The sign-off's coverage and mutants
 need every run to pass, so they are not measured at 8.0 ns; the RTL and bench
 are the main grade's, where they pass. The bench and its cases are held as at
-release 1.2, so the grade's sign-off is OPEN, not PASS, until a case set for
-8.0 ns is allowed. Still to come in this release: the extra-rule DRC of both
-revisions of the grade, and the four release sign-offs in a clean clone of the
-release commit.
+release 1.2, so the grade is not signed off (OPEN without `--release`, FAIL
+with it) until a case set for 8.0 ns is allowed. Three runs met it (signoff125-1,
+signoff125-respin-1 and the release runs), and no change within this release
+could clear it: the RTL does not change for a test.
+
+The kit's extra DRC rules passed on the grade's base (run drc-extra-125, 862
+rules, no marker, 2 h 15 min, in a clean clone of 11113b0). The run on the
+grade's respin was started after the release sign-offs and stopped with the
+machine before it ended, so it has no result and stays open.
 
 Release 1.2's respin, open in 1.2, passed the kit's extra DRC rules: in a clean
 clone of c1953d8 with the lock of its time beside it, `make finish`,
@@ -182,7 +206,7 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 | Criterion | Evidence |
 |---|---|
-| 1. The base and the respin each pass sign-off against these targets | release12-base and release12-respin with `--release` at bb3204d, lock check running; signoff-10 and signoff-respin-3 for the figures |
+| 1. The base and the respin each pass sign-off against these targets | 117.5 MHz grade: release13-base and release13-respin with `--release` at 11113b0 (and release12-base and release12-respin at bb3204d), lock check running; signoff-10 and signoff-respin-3 for the figures. 125 MHz grade: not met, the locked bench's window step (release13-base-125, release13-respin-125) |
 | 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
 | 3. Spare coverage is measured and met in the base | check-spares on signoff-10: 5.20% of instances, every site within 77.6 um of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
@@ -193,9 +217,9 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 - 125 MHz grade: the locked bench's window step fails at 8.0 ns on its
   calibration (race edge at delay 28 where the step was built for 26), so the
   grade's bench and gate-level checks fail and its coverage and mutants are
-  not measured; the four items are in signoff/pending, and the grade's
-  sign-off is OPEN. Its extra-rule DRC and the release sign-offs of both
-  grades are still to run.
+  not measured; the four items are in signoff/pending, and neither revision of
+  the grade is signed off. The extra-rule DRC of the grade's respin has no
+  result.
 - 125 MHz grade: utilization is 51.98% of the free core, 878 um2 under the
   52.0% that the floorplan check bounds.
 - 125 MHz grade: the first global route ends with 357 tracks of overflow on
