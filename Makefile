@@ -14,10 +14,10 @@ include mk/respin.mk
 include mk/views.mk
 VERILATE ?= verilator
 
-.PHONY: test lint bench bench-respin cases check-cases grades check-grades model signoff-bench signoff check-layout
+.PHONY: test lint bench bench-respin cases check-cases grades check-grades window-trial-test model signoff-bench signoff check-layout
 
 # Run the checks that every change must pass
-test: check-cases check-grades lint bench bench-respin
+test: check-cases check-grades window-trial-test lint bench bench-respin
 
 # Lint the RTL
 lint:
@@ -40,6 +40,10 @@ grades:
 check-grades:
 	$(PYTHON) scripts/grade_design.py --check
 	$(PYTHON) scripts/grade_design.py --check-test --work build/grade_design_test
+
+# Show that the window trial's comparison of its cases with the committed ones fails on a second changed file
+window-trial-test:
+	$(PYTHON) scripts/window_trial.py --self-test --out build/window_trial_test
 
 # Write the test cases of both revisions from the reference model
 cases:

@@ -10,7 +10,7 @@ NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
 RESET_X_SOURCES ?= $(CURDIR)
 
-.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups grade-start drc-extra drc-extra-respin area-record area-record-test \
+.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups grade-start window-trial grt-trial drc-extra drc-extra-respin area-record area-record-test \
     tie-noise tie-noise-corners tie-noise-test
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
@@ -59,6 +59,57 @@ grade-start: $(GRADE_BUILD)/flow/results/6_final.def
 	$(SIGNOFF) run $(START_CONFIG) --only parasitics,slack,electrical --out $(START_OUT) || true
 	test -s $(START_OUT)/report.json
 	$(MAKE) --no-print-directory path-groups DEF=$(GRADE_BUILD)/flow/results/6_final.def SIGNOFF_OUT=$(START_OUT)
+
+# Trial of the bench's window step at the 125 MHz grade's period with cases built for it (race edge at
+# WINDOW_TRIAL_EDGE), outside the grade's configurations, which keep the committed cases. It runs the bench,
+# gate-level, coverage and mutant checks of the base and the bench of the respin on copies of the grade's
+# configurations, then the respin's window run at clk periods near 8.0 ns. Verdicts are printed, not judged:
+# the copies carry the grade's pending rows, which the sign-off asks to remove once their items pass.
+WINDOW_TRIAL = build/checks$(GRADE_SUFFIX)/window_trial
+WINDOW_TRIAL_EDGE ?= 28
+WINDOW_TRIAL_PERIODS ?= 7.98 8.02
+window-trial: $(DEF) respin-rtl
+	test -n "$(GRADE_SUFFIX)" || { echo "window-trial is for GRADE=125"; exit 1; }
+	$(PYTHON) scripts/window_trial.py --self-test --out $(WINDOW_TRIAL)
+	$(PYTHON) scripts/window_trial.py --out $(WINDOW_TRIAL) --race-edge $(WINDOW_TRIAL_EDGE) --periods $(WINDOW_TRIAL_PERIODS)
+	-$(SIGNOFF) run $(WINDOW_TRIAL)/$(notdir $(GRADE_CONFIG)) --only bench,gatesim,coverage,mutants \
+	    --out $(WINDOW_TRIAL)/signoff-base -v > $(WINDOW_TRIAL)/signoff-base.log 2>&1
+	-$(SIGNOFF) run $(WINDOW_TRIAL)/$(notdir $(GRADE_RESPIN_CONFIG)) --only bench \
+	    --out $(WINDOW_TRIAL)/signoff-respin -v > $(WINDOW_TRIAL)/signoff-respin.log 2>&1
+	grep -h -E '^(PASS|FAIL|SIGNOFF)|(pass|fail) (lines|branches|all|control):|/test=window' \
+	    $(WINDOW_TRIAL)/signoff-base.log $(WINDOW_TRIAL)/signoff-respin.log | cut -c 1-200
+	echo "respin window run at $(GRADE_PERIOD) ns:"; grep -h 'race:' $(WINDOW_TRIAL)/signoff-respin/bench/*window*.log
+	for period in $(WINDOW_TRIAL_PERIODS); do \
+	    VERILATE="$(VERILATE)" $(PYTHON) scripts/run_bench.py --design $(WINDOW_TRIAL)/design_respin_$$period.json \
+	        --build $(WINDOW_TRIAL)/bench_respin_$$period --only window > $(WINDOW_TRIAL)/bench_respin_$$period.log 2>&1; \
+	    echo "respin window run at $$period ns:"; grep -h 'race:' $(WINDOW_TRIAL)/bench_respin_$$period/*window*.log; \
+	done
+
+# First global route of the tree stage's layout at several gcell grid origins, by the flow's router on its
+# database and by OpenROAD's global router on the same layout written as DEF, with the flow's layers and
+# capacity adjustments. Prints each run's overflow and tightest area.
+GRT_TRIAL = $(GRADE_CHECKS_BUILD)/grt_trial
+GRT_TRIAL_ORIGINS ?= 0_0 2560_2880 640_5740 2560_0
+GRT_TRIAL_ENV = MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 GRT_CAPACITY_TCL=flow/route_global.tcl \
+    GRT_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach sram,$(VIEWS_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)"
+GRT_TRIAL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(foreach sram,$(VIEWS_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+grt-trial: $(FLOW_RESULTS)/4_cts.odb flow/grt_trial.tcl flow/route_global.tcl
+	mkdir -p $(GRT_TRIAL)
+	for origin in $(GRT_TRIAL_ORIGINS); do \
+	    $(GRT_TRIAL_ENV) GRT_ODB=$< GRT_SDC=$(FLOW_RESULTS)/4_cts.sdc GRT_DEF_OUT=$(GRT_TRIAL)/4_cts.def \
+	        GRT_ORIGIN="$${origin/_/ }" GRT_REPORT=$(GRT_TRIAL)/flow_$$origin.rpt \
+	        $(PLACE_ROUTE_SCRIPT) flow/grt_trial.tcl > $(GRT_TRIAL)/flow_$$origin.log 2>&1 || exit 1; \
+	    $(GRT_TRIAL_ENV) GRT_DEF=$(GRT_TRIAL)/4_cts.def GRT_LEFS="$(GRT_TRIAL_LEFS)" \
+	        GRT_ORIGIN="$${origin/_/ }" GRT_REPORT=$(GRT_TRIAL)/openroad_$$origin.rpt \
+	        openroad -exit -no_init -threads 8 flow/grt_trial.tcl > $(GRT_TRIAL)/openroad_$$origin.log 2>&1 || exit 1; \
+	done
+	for origin in $(GRT_TRIAL_ORIGINS); do \
+	    echo "origin $$origin, the flow's router:"; grep -h -E 'exceed the adjusted|Tightest|no overflow' $(GRT_TRIAL)/flow_$$origin.log; \
+	    echo "origin $$origin, OpenROAD:"; grep -h -A12 'Final congestion report' $(GRT_TRIAL)/openroad_$$origin.log | grep '^Total'; \
+	    echo "  first box of the congestion report: $$(grep -m1 bbox $(GRT_TRIAL)/openroad_$$origin.rpt 2>/dev/null || echo none)"; \
+	done
 
 # Run the sign-off's DRC with the kit's extra rules, which a release of a block over 10,000 cells leaves out, on
 # the final GDS of each revision. The configuration is the revision's own with only extra_rules switched on,

@@ -2562,7 +2562,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", nargs="?", default="tests/cases")
     parser.add_argument("--revision", choices=m.REVISIONS, default=m.BASE)
+    parser.add_argument("--race-edge", type=int, default=RACE_EDGE,
+                        help="the window step's race edge in clk cycles (26 at the clk period of 8.51 ns)")
     options = parser.parse_args()
+    globals()["RACE_EDGE"] = options.race_edge
     Case.revision = options.revision
     folder = options.folder
     os.makedirs(folder, exist_ok=True)
