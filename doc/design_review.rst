@@ -470,11 +470,15 @@ run by ``make model``.
        is not exercised at 8.0 ns. Coverage and mutants then cannot be
        measured at 8.0 ns.
      - medium
-     - None in this release: the bench and its cases are held as they were at
-       release 1.2. A case set built for 8.0 ns would move the step's delays.
+     - None in the grade's configurations: the bench and its cases are held
+       as they were at release 1.2. A case set built for 8.0 ns clears the
+       base; the respin's meet needs a bench that shifts the ring clock's
+       phase between trials, since at 8.0 ns the ring period is five ``clk``
+       periods and every trial lands at the same phase.
      - signoff125-1 (bench, gatesim, coverage, mutants), listed in
-       signoff/pending; coverage and mutants stand on the main grade's runs
-       of the same RTL and bench (signoff-10)
+       signoff/pending; window-trial-1 (cases for 8.0 ns: the base passes
+       bench, gatesim, coverage 98.836% and 97.778%, mutants 26 of 30 and 19
+       of 20; the respin finds no meet, nor at 7.98 and 8.02 ns)
    * - 55
      - Port 0's window channel carries soft blockages of the macro placer in
        both grades, which keep the legalizer from placing cells there.
@@ -484,3 +488,16 @@ run by ``make model``.
        178.5 um, within the 300 um bound.
      - place125-1 (31 cells over 300 um) and place125-2 (167 um);
        ``make check-floorplan`` on each grade
+   * - 56
+     - The first global route reports overflow (357 tracks in the 125 MHz
+       grade, 655 in the 117.5 MHz grade), which could hide a layout that the
+       detailed router cannot close.
+     - low
+     - Judged at detailed routing, which closes with no violation in both
+       grades. The overflow is counted against the capacity left after the
+       reserve for pin access, on edges that the router reports still have
+       free tracks; OpenROAD's global router routes the same layout with the
+       same reserve without overflow, and the gcell grid's origin changes
+       neither router's figure.
+     - grt-trial-1 (four origins, both routers); the detailed route of
+       signoff125-1 and release13-base

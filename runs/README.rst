@@ -490,3 +490,33 @@ Area is the cell and macro area.
      - 0
      -
      - release_1_3.rst
+   * - drc-extra-respin-125
+     - 11113b0, second clean clone, ``GRADE=125``
+     - the sign-off's own DRC with the extra rules on the grade's respin (``make respin GRADE=125``, ``make drc-extra-respin GRADE=125``): pass, 862 rules, no marker, 2 h 19 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_1_3.rst
+   * - window-trial-1
+     - 11113b0's RTL and layout of the 125 MHz grade, cases built for 8.0 ns
+     - ``make window-trial GRADE=125``: bench, gatesim, coverage and mutants of the base on copies of the grade's configurations with the trial's cases: every item passes but the grade's pending rows (coverage 98.836% lines, 97.778% branches; mutants 26 of 30, 19 of 20); the respin's window run finds no meet of a set and a clearing write at 8.0, 7.98 and 8.02 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_125.rst
+   * - grt-trial-1
+     - the 125 MHz grade's tree stage (11113b0)
+     - ``make grt-trial GRADE=125``: first global route at four gcell grid origins; the flow's router 357 tracks at each, OpenROAD's global router none at each (9,712,267 um of wire against 9,529,104)
+     -
+     -
+     -
+     - 357 / 0
+     -
+     -
+     - grade_125.rst

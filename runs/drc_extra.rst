@@ -109,3 +109,35 @@ The sign-off's report of drc-extra-4 (``make drc-extra`` at commit 25601be's lay
    deck: ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ
 
 The respin's run (``make drc-extra-respin``) was not made for release 1.2 and stays open in the README.
+
+Release 1.3
+-----------
+
+Each run in a clean clone of release 1.3's commit 11113b0, on the GDS that the clone built, beside no other
+extra-rule run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - GDS
+     - Result
+     - Wall time
+     - Largest process
+   * - drc-extra-125
+     - the 125 MHz grade's base (``make finish GRADE=125``, ``make drc-extra GRADE=125``)
+     - pass, 862 rules, no marker; the GDS holds every shape and cell of the database
+     - 2 h 15 min
+     - 7.8 GB
+   * - drc-extra-respin-125
+     - the 125 MHz grade's respin (``make respin GRADE=125``, ``make drc-extra-respin GRADE=125``)
+     - pass, 862 rules, no marker; the GDS holds every shape and cell of the database
+     - 2 h 19 min
+     - 7.9 GB
+
+The sign-off's report of drc-extra-respin-125:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8321 s
+   deck: ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ

@@ -56,12 +56,69 @@ signoff125-respin-1 (9a89ead's ECO on the base of signoff125-1)
     checks and the GDS comparison below Metal1, labels included. The window
     step fails as in the base, and in the respin's run also a second check of
     the step: ``no delay where the set and a clearing write met (18 reads and
-    6 writes with the bit set)``. The delays that the step sweeps were chosen
-    around the edge at 8.51 ns, and at 8.0 ns the sweep no longer reaches the
-    cycle where a set and a clearing write of the same status bit meet, so
-    that race is not exercised in the respin at 8.0 ns. Setup +0.254 ns, the
+    6 writes with the bit set)``, so that race is not exercised in the respin
+    at 8.0 ns (its cause is under The window step at 8.0 ns). Setup +0.254 ns, the
     C3 decision 1.010 ns (``u_port0.u_context.newest[61]`` to
     ``newest[60]``), hold +0.050 ns.
+
+The window step at 8.0 ns
+-------------------------
+
+The grade's miss is one step of the locked bench. Three attempts were made on
+it, none of which changes the bench, the committed cases or the design.
+
+1. The locked bench and cases at 8.0 ns: signoff125-1, signoff125-respin-1 and
+   the release runs of both revisions (runs/release_1_3.rst). The window run
+   fails its calibration check (``reads see SRR_REJECT up to delay 28``, built
+   for 26) on the RTL and on both netlists; the respin's run fails also on the
+   meet of a set and a clearing write. Every other run passes, and so do the
+   window run's functional checks.
+
+2. window-trial-1 (``make window-trial GRADE=125``): cases for both revisions
+   from the same generator (``model/make_cases.py --race-edge 28``), which
+   differ from the committed cases in ``window_stim.hex`` alone, the race
+   check's expected edge (the script fails on any other difference, and its
+   self-test shows it failing on a second changed file). Copies of the grade's
+   configurations that read them, run with ``signoff run --only``:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Check
+        - Base at 8.0 ns with the trial's cases
+      * - bench
+        - all 12 runs pass, window included
+      * - gatesim
+        - every run passes on the synthesized and final netlists, from each
+          start state
+      * - coverage
+        - 98.836% of lines, 97.778% of branches (at least 90 each)
+      * - mutants
+        - 26 of 30 caught, 19 of 20 control mutants, the same survivors as
+          the main grade's
+      * - respin bench
+        - window passes its calibration (edge at 28) and fails on the meet:
+          ``no delay where the set and a clearing write met``
+
+   Each of the base's four checks fails only on its pending row, which the
+   sign-off asks to remove once nothing fails under it. So with a case set
+   built for its period the base grade would pass the bench, gate-level,
+   coverage and mutant checks. The committed configurations keep the
+   committed cases, which are held as they were at release 1.2.
+
+3. The respin's meet. The step tries each delay twice with a read and twice
+   with a clearing write, and looks for a delay where the SRR's set is seen by
+   a read and also stands after a write. At 8.51 ns the ring clock (40 ns)
+   drifts against ``clk`` from trial to trial, and at delay 27 one of the two
+   writes lands before the set, which is the meet. At 8.0 ns the ring period
+   is exactly five ``clk`` periods, so every trial lands at the same phase:
+   reads see the set up to delay 29 and the writes keep it from delay 30, and
+   no delay has both. window-trial-1 ran the respin's window run with the
+   trial's cases at 7.98 ns and 8.02 ns too, where the drift over the sweep is
+   a hundredth of a cycle per ring period: neither has a meet. No case set can
+   move a trial by less than a ``clk`` cycle, so at 8.0 ns the meet needs a
+   bench that shifts the ring clock's phase between trials, and the bench is
+   held.
 
 Worst path of each group
 ------------------------
@@ -271,5 +328,42 @@ rest of the block turns there. The grade's overflow there fell by two thirds
 with no change aimed at it; it comes with the grade's netlist and placement.
 In port 0's lane the nets that leave the context channel westwards turn south
 to the classifier beside the die's edge, in gcells with their full 17 tracks.
-No change to the gcell grid or the channels' ends was tried in this release,
-since a change of the grade's layout would restart its sign-offs.
+No change to the channels' ends was tried in this release, since a change of
+the grade's layout would restart its sign-offs.
+
+grt-trial-1 (``make grt-trial GRADE=125``, on the tree stage's database of
+release 1.3's grade) routed that layout globally again, by the flow's router
+and by OpenROAD's global router on the same layout written as DEF, each with
+the flow's layers (Metal2 to Metal5) and capacity adjustments, at four gcell
+grid origins: (0, 0), (2.56, 2.88), (0.64, 5.74) and (2.56, 0) um, on a
+gcell of 7.2 um. A shift of 2.56 um in x puts a gcell edge on the east edge of
+port 0's context macros and 0.64 um on port 1's; 2.88 um in y puts one on the
+lower edge of the upper context macros and 5.74 um on the upper edge of the
+lower ones, the two long sides of the context channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router
+     - Overflow, every origin
+     - Wire length
+   * - The flow's router
+     - 357 tracks on 299 gcell edges, all with free tracks; stops after 10
+       extra iterations
+     - 9,529,104 um
+   * - OpenROAD's global router
+     - none, after 15 extra iterations
+     - 9,712,267 um
+
+Neither result moved with the origin: the flow's router prints each origin
+and gives the same figures and the same congestion boxes, so the shift of the
+grid is either not applied or changes nothing; OpenROAD's reports no
+congested gcell at any origin. What the trial shows about the cause: the
+overflow is counted against the adjusted capacity, which keeps 65% of Metal2
+and half of Metal3 for pin access, and the router says that every one of
+these edges still has free tracks before that reserve; it settles there
+rather than detour. OpenROAD's router, given the same reserve, detours
+instead, for 1.9% more wire. The detailed route of the grade used the flow's
+guides and closed with no violation. A gcell grid aligned to the macro edges
+was therefore not a cure for the figure, and the grade's layout keeps the
+flow's global route.

@@ -58,8 +58,9 @@ sign-off (signoff125-1), its respin's (signoff125-respin-1, where the step's
 sweep also misses the set-and-clear race), and this release run. No attempt
 could change the outcome within this release: the bench and its cases are held
 as at release 1.2, and the RTL must not change for a test. A case set for the
-grade, written by the same writer with the edge at 8.0 ns, is the change that
-would close it.
+grade, written by the same writer with the edge at 28, clears the base's step
+(window-trial-1); the respin's step also needs a bench that moves the ring
+clock's phase between trials (runs/grade_125.rst, The window step at 8.0 ns).
 
 Extra-rule DRC
 --------------
@@ -82,8 +83,10 @@ Extra-rule DRC
    * - drc-extra-respin-125
      - the 125 MHz grade's respin, in the same clone (``make respin
        GRADE=125``, then ``make drc-extra-respin GRADE=125``)
-     - open: started at 09:44, beside no sign-off, and stopped with the
-       machine before it ended, so it has no result
+     - pass, 862 rules, no marker; the GDS holds every shape and cell of the
+       database; 2 h 19 min, 7.9 GB in its largest process. A first start at
+       09:44 was stopped with the machine and gave no result; the second ran
+       on the clone's respin of 11113b0, whose DEF equals the release run's
 
 The release sign-offs ran one at a time beside one extra-rule DRC run, with
 nothing else on the machine but short reports, and used memory peaked at

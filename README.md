@@ -71,20 +71,43 @@ Open in the grade, and listed in signoff/pending: the locked bench's window
 step expects the race edge of a ring access at delay 26, measured at 8.51 ns.
 At 8.0 ns a ring access spans two more `clk` cycles, the edge lies at 28, and
 the step's calibration check fails in the bench and in both gate-level runs,
-while the run's functional checks pass. In the respin the step's sweep also no
-longer reaches the cycle where a set and a clearing write of one status bit
-meet, so that race goes unexercised at 8.0 ns. The sign-off's coverage and mutants
-need every run to pass, so they are not measured at 8.0 ns; the RTL and bench
-are the main grade's, where they pass. The bench and its cases are held as at
-release 1.2, so the grade is not signed off (OPEN without `--release`, FAIL
-with it) until a case set for 8.0 ns is allowed. Three runs met it (signoff125-1,
-signoff125-respin-1 and the release runs), and no change within this release
-could clear it: the RTL does not change for a test.
+while the run's functional checks pass. In the respin the step also finds no
+delay where a set and a clearing write of one status bit meet, so that race
+goes unexercised at 8.0 ns. The sign-off's coverage and mutants need every run
+to pass, so they are not measured at 8.0 ns in the grade's configurations. The
+bench and its cases are held as at release 1.2, so the grade is not signed off
+(OPEN without `--release`, FAIL with it). The RTL does not change for a test.
 
-The kit's extra DRC rules passed on the grade's base (run drc-extra-125, 862
-rules, no marker, 2 h 15 min, in a clean clone of 11113b0). The run on the
-grade's respin was started after the release sign-offs and stopped with the
-machine before it ended, so it has no result and stays open.
+Three attempts were made on the step, none of which changes the bench, the
+committed cases or the design ([runs/grade_125.rst](runs/grade_125.rst), The
+window step at 8.0 ns):
+
+1. The locked bench and cases at 8.0 ns (signoff125-1, signoff125-respin-1 and
+   the release runs): the failures above.
+2. Cases for 8.0 ns from the same generator, differing from the committed ones
+   in the race check's expected edge alone, run on copies of the grade's
+   configurations (window-trial-1, `make window-trial GRADE=125`). The base
+   passes the bench, every gate-level run, coverage (98.836% of lines,
+   97.778% of branches) and mutants (26 of 30, 19 of 20 control), with the
+   main grade's survivors. The respin passes the calibration and still finds
+   no meet.
+3. The respin's meet: at 8.51 ns the 40 ns ring clock drifts against `clk`
+   from trial to trial, and one trial at delay 27 puts the write before the
+   set. At 8.0 ns the ring period is exactly five `clk` periods, every trial
+   lands at the same phase, reads see the set up to delay 29 and writes keep
+   it from delay 30. Runs at 7.98 ns and 8.02 ns (window-trial-1) have no meet
+   either. A case set moves a trial by whole `clk` cycles only, so the meet at
+   8.0 ns needs a bench that shifts the ring clock's phase between trials.
+
+What would close the grade: for the base, the grade's configuration reading a
+case set built for 8.0 ns; for the respin, that and a bench whose window step
+varies the ring clock's phase. Both change locked files.
+
+The kit's extra DRC rules passed on both revisions of the grade, each in a
+clean clone of 11113b0 on the GDS that the clone built: the base (run
+drc-extra-125, 862 rules, no marker, 2 h 15 min) and the respin (run
+drc-extra-respin-125, 862 rules, no marker, 2 h 19 min, 7.9 GB in its largest
+process; [runs/drc_extra.rst](runs/drc_extra.rst)).
 
 Release 1.2's respin, open in 1.2, passed the kit's extra DRC rules: in a clean
 clone of c1953d8 with the lock of its time beside it, `make finish`,
@@ -218,8 +241,10 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   calibration (race edge at delay 28 where the step was built for 26), so the
   grade's bench and gate-level checks fail and its coverage and mutants are
   not measured; the four items are in signoff/pending, and neither revision of
-  the grade is signed off. The extra-rule DRC of the grade's respin has no
-  result.
+  the grade is signed off. With cases built for 8.0 ns the base passes all
+  four (window-trial-1); the respin's step still finds no meet of a set and a
+  clearing write, since at 8.0 ns the ring clock is five `clk` periods and
+  every trial lands at the same phase.
 - 125 MHz grade: utilization is 51.98% of the free core, 878 um2 under the
   52.0% that the floorplan check bounds.
 - 125 MHz grade: the first global route ends with 357 tracks of overflow on
@@ -230,8 +255,13 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   lower context macro (128 tracks, nets turning south to the classifier), at
   the window channels' east ends (41) and elsewhere (26)
   ([runs/grade_125.rst](runs/grade_125.rst), Global route). It fell from 655 with
-  no change aimed at it; no change of the gcell grid or the channel ends was
-  tried.
+  no change aimed at it. grt-trial-1 routed the same layout again at four
+  gcell grid origins, two of them on macro edges: the flow's router gave 357
+  tracks at each, and OpenROAD's global router, with the same layers and
+  reserve, none at each, for 1.9% more wire. The overflow is counted against
+  the capacity left after the reserve for pin access, on edges that the
+  router reports still have free tracks. No change of the channel ends was
+  tried, since it would restart the grade's sign-offs.
 - 125 MHz grade: the C3 path of signoff125-1 carries a repair `inv_1`
   (rebuffer6560) that drives 192 fF at 1.20 ns of slew; the decision still
   keeps 1.064 ns.
@@ -282,10 +312,12 @@ only, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | Checks the committed test cases of both revisions against the reference model, holds the 125 MHz grade's generated design descriptions and configurations to their generator, lints the RTL and runs every testbench run on the base and on the respin. This is the test command. |
+| `make test` | Checks the committed test cases of both revisions against the reference model, holds the 125 MHz grade's generated design descriptions and configurations to their generator, shows the window trial's case comparison failing on a changed file, lints the RTL and runs every testbench run on the base and on the respin. This is the test command. |
 | `GRADE=125` | Given to any target below, builds, checks and signs off the 125 MHz grade in its own folders (`build/flow_125`, `build/respin_125`, `build/views_125`, `build/signoff_125`, views in `views_125/`). `GRADE=117.5` is the default. |
 | `make grades`, `make check-grades` | Write the 125 MHz grade's design descriptions and sign-off configurations from the main grade's, and hold the committed ones to a fresh run. |
 | `make grade-start GRADE=125` | Times the 117.5 MHz grade's routed base under the 125 MHz grade's constraints with the sign-off's extraction, and reports the worst path of each group. |
+| `make window-trial GRADE=125` | Runs the bench, gate-level, coverage and mutant checks of the 125 MHz grade on copies of its configurations that read cases built for 8.0 ns, and the respin's window run at periods near 8.0 ns. A trial, not a release configuration. |
+| `make grt-trial GRADE=125` | Routes the tree stage's layout globally again at several gcell grid origins, by the flow's router and by OpenROAD's global router, and prints the overflow of each. |
 | `make signoff-bench` | Sign-off of the sources: lock, design, bench, coverage and mutants. |
 | `make model` | Model-checks the exchange protocol and the context pipeline (outside CI, about fourteen minutes). |
 | `make synth` | Synthesis of the RTL, with every register kept. |
