@@ -10,7 +10,7 @@ NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
 RESET_X_SOURCES ?= $(CURDIR)
 
-.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups grade-start window-trial grt-trial drc-extra drc-extra-respin area-record area-record-test \
+.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups grade-start window-step grt-trial drc-extra drc-extra-respin area-record area-record-test \
     tie-noise tie-noise-corners tie-noise-test
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
@@ -60,30 +60,20 @@ grade-start: $(GRADE_BUILD)/flow/results/6_final.def
 	test -s $(START_OUT)/report.json
 	$(MAKE) --no-print-directory path-groups DEF=$(GRADE_BUILD)/flow/results/6_final.def SIGNOFF_OUT=$(START_OUT)
 
-# Trial of the bench's window step at the 125 MHz grade's period with cases built for it (race edge at
-# WINDOW_TRIAL_EDGE), outside the grade's configurations, which keep the committed cases. It runs the bench,
-# gate-level, coverage and mutant checks of the base and the bench of the respin on copies of the grade's
-# configurations, then the respin's window run at clk periods near 8.0 ns. Verdicts are printed, not judged:
-# the copies carry the grade's pending rows, which the sign-off asks to remove once their items pass.
-WINDOW_TRIAL = build/checks$(GRADE_SUFFIX)/window_trial
-WINDOW_TRIAL_EDGE ?= 28
-WINDOW_TRIAL_PERIODS ?= 7.98 8.02
-window-trial: $(DEF) respin-rtl
-	test -n "$(GRADE_SUFFIX)" || { echo "window-trial is for GRADE=125"; exit 1; }
-	$(PYTHON) scripts/window_trial.py --self-test --out $(WINDOW_TRIAL)
-	$(PYTHON) scripts/window_trial.py --out $(WINDOW_TRIAL) --race-edge $(WINDOW_TRIAL_EDGE) --periods $(WINDOW_TRIAL_PERIODS)
-	-$(SIGNOFF) run $(WINDOW_TRIAL)/$(notdir $(GRADE_CONFIG)) --only bench,gatesim,coverage,mutants \
-	    --out $(WINDOW_TRIAL)/signoff-base -v > $(WINDOW_TRIAL)/signoff-base.log 2>&1
-	-$(SIGNOFF) run $(WINDOW_TRIAL)/$(notdir $(GRADE_RESPIN_CONFIG)) --only bench \
-	    --out $(WINDOW_TRIAL)/signoff-respin -v > $(WINDOW_TRIAL)/signoff-respin.log 2>&1
-	grep -h -E '^(PASS|FAIL|SIGNOFF)|(pass|fail) (lines|branches|all|control):|/test=window' \
-	    $(WINDOW_TRIAL)/signoff-base.log $(WINDOW_TRIAL)/signoff-respin.log | cut -c 1-200
-	echo "respin window run at $(GRADE_PERIOD) ns:"; grep -h 'race:' $(WINDOW_TRIAL)/signoff-respin/bench/*window*.log
-	for period in $(WINDOW_TRIAL_PERIODS); do \
-	    VERILATE="$(VERILATE)" $(PYTHON) scripts/run_bench.py --design $(WINDOW_TRIAL)/design_respin_$$period.json \
-	        --build $(WINDOW_TRIAL)/bench_respin_$$period --only window > $(WINDOW_TRIAL)/bench_respin_$$period.log 2>&1; \
-	    echo "respin window run at $$period ns:"; grep -h 'race:' $(WINDOW_TRIAL)/bench_respin_$$period/*window*.log; \
-	done
+# The bench's window step on both revisions at both grades' clk periods and one step on either side of each,
+# then with each of its faults at the periods beside the grades' (doc/verification.rst, The window step).
+# Each fault must fail every run, and the step without a fault must pass every run.
+WINDOW_STEP = $(GRADE_BUILD)/window_step
+WINDOW_PERIODS ?= 7.98 8.0 8.02 8.49 8.51 8.53
+WINDOW_FAULT_PERIODS ?= 7.98 8.02 8.49 8.53
+window-step: respin-rtl
+	$(PYTHON) scripts/window_step.py --out $(WINDOW_STEP)/clean --periods $(WINDOW_PERIODS) --jobs $(JOBS)
+	$(PYTHON) scripts/window_step.py --out $(WINDOW_STEP)/request_stage --periods $(WINDOW_FAULT_PERIODS) \
+	    --fault tests/cases/faults/request_stage.patch --jobs $(JOBS)
+	$(PYTHON) scripts/window_step.py --out $(WINDOW_STEP)/event_stage --periods $(WINDOW_FAULT_PERIODS) \
+	    --fault tests/cases/faults/event_stage.patch --jobs $(JOBS)
+	$(PYTHON) scripts/window_step.py --out $(WINDOW_STEP)/write_wins --periods $(WINDOW_FAULT_PERIODS) \
+	    --revisions respin --respin-fault tests/cases/faults/write_wins.patch --jobs $(JOBS)
 
 # First global route of the tree stage's layout at several gcell grid origins, by the flow's router on its
 # database and by OpenROAD's global router on the same layout written as DEF, with the flow's layers and

@@ -18,7 +18,7 @@ RESPIN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
     FLOW_BUILD=$(RESPIN_BUILD) WORK_HOME=$(RESPIN_BUILD) FLOW_VARIANT=respin RESULTS_DIR=$(RESPIN_RESULTS) \
     LOG_DIR=$(RESPIN_BUILD)/logs REPORTS_DIR=$(RESPIN_BUILD)/reports OBJECTS_DIR=$(RESPIN_BUILD)/objects
 
-.PHONY: respin respin-rtl respin-synth compare-gds compare-gds-test signoff-respin signoff-bench-respin respin-query-test
+.PHONY: respin respin-rtl respin-fault respin-synth compare-gds compare-gds-test signoff-respin signoff-bench-respin respin-query-test
 
 # Copy the RTL and apply the respin's patch to the copy
 respin-rtl: $(RESPIN_RTL)/.patched
@@ -29,6 +29,14 @@ $(RESPIN_RTL)/.patched: $(wildcard rtl/*.sv) eco/respin.patch
 	cp -r rtl $(RESPIN_RTL)
 	cd $(RESPIN_BUILD) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/respin.patch
 	touch $@
+
+# Plant a fault of the respin alone in its patched copy of the RTL, for the sign-off's fault entries. The
+# stamp is removed, so that the next respin-rtl writes the copy again without the fault.
+RESPIN_FAULT ?=
+respin-fault: respin-rtl
+	test -f "$(RESPIN_FAULT)" || { echo "respin-fault: RESPIN_FAULT names no patch"; exit 1; }
+	patch -p1 --forward --no-backup-if-mismatch -d $(RESPIN_BUILD) -i $(abspath $(RESPIN_FAULT))
+	rm -f $(RESPIN_RTL)/.patched
 
 # Synthesize the patched copy, for the equivalence of the respin's netlist
 respin-synth: $(RESPIN_SYNTH_NETLIST)

@@ -41,6 +41,7 @@ OP_DEADLINE = 23
 OP_RESET_PULSE = 24
 OP_RACE_CHECK = 25
 OP_HOLD_CHECK = 26
+OP_RING_PHASE = 27
 
 # Streams
 STREAM_LINK_RX = 0
@@ -1025,36 +1026,44 @@ def outside(case):
     read_status(case)
 
 
-# The last delay at which a read sees SRR_REJECT, which the SRR sets a cycle after SRR_OUTSIDE in
-# both revisions. The delays are centred on it.
-RACE_EDGE = 26
+# Delays of the SRR around the edge where a read stops seeing SRR_REJECT, which the SRR sets a cycle
+# after SRR_OUTSIDE in both revisions. The bench derives the edge from the design's cycle counts and
+# the two clock periods (doc/verification.rst, The window step), and the range holds it with room
+# on both sides at clk periods from 7.9 to 8.6 ns.
+RACE_DELAYS = range(20, 44)
+
+# Phases of the ring access against clk at each delay, spread over one clk period
+RACE_PHASES = 5
 
 
 def outside_race(case):
     """A clearing write in the cycles around the SRR that sets SRR_OUTSIDE."""
     host = HOSTS[2]
     case.mark("set wins")
-    # The write reaches the clk side in a cycle that the bench cannot set, so the SRR is moved a
-    # cycle at a time across it, and each delay is tried with a read and with a clearing write.
+    # The write reaches the clk side in a cycle that the bench sets by the phase of the ring clock,
+    # so the SRR is moved a cycle at a time across it, and each delay is tried at each phase with a
+    # read and with a clearing write.
     racer = Exchange(case, 0, host, free_ox(case, 0, host, 0x0371), "read")
     case.wait_idle()
     racer.send(FULL)
     case.wait_idle()
     status = m.PORT_BASE[0] + m.REG_PORT_STATUS
     case.clear_status(0)
-    for delay in range(12, 36):
-        for write in (0, 1, 0, 1):
-            case.rx(0, srr(host, 0, els_ox(), racer.ox_id, racer.key, racer.offset + 8),
-                    gap=delay)
-            assert case.model.last_srr_kind is None
-            value, _ = case.model.read_register(status)
-            if write:
-                case.ring_write(status, m.SRR_OUTSIDE)
-            case.ring_read(status, value=value, mask=m.SRR_OUTSIDE, mode=READ_RECORD,
-                           other=(write << 31) | (m.SRR_REJECT << 16) | delay)
-            case.wait_idle()
-            case.clear_status(0)
-    case.op(OP_RACE_CHECK, value=(RACE_EDGE << 8) | int(case.revision == m.RESPIN))
+    for delay in RACE_DELAYS:
+        for phase in range(RACE_PHASES):
+            for write in (0, 1):
+                case.rx(0, srr(host, 0, els_ox(), racer.ox_id, racer.key, racer.offset + 8),
+                        gap=delay)
+                assert case.model.last_srr_kind is None
+                value, _ = case.model.read_register(status)
+                case.op(OP_RING_PHASE, port=0, value=phase)
+                if write:
+                    case.ring_write(status, m.SRR_OUTSIDE)
+                case.ring_read(status, value=value, mask=m.SRR_OUTSIDE, mode=READ_RECORD,
+                               other=(write << 31) | (m.SRR_REJECT << 16) | delay)
+                case.wait_idle()
+                case.clear_status(0)
+    case.op(OP_RACE_CHECK, value=int(case.revision == m.RESPIN))
 
 
 
@@ -2562,10 +2571,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", nargs="?", default="tests/cases")
     parser.add_argument("--revision", choices=m.REVISIONS, default=m.BASE)
-    parser.add_argument("--race-edge", type=int, default=RACE_EDGE,
-                        help="the window step's race edge in clk cycles (26 at the clk period of 8.51 ns)")
     options = parser.parse_args()
-    globals()["RACE_EDGE"] = options.race_edge
     Case.revision = options.revision
     folder = options.folder
     os.makedirs(folder, exist_ok=True)

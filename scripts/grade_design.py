@@ -47,6 +47,8 @@ CONFIGS = [
         ('base = "build/flow/results"', 'base = "build/flow_125/results"', 1),
         ('committed = "views/respin/', 'committed = "views_125/respin/', 3),
         ('built = "build/views/respin/', 'built = "build/views_125/respin/', 3),
+        ('build = "make respin-rtl', 'build = "make respin-rtl GRADE=125', 2),
+        ('build = "make respin-fault', 'build = "make respin-fault GRADE=125', 1),
     ]),
 ]
 

@@ -25,11 +25,13 @@ def main():
     parser.add_argument("--build", default="build/bench")
     parser.add_argument("--only", help="run only the runs whose plusargs contain this text")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--period", type=float,
+                        help="run at this clk period in ns instead of the design's, and name the logs after it")
     options = parser.parse_args()
 
     design = json.loads((ROOT / options.design).read_text())
     bench = design["bench"]
-    period = design["clocks"][0]["period_ns"]
+    period = design["clocks"][0]["period_ns"] if options.period is None else options.period
     sram_dir = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     verilate = shlex.split(os.environ.get("VERILATE") or "verilator")
     build = ROOT / options.build
@@ -72,6 +74,8 @@ def main():
         if options.only and options.only not in plusargs:
             continue
         name = ",".join(part.lstrip("+") for part in plusargs.split())
+        if options.period is not None:
+            name += f",period_ns={period}"
         arguments = ["+verilator+quiet"] + shlex.split(plusargs) + [f"+period_ns={period}"]
         started = time.time()
         ran += 1

@@ -87,3 +87,12 @@ built = "build/views/base/shorelark_ere_*.lib"
 [[rebuilt]]
 committed = "views/base/shorelark_ere_*.sdc"
 built = "build/views/base/shorelark_ere_*.sdc"
+
+# faults of the bench's window step (doc/verification.rst, The window step), each failing its window run
+[[fault]]
+patch = "tests/cases/faults/request_stage.patch"
+fails = "bench:run/test=window"
+
+[[fault]]
+patch = "tests/cases/faults/event_stage.patch"
+fails = "bench:run/test=window"

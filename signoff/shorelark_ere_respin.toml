@@ -100,3 +100,21 @@ built = "build/views/respin/shorelark_ere_*.lib"
 [[rebuilt]]
 committed = "views/respin/shorelark_ere_*.sdc"
 built = "build/views/respin/shorelark_ere_*.sdc"
+
+# faults of the bench's window step (doc/verification.rst, The window step), each failing its window run;
+# the respin's copy of the RTL is patched again after a fault of the RTL, and a fault of the respin alone is
+# planted in that copy
+[[fault]]
+patch = "tests/cases/faults/request_stage.patch"
+build = "make respin-rtl"
+fails = "bench:run/test=window,cases=tests/cases_respin"
+
+[[fault]]
+patch = "tests/cases/faults/event_stage.patch"
+build = "make respin-rtl"
+fails = "bench:run/test=window,cases=tests/cases_respin"
+
+[[fault]]
+name = "write_wins"
+build = "make respin-fault RESPIN_FAULT=tests/cases/faults/write_wins.patch"
+fails = "bench:run/test=window,cases=tests/cases_respin"
