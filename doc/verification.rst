@@ -39,18 +39,9 @@ ended, or at its watchdog.
 the committed files differ from a fresh run of the writer.
 
 The 125 MHz grade runs the same bench and cases at ``+period_ns=8.0``, which its
-design description gives the sign-off. Every run passes there but one step of
-``test=window``: the race step places an SRR's decision against a ring read by
-the last delay at which the read still sees ``SRR_REJECT``, and fails when that
-edge moves, as a guard on the two latencies. The writer puts the edge at delay
-26 (``RACE_EDGE`` in model/make_cases.py), the edge at 8.51 ns. A ring access
-takes a fixed number of 40 ns ``ring_clk`` cycles, so at 8.0 ns it spans two
-more ``clk`` cycles and the edge lies at 28; the step's checks of the read and
-write data pass. In the respin's cases the step also reports that no delay of
-its sweep met a set and a clearing write of the status bit, so that race goes
-unexercised at 8.0 ns. The bench and its cases are held as at release 1.2, so
-the step stays failing in the grade (signoff/pending); a case set for the
-grade would give the writer the period and move the delays with the edge.
+design description gives the sign-off. Only the window step depends on the
+period, and it derives what it expects from the run's periods (`The window
+step`_).
 
 Reference model and test cases
 ------------------------------
@@ -650,38 +641,14 @@ values differ, so the testbench learns the revision only from the case files.
        SRR, the offset beyond and the RX_ID 0xFFFF request, and by nothing
        else. A write of 0x7F leaves it set, a write with bit 7 set clears it.
    * - ``window``, ``set wins``
-     - 96 trials. An SRR beyond what was sent is delayed by 12 to 35 cycles,
-       and a ring access to ``PORT_STATUS`` starts with it: a read, or a
-       write of 0x80 followed by a read. Each delay is tried twice with each.
+     - 240 trials. An SRR beyond what was sent is delayed by 20 to 43 cycles,
+       and a ring access to ``PORT_STATUS`` starts with it at one of five
+       phases of ``ring_clk`` against ``clk``: a read, or a write of 0x80
+       followed by a read. Each delay is tried at each phase with each.
      - Bit 7 reads 0 in every trial.
      - At some delay, a read sees bit 7 set and a write of 0x80 leaves it set.
 
-The cycle in which a ring access reaches the register file cannot be set from
-the pins, so ``set wins`` moves the SRR one cycle at a time across it and lets
-the testbench judge all trials together (operation ``OP_RACE_CHECK``). A read
-sees the bit only when it was set before the access, and a clearing write
-leaves it set only when the set came in the same cycle or later. Both can
-therefore hold at one delay only in trials whose clock phases put the access a
-cycle apart, with the set and the write in one cycle in the write's trial. If
-the write wins, a write leaves the bit set only when the set came later, and
-the two never meet. On the respin's RTL the reads see the bit up to a
-delay of 27 cycles and the writes leave it set from 27 on. A copy of the
-respin's register file in which the write wins fails the step, because its
-writes leave the bit set only from 29 on.
-
-The delays 12 to 35 are centred on the latency of the RTL as it stands, so the
-step measures that latency in both revisions and fails when it has changed.
-Each SRR of the step is rejected, and its decision sets ``SRR_REJECT`` a
-cycle after ``SRR_OUTSIDE``. The read trials record that bit too,
-and ``OP_RACE_CHECK`` finds the last delay at which a read saw it. On the RTL
-of release 1.1, base and respin alike, that is delay 26 (one of the two reads
-at 26 sees it). The case gives the delay that the step was built for, and the
-run fails when the reads find another, or when they see the bit at every delay
-or at none. A copy of the base RTL with one more register stage on the status
-events of the register file moves the edge by one cycle, and the window run
-fails::
-
-    ERROR: cycle 129338: race: reads see SRR_REJECT up to delay 25, the step was built for 26: the latency from an SRR's last word to its decision, or from a ring access to the register file, has changed, so move the delays
+The window step's timing and checks are described in `The window step`_.
 
 With the other revision's cases, the base RTL and the respin's RTL each fail
 eight of the twelve runs, mostly on ``PORT_STATUS`` reads, where many steps
@@ -707,6 +674,184 @@ RTL, with cases in which only that step expects the other revision:
    * - ``window``, ``set wins``
      - No delay where the set and the write met (no trial saw the bit)
      - Reads with bit 7 set where it must stay clear
+
+The window step
+---------------
+
+The ``set wins`` step of ``test=window`` places a ring access to
+``PORT_STATUS`` against the SRR that sets bits of it. It guards two latencies
+of the design and the rule that a set wins over a clearing write in the same
+cycle. The interface gives bounds only (an SRR's last word reaches the rewind
+command within 8 cycles, a ring access completes within 16 ``ring_clk``
+cycles), which admit almost any edge, so the step guards the design's exact
+cycle counts, read from the RTL and listed here once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Edges
+   * - The ring node takes the access's first request byte into its pin
+       registers on a ``ring_clk`` edge R0, and the last request byte 5 edges
+       later.
+     - 5 ``ring_clk``
+   * - From that last byte to ``access_request``: on the next edge the idle
+       node sees the packet's last byte and moves to ``ISSUE``, on the one
+       after it raises ``access_request`` (R7 = R0 + 7 ``ring_clk`` periods).
+     - 2 ``ring_clk``
+   * - The register file's two synchronizer flops take the request on the
+       first ``clk`` edge after R7 (C1) and the next (C2).
+     - 2 ``clk``
+   * - The register file acts in the ``clk`` cycle after C2: on C3 it takes
+       the read value and applies a write of ``PORT_STATUS``. A read sees a
+       status bit that was set on C2 or earlier. A clearing write leaves a bit
+       set when its set lands on C3 or later, because the set wins.
+     - 1 ``clk``
+   * - From the ``clk`` edge E on which the design takes the SRR's last word
+       (``link_rx_valid``, ``link_rx_ready`` and ``link_rx_eof`` high): the
+       classifier's request register at E + 1, the context pipeline's C1, C2
+       and C3 at E + 2 to E + 4, its result registers at E + 5, the register
+       file's event registers at E + 6, and ``SRR_REJECT`` in
+       ``PORT_STATUS`` at E + 7.
+     - 7 ``clk`` to ``SRR_REJECT``
+   * - The respin's ``SRR_OUTSIDE`` bit is set from the result registers
+       directly, so at E + 6.
+     - 6 ``clk`` to ``SRR_OUTSIDE``
+
+With ``T_clk`` and ``T_ring`` the run's two periods and φ = R0 − E the
+trial's offset, the ``clk`` edges after E up to R7 number
+k = floor((φ + 7 T_ring) / T_clk), so C2 = E + (k + 2) T_clk. A read sees
+``SRR_REJECT`` exactly when 7 ≤ k + 2, and ``SRR_OUTSIDE`` when 6 ≤ k + 2.
+The bench holds the counts (``RACE_RING_EDGES``, ``RACE_SYNC_EDGES``,
+``RACE_REJECT_EDGES`` in tb/shorelark_ere_tb.sv) and derives each trial's
+expectation from them, ``period_ns`` and φ. It never takes the edge from the
+run that it checks.
+
+The bench computes the edge rather than the case writer writing it per grade,
+for three reasons. The expectation depends on each trial's offset φ, which
+only the simulation knows to the picosecond. One case set then serves every
+period, so both grades' configurations read the same cases, and runs at
+periods beside the grades' need no case sets of their own. The case writer and
+the model count ``clk`` cycles only and know no period.
+
+**Phase of a trial.** Operation ``OP_RING_PHASE`` precedes the racing access:
+the read in a read trial, the clearing write in a write trial. The bench waits
+for the source to take the SRR (on ``clk`` edge P0), then asks for R0 at
+P0 + W T_clk + ψ, where W = ceil((T_clk / 2 + 1.5 T_ring) / T_clk) (8 at
+both grades' periods). The bench asks for the access half a period after P0,
+and the ring clock's next falling edge and the rising edge after it come at
+most 1.5 T_ring later, so R0 can always be reached without a shortened cycle.
+ψ is the trial's phase: (0.1 + 0.25 i) T_clk for i = 0 to 4,
+rounded to 1 ps. The first phase is a tenth of a period after a ``clk`` edge,
+to avoid a race of the two edges in simulation, and the last is exactly one
+period after the first. The ring clock then stretches the low half of the
+cycle that ends on R0 to reach it. No cycle is shortened, so the ring side
+never sees a period under 40 ns, and only the window step asks for a stretch.
+The SRR's delay d moves E by whole periods: E = P0 + (d + 6) T_clk for the
+step's six-word SRR. So the five trials of one delay lie within one ``clk``
+period at any ratio of the periods, 8.0 ns against 40 ns included, and the
+drift of the two clocks adds nothing to that spread. The stretch's state (the
+target, the mark that the first byte is on the ring, the time of R0) has
+initial values, because the gate-level runs fill uninitialized bench
+variables.
+
+**Checks.** For every read and write of the step, the bench reads E and R0
+from the simulation time and fails when R0 is not the trial's target (a
+shortened cycle would be needed, or the source did not take the SRR on the
+expected edge), when φ − ψ differs between the trials of one delay, or when
+R7 falls on a ``clk`` edge. It judges each read's ``SRR_REJECT`` against the
+derivation for that trial's own phase, so one more or one fewer cycle on
+either path fails at every period. A bound taken over all phases (at 8.51 ns
+the edge is 30 or 31) would pass the known fault of one more register stage on
+the status events (edge 29 or 30), and is not used. ``OP_RACE_CHECK`` then
+prints, for each phase, the last delay at which the reads see ``SRR_REJECT``
+beside the derived one, and fails when they see it at every delay or at none.
+The meet check and its message are as before: at some delay a read must see
+``SRR_OUTSIDE`` set and a clearing write must leave it set. Trials of one delay
+put the access a cycle apart, so at the delay where the set lands on C3 in some
+trial and on C2 in another, a read sees the bit and a write in the same cycle
+leaves it. If the write won, a write would leave the bit set only when the set
+came after C3, and no delay would show both.
+
+Edges (the last delay at which a read sees ``SRR_REJECT``, equal to the
+derived one in every run and the same in both revisions) and the delay of the
+meet in the respin, from ``make window-step`` (run window-step-1,
+runs/window_step.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - Edge, phases 0 to 3
+     - Edge, phase 4
+     - Meet (respin)
+   * - 7.98 ns
+     - 33
+     - 34
+     - 35
+   * - 8.0 ns
+     - 32
+     - 33
+     - 34
+   * - 8.02 ns
+     - 32
+     - 33
+     - 34
+   * - 8.49 ns
+     - 30
+     - 31
+     - 32
+   * - 8.51 ns
+     - 30
+     - 31
+     - 32
+   * - 8.53 ns
+     - 29
+     - 30
+     - 31
+
+At 8.51 ns in the respin, the reads see ``SRR_OUTSIDE`` through delay 31 at
+every phase and at delay 32 only at phase 4; the writes leave it set at delay
+32 at phases 0 to 3, where the set lands on the write's own edge. At 8.0 ns the
+same holds at delay 34.
+
+The step's own checks of its timing were each seen to fail once on a bench
+with a deliberate fault (patches ``bench_*.patch`` under tests/cases/faults,
+run by ``make window-step``): trials aimed three ``clk`` periods after P0,
+which the ring clock cannot reach (the start check fails: "the ring clock would
+have had to shorten a cycle"); trials aimed from the time the SRR is queued
+rather than from P0, so that the clocks' drift moves them (the spread check
+fails: "the access starts ... from the delay's first trial"); and a first phase
+on a ``clk`` edge at 8.0 ns (the edge check fails: "access_request rises on a
+clk edge").
+
+**Faults.** Three faults fail the window run and stand as fault entries of all
+four sign-off configurations, each with its patch under tests/cases/faults
+(``make window-step`` also runs them at 7.98, 8.02, 8.49 and 8.53 ns;
+runs/window_step.rst holds the transcripts' lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Revisions
+     - Effect
+   * - ``request_stage.patch``: one more register stage after the request's
+       synchronizer, on the ring access's path to the register file
+     - both
+     - The edge moves a cycle later. At 8.51 ns the reads at delay 31
+       (phases 0 to 3) and 32 (phase 4) see ``SRR_REJECT`` where the
+       derivation has it clear.
+   * - ``event_stage.patch``: one more register stage on the register file's
+       status events
+     - both
+     - The edge moves a cycle earlier. At 8.51 ns the reads at delay 30
+       (phases 0 to 3) and 31 (phase 4) miss ``SRR_REJECT``.
+   * - ``write_wins.patch``: in the respin's register file, a clearing write
+       in the cycle of the set wins over it
+     - respin
+     - No delay where the set and a clearing write met (at 8.51 ns, 13 reads
+       and 11 writes with the bit set).
 
 Readings of the specification
 -----------------------------

@@ -61,8 +61,9 @@ grade-start: $(GRADE_BUILD)/flow/results/6_final.def
 	$(MAKE) --no-print-directory path-groups DEF=$(GRADE_BUILD)/flow/results/6_final.def SIGNOFF_OUT=$(START_OUT)
 
 # The bench's window step on both revisions at both grades' clk periods and one step on either side of each,
-# then with each of its faults at the periods beside the grades' (doc/verification.rst, The window step).
-# Each fault must fail every run, and the step without a fault must pass every run.
+# then with each of its faults at the periods beside the grades', and with each fault of its phase control
+# (doc/verification.rst, The window step). Each fault must fail every run, and the step without a fault
+# must pass every run.
 WINDOW_STEP = $(GRADE_BUILD)/window_step
 WINDOW_PERIODS ?= 7.98 8.0 8.02 8.49 8.51 8.53
 WINDOW_FAULT_PERIODS ?= 7.98 8.02 8.49 8.53
@@ -74,6 +75,12 @@ window-step: respin-rtl
 	    --fault tests/cases/faults/event_stage.patch --jobs $(JOBS)
 	$(PYTHON) scripts/window_step.py --out $(WINDOW_STEP)/write_wins --periods $(WINDOW_FAULT_PERIODS) \
 	    --revisions respin --respin-fault tests/cases/faults/write_wins.patch --jobs $(JOBS)
+	$(PYTHON) scripts/window_step.py --out $(WINDOW_STEP)/bench_short_cycle --periods 8.0 8.51 \
+	    --revisions base --fault tests/cases/faults/bench_short_cycle.patch --jobs $(JOBS)
+	$(PYTHON) scripts/window_step.py --out $(WINDOW_STEP)/bench_drift --periods 8.0 8.51 \
+	    --revisions base --fault tests/cases/faults/bench_drift.patch --jobs $(JOBS)
+	$(PYTHON) scripts/window_step.py --out $(WINDOW_STEP)/bench_edge_race --periods 8.0 \
+	    --revisions base --fault tests/cases/faults/bench_edge_race.patch --jobs $(JOBS)
 
 # First global route of the tree stage's layout at several gcell grid origins, by the flow's router on its
 # database and by OpenROAD's global router on the same layout written as DEF, with the flow's layers and

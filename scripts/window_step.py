@@ -2,10 +2,11 @@
 """Run the bench's window step at several clk periods, on both revisions, with or without a fault.
 
 Each revision's bench is built once in its own folder under --out and run with +test=window at every
-period of --periods (scripts/run_bench.py --period). With --fault, the fault's patch from
-tests/cases/faults is planted in a copy of the RTL under --out before the respin's patch is applied to
-that copy, or, for a fault of the respin alone (--respin-fault), in the respin's patched copy. The
-committed RTL and the build folders of the flow are never touched.
+period of --periods (scripts/run_bench.py --period). The RTL and the bench are copied under --out. With
+--fault, the fault's patch from tests/cases/faults is planted in those copies (of the RTL or of the
+bench) before the respin's patch is applied to the RTL's copy, or, for a fault of the respin alone
+(--respin-fault), in the respin's patched copy. The committed files and the build folders of the flow
+are never touched.
 
 Each run's verdict and its lines from the window step's checks ("race:") are printed. The script
 exits with 1 when a run's verdict differs from --expect: pass without a fault, fail with one.
@@ -34,33 +35,37 @@ def patch(folder, patch_file):
 
 
 def sources(out, fault, respin_fault):
-    """Folders holding each revision's RTL for this run: the committed RTL, or copies with the fault."""
-    folders = {"base": ROOT / "rtl"}
+    """Folders holding each revision's RTL, and the bench's folder, for this run: copies, with the fault."""
     work = out / "sources"
     if work.exists():
         shutil.rmtree(work)
     base = work / "base"
     shutil.copytree(ROOT / "rtl", base / "rtl")
+    shutil.copytree(ROOT / "tb", base / "tb")
     if fault:
         patch(base, fault)
-        folders["base"] = base / "rtl"
     respin = work / "respin"
     shutil.copytree(base / "rtl", respin / "rtl")
     patch(respin, ROOT / "eco" / "respin.patch")
     if respin_fault:
         patch(respin, respin_fault)
-    folders["respin"] = respin / "rtl"
-    return folders
+    return {"base": base / "rtl", "respin": respin / "rtl", "tb": base / "tb"}
 
 
-def design_copy(out, revision, folder):
-    """The revision's design description with its RTL read from folder."""
+def design_copy(out, revision, folders):
+    """The revision's design description with its RTL and bench read from the copies."""
     design = json.loads((ROOT / DESIGNS[revision]).read_text())
     files = []
     for name in design["files"]:
         stem = name[len(RESPIN_PREFIX):] if name.startswith(RESPIN_PREFIX) else name[len("rtl/"):]
-        files.append(str(folder / stem))
+        files.append(str(folders[revision] / stem))
     design["files"] = files
+    bench = []
+    for name in design["bench"]["files"]:
+        if not name.startswith("tb/"):
+            raise SystemExit(f"window-step: bench file {name} is not under tb/")
+        bench.append(str(folders["tb"] / name[len("tb/"):]))
+    design["bench"]["files"] = bench
     path = out / f"design_{revision}.json"
     path.write_text(json.dumps(design, indent=2) + "\n")
     return path
@@ -71,7 +76,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--periods", nargs="+", type=float, required=True)
     parser.add_argument("--revisions", nargs="+", choices=sorted(DESIGNS), default=["base", "respin"])
-    parser.add_argument("--fault", help="a patch of the RTL, under tests/cases/faults")
+    parser.add_argument("--fault", help="a patch of the RTL or the bench, under tests/cases/faults")
     parser.add_argument("--respin-fault", help="a patch of the respin's patched RTL, under tests/cases/faults")
     parser.add_argument("--expect", choices=["pass", "fail"])
     parser.add_argument("--jobs", type=int, default=4)
@@ -89,7 +94,7 @@ def main():
 
     mismatches = []
     for revision in options.revisions:
-        design = design_copy(out, revision, folders[revision])
+        design = design_copy(out, revision, folders)
         build = out / f"bench_{revision}"
         for period in options.periods:
             run = subprocess.run([sys.executable, str(ROOT / "scripts" / "run_bench.py"), "--design", str(design),
