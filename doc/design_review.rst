@@ -470,15 +470,16 @@ run by ``make model``.
        is not exercised at 8.0 ns. Coverage and mutants then cannot be
        measured at 8.0 ns.
      - medium
-     - None in the grade's configurations: the bench and its cases are held
-       as they were at release 1.2. A case set built for 8.0 ns clears the
-       base; the respin's meet needs a bench that shifts the ring clock's
-       phase between trials, since at 8.0 ns the ring period is five ``clk``
-       periods and every trial lands at the same phase.
+     - Release 1.3 held the bench and its cases as they were at release 1.2.
+       Release 1.4 mends the step: it sets the phase of each trial's ring
+       access against ``clk`` (five phases over one period at every delay)
+       and derives each read's expectation from the design's cycle counts
+       and the run's two periods (findings 57 to 60).
      - signoff125-1 (bench, gatesim, coverage, mutants), listed in
-       signoff/pending; window-trial-1 (cases for 8.0 ns: the base passes
-       bench, gatesim, coverage 98.836% and 97.778%, mutants 26 of 30 and 19
-       of 20; the respin finds no meet, nor at 7.98 and 8.02 ns)
+       signoff/pending at release 1.3; window-trial-1 (cases for 8.0 ns: the
+       respin finds no meet, nor at 7.98 and 8.02 ns). Release 1.4:
+       window-step-1 and the pre-runs and release runs in
+       runs/release_1_4.rst
    * - 55
      - Port 0's window channel carries soft blockages of the macro placer in
        both grades, which keep the legalizer from placing cells there.
@@ -501,3 +502,55 @@ run by ``make model``.
        neither router's figure.
      - grt-trial-1 (four origins, both routers); the detailed route of
        signoff125-1 and release13-base
+   * - 57
+     - The window step's edge check could be weakened to a bound taken over
+       the phases (at 8.51 ns the edge is 30 or 31 by phase), which would pass
+       one more register stage on the register file's status events (29 or
+       30).
+     - high
+     - Each read is judged against the derivation for its own phase, so a
+       shift of one cycle in either direction fails at every period. Faults
+       in both directions stand as fault entries of all four sign-off
+       configurations.
+     - Fault entries ``request_stage`` (edge a cycle later) and
+       ``event_stage`` (a cycle earlier) in the faults check of the pre-runs
+       and the release runs; window-step-1 at 7.98, 8.02, 8.49 and 8.53 ns
+   * - 58
+     - The meet of a set and a clearing write could be lost at a whole ratio
+       of the periods (8.0 ns against 40 ns, where every trial of the old
+       step landed at one phase), or passed falsely because the clocks'
+       drift spread one delay's trials over more than a cycle.
+     - high
+     - Every delay runs five phases from a tenth of a period to exactly one
+       period later, each access placed from a ``clk`` edge by stretching the
+       ring clock, so one delay's trials lie within one period at any ratio.
+       The bench fails when one delay's trials differ by more than their
+       phases. A register file in which the write wins is a fault entry of
+       both respin configurations.
+     - window-step-1: meets at 7.98 to 8.53 ns (delays 31 to 35), fault
+       ``write_wins`` failing at each period beside the grades' and in the
+       faults check of both respin configurations; ``bench_drift.patch``
+       failing the spread check
+   * - 59
+     - The phase control could change other steps: a stretched ring cycle
+       outside the window step, or a changed access in another case.
+     - medium
+     - Only ``OP_RING_PHASE`` arms a stretch, and only the window step's
+       racing accesses carry it; no cycle is ever shortened. The difference
+       of tb/ and tests/ from release 1.3 holds the window step, its phase
+       control, its cases and the fault patches only, and every other case
+       file is unchanged.
+     - ``git diff 11113b0 -- tb tests`` (the window cases, the two bench
+       files, tests/cases/faults); ``make check-cases``; every run of the
+       bench and the gate-level runs at both grades' periods in the pre-runs
+       and release runs
+   * - 60
+     - The gate-level runs fill the bench's uninitialized variables, which
+       could arm a stretch at random or corrupt the phase state.
+     - medium
+     - Every variable of the phase control has an initial value, in its
+       declaration or in the bench's start, and a stretch is armed only by a
+       nonzero target that ``OP_RING_PHASE`` sets.
+     - gatesim of the pre-runs and release runs: every run on the
+       synthesized and final netlists from three random starts and all ones,
+       both grades and both revisions

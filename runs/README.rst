@@ -520,3 +520,53 @@ Area is the cell and macro area.
      -
      -
      - grade_125.rst
+   * - window-step-1
+     - 8b24fc6 (release 1.3's RTL, release 1.4's bench)
+     - ``make window-step``: the window step passes on both revisions at 7.98, 8.0, 8.02, 8.49, 8.51 and 8.53 ns, edges equal to the derived ones (30 and 31 at 8.51 ns, 32 and 33 at 8.0 ns), meets at delays 31 to 35; each of the three faults fails every run at 7.98, 8.02, 8.49 and 8.53 ns, and each fault of the phase control fails the step's own timing check
+     -
+     -
+     -
+     -
+     -
+     -
+     - window_step.rst
+   * - prerun-base125
+     - 8b24fc6 working tree, 125 MHz base
+     - bench, gatesim, coverage, mutants, faults: every item passes but the grade's pending rows (nothing fails under them); coverage 98.836% and 97.778%, mutants 26 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst
+   * - prerun-respin125
+     - the same, 125 MHz respin
+     - as the base; coverage 98.839% and 97.888%; the fault entries failed on a wrong item name, mended, then caught in prerun-respin125-faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst
+   * - prerun-base117
+     - the same, 117.5 MHz base
+     - SIGNOFF PARTIAL, all five checks pass; coverage 98.628% and 97.566%
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst
+   * - prerun-respin117
+     - the same, 117.5 MHz respin
+     - SIGNOFF PARTIAL, all five checks pass; coverage 98.631% and 97.677%
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst

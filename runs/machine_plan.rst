@@ -132,3 +132,35 @@ else on the machine.
 The partial sign-off of ``make grade-start`` (parasitics, slack, electrical)
 took 5 min 27 s and 2.7 GB in its largest process. A layout flow of one grade
 to GDS took 7 min (8 threads, under 2 GB), and the respin's ECO 41 s.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the bench's window step and signs off all four
+configurations again. No layout changes, so its runs are the pre-runs of the
+bench, gate-level, coverage, mutant and fault checks and the four release
+sign-offs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Run
+     - Folder
+     - Beside it
+   * - 1
+     - ``signoff run ... --only bench,gatesim,coverage,mutants,faults`` on
+       each of the four configurations, each with its own ``--out`` (5 to 12
+       minutes each, under 10 GB)
+     - the working tree, ``build/prerun``
+     - at most one other pre-run, and ``make window-step``
+   * - 2
+     - the four release sign-offs with ``--release``, the 125 MHz grade
+       first, one at a time (about 40 minutes and 25 GB each), in one clean
+       clone of the release commit with the locked limits beside it
+     - a clean clone of the release commit
+     - at most one lighter job (reports, short benches)
+
+With no extra-rule DRC run in this release, a release sign-off has the
+machine to itself but for short jobs, which keeps the peak near the 25 GB of
+one sign-off.

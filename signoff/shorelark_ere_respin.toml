@@ -107,14 +107,14 @@ built = "build/views/respin/shorelark_ere_*.sdc"
 [[fault]]
 patch = "tests/cases/faults/request_stage.patch"
 build = "make respin-rtl"
-fails = "bench:run/test=window,cases=tests/cases_respin"
+fails = "bench:run/test=window,cases=cases_respin"
 
 [[fault]]
 patch = "tests/cases/faults/event_stage.patch"
 build = "make respin-rtl"
-fails = "bench:run/test=window,cases=tests/cases_respin"
+fails = "bench:run/test=window,cases=cases_respin"
 
 [[fault]]
 name = "write_wins"
 build = "make respin-fault RESPIN_FAULT=tests/cases/faults/write_wins.patch"
-fails = "bench:run/test=window,cases=tests/cases_respin"
+fails = "bench:run/test=window,cases=cases_respin"

@@ -22,6 +22,47 @@ edge. The 125 MHz grade's routed base (run signoff125-1) is drawn in
 
 ## Status
 
+### Release 1.4: the window step at any clock period
+
+Release 1.4 mends the one step of the bench that held the 125 MHz grade back,
+and signs off all four configurations (both grades, both revisions) again. The
+RTL, constraints and layout scripts are release 1.3's, so each layout is
+rebuilt byte for byte and the views of both grades stay as committed.
+
+The bench's window step places a ring access against an SRR that sets status
+bits. In release 1.3 it expected its edge at delay 26, the figure at 8.51 ns,
+and relied on the 40 ns ring clock drifting against `clk` from trial to trial
+to make a set and a clearing write meet; at 8.0 ns the ring period is exactly
+five `clk` periods and the step failed. Now:
+
+- The step states the design's exact cycle counts that it guards (seven
+  `ring_clk` edges from an access's first request byte to `access_request`,
+  two synchronizer flops, the register file's cycle, seven `clk` cycles from
+  the SRR's last word to `SRR_REJECT` and six to the respin's `SRR_OUTSIDE`),
+  and the bench derives each read's expectation from them and the run's two
+  periods ([doc/verification.rst](doc/verification.rst), The window step).
+- Each trial's ring access starts at a phase that the bench sets by stretching
+  the access's first `ring_clk` cycle, never shortening one: five phases over
+  one `clk` period at every delay, so that one delay's trials lie within one
+  cycle at any ratio of the periods.
+- Each read is judged against the derivation for its own phase, so one cycle
+  more or less on either path fails at every period. The meet check is as
+  before.
+- Three faults stand as fault entries of all four sign-off configurations,
+  with their patches under tests/cases/faults: one more register stage on the
+  ring access's path (edge later), one more on the status events (edge
+  earlier), and, in the respin, a clearing write that wins over the set.
+
+The step passes on both revisions at 7.98, 8.0, 8.02, 8.49, 8.51 and 8.53 ns,
+and each fault fails it at 7.98, 8.02, 8.49 and 8.53 ns (run window-step-1,
+[runs/window_step.rst](runs/window_step.rst)). The bench, gate-level,
+coverage, mutant and fault checks of all four configurations passed before the
+release commit (runs prerun-base125, prerun-respin125, prerun-base117 and
+prerun-respin117, [runs/release_1_4.rst](runs/release_1_4.rst)), and the
+grade's four pending rows are removed; signoff/pending is gone. The release
+sign-offs run in a clean clone of the release commit and are recorded in
+[runs/release_1_4.rst](runs/release_1_4.rst).
+
 ### Release 1.3: the 125 MHz grade
 
 Release 1.3 is commit 11113b0. It adds a 125 MHz grade (8.0 ns) of both
@@ -67,7 +108,8 @@ the grades: in the 125 MHz grade the macro placer's soft blockages across port
 0's window channel are dropped, since with them legalization moved 31 cells
 over the 300 um bound (run place125-1).
 
-Open in the grade, and listed in signoff/pending: the locked bench's window
+At release 1.3, open in the grade and listed in signoff/pending (closed by
+release 1.4 above): the locked bench's window
 step expects the race edge of a ring access at delay 26, measured at 8.51 ns.
 At 8.0 ns a ring access spans two more `clk` cycles, the edge lies at 28, and
 the step's calibration check fails in the bench and in both gate-level runs,
@@ -86,7 +128,7 @@ window step at 8.0 ns):
    the release runs): the failures above.
 2. Cases for 8.0 ns from the same generator, differing from the committed ones
    in the race check's expected edge alone, run on copies of the grade's
-   configurations (window-trial-1, `make window-trial GRADE=125`). The base
+   configurations (window-trial-1, by a target of release 1.3 that release 1.4 removes). The base
    passes the bench, every gate-level run, coverage (98.836% of lines,
    97.778% of branches) and mutants (26 of 30, 19 of 20 control), with the
    main grade's survivors. The respin passes the calibration and still finds
@@ -178,17 +220,17 @@ three corners), the recorded figures and documents. The
 respin's RTL is eco/respin.patch, which the build applies to a copy of the
 RTL.
 
-Earlier releases stay buildable from their commits: check out bb3204d
-(release 1.2; c1953d8 adds only the README and runs/), 37081f8 (release 1.1)
+Earlier releases stay buildable from their commits: check out 11113b0
+(release 1.3), bb3204d (release 1.2; c1953d8 adds only the README and runs/), 37081f8 (release 1.1)
 or 2cc975d (release 1.0), put the lock of that release's time into the lock
 folder beside the clone that `signoff lock` reads, and run `make signoff` and
-`make signoff-respin`, each with `SIGNOFF_ARGS=--release`. Today's lock holds
-files that these releases lack or hold otherwise (the 125 MHz grade's limits
-among them), so a clone of one of them fails the lock check beside it. The
-lock of each release's time is:
+`make signoff-respin`, each with `SIGNOFF_ARGS=--release` (and `GRADE=125` for
+release 1.3's second grade). The lock has changed between releases, so each
+release is checked beside the lock of its own time, which is:
 
 | Release | Commit | Locked files beside the clone | `signoff lock` in a clean clone |
 |---|---|---|---|
+| 1.3 | 11113b0 | its own `signoff/shorelark_ere.limits.toml` and `signoff/shorelark_ere_125.limits.toml`, `tb/` and `tests/` as at release 1.2 (bb3204d), and a `tb/pending` of the one row `*` | LOCK PASS, 55 files and the pending list (11113b0) |
 | 1.2 | bb3204d, c1953d8 | its own `signoff/shorelark_ere.limits.toml` | LOCK PASS, 1 file (c1953d8) |
 | 1.1 | 37081f8 | its own `signoff/shorelark_ere.limits.toml`, its own `tb/` and `tests/`, and a `tb/pending` of the one row `*` | LOCK PASS, 54 files |
 | 1.0 | 2cc975d | its own `signoff/shorelark_ere.limits.toml` | LOCK PASS, 1 file |
@@ -237,14 +279,11 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 ## What is open
 
-- 125 MHz grade: the locked bench's window step fails at 8.0 ns on its
-  calibration (race edge at delay 28 where the step was built for 26), so the
-  grade's bench and gate-level checks fail and its coverage and mutants are
-  not measured; the four items are in signoff/pending, and neither revision of
-  the grade is signed off. With cases built for 8.0 ns the base passes all
-  four (window-trial-1); the respin's step still finds no meet of a set and a
-  clearing write, since at 8.0 ns the ring clock is five `clk` periods and
-  every trial lands at the same phase.
+- 125 MHz grade: the window step that failed at 8.0 ns in release 1.3 is
+  mended in release 1.4, and the grade's four pending rows are removed; the
+  release sign-offs are recorded in [runs/release_1_4.rst](runs/release_1_4.rst).
+  The window step's checks of timing were run at six clock periods on RTL;
+  the gate-level runs cover each grade's own period only.
 - 125 MHz grade: utilization is 51.98% of the free core, 878 um2 under the
   52.0% that the floorplan check bounds.
 - 125 MHz grade: the first global route ends with 357 tracks of overflow on
@@ -312,11 +351,11 @@ only, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | Checks the committed test cases of both revisions against the reference model, holds the 125 MHz grade's generated design descriptions and configurations to their generator, shows the window trial's case comparison failing on a changed file, lints the RTL and runs every testbench run on the base and on the respin. This is the test command. |
+| `make test` | Checks the committed test cases of both revisions against the reference model, holds the 125 MHz grade's generated design descriptions and configurations to their generator, lints the RTL, runs every testbench run on the base and on the respin, and runs the window step of both again at the other grade's clock period. This is the test command. |
 | `GRADE=125` | Given to any target below, builds, checks and signs off the 125 MHz grade in its own folders (`build/flow_125`, `build/respin_125`, `build/views_125`, `build/signoff_125`, views in `views_125/`). `GRADE=117.5` is the default. |
 | `make grades`, `make check-grades` | Write the 125 MHz grade's design descriptions and sign-off configurations from the main grade's, and hold the committed ones to a fresh run. |
 | `make grade-start GRADE=125` | Times the 117.5 MHz grade's routed base under the 125 MHz grade's constraints with the sign-off's extraction, and reports the worst path of each group. |
-| `make window-trial GRADE=125` | Runs the bench, gate-level, coverage and mutant checks of the 125 MHz grade on copies of its configurations that read cases built for 8.0 ns, and the respin's window run at periods near 8.0 ns. A trial, not a release configuration. |
+| `make window-step` | Runs the bench's window step on both revisions at 7.98, 8.0, 8.02, 8.49, 8.51 and 8.53 ns, then each of its faults at the periods beside the grades', and the faults of its phase control, each on copies in `build/window_step`. |
 | `make grt-trial GRADE=125` | Routes the tree stage's layout globally again at several gcell grid origins, by the flow's router and by OpenROAD's global router, and prints the overflow of each. |
 | `make signoff-bench` | Sign-off of the sources: lock, design, bench, coverage and mutants. |
 | `make model` | Model-checks the exchange protocol and the context pipeline (outside CI, about fourteen minutes). |
