@@ -815,6 +815,13 @@ every phase and at delay 32 only at phase 4; the writes leave it set at delay
 32 at phases 0 to 3, where the set lands on the write's own edge. At 8.0 ns the
 same holds at delay 34.
 
+A weakness found by reasoning: the phases keep R0 off the ``clk`` edges, but
+R7 lies 280 ns later, which at 8.51 ns is 7.68 ns past a whole number of
+periods. At phase 0 (0.851 ns) R7 therefore falls 21 ps after a ``clk`` edge.
+The bench's and the sign-off's simulations have no cell or wire delays, so
+that is no race there, and the check that R7 is not on an edge passes; a
+simulation with delays would need phases chosen against R7 as well.
+
 The step's own checks of its timing were each seen to fail once on a bench
 with a deliberate fault (patches ``bench_*.patch`` under tests/cases/faults,
 run by ``make window-step``): trials aimed three ``clk`` periods after P0,

@@ -570,3 +570,43 @@ Area is the cell and macro area.
      -
      -
      - release_1_4.rst
+   * - release14-base-125
+     - 31aed96, clean clone beside the locked limits, ``GRADE=125``
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks) with the lock and faults checks, project checks pass; the DEF equals release 1.3's
+     - +0.255
+     - 0
+     - +0.050
+     -
+     - 0
+     -
+     - release_1_4.rst
+   * - release14-respin-125
+     - the same clone, ``GRADE=125``
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass; the DEF equals release 1.3's
+     - +0.254
+     - 0
+     - +0.050
+     -
+     - 0
+     -
+     - release_1_4.rst
+   * - release14-base
+     - the same clone
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks), project checks pass; the DEF equals release 1.3's and 1.2's
+     - +0.615
+     - 0
+     - +0.052
+     -
+     - 0
+     -
+     - release_1_4.rst
+   * - release14-respin
+     - the same clone
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass; the DEF equals release 1.3's and 1.2's
+     - +0.615
+     - 0
+     - +0.052
+     -
+     - 0
+     -
+     - release_1_4.rst

@@ -164,3 +164,8 @@ sign-offs:
 With no extra-rule DRC run in this release, a release sign-off has the
 machine to itself but for short jobs, which keeps the peak near the 25 GB of
 one sign-off.
+
+The four release sign-offs (release14-base-125 to release14-respin, 42 to 51
+minutes each) ran alone but for ``make path-groups`` on the previous run's
+layout (4 threads, about 7 minutes), and used memory peaked at 24.7 to
+28.1 GB, the respins the higher.

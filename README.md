@@ -24,10 +24,42 @@ edge. The 125 MHz grade's routed base (run signoff125-1) is drawn in
 
 ### Release 1.4: the window step at any clock period
 
-Release 1.4 mends the one step of the bench that held the 125 MHz grade back,
-and signs off all four configurations (both grades, both revisions) again. The
-RTL, constraints and layout scripts are release 1.3's, so each layout is
-rebuilt byte for byte and the views of both grades stay as committed.
+Release 1.4 is commit 31aed96. It mends the one step of the bench that held
+the 125 MHz grade back, and signs off all four configurations again, the
+125 MHz grade now included. The RTL, constraints and layout scripts are
+release 1.3's. Each sign-off ran with `--release` in one clean clone of 31aed96
+with the locked limits beside it, so that the lock check ran, one at a time
+and the 125 MHz grade first ([runs/release_1_4.rst](runs/release_1_4.rst)):
+
+| Grade and revision | Run | Verdict | Setup, hold | C3 decision | Time, peak used memory |
+|---|---|---|---|---|---|
+| 125 MHz base | release14-base-125 | **SIGNOFF PASS**, 32 checks | +0.255, +0.050 ns | 1.064 ns | 47 min, 25.3 GB |
+| 125 MHz respin | release14-respin-125 | **SIGNOFF PASS**, 33 checks | +0.254, +0.050 ns | 1.010 ns | 51 min, 28.1 GB |
+| 117.5 MHz base | release14-base | **SIGNOFF PASS**, 32 checks | +0.615, +0.052 ns | 1.027 ns | 42 min, 24.7 GB |
+| 117.5 MHz respin | release14-respin | **SIGNOFF PASS**, 33 checks | +0.615, +0.052 ns | 1.024 ns | 46 min, 27.1 GB |
+
+The faults check of each ran the window step's fault entries and every one
+was caught; the lock, rebuilt and record checks passed, so no recorded figure
+moved and the committed views stand. The project's scan shift, four-state
+reset, spare, floorplan and tie noise checks passed in all four, and the GDS
+comparison below Metal1, labels included, in both respins. Each DEF equals
+release 1.3's byte for byte, and the 117.5 MHz grade's equal release 1.2's
+(c1953d8) too, so each layout is the one signed off before and integration
+keeps the views it has.
+
+Worst path of each grade (setup, slow corner):
+
+- 125 MHz: +0.255 ns (respin +0.254 ns), `p0_dma_rx_ready` to
+  `u_port0.u_classifier.link_rx_ready`: after the 4.3 ns input budget
+  outside the block, an `or2_1`, two inverters and eleven levels of the
+  flow-control compare (run release14-base-125, `make path-groups`).
+- 117.5 MHz: +0.615 ns, `p1_dma_rx_ready` to
+  `u_port1.u_classifier.dma_rx_data[58]`: three `inv_1` repair inverters after
+  the input's `or2_1`, one of them on 98 fF at 0.62 ns of slew (run
+  release14-base, `make path-groups`).
+
+Worst hold is +0.050 ns (125 MHz) and +0.052 ns (117.5 MHz) at the fast
+corner, into SRAM data pins.
 
 The bench's window step places a ring access against an SRR that sets status
 bits. In release 1.3 it expected its edge at delay 26, the figure at 8.51 ns,
@@ -57,11 +89,15 @@ The step passes on both revisions at 7.98, 8.0, 8.02, 8.49, 8.51 and 8.53 ns,
 and each fault fails it at 7.98, 8.02, 8.49 and 8.53 ns (run window-step-1,
 [runs/window_step.rst](runs/window_step.rst)). The bench, gate-level,
 coverage, mutant and fault checks of all four configurations passed before the
-release commit (runs prerun-base125, prerun-respin125, prerun-base117 and
-prerun-respin117, [runs/release_1_4.rst](runs/release_1_4.rst)), and the
-grade's four pending rows are removed; signoff/pending is gone. The release
-sign-offs run in a clean clone of the release commit and are recorded in
-[runs/release_1_4.rst](runs/release_1_4.rst).
+release commit (runs prerun-base125 to prerun-respin117), and the grade's four
+pending rows are removed; signoff/pending is gone. Coverage and mutants:
+
+| Configuration | Lines, branches (1.3) | Mutants: all, control (1.3) | Survivors |
+|---|---|---|---|
+| 117.5 MHz base | 98.628%, 97.566% (the same) | 26 of 30, 19 of 20 (the same) | 13, 20, 26, 28, 99 |
+| 117.5 MHz respin | 98.631%, 97.677% (the same) | 26 of 30, 19 of 20 (the same) | the same |
+| 125 MHz base | 98.836%, 97.778% (not measured) | 26 of 30, 19 of 20 (not measured) | the same |
+| 125 MHz respin | 98.839%, 97.888% (not measured) | 26 of 30, 19 of 20 (not measured) | the same |
 
 ### Release 1.3: the 125 MHz grade
 
@@ -239,6 +275,35 @@ Releases 1.0 and 1.1 carry the two errata.
 
 ## Targets and results
 
+### Release 1.4 beside release 1.3
+
+Each cell gives release 1.4's figure, then release 1.3's after the slash. 1.4's
+come from the release runs release14-base, release14-respin,
+release14-base-125 and release14-respin-125 (with `make path-groups` on each
+for the C3 decision), 1.3's from release13-base, release13-respin,
+release13-base-125 and release13-respin-125. The layouts are the same, so the
+layout figures are equal; the 125 MHz grade's coverage and mutants were not
+measured in 1.3.
+
+| Target | Specification | 117.5 MHz base | 117.5 MHz respin | 125 MHz base | 125 MHz respin |
+|---|---|---|---|---|---|
+| Main clock, slow corner | 8.51 ns (117.5 MHz) or 8.0 ns (125 MHz), 0.25 ns setup uncertainty, 5% derate | +0.615 / +0.615 ns | +0.615 / +0.615 ns | +0.255 / +0.255 ns | +0.254 / +0.254 ns |
+| Hold, all corners | 50 ps uncertainty | +0.052 / +0.052 ns | +0.052 / +0.052 ns | +0.050 / +0.050 ns | +0.050 / +0.050 ns |
+| C3 decision | at least 0.6 ns of setup slack | 1.027 / 1.027 ns | 1.024 / 1.024 ns | 1.064 / 1.064 ns | 1.010 / 1.010 ns |
+| Port skew, clock-pin slew | slew at most 150 ps (typical corner) | 0.116 ns, 97.6 ps / the same | 0.116 ns, 97.6 ps / the same | 0.083 ns, 99.7 ps / the same | 0.081 ns, 99.7 ps / the same |
+| Throughput | a full-size frame in at most 270 cycles | 268 / 268 cycles | 268 / 268 | 268 / 268 | 268 / 268 |
+| Size | about 31,000 cells (limit 62,000) | 77,152 / 77,152 cells after synthesis | 77,312 / 77,312 | 79,181 / 79,181 | 76,760 / 76,760 |
+| Utilization of the free core | 52% | 51.6% / 51.6% | the base's cells | 51.98% / 51.98% | the base's cells |
+| Static IR drop | at most 3% a rail | 0.049% / 0.049% | 0.049% / 0.049% | 0.056% / 0.056% | 0.056% / 0.056% |
+| Power, `test=workload`, typical corner | for the record | 99.3 / 99.3 mW | 99.3 / 99.3 mW | 105.4 / 105.4 mW | 105.4 / 105.4 mW |
+| DRC and LVS | clean, no waiver | clean / clean | clean / clean | clean / clean | clean / clean |
+| Coverage, lines and branches | 90% each | 98.628%, 97.566% / the same | 98.631%, 97.677% / the same | 98.836%, 97.778% / not measured | 98.839%, 97.888% / not measured |
+| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 / the same | the same / the same | 26 of 30, 19 of 20 / not measured | 26 of 30, 19 of 20 / not measured |
+| Window step | passes at the grade's period | passes; faults caught / passes (no faults listed) | passes; faults caught / passes | passes; faults caught / fails | passes; faults caught / fails |
+| Sign-off with `--release` | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / FAIL | PASS / FAIL |
+
+### Releases 1.2 and 1.1
+
 Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 1.1 from runs signoff-9 and signoff-respin-2. The runs are listed in
 [runs/](runs/README.rst).
@@ -271,7 +336,7 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 | Criterion | Evidence |
 |---|---|
-| 1. The base and the respin each pass sign-off against these targets | 117.5 MHz grade: release13-base and release13-respin with `--release` at 11113b0 (and release12-base and release12-respin at bb3204d), lock check running; signoff-10 and signoff-respin-3 for the figures. 125 MHz grade: not met, the locked bench's window step (release13-base-125, release13-respin-125) |
+| 1. The base and the respin each pass sign-off against these targets | Both grades: release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
 | 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
 | 3. Spare coverage is measured and met in the base | check-spares on signoff-10: 5.20% of instances, every site within 77.6 um of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
@@ -279,11 +344,16 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 ## What is open
 
-- 125 MHz grade: the window step that failed at 8.0 ns in release 1.3 is
-  mended in release 1.4, and the grade's four pending rows are removed; the
-  release sign-offs are recorded in [runs/release_1_4.rst](runs/release_1_4.rst).
-  The window step's checks of timing were run at six clock periods on RTL;
-  the gate-level runs cover each grade's own period only.
+- The bench's twelve runs now take about 33 s of simulation together in the
+  release runs (25 to 31 s at release 1.3), nearer the sign-off's 40 s; the
+  window step's 240 trials are the difference.
+- The window step's timing was run at six clock periods on RTL; the
+  gate-level runs cover each grade's own period only. Its phases keep the
+  ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
+  that raises `access_request` falls 21 ps after a `clk` edge at phase 0: no
+  race in the zero-delay simulations that the bench and the sign-off run, but
+  a simulation with delays would need phases chosen against that edge too
+  ([doc/verification.rst](doc/verification.rst), The window step).
 - 125 MHz grade: utilization is 51.98% of the free core, 878 um2 under the
   52.0% that the floorplan check bounds.
 - 125 MHz grade: the first global route ends with 357 tracks of overflow on
