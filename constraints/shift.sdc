@@ -8,8 +8,8 @@ source constraints/clocks.tcl
 
 # Bypass the reset synchronizers, so that the tester owns the resets
 set_case_analysis 1 [get_ports scan_mode]
-# Hold every scan flop on its scan input and open every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its tree to the scan flops and clock gates is timed for the switch between
+# shift and capture, which a tester makes under this 40 ns clock
 
 source constraints/ports_link.tcl
 source constraints/ports_dma.tcl

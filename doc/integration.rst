@@ -86,7 +86,8 @@ several corners in one session the fast model would take the slow corner's
 clock-to-output, and a driver on the clock port would be counted into every
 arc. The models hold the functional mode (``scan_mode`` and ``scan_en`` at 0),
 so the scan inputs carry no arcs. Time the shift mode flat, with the netlist,
-the parasitics and ``shorelark_ere_shift.sdc``.
+the parasitics and ``shorelark_ere_shift.sdc``, which leaves ``scan_en`` free,
+so that its paths are timed as well as the chains.
 
 The setup and hold values of the inputs contain the block's own 5% derate,
 because a chip-level timer does not derate a check arc. The clock-to-output
@@ -388,11 +389,14 @@ Modes
      - ``clk`` 8.51 ns, ``ring_clk`` 40 ns
    * - shift
      - 1
-     - 1
+     - free, timed
      - both 40 ns
 
 In shift mode ``scan_mode`` bypasses the reset synchronizers so that the tester
-owns both resets, and every clock gate is held open. Hold both pins at 0 in the
+owns both resets. ``scan_en`` is not held there: the shift constraints time it
+from its port to every scan flop's enable and every clock gate's test pin, for
+setup and hold, with the 10 ns budget below, because a scan test switches it
+between shift and capture under the 40 ns clock. Hold both pins at 0 in the
 field.
 
 Scan chains

@@ -227,8 +227,10 @@ up. Each reset asserts asynchronously and is released through
 reset synchronizers so that the tester owns the resets. What a reset of each
 domain alone does is specified in the interface document.
 
-In func, ``scan_mode`` and ``scan_en`` are 0. In shift, both are 1 and both
-clocks run at 25 MHz. Flops become mux-D scan flops (``sg13g2_sdfrbpq_1``) after
+In func, ``scan_mode`` and ``scan_en`` are 0. In shift, ``scan_mode`` is 1,
+both clocks run at 25 MHz, and ``scan_en`` is left free, so that its paths to
+the scan flops and clock gates are timed for the tester's switches between
+shift and capture, with a 10 ns input budget. Flops become mux-D scan flops (``sg13g2_sdfrbpq_1``) after
 the floorplan, and the chains are stitched by location after global placement.
 Chains 0 to 6 hold ``clk`` flops and chain 7 holds ``ring_clk`` flops, so no
 chain mixes clocks, and no chain ends on a synchronizer's first stage. Clock

@@ -1,6 +1,6 @@
 # Worst path of each path group
 
-# Corner and inputs come from the environment: CORNER (slow or fast), LAYOUT_DEF, SPEF, SDC, REPORT
+# Corner and inputs come from the environment: CORNER (slow or fast), LAYOUT_DEF, SPEF, SDC, MODE, REPORT
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(CORNER)
@@ -43,13 +43,14 @@ set groups [list \
     "Reset release, clk" [list -from [get_cells -hierarchical u_reset_sync_clk.sync_stage2*]] \
     "Reset release to asynchronous resets, clk" [list -from [get_cells -hierarchical u_reset_sync_clk.sync_stage2*] -to [get_pins -hierarchical */RESET_B]] \
     "Reset release, ring_clk" [list -from [get_cells -hierarchical u_reset_sync_ring.sync_stage2*]] \
+    "Scan enable" [list -from [get_ports scan_en]] \
 ]
 
 # Report each group's worst path, setup at the slow corner and hold at the fast one
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set report $::env(REPORT)
 set stream [open $report w]
-puts $stream "Worst [expr {$check eq "max" ? "setup" : "hold"}] path of each group at the $cell_corner($corner) corner, functional mode\n"
+puts $stream "Worst [expr {$check eq "max" ? "setup" : "hold"}] path of each group at the $cell_corner($corner) corner, $::env(MODE) mode\n"
 close $stream
 sta::redirect_file_append_begin $report
 report_worst_slack -$check -digits 3

@@ -38,13 +38,17 @@ layout-checks-test:
 	    --scan-simulator "$(SCAN_SHIFT_SIMULATION)" --reset-simulator "$(RESET_X_SIMULATION)"
 
 # Report the worst path of each path group on the signed-off layout, setup at the slow corner and hold at the
-# fast one, with the sign-off's extracted wires (one corner a session)
+# fast one, with the sign-off's extracted wires (one corner a session), in the functional and shift modes
 SIGNOFF_OUT ?= $(GRADE_SIGNOFF)/full
 path-groups: $(DEF)
 	CORNER=slow LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=$(GRADE_FUNC_SDC) \
-	    REPORT=$(SIGNOFF_OUT)/path_groups_slow.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
+	    MODE=functional REPORT=$(SIGNOFF_OUT)/path_groups_slow.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
 	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=$(GRADE_FUNC_SDC) \
-	    REPORT=$(SIGNOFF_OUT)/path_groups_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
+	    MODE=functional REPORT=$(SIGNOFF_OUT)/path_groups_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
+	CORNER=slow LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=$(GRADE_SHIFT_SDC) \
+	    MODE=shift REPORT=$(SIGNOFF_OUT)/path_groups_shift_slow.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
+	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=$(GRADE_SHIFT_SDC) \
+	    MODE=shift REPORT=$(SIGNOFF_OUT)/path_groups_shift_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
 
 # Time the 117.5 MHz grade's routed base under this grade's functional constraints, with the sign-off's own
 # extraction, slack and electrical checks, then report the worst path of each group from that extraction: the
