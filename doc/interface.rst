@@ -429,7 +429,9 @@ boundaries. The merge order, at each frame boundary, is: frames the engine
 builds (LS_ACC, LS_RJT, FCP_XFER_RDY), then retransmissions from the window,
 then live frames. Every frame leaves with a newly computed CRC-32 (the Fibre
 Channel CRC: polynomial 0x04C11DB7, reflected, initial value 0xFFFFFFFF, final
-inversion, over the header and payload), stored big-endian in the CRC word.
+inversion, over the header and payload). The CRC bytes follow the order of the
+Ethernet FCS, lowest byte of the value first (a value of 0xCBF43926 leaves as
+the bytes 26 39 F4 CB).
 
 .. list-table::
    :header-rows: 1

@@ -2121,9 +2121,10 @@ module ere_tx_sequencer
     end
   end
 
-  // CRC over the emit register, placed big-endian after the last data byte
+  // CRC over the emit register, placed after the last data byte
 
   logic [31:0] crc;
+  logic [31:0] crc_bytes;
   logic [63:0] final_word;
   logic        push;
 
@@ -2137,12 +2138,15 @@ module ere_tx_sequencer
     .crc(crc)
   );
 
+  // Send the CRC value lowest byte first, as the Ethernet FCS goes, although frame bytes are big-endian in a word.
+  assign crc_bytes = {crc[7:0], crc[15:8], crc[23:16], crc[31:24]};
+
   always_comb begin
     final_word = emit_data_q;
     if (emit_eof_q && emit_empty4_q) begin
-      final_word = {crc, 32'h0};
+      final_word = {crc_bytes, 32'h0};
     end else if (emit_eof_q) begin
-      final_word[31:0] = crc;
+      final_word[31:0] = crc_bytes;
     end
   end
 
