@@ -485,15 +485,23 @@ for ``READ`` exchanges, with up to 8 runs. A run is a stretch of one exchange's
 payload at consecutive offsets in consecutive window words. A frame continues
 the exchange's newest run if it starts at the run's end offset and the run's
 last frame filled its last word. Otherwise it starts a new run, and if all 8
-runs are in use the oldest is dropped. Resent frames are not written again.
+runs are in use the oldest is dropped. A run stays in use until a new run drops
+it, even after all its words have been overwritten. Resent frames are not
+written again.
 
 An offset X of an exchange is inside the window when a run of the exchange holds
 it at a whole word from the run's start, and X's word is at least 264 words
-newer than the oldest word still held. While a live frame is being written, the
-words it may still write, up to a full-size payload, count as already
-overwritten. An offset that the exchange has sent but
-that is not inside is older than the window. An offset above the context's
-offset is beyond what was sent.
+newer than the oldest word still held. The oldest word still held is the oldest
+of the last 1,024 words written since rst_n, whether or not a run still holds
+it. While a live frame is being written, the words it may still write, up to a
+full-size payload, count as already overwritten. An offset that the exchange has
+sent but that is not inside is older than the window. An offset above the
+context's offset is beyond what was sent.
+
+Up to two live frames that are looked up while an SRR is decided can open new
+runs before its rewind starts. If the next two new runs would drop X's run (it
+is the oldest of 7 runs in use, or either of the two oldest of 8), X's word must
+also be at least 264 words newer than the oldest word that a run still holds.
 
 While a rewind reads from the window, the write pointer never passes the oldest
 word still to be resent. A live FCP_DATA frame that would pass it waits at the

@@ -1212,7 +1212,7 @@ after a change to the RTL or the runs.
      - A frame ends, or its length is corrected, in the cycle in which the next
        frame is committed.
      - Two live frames that close together are not produced by any run.
-   * - ``ere_window.sv:792``
+   * - ``ere_window.sv:816``
      - An SRR for a run that a frame still writes after a newer run opened.
      - No run times an SRR into those few cycles.
    * - ``ere_ring_node.sv:152``

@@ -591,6 +591,7 @@ module ere_window
   logic                   first_valid;
   logic [WINDOW_RUNS-1:0] first_hit;
   logic [ABS_BITS-1:0]    first_word;
+  logic [2:0]             first_newest;
   logic [ABS_BITS-1:0]    run_end_word [WINDOW_RUNS];
 
   always_comb begin
@@ -604,10 +605,12 @@ module ere_window
       first_valid <= 1'b0;
       first_hit <= '0;
       first_word <= '0;
+      first_newest <= '0;
     end else begin
       first_valid <= check_valid;
       if (check_valid) begin
         first_word <= check_offset[13:3];
+        first_newest <= newest;
         for (int r = 0; r < WINDOW_RUNS; r++) begin
           logic below_start;
           logic below_end;
@@ -652,7 +655,9 @@ module ere_window
 
   logic                   found;
   logic [WINDOW_RUNS-1:0] found_run;
-  logic [ABS_BITS-1:0]    oldest_start;
+  logic                   window_filled;
+  logic [ABS_BITS-1:0]    oldest_written;
+  logic [ABS_BITS-1:0]    oldest_run_start;
   logic [ABS_BITS-1:0]    horizon;
   logic [WINDOW_RUNS-1:0] at_or_below_newest;
   logic [WINDOW_RUNS-1:0] run_held;
@@ -668,11 +673,15 @@ module ere_window
     found_run = (early != '0) ? highest_one(early) : highest_one(first_hit);
   end
 
-  // Keep the oldest word held and the reach of the frame being written a cycle ahead. The oldest is the lowest held run above the newest, else the lowest.
+  // Keep the oldest word held, the oldest run's first word and the reach of the frame being written a cycle ahead.
+  // The oldest word held is the oldest of the last 1,024 written since rst_n, whether or not a run still holds it.
+  // The oldest run is the lowest held run above the newest, else the lowest.
   // Count the frame being written at its full reach until its length is known, so that it and one more committed frame cannot reach a word found inside.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      oldest_start <= '0;
+      window_filled <= 1'b0;
+      oldest_written <= '0;
+      oldest_run_start <= '0;
       horizon <= '0;
     end else begin
       logic [WINDOW_RUNS-1:0] late;
@@ -684,7 +693,11 @@ module ere_window
       for (int r = 0; r < WINDOW_RUNS; r++) begin
         start = start | (oldest_run[r] ? run_start[r] : '0);
       end
-      oldest_start <= (run_held != '0) ? start : write_pointer;
+      if (write_pointer[ABS_BITS-1]) begin
+        window_filled <= 1'b1;
+      end
+      oldest_written <= (window_filled || write_pointer[ABS_BITS-1]) ? write_pointer - WINDOW_SPAN : '0;
+      oldest_run_start <= (run_held != '0) ? start : write_pointer;
       horizon <= open_valid[0] ? head_start + ABS_BITS'(open_words[0]) : write_pointer;
     end
   end
@@ -699,7 +712,9 @@ module ere_window
   logic                second_half;
   logic                second_newest;
   logic                second_prior;
-  logic [ABS_BITS-1:0] second_oldest;
+  logic                second_exposed;
+  logic [ABS_BITS-1:0] second_oldest_written;
+  logic [ABS_BITS-1:0] second_oldest_run;
   logic [ABS_BITS-1:0] second_horizon;
 
   logic second_clk;
@@ -730,7 +745,9 @@ module ere_window
       second_half <= 1'b0;
       second_newest <= 1'b0;
       second_prior <= 1'b0;
-      second_oldest <= '0;
+      second_exposed <= 1'b0;
+      second_oldest_written <= '0;
+      second_oldest_run <= '0;
       second_horizon <= '0;
     end else begin
       logic [31:0] start_offset;
@@ -758,19 +775,23 @@ module ere_window
       second_half <= half;
       second_newest <= found_run[newest];
       second_prior <= prior_valid && found_run[prior_run];
-      second_oldest <= oldest_start;
+      second_exposed <= found_run[3'(first_newest + 3'd1)] || found_run[3'(first_newest + 3'd2)];
+      second_oldest_written <= oldest_written;
+      second_oldest_run <= oldest_run_start;
       second_horizon <= horizon;
     end
   end
 
   // Check stage 3, the word's age and the run's end. The word's address is its offset word less the run's first offset word plus the run's first address.
-  logic [ABS_BITS-1:0] newer_than_oldest;
+  logic [ABS_BITS-1:0] newer_than_written;
+  logic [ABS_BITS-1:0] newer_than_run;
   logic [ABS_BITS-1:0] behind_horizon;
   logic [9:0]          word_address;
   logic [31:0]         written_end;
 
   assign word_address = 10'(second_word - second_start_word + second_start);
-  assign newer_than_oldest = second_word - second_start_word + second_start - second_oldest;
+  assign newer_than_written = second_word - second_start_word + second_start - second_oldest_written;
+  assign newer_than_run = second_word - second_start_word + second_start - second_oldest_run;
   assign behind_horizon = second_horizon - second_word + second_start_word - second_start;
 
   always_comb begin
@@ -785,8 +806,13 @@ module ere_window
       check_run_end <= '0;
       check_address <= '0;
     end else if (second_valid) begin
-      check_inside <= second_found && newer_than_oldest >= GUARD_WORDS && behind_horizon <= REACH_WORDS
-                   && !(second_newest && newest_provisional);
+      // Up to two live frames looked up before the rewind command stops lookups can open runs in the two places
+      // after the newest, and so drop those runs before the rewind starts. Hold a run in those places to the
+      // margin from the oldest run's first word as well, so that the written words' margin alone never accepts
+      // an SRR that such a drop would leave with nothing to resend.
+      check_inside <= second_found && newer_than_written >= GUARD_WORDS
+                   && (!second_exposed || newer_than_run >= GUARD_WORDS)
+                   && behind_horizon <= REACH_WORDS && !(second_newest && newest_provisional);
       if (second_newest) begin
         check_run_end <= newest_end;
       end else if (second_prior) begin
