@@ -1171,7 +1171,7 @@ after a change to the RTL or the runs.
    * - ``ere_crc32.sv:106``
      - A first word that carries no bytes into the CRC.
      - The first word of a frame always holds eight header bytes.
-   * - ``ere_registers.sv:262``
+   * - ``ere_registers.sv:285``
      - An unused offset in a port's registers.
      - All eight offsets of a port are registers.
    * - ``ere_tx_sequencer.sv:890``

@@ -48,6 +48,7 @@ module ere_registers
   logic perform;
   logic write_strobe;
   logic port_select [2];
+  logic capture_armed;
   logic port_index;
   logic [4:0] port_offset;
   logic [31:0] read_value;
@@ -79,14 +80,14 @@ module ere_registers
   logic [31:0] resent_frames [2];
 
   // see the ring request through a synchronizer
-  // The synchronizer resets to 1, so that after this domain's reset a request
-  // still up from before is never taken for a new one.
+  // Tie off the synchronizer's reset, so that it follows the ring's request
+  // through an rst_n reset. A reset then never raises request_sync, and a
+  // request still up from before the reset is seen as it is.
   ere_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(1'b1)
+    .WIDTH(1)
   ) u_sync_request (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .data_in(access_request),
     .data_out(request_sync)
   );
@@ -103,8 +104,23 @@ module ere_registers
     end
   end
 
+  // arm for the next request while the request is low
+  // Qualify the capture with this flop and the request alone. The flop resets
+  // to 0 and the synchronized request has no reset, so no order in which a
+  // reset reaches the flops can start a capture while the ring node samples
+  // the read data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_armed <= 1'b0;
+    end else if (!request_sync) begin
+      capture_armed <= 1'b1;
+    end else if (perform) begin
+      capture_armed <= 1'b0;
+    end
+  end
+
   // acknowledge each request once
-  assign perform = request_sync && access_alive && !access_acknowledge;
+  assign perform = request_sync && capture_armed;
   assign write_strobe = perform && access_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
