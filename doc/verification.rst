@@ -1215,7 +1215,7 @@ after a change to the RTL or the runs.
    * - ``ere_window.sv:792``
      - An SRR for a run that a frame still writes after a newer run opened.
      - No run times an SRR into those few cycles.
-   * - ``ere_ring_node.sv:152``
+   * - ``ere_ring_node.sv:155``
      - A new access while the acknowledge of the last one is still high.
      - The acknowledge falls long before the six bytes of the next request
        arrive.

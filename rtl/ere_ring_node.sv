@@ -39,11 +39,13 @@ module ere_ring_node #(
   logic packet_request;
   logic packet_local;
   logic packet_served;
+  logic packet_write;
   logic first_byte;
   logic request_now;
   logic local_now;
   logic served_now;
   logic last_byte;
+  logic collect;
   node_state_t state;
   logic acknowledge_sync;
   logic alive_sync;
@@ -78,30 +80,31 @@ module ere_ring_node #(
       packet_request <= 1'b0;
       packet_local <= 1'b0;
       packet_served <= 1'b0;
+      packet_write <= 1'b0;
     end else if (in_valid) begin
       byte_index <= last_byte ? 3'd0 : byte_index + 3'd1;
       packet_request <= request_now;
       packet_local <= local_now;
       packet_served <= served_now;
+      if (first_byte) begin
+        packet_write <= in_data[6];
+      end
     end
   end
 
   // collect a request for this node
   // These fields have no reset, so that a ring reset cannot change them while
-  // the register file may still act on a request raised before it. They change
-  // only for a packet that starts while the node is idle, seven cycles or more
-  // after the request of the previous access has fallen.
+  // the register file may still act on a request raised before it. They load
+  // only from the second byte of a packet that started while the node was
+  // idle, seven cycles or more after the previous request fell. The enable is
+  // made of flops that reset to 0 alone, so that no order in which a ring
+  // reset reaches them can raise it.
+  assign collect = in_valid && packet_served && !first_byte;
+
   always_ff @(posedge ring_clk) begin
-    if (in_valid && served_now) begin
-      if (first_byte) begin
-        access_write <= in_data[6];
-      end
-      if (byte_index == 3'd1) begin
-        access_address <= in_data;
-      end
-      if (byte_index >= 3'd2) begin
-        request_data <= {request_data[23:0], in_data};
-      end
+    if (collect) begin
+      access_write <= packet_write;
+      {access_address, request_data} <= {request_data, in_data};
     end
   end
 
