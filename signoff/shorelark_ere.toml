@@ -52,13 +52,13 @@ reason = "request, acknowledge and the other side's reset status, each through a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.request_data"]
-reason = "held by the ring node from before it raises the request until the acknowledge returns, and taken by the register file on the synchronized request"
+reason = "held by the ring node from before it raises the request until the acknowledge returns, under a load enable of flops that reset to 0, and taken by the register file on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.access_error", "u_registers.access_read_data"]
 to = ["u_ring_node.response_error", "u_ring_node.response_data"]
-reason = "held by the register file from before it raises the acknowledge until the request falls, and taken by the ring node on the synchronized acknowledge"
+reason = "held by the register file from before it raises the acknowledge until the request falls, loaded only on the synchronized request with an armed flop that resets to 0, and taken by the ring node on the synchronized acknowledge"
 
 # each reset is released through a two-flop synchronizer of its own clock
 [[crossing]]
