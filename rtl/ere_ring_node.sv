@@ -96,9 +96,9 @@ module ere_ring_node #(
   // These fields have no reset, so that a ring reset cannot change them while
   // the register file may still act on a request raised before it. They load
   // only from the second byte of a packet that started while the node was
-  // idle, seven cycles or more after the previous request fell. The enable is
-  // made of flops that reset to 0 alone, so that no order in which a ring
-  // reset reaches them can raise it.
+  // idle, at least four ring_clk cycles after the previous request fell. The
+  // enable is made of flops that reset to 0 alone, so that no order in which a
+  // ring reset reaches them can raise it.
   assign collect = in_valid && packet_served && !first_byte;
 
   always_ff @(posedge ring_clk) begin
