@@ -19,9 +19,11 @@ PLACE_ROUTE_SCRIPT = $(PLACE_ROUTE_EXE) -exit -no_init -threads 8
 # Prove a layout's netlist against the RTL: $(EQUIVALENCE) FOLDER NETLIST STAGES FILES
 EQUIVALENCE = $(TOOLS_DIR)equivalence.sh
 
-# Simulator of the scan shift and four-state reset runs: $(VARIABLE) FILE_LIST PLUSARGS. The cell models are
-# run without their specify blocks, whose zero-delay checks on the SRAM models would flag every address change.
+# Simulator of the scan shift, four-state reset and reset order runs: $(VARIABLE) FILE_LIST PLUSARGS. The cell
+# models are run without their specify blocks, whose zero-delay checks on the SRAM models would flag every address
+# change.
 SIMULATOR_EXE ?= poppy
 SCAN_SHIFT_SIMULATION = $(SIMULATOR_EXE) sim --threads 4 -nospecify --top ere_scan_shift_tb -f
 RESET_X_SIMULATION = $(SIMULATOR_EXE) sim --threads 4 -nospecify --top ere_reset_x_tb -f
+RESET_ORDER_SIMULATION = $(SIMULATOR_EXE) sim --threads 4 -nospecify --top ere_reset_order_tb -f
 endif
