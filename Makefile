@@ -17,7 +17,7 @@ VERILATE ?= verilator
 .PHONY: test lint bench bench-respin bench-window cases check-cases grades check-grades model signoff-bench signoff check-layout
 
 # Run the checks that every change must pass
-test: check-cases check-grades lint bench bench-respin bench-window
+test: check-cases check-grades lint bench bench-respin bench-window reset-order
 
 # Lint the RTL
 lint:

@@ -10,7 +10,7 @@ NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
 RESET_X_SOURCES ?= $(CURDIR)
 
-.PHONY: scan-shift reset-x reset-x-rtl check-spares layout-checks-test path-groups grade-start window-step grt-trial drc-extra drc-extra-respin area-record area-record-test \
+.PHONY: scan-shift reset-x reset-x-rtl reset-order check-spares layout-checks-test path-groups grade-start window-step grt-trial drc-extra drc-extra-respin area-record area-record-test \
     tie-noise tie-noise-corners tie-noise-test
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
@@ -27,6 +27,14 @@ reset-x-rtl:
 reset-x: reset-x-rtl
 	$(PYTHON) scripts/reset_x.py --netlist $(NETLIST) --work $(CHECKS_BUILD)/reset_x_netlist \
 	    --simulator "$(RESET_X_SIMULATION)"
+
+# Reset each domain alone in every order in which the reset can reach the flops of the ring crossing, on the
+# RTL of both revisions, in the simulator and in Verilator
+reset-order: respin-rtl
+	$(PYTHON) scripts/reset_order.py --design $(GRADE_DESIGN) --work $(CHECKS_BUILD)/reset_order \
+	    --simulator "$(RESET_ORDER_SIMULATION)" --verilator "$(VERILATE)" --period $(GRADE_PERIOD) --jobs $(JOBS)
+	$(PYTHON) scripts/reset_order.py --design $(GRADE_RESPIN_DESIGN) --work $(CHECKS_BUILD)/reset_order_respin \
+	    --simulator "$(RESET_ORDER_SIMULATION)" --verilator "$(VERILATE)" --period $(GRADE_PERIOD) --jobs $(JOBS)
 
 # Count the spare cells and check their share, reach, clocks and chains
 check-spares:
