@@ -79,7 +79,7 @@ run by ``make model``.
      - high
      - A reset of either side aborts the access through the handshake, with no
        spurious or lost access, and the response carries the error flag.
-     - ``test=reset_ring``, ``test=reset_main``
+     - ``test=reset_ring``, ``test=reset_main``, ``make reset-order``
    * - 8
      - With one slot free, SRRs on both ports reach C3 in the same cycle and
        both accept.

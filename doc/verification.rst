@@ -860,6 +860,85 @@ runs/window_step.rst holds the transcripts' lines):
      - No delay where the set and a clearing write met (at 8.51 ns, 13 reads
        and 11 writes with the bit set).
 
+Reset order
+-----------
+
+Each reset asserts asynchronously and reaches its flops through a tree, so the
+flops of one domain leave their old values at slightly different times. A
+clock edge inside that skew sees some flops cleared and others not, which a
+zero-delay simulation never shows. The reset order bench
+(``tb/ere_reset_order_tb.sv``) holds the two crossings of the register ring to
+every such order. ``make reset-order`` runs it on the RTL of both revisions, in
+the simulator and in Verilator, at the grade's ``clk`` period. It takes about
+30 s, most of it for the two Verilator builds.
+
+The bench lets the reset reach four groups of a domain in steps one clock edge
+of that domain apart: three flops of the crossing, each forced to its reset
+value by a hierarchical ``force``, and the rest of the domain, which the reset
+input itself reaches at its own step. Every order of the four groups is run,
+ties included, which makes 75 orders a case. A flop that an order reaches after
+the rest of the domain is held at its value from the reset input's step until
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Flops ordered
+     - When the reset starts
+     - Checks
+   * - ``rst_n`` alone
+     - ``access_acknowledge``, ``access_alive`` and ``request_sync`` of the
+       register file
+     - A ring read of ``RX_FRAMES`` of port 0, while 4-word frames arrive back
+       to back on ``p0_link_rx``. The first step is 1 ns after the second
+       ``ring_clk`` edge that follows the acknowledge, so the acknowledge has
+       passed the ring node's synchronizer and the node has not yet taken the
+       data.
+     - ``access_read_data`` and ``access_error`` hold from the acknowledge
+       until the ring node takes them. An answer without the error flag
+       carries the acknowledged value.
+   * - ``ring_rst_n`` alone
+     - ``state``, ``byte_index`` and ``in_valid`` of the ring node
+     - A ring read of ``PORT_ID`` of port 0, followed by a packet for node 9
+       whose data bytes are 0xC5, a write request for this node in form. The
+       first step is 1 ns after ``access_request`` rises, before the register
+       file performs the read, while such a byte is in the node's input
+       register.
+     - ``access_write``, ``access_address`` and ``request_data`` hold from the
+       request until the register file has seen both ``access_request`` and
+       ``request_sync`` low on three ``clk`` edges. ``PORT_ID`` then reads back
+       the value written before the read.
+
+``RX_FRAMES`` is read because the frames keep it counting. A load of the read
+data inside the skew therefore changes the data even when it reads a counter
+that the reset has not yet cleared. The bench takes each flop's reset value
+from the design during the power-up reset and keeps the forced values in the
+flop's own type, so it depends on the six flops' names only, not on their
+encoding or on how the load enables are formed.
+
+The run's log lists every order with its result. Each error names the case,
+the order and the data that changed, for example::
+
+    ERROR: rst_n order 3 (access_acknowledge and request_sync and rst_n, then access_alive): access_read_data and access_error changed from 0000001c, 0 to 00000000, 0 at 11467.23 ns, 35.77 ns before the ring node took them
+
+The script passes on the errors and a count of failing orders for each case,
+and fails unless both simulators end with ``RESET ORDER PASS``.
+
+The bench has these limits:
+
+* A flop that is held after the rest of its domain keeps its value. A clocked
+  flop would take its next state instead. In the ``rst_n`` case the three
+  flops keep their values anyway, because the request is up and has been
+  acknowledged. In the ``ring_rst_n`` case ``state`` and ``byte_index`` can
+  move on, but the orders that open the node's load enable reach them first.
+* Other flops of a domain, such as a flop added to qualify a load enable, are
+  reached only together with the rest of their domain.
+* The register file performs an access two or three ``clk`` cycles after the
+  request rises, before the ring node's next ``ring_clk`` edge, so in the
+  ``ring_rst_n`` case a changed request field comes too late to be performed.
+  The check of ``PORT_ID`` guards a design that performs later.
+
 Readings of the specification
 -----------------------------
 

@@ -421,11 +421,12 @@ only, the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | Checks the committed test cases of both revisions against the reference model, holds the 125 MHz grade's generated design descriptions and configurations to their generator, lints the RTL, runs every testbench run on the base and on the respin, and runs the window step of both again at the other grade's clock period. This is the test command. |
+| `make test` | Checks the committed test cases of both revisions against the reference model, holds the 125 MHz grade's generated design descriptions and configurations to their generator, lints the RTL, runs every testbench run on the base and on the respin, runs the window step of both again at the other grade's clock period, and runs the reset order bench of the ring crossing on both. This is the test command. |
 | `GRADE=125` | Given to any target below, builds, checks and signs off the 125 MHz grade in its own folders (`build/flow_125`, `build/respin_125`, `build/views_125`, `build/signoff_125`, views in `views_125/`). `GRADE=117.5` is the default. |
 | `make grades`, `make check-grades` | Write the 125 MHz grade's design descriptions and sign-off configurations from the main grade's, and hold the committed ones to a fresh run. |
 | `make grade-start GRADE=125` | Times the 117.5 MHz grade's routed base under the 125 MHz grade's constraints with the sign-off's extraction, and reports the worst path of each group. |
 | `make window-step` | Runs the bench's window step on both revisions at 7.98, 8.0, 8.02, 8.49, 8.51 and 8.53 ns, then each of its faults at the periods beside the grades', and the faults of its phase control, each on copies in `build/window_step`. |
+| `make reset-order` | Resets each domain alone in every order in which the reset can reach the flops of the ring crossing, on the RTL of both revisions, in the simulator and in Verilator. |
 | `make grt-trial GRADE=125` | Routes the tree stage's layout globally again at several gcell grid origins, by the flow's router and by OpenROAD's global router, and prints the overflow of each. |
 | `make signoff-bench` | Sign-off of the sources: lock, design, bench, coverage and mutants. |
 | `make model` | Model-checks the exchange protocol and the context pipeline (outside CI, about fourteen minutes). |
