@@ -876,9 +876,10 @@ The bench lets the reset reach four groups of a domain in steps one clock edge
 of that domain apart: three flops of the crossing, each forced to its reset
 value by a hierarchical ``force``, and the rest of the domain, which the reset
 input itself reaches at its own step. Every order of the four groups is run,
-ties included, which makes 75 orders a case. A flop that an order reaches after
-the rest of the domain is held at its value from the reset input's step until
-its own.
+ties included, which makes 75 orders a case. Each order runs from two starts,
+with its first step 1 ns and 12 ns after the event that the table gives, so a
+case has 150 trials. A flop that an order reaches after the rest of the domain
+is held at its value from the reset input's step until its own.
 
 .. list-table::
    :header-rows: 1
@@ -891,10 +892,9 @@ its own.
      - ``access_acknowledge``, ``access_alive`` and ``request_sync`` of the
        register file
      - A ring read of ``RX_FRAMES`` of port 0, while 4-word frames arrive back
-       to back on ``p0_link_rx``. The first step is 1 ns after the second
-       ``ring_clk`` edge that follows the acknowledge, so the acknowledge has
-       passed the ring node's synchronizer and the node has not yet taken the
-       data.
+       to back on ``p0_link_rx``. The event is the second ``ring_clk`` edge
+       after the acknowledge, so the acknowledge has passed the ring node's
+       synchronizer, and every step comes before the node takes the data.
      - ``access_read_data`` and ``access_error`` hold from the acknowledge
        until the ring node takes them. An answer without the error flag
        carries the acknowledged value.
@@ -902,9 +902,9 @@ its own.
      - ``state``, ``byte_index`` and ``in_valid`` of the ring node
      - A ring read of ``PORT_ID`` of port 0, followed by a packet for node 9
        whose data bytes are 0xC5, a write request for this node in form. The
-       first step is 1 ns after ``access_request`` rises, before the register
-       file performs the read, while such a byte is in the node's input
-       register.
+       event is the ``ring_clk`` edge that raises ``access_request``. Both
+       starts come before the register file performs the read, while such a
+       byte is in the node's input register.
      - ``access_write``, ``access_address`` and ``request_data`` hold from the
        request until the register file has seen both ``access_request`` and
        ``request_sync`` low on three ``clk`` edges. ``PORT_ID`` then reads back
@@ -920,9 +920,9 @@ encoding or on how the load enables are formed.
 The run's log lists every order with its result. Each error names the case,
 the order and the data that changed, for example::
 
-    ERROR: rst_n order 3 (access_acknowledge and request_sync and rst_n, then access_alive): access_read_data and access_error changed from 0000001c, 0 to 00000000, 0 at 11467.23 ns, 35.77 ns before the ring node took them
+    ERROR: rst_n order 3, start 1 ns (access_acknowledge and request_sync and rst_n, then access_alive): access_read_data and access_error changed from 0000001c, 0 to 00000000, 0 at 17347.63 ns, 35.37 ns before the ring node took them
 
-The script passes on the errors and a count of failing orders for each case,
+The script passes on the errors and a count of failing trials for each case,
 and fails unless both simulators end with ``RESET ORDER PASS``.
 
 The bench has these limits:

@@ -8,7 +8,8 @@ module ere_reset_order_tb;
   localparam logic [5:0] OTHER_NODE = 6'd9;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real SAMPLE_DELAY_NS = 0.1;
-  localparam real START_DELAY_NS = 1.0;
+  localparam int STARTS = 2;
+  localparam real START_DELAYS_NS [STARTS] = '{1.0, 12.0};
   localparam real STEP_DELAY_NS = 0.5;
   localparam real WATCHDOG_NS = 5.0e6;
   localparam int INIT_CYCLES = 300;
@@ -497,7 +498,7 @@ module ere_reset_order_tb;
   // synchronizer, while frames keep RX_FRAMES counting. The read data and error flag must hold from the
   // acknowledge until the node takes them, and an answer without the error flag carries the value
   // that was acknowledged.
-  task automatic main_trial(input int order);
+  task automatic main_trial(input int order, input real start_delay);
     logic [32:0] acknowledged;
     logic [31:0] waiting_state;
     real taken_at;
@@ -527,7 +528,7 @@ module ere_reset_order_tb;
 
     // Let the acknowledge pass the node's two synchronizer stages, then reset
     repeat (2) @(posedge ring_clk);
-    #(START_DELAY_NS);
+    #(start_delay);
     if (dut.u_ring_node.state != waiting_state) begin
       fail("the ring node took the read data before the reset");
     end
@@ -573,7 +574,7 @@ module ere_reset_order_tb;
   // file has performed it, while the node's input register holds a data byte of a passing packet that
   // looks like a write request for this node. The request fields must hold while the register file
   // may still see the request, and PORT_ID must keep its value.
-  task automatic ring_trial(input int order);
+  task automatic ring_trial(input int order, input real start_delay);
     real closed_at;
     int quiet;
     logic [31:0] read_data;
@@ -608,7 +609,7 @@ module ere_reset_order_tb;
       fail("the ring node raised no request for the read of PORT_ID");
       return;
     end
-    #(START_DELAY_NS - SAMPLE_DELAY_NS);
+    #(start_delay - SAMPLE_DELAY_NS);
     node_before = {dut.u_ring_node.access_write, dut.u_ring_node.access_address, dut.u_ring_node.request_data};
     node_watching = 1'b1;
     if (dut.u_registers.access_acknowledge !== 1'b0) begin
@@ -656,33 +657,36 @@ module ere_reset_order_tb;
     end
   endtask
 
-  // Run every order of one case
+  // Run every order of one case from each start
   task automatic run_case(input int domain);
-    int failed_orders;
-    failed_orders = 0;
+    int failed_trials;
+    failed_trials = 0;
     case_errors = 0;
-    $display("reset-order: %s alone, %0d orders", group_name(domain, REST), orders.size());
+    $display("reset-order: %s alone, %0d orders from %0d starts", group_name(domain, REST), orders.size(), STARTS);
     foreach (orders[i]) begin
-      trial_name = $sformatf("%s order %0d (%s)", group_name(domain, REST), i + 1, order_name(domain, orders[i]));
-      trial_errors = 0;
-      if (domain == MAIN) begin
-        main_trial(orders[i]);
-      end else begin
-        ring_trial(orders[i]);
-      end
-      if (trial_errors > 0) begin
-        failed_orders++;
-        $display("  %s: FAIL", trial_name);
-      end else begin
-        $display("  %s: pass", trial_name);
+      for (int start = 0; start < STARTS; start++) begin
+        trial_name = $sformatf("%s order %0d, start %0.0f ns (%s)", group_name(domain, REST), i + 1,
+                               START_DELAYS_NS[start], order_name(domain, orders[i]));
+        trial_errors = 0;
+        if (domain == MAIN) begin
+          main_trial(orders[i], START_DELAYS_NS[start]);
+        end else begin
+          ring_trial(orders[i], START_DELAYS_NS[start]);
+        end
+        if (trial_errors > 0) begin
+          failed_trials++;
+          $display("  %s: FAIL", trial_name);
+        end else begin
+          $display("  %s: pass", trial_name);
+        end
       end
     end
     if (case_errors > REPORT_LIMIT) begin
       $display("reset-order: %0d more errors of %s alone not shown", case_errors - REPORT_LIMIT,
                group_name(domain, REST));
     end
-    $display("reset-order: %s alone, %0d of %0d orders fail", group_name(domain, REST), failed_orders,
-             orders.size());
+    $display("reset-order: %s alone, %0d of %0d trials fail", group_name(domain, REST), failed_trials,
+             orders.size() * STARTS);
   endtask
 
   initial begin
