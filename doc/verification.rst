@@ -877,9 +877,9 @@ of that domain apart: three flops of the crossing, each forced to its reset
 value by a hierarchical ``force``, and the rest of the domain, which the reset
 input itself reaches at its own step. Every order of the four groups is run,
 ties included, which makes 75 orders a case. Each order runs from two starts,
-with its first step 1 ns and 12 ns after the event that the table gives, so a
-case has 150 trials. A flop that an order reaches after the rest of the domain
-is held at its value from the reset input's step until its own.
+with its first step 1 ns and 12 ns after the event that the table gives. A
+flop that an order reaches after the rest of the domain is held at its value
+from the reset input's step until its own.
 
 .. list-table::
    :header-rows: 1
@@ -912,15 +912,21 @@ is held at its value from the reset input's step until its own.
 
 ``RX_FRAMES`` is read because the frames keep it counting. A load of the read
 data inside the skew therefore changes the data even when it reads a counter
-that the reset has not yet cleared. The bench takes each flop's reset value
-from the design during the power-up reset and keeps the forced values in the
-flop's own type, so it depends on the six flops' names only, not on their
-encoding or on how the load enables are formed.
+that the reset has not yet cleared.
+
+Each case starts with one more trial, in which the reset input reaches the
+whole domain at once. The bench takes each flop's reset value from that trial
+and keeps it in the flop's own type, so it depends on the six flops' names
+only, not on their encoding or on how the load enables are formed. A flop that
+the reset leaves as it is in that trial (one without a reset, or one that
+already holds its reset value there) is never forced, because no order can
+move it. In the ``rst_n`` case ``request_sync`` is such a flop, because it is
+1 while the request is up.
 
 The run's log lists every order with its result. Each error names the case,
 the order and the data that changed, for example::
 
-    ERROR: rst_n order 3, start 1 ns (access_acknowledge and request_sync and rst_n, then access_alive): access_read_data and access_error changed from 0000001c, 0 to 00000000, 0 at 17347.63 ns, 35.37 ns before the ring node took them
+    ERROR: rst_n order 3, start 1 ns (access_acknowledge and request_sync and rst_n, then access_alive): access_read_data and access_error changed from 0000001c, 0 to 00000000, 0 at 20709.08 ns, 33.92 ns before the ring node took them
 
 The script passes on the errors and a count of failing trials for each case,
 and fails unless both simulators end with ``RESET ORDER PASS``.

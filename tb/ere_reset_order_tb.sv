@@ -71,11 +71,17 @@ module ere_reset_order_tb;
   logic [40:0] node_before;
   logic [40:0] node_after;
 
+  // Flops that the reset input moves in each case, found by a first trial with the reset reaching the
+  // whole domain at once
+  bit probing;
+  bit moved [2][REST];
+
   // Results
   int orders [$];
   int errors;
   int case_errors;
   int trial_errors;
+  int failed_trials;
   string trial_name;
 
   shorelark_ere dut (
@@ -394,6 +400,9 @@ module ere_reset_order_tb;
 
   // Force one flop to its reset value
   task automatic reset_flop(input int domain, input int group);
+    if (!moved[domain][group]) begin
+      return;
+    end
     if (domain == MAIN) begin
       case (group)
         0: force dut.u_registers.access_acknowledge = dut.u_registers.u_order_acknowledge.reset_value;
@@ -413,6 +422,9 @@ module ere_reset_order_tb;
 
   // Hold one flop at its value, for a reset that reaches it after the rest of its domain
   task automatic hold_flop(input int domain, input int group);
+    if (!moved[domain][group]) begin
+      return;
+    end
     if (domain == MAIN) begin
       case (group)
         0: begin
@@ -460,6 +472,45 @@ module ere_reset_order_tb;
     end
   endtask
 
+  // Keep the values of one domain's ordered flops before its reset input asserts
+  task automatic note_values(input int domain);
+    if (domain == MAIN) begin
+      dut.u_registers.u_order_acknowledge.held_value = dut.u_registers.access_acknowledge;
+      dut.u_registers.u_order_alive.held_value = dut.u_registers.access_alive;
+      dut.u_registers.u_order_request_sync.held_value = dut.u_registers.request_sync;
+    end else begin
+      dut.u_ring_node.u_order_state.held_value = dut.u_ring_node.state;
+      dut.u_ring_node.u_order_byte_index.held_value = dut.u_ring_node.byte_index;
+      dut.u_ring_node.u_order_in_valid.held_value = dut.u_ring_node.in_valid;
+    end
+  endtask
+
+  // Take the values that the reset input gives them, and note which of them it moved
+  task automatic take_reset_values(input int domain);
+    if (domain == MAIN) begin
+      dut.u_registers.u_order_acknowledge.reset_value = dut.u_registers.access_acknowledge;
+      dut.u_registers.u_order_alive.reset_value = dut.u_registers.access_alive;
+      dut.u_registers.u_order_request_sync.reset_value = dut.u_registers.request_sync;
+      moved[MAIN][0] = dut.u_registers.access_acknowledge != dut.u_registers.u_order_acknowledge.held_value;
+      moved[MAIN][1] = dut.u_registers.access_alive != dut.u_registers.u_order_alive.held_value;
+      moved[MAIN][2] = dut.u_registers.request_sync != dut.u_registers.u_order_request_sync.held_value;
+      if ($isunknown({dut.u_registers.access_acknowledge, dut.u_registers.access_alive,
+                      dut.u_registers.request_sync})) begin
+        fail("an ordered flop is unknown in reset");
+      end
+    end else begin
+      dut.u_ring_node.u_order_state.reset_value = dut.u_ring_node.state;
+      dut.u_ring_node.u_order_byte_index.reset_value = dut.u_ring_node.byte_index;
+      dut.u_ring_node.u_order_in_valid.reset_value = dut.u_ring_node.in_valid;
+      moved[RING][0] = dut.u_ring_node.state != dut.u_ring_node.u_order_state.held_value;
+      moved[RING][1] = dut.u_ring_node.byte_index != dut.u_ring_node.u_order_byte_index.held_value;
+      moved[RING][2] = dut.u_ring_node.in_valid != dut.u_ring_node.u_order_in_valid.held_value;
+      if ($isunknown({dut.u_ring_node.state, dut.u_ring_node.byte_index, dut.u_ring_node.in_valid})) begin
+        fail("an ordered flop is unknown in reset");
+      end
+    end
+  endtask
+
   // Let the reset reach the groups step by step, one clock edge of the domain apart. The reset input
   // itself reaches the rest of the domain at its own step, and holds every group due later.
   task automatic reset_in_order(input int domain, input int order);
@@ -478,10 +529,17 @@ module ere_reset_order_tb;
             hold_flop(domain, group);
           end
         end
+        if (probing) begin
+          note_values(domain);
+        end
         if (domain == MAIN) begin
           rst_n = 1'b0;
         end else begin
           ring_rst_n = 1'b0;
+        end
+        if (probing) begin
+          #(SAMPLE_DELAY_NS);
+          take_reset_values(domain);
         end
       end
       for (int group = 0; group < REST; group++) begin
@@ -657,28 +715,48 @@ module ere_reset_order_tb;
     end
   endtask
 
-  // Run every order of one case from each start
+  // Run one trial, and count it
+  task automatic run_trial(input int domain, input int order, input real start_delay, input string name);
+    trial_name = name;
+    trial_errors = 0;
+    if (domain == MAIN) begin
+      main_trial(order, start_delay);
+    end else begin
+      ring_trial(order, start_delay);
+    end
+    if (trial_errors > 0) begin
+      failed_trials++;
+      $display("  %s: FAIL", trial_name);
+    end else begin
+      $display("  %s: pass", trial_name);
+    end
+  endtask
+
+  // Find the flops that the reset input moves, then run every order of one case from each start. A
+  // flop that the reset leaves as it is (one without a reset, or one that holds its reset value at
+  // that point) is left to run in the trials, because no order can move it.
   task automatic run_case(input int domain);
-    int failed_trials;
+    string kept;
     failed_trials = 0;
     case_errors = 0;
+    probing = 1'b1;
+    run_trial(domain, 0, START_DELAYS_NS[0], $sformatf("%s at once", group_name(domain, REST)));
+    probing = 1'b0;
+    kept = "";
+    for (int group = 0; group < REST; group++) begin
+      if (!moved[domain][group]) begin
+        kept = {kept, " ", group_name(domain, group)};
+      end
+    end
+    if (kept != "") begin
+      $display("reset-order: %s leaves%s as it is, so no order forces it", group_name(domain, REST), kept);
+    end
     $display("reset-order: %s alone, %0d orders from %0d starts", group_name(domain, REST), orders.size(), STARTS);
     foreach (orders[i]) begin
       for (int start = 0; start < STARTS; start++) begin
-        trial_name = $sformatf("%s order %0d, start %0.0f ns (%s)", group_name(domain, REST), i + 1,
-                               START_DELAYS_NS[start], order_name(domain, orders[i]));
-        trial_errors = 0;
-        if (domain == MAIN) begin
-          main_trial(orders[i], START_DELAYS_NS[start]);
-        end else begin
-          ring_trial(orders[i], START_DELAYS_NS[start]);
-        end
-        if (trial_errors > 0) begin
-          failed_trials++;
-          $display("  %s: FAIL", trial_name);
-        end else begin
-          $display("  %s: pass", trial_name);
-        end
+        run_trial(domain, orders[i], START_DELAYS_NS[start],
+                  $sformatf("%s order %0d, start %0.0f ns (%s)", group_name(domain, REST), i + 1,
+                            START_DELAYS_NS[start], order_name(domain, orders[i])));
       end
     end
     if (case_errors > REPORT_LIMIT) begin
@@ -686,7 +764,7 @@ module ere_reset_order_tb;
                group_name(domain, REST));
     end
     $display("reset-order: %s alone, %0d of %0d trials fail", group_name(domain, REST), failed_trials,
-             orders.size() * STARTS);
+             orders.size() * STARTS + 1);
   endtask
 
   initial begin
@@ -702,23 +780,12 @@ module ere_reset_order_tb;
     ring_in_data = 8'h00;
     registers_watching = 1'b0;
     node_watching = 1'b0;
+    probing = 1'b0;
     list_orders();
     $display("reset-order: clk %0.2f ns, ring_clk %0.2f ns", clk_period_ns, RING_PERIOD_NS);
 
-    // Take the reset values of the ordered flops from the design itself
+    // Hold both resets for four ring cycles, release them and wait for context initialization
     repeat (4) @(posedge ring_clk);
-    dut.u_registers.u_order_acknowledge.reset_value = dut.u_registers.access_acknowledge;
-    dut.u_registers.u_order_alive.reset_value = dut.u_registers.access_alive;
-    dut.u_registers.u_order_request_sync.reset_value = dut.u_registers.request_sync;
-    dut.u_ring_node.u_order_state.reset_value = dut.u_ring_node.state;
-    dut.u_ring_node.u_order_byte_index.reset_value = dut.u_ring_node.byte_index;
-    dut.u_ring_node.u_order_in_valid.reset_value = dut.u_ring_node.in_valid;
-    if ($isunknown({dut.u_registers.access_acknowledge, dut.u_registers.access_alive, dut.u_registers.request_sync,
-                    dut.u_ring_node.state, dut.u_ring_node.byte_index, dut.u_ring_node.in_valid})) begin
-      fail("an ordered flop has no reset value");
-    end
-
-    // Release both resets and wait for context initialization
     #1.0;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
