@@ -610,3 +610,23 @@ Area is the cell and macro area.
      - 0
      -
      - release_1_4.rst
+   * - reset-order-1
+     - bd906c8 (release 1.4's RTL), bench of ce183b6
+     - reset order bench on both revisions, in the simulator and in Verilator: FAIL, ``rst_n`` alone 62 of 150 ordered trials (every order that clears ``access_acknowledge`` a ``clk`` edge before ``access_alive``), ``ring_rst_n`` alone 18 of 150 (every order that clears ``state`` and ``byte_index`` a ``ring_clk`` edge before ``in_valid`` and the rest)
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_order.rst
+   * - reset-order-2
+     - 0623062, bench of ce183b6
+     - ``make test``, and ``make reset-order`` at both grades: the reset order bench passes every trial on both revisions, in the simulator and in Verilator
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_order.rst
