@@ -937,7 +937,8 @@ The bench has these limits:
   flop would take its next state instead. In the ``rst_n`` case the three
   flops keep their values anyway, because the request is up and has been
   acknowledged. In the ``ring_rst_n`` case ``state`` and ``byte_index`` can
-  move on, but the orders that open the node's load enable reach them first.
+  move on at the next ``ring_clk`` edge, so the orders that reach them after
+  the rest of the ring domain only approximate a late reset.
 * Other flops of a domain, such as a flop added to qualify a load enable, are
   reached only together with the rest of their domain.
 * The register file performs an access two or three ``clk`` cycles after the
