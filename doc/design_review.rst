@@ -122,7 +122,8 @@ run by ``make model``.
      - high
      - Each refetch request carries a tag that the DMA returns with the mark.
        Only a marked frame with the exchange's newest tag is accepted, and a
-       tag is not reused while its answer may be outstanding.
+       tag stays busy until its marked frame has been looked up, so it is not
+       reused while its answer may be outstanding or waiting in the engine.
      - ``test=refetch``, ``test=slots``, exchange model
    * - 14
      - A live frame that made its context update before an SRR leaves after

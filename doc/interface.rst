@@ -657,25 +657,32 @@ Refetch
 
 The DMA must answer every refetch request that it takes with exactly one
 marked frame, even when the exchange has ended or the data is gone, because
-the request's tag stays busy until that frame arrives. It drops what it has
-queued for the exchange and resends from the offset (or the response, for
-status), with ``dma_tx_retx`` and the request's tag on the first frame. From the request on, the engine discards frames of the exchange
-that arrive on ``dma_tx`` until a marked frame with the newest tag of that
-exchange arrives. A marked frame with any other tag, or of an exchange that
-waits for no refetch, is discarded. A discarded frame is taken from ``dma_tx``
-and not sent.
+the request's tag stays busy until that frame has been looked up. It drops
+what it has queued for the exchange and resends from the offset (or the
+response, for status), with ``dma_tx_retx`` and the request's tag on the first
+frame. From the request on, the engine discards frames of the exchange that it
+looks up until it looks up a marked frame with the newest tag of that
+exchange. A marked frame with any other tag, or of an exchange that waits for
+no refetch, is discarded. A discarded frame is taken from ``dma_tx`` and not
+sent.
 
 Tags are counted per port. A tag is busy from its request until a marked frame
-with that tag arrives, whether sent or discarded, and a busy tag is never given
-to a new request. With all 16 tags busy, an SRR that needs a refetch is
-rejected.
+with that tag has been looked up, whether it is then sent or discarded, or
+until its request is dropped before it is presented. A marked frame that
+passes without a lookup (one whose RX_ID has bit 15 set, for example) frees
+its tag once it has been sent. A busy tag is never given to a new request, so
+a marked frame that waits inside the engine is never taken as the answer to a
+newer request. With all 16 tags busy, an SRR that needs a refetch is rejected.
 
 Recovery slots
 ~~~~~~~~~~~~~~
 
 The two ports share ``RECOVERY_SLOTS`` slots (8). Each accepted SRR holds one
 slot until its recovery ends: the last resent frame has left, the built
-FCP_XFER_RDY has left, or the marked frame has arrived. A slot is freed only by
+FCP_XFER_RDY has left, or the marked frame with the newest tag has been looked
+up. A refetch ends at that lookup, not when the frame arrives on ``dma_tx``,
+so while the marked frame waits behind other frames ``SLOT_BUSY`` still shows
+the slot and a second SRR of the exchange is rejected. A slot is freed only by
 the end of the recovery that holds it. A recovery ends once, by its own end or
 by its timer, whichever comes first, and a later end of the same recovery frees
 nothing and changes no context. A slot that a new SRR has taken, on either
@@ -703,8 +710,8 @@ slot is gone, and the exchange goes on as below.
        frames flow again.
    * - Refetch whose request has been presented on ``refetch``
      - The exchange keeps waiting for the marked frame with its newest tag, and
-       frames of the exchange on ``dma_tx`` are discarded until it arrives.
-       Only the slot is freed.
+       frames of the exchange are discarded until it has been looked up. Only
+       the slot is freed.
    * - Refetch whose request has not been presented
      - The request is dropped, its tag is freed and the wait ends.
    * - FCP_XFER_RDY not yet sent

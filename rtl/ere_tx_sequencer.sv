@@ -2206,13 +2206,18 @@ module ere_tx_sequencer
   end
 
   // refetch tags
+  // Free a tag only once the context has decided its marked frame, because a frame that waits in the queue
+  // would otherwise meet a newer request that had taken the same tag.
 
   always_comb begin
     tag_release_set = '0;
 
-    // a marked frame has arrived
-    if (in_take && in_sof && in_retx) begin
-      tag_release_set[in_tag] = 1'b1;
+    // a marked frame has been looked up, or has passed without a lookup
+    if (live_result && context_result.tx_action != TX_HOLD && queue_retx[lookup_entry]) begin
+      tag_release_set[queue_tag[lookup_entry]] = 1'b1;
+    end
+    if (first_done && queue_passes[first_entry] && queue_retx[first_entry]) begin
+      tag_release_set[queue_tag[first_entry]] = 1'b1;
     end
 
     // a refetch that will never be sent frees its tag
