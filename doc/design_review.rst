@@ -53,9 +53,10 @@ run by ``make model``.
      - Refetched frames wait on ``dma_tx`` behind a held live frame of the same
        exchange until the slot's timer expires.
      - high
-     - Live frames wait only for a rewind from the window. After a refetch the
-       engine discards unmarked frames of the exchange until the marked one
-       arrives.
+     - Live frames wait for a rewind from the window, and for a refetch only
+       until its request is presented, before which no refetched frame can
+       arrive. From then on the engine discards unmarked frames of the
+       exchange until the marked one is looked up.
      - ``test=refetch``
    * - 5
      - A resent FCP_RSP has no source, because a response with sense data is

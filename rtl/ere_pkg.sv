@@ -104,7 +104,8 @@ package ere_pkg;
     OP_TX_OTHER = 4'd9,
     OP_RESEND = 4'd10,
     OP_END_RECOVERY = 4'd11,
-    OP_TX_ABORT = 4'd12
+    OP_TX_ABORT = 4'd12,
+    OP_START_REFETCH = 4'd13
   } context_op_t;
 
   // what the transmit sequencer does with a looked-up frame
@@ -132,7 +133,7 @@ package ere_pkg;
     logic read_data;
     logic write_data;
     logic retransmission;
-    logic clear_wait;
+    logic dropped;
     logic [3:0] tag;
     logic [SLOT_BITS-1:0] slot;
     logic [31:0] previous_aux;

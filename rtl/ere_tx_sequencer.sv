@@ -519,6 +519,8 @@ module ere_tx_sequencer
   logic                     head_timed_out;
   logic [13:0]              rewind_span;
   logic                     link_rewinds_waiting;
+  logic                     refetch_starting;
+  logic [COMMAND_DEPTH-1:0] command_stopped;
 
   always_comb begin
     command_wanted = 1'b1;
@@ -687,7 +689,7 @@ module ere_tx_sequencer
   logic [SLOT_BITS-1:0] end_slot [END_DEPTH];
   logic [15:0]          end_key [END_DEPTH];
   logic [13:0]          end_offset [END_DEPTH];
-  logic                 end_clear_wait [END_DEPTH];
+  logic                 end_dropped [END_DEPTH];
   logic [13:0]          cancel_offset;
   logic                 cancel_refetch;
   logic [END_BITS-1:0]  end_head;
@@ -699,13 +701,22 @@ module ere_tx_sequencer
   logic [RECOVERY_SLOTS-1:0] end_waiting;
   logic                 end_result_held;
 
+  // A refetch whose start request has been issued is presented whatever its timer does, so a stop leaves
+  // that command alone and ends the recovery as it ends one whose request has been presented.
+  always_comb begin
+    for (int i = 0; i < COMMAND_DEPTH; i++) begin
+      command_stopped[i] = command_valid[i] && command_slot[i] == stop_slot
+                        && !(refetch_starting && command_head == 2'(i));
+    end
+  end
+
   // Keep the end of a cancelled window rewind, and whether the stop drops a refetch that was never
-  // presented, so that the context goes on from the right offset and waits only for a request it sent.
+  // presented, so that the context goes on from the right offset and is left unmoved by the dropped one.
   always_comb begin
     cancel_offset = '0;
     cancel_refetch = 1'b0;
     for (int i = 0; i < COMMAND_DEPTH; i++) begin
-      if (command_valid[i] && command_slot[i] == stop_slot) begin
+      if (command_stopped[i]) begin
         if (command_kind[i] == COMMAND_WINDOW) begin
           cancel_offset = command_value[i][27:14];
         end
@@ -722,7 +733,7 @@ module ere_tx_sequencer
     logic [SLOT_BITS-1:0] slot;
     logic [15:0] key;
     logic [13:0] offset;
-    logic clear_wait;
+    logic dropped;
 
     ere_clock_gate u_gate (
       .clk(clk),
@@ -736,19 +747,19 @@ module ere_tx_sequencer
         slot <= '0;
         key <= '0;
         offset <= '0;
-        clear_wait <= 1'b0;
+        dropped <= 1'b0;
       end else begin
         slot <= stop_slot;
         key <= stop_key;
         offset <= cancel_offset;
-        clear_wait <= cancel_refetch;
+        dropped <= cancel_refetch;
       end
     end
 
     assign end_slot[i] = slot;
     assign end_key[i] = key;
     assign end_offset[i] = offset;
-    assign end_clear_wait[i] = clear_wait;
+    assign end_dropped[i] = dropped;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -768,10 +779,14 @@ module ere_tx_sequencer
   end
 
   // refetch requests from the command head
+  // Present a request once the context has taken its start request, so that no frame of the exchange is
+  // discarded before the request is presented. Start only on an empty channel, to keep refetch_ready out of
+  // the request choice.
 
   logic refetch_load;
+  logic start_wanted;
 
-  assign refetch_load = head_live && head_kind[1] && !head_timed_out && (!refetch_valid || refetch_ready);
+  assign start_wanted = head_live && head_kind[1] && !head_timed_out && !refetch_starting && !refetch_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -983,6 +998,7 @@ module ere_tx_sequencer
   logic        pick_correction;
   logic        pick_stop_end;
   logic        pick_head_end;
+  logic        pick_start;
   logic        pick_resend;
   logic        pick_live;
   logic [3:0]  request_op;
@@ -995,7 +1011,7 @@ module ere_tx_sequencer
   logic [1:0]  request_ticket;
   logic [SLOT_BITS-1:0] end_request_slot;
   logic [13:0] end_request_offset;
-  logic        end_request_clear_wait;
+  logic        end_request_dropped;
 
   logic [2:0]  first_state;
   logic        first_started;
@@ -1012,6 +1028,7 @@ module ere_tx_sequencer
   logic        lookup_end_sequence;
 
   assign request_taken = context_request_valid && context_request_ready;
+  assign refetch_load = request_taken && request_op == OP_START_REFETCH;
   assign request_load = !context_request_valid || context_request_ready;
   assign live_allowed = !link_rewinds_waiting && !rewind_active && !head_ending
                      && !live_outstanding && !correction_pending;
@@ -1026,8 +1043,9 @@ module ere_tx_sequencer
   assign pick_correction = correction_pending;
   assign pick_stop_end = !pick_correction && end_count != '0;
   assign pick_head_end = !pick_correction && !pick_stop_end && head_ending;
-  assign pick_resend = !pick_correction && !pick_stop_end && !pick_head_end && resend_wanted;
-  assign pick_live = !pick_correction && !pick_stop_end && !pick_head_end && !pick_resend
+  assign pick_start = !pick_correction && !pick_stop_end && !pick_head_end && start_wanted;
+  assign pick_resend = !pick_correction && !pick_stop_end && !pick_head_end && !pick_start && resend_wanted;
+  assign pick_live = !pick_correction && !pick_stop_end && !pick_head_end && !pick_start && !pick_resend
                   && (live_wanted_first || live_wanted_second);
 
   assign resend_load = request_load && pick_resend;
@@ -1055,7 +1073,7 @@ module ere_tx_sequencer
       request_ticket <= TICKET_OTHER;
       end_request_slot <= '0;
       end_request_offset <= '0;
-      end_request_clear_wait <= 1'b0;
+      end_request_dropped <= 1'b0;
     end else begin
       request_length <= '0;
       request_end_sequence <= 1'b0;
@@ -1072,13 +1090,17 @@ module ere_tx_sequencer
         request_key <= end_key[end_head];
         end_request_slot <= end_slot[end_head];
         end_request_offset <= end_offset[end_head];
-        end_request_clear_wait <= end_clear_wait[end_head];
+        end_request_dropped <= end_dropped[end_head];
       end else if (pick_head_end) begin
         request_op <= OP_END_RECOVERY;
         request_key <= head_key;
         end_request_slot <= head_slot;
         end_request_offset <= head_value[27:14];
-        end_request_clear_wait <= 1'b0;
+        end_request_dropped <= 1'b0;
+      end else if (pick_start) begin
+        request_op <= OP_START_REFETCH;
+        request_key <= head_key;
+        request_tag <= head_tag;
       end else if (pick_resend) begin
         request_op <= OP_RESEND;
         request_key <= head_key;
@@ -1105,7 +1127,7 @@ module ere_tx_sequencer
           request_tag <= queue_tag[second_entry];
         end
       end
-      context_request_valid <= pick_correction || pick_stop_end || pick_head_end || pick_resend || pick_live;
+      context_request_valid <= pick_correction || pick_stop_end || pick_head_end || pick_start || pick_resend || pick_live;
     end
   end
 
@@ -1114,7 +1136,8 @@ module ere_tx_sequencer
     context_request.op = context_op_t'(request_op);
     context_request.index = request_key[7:0];
     context_request.key = request_key;
-    // Drive the offset and aux of a correction or a transfer-ready lookup from registers that hold until the request is taken.
+    // Drive the offset and aux of a correction or a transfer-ready lookup, and the fields of a refetch start, from
+    // registers that hold until the request is taken. The head command stays until its start request is taken.
     if (request_op == OP_TX_ABORT) begin
       context_request.offset = header_end;
       if (correction_abort) begin
@@ -1128,8 +1151,12 @@ module ere_tx_sequencer
       context_request.offset = burst_end;
     end else if (request_op == OP_END_RECOVERY) begin
       context_request.offset = 32'(end_request_offset);
-      context_request.clear_wait = end_request_clear_wait;
+      context_request.dropped = end_request_dropped;
       context_request.slot = end_request_slot;
+    end else if (request_op == OP_START_REFETCH) begin
+      context_request.offset = head_value[31:0];
+      context_request.slot = head_slot;
+      context_request.iu_r_ctl = head_kind == COMMAND_FETCH_STATUS ? R_CTL_RSP : R_CTL_DATA;
     end
     context_request.length = request_length;
     context_request.end_sequence = request_end_sequence;
@@ -1137,6 +1164,17 @@ module ere_tx_sequencer
     context_request.retransmission = request_retransmission;
     context_request.tag = request_tag;
     context_request.ticket = {2'b00, request_ticket};
+  end
+
+  // mark the head refetch whose start request is on its way
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refetch_starting <= 1'b0;
+    end else if (request_load && pick_start) begin
+      refetch_starting <= 1'b1;
+    end else if (refetch_load) begin
+      refetch_starting <= 1'b0;
+    end
   end
 
   // shift the burst end in a byte a cycle, lowest byte first
@@ -1337,11 +1375,12 @@ module ere_tx_sequencer
         second_window <= 1'b0;
       end
 
-      // track when a rewind may have ended since the last lookup
+      // track when a rewind or a refetch's wait to be presented may have ended since the last lookup
       if (request_taken && request_ticket == TICKET_LIVE) begin
         end_seen <= 1'b0;
       end
-      if (request_taken && (request_op == OP_END_RECOVERY || (request_op == OP_RESEND && request_end_sequence))) begin
+      if (request_taken && (request_op == OP_END_RECOVERY || request_op == OP_START_REFETCH
+                            || (request_op == OP_RESEND && request_end_sequence))) begin
         end_seen <= 1'b1;
       end
 
@@ -1439,7 +1478,7 @@ module ere_tx_sequencer
   always_comb begin
     xfer_cancel = 1'b0;
     for (int i = 0; i < COMMAND_DEPTH; i++) begin
-      command_cancel[i] = end_push && command_valid[i] && command_slot[i] == stop_slot;
+      command_cancel[i] = end_push && command_stopped[i];
       if (command_cancel[i] && command_kind[i] == COMMAND_XFER) begin
         xfer_cancel = 1'b1;
       end
@@ -2266,6 +2305,8 @@ module ere_tx_sequencer
       else $error("stop arrived with the end queue full");
     a_build_room: assert (!(build_valid && build_count == 3'(BUILD_DEPTH)))
       else $error("build request arrived with the build queue full");
+    a_refetch_room: assert (!(refetch_load && refetch_valid))
+      else $error("refetch request presented over another");
   end
 
 endmodule
