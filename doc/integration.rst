@@ -463,6 +463,11 @@ answers every refetch request that it takes with exactly one marked frame. If
 your port block needs a larger budget, time it flat with the netlist, the
 parasitics and the constraints of the block, and tell the block owner.
 
+Take refetch requests promptly. A request is presented only once the one
+before it has been taken. Until then, a live frame of its exchange that reaches
+the head of the transmit queue waits, with every frame behind it, for at most
+the slot's time-out (interface, Refetch).
+
 Ring crossing
 -------------
 
