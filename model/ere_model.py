@@ -89,6 +89,39 @@ def crc32_fc(data):
     return crc ^ 0xFFFFFFFF
 
 
+def crc_bytes(value):
+    """The CRC's bytes in the order they leave, which is that of the Ethernet FCS."""
+    return value.to_bytes(4, "little")
+
+
+def crc_field(value):
+    """The CRC field as it lies in a frame word, first byte in bits 31:24."""
+    return int.from_bytes(crc_bytes(value), "big")
+
+
+# CRC-32 check value, and the residue that a correct CRC leaves when the check runs over it too
+CHECK_TEXT = b"123456789"
+CHECK_VALUE = 0xCBF43926
+CHECK_BYTES = bytes([0x26, 0x39, 0xF4, 0xCB])
+RESIDUE = 0x2144DF1C
+
+
+def check_crc():
+    """Fail unless the CRC and the order of its bytes are those of Fibre Channel."""
+    value = crc32_fc(CHECK_TEXT)
+    if value != CHECK_VALUE:
+        raise AssertionError("CRC of %r is %08x, expected %08x" % (CHECK_TEXT, value, CHECK_VALUE))
+    sent = crc_bytes(value)
+    if sent != CHECK_BYTES:
+        raise AssertionError("CRC %08x leaves as %s, expected %s"
+                             % (value, sent.hex(" "), CHECK_BYTES.hex(" ")))
+    residue = crc32_fc(CHECK_TEXT + crc_field(value).to_bytes(4, "big"))
+    if residue != RESIDUE:
+        raise AssertionError("CRC over the text and its CRC field is %08x, expected %08x"
+                             % (residue, RESIDUE))
+    return value, sent
+
+
 def pattern_tag(host_id, ox_id):
     return (ox_id + 2 * (ox_id >> 8) + 3 * host_id + (host_id >> 8)) & 0xFF
 
@@ -176,6 +209,9 @@ class Frame:
 
     def crc(self, towards_host=True):
         return crc32_fc(self.bytes(towards_host))
+
+    def crc_field(self, towards_host=True):
+        return crc_field(self.crc(towards_host))
 
     def classify(self):
         first_byte = (self.payload[0] >> 24) if self.payload else None
@@ -849,3 +885,9 @@ class DmaPlan:
         frame.retx = True
         frame.tag = tag
         return frame
+
+
+if __name__ == "__main__":
+    check_value, check_bytes = check_crc()
+    print("model: CRC of %s is %08x, sent as %s" % (CHECK_TEXT.decode(), check_value,
+                                                     check_bytes.hex(" ")))

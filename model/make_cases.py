@@ -162,7 +162,8 @@ class Case:
             words.append(frame.raw_empty)
             self.expected.extend(words)
             return
-        crc = frame.crc(output.towards_host)
+        # The CRC field as it lies in the frame's last word, bytes in the order they leave
+        crc = frame.crc_field(output.towards_host)
         if output.stream == "dma_rx" and frame.err:
             crc ^= m.MASK32
         # A regenerated header can carry another offset than the one its payload was made for
@@ -705,6 +706,8 @@ def case_receive():
     case.clear_status(0)
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
 
+    crc_order(case, (read, one))
+
     case.mark("wrap")
     case.set_ready(1, STREAM_LINK_TX, READY_STOPPED)
     for _ in range(8):
@@ -723,6 +726,20 @@ def case_receive():
     case.read_port_registers(0)
     case.end()
     return case
+
+
+def crc_order(case, exchanges):
+    """Frames that the engine sends unchanged, whose CRC fields lie in both halves of a word."""
+    case.mark("crc order")
+    for exchange in exchanges:
+        port = exchange.port
+        for fields in (4, 3):
+            payload = [0x10203040 + 0x01010101 * i for i in range(fields)]
+            frame = m.Frame(r_ctl=0x44, d_id=exchange.host, s_id=PORT_IDS[port], type_=0x08,
+                            f_ctl=0x800000, ox_id=exchange.ox_id, rx_id=exchange.key,
+                            payload=payload)
+            case.tx(port, frame)
+    case.wait_idle()
 
 
 def set_timer(case, prescale, timeout):
@@ -2572,6 +2589,9 @@ def main():
     parser.add_argument("folder", nargs="?", default="tests/cases")
     parser.add_argument("--revision", choices=m.REVISIONS, default=m.BASE)
     options = parser.parse_args()
+    check_value, check_bytes = m.check_crc()
+    print("model: CRC of %s is %08x, sent as %s" % (m.CHECK_TEXT.decode(), check_value,
+                                                     check_bytes.hex(" ")))
     Case.revision = options.revision
     folder = options.folder
     os.makedirs(folder, exist_ok=True)
