@@ -830,6 +830,8 @@ def case_window():
     case.wait_idle()
     case.read_port_registers(0)
 
+    dropped_run(case)
+
     case.mark("runs")
     long_run = Exchange(case, 1, host, 0x0311, "read")
     short_runs = [Exchange(case, 1, other_host, 0x0320 + i, "read") for i in range(8)]
@@ -961,6 +963,39 @@ def case_window():
         case.read_port_registers(port)
     case.end()
     return case
+
+
+def dropped_run(case):
+    """SRRs inside the window after the oldest of eight runs was dropped, on a port not used before."""
+    host, other_host, _ = HOSTS
+    case.mark("dropped")
+    window = case.model.ports[1].window
+    assert window.written == 0
+    long_read = Exchange(case, 1, host, free_ox(case, 1, host, 0x03C1), "read")
+    short_reads = [Exchange(case, 1, other_host, free_ox(case, 1, other_host, 0x03D1 + i), "read")
+                   for i in range(8)]
+    case.wait_idle()
+    fill(long_read, 6, 2048)
+    for exchange in short_reads:
+        exchange.send(64)
+    case.wait_idle()
+
+    # The ninth run dropped the first, and the oldest of the last 1,024 words is word 576
+    assert [run.key for run in window.runs] == [e.key for e in short_reads]
+    assert window.written == 1600 and window.oldest() == 576
+    for exchange in (short_reads[7], short_reads[3]):
+        case.rx(1, srr(other_host, 1, els_ox(), exchange.ox_id, exchange.key, 8))
+        assert case.model.last_srr_kind == "window"
+        case.wait_idle()
+    for exchange in (short_reads[7], short_reads[3]):
+        case.rx(1, rec(other_host, 1, els_ox(), exchange.ox_id, exchange.key))
+    case.wait_idle()
+    case.read_port_registers(1)
+
+    # End the exchanges, so that later steps can open their indexes
+    for exchange in [long_read] + short_reads:
+        case.tx(1, response(exchange.host, 1, exchange.ox_id, exchange.key))
+    case.wait_idle()
 
 
 def read_status(case):
