@@ -785,6 +785,7 @@ class Engine:
                                                         CLASS_RSP, CLASS_OTHER):
             context = port.lookup_key(frame.rx_id)
         answered = False
+        # A marked frame frees its tag, and ends its refetch recovery, when it is looked up here
         if context is not None and context.refetch_wait:
             if frame.retx and frame.tag == context.tag:
                 port.busy_tags.discard(frame.tag)

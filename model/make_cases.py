@@ -42,6 +42,7 @@ OP_RESET_PULSE = 24
 OP_RACE_CHECK = 25
 OP_HOLD_CHECK = 26
 OP_RING_PHASE = 27
+OP_TAKEN_CHECK = 28
 
 # Streams
 STREAM_LINK_RX = 0
@@ -342,19 +343,26 @@ class Case:
             extra.extend(payload_words(response.payload))
         self.op(OP_DMA_PLAN, port=port, flags=key, extra=extra)
 
-    def model_answer(self, port, key, which=0):
+    def answer_frames(self, port, key, which=0):
+        """The frames with which the DMA answers a request, by the plan in force."""
         plan = self.plans[(port, key)][0]
         requests = self.requests[(port, key)]
         tags = self.model_tags.setdefault((port, key), [])
         _, iu, offset = requests[-1 - which]
         tag = tags[-1 - which]
         if iu == 0:
-            frames = plan.data_frames(offset, tag)
-        else:
-            frames = [plan.status_frame(tag)]
-        for frame in frames:
+            return plan.data_frames(offset, tag)
+        return [plan.status_frame(tag)]
+
+    def model_answer(self, port, key, which=0):
+        for frame in self.answer_frames(port, key, which):
             self.model.transmit(port, frame)
             self.collect()
+
+    def answer_unseen(self, port, key, which=0):
+        """Let the DMA answer a held request, and return the frames for the model to look up later."""
+        self.op(OP_DMA_ANSWER, port=port, flags=key, value=which)
+        return self.answer_frames(port, key, which)
 
     def answer(self, port, key, which=0, if_requested=False):
         """Let the DMA answer a held request, or with if_requested, one that may not exist."""
@@ -1288,6 +1296,9 @@ def case_refetch():
     case.read_port_registers(0)
     case.clear_status(0)
 
+    tag_reuse(case)
+    tag_wait(case)
+
     case.mark("tags")
     set_timer(case, 0, 300)
     waiting = []
@@ -1323,6 +1334,100 @@ def case_refetch():
         case.read_port_registers(port)
     case.end()
     return case
+
+
+def hold_behind(case, port, exchange, key):
+    """Stop link_tx and let two short live frames and the DMA's answer wait inside the port.
+
+    The answer is looked up only once link_tx runs again, so it returns the frames for the model
+    to look up then.
+    """
+    case.set_ready(port, STREAM_LINK_TX, READY_STOPPED)
+    ahead = []
+    for _ in range(2):
+        frame = drive_data(exchange.host, port, exchange.ox_id, exchange.key, exchange.offset, 8)
+        exchange.offset += 8
+        case.tx(port, frame, model=False)
+        ahead.append(frame)
+    answer = case.answer_unseen(port, key)
+    case.wait_cycles(300)
+    case.op(OP_TAKEN_CHECK, port=port)
+    return ahead + answer
+
+
+def tag_reuse(case):
+    """A marked frame that waits inside while a newer refetch of its exchange is requested."""
+    host, other_host, _ = HOSTS
+    case.mark("old mark")
+    reread = Exchange(case, 0, host, free_ox(case, 0, host, 0x0E61), "read")
+    other = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0E71), "read")
+    case.wait_idle()
+    fill(reread, 6, 2048)
+    case.wait_idle()
+    set_timer(case, 0, 300)
+    case.plan(0, reread.key, reread.template(), 1032, 8, hold=True)
+    case.rx(0, srr(host, 0, els_ox(), reread.ox_id, reread.key, 1024))
+    assert case.model.last_srr_kind == "refetch_data"
+    first_tag = reread.context().tag
+    case.wait_idle()
+    case.wait_cycles(400)
+    case.model.slot_timeout(0, reread.key)
+
+    # The old answer is taken from dma_tx but not looked up, so its tag is still busy
+    waiting = hold_behind(case, 0, other, reread.key)
+    case.plan(0, reread.key, reread.template(), 2560, 2048, hold=True)
+    case.rx(0, srr(host, 0, els_ox(), reread.ox_id, reread.key, 512))
+    assert case.model.last_srr_kind == "refetch_data"
+    assert reread.context().tag != first_tag
+    case.wait_count(0, COUNT_LINK_RX_EOF, case.count(0, COUNT_LINK_RX_EOF))
+    case.wait_cycles(40)
+    case.set_ready(0, STREAM_LINK_TX, READY_ALWAYS)
+    for frame in waiting:
+        case.tx_model(0, frame)
+    assert reread.context().refetch_wait
+
+    # The second request's slot times out before the DMA answers, and the answer is still sent
+    case.wait_cycles(500)
+    case.model.slot_timeout(0, reread.key)
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.answer(0, reread.key)
+    case.wait_idle()
+    set_timer(case, 0x03FF, 0x1000)
+    case.rx(0, rec(host, 0, els_ox(), reread.ox_id, reread.key))
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.read_port_registers(0)
+    case.clear_status(0)
+
+
+def tag_wait(case):
+    """A refetch recovery holds its slot until its marked frame is looked up."""
+    host, other_host, _ = HOSTS
+    case.mark("lookup")
+    waiting = Exchange(case, 1, host, free_ox(case, 1, host, 0x0E81), "read")
+    other = Exchange(case, 1, other_host, free_ox(case, 1, other_host, 0x0E91), "read")
+    case.wait_idle()
+    waiting.send(64)
+    case.wait_idle()
+    case.plan(1, waiting.key, waiting.template(), 64, 64, hold=True)
+    case.rx(1, srr(host, 1, els_ox(), waiting.ox_id, waiting.key, 4))
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_idle()
+    held = hold_behind(case, 1, other, waiting.key)
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.rx(1, srr(host, 1, els_ox(), waiting.ox_id, waiting.key, 4))
+    assert case.model.last_srr_kind is None
+    case.wait_count(1, COUNT_LINK_RX_EOF, case.count(1, COUNT_LINK_RX_EOF))
+    case.wait_cycles(40)
+    case.set_ready(1, STREAM_LINK_TX, READY_ALWAYS)
+    for frame in held:
+        case.tx_model(1, frame)
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.rx(1, rec(host, 1, els_ox(), waiting.ox_id, waiting.key))
+    case.wait_idle()
+    case.read_port_registers(1)
+    case.clear_status(1)
 
 
 def case_rewind_hold():
