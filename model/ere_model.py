@@ -261,6 +261,7 @@ class Context:
         self.refetch_wait = False
         self.tag = None
         self.in_recovery = False
+        self.before_refetch = None
 
     @property
     def key(self):
@@ -426,6 +427,7 @@ class Engine:
         self.unknown = set()
         self.optional_resend = False
         self.resend_nothing = False
+        self.request_dropped = False
         self.in_flight = None
         self.last_srr_kind = None
         self.no_slot_ports = set()
@@ -733,6 +735,8 @@ class Engine:
             port.busy_tags.add(tag)
             context.refetch_wait = True
             context.tag = tag
+            context.before_refetch = (context.state, context.offset, context.seq_id,
+                                      context.seq_cnt)
             port.status |= REFETCH
             if kind == "refetch_data":
                 context.state = READ
@@ -742,7 +746,9 @@ class Engine:
                 request = (context.key, 0, offset)
             else:
                 request = (context.key, 2, 0)
-            self.emit(Output("refetch", port.number, refetch=request))
+            # A request that its slot's timer drops before it is presented never reaches the port
+            if not self.request_dropped:
+                self.emit(Output("refetch", port.number, refetch=request))
 
     def resend_window(self, port, context, start, end, optional=False):
         step = 8 * port.resent_words()
@@ -839,6 +845,21 @@ class Engine:
         port.window.write(context.key, start, length)
         if context.offset == counted and not context.in_recovery:
             context.offset = start + length
+
+    def refetch_dropped(self, number, key):
+        """A slot timer of this exchange has run out before its refetch request was presented.
+
+        The request is dropped and its tag freed. The DMA never learns of it, so the exchange goes
+        on from the state, offset and sequence that it had before the SRR.
+        """
+        port = self.ports[number]
+        context = port.lookup_key(key)
+        port.busy_tags.discard(context.tag)
+        context.state, context.offset, context.seq_id, context.seq_cnt = context.before_refetch
+        context.refetch_wait = False
+        context.tag = None
+        self.free_slots(port, context)
+        port.status |= SLOT_TIMEOUT
 
     def slot_timeout(self, number, key):
         """A slot timer of this exchange has run out after its refetch request left.

@@ -2488,8 +2488,105 @@ def case_timeout():
     for port in (0, 1):
         case.read_port_registers(port)
     race.race_step(case, sys.modules[__name__])
+    unseen(case)
     case.end()
     return case
+
+
+def unseen_refetch(case, blocker, exchange, offset, during=0):
+    """A refetch that waits behind a held request until its slot's timer drops it, unseen.
+
+    With during, the DMA sends a frame of that many bytes for the exchange while the request
+    waits, which must leave once the request is dropped.
+    """
+    set_timer(case, 0, 400)
+    case.set_ready(0, STREAM_REFETCH, READY_STOPPED)
+    case.rx(0, srr(blocker.host, 0, els_ox(), blocker.ox_id, blocker.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_cycles(20)
+    case.model.request_dropped = True
+    case.rx(0, srr(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key, offset))
+    case.model.request_dropped = False
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    waiting = None
+    if during:
+        waiting = drive_data(exchange.host, 0, exchange.ox_id, exchange.key, exchange.offset,
+                             during)
+        exchange.offset += during
+        case.tx(0, waiting, model=False)
+    case.wait_cycles(700)
+    case.model.slot_timeout(0, blocker.key)
+    case.model.refetch_dropped(0, exchange.key)
+    if waiting is not None:
+        case.tx_model(0, waiting)
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
+
+    # Only the held request is presented, and the DMA answers it
+    case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.wait_cycles(100)
+    case.answer(0, blocker.key)
+    case.wait_idle()
+    set_timer(case, 0x03FF, 0x1000)
+
+
+def unseen(case):
+    """Refetches dropped by their slot's timer before they were presented, during and after a read."""
+    host, other_host, _ = HOSTS
+    case.mark("unseen")
+    blocker = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0F01), "none")
+    case.wait_idle()
+    reply = response(other_host, 0, blocker.ox_id, blocker.key)
+    case.tx(0, reply)
+    case.wait_idle()
+    case.plan(0, blocker.key, blocker.template(), 0, FULL, hold=True, response=reply)
+
+    # The DMA goes on with the read as before, and its next frame leaves at its own offset
+    reading = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F11), "read")
+    case.wait_idle()
+    reading.send(24)
+    case.wait_idle()
+    unseen_refetch(case, blocker, reading, 4)
+    reading.send(512)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), reading.ox_id, reading.key))
+    case.wait_idle()
+    case.clear_status(0)
+
+    # After the response the exchange stays complete, and its index takes a new command
+    case.mark("unseen 2")
+    ended = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F21), "read")
+    case.wait_idle()
+    ended.send(64)
+    case.tx(0, response(host, 0, ended.ox_id, ended.key))
+    case.wait_idle()
+    unseen_refetch(case, blocker, ended, 8)
+    case.rx(0, rec(host, 0, els_ox(), ended.ox_id, ended.key))
+    index = m.exchange_index(host, ended.ox_id)
+    reuse_ox = next(ox for ox in range(0x0F00, 0x1000)
+                    if m.exchange_index(other_host, ox) == index)
+    case.rx(0, command(other_host, 0, reuse_ox, "read"))
+    assert case.model.ports[0].contexts[index].key != ended.key
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
+
+    # A frame that the DMA sends while the request waits leaves at its own offset once it is dropped
+    case.mark("unseen 3")
+    held = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F31), "read")
+    case.wait_idle()
+    held.send(24)
+    case.wait_idle()
+    unseen_refetch(case, blocker, held, 4, during=512)
+    held.send(512)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), held.ox_id, held.key))
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
 
 
 def case_reset_main():
