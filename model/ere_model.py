@@ -269,8 +269,9 @@ class Context:
 
 
 class Run:
-    def __init__(self, key, offset, word):
+    def __init__(self, key, offset, word, ordinal):
         self.key = key
+        self.ordinal = ordinal
         self.start_offset = offset
         self.end_offset = offset
         self.start_word = word
@@ -284,10 +285,25 @@ class Window:
     def __init__(self):
         self.written = 0
         self.runs = []
+        self.opened = 0
         self.live_start = None
+        self.live_opens = False
 
     def oldest(self):
+        """The oldest of the last 1,024 words written, whether or not a run still holds it."""
         return max(0, self.written - WINDOW_WORDS)
+
+    def oldest_run_start(self):
+        """The oldest word that a run still holds."""
+        return self.runs[0].start_word if self.runs else self.written
+
+    def exposed(self, run):
+        """Whether the next two new runs would drop a run, counting one that a live frame opens.
+
+        A run stays in use until a new run drops it, so the runs opened since rst_n count.
+        """
+        opened = self.opened + int(self.live_opens)
+        return run.ordinal in (opened - WINDOW_RUNS, opened - WINDOW_RUNS + 1)
 
     def oldest_inside(self):
         """The oldest word for the inside check, counting a live frame as full size."""
@@ -296,16 +312,20 @@ class Window:
             oldest = max(oldest, self.live_start + FULL_WORDS - WINDOW_WORDS)
         return oldest
 
+    def continues(self, key, offset):
+        newest = self.runs[-1] if self.runs else None
+        return newest is not None and newest.key == key and newest.end_offset == offset \
+            and newest.filled and newest.end_word == self.written
+
     def write(self, key, offset, length):
         words = (length + 7) // 8
-        newest = self.runs[-1] if self.runs else None
-        if newest is not None and newest.key == key and newest.end_offset == offset \
-                and newest.filled and newest.end_word == self.written:
-            run = newest
+        if self.continues(key, offset):
+            run = self.runs[-1]
         else:
             if len(self.runs) == WINDOW_RUNS:
                 self.runs.pop(0)
-            run = Run(key, offset, self.written)
+            run = Run(key, offset, self.written, self.opened)
+            self.opened += 1
             self.runs.append(run)
         self.written += words
         run.end_offset = offset + length
@@ -336,6 +356,9 @@ class Window:
                 continue
             word = run.start_word + (offset - run.start_offset) // 8
             if word - self.oldest_inside() < INSIDE_MARGIN:
+                continue
+            # Frames looked up before the rewind starts can open two runs and drop this one
+            if self.exposed(run) and word - self.oldest_run_start() < INSIDE_MARGIN:
                 continue
             return run
         return None
@@ -821,6 +844,7 @@ class Engine:
             elif in_flight:
                 start = context.offset
                 port.window.live_start = port.window.written
+                port.window.live_opens = not port.window.continues(context.key, start)
                 self.advance(context, FULL_BYTES, bool(frame.f_ctl & END_SEQUENCE))
                 self.in_flight = (number, context, start, context.offset, frame.length)
             else:
@@ -842,6 +866,7 @@ class Engine:
         self.in_flight = None
         port = self.ports[number]
         port.window.live_start = None
+        port.window.live_opens = False
         port.window.write(context.key, start, length)
         if context.offset == counted and not context.in_recovery:
             context.offset = start + length

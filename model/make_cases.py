@@ -991,11 +991,20 @@ def dropped_run(case):
     # The ninth run dropped the first, and the oldest of the last 1,024 words is word 576
     assert [run.key for run in window.runs] == [e.key for e in short_reads]
     assert window.written == 1600 and window.oldest() == 576
-    for exchange in (short_reads[7], short_reads[3]):
+    for exchange in (short_reads[7], short_reads[3], short_reads[2]):
         case.rx(1, srr(other_host, 1, els_ox(), exchange.ox_id, exchange.key, 8))
         assert case.model.last_srr_kind == "window"
         case.wait_idle()
-    for exchange in (short_reads[7], short_reads[3]):
+
+    # The two oldest runs would be dropped by two new runs, so they are held to the oldest run's
+    # first word too, and their SRRs are refetched
+    for exchange in short_reads[:2]:
+        assert window.exposed(next(r for r in window.runs if r.key == exchange.key))
+        case.plan(1, exchange.key, exchange.template(), exchange.offset, FULL)
+        case.rx(1, srr(other_host, 1, els_ox(), exchange.ox_id, exchange.key, 8))
+        assert case.model.last_srr_kind == "refetch_data"
+        case.wait_idle()
+    for exchange in short_reads:
         case.rx(1, rec(other_host, 1, els_ox(), exchange.ox_id, exchange.key))
     case.wait_idle()
     case.read_port_registers(1)
