@@ -68,7 +68,14 @@ and writes two files a run into ``tests/cases``:
 Both are 64-bit words read by ``$readmemh``. ``make cases`` also writes the
 respin's cases into ``tests/cases_respin`` (see `Respin`_). The payload of every FCP_DATA frame
 is a pattern made from the host address, the OX_ID and the relative offset of
-each 4-byte field, so a frame is described by its header and length. The DMA
+each 4-byte field, so a frame is described by its header and length. An
+expected frame carries its CRC field as it lies in the last word, with the bytes
+in the order of the Ethernet FCS, lowest byte of the value first. Before it
+writes any case, the writer holds the model's CRC and that order to the check
+value that the interface gives (Shorelark-ERE interface, Transmit path), and to
+the residue 0x2144DF1C that the CRC leaves over a text followed by its own CRC
+field. ``python3 model/ere_model.py`` runs the same check, and the bench checks
+its own CRC and order against the check value at the start of every run. The DMA
 model in the testbench holds a plan for each exchange that may be refetched. On
 a request it drops the frames of the exchange that it has not started, and
 resends data from the requested offset, or the response, with the mark and tag
@@ -112,7 +119,7 @@ Checks without the model
 
    * - Check
      - Where
-   * - CRC-32 of every frame
+   * - CRC-32 of every frame, lowest byte of the value first
      - ``link_tx``, and ``dma_rx`` frames received without ``err``
    * - FCP_DATA payload matches the pattern of its header's offset
      - ``link_tx`` and ``dma_rx``, except a frame expected with the payload of
@@ -133,8 +140,12 @@ Checks without the model
      - both ports
    * - at most one resent frame of a rewind starts after its slot timer ran out
      - the ``timeout`` run
-   * - a tag is not given again before its marked frame arrives
+   * - a tag is not given again before its marked frame has started on
+       ``dma_tx``
      - refetch channels
+   * - every frame that a step holds inside the port has started on
+       ``dma_tx`` (operation ``OP_TAKEN_CHECK``)
+     - ``old mark`` and ``lookup``
    * - an access is answered within 16 ring cycles of its last byte, and a
        passing packet is unchanged
      - the ring
@@ -173,7 +184,10 @@ Runs
        the classes FCP_XFER_RDY and FCP_RSP. The enables, a late SRR and REC
        for an exchange whose index was reused, eight RECs back to back while
        ``link_tx`` is stopped, the built-frame SEQ_ID wrapping after 132 REC
-       replies, and commands and RECs of untracked exchanges.
+       replies, and commands and RECs of untracked exchanges. In ``crc order``
+       frames of R_CTL 0x44 with 16 and 12 bytes of payload leave ``link_tx``
+       unchanged, so the CRC lies in the upper and in the lower half of the last
+       word.
      - 1, 15, 16
    * - ``test=window``
      - Window rewinds with several ``FRAME_WORDS``, the 264-word boundary, an
@@ -185,8 +199,14 @@ Runs
        counts as full size, and the resent frames are checked word by word.
        A run whose last frame fills half its last word, a run that crosses a
        16 KB offset and is no longer the newest, and a run whose first offset
-       passes 512 KB as old words are dropped, each rewound. Then
-       a rewind of short frames (``FRAME_WORDS`` 33) on both ports while the
+       passes 512 KB as old words are dropped, each rewound. In ``dropped``,
+       on a port with no earlier traffic, a read sends six FCP_DATA frames of
+       2,048 bytes and eight reads one of 64 bytes each, so the ninth run drops
+       the first. SRRs for offset 8 of the eighth, fourth and third short read
+       are each answered with one resent frame of 56 bytes, because their words
+       are measured from the oldest of the last 1,024 words written. The two
+       oldest short runs, which the next two new runs would drop, are refetched.
+       Then a rewind of short frames (``FRAME_WORDS`` 33) on both ports while the
        host sends 4-word FCP_DATA frames back to back on the same port, with
        a slot timer of about twice the rewind's length. Last, SRRs for data
        that the window can and cannot serve, with the ``SRR_OUTSIDE`` bit of
@@ -204,7 +224,17 @@ Runs
        which must be discarded and left out of ``TX_FRAMES``. Before the
        last, the host asks for status twice before the first refetch is
        answered, and after the time-out a third time. The DMA answers both
-       requests in order, and only the answer with the newest tag is sent.
+       requests in order, and only the answer with the newest tag is sent. In
+       ``old mark`` a refetch from offset 1,024 times out (``PRESCALE`` 0,
+       ``TIMEOUT`` 300), and while ``link_tx`` is stopped the DMA's marked answer
+       waits inside the port behind two 8-byte frames of another read. An SRR
+       from offset 512 is then accepted, and its request must get another tag,
+       because the old one stays busy until its marked frame is looked up. The
+       old answer must be discarded and the answer to the second request sent,
+       whose slot has timed out by then. In ``lookup`` a marked frame waits
+       inside the port in the same way while its slot is held, and
+       ``SLOT_BUSY`` must show the slot and a second SRR of the exchange must be
+       rejected until the frame is looked up.
      - 4, 5, 13
    * - ``test=rewind_hold``
      - A live frame that reaches the merge during a window rewind continues the
@@ -291,7 +321,17 @@ Runs
        use time-outs of 9 to 400 cycles with ``PRESCALE`` 0. The model takes
        the first marked frame in two parts, and the SRRs ask for offsets 4
        and 8, so that both are refetches whether or not that frame has
-       ended at the decision.
+       ended at the decision. Last, ``unseen``: with ``PRESCALE`` 0,
+       ``TIMEOUT`` 400 and ``refetch_ready`` held at 0, a status SRR of another
+       exchange is accepted and its request presented, and a refetch of a read
+       from offset 4 waits behind it until its slot's timer drops it. Only the
+       held request may then be taken, and the read's next frame (512 bytes from
+       offset 24) must leave at offset 24 with SEQ_ID 0 and SEQ_CNT 1. In
+       ``unseen 2`` the read has sent 64 bytes and its FCP_RSP, and the dropped
+       refetch from offset 8 must leave it in ``RSP_SENT`` at 64 (REC E_STAT
+       0xA0000000), with its index free for a new command. In ``unseen 3`` the
+       read's next frame is sent while the request waits, and must leave at its
+       own offset once the request is dropped.
      - 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
@@ -893,9 +933,6 @@ reading below, and the runs avoid cases that depend on the others.
      - A REC or SRR whose last word arrives while four answers wait may be
        taken, and then holds the frames behind it. The 16-cycle delay is not
        checked for those frames.
-   * - Oldest word still held
-     - The oldest of the last 1,024 words written, whether or not a run still
-       holds it.
    * - Continuing a run
      - Only when the exchange's newest run is also the newest run of the window,
        so that its words stay consecutive.
@@ -1193,8 +1230,9 @@ after a change to the RTL or the runs.
    * - ``ere_tx_sequencer.sv:1394``, ``ere_tx_sequencer.sv:2135``
      - A queued FCP_XFER_RDY or refetch request dropped by a time-out.
      - Reachable when a slot times out while its command waits behind another
-       recovery. The specification does not say whether that frame or request
-       is still sent, so no run relies on it.
+       recovery. The ``unseen`` steps of ``timeout`` drop a refetch request in
+       that way, and were added after the coverage run above. No run drops a
+       queued FCP_XFER_RDY.
    * - ``ere_tx_sequencer.sv:1494``, ``ere_tx_sequencer.sv:1497``
      - A rewind that finds less in the window than the SRR's check found.
      - The 264-word margin keeps the range in the window until the rewind
