@@ -261,7 +261,7 @@ class Context:
         self.refetch_wait = False
         self.tag = None
         self.in_recovery = False
-        self.before_refetch = None
+        self.pending = None
 
     @property
     def key(self):
@@ -450,7 +450,7 @@ class Engine:
         self.unknown = set()
         self.optional_resend = False
         self.resend_nothing = False
-        self.request_dropped = False
+        self.request_held = False
         self.in_flight = None
         self.last_srr_kind = None
         self.no_slot_ports = set()
@@ -611,6 +611,7 @@ class Engine:
         context.refetch_wait = False
         context.tag = None
         context.in_recovery = False
+        context.pending = None
         return context.key
 
     def answer_rec(self, port, frame, ox_id, rx_id):
@@ -754,24 +755,13 @@ class Engine:
             self.send_link(port, ready, GROUP_BUILT)
             self.end_recovery(port, context)
         else:
+            # The tag is busy from the SRR on, and the exchange moves when the request is presented
             tag = min(set(range(TAGS)) - port.busy_tags)
             port.busy_tags.add(tag)
-            context.refetch_wait = True
-            context.tag = tag
-            context.before_refetch = (context.state, context.offset, context.seq_id,
-                                      context.seq_cnt)
             port.status |= REFETCH
-            if kind == "refetch_data":
-                context.state = READ
-                context.offset = offset
-                context.seq_id = (context.seq_id + 1) & 0xFF
-                context.seq_cnt = 0
-                request = (context.key, 0, offset)
-            else:
-                request = (context.key, 2, 0)
-            # A request that its slot's timer drops before it is presented never reaches the port
-            if not self.request_dropped:
-                self.emit(Output("refetch", port.number, refetch=request))
+            context.pending = (kind, offset, tag)
+            if not self.request_held:
+                self.present(port.number, context.key)
 
     def resend_window(self, port, context, start, end, optional=False):
         step = 8 * port.resent_words()
@@ -814,6 +804,8 @@ class Engine:
                                                         CLASS_RSP, CLASS_OTHER):
             context = port.lookup_key(frame.rx_id)
         answered = False
+        # Frames of an exchange whose refetch waits to be presented wait too, so none is looked up
+        assert context is None or context.pending is None
         # A marked frame frees its tag, and ends its refetch recovery, when it is looked up here
         if context is not None and context.refetch_wait:
             if frame.retx and frame.tag == context.tag:
@@ -871,18 +863,34 @@ class Engine:
         if context.offset == counted and not context.in_recovery:
             context.offset = start + length
 
+    def present(self, number, key):
+        """Present the exchange's accepted refetch request on the refetch channel."""
+        port = self.ports[number]
+        context = port.lookup_key(key)
+        kind, offset, tag = context.pending
+        context.pending = None
+        context.refetch_wait = True
+        context.tag = tag
+        if kind == "refetch_data":
+            context.state = READ
+            context.offset = offset
+            context.seq_id = (context.seq_id + 1) & 0xFF
+            context.seq_cnt = 0
+            request = (context.key, 0, offset)
+        else:
+            request = (context.key, 2, 0)
+        self.emit(Output("refetch", port.number, refetch=request))
+
     def refetch_dropped(self, number, key):
         """A slot timer of this exchange has run out before its refetch request was presented.
 
-        The request is dropped and its tag freed. The DMA never learns of it, so the exchange goes
-        on from the state, offset and sequence that it had before the SRR.
+        The request is dropped and its tag freed. The DMA never learns of it, and the exchange is
+        left as the SRR found it, an earlier wait for a marked frame included.
         """
         port = self.ports[number]
         context = port.lookup_key(key)
-        port.busy_tags.discard(context.tag)
-        context.state, context.offset, context.seq_id, context.seq_cnt = context.before_refetch
-        context.refetch_wait = False
-        context.tag = None
+        port.busy_tags.discard(context.pending[2])
+        context.pending = None
         self.free_slots(port, context)
         port.status |= SLOT_TIMEOUT
 

@@ -2514,10 +2514,13 @@ def unseen_refetch(case, blocker, exchange, offset, during=0):
     assert case.model.last_srr_kind == "refetch_status"
     case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
     case.wait_cycles(20)
-    case.model.request_dropped = True
+    case.model.request_held = True
     case.rx(0, srr(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key, offset))
-    case.model.request_dropped = False
+    case.model.request_held = False
     assert case.model.last_srr_kind == "refetch_data"
+
+    # Until its request is presented, the exchange is as the SRR found it
+    case.rx(0, rec(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key))
     case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
     waiting = None
     if during:
@@ -2593,6 +2596,29 @@ def unseen(case):
     held.send(512)
     case.wait_idle()
     case.rx(0, rec(host, 0, els_ox(), held.ox_id, held.key))
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
+
+    # A dropped refetch of an exchange that still waits for an earlier marked frame leaves that
+    # wait as it was, so the DMA's answer to the earlier request is sent
+    case.mark("unseen 4")
+    waiting = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F41), "read")
+    case.wait_idle()
+    waiting.send(64)
+    case.wait_idle()
+    set_timer(case, 0, 400)
+    case.plan(0, waiting.key, waiting.template(), waiting.offset, FULL, hold=True)
+    case.rx(0, srr(host, 0, els_ox(), waiting.ox_id, waiting.key, 4))
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_idle()
+    case.wait_cycles(500)
+    case.model.slot_timeout(0, waiting.key)
+    unseen_refetch(case, blocker, waiting, 0)
+    assert waiting.context().refetch_wait
+    case.answer(0, waiting.key)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), waiting.ox_id, waiting.key))
     case.wait_idle()
     case.read_port_registers(0)
     case.clear_status(0)
