@@ -326,12 +326,16 @@ Runs
        exchange is accepted and its request presented, and a refetch of a read
        from offset 4 waits behind it until its slot's timer drops it. Only the
        held request may then be taken, and the read's next frame (512 bytes from
-       offset 24) must leave at offset 24 with SEQ_ID 0 and SEQ_CNT 1. In
+       offset 24) must leave at offset 24 with SEQ_ID 0 and SEQ_CNT 1. A REC
+       while the request waits must report the exchange as the SRR found it. In
        ``unseen 2`` the read has sent 64 bytes and its FCP_RSP, and the dropped
        refetch from offset 8 must leave it in ``RSP_SENT`` at 64 (REC E_STAT
        0xA0000000), with its index free for a new command. In ``unseen 3`` the
        read's next frame is sent while the request waits, and must leave at its
-       own offset once the request is dropped.
+       own offset once the request is dropped. In ``unseen 4`` the read already
+       waits without a slot for the marked frame of a presented refetch when
+       the second one is dropped, and the DMA's answer to the first must then
+       be sent.
      - 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
@@ -936,12 +940,11 @@ reading below, and the runs avoid cases that depend on the others.
    * - Continuing a run
      - Only when the exchange's newest run is also the newest run of the window,
        so that its words stay consecutive.
-   * - Accepted SRR for data
-     - The offset becomes X and a new sequence starts, for a window rewind, a
-       refetch and an empty rewind alike. A window rewind whose timer runs out
-       before it starts sets the offset back to where it was and starts a
-       second new sequence, so the next live frame carries SEQ_ID two above
-       the last one sent before the SRR.
+   * - Refetch request presented
+     - At once, so the model moves the exchange when it decides the SRR. Only
+       the ``unseen`` steps hold a request behind another, and there the model
+       moves the exchange when the step lets the request go, or leaves it as
+       it was when the slot's timer drops the request.
    * - Live frame being written
      - A frame counts from its lookup to its last word. Where a run needs it
        counted, the frame has already started on ``link_tx``. Elsewhere an SRR
