@@ -818,7 +818,9 @@ class Engine:
                 return None
         elif frame.retx:
             port.busy_tags.discard(frame.tag)
-            return None
+            # A marked frame that passes without a lookup is sent like any other
+            if not frame.rx_id & 0x8000:
+                return None
         out = frame.copy()
         out.retx = False
         out.tag = 0

@@ -1435,6 +1435,13 @@ def tag_wait(case):
     case.ring_read(m.REG_SLOT_BUSY)
     case.rx(1, rec(host, 1, els_ox(), waiting.ox_id, waiting.key))
     case.wait_idle()
+
+    # A marked frame of an untracked exchange passes without a lookup, and is sent
+    passing = drive_data(host, 1, 0x0EA1, 0x8EA1, 0, 64)
+    passing.retx = True
+    passing.tag = 9
+    case.tx(1, passing)
+    case.wait_idle()
     case.read_port_registers(1)
     case.clear_status(1)
 
