@@ -2630,6 +2630,41 @@ def unseen(case):
     case.read_port_registers(0)
     case.clear_status(0)
 
+    # Presented after a wait, the refetch moves the exchange, and the frame that waited is
+    # discarded, because the DMA resends it
+    case.mark("present")
+    late = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F51), "read")
+    case.wait_idle()
+    late.send(24)
+    case.wait_idle()
+    case.plan(0, late.key, late.template(), late.offset + 512, FULL)
+    case.set_ready(0, STREAM_REFETCH, READY_STOPPED)
+    case.rx(0, srr(other_host, 0, els_ox(), blocker.ox_id, blocker.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_cycles(20)
+    case.model.request_held = True
+    case.rx(0, srr(host, 0, els_ox(), late.ox_id, late.key, 4))
+    case.model.request_held = False
+    assert case.model.last_srr_kind == "refetch_data"
+    case.rx(0, rec(host, 0, els_ox(), late.ox_id, late.key))
+    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    frame = drive_data(host, 0, late.ox_id, late.key, late.offset, 512)
+    late.offset += 512
+    case.tx(0, frame, model=False)
+    case.wait_cycles(200)
+    case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
+    case.model.present(0, late.key)
+    assert case.model.transmit(0, frame) is None
+    case.collect()
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.answer(0, blocker.key)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), late.ox_id, late.key))
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
+
 
 def case_reset_main():
     case = new_case("reset_main")
