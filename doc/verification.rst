@@ -234,7 +234,8 @@ Runs
        whose slot has timed out by then. In ``lookup`` a marked frame waits
        inside the port in the same way while its slot is held, and
        ``SLOT_BUSY`` must show the slot and a second SRR of the exchange must be
-       rejected until the frame is looked up.
+       rejected until the frame is looked up. A marked frame whose RX_ID has
+       bit 15 set then passes without a lookup and leaves unchanged.
      - 4, 5, 13
    * - ``test=rewind_hold``
      - A live frame that reaches the merge during a window rewind continues the
@@ -335,7 +336,9 @@ Runs
        own offset once the request is dropped. In ``unseen 4`` the read already
        waits without a slot for the marked frame of a presented refetch when
        the second one is dropped, and the DMA's answer to the first must then
-       be sent.
+       be sent. In ``present`` the held request is let go before its timer
+       runs out, and a frame of the read that the DMA sent during the wait must
+       be discarded once the request is presented.
      - 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
