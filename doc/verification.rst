@@ -234,7 +234,9 @@ Runs
        whose slot has timed out by then. In ``lookup`` a marked frame waits
        inside the port in the same way while its slot is held, and
        ``SLOT_BUSY`` must show the slot and a second SRR of the exchange must be
-       rejected until the frame is looked up. A marked frame whose RX_ID has
+       rejected until the frame is looked up. Both steps wait 300 cycles
+       before they rely on the frames being inside, and fail
+       ``OP_TAKEN_CHECK`` without that wait. A marked frame whose RX_ID has
        bit 15 set then passes without a lookup and leaves unchanged.
      - 4, 5, 13
    * - ``test=rewind_hold``
