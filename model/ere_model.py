@@ -89,6 +89,39 @@ def crc32_fc(data):
     return crc ^ 0xFFFFFFFF
 
 
+def crc_bytes(value):
+    """The CRC's bytes in the order they leave, which is that of the Ethernet FCS."""
+    return value.to_bytes(4, "little")
+
+
+def crc_field(value):
+    """The CRC field as it lies in a frame word, first byte in bits 31:24."""
+    return int.from_bytes(crc_bytes(value), "big")
+
+
+# CRC-32 check value, and the residue that a correct CRC leaves when the check runs over it too
+CHECK_TEXT = b"123456789"
+CHECK_VALUE = 0xCBF43926
+CHECK_BYTES = bytes([0x26, 0x39, 0xF4, 0xCB])
+RESIDUE = 0x2144DF1C
+
+
+def check_crc():
+    """Fail unless the CRC and the order of its bytes are those of Fibre Channel."""
+    value = crc32_fc(CHECK_TEXT)
+    if value != CHECK_VALUE:
+        raise AssertionError("CRC of %r is %08x, expected %08x" % (CHECK_TEXT, value, CHECK_VALUE))
+    sent = crc_bytes(value)
+    if sent != CHECK_BYTES:
+        raise AssertionError("CRC %08x leaves as %s, expected %s"
+                             % (value, sent.hex(" "), CHECK_BYTES.hex(" ")))
+    residue = crc32_fc(CHECK_TEXT + crc_field(value).to_bytes(4, "big"))
+    if residue != RESIDUE:
+        raise AssertionError("CRC over the text and its CRC field is %08x, expected %08x"
+                             % (residue, RESIDUE))
+    return value, sent
+
+
 def pattern_tag(host_id, ox_id):
     return (ox_id + 2 * (ox_id >> 8) + 3 * host_id + (host_id >> 8)) & 0xFF
 
@@ -177,6 +210,9 @@ class Frame:
     def crc(self, towards_host=True):
         return crc32_fc(self.bytes(towards_host))
 
+    def crc_field(self, towards_host=True):
+        return crc_field(self.crc(towards_host))
+
     def classify(self):
         first_byte = (self.payload[0] >> 24) if self.payload else None
         return classify_fields(self.r_ctl, self.type, first_byte)
@@ -225,6 +261,7 @@ class Context:
         self.refetch_wait = False
         self.tag = None
         self.in_recovery = False
+        self.pending = None
 
     @property
     def key(self):
@@ -232,8 +269,9 @@ class Context:
 
 
 class Run:
-    def __init__(self, key, offset, word):
+    def __init__(self, key, offset, word, ordinal):
         self.key = key
+        self.ordinal = ordinal
         self.start_offset = offset
         self.end_offset = offset
         self.start_word = word
@@ -247,10 +285,25 @@ class Window:
     def __init__(self):
         self.written = 0
         self.runs = []
+        self.opened = 0
         self.live_start = None
+        self.live_opens = False
 
     def oldest(self):
+        """The oldest of the last 1,024 words written, whether or not a run still holds it."""
         return max(0, self.written - WINDOW_WORDS)
+
+    def oldest_run_start(self):
+        """The oldest word that a run still holds."""
+        return self.runs[0].start_word if self.runs else self.written
+
+    def exposed(self, run):
+        """Whether the next two new runs would drop a run, counting one that a live frame opens.
+
+        A run stays in use until a new run drops it, so the runs opened since rst_n count.
+        """
+        opened = self.opened + int(self.live_opens)
+        return run.ordinal in (opened - WINDOW_RUNS, opened - WINDOW_RUNS + 1)
 
     def oldest_inside(self):
         """The oldest word for the inside check, counting a live frame as full size."""
@@ -259,16 +312,20 @@ class Window:
             oldest = max(oldest, self.live_start + FULL_WORDS - WINDOW_WORDS)
         return oldest
 
+    def continues(self, key, offset):
+        newest = self.runs[-1] if self.runs else None
+        return newest is not None and newest.key == key and newest.end_offset == offset \
+            and newest.filled and newest.end_word == self.written
+
     def write(self, key, offset, length):
         words = (length + 7) // 8
-        newest = self.runs[-1] if self.runs else None
-        if newest is not None and newest.key == key and newest.end_offset == offset \
-                and newest.filled and newest.end_word == self.written:
-            run = newest
+        if self.continues(key, offset):
+            run = self.runs[-1]
         else:
             if len(self.runs) == WINDOW_RUNS:
                 self.runs.pop(0)
-            run = Run(key, offset, self.written)
+            run = Run(key, offset, self.written, self.opened)
+            self.opened += 1
             self.runs.append(run)
         self.written += words
         run.end_offset = offset + length
@@ -299,6 +356,9 @@ class Window:
                 continue
             word = run.start_word + (offset - run.start_offset) // 8
             if word - self.oldest_inside() < INSIDE_MARGIN:
+                continue
+            # Frames looked up before the rewind starts can open two runs and drop this one
+            if self.exposed(run) and word - self.oldest_run_start() < INSIDE_MARGIN:
                 continue
             return run
         return None
@@ -390,6 +450,7 @@ class Engine:
         self.unknown = set()
         self.optional_resend = False
         self.resend_nothing = False
+        self.request_held = False
         self.in_flight = None
         self.last_srr_kind = None
         self.no_slot_ports = set()
@@ -550,6 +611,7 @@ class Engine:
         context.refetch_wait = False
         context.tag = None
         context.in_recovery = False
+        context.pending = None
         return context.key
 
     def answer_rec(self, port, frame, ox_id, rx_id):
@@ -693,20 +755,13 @@ class Engine:
             self.send_link(port, ready, GROUP_BUILT)
             self.end_recovery(port, context)
         else:
+            # The tag is busy from the SRR on, and the exchange moves when the request is presented
             tag = min(set(range(TAGS)) - port.busy_tags)
             port.busy_tags.add(tag)
-            context.refetch_wait = True
-            context.tag = tag
             port.status |= REFETCH
-            if kind == "refetch_data":
-                context.state = READ
-                context.offset = offset
-                context.seq_id = (context.seq_id + 1) & 0xFF
-                context.seq_cnt = 0
-                request = (context.key, 0, offset)
-            else:
-                request = (context.key, 2, 0)
-            self.emit(Output("refetch", port.number, refetch=request))
+            context.pending = (kind, offset, tag)
+            if not self.request_held:
+                self.present(port.number, context.key)
 
     def resend_window(self, port, context, start, end, optional=False):
         step = 8 * port.resent_words()
@@ -749,6 +804,9 @@ class Engine:
                                                         CLASS_RSP, CLASS_OTHER):
             context = port.lookup_key(frame.rx_id)
         answered = False
+        # Frames of an exchange whose refetch waits to be presented wait too, so none is looked up
+        assert context is None or context.pending is None
+        # A marked frame frees its tag, and ends its refetch recovery, when it is looked up here
         if context is not None and context.refetch_wait:
             if frame.retx and frame.tag == context.tag:
                 port.busy_tags.discard(frame.tag)
@@ -760,7 +818,9 @@ class Engine:
                 return None
         elif frame.retx:
             port.busy_tags.discard(frame.tag)
-            return None
+            # A marked frame that passes without a lookup is sent like any other
+            if not frame.rx_id & 0x8000:
+                return None
         out = frame.copy()
         out.retx = False
         out.tag = 0
@@ -778,6 +838,7 @@ class Engine:
             elif in_flight:
                 start = context.offset
                 port.window.live_start = port.window.written
+                port.window.live_opens = not port.window.continues(context.key, start)
                 self.advance(context, FULL_BYTES, bool(frame.f_ctl & END_SEQUENCE))
                 self.in_flight = (number, context, start, context.offset, frame.length)
             else:
@@ -799,9 +860,41 @@ class Engine:
         self.in_flight = None
         port = self.ports[number]
         port.window.live_start = None
+        port.window.live_opens = False
         port.window.write(context.key, start, length)
         if context.offset == counted and not context.in_recovery:
             context.offset = start + length
+
+    def present(self, number, key):
+        """Present the exchange's accepted refetch request on the refetch channel."""
+        port = self.ports[number]
+        context = port.lookup_key(key)
+        kind, offset, tag = context.pending
+        context.pending = None
+        context.refetch_wait = True
+        context.tag = tag
+        if kind == "refetch_data":
+            context.state = READ
+            context.offset = offset
+            context.seq_id = (context.seq_id + 1) & 0xFF
+            context.seq_cnt = 0
+            request = (context.key, 0, offset)
+        else:
+            request = (context.key, 2, 0)
+        self.emit(Output("refetch", port.number, refetch=request))
+
+    def refetch_dropped(self, number, key):
+        """A slot timer of this exchange has run out before its refetch request was presented.
+
+        The request is dropped and its tag freed. The DMA never learns of it, and the exchange is
+        left as the SRR found it, an earlier wait for a marked frame included.
+        """
+        port = self.ports[number]
+        context = port.lookup_key(key)
+        port.busy_tags.discard(context.pending[2])
+        context.pending = None
+        self.free_slots(port, context)
+        port.status |= SLOT_TIMEOUT
 
     def slot_timeout(self, number, key):
         """A slot timer of this exchange has run out after its refetch request left.
@@ -849,3 +942,9 @@ class DmaPlan:
         frame.retx = True
         frame.tag = tag
         return frame
+
+
+if __name__ == "__main__":
+    check_value, check_bytes = check_crc()
+    print("model: CRC of %s is %08x, sent as %s" % (CHECK_TEXT.decode(), check_value,
+                                                     check_bytes.hex(" ")))

@@ -42,6 +42,7 @@ OP_RESET_PULSE = 24
 OP_RACE_CHECK = 25
 OP_HOLD_CHECK = 26
 OP_RING_PHASE = 27
+OP_TAKEN_CHECK = 28
 
 # Streams
 STREAM_LINK_RX = 0
@@ -162,7 +163,8 @@ class Case:
             words.append(frame.raw_empty)
             self.expected.extend(words)
             return
-        crc = frame.crc(output.towards_host)
+        # The CRC field as it lies in the frame's last word, bytes in the order they leave
+        crc = frame.crc_field(output.towards_host)
         if output.stream == "dma_rx" and frame.err:
             crc ^= m.MASK32
         # A regenerated header can carry another offset than the one its payload was made for
@@ -341,19 +343,26 @@ class Case:
             extra.extend(payload_words(response.payload))
         self.op(OP_DMA_PLAN, port=port, flags=key, extra=extra)
 
-    def model_answer(self, port, key, which=0):
+    def answer_frames(self, port, key, which=0):
+        """The frames with which the DMA answers a request, by the plan in force."""
         plan = self.plans[(port, key)][0]
         requests = self.requests[(port, key)]
         tags = self.model_tags.setdefault((port, key), [])
         _, iu, offset = requests[-1 - which]
         tag = tags[-1 - which]
         if iu == 0:
-            frames = plan.data_frames(offset, tag)
-        else:
-            frames = [plan.status_frame(tag)]
-        for frame in frames:
+            return plan.data_frames(offset, tag)
+        return [plan.status_frame(tag)]
+
+    def model_answer(self, port, key, which=0):
+        for frame in self.answer_frames(port, key, which):
             self.model.transmit(port, frame)
             self.collect()
+
+    def answer_unseen(self, port, key, which=0):
+        """Let the DMA answer a held request, and return the frames for the model to look up later."""
+        self.op(OP_DMA_ANSWER, port=port, flags=key, value=which)
+        return self.answer_frames(port, key, which)
 
     def answer(self, port, key, which=0, if_requested=False):
         """Let the DMA answer a held request, or with if_requested, one that may not exist."""
@@ -705,6 +714,8 @@ def case_receive():
     case.clear_status(0)
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
 
+    crc_order(case, (read, one))
+
     case.mark("wrap")
     case.set_ready(1, STREAM_LINK_TX, READY_STOPPED)
     for _ in range(8):
@@ -723,6 +734,20 @@ def case_receive():
     case.read_port_registers(0)
     case.end()
     return case
+
+
+def crc_order(case, exchanges):
+    """Frames that the engine sends unchanged, whose CRC fields lie in both halves of a word."""
+    case.mark("crc order")
+    for exchange in exchanges:
+        port = exchange.port
+        for fields in (4, 3):
+            payload = [0x10203040 + 0x01010101 * i for i in range(fields)]
+            frame = m.Frame(r_ctl=0x44, d_id=exchange.host, s_id=PORT_IDS[port], type_=0x08,
+                            f_ctl=0x800000, ox_id=exchange.ox_id, rx_id=exchange.key,
+                            payload=payload)
+            case.tx(port, frame)
+    case.wait_idle()
 
 
 def set_timer(case, prescale, timeout):
@@ -812,6 +837,8 @@ def case_window():
         case.rx(0, rec(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key))
     case.wait_idle()
     case.read_port_registers(0)
+
+    dropped_run(case)
 
     case.mark("runs")
     long_run = Exchange(case, 1, host, 0x0311, "read")
@@ -944,6 +971,48 @@ def case_window():
         case.read_port_registers(port)
     case.end()
     return case
+
+
+def dropped_run(case):
+    """SRRs inside the window after the oldest of eight runs was dropped, on a port not used before."""
+    host, other_host, _ = HOSTS
+    case.mark("dropped")
+    window = case.model.ports[1].window
+    assert window.written == 0
+    long_read = Exchange(case, 1, host, free_ox(case, 1, host, 0x03C1), "read")
+    short_reads = [Exchange(case, 1, other_host, free_ox(case, 1, other_host, 0x03D1 + i), "read")
+                   for i in range(8)]
+    case.wait_idle()
+    fill(long_read, 6, 2048)
+    for exchange in short_reads:
+        exchange.send(64)
+    case.wait_idle()
+
+    # The ninth run dropped the first, and the oldest of the last 1,024 words is word 576
+    assert [run.key for run in window.runs] == [e.key for e in short_reads]
+    assert window.written == 1600 and window.oldest() == 576
+    for exchange in (short_reads[7], short_reads[3], short_reads[2]):
+        case.rx(1, srr(other_host, 1, els_ox(), exchange.ox_id, exchange.key, 8))
+        assert case.model.last_srr_kind == "window"
+        case.wait_idle()
+
+    # The two oldest runs would be dropped by two new runs, so they are held to the oldest run's
+    # first word too, and their SRRs are refetched
+    for exchange in short_reads[:2]:
+        assert window.exposed(next(r for r in window.runs if r.key == exchange.key))
+        case.plan(1, exchange.key, exchange.template(), exchange.offset, FULL)
+        case.rx(1, srr(other_host, 1, els_ox(), exchange.ox_id, exchange.key, 8))
+        assert case.model.last_srr_kind == "refetch_data"
+        case.wait_idle()
+    for exchange in short_reads:
+        case.rx(1, rec(other_host, 1, els_ox(), exchange.ox_id, exchange.key))
+    case.wait_idle()
+    case.read_port_registers(1)
+
+    # End the exchanges, so that later steps can open their indexes
+    for exchange in [long_read] + short_reads:
+        case.tx(1, response(exchange.host, 1, exchange.ox_id, exchange.key))
+    case.wait_idle()
 
 
 def read_status(case):
@@ -1236,6 +1305,9 @@ def case_refetch():
     case.read_port_registers(0)
     case.clear_status(0)
 
+    tag_reuse(case)
+    tag_wait(case)
+
     case.mark("tags")
     set_timer(case, 0, 300)
     waiting = []
@@ -1271,6 +1343,107 @@ def case_refetch():
         case.read_port_registers(port)
     case.end()
     return case
+
+
+def hold_behind(case, port, exchange, key):
+    """Stop link_tx and let two short live frames and the DMA's answer wait inside the port.
+
+    The answer is looked up only once link_tx runs again, so it returns the frames for the model
+    to look up then.
+    """
+    case.set_ready(port, STREAM_LINK_TX, READY_STOPPED)
+    ahead = []
+    for _ in range(2):
+        frame = drive_data(exchange.host, port, exchange.ox_id, exchange.key, exchange.offset, 8)
+        exchange.offset += 8
+        case.tx(port, frame, model=False)
+        ahead.append(frame)
+    answer = case.answer_unseen(port, key)
+    case.wait_cycles(300)
+    case.op(OP_TAKEN_CHECK, port=port)
+    return ahead + answer
+
+
+def tag_reuse(case):
+    """A marked frame that waits inside while a newer refetch of its exchange is requested."""
+    host, other_host, _ = HOSTS
+    case.mark("old mark")
+    reread = Exchange(case, 0, host, free_ox(case, 0, host, 0x0E61), "read")
+    other = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0E71), "read")
+    case.wait_idle()
+    fill(reread, 6, 2048)
+    case.wait_idle()
+    set_timer(case, 0, 300)
+    case.plan(0, reread.key, reread.template(), 1032, 8, hold=True)
+    case.rx(0, srr(host, 0, els_ox(), reread.ox_id, reread.key, 1024))
+    assert case.model.last_srr_kind == "refetch_data"
+    first_tag = reread.context().tag
+    case.wait_idle()
+    case.wait_cycles(400)
+    case.model.slot_timeout(0, reread.key)
+
+    # The old answer is taken from dma_tx but not looked up, so its tag is still busy
+    waiting = hold_behind(case, 0, other, reread.key)
+    case.plan(0, reread.key, reread.template(), 2560, 2048, hold=True)
+    case.rx(0, srr(host, 0, els_ox(), reread.ox_id, reread.key, 512))
+    assert case.model.last_srr_kind == "refetch_data"
+    assert reread.context().tag != first_tag
+    case.wait_count(0, COUNT_LINK_RX_EOF, case.count(0, COUNT_LINK_RX_EOF))
+    case.wait_cycles(40)
+    case.set_ready(0, STREAM_LINK_TX, READY_ALWAYS)
+    for frame in waiting:
+        case.tx_model(0, frame)
+    assert reread.context().refetch_wait
+
+    # The second request's slot times out before the DMA answers, and the answer is still sent
+    case.wait_cycles(500)
+    case.model.slot_timeout(0, reread.key)
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.answer(0, reread.key)
+    case.wait_idle()
+    set_timer(case, 0x03FF, 0x1000)
+    case.rx(0, rec(host, 0, els_ox(), reread.ox_id, reread.key))
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.read_port_registers(0)
+    case.clear_status(0)
+
+
+def tag_wait(case):
+    """A refetch recovery holds its slot until its marked frame is looked up."""
+    host, other_host, _ = HOSTS
+    case.mark("lookup")
+    waiting = Exchange(case, 1, host, free_ox(case, 1, host, 0x0E81), "read")
+    other = Exchange(case, 1, other_host, free_ox(case, 1, other_host, 0x0E91), "read")
+    case.wait_idle()
+    waiting.send(64)
+    case.wait_idle()
+    case.plan(1, waiting.key, waiting.template(), 64, 64, hold=True)
+    case.rx(1, srr(host, 1, els_ox(), waiting.ox_id, waiting.key, 4))
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_idle()
+    held = hold_behind(case, 1, other, waiting.key)
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.rx(1, srr(host, 1, els_ox(), waiting.ox_id, waiting.key, 4))
+    assert case.model.last_srr_kind is None
+    case.wait_count(1, COUNT_LINK_RX_EOF, case.count(1, COUNT_LINK_RX_EOF))
+    case.wait_cycles(40)
+    case.set_ready(1, STREAM_LINK_TX, READY_ALWAYS)
+    for frame in held:
+        case.tx_model(1, frame)
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.rx(1, rec(host, 1, els_ox(), waiting.ox_id, waiting.key))
+    case.wait_idle()
+
+    # A marked frame of an untracked exchange passes without a lookup, and is sent
+    passing = drive_data(host, 1, 0x0EA1, 0x8EA1, 0, 64)
+    passing.retx = True
+    passing.tag = 9
+    case.tx(1, passing)
+    case.wait_idle()
+    case.read_port_registers(1)
+    case.clear_status(1)
 
 
 def case_rewind_hold():
@@ -2331,8 +2504,166 @@ def case_timeout():
     for port in (0, 1):
         case.read_port_registers(port)
     race.race_step(case, sys.modules[__name__])
+    unseen(case)
     case.end()
     return case
+
+
+def unseen_refetch(case, blocker, exchange, offset, during=0):
+    """A refetch that waits behind a held request until its slot's timer drops it, unseen.
+
+    With during, the DMA sends a frame of that many bytes for the exchange while the request
+    waits, which must leave once the request is dropped.
+    """
+    set_timer(case, 0, 400)
+    case.set_ready(0, STREAM_REFETCH, READY_STOPPED)
+    case.rx(0, srr(blocker.host, 0, els_ox(), blocker.ox_id, blocker.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_cycles(20)
+    case.model.request_held = True
+    case.rx(0, srr(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key, offset))
+    case.model.request_held = False
+    assert case.model.last_srr_kind == "refetch_data"
+
+    # Until its request is presented, the exchange is as the SRR found it
+    case.rx(0, rec(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key))
+    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    waiting = None
+    if during:
+        waiting = drive_data(exchange.host, 0, exchange.ox_id, exchange.key, exchange.offset,
+                             during)
+        exchange.offset += during
+        case.tx(0, waiting, model=False)
+    case.wait_cycles(700)
+    case.model.slot_timeout(0, blocker.key)
+    case.model.refetch_dropped(0, exchange.key)
+    if waiting is not None:
+        case.tx_model(0, waiting)
+    case.ring_read(m.REG_SLOT_BUSY)
+    case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
+
+    # Only the held request is presented, and the DMA answers it
+    case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.wait_cycles(100)
+    case.answer(0, blocker.key)
+    case.wait_idle()
+    set_timer(case, 0x03FF, 0x1000)
+
+
+def unseen(case):
+    """Refetches dropped by their slot's timer before they were presented, during and after a read."""
+    host, other_host, _ = HOSTS
+    case.mark("unseen")
+    blocker = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0F01), "none")
+    case.wait_idle()
+    reply = response(other_host, 0, blocker.ox_id, blocker.key)
+    case.tx(0, reply)
+    case.wait_idle()
+    case.plan(0, blocker.key, blocker.template(), 0, FULL, hold=True, response=reply)
+
+    # The DMA goes on with the read as before, and its next frame leaves at its own offset
+    reading = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F11), "read")
+    case.wait_idle()
+    reading.send(24)
+    case.wait_idle()
+    unseen_refetch(case, blocker, reading, 4)
+    reading.send(512)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), reading.ox_id, reading.key))
+    case.wait_idle()
+    case.clear_status(0)
+
+    # After the response the exchange stays complete, and its index takes a new command
+    case.mark("unseen 2")
+    ended = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F21), "read")
+    case.wait_idle()
+    ended.send(64)
+    case.tx(0, response(host, 0, ended.ox_id, ended.key))
+    case.wait_idle()
+    unseen_refetch(case, blocker, ended, 8)
+    case.rx(0, rec(host, 0, els_ox(), ended.ox_id, ended.key))
+    index = m.exchange_index(host, ended.ox_id)
+    reuse_ox = next(ox for ox in range(0x0F00, 0x1000)
+                    if m.exchange_index(other_host, ox) == index)
+    case.rx(0, command(other_host, 0, reuse_ox, "read"))
+    assert case.model.ports[0].contexts[index].key != ended.key
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
+
+    # A frame that the DMA sends while the request waits leaves at its own offset once it is dropped
+    case.mark("unseen 3")
+    held = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F31), "read")
+    case.wait_idle()
+    held.send(24)
+    case.wait_idle()
+    unseen_refetch(case, blocker, held, 4, during=512)
+    held.send(512)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), held.ox_id, held.key))
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
+
+    # A dropped refetch of an exchange that still waits for an earlier marked frame leaves that
+    # wait as it was, so the DMA's answer to the earlier request is sent
+    case.mark("unseen 4")
+    waiting = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F41), "read")
+    case.wait_idle()
+    waiting.send(64)
+    case.wait_idle()
+    set_timer(case, 0, 400)
+    case.plan(0, waiting.key, waiting.template(), waiting.offset, FULL, hold=True)
+    case.rx(0, srr(host, 0, els_ox(), waiting.ox_id, waiting.key, 4))
+    assert case.model.last_srr_kind == "refetch_data"
+    case.wait_idle()
+    case.wait_cycles(500)
+    case.model.slot_timeout(0, waiting.key)
+    unseen_refetch(case, blocker, waiting, 0)
+    assert waiting.context().refetch_wait
+    case.answer(0, waiting.key)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), waiting.ox_id, waiting.key))
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
+
+    # Presented after a wait, the refetch moves the exchange, and the frame that waited is
+    # discarded, because the DMA resends it
+    case.mark("present")
+    late = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F51), "read")
+    case.wait_idle()
+    late.send(24)
+    case.wait_idle()
+    case.plan(0, late.key, late.template(), late.offset + 512, FULL)
+    case.set_ready(0, STREAM_REFETCH, READY_STOPPED)
+    case.rx(0, srr(other_host, 0, els_ox(), blocker.ox_id, blocker.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_cycles(20)
+    case.model.request_held = True
+    case.rx(0, srr(host, 0, els_ox(), late.ox_id, late.key, 4))
+    case.model.request_held = False
+    assert case.model.last_srr_kind == "refetch_data"
+    case.rx(0, rec(host, 0, els_ox(), late.ox_id, late.key))
+    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    frame = drive_data(host, 0, late.ox_id, late.key, late.offset, 512)
+    late.offset += 512
+    case.tx(0, frame, model=False)
+    case.wait_cycles(200)
+    case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
+    case.model.present(0, late.key)
+    assert case.model.transmit(0, frame) is None
+    case.collect()
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.answer(0, blocker.key)
+    case.wait_idle()
+    case.rx(0, rec(host, 0, els_ox(), late.ox_id, late.key))
+    case.wait_idle()
+    case.read_port_registers(0)
+    case.clear_status(0)
 
 
 def case_reset_main():
@@ -2572,6 +2903,9 @@ def main():
     parser.add_argument("folder", nargs="?", default="tests/cases")
     parser.add_argument("--revision", choices=m.REVISIONS, default=m.BASE)
     options = parser.parse_args()
+    check_value, check_bytes = m.check_crc()
+    print("model: CRC of %s is %08x, sent as %s" % (m.CHECK_TEXT.decode(), check_value,
+                                                     check_bytes.hex(" ")))
     Case.revision = options.revision
     folder = options.folder
     os.makedirs(folder, exist_ok=True)
