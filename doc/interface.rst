@@ -688,14 +688,14 @@ looks up a marked frame with the newest tag of that exchange. This includes
 frames that reached ``dma_tx`` before the request was presented and were
 looked up after it, since the DMA resends them. A frame looked up before the
 SRR was decided leaves as looked up. A marked frame with any other tag, or of
-an exchange that waits for no refetch, is discarded. A discarded frame is
-taken from ``dma_tx`` and not sent.
+a tracked exchange that waits for no refetch, is discarded. A discarded frame
+is taken from ``dma_tx`` and not sent. A marked frame whose RX_ID has bit 15
+set passes without a lookup and is sent.
 
 Tags are counted per port. A tag is busy from the SRR that takes it until a
 marked frame with that tag has been looked up, whether it is then sent or
 discarded, or until its request is dropped before it is presented. A marked
-frame that passes without a lookup (one whose RX_ID has bit 15 set, for
-example) frees its tag once it has been sent. A busy tag is never given to a
+frame that passes without a lookup frees its tag once it has been sent. A busy tag is never given to a
 new request, so a marked frame that waits inside the engine is never taken as
 the answer to a newer request. With all 16 tags busy, an SRR that needs a
 refetch is rejected.
