@@ -428,11 +428,31 @@ No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
 Port budgets
 ------------
 
-Every port is registered at the pin. The exception is the ``ready`` input of
-each outgoing stream (``link_tx``, ``dma_rx`` and ``refetch``), which passes one
-multiplexer level to the output registers. The budgets below are the time
-outside the block, counted from the mean clock arrival at the block's
-registers, with a hold budget of 0 at every port.
+Every port is registered at the pin, apart from the ``ready`` inputs of the
+outgoing streams. ``link_tx_ready`` and ``refetch_ready`` pass one multiplexer
+level to their output registers. ``dma_rx_ready`` also feeds the receive
+buffer's flow control, through the word and frame-end counts into the
+``link_rx_ready`` register. The worst setup path of each grade starts at a
+``dma_rx_ready`` input, so the other ready inputs have more slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Slack
+     - Path
+     - Run
+   * - 117.5 MHz
+     - +0.615 ns
+     - ``p1_dma_rx_ready`` to the ``dma_rx`` output register
+     - release14-base
+   * - 125 MHz
+     - +0.255 ns
+     - ``p0_dma_rx_ready`` to ``link_rx_ready``, through the flow control
+     - release14-base-125
+
+The budgets below are the time outside the block, counted from the mean clock
+arrival at the block's registers, with a hold budget of 0 at every port.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +482,9 @@ The block assumes that the link layer abuts its south edge, so a link signal
 crosses no more than its own wire, and that the buffer DMA sits across the port
 block, within 4.3 ns of its registers. It also assumes the port block's part of
 the stream rules in the interface document: ``valid`` never depends on
-``ready``, ``empty`` is 0 or 4 on ``dma_tx`` (only bit 2 is read), and the DMA
-answers every refetch request that it takes with exactly one marked frame. If
+``ready``, ``empty`` is 0 or 4 on ``dma_tx`` (only bit 2 is read), the DMA
+answers every refetch request that it takes with exactly one marked frame, and
+it sends an exchange's FCP_RSP again only as the answer to a refetch. If
 your port block needs a larger budget, time it flat with the netlist, the
 parasitics and the constraints of the block, and tell the block owner.
 

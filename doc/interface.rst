@@ -80,14 +80,17 @@ A reset of one domain alone leaves the other domain running:
   the cycle after ``INIT_DONE`` (register ``GLOBAL_STATUS``) is set.
 * While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input is
   ignored. The ``clk`` domain keeps running, and traffic is not disturbed.
+  The ring node takes input again from the third ``ring_clk`` edge after
+  ``ring_rst_n`` rises. A byte at an earlier edge is ignored, and the node
+  takes the next byte as the start of a packet, so the ring master must send
+  nothing before that edge.
 * A reset of either side during a ring access aborts the access. The register
   file never performs an access that the ring did not issue, and never loses
   one that it acknowledged. After an ``rst_n`` reset the response carries the
   error flag whenever the access may not have been performed. A ``ring_rst_n``
   reset loses the response, and an access that had already crossed to the
   ``clk`` side may still be performed, so the ring master must send its request
-  again. The ring node takes input again from the second ``ring_clk`` edge after
-  ``ring_rst_n`` rises.
+  again.
 
 Frame streams
 -------------
@@ -322,14 +325,19 @@ The DMA must send every frame of a tracked exchange with the key as RX_ID.
 Frames whose RX_ID has bit 15 set pass through the engine without a context
 lookup, apart from the CRC.
 
-A REC or SRR that carries RX_ID 0xFFFF, which the host sends when it has not
-seen the drive's first reply, is matched by S_ID and OX_ID: the engine looks at
-the hashed index and accepts the context only if its stored S_ID and OX_ID are
-the S_ID and OX_ID of the request frame's header. Any other request is matched
-by key: the context at the key's index must hold exactly that key, else the
-request misses. A request that misses changes no context. A context in ``IDLE``
-never matches, and a context with a recovery under way counts as open for
-FCP_CMND. On ``dma_rx`` a REC or SRR carries the key that it matched, or the
+The host sends a REC or SRR in a new exchange of its own, so the OX_ID and
+RX_ID of the request's header are those of the link service, and the payload
+names the exchange (see `SRR`_ and `REC`_). The engine takes the payload's
+RX_ID as the key. A request whose payload RX_ID is 0xFFFF, which the host
+sends when it has not seen the drive's first reply, is matched by the S_ID of
+its header and the OX_ID of its payload. The engine looks at the index that
+these two hash to, and accepts the context only if its stored S_ID and OX_ID
+are the same. The S_ID in a REC's payload is not read. Any other request is
+matched by key, and the context at the key's index must hold exactly that key,
+else the request misses. A REC or SRR whose payload RX_ID has bit 15 set,
+other than 0xFFFF, is delivered without a lookup or an answer. A request that
+misses changes no context. A context in ``IDLE`` never matches, and a context
+with a recovery under way counts as open for FCP_CMND. On ``dma_rx`` a REC or SRR carries the key that it matched, or the
 RX_ID of its payload when it missed.
 
 Exchange states
@@ -442,12 +450,18 @@ the bytes 26 39 F4 CB).
      - Header regenerated from the context (below). Payload written into the window. The context advances.
    * - FCP_XFER_RDY of an exchange in state ``WRITE``
      - Sent unchanged. The burst end, DATA_RO (payload word 0, bits 63:32) plus BURST_LEN (bits 31:0), is stored.
-   * - FCP_RSP of a tracked exchange
+   * - FCP_RSP of a tracked exchange in state ``READ``, ``WRITE`` or ``NODATA``, or the marked FCP_RSP that answers a refetch
      - Sent unchanged. The state becomes ``RSP_HELD`` if FCP_CONF_REQ (bit 4 of payload byte 10, which is bit 44 of payload word 1) is set, else ``RSP_SENT``.
    * - any other, or a key with bit 15 set
      - Sent unchanged.
    * - any frame with ``err`` on its last word
      - Sent with ``err`` on its last word. The context does not advance and no payload is kept.
+
+An unmarked FCP_RSP of an exchange whose response has already been sent, and
+that waits for no refetch, is sent unchanged and changes no state, so an
+exchange in ``RSP_SENT`` stays there even when that FCP_RSP asks for
+confirmation. The DMA must send an exchange's
+FCP_RSP again only as the answer to a refetch.
 
 For FCP_DATA of a ``READ`` exchange the engine writes SEQ_ID, SEQ_CNT and the
 parameter (the relative offset) from the context, and sets bit 3 of F_CTL
@@ -516,9 +530,9 @@ An SRR names an exchange (OX_ID and RX_ID in payload word 0, bytes 4 to 7), a
 relative offset (payload word 1, bytes 8 to 11) and the R_CTL of the information
 unit to resend (byte 12). The decision is made in one cycle from the context,
 the window check and the slot reservation. An SRR is rejected when its key
-misses, when the exchange already holds a slot, when no slot is reserved for
-its port, when the port's transmit sequencer already holds four recoveries
-that wait to be served, or when an FCP_XFER_RDY that the port builds for an
+misses, when a recovery of the exchange is still under way (see `Recovery
+slots`_), when no slot is reserved for its port, when the port's transmit
+sequencer already holds four recoveries that wait to be served, or when an FCP_XFER_RDY that the port builds for an
 earlier SRR has not yet left. Each port builds one transfer-ready at a time.
 Otherwise:
 
@@ -607,12 +621,12 @@ the next stepping.
      - Rejected.
      - Accepted if a refetch tag is free. Refetch of the response.
 
-The other conditions of an acceptance (key, slot, reservation and the
-sequencer's four recoveries) hold in both revisions. In the respin the
-exchange stays in ``RSP_HELD`` while the response is refetched, and FCP_CONF
-still closes it. If FCP_CONF arrives before the resent response, the exchange
-closes, and the resent response, which asks for confirmation again, holds it
-once more until the next FCP_CONF.
+The other conditions of an acceptance (key, a recovery under way,
+reservation and the sequencer's four recoveries) hold in both revisions. In the
+respin the exchange stays in ``RSP_HELD`` while the response is refetched, and
+FCP_CONF still closes it. If FCP_CONF arrives before the resent response, the
+exchange closes, and the resent response, which asks for confirmation again,
+holds it once more until the next FCP_CONF.
 
 Note that neither revision resends data once the response waits for FCP_CONF.
 A read whose last data frame is lost just before a response that asks for
@@ -704,16 +718,29 @@ Recovery slots
 ~~~~~~~~~~~~~~
 
 The two ports share ``RECOVERY_SLOTS`` slots (8). Each accepted SRR holds one
-slot until its recovery ends: the last resent frame has left, the built
-FCP_XFER_RDY has left, or the marked frame with the newest tag has been looked
-up. A refetch ends at that lookup, not when the frame arrives on ``dma_tx``,
-so while the marked frame waits behind other frames ``SLOT_BUSY`` still shows
-the slot and a second SRR of the exchange is rejected. A slot is freed only by
-the end of the recovery that holds it. A recovery ends once, by its own end or
-by its timer, whichever comes first, and a later end of the same recovery frees
-nothing and changes no context. A slot that a new SRR has taken, on either
-port, stays busy until that SRR's recovery ends. The end of a recovery is
-passed to the exchange's context before the slot is freed when the
+slot until its recovery ends. A window rewind ends when its last resent frame
+is looked up, which is while the frame before it leaves, or at once for a
+rewind of one frame, and its slot is freed when that frame has left. A
+transfer-ready ends when the built FCP_XFER_RDY has left. A refetch ends when
+the marked frame with the newest tag has been looked up, not when the frame
+arrives on ``dma_tx``, so while the marked frame waits behind other frames
+``SLOT_BUSY`` still shows the slot and a second SRR of the exchange is
+rejected.
+
+An SRR of the exchange that is decided after a window rewind has ended, but
+before its last resent frame has left, is decided as if no recovery were under
+way and can take a second slot. Its LS_ACC can leave before the old rewind's
+last frame, and its own rewind follows with a new sequence. For example, a
+read sends four 2,048-byte frames, and an SRR for offset 3,072 resends three
+frames. An SRR for offset 5,120 that is decided halfway through the second
+resent frame gives LS_ACC, then the first rewind's last frame, then a rewind
+from 5,120 whose SEQ_ID stands two above that of the first rewind.
+
+A slot is freed only by the recovery that holds it. A recovery ends once, by
+its own end or by its timer, whichever comes first, and a later end of the same
+recovery frees nothing and changes no context. A slot that a new SRR has taken,
+on either port, stays busy until that SRR's own recovery frees it. The end of
+a recovery is passed to the exchange's context before the slot is freed when the
 recovery's FCP_XFER_RDY has left or its rewind found nothing to resend, so
 such a slot stays busy while the port's context lookups wait, for example behind an SRR whose words have paused on
 ``link_rx``. Each slot has a timer.
@@ -1014,10 +1041,12 @@ On the west edge, from the south: ``rst_n``, ``ring_rst_n``, ``ring_clk``,
 ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, each bus bit 0 first.
 
 Every port is registered at the pin, with no logic between the port and its
-first or last register. The exception is the ``ready`` input of each outgoing
-stream (``link_tx``, ``dma_rx`` and ``refetch``), which passes one multiplexer
-level to the output registers, because the next word must be chosen in the
-cycle of the transfer.
+first or last register. The exceptions are the ``ready`` inputs of the outgoing
+streams, because the next word must be chosen in the cycle of the transfer.
+``link_tx_ready`` and ``refetch_ready`` pass one multiplexer level to their
+output registers. ``dma_rx_ready`` also feeds the receive buffer's flow
+control, through the word and frame-end counts into the ``link_rx_ready``
+register, which takes many more levels.
 
 Ordering rules
 --------------

@@ -513,7 +513,12 @@ and 0.05 ns hold uncertainty and a 5% derate on cells and nets.
      - 18 ns of the 40 ns ring period.
 
 Every port is registered at the pin, so a port path is one wire and one
-register, and the port budgets leave several nanoseconds inside the block.
+register, and the port budgets leave several nanoseconds inside the block. The
+exceptions are the ``ready`` inputs of the outgoing streams. ``link_tx_ready``
+and ``refetch_ready`` pass one multiplexer level to their output registers, but
+``dma_rx_ready`` also feeds the receive buffer's flow control into the
+``link_rx_ready`` register, through many more levels, and uses most of the
+time inside the block.
 
 The 125 MHz grade runs the same RTL, outline and pins at 8.0 ns. Its budgets
 are those above with 0.51 ns less in every path of the main clock; the port
