@@ -72,14 +72,17 @@ A reset of one domain alone leaves the other domain running:
 * While ``rst_n`` is low, every ``ready`` output is 0, every ``valid`` output
   is 0 and the ring node answers each access to this block at once with the
   error flag set. Recovery slots, contexts in flight, counters and status
-  bits are cleared.
+  bits are cleared, and the configuration registers (``CONTROL``,
+  ``PRESCALE``, ``TIMEOUT``, ``PORT_ID`` and ``FRAME_WORDS``) return to their
+  reset values.
 * After ``rst_n`` is released, each port writes an idle context to all 256
   context indexes, which takes 256 cycles, and keeps every ``ready`` output at
   0 until that is done. No context from before the reset, and no unknown SRAM
   content after power-up, is ever read. The first transfer can be accepted in
   the cycle after ``INIT_DONE`` (register ``GLOBAL_STATUS``) is set.
 * While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input is
-  ignored. The ``clk`` domain keeps running, and traffic is not disturbed.
+  ignored. The ``clk`` domain keeps running, traffic is not disturbed, and no
+  register changes.
   The ring node takes input again from the third ``ring_clk`` edge after
   ``ring_rst_n`` rises. A byte at an earlier edge is ignored, and the node
   takes the next byte as the start of a packet, so the ring master must send
@@ -306,7 +309,7 @@ RX_ID of every exchange it tracks. The RX_ID is the exchange key:
    * - 15
      - 0 for an exchange that the engine tracks. The DMA assigns RX_IDs with bit 15 set to exchanges that the engine does not track.
    * - 14:8
-     - Generation of the context index, incremented each time the index is opened.
+     - Generation of the context index, incremented each time the index is opened, and wrapping from 127 to 0. The idle context has generation 0, so the first exchange opened at an index after ``rst_n`` has generation 1.
    * - 7:0
      - Context index, from the hash ``OX_ID[7:0] ^ OX_ID[15:8] ^ S_ID[7:0]``.
 
@@ -336,9 +339,16 @@ are the same. The S_ID in a REC's payload is not read. Any other request is
 matched by key, and the context at the key's index must hold exactly that key,
 else the request misses. A REC or SRR whose payload RX_ID has bit 15 set,
 other than 0xFFFF, is delivered without a lookup or an answer. A request that
-misses changes no context. A context in ``IDLE`` never matches, and a context
-with a recovery under way counts as open for FCP_CMND. On ``dma_rx`` a REC or SRR carries the key that it matched, or the
-RX_ID of its payload when it missed.
+misses changes no context. A context in ``IDLE`` never matches.
+
+A context whose exchange has a recovery under way counts as open for FCP_CMND
+until that recovery ends (see `Recovery slots`_). An exchange that still
+waits for a marked frame after its slot has timed out can be replaced by a new
+command, and that frame is then discarded.
+
+On ``dma_rx`` a REC or SRR that is consumed carries the key that it matched, or
+the RX_ID of its payload when it missed. A REC or SRR that is delivered (enable
+clear, or a payload RX_ID with bit 15 set) carries the RX_ID of its header.
 
 Exchange states
 ~~~~~~~~~~~~~~~
@@ -418,15 +428,29 @@ verdict and class go out with the frame's last word on ``dma_rx``.
      - drop
 
 The delay from a frame's last word on ``link_rx`` to its last word on ``dma_rx``
-is at most 16 cycles while ``dma_rx_ready`` is held at 1 and fewer than four
-answers are owed. ``link_rx_ready`` falls only when the delay buffer or its
-queue of frame ends is full. A port owes at most four answers. A REC or SRR
-that finds four owed waits in the delay buffer, with every frame behind it,
-until one of them has been sent, and ``link_rx_ready`` falls once the buffer
-has filled behind it. As many frames as the buffer holds can enter
-before that. An answer (seven words for a REC, five for an SRR) can be longer
-than its request, so back-to-back RECs slow the receive path to the rate at
-which their answers leave, and no request or answer is dropped.
+is at most 16 cycles while ``dma_rx_ready`` has been held at 1 since the words
+ahead of the frame arrived, and fewer than four answers are owed. A backlog
+left by an earlier stall does not shrink while words keep arriving at one a
+cycle.
+
+A port owes at most four answers. A REC that finds four owed waits in the
+delay buffer, with every frame behind it. It is decided after one of the four
+answers has begun to leave ``link_tx``, and at the latest 40 cycles after that
+answer's last word. The cycle within that span is free. Frames behind the REC
+are decided after it, so their context changes, and the status bits and
+counters that their decisions set, come after the wait. ``RX_FRAMES`` and
+``FRAME_ERROR`` count them as they arrive. An SRR that finds four owed, or a
+REC still waiting ahead of it, is held on ``link_rx`` instead.
+``link_rx_ready`` falls after the SRR's first payload word and rises once the
+SRR can be decided, so its last word still reaches the rewind command within 8
+cycles.
+
+Apart from these waits, ``link_rx_ready`` falls only when the delay buffer or
+its queue of frame ends is full, or while a second frame waits for its
+decision behind the first, as it does behind a waiting REC. An answer (up to
+seven words for a REC and five for an SRR) can be longer than its request, so
+back-to-back RECs slow the receive path to the rate at which their answers
+leave, and no request or answer is dropped.
 
 Transmit path
 -------------
@@ -482,6 +506,8 @@ the frame's real length, or restored if the frame ends with ``err``. A REC
 answered in that time reports the full-size count, and an SRR of that exchange
 decided in that time finds its offset older than the window. An FCP_RSP or
 FCP_XFER_RDY whose ``err`` arrives after its lookup keeps its context change.
+A resent frame advances the context when it is looked up too, so a REC can
+count a resent frame that has not yet left.
 
 Live frames leave in the order they arrived. While a rewind of an exchange is
 served from the window, a live frame of that exchange that reaches the head of
@@ -531,10 +557,14 @@ relative offset (payload word 1, bytes 8 to 11) and the R_CTL of the information
 unit to resend (byte 12). The decision is made in one cycle from the context,
 the window check and the slot reservation. An SRR is rejected when its key
 misses, when a recovery of the exchange is still under way (see `Recovery
-slots`_), when no slot is reserved for its port, when the port's transmit
-sequencer already holds four recoveries that wait to be served, or when an FCP_XFER_RDY that the port builds for an
+slots`_), when no slot is reserved for its port, when the port's queue of four
+recovery commands is full, or when an FCP_XFER_RDY that the port builds for an
 earlier SRR has not yet left. Each port builds one transfer-ready at a time.
-Otherwise:
+A window rewind stays in the queue from its acceptance until its last resent
+frame has left or it stops early, a refetch until its request is presented on
+``refetch``, and a transfer-ready until its frame has left. An empty recovery
+never enters the queue, and a command that its slot's timer has cancelled
+stays in it until the commands ahead of it have left. Otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +652,7 @@ the next stepping.
      - Accepted if a refetch tag is free. Refetch of the response.
 
 The other conditions of an acceptance (key, a recovery under way,
-reservation and the sequencer's four recoveries) hold in both revisions. In the
+reservation, command queue and transfer-ready) hold in both revisions. In the
 respin the exchange stays in ``RSP_HELD`` while the response is refetched, and
 FCP_CONF still closes it. If FCP_CONF arrives before the resent response, the
 exchange closes, and the resent response, which asks for confirmation again,
@@ -739,16 +769,19 @@ from 5,120 whose SEQ_ID stands two above that of the first rewind.
 A slot is freed only by the recovery that holds it. A recovery ends once, by
 its own end or by its timer, whichever comes first, and a later end of the same
 recovery frees nothing and changes no context. A slot that a new SRR has taken,
-on either port, stays busy until that SRR's own recovery frees it. The end of
-a recovery is passed to the exchange's context before the slot is freed when the
-recovery's FCP_XFER_RDY has left or its rewind found nothing to resend, so
-such a slot stays busy while the port's context lookups wait, for example behind an SRR whose words have paused on
-``link_rx``. Each slot has a timer.
-When it runs out (``TIMEOUT`` ticks of the prescaler), the slot is marked
-expiring and stays busy until the resent frame in progress ends. At most one
-more resent frame follows, if its context lookup was made before the timer ran
-out. Then the slot is
-freed and ``SLOT_TIMEOUT`` is set. The host's own timers take over once the
+on either port, stays busy until that SRR's own recovery frees it. The end of a
+recovery is passed to the exchange's context before the slot is freed when the
+recovery's FCP_XFER_RDY has left or its rewind found nothing to resend, so such
+a slot stays busy while the port's context lookups wait, for example behind an
+SRR whose words have paused on ``link_rx``.
+
+Each slot has a timer. It is loaded with ``TIMEOUT`` when the SRR is accepted
+and counts the ticks of a prescaler that runs freely, so the first tick can
+come in any of the ``PRESCALE`` + 1 cycles after the acceptance. When the timer
+runs out (``TIMEOUT`` ticks), the slot is marked expiring and stays busy until
+the resent frame in progress ends. At most one more resent frame follows, if
+its context lookup was made before the timer ran out. Then the slot is freed
+and ``SLOT_TIMEOUT`` is set. The host's own timers take over once the
 slot is gone, and the exchange goes on as below.
 
 .. list-table::
@@ -891,7 +924,9 @@ the write flag in bit 6 and the node number in bits 5:0. This block's node numbe
 is the top-level parameter ``RING_NODE`` (default 5). A response is seven bytes:
 the command with bit 7 cleared, the address, four data bytes (read data, or the
 written data), and a status byte that is 1 when the access failed (``rst_n``
-low, reset during the access) and 0 otherwise.
+low, reset during the access, or an unused address) and 0 otherwise. A write
+to a read-only register is ignored and answered without the error flag. A
+write to an unused address is ignored and answered with it.
 
 A packet for another node, and every response, is passed on two ``ring_clk``
 cycles later, unchanged. A request for this node is taken off the ring, and its
@@ -1000,7 +1035,7 @@ bits, wrap, and clear only at ``rst_n``.
      - a slot of this port timed out
    * - 6
      - ``REFETCH``
-     - a refetch request was sent
+     - a refetch request was presented on ``refetch`` (set as its ``valid`` rises, not when it is taken)
    * - 7
      - ``SRR_OUTSIDE``
      - an SRR's offset fell outside the window (respin only, see below)
