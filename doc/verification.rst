@@ -147,7 +147,8 @@ Checks without the model
        ``dma_tx`` (operation ``OP_TAKEN_CHECK``)
      - ``old mark`` and ``lookup``
    * - an access is answered within 16 ring cycles of its last byte, and a
-       passing packet is unchanged
+       passing packet is unchanged and leaves at most two cycles after it
+       arrives
      - the ring
    * - a full-size frame on ``link_tx`` takes at most 270 cycles
      - the workload run
@@ -1006,17 +1007,8 @@ reading below, and the runs avoid cases that depend on the others.
 
    * - Topic
      - Reading taken by the model
-   * - First key at an index
-     - The idle context has generation 0, so the first exchange opened at an
-       index has generation 1.
-   * - Key of a REC or SRR
-     - The RX_ID named in the payload. The header carries 0xFFFF, as for any new
-       link service exchange. A payload RX_ID with bit 15 set, other than 0xFFFF,
-       is delivered to the DMA.
-   * - ``dma_rx_rx_id`` of a REC or SRR
-     - Checked when the request is consumed. It is not checked for a request
-       that is delivered (enable clear, or a payload RX_ID with bit 15 set) or
-       dropped, because no match is made.
+   * - ``dma_rx_rx_id`` of a dropped REC or SRR
+     - Not checked, because no match is made.
    * - Truncated frame on ``dma_rx``
      - Class from R_CTL, TYPE and the first payload byte where the frame holds
        them, ``err`` set, verdict drop. The RX_ID is not checked, and neither is
@@ -1024,10 +1016,6 @@ reading below, and the runs avoid cases that depend on the others.
    * - Class of a short REC or SRR
      - Not checked when the first payload byte is missing, or when the only
        word after the header is the CRC word.
-   * - Answers waiting
-     - A REC or SRR whose last word arrives while four answers wait may be
-       taken, and then holds the frames behind it. The 16-cycle delay is not
-       checked for those frames.
    * - Continuing a run
      - Only when the exchange's newest run is also the newest run of the window,
        so that its words stay consecutive.
@@ -1047,9 +1035,6 @@ reading below, and the runs avoid cases that depend on the others.
    * - Built-frame SEQ_ID
      - Counts up by one for each built frame of the port, from 0x80 after
        ``rst_n``, and wraps from 0xFF to 0x80.
-   * - ``FRAME_WORDS`` read-back
-     - The 9 bits written. Values 0 and above 264 are limited only where they
-       are used.
    * - One free slot
      - A lone SRR may be rejected, because the slot is reserved for the other
        port in every other cycle. The runs take the last slot with SRRs on
@@ -1069,9 +1054,6 @@ reading below, and the runs avoid cases that depend on the others.
    * - ``rst_n`` with ``scan_mode`` set
      - The reset reaches the flops without the synchronizer, and a pulse that
        spans no ``clk`` edge clears all that a longer reset clears.
-   * - Ring pass-through
-     - A packet for another node, and a response, leave at most two cycles
-       after they arrive, because both ring ports are registered at the pin.
    * - Ring access cut by ``ring_rst_n``
      - The response may be lost. A write is then either performed or not, and a
        response without the error flag means that it was performed.
