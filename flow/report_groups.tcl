@@ -35,6 +35,9 @@ set groups [list \
     "Link input ports" [list -from [get_ports {p*_link_rx_*}]] \
     "Link output ports" [list -to [get_ports {p*_link_tx_*}]] \
     "DMA and refetch input ports" [list -from [get_ports {p*_dma_* p*_refetch_*}]] \
+    "Ready input of link_tx" [list -from [get_ports {p*_link_tx_ready}]] \
+    "Ready input of dma_rx" [list -from [get_ports {p*_dma_rx_ready}]] \
+    "Ready input of refetch" [list -from [get_ports {p*_refetch_ready}]] \
     "DMA and refetch output ports" [list -to [get_ports {p*_dma_* p*_refetch_*}]] \
     "Transmit sequencer, register to register" [list -from [get_cells -hierarchical u_port*.u_tx_sequencer.*] -to [get_cells -hierarchical u_port*.u_tx_sequencer.*]] \
     "Ring crossing, ring node to register file" [list -from [get_cells -hierarchical u_ring_node.*] -to [get_cells -hierarchical u_registers.*]] \
