@@ -6,8 +6,9 @@ and the plan. The first review gave findings 1 to 12 and the second gave
 findings 13 to 16. Findings 17 to 27 come from the closure of the base and
 from the respin, whose risks are findings 28 to 31. Findings 32 to 40 come
 from the area recovery of release 1.1, 41 to 47 from release 1.2, which
-decided each weakness that 1.1 had found by reasoning, and 48 to 55 from the
-125 MHz grade of release 1.3.
+decided each weakness that 1.1 had found by reasoning, 48 to 55 from the
+125 MHz grade of release 1.3 and 56 to 60 from release 1.4. Findings 61 to 68
+come from the faults that release 1.5 fixes.
 Each finding below has its failing case, its severity, the fix that is now in
 the specification, and the test, model check or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``). Model checks are the Murphi models
@@ -556,3 +557,79 @@ run by ``make model``.
      - gatesim of the pre-runs and release runs: every run on the
        synthesized and final netlists from three random starts and all ones,
        both grades and both revisions
+   * - 61
+     - Every frame on ``link_tx`` carries its CRC most significant byte
+       first, so the host's CRC check fails on every frame that the drive
+       sends.
+     - high
+     - The CRC bytes follow the order of the Ethernet FCS, lowest byte of
+       the value first. The reference model checks the CRC's check value
+       and its byte order, and the bench packs every frame in that order.
+     - Every run of the bench (each frame's last word); step ``crc order``
+       of ``test=receive``; the model's CRC check in ``make cases``
+   * - 62
+     - Once the oldest of eight runs has been dropped, the oldest word still
+       held is the start of a recent run, so no word is 264 words newer and
+       every data SRR of the port is served by refetch.
+     - medium
+     - The oldest word still held is the oldest of the last 1,024 words
+       written since ``rst_n``. A run that the next two new runs would drop
+       is also held to the old margin from the oldest run's first word, so
+       that frames looked up before the decision cannot drop the range of an
+       accepted rewind more often than before.
+     - Step ``dropped`` of ``test=window`` (the fourth and eighth short
+       runs served from the window, the first two by refetch)
+   * - 63
+     - A marked frame that waits inside the engine after its tag was freed
+       on arrival is looked up as the answer to a newer refetch that took the
+       same tag, and old bytes leave under the new offset.
+     - high
+     - A tag stays busy until a marked frame with that tag has been looked
+       up, or its request is dropped before it is presented. The refetch
+       recovery ends at that lookup.
+     - Steps ``old mark`` and ``lookup`` of ``test=refetch``
+   * - 64
+     - A refetch dropped by its slot's timer before its request is presented
+       leaves the exchange at the SRR's offset, sequence and state, and the
+       DMA's next frame leaves under a wrong offset, or the exchange is lost
+       until ``rst_n``.
+     - high
+     - A refetch moves its exchange only when its request is presented.
+       Until then the exchange's live frames wait at the head of the queue,
+       and a request dropped unseen leaves the exchange as it was.
+     - Steps ``unseen`` to ``unseen 4`` and ``present`` of ``test=timeout``
+   * - 65
+     - While a refetch waits to be presented, the exchange's live frames and
+       every frame behind them on that port wait too, for up to the slot's
+       timeout if the DMA does not take refetch requests.
+     - medium
+     - The integration notes ask the DMA to take refetch requests promptly.
+       The wait ends when the request is presented or the slot times out.
+     - Step ``unseen 3`` of ``test=timeout`` (a frame sent during the wait
+       leaves after it, at its own offset)
+   * - 66
+     - A reset of one domain reaches the flops of a capture enable in some
+       order, so the enable of held crossing data can pulse while the other
+       domain samples it, and a ring read can be turned into a write.
+     - high
+     - Each enable is formed from flops that reset to 0 and can only fall
+       during a reset. The register file's request synchronizer has no reset
+       and the capture is armed by a flop that the low request sets.
+     - ``make reset-order``: every order of three named flops and the rest
+       of the domain, from two starts, for ``rst_n`` alone and
+       ``ring_rst_n`` alone
+   * - 67
+     - The shift mode held ``scan_en`` at 1, so no sign-off mode timed its
+       tree to the scan flops and clock gates, and a slow tree would show
+       only at the tester.
+     - medium
+     - The shift mode leaves ``scan_en`` free under the 40 ns clock with its
+       10 ns budget, and the hand-off shift constraints do the same.
+     - Slack check of the shift mode at every corner; the scan enable group
+       of ``make path-groups``
+   * - 68
+     - The 1.0 ns slew rule holds at the router's extraction but not at
+       sign-off's slow corner, which reads about 12% more wire capacitance.
+     - medium
+     - The repair on the routed layout aims at 0.88 ns.
+     - Electrical check of both grades
