@@ -400,6 +400,86 @@ wire $gate A $status_read_1
 wire $gate B [lindex $outside 1]
 wire $gate Y $read_1
 
+# Cut each new net that runs far with spare buffers. Every spare is a weak cell, and sign-off holds every net
+# to 1.0 ns of slew: a spare nand2 that drove the set term of port 1 across 800 um to the register file
+# reached 1.1 to 1.7 ns at the slow corner.
+set repeat_distance 350.0
+
+proc centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc take_spare_at {master x y} {
+    global free used dbu
+    set best ""
+    set best_distance 1e12
+    foreach inst [dict get $free $master] {
+        lassign [centre $inst] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error ECO 5 "No free spare $master is left"
+    }
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    lappend used $best
+    puts [format "ECO: %s takes %s, %.1f um from (%.1f, %.1f)" $master [$best getName] $best_distance $x $y]
+    return $best
+}
+
+proc repeat_long {net} {
+    global repeat_distance
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set pins [loads $net]
+    if {$driver eq "" || ![llength $pins]} {
+        return
+    }
+    lassign [centre $driver] driver_x driver_y
+    set far 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [centre [$iterm getInst]] x y
+        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {$far <= $repeat_distance} {
+        return
+    }
+    set load_x [expr {$sum_x / [llength $pins]}]
+    set load_y [expr {$sum_y / [llength $pins]}]
+    set count [expr {int(ceil($far / $repeat_distance)) - 1}]
+    puts [format "ECO: %s runs %.1f um, so it takes %d spare buffers" [$net getName] $far $count]
+    set current $net
+    for {set step 1} {$step <= $count} {incr step} {
+        set part [expr {double($step) / ($count + 1)}]
+        set buffer [take_spare_at sg13g2_buf_1 [expr {$driver_x + $part * ($load_x - $driver_x)}] \
+            [expr {$driver_y + $part * ($load_y - $driver_y)}]]
+        set next [new_net eco_repeat_[llength $::created]]
+        wire $buffer A $current
+        wire $buffer X $next
+        set current $next
+    }
+    foreach iterm $pins {
+        wire [$iterm getInst] [[$iterm getMTerm] getName] $current
+    }
+}
+
+foreach net $created {
+    repeat_long $net
+}
+
 # Drop the wires of every touched net and route them again
 dict for {master insts} $free {
     puts [format "ECO: %4d free %s left" [llength $insts] $master]
@@ -452,6 +532,20 @@ foreach net $created {
 }
 set_max_fanout $fanout_limit [current_design]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Stop on a new net over 0.88 ns of slew, since this extraction reads about 12% less wire capacitance than
+# sign-off's slow corner
+foreach net $created {
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} {
+            set slew [get_property $pin slew_max]
+            if {$slew > 0.88} {
+                utl::error ECO 6 "[get_full_name $pin] has $slew ns of slew, over 0.88 ns"
+            }
+        }
+    }
+}
 report_worst_slack -max
 report_worst_slack -min
 
