@@ -13,9 +13,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Keep the slew of every net, clocks included, within the design rule
-set_max_transition 1.0 [current_design]
-
 # Drive the clock ports from the chip's clock buffers
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
 

@@ -1,4 +1,5 @@
 # Layout constraints of the 125 MHz grade
 
 set clk_period 8.0
+set slew_rule_from_placement 0
 source constraints/flow_mode.tcl

@@ -6,6 +6,9 @@ set ring_clk_period 40.0
 source /opt/signoff/sdc.tcl
 source constraints/clocks.tcl
 
+# Keep the slew of every net, clocks included, within the design rule
+set_max_transition 1.0 [current_design]
+
 # Bypass the reset synchronizers, so that the tester owns the resets
 set_case_analysis 1 [get_ports scan_mode]
 # Leave scan_en free, so that its tree to the scan flops and clock gates is timed for the switch between
