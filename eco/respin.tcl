@@ -203,10 +203,14 @@ proc take_spare {master nets} {
 
 # Move a pin onto a net, and mark both nets for rerouting. The spares and the nets that the base keeps for the
 # respin are dont_touch, which blocks any change of their pins, so that is lifted for the move alone. A net
-# that already has as many loads as the kit's fanout limit gets a branch first.
-proc wire {inst pin net} {
-    global touched fanout_limit
+# that already has as many loads as the kit's fanout limit gets a branch first, and an input far from the
+# driver of an existing net gets a chain of buffers, unless direct is set.
+proc wire {inst pin net {direct 0}} {
+    global touched fanout_limit created
     set iterm [$inst findITerm $pin]
+    if {!$direct && [$iterm isInputSignal] && [lsearch -exact $created $net] < 0} {
+        set net [reach $net $inst]
+    }
     if {[$iterm isInputSignal] && [llength [loads $net]] >= $fanout_limit} {
         set net [branch $net $inst]
     }
@@ -272,6 +276,73 @@ proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     lappend created $net
     return $net
+}
+
+# Cut the change's long wires with spare buffers. Every spare is a weak cell, and sign-off holds every net to
+# 1.0 ns of slew: a spare nand2 that drove the set term of port 1 across 800 um to the register file reached
+# 1.1 to 1.7 ns at the slow corner, and a spare 334 um from the nor2 that drives a kept net took it to 1.76 ns.
+set repeat_distance 350.0
+set reach_distance 150.0
+
+proc centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc take_spare_at {master x y} {
+    global free used dbu
+    set best ""
+    set best_distance 1e12
+    foreach inst [dict get $free $master] {
+        lassign [centre $inst] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error ECO 5 "No free spare $master is left"
+    }
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    lappend used $best
+    puts [format "ECO: %s takes %s, %.1f um from (%.1f, %.1f)" $master [$best getName] $best_distance $x $y]
+    return $best
+}
+
+# Give a spare input on an existing net a chain of spare buffers from beside the net's driver when it lies
+# over 150 um from it, so that the base's driver, often a small cell, takes no long new wire
+proc reach {net inst} {
+    global repeat_distance reach_distance
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        return $net
+    }
+    lassign [centre $driver] driver_x driver_y
+    lassign [centre $inst] load_x load_y
+    set far [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$far <= $reach_distance} {
+        return $net
+    }
+    set count [expr {int(ceil($far / $repeat_distance))}]
+    puts [format "ECO: %s reaches %s over %.1f um, so it takes %d spare buffers" [$net getName] [$inst getName] $far $count]
+    set current $net
+    for {set step 0} {$step < $count} {incr step} {
+        set part [expr {double($step) / $count}]
+        set buffer [take_spare_at sg13g2_buf_1 [expr {$driver_x + $part * ($load_x - $driver_x)}] \
+            [expr {$driver_y + $part * ($load_y - $driver_y)}]]
+        set next [new_net eco_reach_[llength $::created]]
+        wire $buffer A $current 1
+        wire $buffer X $next
+        set current $next
+    }
+    return $current
 }
 
 source [file join [file dirname [info script]] queries.tcl]
@@ -400,38 +471,7 @@ wire $gate A $status_read_1
 wire $gate B [lindex $outside 1]
 wire $gate Y $read_1
 
-# Cut each new net that runs far with spare buffers. Every spare is a weak cell, and sign-off holds every net
-# to 1.0 ns of slew: a spare nand2 that drove the set term of port 1 across 800 um to the register file
-# reached 1.1 to 1.7 ns at the slow corner.
-set repeat_distance 350.0
-
-proc centre {inst} {
-    global dbu
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc take_spare_at {master x y} {
-    global free used dbu
-    set best ""
-    set best_distance 1e12
-    foreach inst [dict get $free $master] {
-        lassign [centre $inst] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        utl::error ECO 5 "No free spare $master is left"
-    }
-    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
-    lappend used $best
-    puts [format "ECO: %s takes %s, %.1f um from (%.1f, %.1f)" $master [$best getName] $best_distance $x $y]
-    return $best
-}
-
+# Cut each new net that runs far from its driver with spare buffers
 proc repeat_long {net} {
     global repeat_distance
     set driver ""
@@ -533,9 +573,9 @@ foreach net $created {
 set_max_fanout $fanout_limit [current_design]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Stop on a new net over 0.88 ns of slew, since this extraction reads about 12% less wire capacitance than
-# sign-off's slow corner
-foreach net $created {
+# Stop on a touched net over 0.88 ns of slew, since this extraction reads about 12% less wire capacitance
+# than sign-off's slow corner
+dict for {name net} $touched {
     foreach iterm [$net getITerms] {
         set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {[llength $pin]} {
