@@ -88,6 +88,13 @@ to = ["u_reset_sync_ring.sync_stage1", "u_reset_sync_ring.sync_stage2"]
 modes = ["func"]
 reason = "asserted at once and released on the second ring_clk edge"
 
+# in shift mode the tester owns both resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode hands both resets past their synchronizers straight to every flop, so that the tester owns them in this mode; with scan_en free here, every flop's reset pin is searched"
+
 # hand-off views that integration takes, rebuilt by make views
 [[rebuilt]]
 committed = "views/respin/shorelark_ere.lef"
