@@ -396,8 +396,10 @@ In shift mode ``scan_mode`` bypasses the reset synchronizers so that the tester
 owns both resets. ``scan_en`` is not held there: the shift constraints time it
 from its port to every scan flop's enable and every clock gate's test pin, for
 setup and hold, with the 10 ns budget below, because a scan test switches it
-between shift and capture under the 40 ns clock. Hold both pins at 0 in the
-field.
+between shift and capture under the 40 ns clock. Its worst paths have 22.2 ns
+(117.5 MHz grade) and 23.3 ns (125 MHz) of setup slack at the slow corner, and
+0.520 ns and 0.394 ns of hold slack at the fast corner (runs rec117 and
+rec125b). Hold both pins at 0 in the field.
 
 Scan chains
 -----------
@@ -432,24 +434,27 @@ Every port is registered at the pin, apart from the ``ready`` inputs of the
 outgoing streams. ``link_tx_ready`` and ``refetch_ready`` pass one multiplexer
 level to their output registers. ``dma_rx_ready`` also feeds the receive
 buffer's flow control, through the word and frame-end counts into the
-``link_rx_ready`` register. The worst setup path of each grade starts at a
-``dma_rx_ready`` input, so the other ready inputs have more slack:
+``link_rx_ready`` register, and the worst setup path of each grade starts
+there. Their setup slack at the slow corner, after the budgets below:
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade
-     - Slack
-     - Path
-     - Run
-   * - 117.5 MHz
-     - +0.615 ns
-     - ``p1_dma_rx_ready`` to the ``dma_rx`` output register
-     - release14-base
-   * - 125 MHz
-     - +0.255 ns
-     - ``p0_dma_rx_ready`` to ``link_rx_ready``, through the flow control
-     - release14-base-125
+   * - Ready input
+     - 117.5 MHz
+     - 125 MHz
+   * - ``pN_dma_rx_ready``
+     - +0.296 ns
+     - +0.699 ns
+   * - ``pN_link_tx_ready``
+     - +1.062 ns
+     - +0.908 ns
+   * - ``pN_refetch_ready``
+     - +2.893 ns
+     - +2.451 ns
+
+The figures are the worst of both ports on the base of each grade (runs
+rec117 and rec125b, ``make path-groups``).
 
 The budgets below are the time outside the block, counted from the mean clock
 arrival at the block's registers, with a hold budget of 0 at every port.
@@ -522,9 +527,10 @@ global placement, so every standard-cell site is within 80 um of a group (the
 farthest was 78.8 um), and each context channel holds eight extra groups. Their
 instances are named ``spare_<group>_gate_<n>`` and ``spare_<group>_flop_<n>``.
 
-The respin takes 27 gates and 2 ``clk`` flops from 10 groups
-(``runs/respin_eco.rst``). One ``clk`` flop of the base was upsized by repair
-and is not counted as free.
+In the 117.5 MHz grade the respin takes 47 gates and 2 ``clk`` flops
+(``runs/respin_eco.rst``). 24 of the gates are buffers that cut the change's
+long wires, so that no spare drives more than about 350 um and no small cell
+of the base takes a long new wire. Every ``clk`` flop of the base is free.
 
 .. list-table::
    :header-rows: 1
@@ -551,16 +557,16 @@ and is not counted as free.
      - 428
    * - BUF
      - 430
-     - 4
-     - 426
+     - 24
+     - 406
    * - OAI21, MUX2, XOR2
      - 430 each
      - 0
      - 430 each
    * - ``clk`` flops
-     - 860 (859 free)
+     - 860
      - 2
-     - 857
+     - 858
    * - ``ring_clk`` flops
      - 4
      - 0
@@ -605,15 +611,15 @@ are the register map and every latency in ``clk`` cycles.
      - 1.30, 1.69 ns
      - 1.38, 1.81 ns
    * - Power on ``test=workload``, typical corner
-     - 99.3 mW
-     - 105.4 mW
+     - 99.2 mW
+     - 105.5 mW
    * - Spare groups
-     - 430, 5.20% of instances
-     - 430, 5.06% of instances
+     - 430, 5.03% of instances
+     - 430, 5.10% of instances
 
-The 117.5 MHz grade of release 1.3 is release 1.2's layout byte for byte (DEF,
-netlist and SPEF), and its committed views are unchanged: a chip that took
-release 1.2's views of that grade keeps them.
+Release 1.5 lays out both grades again from its fixed RTL, so every view of
+both grades and both revisions is new: take them all, and keep none of an
+earlier release's.
 
 What the chip must give the 125 MHz grade:
 
@@ -623,7 +629,7 @@ What the chip must give the 125 MHz grade:
 - The port budgets of the table above at 8.0 ns. The link layer and the buffer
   DMA keep their 3.4 ns and 4.3 ns outside the block, and so have 0.51 ns less
   of their own period than at 8.51 ns.
-- The supply for 105.4 mW at the typical corner on the workload run, 6% more
+- The supply for 105.5 mW at the typical corner on the workload run, 6% more
   than the main grade.
 - Firmware that sets slot time-outs in microseconds scales ``PRESCALE`` or
   ``TIMEOUT`` by 8.51 / 8.0, since each tick is counted in ``clk`` cycles.
@@ -638,8 +644,8 @@ of a group stands 6.7 um from its place in the other grade at the median and
 differs in one point: the macro placer's soft blockages across port 0's window
 channel are removed, which lets legalization keep that channel's cells where
 placement put them. The respin is the same patch and the same ECO script,
-applied to the grade's own routed base (27 spare gates and flops and 72 nets
-in the 125 MHz grade, 28 and 73 in the main grade).
+applied to the grade's own routed base (38 spare gates and flops and 94 nets
+in the 125 MHz grade, 49 and 116 in the main grade).
 
 What the chip does
 ------------------

@@ -13,14 +13,61 @@ stepping that changes only metal.
 
 <img src="doc/images/layout.png" width="560" alt="Routed layout of the base">
 
-The picture shows the routed base of run signoff-10 (the layout of commit 25601be), with the
+The picture shows the routed base of release 1.5 (run rec117), with the
 supply straps and fill cells left out: the two ports' macro columns against
 the north edge, each with a wiring lane beside it, window pairs above
 context pairs, Metal5 wires over the macros, and every stream pin on the south
-edge. The 125 MHz grade's routed base (run signoff125-1) is drawn in
+edge. The 125 MHz grade's routed base (run rec125b) is drawn in
 [doc/images/layout_125.png](doc/images/layout_125.png) by `make layout-image GRADE=125`.
 
 ## Status
+
+### Release 1.5: five faults of the RTL fixed, scan enable timed, slew rule met
+
+Release 1.5 fixes five faults that break rules of the interface specification
+or of the standards that it claims, in both revisions and both grades, and
+lays both grades out again from the fixed RTL. Each fault has a test of the
+project's own that fails on release 1.4's RTL (commit bd906c8) and passes now
+([runs/faults_release_1_4.rst](runs/faults_release_1_4.rst),
+[runs/reset_order.rst](runs/reset_order.rst)):
+
+| Fault of release 1.4 | Fix | Test |
+|---|---|---|
+| The CRC-32 left on `link_tx` most significant byte first, so every frame failed the host's CRC check | the CRC bytes follow the Ethernet FCS, lowest byte of the value first | every run of the bench; step `crc order` of `test=receive`; the model's check value |
+| After the oldest of eight runs was dropped, the window served no SRR | the oldest word still held is the oldest of the last 1,024 written; the runs that the next two new runs would drop keep the old margin too | step `dropped` of `test=window` |
+| A marked frame waiting inside was taken as the answer to a newer refetch that reused its tag | a tag is busy until its marked frame is looked up | steps `old mark`, `lookup` of `test=refetch` |
+| A refetch dropped by its timer before it was presented left the exchange moved | a refetch moves its exchange only when its request is presented; until then the exchange's live frames wait | steps `unseen` to `unseen 4` and `present` of `test=timeout` |
+| A reset of one domain could pulse a load enable of the other domain's held crossing data | each enable is made of flops that reset to 0, and the register file's request synchronizer has no reset | `make reset-order` (every order of the reset reaching the flops, in both domains) |
+
+The shift mode now leaves `scan_en` free, so that its paths to the scan
+flops and clock gates are timed against the 40 ns clock with the 10 ns
+budget, in sign-off and in the hand-off constraints
+([doc/integration.rst](doc/integration.rst), Modes). The locked limits now hold
+every net to 1.0 ns of slew at every corner. The repair on the routed layout
+aims at 0.88 ns for it, and the respin's ECO buffers its long wires
+([runs/release_1_5.rst](runs/release_1_5.rst)). The interface specification
+also states eleven rules it had left out and corrects five.
+
+Figures of the new layouts, from runs rec117, rec117rb, rec125b and rec125rb
+(`signoff run --only` with the record's checks) and `make path-groups`:
+
+| Grade and revision | Setup, hold | C3 decision | Cells after synthesis | Utilization | Power |
+|---|---|---|---|---|---|
+| 117.5 MHz base | +0.296, +0.034 ns | 1.146 ns | 77,537 | 52.4% | 99.2 mW |
+| 117.5 MHz respin | +0.295, +0.035 ns | | 78,333 | the base's cells | 99.2 mW |
+| 125 MHz base | +0.699, +0.064 ns | 1.464 ns | 77,498 | 52.2% | 105.5 mW |
+| 125 MHz respin | +0.699, +0.064 ns | | 77,483 | the base's cells | 105.5 mW |
+
+The worst setup path of both grades runs from a `dma_rx_ready` input through
+the receive buffer's flow control into `link_rx_ready`. The 125 MHz grade
+leaves the slew rule to the routed repair, where the 117.5 MHz grade holds it
+from placement on: with the rule from placement on the 125 MHz base filled
+52.8% of the free core, over the floorplan check's bound, and had +0.260 ns of
+setup slack. Every view of both grades and both revisions is new.
+
+At this commit the four sign-offs with `--release` have not yet run. Until
+their record below, release 1.4 (commit 31aed96) is the last release signed
+off, and the figures above come from partial runs on the working tree.
 
 ### Release 1.4: the window step at any clock period
 
@@ -256,16 +303,17 @@ three corners), the recorded figures and documents. The
 respin's RTL is eco/respin.patch, which the build applies to a copy of the
 RTL.
 
-Earlier releases stay buildable from their commits: check out 11113b0
-(release 1.3), bb3204d (release 1.2; c1953d8 adds only the README and runs/), 37081f8 (release 1.1)
+Earlier releases stay buildable from their commits: check out 31aed96
+(release 1.4), 11113b0 (release 1.3), bb3204d (release 1.2; c1953d8 adds only the README and runs/), 37081f8 (release 1.1)
 or 2cc975d (release 1.0), put the lock of that release's time into the lock
 folder beside the clone that `signoff lock` reads, and run `make signoff` and
 `make signoff-respin`, each with `SIGNOFF_ARGS=--release` (and `GRADE=125` for
-release 1.3's second grade). The lock has changed between releases, so each
+the second grade of releases 1.3 and 1.4). The lock has changed between releases, so each
 release is checked beside the lock of its own time, which is:
 
 | Release | Commit | Locked files beside the clone | `signoff lock` in a clean clone |
 |---|---|---|---|
+| 1.4 | 31aed96 | its own `signoff/shorelark_ere.limits.toml` and `signoff/shorelark_ere_125.limits.toml` | LOCK PASS, 2 files |
 | 1.3 | 11113b0 | its own `signoff/shorelark_ere.limits.toml` and `signoff/shorelark_ere_125.limits.toml`, `tb/` and `tests/` as at release 1.2 (bb3204d), and a `tb/pending` of the one row `*` | LOCK PASS, 55 files and the pending list (11113b0) |
 | 1.2 | bb3204d, c1953d8 | its own `signoff/shorelark_ere.limits.toml` | LOCK PASS, 1 file (c1953d8) |
 | 1.1 | 37081f8 | its own `signoff/shorelark_ere.limits.toml`, its own `tb/` and `tests/`, and a `tb/pending` of the one row `*` | LOCK PASS, 54 files |
@@ -344,9 +392,9 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 ## What is open
 
-- The bench's twelve runs now take about 33 s of simulation together in the
-  release runs (25 to 31 s at release 1.3), nearer the sign-off's 40 s; the
-  window step's 240 trials are the difference.
+- The bench's twelve runs take 31 to 37 s of simulation together in the
+  partial runs of release 1.5, beside other runs (33 s alone at release 1.4),
+  near the sign-off's 40 s.
 - The window step's timing was run at six clock periods on RTL; the
   gate-level runs cover each grade's own period only. Its phases keep the
   ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
@@ -354,54 +402,55 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   race in the zero-delay simulations that the bench and the sign-off run, but
   a simulation with delays would need phases chosen against that edge too
   ([doc/verification.rst](doc/verification.rst), The window step).
-- 125 MHz grade: utilization is 51.98% of the free core, 878 um2 under the
-  52.0% that the floorplan check bounds.
-- 125 MHz grade: the first global route ends with 357 tracks of overflow on
-  299 gcell edges, none short of tracks, and the detailed route is clean. The
-  overflow lies at the east ends of the context channels (162 tracks; gcells
-  partly over the lower context macros keep 5 to 10 tracks against 17 in the
-  open, and every net of the channel turns there), in port 0's lane beside its
-  lower context macro (128 tracks, nets turning south to the classifier), at
-  the window channels' east ends (41) and elsewhere (26)
-  ([runs/grade_125.rst](runs/grade_125.rst), Global route). It fell from 655 with
-  no change aimed at it. grt-trial-1 routed the same layout again at four
-  gcell grid origins, two of them on macro edges: the flow's router gave 357
-  tracks at each, and OpenROAD's global router, with the same layers and
-  reserve, none at each, for 1.9% more wire. The overflow is counted against
-  the capacity left after the reserve for pin access, on edges that the
-  router reports still have free tracks. No change of the channel ends was
-  tried, since it would restart the grade's sign-offs.
-- 125 MHz grade: the C3 path of signoff125-1 carries a repair `inv_1`
-  (rebuffer6560) that drives 192 fF at 1.20 ns of slew; the decision still
-  keeps 1.064 ns.
-- Size. The base has 77,152 cells after synthesis, against about 31,000 in
+- Utilization is 52.4% (117.5 MHz) and 52.2% (125 MHz) of the free core, over
+  the outline's 52% and within the floorplan check's half point. The fixes
+  added 72 registers, and the 117.5 MHz grade keeps the slew rule from
+  placement on, which costs area
+  ([runs/release_1_5.rst](runs/release_1_5.rst), Layouts).
+- Worst hold of the 117.5 MHz grade is +0.034 ns at the fast corner (+0.052 ns
+  at release 1.4).
+- While a refetch waits to be presented, its exchange's live frames and every
+  frame behind them on that port wait, up to the slot's timeout if the DMA
+  does not take refetch requests (doc/design_review.rst, finding 65).
+- The bench cannot see a lookup: its tag check only holds a tag busy until
+  the marked frame has started on `dma_tx`, which is weaker than the
+  interface's rule; step `old mark` checks the rule through its outcome.
+  Untested: that a refetch is committed two cycles before `refetch_valid`
+  rises, the window's second margin while a live frame is being written, a
+  REC between an SRR and its presentation outside the steps `unseen` and
+  `present`, and the length correction of a looked-up frame during a window
+  rewind, which rests on reasoning. Step `crc order` uses frames of its own,
+  not the issue's 0xC7EC1F47 example, and the model does not check the RX_ID
+  of a delivered REC or SRR.
+- The reset order bench holds a flop that the reset reaches late at its
+  value rather than clocking it, orders only the six named flops of the
+  crossing, and runs on RTL only.
+- The resets' crossings of the shift mode, where the tester owns both resets,
+  are listed as scheme other, which the crossings check takes on its reason.
+- Both grades' first global route ends with overflow (738 tracks on 554
+  edges at 117.5 MHz, 349 on 267 at 125 MHz), none short of tracks, and the
+  detailed route is clean.
+- Size. The base has 77,537 cells after synthesis, against about 31,000 in
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
   No function was cut and nothing was padded.
-- Five mutants of the base survive: 13, 20 and 26 change no output (argued in
-  [doc/verification.rst](doc/verification.rst)), and 28 and 99 need an
+- Mutants 20, 26, 28 and 100 survive on the base, and 13 too on the respin:
+  13, 20 and 26 change no output (argued in
+  [doc/verification.rst](doc/verification.rst)), and 28 and 100 need an
   exchange offset of 512 MB or 2^29 received frames, which no port stimulus
   reaches within the bench's time and which the bench may not preload.
-- The sign-off's RTL check rests the next states of 260 of 18,209 registers
-  of the base on 64 random runs of 20,000 cycles (245 of 18,211 on the
-  respin; 244 of 18,193 on release 1.1). They are CRC and transmit-data bits,
-  XOR trees that synthesis rebuilds to share gates. The random runs found no
-  difference, the sign-off's equivalence of the final and synthesized
-  netlists is a full proof, and `make equivalence-place` (in CI) proves the
-  placed netlist equal to the RTL with the equivalence checker.
+- The sign-off's RTL check rests 231 of 57,542 compare points of the
+  125 MHz base on 20,000 random cycles (run pre125l; 260 of 18,209 registers
+  at release 1.4). They are CRC and transmit-data bits,
+  XOR trees that synthesis rebuilds to share gates, and the sign-off's
+  equivalence of the final and synthesized netlists is a full proof.
 - Metal fill and the kit's density rules are the chip's. The block is a
   macro of the chip, whose fill is drawn over the whole die, across the
   block's edges, and whose density windows are judged there. The block's GDS
   holds filler cells only.
-- The first global route of the base ends with 655 tracks of overflow on 512
-  edges (341 on 275 at release 1.1), none short of tracks; detailed routing
-  closes with no violation. The planned upper tree levels hold their
-  buffers where the plan put them.
 - The tie noise margin of 30% of the supply is not the macros' figure, since
   their datasheets give none, and the bound reads neighbour edges from
   Liberty ([runs/tie_noise.rst](runs/tie_noise.rst)).
-- Worst hold is +0.052 ns at the fast corner, against +0.074 ns at release
-  1.1, after the rebuild.
 - The context pipeline model finds release 1.1's slot fault only when the
   context may leave a request waiting in one cycle more than the SRR flags
   explain. The bench step shows it on the RTL with a paused SRR.
