@@ -1064,14 +1064,15 @@ Mutants
 The sign-off's mutant check changes one bit of the RTL at a time (an operator,
 a condition, a constant, a register or its reset) and runs all twelve runs
 against each mutant. A mutant is caught when a run fails or hangs. The last run
-of the check, in run signoff-10 on the RTL of commit e7ad5f8 with the runs
-described above, caught 26 of 30 mutants over all modules, against a bar of 26,
-and 19 of 20 in control logic, against a bar of 14. The survivors were 13, 20,
-26 and 28, and 99 in control logic. In run signoff-8 on the RTL of commit
-c26c08a the check had set mutant 20 aside by one of its rules, without proof,
-and drawn another, and the stuck bit of
-``RX_FRAMES`` that was mutant 98 on earlier RTL is now mutant 99. The answers
-below keep the earlier numbers.
+of the check, in run pre117 on release 1.5's RTL with the runs described above,
+caught 27 of 30 mutants over all modules, against a bar of 26, and 19 of 20 in
+control logic, against a bar of 14. The survivors were 20, 26 and 28, and 100
+in control logic; the check set mutant 13 aside by one of its rules, without
+proof, and drew another. On the respin (run pre117r) it caught 26 of 30, with
+13 among the survivors, and 19 of 20. The numbers move with the RTL: the stuck
+bit of ``RX_FRAMES`` was mutant 98 on earlier RTL, 99 at release 1.4 and is
+100 now, and the ``FRAME_WORDS`` and ``stop_valid`` mutants below are now 94
+and 103. The answers below keep the earlier numbers.
 
 The table lists, by their numbers in the sign-off's mutant list, the mutants
 that only one step of the runs catches and those that no run catches.
@@ -1195,8 +1196,8 @@ Coverage
 
 The sign-off's coverage check builds the bench with Verilator's line coverage,
 runs all twelve runs and merges them, with every instance of a module counted
-as one. Its last run, in run signoff-8 on the RTL of commit c26c08a, covered
-98.50% of the lines and 97.35% of the branches, against 90% for each. The
+as one. Its last run, in run pre117 on release 1.5's RTL, covered 98.98% of the
+lines and 98.03% of the branches, against 90% for each. The
 table below comes from the run on the RTL of commit 090f806 (98.56% of the
 lines, 2,319 of 2,353, and 97.30% of the branches, 901 of 926) and splits that
 coverage data by module. It
