@@ -630,3 +630,83 @@ Area is the cell and macro area.
      -
      -
      - reset_order.rst
+   * - layout15-1
+     - bd906c8's fixes merged (5cf855e and later), slew rule in every mode
+     - both grades to GDS; partial sign-off: 117.5 MHz passes, 125 MHz fails electrical, six pins over 1.0 ns (worst 1.061 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5.rst
+   * - layout15-2
+     - 0.88 ns slew in the layout constraints from placement on
+     - 117.5 MHz stops in placement: legalization moved ten slew buffers over 300 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5.rst
+   * - layout15-3
+     - 0.88 ns for the routed repair alone (1c1f47a)
+     - both grades to GDS and respins; bases pass the partial sign-off; respins fail electrical on the ECO's long set term (1.675 and 1.228 ns) until the ECO buffers new nets over 350 um; 125 MHz fills 52.8% of the free core
+     - +0.296 / +0.260
+     - 0
+     - +0.034 / +0.066
+     - 738 / 349
+     - 0
+     - 2,002,002 / 2,017,300
+     - release_1_5.rst
+   * - trial-tns
+     - 125 MHz, TNS_END_PERCENT=20
+     - same layout to the last cell
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5.rst
+   * - trial-norule
+     - no slew rule before routing, both grades
+     - 125 MHz: 52.2%, three pins of a kept net at 1.175 ns; 117.5 MHz stops in placement (ten cells over 300 um)
+     - +0.699 (125)
+     - 0
+     - +0.064 (125)
+     -
+     -
+     - 1,995,296 (125)
+     - release_1_5.rst
+   * - trial-margin
+     - 125 MHz, SLEW_MARGIN=0
+     - area within 0.03% of layout15-3
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5.rst
+   * - layout15-4
+     - c010582 and eb2c275
+     - both grades and respins; partial sign-offs rec117, rec117rb, rec125b, rec125rb with --record pass every check run (13 each); 52.4% and 52.2% of the free core
+     - +0.296 / +0.699
+     - 0
+     - +0.034 / +0.064
+     - 738 / 349
+     - 0
+     - 2,002,002 / 1,995,301
+     - release_1_5.rst
+   * - pre117, pre117r, pre125l
+     - release 1.5's RTL
+     - design, bench, coverage, mutants and faults of the 117.5 MHz base and respin pass (27 and 26 of 30 mutants, 19 of 20); gatesim, equiv, rtl, structure, grid, macros and corners of the 125 MHz base pass, crossings fails in the shift mode until its reset entry (cdc7ff7)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5.rst
