@@ -368,3 +368,28 @@ no change of placement, base layers, clock tree, pins, pin order or outline, and
 Metal1 found the 10 layers, all 555,722 placed cells and all 56 labels equal. Spares used: 14 NAND2,
 4 NOR2, 3 AOI21, 2 INV, 3 BUF and 2 ``clk`` flops, which leaves 846, 856, 427, 428, 427 and 857. The
 C3 decision keeps 1.024 ns of setup slack at sign-off (``make path-groups`` on the respin).
+
+Respin on the bases of release 1.5
+----------------------------------
+
+The same patch and ECO script ran on the new routed base of each grade (``make respin``, runs layout15-3
+and layout15-4). The locked limits now hold every net to 1.0 ns of slew, and the first ECO of layout15-3
+left the set term of port 1's outside bit, a spare nand2 across 800 um to the register file, at 1.675 ns
+(117.5 MHz) and 1.228 ns (125 MHz) at sign-off's slow corner. The script now cuts each new net that runs
+over 350 um with spare buffers, and gives a spare input over 150 um from the driver of an existing net a
+chain of spare buffers that starts beside the driver, since the 125 MHz grade's kept ``found_read`` net of
+port 1 reached 1.76 ns with a spare 334 um from its nor2. It stops when a touched net has over 0.88 ns of
+slew at its own extraction; with the buffers turned off it stopped on ``spare_302_gate_1/Y`` at 1.489 ns.
+
+.. code-block:: text
+
+   ECO: C3 status term of port 0, 1.220 ns of setup slack after the change      (117.5 MHz)
+   ECO: C3 status term of port 1, 1.461 ns of setup slack after the change
+   ECO: 49 spares rewired, 116 nets rerouted, 11 s in all, 7 s to route
+   ECO: C3 status term of port 0, 1.418 ns of setup slack after the change      (125 MHz)
+   ECO: C3 status term of port 1, 1.895 ns of setup slack after the change
+   ECO: 38 spares rewired, 94 nets rerouted, 11 s in all, 7 s to route
+
+Spares used in the 117.5 MHz grade: 14 NAND2, 4 NOR2, 3 AOI21, 2 INV, 24 BUF and 2 ``clk`` flops, which
+leaves 846, 856, 427, 428, 406 and 858; the 125 MHz grade uses 13 BUF and the same others. Both respins
+passed the partial sign-offs rec117rb and rec125rb, electrical included.
