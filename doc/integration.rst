@@ -94,9 +94,9 @@ because a chip-level timer does not derate a check arc. The clock-to-output
 arcs are not derated, because your own derate applies to them as cell delays.
 Each output has an early and a late clock-to-output arc, the early one in the
 group with an ``sdf_cond``. The clock pins carry the tree's minimum and maximum
-insertion delay at the slow corner for a sharp clock edge: 1.30 and 1.69 ns in
-the 117.5 MHz grade (the views of run signoff-10), 1.38 and 1.81 ns in the
-125 MHz grade (signoff125-1).
+insertion delay at the slow corner for a sharp clock edge: 1.32 and 1.78 ns in
+the 117.5 MHz grade, 1.30 and 1.69 ns in the 125 MHz grade (the views of
+release 1.5).
 Build the chip's ``clk`` tree so that the block's registers and the port block's
 registers meet, with these latencies counted.
 
@@ -608,8 +608,8 @@ are the register map and every latency in ``clk`` cycles.
      - ``build/flow``, ``build/respin``, ``build/views``
      - ``build/flow_125``, ``build/respin_125``, ``build/views_125``
    * - ``clk`` insertion delay, slow corner, sharp edge (min, max)
+     - 1.32, 1.78 ns
      - 1.30, 1.69 ns
-     - 1.38, 1.81 ns
    * - Power on ``test=workload``, typical corner
      - 99.2 mW
      - 105.5 mW
