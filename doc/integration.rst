@@ -406,10 +406,10 @@ Scan chains
 
 Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` through mux-D scan flops
 (``sg13g2_sdfrbpq_1``), shifts on the rising edge and takes ``scan_en`` as its
-enable. The lengths below were counted from the routed DEF of run signoff-5 by
-``scripts/integration_tables.py``, which follows each chain through the buffers
-and inverters that repair added, and they agree with the scan shift simulation
-of the same run.
+enable. The lengths below were counted from the routed DEFs of release 1.5,
+alike in both grades, by ``scripts/integration_tables.py``, which follows each
+chain through the buffers and inverters that repair added. The scan shift
+simulation of each release run checks them.
 
 .. list-table::
    :header-rows: 1
@@ -419,13 +419,13 @@ of the same run.
      - Scan flops each
    * - 0 to 6
      - ``clk``
-     - 2,670
+     - 2,724 (chains 0 and 3) or 2,725
    * - 7
      - ``ring_clk``
-     - 114
+     - 115
 
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
-18,804 flops include the spare flops.
+19,188 flops include the spare flops.
 
 Port budgets
 ------------
