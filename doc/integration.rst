@@ -409,7 +409,7 @@ Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` through mux-D scan flops
 enable. The lengths below were counted from the routed DEFs of release 1.5,
 alike in both grades, by ``scripts/integration_tables.py``, which follows each
 chain through the buffers and inverters that repair added. The scan shift
-simulation of each release run checks them.
+simulation of each release run shifts a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
