@@ -710,3 +710,43 @@ Area is the cell and macro area.
      -
      -
      - release_1_5.rst
+   * - release15-base-125
+     - da735cd, clean clone beside the locked limits, ``GRADE=125``
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks) with the lock, faults and record checks, project checks pass
+     - +0.699
+     - 0
+     - +0.064
+     - 349
+     - 0
+     - 1,995,301
+     - release_1_5.rst
+   * - release15-respin-125
+     - the same clone, ``GRADE=125``
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass
+     - +0.699
+     - 0
+     - +0.064
+     -
+     - 0
+     - the base's
+     - release_1_5.rst
+   * - release15-base
+     - da735cd, a second clean clone beside the locked limits
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks), project checks pass
+     - +0.296
+     - 0
+     - +0.034
+     - 738
+     - 0
+     - 2,002,002
+     - release_1_5.rst
+   * - release15-respin
+     - the same clone
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass
+     - +0.295
+     - 0
+     - +0.035
+     -
+     - 0
+     - the base's
+     - release_1_5.rst

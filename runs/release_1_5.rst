@@ -51,3 +51,65 @@ Each layout ran ``make finish`` and ``make respin`` for both grades side by side
        placement on (its DEF is layout15-3's), the routed repair may buffer the respin's kept nets, and
        the ECO buffers a spare input over 150 um from an existing net's driver
      - both bases and respins pass the checks above; 125 MHz fills 52.2% of the free core
+
+Release runs
+------------
+
+Release 1.5 is commit da735cd. Two clean clones of it, each with the locked limits beside it, ran the
+release sign-offs with ``SIGNOFF_ARGS=--release``: one ``make signoff GRADE=125`` then
+``make signoff-respin GRADE=125`` (from 09:12), the other the same for the 117.5 MHz grade (from 09:28),
+side by side. The machine's used memory peaked at 45.8 GB of 47 GB, at 10:35, while both respins ran; a
+later release should run them one at a time, as release 1.4 did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold
+     - Time
+     - Project checks
+   * - release15-base-125
+     - SIGNOFF PASS, 32 checks (lock, rebuilt, faults and record among them)
+     - +0.699, +0.064 ns
+     - 42 min
+     - scan shift (8 chains, 19,188 flops), four-state reset, spares, floorplan, tie noise at three
+       corners: pass
+   * - release15-respin-125
+     - SIGNOFF PASS, 33 checks (frozen and equiv among them)
+     - +0.699, +0.064 ns
+     - 50 min
+     - the same, and the GDS comparison below Metal1: 10 layers, 550,813 placed cells and 56 labels
+       equal
+   * - release15-base
+     - SIGNOFF PASS, 32 checks
+     - +0.296, +0.034 ns
+     - 43 min
+     - the same as the 125 MHz base: pass
+   * - release15-respin
+     - SIGNOFF PASS, 33 checks
+     - +0.295, +0.035 ns
+     - 52 min
+     - the same, and the GDS comparison below Metal1: 10 layers, 550,825 placed cells and 56 labels
+       equal
+
+Each DEF equals the working tree's (MD5 05d9f87aafe15503e96bed60bb26d46f for the 125 MHz base and
+71cc5d051950710d15664dfee8bf1a7c for the 117.5 MHz base; 5b3294e3f617b84aad34826c131e699f and
+ca87838996151220f2845f05e380bd70 for the respins), so the figures of the partial runs rec117,
+rec117rb, rec125b and rec125rb stand, the record check found every figure within 2%, and the committed
+views were rebuilt equal.
+
+.. code-block:: text
+
+   SIGNOFF PASS shorelark_ere_125: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS shorelark_ere_125-respin: 33 passed; not applicable: levels
+   SIGNOFF PASS shorelark_ere: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS shorelark_ere-respin: 33 passed; not applicable: levels
+
+Other figures of the release runs: coverage 98.98% of lines and 98.03% of branches on both bases (98.98%
+and 98.14% on the respins); mutants 27 of 30 and 19 of 20 on the bases and 26 of 30 and 19 of 20 on the
+respins, the survivors 20, 26, 28 and 100 (13 too on the respins); static IR drop 0.067% (117.5 MHz) and
+0.040% (125 MHz); port skew 0.180 and 0.118 ns; clock-pin slew 99.9 and 98.7 ps at the typical corner.
+The RTL check rests 250 (117.5 MHz) and 231 (125 MHz) of 57,542 compare points on 20,000 random cycles.
+The bench's twelve runs took 29.2 to 38.4 s of simulation of the sign-off's 40 s, beside the other clone's
+run.

@@ -65,9 +65,22 @@ from placement on: with the rule from placement on the 125 MHz base filled
 52.8% of the free core, over the floorplan check's bound, and had +0.260 ns of
 setup slack. Every view of both grades and both revisions is new.
 
-At this commit the four sign-offs with `--release` have not yet run. Until
-their record below, release 1.4 (commit 31aed96) is the last release signed
-off, and the figures above come from partial runs on the working tree.
+Release 1.5 is commit da735cd. Each sign-off ran with `--release` in a clean
+clone of it with the locked limits beside it, so that the lock check ran
+([runs/release_1_5.rst](runs/release_1_5.rst), Release runs):
+
+| Grade and revision | Run | Verdict | Setup, hold | Time |
+|---|---|---|---|---|
+| 125 MHz base | release15-base-125 | **SIGNOFF PASS**, 32 checks | +0.699, +0.064 ns | 42 min |
+| 125 MHz respin | release15-respin-125 | **SIGNOFF PASS**, 33 checks | +0.699, +0.064 ns | 50 min |
+| 117.5 MHz base | release15-base | **SIGNOFF PASS**, 32 checks | +0.296, +0.034 ns | 43 min |
+| 117.5 MHz respin | release15-respin | **SIGNOFF PASS**, 33 checks | +0.295, +0.035 ns | 52 min |
+
+The faults, rebuilt and record checks passed in each, so the committed views
+and recorded figures are those of the release. The project's scan shift,
+four-state reset, spare, floorplan and tie noise checks passed in all four,
+and the GDS comparison below Metal1, labels included, in both respins. Each
+DEF equals the working tree's. Integration takes every view of release 1.5.
 
 ### Release 1.4: the window step at any clock period
 
@@ -384,17 +397,17 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 | Criterion | Evidence |
 |---|---|
-| 1. The base and the respin each pass sign-off against these targets | Both grades: release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
-| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
-| 3. Spare coverage is measured and met in the base | check-spares on signoff-10: 5.20% of instances, every site within 77.6 um of a group, flops on `clk` leaves and chains |
+| 1. The base and the respin each pass sign-off against these targets | Both grades: release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd; before them release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
+| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release15-respin-125: 10 layers, all 550,813 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
+| 3. Spare coverage is measured and met in the base | check-spares on release 1.5's bases: 5.03% (117.5 MHz) and 5.10% (125 MHz) of instances, every site within 77.5 um of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
-| Utilization at or below 52.0% | check-layout on signoff-10: 51.6% of the free core, under the floorplan check's bound of half a point over 52% |
+| Utilization at or below 52.0% | check-layout on release 1.5's bases: 52.4% (117.5 MHz) and 52.2% (125 MHz) of the free core, within the floorplan check's bound of half a point over 52% |
 
 ## What is open
 
-- The bench's twelve runs take 31 to 37 s of simulation together in the
-  partial runs of release 1.5, beside other runs (33 s alone at release 1.4),
-  near the sign-off's 40 s.
+- The bench's twelve runs took 29.2 to 38.4 s of simulation together in
+  release 1.5's release runs, which ran two at a time (33 s alone at release
+  1.4), near the sign-off's 40 s.
 - The window step's timing was run at six clock periods on RTL; the
   gate-level runs cover each grade's own period only. Its phases keep the
   ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
