@@ -73,7 +73,6 @@ module ere_context
     logic transmit_other;
     logic resend;
     logic end_recovery;
-    logic start_refetch;
     logic transmit_abort;
     logic [7:0] index;
     logic [15:0] key;
@@ -91,7 +90,6 @@ module ere_context
     logic conf_req;
     exchange_state_t open_state;
     logic retransmission;
-    logic dropped;
     logic [3:0] tag;
     logic [31:0] previous_aux;
     logic [3:0] ticket;
@@ -260,7 +258,6 @@ module ere_context
     chosen_stage.transmit_other = chosen.op == OP_TX_OTHER;
     chosen_stage.resend = chosen.op == OP_RESEND;
     chosen_stage.end_recovery = chosen.op == OP_END_RECOVERY;
-    chosen_stage.start_refetch = chosen.op == OP_START_REFETCH;
     chosen_stage.transmit_abort = chosen.op == OP_TX_ABORT;
     chosen_stage.index = chosen.index;
     chosen_stage.key = chosen.key;
@@ -277,7 +274,6 @@ module ere_context
     chosen_stage.end_sequence = chosen.end_sequence;
     chosen_stage.conf_req = chosen.conf_req;
     chosen_stage.retransmission = chosen.retransmission;
-    chosen_stage.dropped = chosen.dropped;
     chosen_stage.tag = chosen.tag;
     chosen_stage.slot = chosen.slot;
     chosen_stage.previous_aux = chosen.previous_aux;
@@ -543,19 +539,25 @@ module ere_context
       end else begin
         decide_recovery = RECOVER_REFETCH_STATUS;
       end
-      // A refetch moves the exchange only when its request is presented, so until then its live frames wait
-      // as they do during a window rewind, and a request dropped unseen leaves the exchange as it was.
+      // A refetch moves the exchange at once, because its request is always presented
       if (decide_accept) begin
         updated.slot = reserved_slot;
-        if (srr_empty || srr_window) begin
+        if (c3.iu_data) begin
           updated.offset = c3.offset;
           updated.aux = new_sequence_aux;
         end
         if (srr_xfer) begin
           updated.offset = c3.offset;
         end
-        if (srr_window || srr_fetch) begin
+        if (srr_window) begin
           updated.rewinding = 1'b1;
+        end
+        if (srr_fetch) begin
+          updated.refetch_wait = 1'b1;
+          updated.tag = free_tag;
+        end
+        if (srr_late_data) begin
+          updated.state = STATE_READ;
         end
         updated.in_recovery = !srr_empty;
       end
@@ -641,22 +643,6 @@ module ere_context
       end
     end
 
-    // start the wait of a presented refetch
-    if (c3.start_refetch) begin
-      decide_accept = hit && current.in_recovery && slot_match;
-      decide_write = decide_accept;
-      if (decide_accept) begin
-        updated.rewinding = 1'b0;
-        updated.refetch_wait = 1'b1;
-        updated.tag = c3.tag;
-        if (c3.iu_data) begin
-          updated.state = STATE_READ;
-          updated.offset = c3.offset;
-          updated.aux = new_sequence_aux;
-        end
-      end
-    end
-
     // end a recovery
     // Act only on the recovery that the request was sent for. A marked frame can end a refetch while
     // its end request waits, and a new SRR of the exchange can be accepted before that request arrives.
@@ -667,7 +653,7 @@ module ere_context
       if (decide_accept) begin
         updated.rewinding = 1'b0;
         updated.in_recovery = 1'b0;
-        if (current.rewinding && !c3.dropped) begin
+        if (current.rewinding) begin
           updated.offset = restored_offset;
           updated.aux = new_sequence_aux;
         end
@@ -675,10 +661,8 @@ module ere_context
     end
 
     // undo an aborted frame
-    // Undo it also while a refetch waits to be presented, since the SRR has not moved the exchange. A window
-    // rewind looks the same here, but it is never accepted while a looked-up frame still counts as full size.
     if (c3.transmit_abort) begin
-      decide_accept = hit && state_read && offset_equal && (!any_flag || (current.rewinding && !current.refetch_wait));
+      decide_accept = hit && state_read && offset_equal && !any_flag;
       decide_write = decide_accept;
       if (decide_accept) begin
         updated.offset = c3_abort_offset;
@@ -776,15 +760,6 @@ module ere_context
       result_request_ox_id <= c3.request_ox_id;
       result_request_rx_id <= c3.request_rx_id;
       result_window_address <= check_address;
-
-      // Pass an SRR's tag, and the offset of one for data, in fields of the found context that no later stage
-      // reads for an SRR, because a refetch leaves both out of the next context until it is presented.
-      if (c3.srr) begin
-        result_found.tag <= free_tag;
-        if (c3.iu_data) begin
-          result_found.aux <= c3.offset;
-        end
-      end
     end
   end
 
@@ -844,10 +819,10 @@ module ere_context
     alloc_command.key = result_key;
     alloc_command.ox_id = result_found.ox_id;
     alloc_command.host_id = {result_found.s_id_high, result_found.s_id_low};
-    alloc_command.offset = result_recovery == RECOVER_XFER_RDY ? newest.contents.offset : result_found.aux;
+    alloc_command.offset = newest.contents.offset;
     alloc_command.end_offset = result_recovery == RECOVER_XFER_RDY ? result_found.aux : result_found.offset;
     alloc_command.window_address = result_window_address;
-    alloc_command.tag = result_found.tag;
+    alloc_command.tag = newest.contents.tag;
   end
 
   // report events

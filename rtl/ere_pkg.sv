@@ -104,8 +104,7 @@ package ere_pkg;
     OP_TX_OTHER = 4'd9,
     OP_RESEND = 4'd10,
     OP_END_RECOVERY = 4'd11,
-    OP_TX_ABORT = 4'd12,
-    OP_START_REFETCH = 4'd13
+    OP_TX_ABORT = 4'd12
   } context_op_t;
 
   // what the transmit sequencer does with a looked-up frame
@@ -133,7 +132,6 @@ package ere_pkg;
     logic read_data;
     logic write_data;
     logic retransmission;
-    logic dropped;
     logic [3:0] tag;
     logic [SLOT_BITS-1:0] slot;
     logic [31:0] previous_aux;

@@ -510,16 +510,18 @@ module ere_tx_sequencer
   logic [1:0]               head_kind;
   logic [15:0]              head_key;
   logic [37:0]              head_value;
-  logic [3:0]               head_tag;
   logic                     head_present;
   logic                     head_live;
+  logic [1:0]               work_index;
+  logic                     work_retire;
+  logic                     fetch_found;
+  logic [1:0]               fetch_index;
   logic                     head_ending;
   logic [9:0]               head_address;
   logic [31:0]              timed_out_by_index;
   logic                     head_timed_out;
   logic [13:0]              rewind_span;
   logic                     link_rewinds_waiting;
-  logic                     refetch_starting;
   logic [COMMAND_DEPTH-1:0] command_stopped;
 
   always_comb begin
@@ -536,15 +538,35 @@ module ere_tx_sequencer
 
   assign command_push = rewind_valid && command_wanted && command_count != 3'(COMMAND_DEPTH);
   assign head_present = command_count != '0;
-  assign head_live = head_present && command_valid[command_head];
-  assign head_slot = command_slot[command_head];
-  assign head_kind = command_kind[command_head];
-  assign head_key = command_key[command_head];
-  assign head_value = command_value[command_head];
-  assign head_tag = command_tag[command_head];
+
+  // Serve rewinds and transfer-readies from the oldest such command, and refetches from the oldest refetch,
+  // so that a rewind never waits behind a refetch request that the DMA has not yet taken.
+  always_comb begin
+    head_live = 1'b0;
+    work_index = command_head;
+    fetch_found = 1'b0;
+    fetch_index = command_head;
+    for (int k = COMMAND_DEPTH - 1; k >= 0; k--) begin
+      logic [1:0] index;
+      index = command_head + 2'(k);
+      if (command_valid[index] && !command_kind[index][1]) begin
+        head_live = 1'b1;
+        work_index = index;
+      end
+      if (command_valid[index] && command_kind[index][1]) begin
+        fetch_found = 1'b1;
+        fetch_index = index;
+      end
+    end
+  end
+
+  assign head_slot = command_slot[work_index];
+  assign head_kind = command_kind[work_index];
+  assign head_key = command_key[work_index];
+  assign head_value = command_value[work_index];
   assign head_address = head_value[37:28];
 
-  // A head command whose slot timer has run out starts no rewind, lookup, refetch or transfer-ready frame.
+  // A head command whose slot timer has run out starts no rewind, lookup or transfer-ready frame.
   assign timed_out_by_index = 32'(slot_timed_out);
   assign head_timed_out = timed_out_by_index[head_slot];
 
@@ -612,9 +634,14 @@ module ere_tx_sequencer
       logic [COMMAND_DEPTH-1:0] valid;
       valid = command_valid & ~command_cancel;
 
-      // retire the head
+      // retire a finished command, and the head once it is empty
+      if (work_retire) begin
+        valid[work_index] = 1'b0;
+      end
+      if (refetch_load) begin
+        valid[fetch_index] = 1'b0;
+      end
       if (command_pop) begin
-        valid[command_head] = 1'b0;
         command_head <= command_head + 2'd1;
       end
 
@@ -689,9 +716,7 @@ module ere_tx_sequencer
   logic [SLOT_BITS-1:0] end_slot [END_DEPTH];
   logic [15:0]          end_key [END_DEPTH];
   logic [13:0]          end_offset [END_DEPTH];
-  logic                 end_dropped [END_DEPTH];
   logic [13:0]          cancel_offset;
-  logic                 cancel_refetch;
   logic [END_BITS-1:0]  end_head;
   logic [END_BITS-1:0]  end_tail;
   logic [END_BITS:0]    end_count;
@@ -701,28 +726,20 @@ module ere_tx_sequencer
   logic [RECOVERY_SLOTS-1:0] end_waiting;
   logic                 end_result_held;
 
-  // A refetch whose start request has been issued is presented whatever its timer does, so a stop leaves
-  // that command alone and ends the recovery as it ends one whose request has been presented.
+  // An accepted refetch is always presented, because its exchange moved at the SRR, so a stop leaves every
+  // refetch command alone and only ends the recovery.
   always_comb begin
     for (int i = 0; i < COMMAND_DEPTH; i++) begin
-      command_stopped[i] = command_valid[i] && command_slot[i] == stop_slot
-                        && !(refetch_starting && command_head == 2'(i));
+      command_stopped[i] = command_valid[i] && !command_kind[i][1] && command_slot[i] == stop_slot;
     end
   end
 
-  // Keep the end of a cancelled window rewind, and whether the stop drops a refetch that was never
-  // presented, so that the context goes on from the right offset and is left unmoved by the dropped one.
+  // Keep the end of a cancelled window rewind, so that the context goes on from the right offset
   always_comb begin
     cancel_offset = '0;
-    cancel_refetch = 1'b0;
     for (int i = 0; i < COMMAND_DEPTH; i++) begin
-      if (command_stopped[i]) begin
-        if (command_kind[i] == COMMAND_WINDOW) begin
-          cancel_offset = command_value[i][27:14];
-        end
-        if (command_kind[i][1]) begin
-          cancel_refetch = 1'b1;
-        end
+      if (command_stopped[i] && command_kind[i] == COMMAND_WINDOW) begin
+        cancel_offset = command_value[i][27:14];
       end
     end
   end
@@ -733,7 +750,6 @@ module ere_tx_sequencer
     logic [SLOT_BITS-1:0] slot;
     logic [15:0] key;
     logic [13:0] offset;
-    logic dropped;
 
     ere_clock_gate u_gate (
       .clk(clk),
@@ -747,19 +763,16 @@ module ere_tx_sequencer
         slot <= '0;
         key <= '0;
         offset <= '0;
-        dropped <= 1'b0;
       end else begin
         slot <= stop_slot;
         key <= stop_key;
         offset <= cancel_offset;
-        dropped <= cancel_refetch;
       end
     end
 
     assign end_slot[i] = slot;
     assign end_key[i] = key;
     assign end_offset[i] = offset;
-    assign end_dropped[i] = dropped;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -778,15 +791,11 @@ module ere_tx_sequencer
     end
   end
 
-  // refetch requests from the command head
-  // Present a request once the context has taken its start request, so that no frame of the exchange is
-  // discarded before the request is presented. Start only on an empty channel, to keep refetch_ready out of
-  // the request choice.
+  // refetch requests, oldest first
 
   logic refetch_load;
-  logic start_wanted;
 
-  assign start_wanted = head_live && head_kind[1] && !head_timed_out && !refetch_starting && !refetch_valid;
+  assign refetch_load = fetch_found && (!refetch_valid || refetch_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -800,10 +809,10 @@ module ere_tx_sequencer
       refetch_event <= refetch_load;
       if (refetch_load) begin
         refetch_valid <= 1'b1;
-        refetch_rx_id <= head_key;
-        refetch_iu <= (head_kind == COMMAND_FETCH_STATUS) ? 2'd2 : 2'd0;
-        refetch_offset <= head_value[31:0];
-        refetch_tag <= head_tag;
+        refetch_rx_id <= command_key[fetch_index];
+        refetch_iu <= (command_kind[fetch_index] == COMMAND_FETCH_STATUS) ? 2'd2 : 2'd0;
+        refetch_offset <= command_value[fetch_index][31:0];
+        refetch_tag <= command_tag[fetch_index];
       end else if (refetch_ready) begin
         refetch_valid <= 1'b0;
       end
@@ -998,7 +1007,6 @@ module ere_tx_sequencer
   logic        pick_correction;
   logic        pick_stop_end;
   logic        pick_head_end;
-  logic        pick_start;
   logic        pick_resend;
   logic        pick_live;
   logic [3:0]  request_op;
@@ -1011,7 +1019,6 @@ module ere_tx_sequencer
   logic [1:0]  request_ticket;
   logic [SLOT_BITS-1:0] end_request_slot;
   logic [13:0] end_request_offset;
-  logic        end_request_dropped;
 
   logic [2:0]  first_state;
   logic        first_started;
@@ -1028,7 +1035,6 @@ module ere_tx_sequencer
   logic        lookup_end_sequence;
 
   assign request_taken = context_request_valid && context_request_ready;
-  assign refetch_load = request_taken && request_op == OP_START_REFETCH;
   assign request_load = !context_request_valid || context_request_ready;
   assign live_allowed = !link_rewinds_waiting && !rewind_active && !head_ending
                      && !live_outstanding && !correction_pending;
@@ -1043,9 +1049,8 @@ module ere_tx_sequencer
   assign pick_correction = correction_pending;
   assign pick_stop_end = !pick_correction && end_count != '0;
   assign pick_head_end = !pick_correction && !pick_stop_end && head_ending;
-  assign pick_start = !pick_correction && !pick_stop_end && !pick_head_end && start_wanted;
-  assign pick_resend = !pick_correction && !pick_stop_end && !pick_head_end && !pick_start && resend_wanted;
-  assign pick_live = !pick_correction && !pick_stop_end && !pick_head_end && !pick_start && !pick_resend
+  assign pick_resend = !pick_correction && !pick_stop_end && !pick_head_end && resend_wanted;
+  assign pick_live = !pick_correction && !pick_stop_end && !pick_head_end && !pick_resend
                   && (live_wanted_first || live_wanted_second);
 
   assign resend_load = request_load && pick_resend;
@@ -1073,7 +1078,6 @@ module ere_tx_sequencer
       request_ticket <= TICKET_OTHER;
       end_request_slot <= '0;
       end_request_offset <= '0;
-      end_request_dropped <= 1'b0;
     end else begin
       request_length <= '0;
       request_end_sequence <= 1'b0;
@@ -1090,17 +1094,11 @@ module ere_tx_sequencer
         request_key <= end_key[end_head];
         end_request_slot <= end_slot[end_head];
         end_request_offset <= end_offset[end_head];
-        end_request_dropped <= end_dropped[end_head];
       end else if (pick_head_end) begin
         request_op <= OP_END_RECOVERY;
         request_key <= head_key;
         end_request_slot <= head_slot;
         end_request_offset <= head_value[27:14];
-        end_request_dropped <= 1'b0;
-      end else if (pick_start) begin
-        request_op <= OP_START_REFETCH;
-        request_key <= head_key;
-        request_tag <= head_tag;
       end else if (pick_resend) begin
         request_op <= OP_RESEND;
         request_key <= head_key;
@@ -1127,7 +1125,7 @@ module ere_tx_sequencer
           request_tag <= queue_tag[second_entry];
         end
       end
-      context_request_valid <= pick_correction || pick_stop_end || pick_head_end || pick_start || pick_resend || pick_live;
+      context_request_valid <= pick_correction || pick_stop_end || pick_head_end || pick_resend || pick_live;
     end
   end
 
@@ -1136,8 +1134,7 @@ module ere_tx_sequencer
     context_request.op = context_op_t'(request_op);
     context_request.index = request_key[7:0];
     context_request.key = request_key;
-    // Drive the offset and aux of a correction or a transfer-ready lookup, and the fields of a refetch start, from
-    // registers that hold until the request is taken. The head command stays until its start request is taken.
+    // Drive the offset and aux of a correction or a transfer-ready lookup from registers that hold until the request is taken.
     if (request_op == OP_TX_ABORT) begin
       context_request.offset = header_end;
       if (correction_abort) begin
@@ -1151,12 +1148,7 @@ module ere_tx_sequencer
       context_request.offset = burst_end;
     end else if (request_op == OP_END_RECOVERY) begin
       context_request.offset = 32'(end_request_offset);
-      context_request.dropped = end_request_dropped;
       context_request.slot = end_request_slot;
-    end else if (request_op == OP_START_REFETCH) begin
-      context_request.offset = head_value[31:0];
-      context_request.slot = head_slot;
-      context_request.iu_r_ctl = head_kind == COMMAND_FETCH_STATUS ? R_CTL_RSP : R_CTL_DATA;
     end
     context_request.length = request_length;
     context_request.end_sequence = request_end_sequence;
@@ -1164,17 +1156,6 @@ module ere_tx_sequencer
     context_request.retransmission = request_retransmission;
     context_request.tag = request_tag;
     context_request.ticket = {2'b00, request_ticket};
-  end
-
-  // mark the head refetch whose start request is on its way
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      refetch_starting <= 1'b0;
-    end else if (request_load && pick_start) begin
-      refetch_starting <= 1'b1;
-    end else if (refetch_load) begin
-      refetch_starting <= 1'b0;
-    end
   end
 
   // shift the burst end in a byte a cycle, lowest byte first
@@ -1375,12 +1356,11 @@ module ere_tx_sequencer
         second_window <= 1'b0;
       end
 
-      // track when a rewind or a refetch's wait to be presented may have ended since the last lookup
+      // track when a rewind may have ended since the last lookup
       if (request_taken && request_ticket == TICKET_LIVE) begin
         end_seen <= 1'b0;
       end
-      if (request_taken && (request_op == OP_END_RECOVERY || request_op == OP_START_REFETCH
-                            || (request_op == OP_RESEND && request_end_sequence))) begin
+      if (request_taken && (request_op == OP_END_RECOVERY || (request_op == OP_RESEND && request_end_sequence))) begin
         end_seen <= 1'b1;
       end
 
@@ -1471,7 +1451,7 @@ module ere_tx_sequencer
   assign done_by_index = 32'(done_pending);
   assign ending_by_index = 32'(head_end_sent);
   assign stop_held = stop_valid && busy_by_index[stop_slot] && !done_by_index[stop_slot] && !ending_by_index[stop_slot];
-  assign stop_at_head = head_present && head_slot == stop_slot
+  assign stop_at_head = head_live && head_slot == stop_slot
                      && (rewind_active || head_ending || xfer_emitting);
   assign end_push = stop_held && !stop_at_head;
 
@@ -1667,10 +1647,10 @@ module ere_tx_sequencer
     end
   end
 
-  assign command_pop = (request_load && pick_head_end)
-                    || (resend_finished && resend_frame_last_emitted)
-                    || refetch_load
-                    || (head_present && !command_valid[command_head]);
+  assign work_retire = (request_load && pick_head_end) || (resend_finished && resend_frame_last_emitted);
+  assign command_pop = head_present && (!command_valid[command_head]
+                                        || (work_retire && work_index == command_head)
+                                        || (refetch_load && fetch_index == command_head));
 
   // window reads for the rewind
 
@@ -2262,13 +2242,6 @@ module ere_tx_sequencer
     if (first_done && queue_passes[first_entry] && queue_retx[first_entry]) begin
       tag_release_set[queue_tag[first_entry]] = 1'b1;
     end
-
-    // a refetch that will never be sent frees its tag
-    for (int i = 0; i < COMMAND_DEPTH; i++) begin
-      if (command_cancel[i] && command_kind[i][1]) begin
-        tag_release_set[command_tag[i]] = 1'b1;
-      end
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2309,8 +2282,6 @@ module ere_tx_sequencer
       else $error("stop arrived with the end queue full");
     a_build_room: assert (!(build_valid && build_count == 3'(BUILD_DEPTH)))
       else $error("build request arrived with the build queue full");
-    a_refetch_room: assert (!(refetch_load && refetch_valid))
-      else $error("refetch request presented over another");
   end
 
 endmodule
