@@ -24,3 +24,8 @@ set_input_delay {*}$outside -max $scan_budget $ring_chain_input
 set_input_delay {*}$outside -min 0.0 $ring_chain_input
 set_output_delay {*}$outside -max $scan_budget $ring_chain_output
 set_output_delay {*}$outside -min 0.0 $ring_chain_output
+
+# Budget scan_en from the ring clock too, so that its paths to chain 7 are timed for setup and hold within the
+# ring clock. Launched from clk alone, those paths would cross into ring_clk, which has no hold check.
+set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
