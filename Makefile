@@ -81,7 +81,7 @@ check-layout: $(LAYOUT_DEF)
 signoff: finish views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/full || status=1; \
-	for check in scan-shift reset-x check-spares check-layout tie-noise-corners; do \
+	for check in scan-shift reset-x check-spares check-layout tie-noise-corners scan-enable; do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -10,7 +10,7 @@ NETLIST ?= $(FLOW_BUILD)/results/6_final.v
 DEF ?= $(FLOW_BUILD)/results/6_final.def
 RESET_X_SOURCES ?= $(CURDIR)
 
-.PHONY: scan-shift reset-x reset-x-rtl reset-order check-spares layout-checks-test path-groups grade-start window-step grt-trial drc-extra drc-extra-respin area-record area-record-test \
+.PHONY: scan-shift reset-x reset-x-rtl reset-order check-spares layout-checks-test path-groups scan-enable grade-start window-step grt-trial drc-extra drc-extra-respin area-record area-record-test \
     tie-noise tie-noise-corners tie-noise-test
 
 # Shift every chain of the netlist and compare each length with the flops on the chain
@@ -57,6 +57,14 @@ path-groups: $(DEF)
 	    MODE=shift REPORT=$(SIGNOFF_OUT)/path_groups_shift_slow.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
 	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=$(GRADE_SHIFT_SDC) \
 	    MODE=shift REPORT=$(SIGNOFF_OUT)/path_groups_shift_fast.txt openroad -exit -no_init -threads 4 flow/report_groups.tcl
+
+# Check that the shift constraints time scan_en to every scan flop and clock gate that it reaches, in both
+# clock domains, setup at the slow corner and hold at the fast one, with the sign-off's extracted wires
+scan-enable: $(DEF)
+	CORNER=slow LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SDC=$(GRADE_SHIFT_SDC) \
+	    REPORT=$(SIGNOFF_OUT)/scan_enable_slow.txt openroad -exit -no_init -threads 4 flow/check_scan_enable.tcl
+	CORNER=fast LAYOUT_DEF=$(DEF) SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef SDC=$(GRADE_SHIFT_SDC) \
+	    REPORT=$(SIGNOFF_OUT)/scan_enable_fast.txt openroad -exit -no_init -threads 4 flow/check_scan_enable.tcl
 
 # Time the 117.5 MHz grade's routed base under this grade's functional constraints, with the sign-off's own
 # extraction, slack and electrical checks, then report the worst path of each group from that extraction: the

@@ -79,7 +79,7 @@ signoff-respin: finish
 	$(MAKE) --no-print-directory views
 	status=0; \
 	$(SIGNOFF) run $(RESPIN_CONFIG) $(SIGNOFF_ARGS) --out $(GRADE_SIGNOFF)/respin || status=1; \
-	for check in scan-shift reset-x check-layout compare-gds tie-noise-corners; do \
+	for check in scan-shift reset-x check-layout compare-gds tie-noise-corners scan-enable; do \
 	    $(MAKE) --no-print-directory $$check NETLIST=$(RESPIN_RESULTS)/6_final.v DEF=$(RESPIN_RESULTS)/6_final.def \
 	        SIGNOFF_OUT=$(GRADE_SIGNOFF)/respin \
 	        LAYOUT_DEF=$(RESPIN_RESULTS)/6_final.def RESET_X_SOURCES=$(RESPIN_BUILD) \
