@@ -516,6 +516,7 @@ module ere_tx_sequencer
   logic                     work_retire;
   logic                     fetch_found;
   logic [1:0]               fetch_index;
+  logic                     refetch_load;
   logic                     head_ending;
   logic [9:0]               head_address;
   logic [31:0]              timed_out_by_index;
@@ -792,8 +793,6 @@ module ere_tx_sequencer
   end
 
   // refetch requests, oldest first
-
-  logic refetch_load;
 
   assign refetch_load = fetch_found && (!refetch_valid || refetch_ready);
 
