@@ -7,9 +7,9 @@ set scan_outputs [get_ports {scan_out*}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $scan_inputs
 set_load 0.010 $scan_outputs
 
-# Budget chains 0 to 6 and the enables from the main clock
+# Budget chains 0 to 6 and scan_mode from the main clock
 set outside [at_mean_arrival clk]
-set clk_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_inputs [get_ports {scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$outside -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$outside -min 0.0 $clk_scan_inputs
@@ -25,7 +25,11 @@ set_input_delay {*}$outside -min 0.0 $ring_chain_input
 set_output_delay {*}$outside -max $scan_budget $ring_chain_output
 set_output_delay {*}$outside -min 0.0 $ring_chain_output
 
-# Budget scan_en from the ring clock too, so that its paths to chain 7 are timed for setup and hold within the
-# ring clock. Launched from clk alone, those paths would cross into ring_clk, which has no hold check.
-set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_en]
-set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
+# Budget scan_en from both clocks, so that its paths to the scan flops and clock gates of each clock are timed
+# for setup and hold within that clock. Launched from clk alone, its paths to chain 7 would cross into
+# ring_clk, which has no hold check.
+foreach clock {clk ring_clk} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
+}
