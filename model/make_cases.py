@@ -61,6 +61,7 @@ COUNT_LINK_TX_EOF = 3
 READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_STOPPED = 2
+READY_BETWEEN = 3
 
 # Ring read modes
 READ_EQUAL = 0
@@ -267,12 +268,26 @@ class Case:
     def wait_cycles(self, cycles):
         self.op(OP_WAIT_CYCLES, value=cycles)
 
-    def wait_count(self, port, what, target):
-        self.op(OP_WAIT_COUNT, port=port, stream=what, value=target)
+    def wait_count(self, port, what, target, limit=0):
+        """Wait for a count of events, and with limit fail unless it is reached in that many cycles."""
+        if limit:
+            self.op(OP_WAIT_COUNT, port=port, stream=what, flags=2, value=target, extra=[limit])
+        else:
+            self.op(OP_WAIT_COUNT, port=port, stream=what, value=target)
+
+    def wait_more(self, port, what, events, limit=0):
+        """Wait for a number of events from now, whatever optional outputs came before.
+
+        With limit, the run fails unless they come within that many cycles.
+        """
+        if limit:
+            self.op(OP_WAIT_COUNT, port=port, stream=what, flags=3, value=events, extra=[limit])
+        else:
+            self.op(OP_WAIT_COUNT, port=port, stream=what, flags=1, value=events)
 
     def wait_next(self, port, what):
         """Wait for the next event from now, whatever optional outputs came before."""
-        self.op(OP_WAIT_COUNT, port=port, stream=what, flags=1, value=1)
+        self.wait_more(port, what, 1)
 
     def release(self, port, stream):
         self.op(OP_RELEASE, port=port, stream=stream)
