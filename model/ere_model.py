@@ -261,7 +261,6 @@ class Context:
         self.refetch_wait = False
         self.tag = None
         self.in_recovery = False
-        self.pending = None
 
     @property
     def key(self):
@@ -372,6 +371,7 @@ class Port:
             context.index = index
         self.window = Window()
         self.busy_tags = set()
+        self.requests = []
         self.built_seq_id = 0x80
         self.port_id = 0
         self.frame_words = 256
@@ -407,7 +407,7 @@ class Output:
 
     def __init__(self, stream, port, frame=None, group=0, optional=False,
                  frame_class=0, verdict=0, rx_id=0, refetch=None, masks=None,
-                 choice=None, towards_host=True):
+                 choice=None, towards_host=True, tag=None):
         self.stream = stream
         self.port = port
         self.frame = frame
@@ -420,6 +420,7 @@ class Output:
         self.masks = masks or [FULL_MASK] * 3
         self.choice = choice
         self.towards_host = towards_host
+        self.tag = tag
 
 
 # Output groups on link_tx
@@ -611,7 +612,6 @@ class Engine:
         context.refetch_wait = False
         context.tag = None
         context.in_recovery = False
-        context.pending = None
         return context.key
 
     def answer_rec(self, port, frame, ox_id, rx_id):
@@ -755,13 +755,23 @@ class Engine:
             self.send_link(port, ready, GROUP_BUILT)
             self.end_recovery(port, context)
         else:
-            # The tag is busy from the SRR on, and the exchange moves when the request is presented
+            # The exchange moves and waits for the newest tag from the acceptance on, whenever its
+            # request is presented
             tag = min(set(range(TAGS)) - port.busy_tags)
             port.busy_tags.add(tag)
-            port.status |= REFETCH
-            context.pending = (kind, offset, tag)
-            if not self.request_held:
-                self.present(port.number, context.key)
+            context.refetch_wait = True
+            context.tag = tag
+            if kind == "refetch_data":
+                context.state = READ
+                context.offset = offset
+                context.seq_id = (context.seq_id + 1) & 0xFF
+                context.seq_cnt = 0
+                request = (context.key, 0, offset)
+            else:
+                request = (context.key, 2, 0)
+            port.requests.append((request, tag))
+            while port.requests and not self.request_held:
+                self.present(port.number)
 
     def resend_window(self, port, context, start, end, optional=False):
         step = 8 * port.resent_words()
@@ -804,8 +814,6 @@ class Engine:
                                                         CLASS_RSP, CLASS_OTHER):
             context = port.lookup_key(frame.rx_id)
         answered = False
-        # Frames of an exchange whose refetch waits to be presented wait too, so none is looked up
-        assert context is None or context.pending is None
         # A marked frame frees its tag, and ends its refetch recovery, when it is looked up here
         if context is not None and context.refetch_wait:
             if frame.retx and frame.tag == context.tag:
@@ -865,41 +873,18 @@ class Engine:
         if context.offset == counted and not context.in_recovery:
             context.offset = start + length
 
-    def present(self, number, key):
-        """Present the exchange's accepted refetch request on the refetch channel."""
+    def present(self, number):
+        """Present the port's oldest accepted refetch request that waits for the channel."""
         port = self.ports[number]
-        context = port.lookup_key(key)
-        kind, offset, tag = context.pending
-        context.pending = None
-        context.refetch_wait = True
-        context.tag = tag
-        if kind == "refetch_data":
-            context.state = READ
-            context.offset = offset
-            context.seq_id = (context.seq_id + 1) & 0xFF
-            context.seq_cnt = 0
-            request = (context.key, 0, offset)
-        else:
-            request = (context.key, 2, 0)
-        self.emit(Output("refetch", port.number, refetch=request))
-
-    def refetch_dropped(self, number, key):
-        """A slot timer of this exchange has run out before its refetch request was presented.
-
-        The request is dropped and its tag freed. The DMA never learns of it, and the exchange is
-        left as the SRR found it, an earlier wait for a marked frame included.
-        """
-        port = self.ports[number]
-        context = port.lookup_key(key)
-        port.busy_tags.discard(context.pending[2])
-        context.pending = None
-        self.free_slots(port, context)
-        port.status |= SLOT_TIMEOUT
+        request, tag = port.requests.pop(0)
+        port.status |= REFETCH
+        self.emit(Output("refetch", port.number, refetch=request, tag=tag))
 
     def slot_timeout(self, number, key):
-        """A slot timer of this exchange has run out after its refetch request left.
+        """A slot timer of this exchange has run out.
 
-        The exchange keeps waiting for the marked frame with its newest tag.
+        After a refetch the exchange keeps waiting for the marked frame with its newest tag, and a
+        request not yet presented is still presented.
         """
         port = self.ports[number]
         context = port.lookup_key(key)

@@ -186,8 +186,7 @@ class Case:
         self.expected.extend([word_a, word_b])
         self.count(output.port, COUNT_REFETCH, 1)
         self.requests.setdefault((output.port, key), []).append(output.refetch)
-        context = self.model.ports[output.port].lookup_key(key)
-        self.model_tags.setdefault((output.port, key), []).append(context.tag)
+        self.model_tags.setdefault((output.port, key), []).append(output.tag)
         plan = self.plans.get((output.port, key))
         if plan is not None and not plan[1]:
             self.model_answer(output.port, key)
@@ -2525,41 +2524,42 @@ def case_timeout():
 
 
 def unseen_refetch(case, blocker, exchange, offset, during=0):
-    """A refetch that waits behind a held request until its slot's timer drops it, unseen.
+    """A refetch whose request waits behind a held one until after its slot's timer has run out.
 
-    With during, the DMA sends a frame of that many bytes for the exchange while the request
-    waits, which must leave once the request is dropped.
+    The exchange moves at the SRR, and its request is presented once the channel frees. With during,
+    the DMA sends a frame of that many bytes for the exchange while the request waits, and the
+    frame is discarded.
     """
     set_timer(case, 0, 400)
     case.set_ready(0, STREAM_REFETCH, READY_STOPPED)
     case.rx(0, srr(blocker.host, 0, els_ox(), blocker.ox_id, blocker.key, 0, 0x07))
     assert case.model.last_srr_kind == "refetch_status"
-    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_next(0, COUNT_LINK_TX_SOF)
     case.wait_cycles(20)
     case.model.request_held = True
     case.rx(0, srr(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key, offset))
-    case.model.request_held = False
     assert case.model.last_srr_kind == "refetch_data"
 
-    # Until its request is presented, the exchange is as the SRR found it
+    # A REC while the request waits finds the exchange already moved
     case.rx(0, rec(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key))
-    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
-    waiting = None
+    assert exchange.context().offset == offset
+    case.wait_more(0, COUNT_LINK_TX_SOF, 2)
     if during:
         waiting = drive_data(exchange.host, 0, exchange.ox_id, exchange.key, exchange.offset,
                              during)
         exchange.offset += during
-        case.tx(0, waiting, model=False)
+        assert case.tx(0, waiting) is None
     case.wait_cycles(700)
     case.model.slot_timeout(0, blocker.key)
-    case.model.refetch_dropped(0, exchange.key)
-    if waiting is not None:
-        case.tx_model(0, waiting)
+    case.model.slot_timeout(0, exchange.key)
     case.ring_read(m.REG_SLOT_BUSY)
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
 
-    # Only the held request is presented, and the DMA answers it
+    # Free the channel, which takes the held request and then the one behind it
+    case.model.request_held = False
     case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
+    case.model.present(0)
+    case.collect()
     case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
     case.wait_cycles(100)
     case.answer(0, blocker.key)
@@ -2568,7 +2568,8 @@ def unseen_refetch(case, blocker, exchange, offset, during=0):
 
 
 def unseen(case):
-    """Refetches dropped by their slot's timer before they were presented, during and after a read."""
+    """Refetches whose slot's timer runs out before their request is presented, during and after a
+    read, and one presented before its timer runs out."""
     host, other_host, _ = HOSTS
     case.mark("unseen")
     blocker = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0F01), "none")
@@ -2578,11 +2579,12 @@ def unseen(case):
     case.wait_idle()
     case.plan(0, blocker.key, blocker.template(), 0, FULL, hold=True, response=reply)
 
-    # The DMA goes on with the read as before, and its next frame leaves at its own offset
+    # The DMA answers from the SRR's offset, and the read goes on from the end of that answer
     reading = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F11), "read")
     case.wait_idle()
     reading.send(24)
     case.wait_idle()
+    case.plan(0, reading.key, reading.template(), reading.offset, FULL)
     unseen_refetch(case, blocker, reading, 4)
     reading.send(512)
     case.wait_idle()
@@ -2590,14 +2592,18 @@ def unseen(case):
     case.wait_idle()
     case.clear_status(0)
 
-    # After the response the exchange stays complete, and its index takes a new command
+    # After the response the exchange is a read again until the resent response, and then its index
+    # takes a new command
     case.mark("unseen 2")
     ended = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F21), "read")
     case.wait_idle()
     ended.send(64)
-    case.tx(0, response(host, 0, ended.ox_id, ended.key))
+    reply = response(host, 0, ended.ox_id, ended.key)
+    case.tx(0, reply)
     case.wait_idle()
+    case.plan(0, ended.key, ended.template(), ended.offset, FULL, response=reply)
     unseen_refetch(case, blocker, ended, 8)
+    assert ended.context().state == m.RSP_SENT
     case.rx(0, rec(host, 0, els_ox(), ended.ox_id, ended.key))
     index = m.exchange_index(host, ended.ox_id)
     reuse_ox = next(ox for ox in range(0x0F00, 0x1000)
@@ -2608,12 +2614,13 @@ def unseen(case):
     case.read_port_registers(0)
     case.clear_status(0)
 
-    # A frame that the DMA sends while the request waits leaves at its own offset once it is dropped
+    # A frame that the DMA sends while the request waits is discarded, and resent in the answer
     case.mark("unseen 3")
     held = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F31), "read")
     case.wait_idle()
     held.send(24)
     case.wait_idle()
+    case.plan(0, held.key, held.template(), held.offset + 512, FULL)
     unseen_refetch(case, blocker, held, 4, during=512)
     held.send(512)
     case.wait_idle()
@@ -2622,8 +2629,8 @@ def unseen(case):
     case.read_port_registers(0)
     case.clear_status(0)
 
-    # A dropped refetch of an exchange that still waits for an earlier marked frame leaves that
-    # wait as it was, so the DMA's answer to the earlier request is sent
+    # A second refetch of an exchange that still waits for an earlier marked frame takes the newest
+    # tag at its SRR, so the DMA's answer to the first is discarded and the second one's sent
     case.mark("unseen 4")
     waiting = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F41), "read")
     case.wait_idle()
@@ -2633,11 +2640,14 @@ def unseen(case):
     case.plan(0, waiting.key, waiting.template(), waiting.offset, FULL, hold=True)
     case.rx(0, srr(host, 0, els_ox(), waiting.ox_id, waiting.key, 4))
     assert case.model.last_srr_kind == "refetch_data"
+    first_tag = waiting.context().tag
     case.wait_idle()
     case.wait_cycles(500)
     case.model.slot_timeout(0, waiting.key)
     unseen_refetch(case, blocker, waiting, 0)
-    assert waiting.context().refetch_wait
+    assert waiting.context().refetch_wait and waiting.context().tag != first_tag
+    case.answer(0, waiting.key, which=1)
+    case.wait_idle()
     case.answer(0, waiting.key)
     case.wait_idle()
     case.rx(0, rec(host, 0, els_ox(), waiting.ox_id, waiting.key))
@@ -2645,10 +2655,11 @@ def unseen(case):
     case.read_port_registers(0)
     case.clear_status(0)
 
-    # Presented after a wait, the refetch moves the exchange, and the frame that waited is
-    # discarded, because the DMA resends it
+    # Let the held request go before the timer runs out. A frame of the read sent during the wait is
+    # discarded at once, so the frame of another read behind it leaves while the request still waits.
     case.mark("present")
     late = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F51), "read")
+    behind = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0F61), "read")
     case.wait_idle()
     late.send(24)
     case.wait_idle()
@@ -2656,21 +2667,21 @@ def unseen(case):
     case.set_ready(0, STREAM_REFETCH, READY_STOPPED)
     case.rx(0, srr(other_host, 0, els_ox(), blocker.ox_id, blocker.key, 0, 0x07))
     assert case.model.last_srr_kind == "refetch_status"
-    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_next(0, COUNT_LINK_TX_SOF)
     case.wait_cycles(20)
     case.model.request_held = True
     case.rx(0, srr(host, 0, els_ox(), late.ox_id, late.key, 4))
-    case.model.request_held = False
     assert case.model.last_srr_kind == "refetch_data"
     case.rx(0, rec(host, 0, els_ox(), late.ox_id, late.key))
-    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_more(0, COUNT_LINK_TX_SOF, 2)
     frame = drive_data(host, 0, late.ox_id, late.key, late.offset, 512)
     late.offset += 512
-    case.tx(0, frame, model=False)
-    case.wait_cycles(200)
+    assert case.tx(0, frame) is None
+    behind.send(64)
+    case.wait_more(0, COUNT_LINK_TX_SOF, 1, limit=300)
+    case.model.request_held = False
     case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
-    case.model.present(0, late.key)
-    assert case.model.transmit(0, frame) is None
+    case.model.present(0)
     case.collect()
     case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
     case.answer(0, blocker.key)
