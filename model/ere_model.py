@@ -426,6 +426,7 @@ class Output:
 # Output groups on link_tx
 GROUP_LIVE = 0
 GROUP_BUILT = 1
+GROUP_RESENT = 2
 
 
 class Engine:
@@ -452,6 +453,7 @@ class Engine:
         self.optional_resend = False
         self.resend_nothing = False
         self.request_held = False
+        self.resent_group = GROUP_BUILT
         self.in_flight = None
         self.last_srr_kind = None
         self.no_slot_ports = set()
@@ -784,7 +786,7 @@ class Engine:
                           seq_id=context.seq_id, seq_cnt=context.seq_cnt,
                           ox_id=context.ox_id, rx_id=context.key, param=offset,
                           pattern_bytes=length)
-            self.send_link(port, frame, GROUP_BUILT, optional=optional)
+            self.send_link(port, frame, self.resent_group, optional=optional)
             if optional:
                 self.unknown.add((port.number, REG_RESENT_FRAMES))
             else:

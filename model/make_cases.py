@@ -2517,6 +2517,7 @@ def case_timeout():
     case.wait_idle()
     for port in (0, 1):
         case.read_port_registers(port)
+    between_frames(case)
     race.race_step(case, sys.modules[__name__])
     unseen(case)
     case.end()
@@ -2690,6 +2691,74 @@ def unseen(case):
     case.wait_idle()
     case.read_port_registers(0)
     case.clear_status(0)
+
+
+def between_frames(case):
+    """Refetches whose requests the DMA takes only between its own frames on dma_tx.
+
+    A live frame of a refetched exchange waits at the merge behind a window rewind, and a frame of
+    another read fills the input FIFO behind it, so the DMA cannot take a request until that live
+    frame has been discarded.
+    """
+    host, other_host, _ = HOSTS
+    port = 1
+    case.mark("between frames")
+    status = Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0A41), "none")
+    older = Exchange(case, port, host, free_ox(case, port, host, 0x0A51), "read")
+    newer = Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0A61), "read")
+    fresh = Exchange(case, port, host, free_ox(case, port, host, 0x0A71), "read")
+    case.wait_idle()
+    reply = response(other_host, port, status.ox_id, status.key)
+    case.tx(port, reply)
+    fill(older, 6, 2048)
+    fill(newer, 3, 2048)
+    case.wait_idle()
+    set_timer(case, 0, 30000)
+    case.plan(port, status.key, status.template(), 0, FULL, hold=True, response=reply)
+    case.plan(port, older.key, older.template(), 4096, 2048, hold=True)
+    case.set_ready(port, STREAM_REFETCH, READY_BETWEEN)
+
+    # Rewind the newer read by two frames. The later LS_ACCs may pass its resent frames.
+    case.model.resent_group = m.GROUP_RESENT
+    case.rx(port, srr(other_host, port, els_ox(), newer.ox_id, newer.key, 2048))
+    case.model.resent_group = m.GROUP_BUILT
+    assert case.model.last_srr_kind == "window"
+    case.wait_more(port, COUNT_LINK_TX_SOF, 2)
+
+    # Queue a short frame of the older read behind the rewind, then the SRRs and the fresh read
+    stale = drive_data(host, port, older.ox_id, older.key, older.offset, 8)
+    case.tx(port, stale, model=False)
+    case.wait_cycles(20)
+    case.rx(port, srr(other_host, port, els_ox(), status.ox_id, status.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    queued = []
+    for _ in range(4):
+        frame = drive_data(host, port, fresh.ox_id, fresh.key, fresh.offset, 2048)
+        fresh.offset += 2048
+        case.tx(port, frame, model=False)
+        queued.append(frame)
+    case.rx(port, srr(host, port, els_ox(), older.ox_id, older.key, 0))
+    assert case.model.last_srr_kind == "refetch_data"
+
+    # Discard the short frame, which is looked up after its exchange moved
+    assert case.model.transmit(port, stale) is None
+    for frame in queued:
+        case.tx_model(port, frame)
+
+    # Bound the wait for the last seven frames and both requests
+    case.wait_more(port, COUNT_LINK_TX_SOF, 7, limit=4000)
+    case.wait_count(port, COUNT_REFETCH, case.count(port, COUNT_REFETCH), limit=200)
+
+    # Answer both requests behind the fresh read's frames, which the DMA has queued already
+    case.answer(port, status.key)
+    case.answer(port, older.key)
+    case.wait_idle()
+    case.set_ready(port, STREAM_REFETCH, READY_ALWAYS)
+    set_timer(case, 0x03FF, 0x1000)
+    case.rx(port, rec(host, port, els_ox(), older.ox_id, older.key))
+    case.wait_idle()
+    case.read_port_registers(port)
+    case.clear_status(port)
 
 
 def case_reset_main():
