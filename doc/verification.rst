@@ -79,7 +79,12 @@ its own CRC and order against the check value at the start of every run. The DMA
 model in the testbench holds a plan for each exchange that may be refetched. On
 a request it drops the frames of the exchange that it has not started, and
 resends data from the requested offset, or the response, with the mark and tag
-on the first frame.
+on the first frame. It takes requests in every cycle unless a step holds
+``refetch_ready`` low, makes it random, or lets it rise only between the
+frames of its own ``dma_tx`` (ready mode ``READY_BETWEEN``), as a DMA does
+that serves requests only at a frame boundary. In that mode it takes no
+request while a frame has at least one word taken and its last word not yet
+taken.
 
 Each step ends with a wait until every driver is idle and every output of the
 step has been seen, so the model decides each step from a known state. Where
@@ -89,7 +94,9 @@ allowed set:
 * Frames on ``link_tx`` are expected in groups (live frames, and built frames
   with the resent frames that follow them). Order is checked within a group,
   and groups may interleave. A frame can also be held until a given number of
-  frames of another group have left.
+  frames of another group have left. A step whose later SRRs are decided
+  during a window rewind puts that rewind's resent frames in a group of their
+  own, because the later LS_ACCs leave between them.
 * A frame whose sending depends on timing is optional. A window rewind cut
   short by a slot time-out is expected as any prefix of its frames.
 * Where exactly one of two outcomes happens (one slot left for two ports), both
@@ -157,6 +164,9 @@ Checks without the model
      - ``seven`` and ``slot end``
    * - reads see ``SRR_REJECT`` up to the delay that the step was built for
      - ``set wins``
+   * - the frames or refetch requests that a step waits for come within its
+       limit of cycles
+     - ``between frames`` and ``present``
 
 Runs
 ----
@@ -313,6 +323,20 @@ Runs
        runs out while frames are still to be looked up. Last, a frame that
        the DMA started before a refetch request and that is still on
        ``dma_tx`` when the slot times out, which must be discarded. Then
+       ``between frames``, on port 1 with ``PRESCALE`` 0, ``TIMEOUT`` 30,000 and
+       a DMA that takes refetch requests only between its own frames. A
+       no-data exchange has sent its FCP_RSP, a read six FCP_DATA frames of
+       2,048 bytes, and a second read three after them. An SRR rewinds the
+       second read from offset 2,048, two frames from the window. While the
+       first resent frame leaves, an 8-byte frame of the first read at offset
+       12,288 is taken whole and waits at the merge, an SRR for status of the
+       no-data exchange is accepted, a third read starts four frames of 2,048
+       bytes, which fill the input FIFO behind the 8-byte frame, and an SRR for
+       the first read from offset 0 is accepted as a refetch. The 8-byte frame
+       must be discarded, the third read's frames must leave within 4,000
+       cycles, and both requests must then have been taken, in order. The
+       DMA's answers follow the third read's frames: the response, then the
+       first read's data from offset 0 with SEQ_ID 1 and SEQ_CNT from 0. Then
        ``race``: the DMA answers a refetch 8 to 11 cycles before its slot
        timer runs out, so that the stop reaches the transmit sequencer
        while the marked frame is being looked up, and a second SRR of the
@@ -328,21 +352,27 @@ Runs
        ended at the decision. Last, ``unseen``: with ``PRESCALE`` 0,
        ``TIMEOUT`` 400 and ``refetch_ready`` held at 0, a status SRR of another
        exchange is accepted and its request presented, and a refetch of a read
-       from offset 4 waits behind it until its slot's timer drops it. Only the
-       held request may then be taken, and the read's next frame (512 bytes from
-       offset 24) must leave at offset 24 with SEQ_ID 0 and SEQ_CNT 1. A REC
-       while the request waits must report the exchange as the SRR found it. In
-       ``unseen 2`` the read has sent 64 bytes and its FCP_RSP, and the dropped
-       refetch from offset 8 must leave it in ``RSP_SENT`` at 64 (REC E_STAT
-       0xA0000000), with its index free for a new command. In ``unseen 3`` the
-       read's next frame is sent while the request waits, and must leave at its
-       own offset once the request is dropped. In ``unseen 4`` the read already
-       waits without a slot for the marked frame of a presented refetch when
-       the second one is dropped, and the DMA's answer to the first must then
-       be sent. In ``present`` the held request is let go before its timer
-       runs out, and a frame of the read that the DMA sent during the wait must
-       be discarded once the request is presented.
-     - 9
+       from offset 4 is accepted behind it. A REC right after that SRR must
+       report offset 4, because the exchange moves at the acceptance. Both
+       slots' timers run out while the requests wait (``SLOT_BUSY`` 0,
+       ``SLOT_TIMEOUT`` set), and once ``refetch_ready`` rises both requests
+       must still be presented, in the order of their SRRs. The DMA answers
+       the read from offset 4, and the read's next frame (512 bytes from offset
+       24) continues that sequence with SEQ_ID 1 and SEQ_CNT 1. In ``unseen 2``
+       the read has sent 64 bytes and its FCP_RSP. The REC during the wait
+       reports ``READ`` at offset 8, and after the refetched data and response
+       the exchange is in ``RSP_SENT`` at 64 (REC E_STAT 0xA0000000), with its
+       index free for a new command. In ``unseen 3`` the read's next frame is
+       sent while the request waits, and it must be discarded, since the DMA
+       resends it in its answer. In ``unseen 4`` the read already waits
+       without a slot for the marked frame of a presented refetch when the
+       second refetch is accepted. That one takes the newest tag at its SRR,
+       so the DMA's answer to the first request must be discarded and its
+       answer to the second sent. In ``present`` the held request is let go
+       before its timer runs out. A frame of the read sent during the wait is
+       discarded when it is looked up, so a frame of another read sent behind
+       it must leave within 300 cycles, while the request still waits.
+     - 4, 9
    * - ``test=reset_main``
      - ``rst_n`` alone during a window rewind with traffic on the other port.
        Ring accesses during and right after the reset, transfers offered from
@@ -1020,10 +1050,11 @@ reading below, and the runs avoid cases that depend on the others.
      - Only when the exchange's newest run is also the newest run of the window,
        so that its words stay consecutive.
    * - Refetch request presented
-     - At once, so the model moves the exchange when it decides the SRR. Only
-       the ``unseen`` steps hold a request behind another, and there the model
-       moves the exchange when the step lets the request go, or leaves it as
-       it was when the slot's timer drops the request.
+     - At its SRR, in the order of the SRRs, except in the ``unseen`` and
+       ``present`` steps, which hold a request behind another and let it go
+       when ``refetch_ready`` rises. The bench checks the order of the
+       requests, not their cycle, and the model moves the exchange at the SRR
+       in every case.
    * - Live frame being written
      - A frame counts from its lookup to its last word. Where a run needs it
        counted, the frame has already started on ``link_tx``. Elsewhere an SRR
@@ -1307,9 +1338,8 @@ after a change to the RTL or the runs.
    * - ``ere_tx_sequencer.sv:1394``, ``ere_tx_sequencer.sv:2135``
      - A queued FCP_XFER_RDY or refetch request dropped by a time-out.
      - Reachable when a slot times out while its command waits behind another
-       recovery. The ``unseen`` steps of ``timeout`` drop a refetch request in
-       that way, and were added after the coverage run above. No run drops a
-       queued FCP_XFER_RDY.
+       recovery. No run drops a queued FCP_XFER_RDY, and a refetch request is
+       never dropped (Shorelark-ERE interface, Recovery slots).
    * - ``ere_tx_sequencer.sv:1494``, ``ere_tx_sequencer.sv:1497``
      - A rewind that finds less in the window than the SRR's check found.
      - The 264-word margin keeps the range in the window until the rewind
