@@ -166,7 +166,7 @@ Checks without the model
      - ``set wins``
    * - the frames or refetch requests that a step waits for come within its
        limit of cycles
-     - ``between frames`` and ``present``
+     - ``between frames``, and the ``unseen`` and ``present`` steps
 
 Runs
 ----
@@ -356,7 +356,8 @@ Runs
        report offset 4, because the exchange moves at the acceptance. Both
        slots' timers run out while the requests wait (``SLOT_BUSY`` 0,
        ``SLOT_TIMEOUT`` set), and once ``refetch_ready`` rises both requests
-       must still be presented, in the order of their SRRs. The DMA answers
+       must still be presented, in the order of their SRRs, and taken in
+       consecutive cycles (within four cycles of the rise). The DMA answers
        the read from offset 4, and the read's next frame (512 bytes from offset
        24) continues that sequence with SEQ_ID 1 and SEQ_CNT 1. In ``unseen 2``
        the read has sent 64 bytes and its FCP_RSP. The REC during the wait

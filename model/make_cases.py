@@ -2556,12 +2556,13 @@ def unseen_refetch(case, blocker, exchange, offset, during=0):
     case.ring_read(m.REG_SLOT_BUSY)
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
 
-    # Free the channel, which takes the held request and then the one behind it
+    # Free the channel. The request behind the held one is loaded as that one is taken, so both
+    # are taken in consecutive cycles, within four cycles of the ready mode's change.
     case.model.request_held = False
     case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
     case.model.present(0)
     case.collect()
-    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH), limit=4)
     case.wait_cycles(100)
     case.answer(0, blocker.key)
     case.wait_idle()
@@ -2684,7 +2685,7 @@ def unseen(case):
     case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
     case.model.present(0)
     case.collect()
-    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH), limit=4)
     case.answer(0, blocker.key)
     case.wait_idle()
     case.rx(0, rec(host, 0, els_ox(), late.ox_id, late.key))
