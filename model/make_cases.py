@@ -61,6 +61,7 @@ COUNT_LINK_TX_EOF = 3
 READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_STOPPED = 2
+READY_BETWEEN = 3
 
 # Ring read modes
 READ_EQUAL = 0
@@ -185,8 +186,7 @@ class Case:
         self.expected.extend([word_a, word_b])
         self.count(output.port, COUNT_REFETCH, 1)
         self.requests.setdefault((output.port, key), []).append(output.refetch)
-        context = self.model.ports[output.port].lookup_key(key)
-        self.model_tags.setdefault((output.port, key), []).append(context.tag)
+        self.model_tags.setdefault((output.port, key), []).append(output.tag)
         plan = self.plans.get((output.port, key))
         if plan is not None and not plan[1]:
             self.model_answer(output.port, key)
@@ -267,12 +267,26 @@ class Case:
     def wait_cycles(self, cycles):
         self.op(OP_WAIT_CYCLES, value=cycles)
 
-    def wait_count(self, port, what, target):
-        self.op(OP_WAIT_COUNT, port=port, stream=what, value=target)
+    def wait_count(self, port, what, target, limit=0):
+        """Wait for a count of events, and with limit fail unless it is reached in that many cycles."""
+        if limit:
+            self.op(OP_WAIT_COUNT, port=port, stream=what, flags=2, value=target, extra=[limit])
+        else:
+            self.op(OP_WAIT_COUNT, port=port, stream=what, value=target)
+
+    def wait_more(self, port, what, events, limit=0):
+        """Wait for a number of events from now, whatever optional outputs came before.
+
+        With limit, the run fails unless they come within that many cycles.
+        """
+        if limit:
+            self.op(OP_WAIT_COUNT, port=port, stream=what, flags=3, value=events, extra=[limit])
+        else:
+            self.op(OP_WAIT_COUNT, port=port, stream=what, flags=1, value=events)
 
     def wait_next(self, port, what):
         """Wait for the next event from now, whatever optional outputs came before."""
-        self.op(OP_WAIT_COUNT, port=port, stream=what, flags=1, value=1)
+        self.wait_more(port, what, 1)
 
     def release(self, port, stream):
         self.op(OP_RELEASE, port=port, stream=stream)
@@ -2503,6 +2517,7 @@ def case_timeout():
     case.wait_idle()
     for port in (0, 1):
         case.read_port_registers(port)
+    between_frames(case)
     race.race_step(case, sys.modules[__name__])
     unseen(case)
     case.end()
@@ -2510,42 +2525,44 @@ def case_timeout():
 
 
 def unseen_refetch(case, blocker, exchange, offset, during=0):
-    """A refetch that waits behind a held request until its slot's timer drops it, unseen.
+    """A refetch whose request waits behind a held one until after its slot's timer has run out.
 
-    With during, the DMA sends a frame of that many bytes for the exchange while the request
-    waits, which must leave once the request is dropped.
+    The exchange moves at the SRR, and its request is presented once the channel frees. With during,
+    the DMA sends a frame of that many bytes for the exchange while the request waits, and the
+    frame is discarded.
     """
     set_timer(case, 0, 400)
     case.set_ready(0, STREAM_REFETCH, READY_STOPPED)
     case.rx(0, srr(blocker.host, 0, els_ox(), blocker.ox_id, blocker.key, 0, 0x07))
     assert case.model.last_srr_kind == "refetch_status"
-    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_next(0, COUNT_LINK_TX_SOF)
     case.wait_cycles(20)
     case.model.request_held = True
     case.rx(0, srr(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key, offset))
-    case.model.request_held = False
     assert case.model.last_srr_kind == "refetch_data"
 
-    # Until its request is presented, the exchange is as the SRR found it
+    # A REC while the request waits finds the exchange already moved
     case.rx(0, rec(exchange.host, 0, els_ox(), exchange.ox_id, exchange.key))
-    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
-    waiting = None
+    assert exchange.context().offset == offset
+    case.wait_more(0, COUNT_LINK_TX_SOF, 2)
     if during:
         waiting = drive_data(exchange.host, 0, exchange.ox_id, exchange.key, exchange.offset,
                              during)
         exchange.offset += during
-        case.tx(0, waiting, model=False)
+        assert case.tx(0, waiting) is None
     case.wait_cycles(700)
     case.model.slot_timeout(0, blocker.key)
-    case.model.refetch_dropped(0, exchange.key)
-    if waiting is not None:
-        case.tx_model(0, waiting)
+    case.model.slot_timeout(0, exchange.key)
     case.ring_read(m.REG_SLOT_BUSY)
     case.ring_read(m.PORT_BASE[0] + m.REG_PORT_STATUS)
 
-    # Only the held request is presented, and the DMA answers it
+    # Free the channel. The request behind the held one is loaded as that one is taken, so both
+    # are taken in consecutive cycles, within four cycles of the ready mode's change.
+    case.model.request_held = False
     case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
-    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.model.present(0)
+    case.collect()
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH), limit=4)
     case.wait_cycles(100)
     case.answer(0, blocker.key)
     case.wait_idle()
@@ -2553,7 +2570,8 @@ def unseen_refetch(case, blocker, exchange, offset, during=0):
 
 
 def unseen(case):
-    """Refetches dropped by their slot's timer before they were presented, during and after a read."""
+    """Refetches whose slot's timer runs out before their request is presented, during and after a
+    read, and one presented before its timer runs out."""
     host, other_host, _ = HOSTS
     case.mark("unseen")
     blocker = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0F01), "none")
@@ -2563,11 +2581,12 @@ def unseen(case):
     case.wait_idle()
     case.plan(0, blocker.key, blocker.template(), 0, FULL, hold=True, response=reply)
 
-    # The DMA goes on with the read as before, and its next frame leaves at its own offset
+    # The DMA answers from the SRR's offset, and the read goes on from the end of that answer
     reading = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F11), "read")
     case.wait_idle()
     reading.send(24)
     case.wait_idle()
+    case.plan(0, reading.key, reading.template(), reading.offset, FULL)
     unseen_refetch(case, blocker, reading, 4)
     reading.send(512)
     case.wait_idle()
@@ -2575,14 +2594,18 @@ def unseen(case):
     case.wait_idle()
     case.clear_status(0)
 
-    # After the response the exchange stays complete, and its index takes a new command
+    # After the response the exchange is a read again until the resent response, and then its index
+    # takes a new command
     case.mark("unseen 2")
     ended = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F21), "read")
     case.wait_idle()
     ended.send(64)
-    case.tx(0, response(host, 0, ended.ox_id, ended.key))
+    reply = response(host, 0, ended.ox_id, ended.key)
+    case.tx(0, reply)
     case.wait_idle()
+    case.plan(0, ended.key, ended.template(), ended.offset, FULL, response=reply)
     unseen_refetch(case, blocker, ended, 8)
+    assert ended.context().state == m.RSP_SENT
     case.rx(0, rec(host, 0, els_ox(), ended.ox_id, ended.key))
     index = m.exchange_index(host, ended.ox_id)
     reuse_ox = next(ox for ox in range(0x0F00, 0x1000)
@@ -2593,12 +2616,13 @@ def unseen(case):
     case.read_port_registers(0)
     case.clear_status(0)
 
-    # A frame that the DMA sends while the request waits leaves at its own offset once it is dropped
+    # A frame that the DMA sends while the request waits is discarded, and resent in the answer
     case.mark("unseen 3")
     held = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F31), "read")
     case.wait_idle()
     held.send(24)
     case.wait_idle()
+    case.plan(0, held.key, held.template(), held.offset + 512, FULL)
     unseen_refetch(case, blocker, held, 4, during=512)
     held.send(512)
     case.wait_idle()
@@ -2607,8 +2631,8 @@ def unseen(case):
     case.read_port_registers(0)
     case.clear_status(0)
 
-    # A dropped refetch of an exchange that still waits for an earlier marked frame leaves that
-    # wait as it was, so the DMA's answer to the earlier request is sent
+    # A second refetch of an exchange that still waits for an earlier marked frame takes the newest
+    # tag at its SRR, so the DMA's answer to the first is discarded and the second one's sent
     case.mark("unseen 4")
     waiting = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F41), "read")
     case.wait_idle()
@@ -2618,11 +2642,14 @@ def unseen(case):
     case.plan(0, waiting.key, waiting.template(), waiting.offset, FULL, hold=True)
     case.rx(0, srr(host, 0, els_ox(), waiting.ox_id, waiting.key, 4))
     assert case.model.last_srr_kind == "refetch_data"
+    first_tag = waiting.context().tag
     case.wait_idle()
     case.wait_cycles(500)
     case.model.slot_timeout(0, waiting.key)
     unseen_refetch(case, blocker, waiting, 0)
-    assert waiting.context().refetch_wait
+    assert waiting.context().refetch_wait and waiting.context().tag != first_tag
+    case.answer(0, waiting.key, which=1)
+    case.wait_idle()
     case.answer(0, waiting.key)
     case.wait_idle()
     case.rx(0, rec(host, 0, els_ox(), waiting.ox_id, waiting.key))
@@ -2630,10 +2657,11 @@ def unseen(case):
     case.read_port_registers(0)
     case.clear_status(0)
 
-    # Presented after a wait, the refetch moves the exchange, and the frame that waited is
-    # discarded, because the DMA resends it
+    # Let the held request go before the timer runs out. A frame of the read sent during the wait is
+    # discarded at once, so the frame of another read behind it leaves while the request still waits.
     case.mark("present")
     late = Exchange(case, 0, host, free_ox(case, 0, host, 0x0F51), "read")
+    behind = Exchange(case, 0, other_host, free_ox(case, 0, other_host, 0x0F61), "read")
     case.wait_idle()
     late.send(24)
     case.wait_idle()
@@ -2641,29 +2669,97 @@ def unseen(case):
     case.set_ready(0, STREAM_REFETCH, READY_STOPPED)
     case.rx(0, srr(other_host, 0, els_ox(), blocker.ox_id, blocker.key, 0, 0x07))
     assert case.model.last_srr_kind == "refetch_status"
-    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_next(0, COUNT_LINK_TX_SOF)
     case.wait_cycles(20)
     case.model.request_held = True
     case.rx(0, srr(host, 0, els_ox(), late.ox_id, late.key, 4))
-    case.model.request_held = False
     assert case.model.last_srr_kind == "refetch_data"
     case.rx(0, rec(host, 0, els_ox(), late.ox_id, late.key))
-    case.wait_count(0, COUNT_LINK_TX_SOF, case.count(0, COUNT_LINK_TX_SOF))
+    case.wait_more(0, COUNT_LINK_TX_SOF, 2)
     frame = drive_data(host, 0, late.ox_id, late.key, late.offset, 512)
     late.offset += 512
-    case.tx(0, frame, model=False)
-    case.wait_cycles(200)
+    assert case.tx(0, frame) is None
+    behind.send(64)
+    case.wait_more(0, COUNT_LINK_TX_SOF, 1, limit=300)
+    case.model.request_held = False
     case.set_ready(0, STREAM_REFETCH, READY_ALWAYS)
-    case.model.present(0, late.key)
-    assert case.model.transmit(0, frame) is None
+    case.model.present(0)
     case.collect()
-    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH))
+    case.wait_count(0, COUNT_REFETCH, case.count(0, COUNT_REFETCH), limit=4)
     case.answer(0, blocker.key)
     case.wait_idle()
     case.rx(0, rec(host, 0, els_ox(), late.ox_id, late.key))
     case.wait_idle()
     case.read_port_registers(0)
     case.clear_status(0)
+
+
+def between_frames(case):
+    """Refetches whose requests the DMA takes only between its own frames on dma_tx.
+
+    A live frame of a refetched exchange waits at the merge behind a window rewind, and a frame of
+    another read fills the input FIFO behind it, so the DMA cannot take a request until that live
+    frame has been discarded.
+    """
+    host, other_host, _ = HOSTS
+    port = 1
+    case.mark("between frames")
+    status = Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0A41), "none")
+    older = Exchange(case, port, host, free_ox(case, port, host, 0x0A51), "read")
+    newer = Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0A61), "read")
+    fresh = Exchange(case, port, host, free_ox(case, port, host, 0x0A71), "read")
+    case.wait_idle()
+    reply = response(other_host, port, status.ox_id, status.key)
+    case.tx(port, reply)
+    fill(older, 6, 2048)
+    fill(newer, 3, 2048)
+    case.wait_idle()
+    set_timer(case, 0, 30000)
+    case.plan(port, status.key, status.template(), 0, FULL, hold=True, response=reply)
+    case.plan(port, older.key, older.template(), 4096, 2048, hold=True)
+    case.set_ready(port, STREAM_REFETCH, READY_BETWEEN)
+
+    # Rewind the newer read by two frames. The later LS_ACCs may pass its resent frames.
+    case.model.resent_group = m.GROUP_RESENT
+    case.rx(port, srr(other_host, port, els_ox(), newer.ox_id, newer.key, 2048))
+    case.model.resent_group = m.GROUP_BUILT
+    assert case.model.last_srr_kind == "window"
+    case.wait_more(port, COUNT_LINK_TX_SOF, 2)
+
+    # Queue a short frame of the older read behind the rewind, then the SRRs and the fresh read
+    stale = drive_data(host, port, older.ox_id, older.key, older.offset, 8)
+    case.tx(port, stale, model=False)
+    case.wait_cycles(20)
+    case.rx(port, srr(other_host, port, els_ox(), status.ox_id, status.key, 0, 0x07))
+    assert case.model.last_srr_kind == "refetch_status"
+    queued = []
+    for _ in range(4):
+        frame = drive_data(host, port, fresh.ox_id, fresh.key, fresh.offset, 2048)
+        fresh.offset += 2048
+        case.tx(port, frame, model=False)
+        queued.append(frame)
+    case.rx(port, srr(host, port, els_ox(), older.ox_id, older.key, 0))
+    assert case.model.last_srr_kind == "refetch_data"
+
+    # Discard the short frame, which is looked up after its exchange moved
+    assert case.model.transmit(port, stale) is None
+    for frame in queued:
+        case.tx_model(port, frame)
+
+    # Bound the wait for the last seven frames and both requests
+    case.wait_more(port, COUNT_LINK_TX_SOF, 7, limit=4000)
+    case.wait_count(port, COUNT_REFETCH, case.count(port, COUNT_REFETCH), limit=200)
+
+    # Answer both requests behind the fresh read's frames, which the DMA has queued already
+    case.answer(port, status.key)
+    case.answer(port, older.key)
+    case.wait_idle()
+    case.set_ready(port, STREAM_REFETCH, READY_ALWAYS)
+    set_timer(case, 0x03FF, 0x1000)
+    case.rx(port, rec(host, port, els_ox(), older.ox_id, older.key))
+    case.wait_idle()
+    case.read_port_registers(port)
+    case.clear_status(port)
 
 
 def case_reset_main():
