@@ -25,10 +25,12 @@ set_input_delay {*}$outside -min 0.0 $ring_chain_input
 set_output_delay {*}$outside -max $scan_budget $ring_chain_output
 set_output_delay {*}$outside -min 0.0 $ring_chain_output
 
-# Budget scan_en from both clocks, so that its paths to the scan flops and clock gates of each clock are timed
-# for setup and hold within that clock. Launched from clk alone, its paths to chain 7 would cross into
-# ring_clk, which has no hold check.
-foreach clock {clk ring_clk} {
+# Budget scan_en in shift from both clocks, so that its paths to the scan flops and clock gates of each clock
+# are timed for setup and hold within that clock. Launched from clk alone, its paths to chain 7 would cross
+# into ring_clk, which has no hold check. In func, where scan_en stays at 0, it is budgeted from clk alone,
+# since a launch from ring_clk would meet the crossing's bound of one clk period without clock latency.
+set scan_en_clocks [dict get {func {clk} shift {clk ring_clk}} $sdc_mode]
+foreach clock $scan_en_clocks {
     set outside [at_mean_arrival $clock]
     set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
