@@ -8,7 +8,8 @@ from the respin, whose risks are findings 28 to 31. Findings 32 to 40 come
 from the area recovery of release 1.1, 41 to 47 from release 1.2, which
 decided each weakness that 1.1 had found by reasoning, 48 to 55 from the
 125 MHz grade of release 1.3 and 56 to 60 from release 1.4. Findings 61 to 68
-come from the faults that release 1.5 fixes.
+come from the faults that release 1.5 fixes, and 69 and 70 from those that
+release 1.6 fixes.
 Each finding below has its failing case, its severity, the fix that is now in
 the specification, and the test, model check or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``). Model checks are the Murphi models
@@ -54,9 +55,8 @@ run by ``make model``.
      - Refetched frames wait on ``dma_tx`` behind a held live frame of the same
        exchange until the slot's timer expires.
      - high
-     - Live frames wait for a rewind from the window, and for a refetch only
-       until its request is presented, before which no refetched frame can
-       arrive. From then on the engine discards unmarked frames of the
+     - Live frames wait only for a rewind from the window. From the
+       acceptance of a refetch on, the engine discards unmarked frames of the
        exchange until the marked one is looked up.
      - ``test=refetch``
    * - 5
@@ -168,7 +168,8 @@ run by ``make model``.
        the rewound offset (copy ``exchange_timeout_clears_wait``).
      - high
      - Only the slot is freed. The exchange keeps waiting for the marked
-       frame with its newest tag, unless the request was never presented.
+       frame with its newest tag, and a request not yet presented is still
+       presented.
      - ``test=timeout`` (step ``stale``), exchange model
    * - 19
      - The offset after a window rewind that its timer stops is not stated,
@@ -585,8 +586,7 @@ run by ``make model``.
        same tag, and old bytes leave under the new offset.
      - high
      - A tag stays busy until a marked frame with that tag has been looked
-       up, or its request is dropped before it is presented. The refetch
-       recovery ends at that lookup.
+       up. The refetch recovery ends at that lookup.
      - Steps ``old mark`` and ``lookup`` of ``test=refetch``
    * - 64
      - A refetch dropped by its slot's timer before its request is presented
@@ -594,19 +594,17 @@ run by ``make model``.
        DMA's next frame leaves under a wrong offset, or the exchange is lost
        until ``rst_n``.
      - high
-     - A refetch moves its exchange only when its request is presented.
-       Until then the exchange's live frames wait at the head of the queue,
-       and a request dropped unseen leaves the exchange as it was.
+     - No accepted refetch is dropped. A stop frees the slot and leaves the
+       request to be presented, so the exchange, moved at the SRR, gets its
+       marked answer.
      - Steps ``unseen`` to ``unseen 4`` and ``present`` of ``test=timeout``
    * - 65
      - While a refetch waits to be presented, the exchange's live frames and
        every frame behind them on that port wait too, for up to the slot's
        timeout if the DMA does not take refetch requests.
      - medium
-     - The integration notes ask the DMA to take refetch requests promptly.
-       The wait ends when the request is presented or the slot times out.
-     - Step ``unseen 3`` of ``test=timeout`` (a frame sent during the wait
-       leaves after it, at its own offset)
+     - Live frames never wait for a refetch (finding 69).
+     - Step ``between frames`` of ``test=timeout``
    * - 66
      - A reset of one domain reaches the flops of a capture enable in some
        order, so the enable of held crossing data can pulse while the other
@@ -633,3 +631,24 @@ run by ``make model``.
      - medium
      - The repair on the routed layout aims at 0.88 ns.
      - Electrical check of both grades
+   * - 69
+     - A DMA that takes refetch requests only between its own frames never
+       takes a presented request while a live frame held for the next
+       refetch fills the input FIFO with the DMA's frame half taken. The
+       next request is then dropped by its slot's timer after its LS_ACC,
+       and the port sends nothing for the whole time-out.
+     - high
+     - An accepted refetch moves its exchange at once and is always
+       presented, and refetch requests are served apart from rewinds and
+       transfer-readies, so nothing but the next request waits for
+       ``refetch_ready``.
+     - Step ``between frames`` of ``test=timeout``
+   * - 70
+     - ``scan_en`` had input delays from ``clk`` alone, so its paths to the
+       scan flops of chain 7 crossed into ``ring_clk``, whose crossings have
+       no hold check, and their hold was timed in no mode.
+     - medium
+     - ``scan_en`` also has input delays from ``ring_clk``, so those paths
+       are timed for setup and hold within the ring clock, in the sign-off
+       and in the hand-off shift constraints.
+     - ``make scan-enable`` at both corners of both grades

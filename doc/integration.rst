@@ -493,10 +493,12 @@ it sends an exchange's FCP_RSP again only as the answer to a refetch. If
 your port block needs a larger budget, time it flat with the netlist, the
 parasitics and the constraints of the block, and tell the block owner.
 
-Take refetch requests promptly. A request is presented only once the one
-before it has been taken. Until then, a live frame of its exchange that reaches
-the head of the transmit queue waits, with every frame behind it, for at most
-the slot's time-out (interface, Refetch).
+Take a refetch request at any point that suits the DMA, for example at the end
+of the frame that it is sending on ``dma_tx``. Requests are presented one at a
+time, and nothing else in the block waits for ``refetch_ready``. The exchange
+of a waiting request moved when its SRR was accepted, so its frames are
+discarded until the marked answer arrives, and the slot's time-out frees the
+slot but never drops the request (interface, Refetch).
 
 Ring crossing
 -------------

@@ -512,12 +512,11 @@ count a resent frame that has not yet left.
 Live frames leave in the order they arrived. While a rewind of an exchange is
 served from the window, a live frame of that exchange that reaches the head of
 the queue waits until the rewind ends, and the live frames behind it wait too.
-The same holds while an accepted refetch of the exchange waits to be presented
-(see `Refetch`_). The retransmission uses the link in the meantime. A resent
-frame of five words leaves every ten cycles, and a short live frame takes about
-as long, so frames much shorter than ten words leave with idle cycles between
-them. Longer frames, full-size ones among them, leave back to back at one word
-a cycle.
+The retransmission uses the link in the meantime. A live frame never waits for
+a refetch (see `Refetch`_). A resent frame of five words leaves every ten
+cycles, and a short live frame takes about as long, so frames much shorter than
+ten words leave with idle cycles between them. Longer frames, full-size ones
+among them, leave back to back at one word a cycle.
 
 Retained window
 ~~~~~~~~~~~~~~~
@@ -563,8 +562,11 @@ earlier SRR has not yet left. Each port builds one transfer-ready at a time.
 A window rewind stays in the queue from its acceptance until its last resent
 frame has left or it stops early, a refetch until its request is presented on
 ``refetch``, and a transfer-ready until its frame has left. An empty recovery
-never enters the queue, and a command that its slot's timer has cancelled
-stays in it until the commands ahead of it have left. Otherwise:
+never enters the queue. Commands leave the queue in the order of their SRRs,
+so a command that has finished, or that its slot's timer has cancelled, keeps
+its place until the commands ahead of it have left. Rewinds and transfer-readies
+are served in their order, and refetch requests are presented in theirs, so
+neither kind waits for the other. Otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -596,9 +598,9 @@ stays in it until the commands ahead of it have left. Otherwise:
    * - 0x01 (data)
      - ``RSP_SENT``, exchange opened as a read
      - below the context's offset
-     - Accepted if a refetch tag is free. Data from X is refetched, and the
-       state returns to ``READ`` when the request is presented. The DMA
-       resends the data from X and then the response.
+     - Accepted if a refetch tag is free. The state returns to ``READ`` and
+       data from X is refetched. The DMA resends the data from X and then the
+       response.
    * - 0x01 (data)
      - ``RSP_SENT``
      - any other
@@ -613,10 +615,9 @@ stays in it until the commands ahead of it have left. Otherwise:
      - Rejected.
 
 On acceptance the engine sends LS_ACC, then the resent frames. For data, the
-context's offset becomes X, SEQ_ID grows by one and SEQ_CNT restarts at 0, at
-once for a window rewind or an empty recovery, and for a refetch when its
-request is presented. For transfer-ready, the context's offset becomes X, so
-that data from X is in order again. The LS_ACC leaves ``link_tx`` before any
+context's offset becomes X, SEQ_ID grows by one and SEQ_CNT restarts at 0. For
+transfer-ready, the context's offset becomes X, so that data from X is in order
+again. The LS_ACC leaves ``link_tx`` before any
 frame of the recovery.
 
 An SRR for data after the response is always served by refetch, even when the
@@ -720,26 +721,29 @@ what it has queued for the exchange and resends from the offset (or the
 response, for status), with ``dma_tx_retx`` and the request's tag on the first
 frame.
 
-An accepted refetch moves the exchange only when its request is presented,
-that is when ``refetch_valid`` rises with it. Requests are presented one at a
-time, in the order of their SRRs, once the channel is free. Until then the
-context is as it was before the SRR, and a live frame of the exchange that
-reaches the head of the queue waits. When the request is presented, the offset
-and sequence change as in `SRR`_, the state of a data refetch returns to
-``READ``, and the request's tag becomes the newest of the exchange. From then
-on the engine discards every frame of the exchange that it looks up, until it
-looks up a marked frame with the newest tag of that exchange. This includes
-frames that reached ``dma_tx`` before the request was presented and were
-looked up after it, since the DMA resends them. A frame looked up before the
-SRR was decided leaves as looked up. A marked frame with any other tag, or of
+An accepted refetch moves the exchange at once. The offset and sequence change
+as in `SRR`_, the state of a data refetch returns to ``READ``, and the
+request's tag becomes the newest of the exchange. From then on the engine
+discards every frame of the exchange that it looks up, until it looks up a
+marked frame with the newest tag of that exchange. This includes frames that
+reached ``dma_tx`` before the SRR and were looked up after it, since the DMA
+resends them. A frame looked up before the SRR was decided leaves as looked
+up.
+
+Every accepted refetch is presented. Requests are presented one at a time, in
+the order of their SRRs, as soon as the one before has been taken, so a new
+request can follow in the cycle after the transfer of the last. No rewind,
+transfer-ready or live frame waits for ``refetch_ready``, so the DMA may take a
+request whenever it likes, for example at the end of the frame that it is
+sending on ``dma_tx``. The exchange's frames are discarded in the meantime. A marked frame with any other tag, or of
 a tracked exchange that waits for no refetch, is discarded. A discarded frame
 is taken from ``dma_tx`` and not sent. A marked frame whose RX_ID has bit 15
 set passes without a lookup and is sent.
 
 Tags are counted per port. A tag is busy from the SRR that takes it until a
 marked frame with that tag has been looked up, whether it is then sent or
-discarded, or until its request is dropped before it is presented. A marked
-frame that passes without a lookup frees its tag once it has been sent. A busy tag is never given to a
+discarded. A marked frame that passes without a lookup frees its tag once it
+has been sent. A busy tag is never given to a
 new request, so a marked frame that waits inside the engine is never taken as
 the answer to a newer request. With all 16 tags busy, an SRR that needs a
 refetch is rejected.
@@ -794,23 +798,12 @@ slot is gone, and the exchange goes on as below.
        not started sends nothing). The exchange goes on from the offset that it
        had reached before the SRR, with a new sequence, and its held live
        frames flow again.
-   * - Refetch whose request has been presented on ``refetch``
+   * - Refetch, whether or not its request has been presented
      - The exchange keeps waiting for the marked frame with its newest tag, and
        frames of the exchange are discarded until it has been looked up. Only
-       the slot is freed.
-   * - Refetch whose request has not been presented
-     - The request is dropped and its tag is freed. The exchange is left as
-       the SRR found it: its offset, SEQ_ID, SEQ_CNT and state are unchanged
-       (an exchange in ``RSP_SENT`` at 64 bytes stays there), an earlier wait
-       for a marked frame goes on, and its live frames that waited leave as
-       if there had been no SRR.
+       the slot is freed, and a request not yet presented is still presented.
    * - FCP_XFER_RDY not yet sent
      - The frame is dropped.
-
-The engine commits to presenting a request two cycles before
-``refetch_valid`` rises, or earlier while the port's context lookups wait (for
-example behind an SRR whose words have paused on ``link_rx``). A request whose
-timer runs out after that is still presented and counts as presented.
 
 If the timer runs out while the marked frame is already being looked up, the
 frame still ends the recovery, but the slot stays busy until the stop has
@@ -820,9 +813,8 @@ and the stop leaves its recovery alone.
 
 While an exchange waits for a marked frame without a slot, a new SRR can be
 accepted for it. A new refetch gives the wait its own tag, which becomes the
-newest, when its request is presented. Until then the earlier marked frame, if
-it reaches the head of the queue, waits with the live frames of the exchange.
-A window rewind or an empty recovery leaves the wait as it is.
+newest at once, so the earlier marked frame is then discarded. A window rewind
+or an empty recovery leaves the wait as it is.
 
 A free slot is reserved for each port a cycle ahead. When only one slot is free
 it goes to port 0 in even cycles and port 1 in odd cycles, counted from 0 in

@@ -657,26 +657,6 @@ RTL of release 1.1: ``check`` of ``workload`` (four answers), ``data``, ``port
 after ``idle rst`` of ``reset_ring``. A copy of the RTL that sets the bit while
 the offset is at or past the burst end passes them all.
 
-The ``between frames`` step of ``timeout`` fails on the RTL of commit 25c79cb,
-which moved an exchange for a refetch only when its request was presented and
-held the exchange's live frames until then. The 8-byte frame waits for its
-exchange's request, that request waits behind the status request, and the DMA
-cannot take the status request while the third read's first frame stands half
-taken behind the held frame. Port 1 sends nothing on ``link_tx`` for about
-30,000 cycles, until the first read's slot timer drops its request, and the
-8-byte frame then leaves at offset 12,288 with SEQ_CNT 6::
-
-    ERROR: cycle 24512: p1: 3 of 7 frame starts on link_tx within 4000 cycles
-    ERROR: cycle 24712: p1: 0 of 2 refetch requests taken within 200 cycles
-    ERROR: cycle 50551: p1_link_tx: frame 01010200000b0100 0880000800000006 0a51015b00003000
-      does not match the next expected frame ...: length 5 words empty 4, expected 260 words empty 4
-
-On the same RTL the ``unseen`` step fails at its REC during the wait, which
-reports offset 0x18 where 4 is expected, and ``present``, run alone, fails both
-of its bounded waits: the frame sent during the wait is held, and the second
-request follows the first by three cycles. These steps pass on the RTL of
-commit 0a37bca, which moves the exchange at the acceptance.
-
 Respin
 ------
 
