@@ -554,6 +554,87 @@ write_spef $reports/eco.spef
 read_spef -corner slow $reports/eco.spef
 read_spef -corner fast $reports/eco.spef
 file delete $reports/eco.spef
+
+# List the touched nets with a pin over the ECO's slew bound
+proc slow_nets {} {
+    global touched
+    set slow {}
+    dict for {name net} $touched {
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] && [get_property $pin slew_max] > 0.88} {
+                lappend slow $net
+                break
+            }
+        }
+    }
+    return $slow
+}
+
+# Cut a net with a spare buffer at the point of its route farthest from both ends, which is the far corner of a
+# detour, so that each half carries about half the wire
+proc split_far {net} {
+    global dbu
+    set driver ""
+    set ends {}
+    foreach iterm [$net getITerms] {
+        lappend ends [centre [$iterm getInst]]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set wire [$net getWire]
+    if {$driver eq "" || $wire eq "NULL"} {
+        utl::error ECO 7 "[$net getName] has no driver or no route to cut"
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set best {}
+    set best_gap -1.0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+            continue
+        }
+        lassign [$decoder getPoint] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set gap 1e12
+        foreach end $ends {
+            lassign $end ex ey
+            set gap [expr {min($gap, abs($x - $ex) + abs($y - $ey))}]
+        }
+        if {$gap > $best_gap} {
+            set best [list $x $y]
+            set best_gap $gap
+        }
+    }
+    puts [format "ECO: %s runs %.1f um, so a spare buffer cuts it at (%.1f, %.1f)" [$net getName] \
+        [expr {[$wire getLength] / double($dbu)}] {*}$best]
+    set buffer [take_spare_at sg13g2_buf_1 {*}$best]
+    set next [new_net eco_split_[llength $::created]]
+    foreach iterm [loads $net] {
+        wire [$iterm getInst] [[$iterm getMTerm] getName] $next 1
+    }
+    wire $buffer A $net 1
+    wire $buffer X $next
+    odb::dbWire_destroy $wire
+}
+
+# Cut the touched nets that a detour took over the bound, and route, extract and time them again
+set slow [slow_nets]
+if {[llength $slow]} {
+    global_route -start_incremental
+    foreach net $slow {
+        split_far $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_route_drc.rpt -or_seed 7 -verbose 1
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $reports/eco.spef
+    read_spef -corner slow $reports/eco.spef
+    read_spef -corner fast $reports/eco.spef
+    file delete $reports/eco.spef
+}
 set timing $reports/eco_timing.rpt
 file delete $timing
 dict for {name net} $touched {
