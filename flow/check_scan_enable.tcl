@@ -28,7 +28,8 @@ set_timing_derate -late 1.05
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 set check_name [expr {$check eq "max" ? "setup" : "hold"}]
 
-# Collect every pin that scan_en reaches through its buffer tree: scan flop enables and clock gate test pins
+# Collect every pin that scan_en reaches through its tree of buffers, inverters and delay cells: scan flop
+# enables and clock gate test pins
 proc plain_name {name} {
     string map {\\ {}} $name
 }
@@ -42,7 +43,13 @@ while {[llength $nets]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set inputs 0
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal]} {
+                incr inputs
+            }
+        }
+        if {$inputs == 1 && [$inst findITerm CLK] eq "NULL"} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]
@@ -56,7 +63,7 @@ while {[llength $nets]} {
 puts "scan enable: scan_en reaches [dict size $reached] pins"
 
 # Take the worst checked path from scan_en to each endpoint
-set ends [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count [expr {2 * [dict size $reached] + 10}] \
+set ends [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
 set timed [dict create]
 foreach end $ends {
