@@ -59,8 +59,8 @@ the committed copies to a fresh build, Liberty figures within 1% or 0.5 ps.
 
 The fill cells are the only cells left out of the simulation and timing
 netlist, because they touch no signal net. Tie cells stay, because they drive
-logic, and so do the 61 antenna diodes, because each one loads its net and the
-parasitics name it. The kit's Verilog models cover both. Use the physical
+logic, and so do the antenna diodes (52 in the 117.5 MHz grade and 101 in the
+125 MHz grade), because each one loads its net and the parasitics name it. The kit's Verilog models cover both. Use the physical
 netlist, which holds every placed cell and the supply connections, for LVS of
 the chip.
 
@@ -94,9 +94,9 @@ because a chip-level timer does not derate a check arc. The clock-to-output
 arcs are not derated, because your own derate applies to them as cell delays.
 Each output has an early and a late clock-to-output arc, the early one in the
 group with an ``sdf_cond``. The clock pins carry the tree's minimum and maximum
-insertion delay at the slow corner for a sharp clock edge: 1.32 and 1.78 ns in
-the 117.5 MHz grade, 1.30 and 1.69 ns in the 125 MHz grade (the views of
-release 1.5).
+insertion delay at the slow corner for a sharp clock edge: 1.44 and 1.85 ns in
+the 117.5 MHz grade, 1.42 and 1.82 ns in the 125 MHz grade (the views of
+release 1.6).
 Build the chip's ``clk`` tree so that the block's registers and the port block's
 registers meet, with these latencies counted.
 
@@ -394,19 +394,37 @@ Modes
 
 In shift mode ``scan_mode`` bypasses the reset synchronizers so that the tester
 owns both resets. ``scan_en`` is not held there: the shift constraints time it
-from its port to every scan flop's enable and every clock gate's test pin, for
-setup and hold, with the 10 ns budget below, because a scan test switches it
-between shift and capture under the 40 ns clock. Its worst paths have 22.2 ns
-(117.5 MHz grade) and 23.3 ns (125 MHz) of setup slack at the slow corner, and
-0.520 ns and 0.394 ns of hold slack at the fast corner (runs rec117 and
-rec125b). Hold both pins at 0 in the field.
+from its port to every scan flop's enable and every clock gate's test pin of
+both clocks, for setup and hold, with the 10 ns budget below, because a scan
+test switches it between shift and capture under the 40 ns clocks. Its input
+delays are given from ``clk`` and from ``ring_clk``, so the 115 enables of
+chain 7 are timed within ``ring_clk`` and the 19,161 of the ``clk`` domain
+within ``clk``. ``make scan-enable`` checks that each of the 19,276 pins has
+both checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst ``scan_en`` slack
+     - 117.5 MHz
+     - 125 MHz
+   * - Setup at the slow corner, ``clk`` and ``ring_clk`` endpoints
+     - 22.870 and 26.285 ns
+     - 21.455 and 26.752 ns
+   * - Hold at the fast corner, ``clk`` and ``ring_clk`` endpoints
+     - 0.988 and 0.246 ns
+     - 1.307 and 0.223 ns
+
+The figures come from runs rec16-base and rec16-base-125. In the functional
+mode ``scan_en`` takes its budget from ``clk`` alone. Hold both pins at 0 in
+the field.
 
 Scan chains
 -----------
 
 Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` through mux-D scan flops
 (``sg13g2_sdfrbpq_1``), shifts on the rising edge and takes ``scan_en`` as its
-enable. The lengths below were counted from the routed DEFs of release 1.5,
+enable. The lengths below were counted from the routed DEFs of release 1.6,
 alike in both grades, by ``scripts/integration_tables.py``, which follows each
 chain through the buffers and inverters that repair added. The scan shift
 simulation of each release run shifts a pattern through every chain.
@@ -419,13 +437,13 @@ simulation of each release run shifts a pattern through every chain.
      - Scan flops each
    * - 0 to 6
      - ``clk``
-     - 2,724 (chains 0 and 3) or 2,725
+     - 2,718 (chains 0, 1, 3 and 5) or 2,719
    * - 7
      - ``ring_clk``
      - 115
 
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
-19,188 flops include the spare flops.
+19,144 flops include the spare flops.
 
 Port budgets
 ------------
@@ -434,8 +452,8 @@ Every port is registered at the pin, apart from the ``ready`` inputs of the
 outgoing streams. ``link_tx_ready`` and ``refetch_ready`` pass one multiplexer
 level to their output registers. ``dma_rx_ready`` also feeds the receive
 buffer's flow control, through the word and frame-end counts into the
-``link_rx_ready`` register, and the worst setup path of each grade starts
-there. Their setup slack at the slow corner, after the budgets below:
+``link_rx_ready`` register, and the worst setup path of the 117.5 MHz grade
+starts there. Their setup slack at the slow corner, after the budgets below:
 
 .. list-table::
    :header-rows: 1
@@ -444,17 +462,21 @@ there. Their setup slack at the slow corner, after the budgets below:
      - 117.5 MHz
      - 125 MHz
    * - ``pN_dma_rx_ready``
-     - +0.296 ns
-     - +0.699 ns
+     - +0.408 ns
+     - +0.381 ns
    * - ``pN_link_tx_ready``
-     - +1.062 ns
-     - +0.908 ns
+     - +1.289 ns
+     - +1.028 ns
    * - ``pN_refetch_ready``
-     - +2.893 ns
-     - +2.451 ns
+     - +0.630 ns
+     - +0.641 ns
 
 The figures are the worst of both ports on the base of each grade (runs
-rec117 and rec125b, ``make path-groups``).
+rec16-base and rec16-base-125, ``make path-groups``). ``refetch_ready`` now
+also loads the next waiting request into the channel's registers in the cycle
+in which it takes one, which is why its slack is smaller than at release 1.5. The
+worst setup path of the 125 MHz grade (+0.345 ns) runs from the context's
+result to the E_STAT bit of a REC answer, inside the block.
 
 The budgets below are the time outside the block, counted from the mean clock
 arrival at the block's registers, with a hold budget of 0 at every port.
@@ -610,18 +632,18 @@ are the register map and every latency in ``clk`` cycles.
      - ``build/flow``, ``build/respin``, ``build/views``
      - ``build/flow_125``, ``build/respin_125``, ``build/views_125``
    * - ``clk`` insertion delay, slow corner, sharp edge (min, max)
-     - 1.32, 1.78 ns
-     - 1.30, 1.69 ns
+     - 1.44, 1.85 ns
+     - 1.42, 1.82 ns
    * - Power on ``test=workload``, typical corner
-     - 99.2 mW
-     - 105.5 mW
+     - 99.5 mW
+     - 105.3 mW
    * - Spare groups
-     - 430, 5.03% of instances
-     - 430, 5.10% of instances
+     - 430, 5.01% of instances
+     - 430, 5.11% of instances
 
-Release 1.5 lays out both grades again from its fixed RTL, so every view of
-both grades and both revisions is new: take them all, and keep none of an
-earlier release's.
+Release 1.6 lays out both grades again from its fixed RTL and shift
+constraints, so every view of both grades and both revisions is new: take them
+all, and keep none of an earlier release's.
 
 What the chip must give the 125 MHz grade:
 
@@ -631,7 +653,7 @@ What the chip must give the 125 MHz grade:
 - The port budgets of the table above at 8.0 ns. The link layer and the buffer
   DMA keep their 3.4 ns and 4.3 ns outside the block, and so have 0.51 ns less
   of their own period than at 8.51 ns.
-- The supply for 105.5 mW at the typical corner on the workload run, 6% more
+- The supply for 105.3 mW at the typical corner on the workload run, 6% more
   than the main grade.
 - Firmware that sets slot time-outs in microseconds scales ``PRESCALE`` or
   ``TIMEOUT`` by 8.51 / 8.0, since each tick is counted in ``clk`` cycles.

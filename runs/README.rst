@@ -750,3 +750,43 @@ Area is the cell and macro area.
      - 0
      - the base's
      - release_1_5.rst
+   * - layout16-1
+     - ed5b422 and e14ac12
+     - placement of both grades stops: the placement check's second read of the constraints warns that the ``clk`` delays of ``scan_en`` drop its ``ring_clk`` ones
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6.rst
+   * - layout16-2
+     - de435a5
+     - both grades routed, the routed repair short: ``ring_clk`` delays of ``scan_en`` in the functional mode meet the crossing's bound; 52.6% of the free core at 117.5 MHz
+     - -0.445 / -0.754 (router's figures)
+     -
+     - -0.516 / -0.129
+     -
+     -
+     -
+     - release_1_6.rst
+   * - layout16-3
+     - 1e79284
+     - both grades routed, floorplan check passes at 52.4% and 52.0% of the free core; the 117.5 MHz respin's ECO stops on a 1.69 ns net until 9dbb4f3 cuts detoured nets (release_1_6.rst, respin16-1 to respin16-4)
+     - +0.507 / +0.411 (router's figures)
+     - 0
+     - +0.084 / +0.078
+     - 165 / 352
+     - 0
+     - 2,003,000 / 1,986,282
+     - release_1_6.rst
+   * - rec16-base, rec16-respin, rec16-base-125, rec16-respin-125
+     - layout16-3 with the ECO that cuts detoured nets
+     - partial sign-offs with ``--record`` pass every check run (13 each); ``make scan-enable`` passes on both bases
+     - +0.408 / +0.345 (respins +0.408 / +0.330)
+     - 0
+     - +0.062 / +0.074
+     -
+     - 0
+     - 2,003,000 / 1,986,282
+     - release_1_6.rst

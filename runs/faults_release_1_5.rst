@@ -72,7 +72,10 @@ routed 117.5 MHz base with release 1.5's shift constraints, at the fast corner, 
 With the shift constraints of release 1.6, which give ``scan_en`` delays from both clocks, the same layout
 passes, with 115 ``ring_clk`` endpoints at 0.110 ns of hold slack and 19,205 ``clk`` endpoints at 0.303 ns.
 These two trial runs read no parasitics (a copy of the script without ``read_spef``), so their slacks are
-ideal-wire figures. The release figures come from the sign-off's extraction (release_1_6.rst).
+ideal-wire figures. The check as committed, which also follows ``scan_en`` through the delay cells that the
+new layouts put on it, fails in the same way with release 1.5's shift constraints on release 1.6's 117.5 MHz
+base and the extraction of run rec16-base (115 faults, exit 1), and passes there with the new ones
+(release_1_6.rst, Partial runs).
 
 A first form of the fix gave ``scan_en`` the ``ring_clk`` delays in the functional mode too. There the path
 from a ``ring_clk`` launch to the ``clk`` flops meets the crossing's bound of one ``clk`` period without clock

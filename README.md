@@ -13,14 +13,48 @@ stepping that changes only metal.
 
 <img src="doc/images/layout.png" width="560" alt="Routed layout of the base">
 
-The picture shows the routed base of release 1.5 (run rec117), with the
+The picture shows the routed base of release 1.6 (run rec16-base), with the
 supply straps and fill cells left out: the two ports' macro columns against
 the north edge, each with a wiring lane beside it, window pairs above
 context pairs, Metal5 wires over the macros, and every stream pin on the south
-edge. The 125 MHz grade's routed base (run rec125b) is drawn in
+edge. The 125 MHz grade's routed base (run rec16-base-125) is drawn in
 [doc/images/layout_125.png](doc/images/layout_125.png) by `make layout-image GRADE=125`.
 
 ## Status
+
+### Release 1.6: refetch requests that never block the port, scan enable held in both clocks
+
+Release 1.6 fixes two faults of release 1.5 and lays both grades out again
+once from the fixed RTL and constraints
+([runs/faults_release_1_5.rst](runs/faults_release_1_5.rst),
+[runs/release_1_6.rst](runs/release_1_6.rst)):
+
+| Fault of release 1.5 | Fix | Test |
+|---|---|---|
+| A DMA that takes refetch requests only between its frames never took a presented request while a live frame held for the next refetch stood in the input FIFO; the port sent nothing until a slot timed out, and the accepted SRR was lost | an accepted refetch moves its exchange at once and is always presented; refetch requests are served apart from rewinds and transfer-readies, so nothing but the next request waits for `refetch_ready` | step `between frames` of `test=timeout` (fails on 25c79cb's RTL), and the rewritten steps `unseen` to `unseen 4` and `present` |
+| The shift mode timed `scan_en` from `clk` alone, so its hold at the 115 scan flops of chain 7 on `ring_clk` was checked in no mode | in the shift mode `scan_en` has input delays from both clocks, in the sign-off and in the hand-off shift constraints | `make scan-enable` at both corners (fails on release 1.5's shift constraints) |
+
+The respin's ECO now routes, extracts and cuts each touched net that a detour
+took over its 0.88 ns slew bound with a spare buffer at the far corner of the
+route, then routes and checks again: on the new 117.5 MHz base a spare AOI
+drove its inverter over a 600 um route round the lane beside port 0's
+context macros at 1.69 ns.
+
+Figures of the new layouts, from runs rec16-base, rec16-respin,
+rec16-base-125 and rec16-respin-125 (`signoff run --only` with the record's
+checks), `make path-groups` and `make scan-enable`:
+
+| Grade and revision | Setup, hold | C3 decision | `scan_en` hold, `ring_clk` | Cells after synthesis | Utilization | Power |
+|---|---|---|---|---|---|---|
+| 117.5 MHz base | +0.408, +0.062 ns | 1.044 ns | 0.246 ns | 77,602 | 52.4% | 99.5 mW |
+| 117.5 MHz respin | +0.408, +0.062 ns | | | 77,386 | the base's cells | 99.5 mW |
+| 125 MHz base | +0.345, +0.074 ns | 1.014 ns | 0.223 ns | 77,467 | 52.0% | 105.3 mW |
+| 125 MHz respin | +0.330, +0.074 ns | | | 77,357 | the base's cells | 105.3 mW |
+
+The worst setup path of the 117.5 MHz grade runs from a `dma_rx_ready` input
+into the receive buffer's flow control, that of the 125 MHz grade from the
+context's result to the E_STAT bit of a REC answer. Every view of both grades
+and both revisions is new.
 
 ### Release 1.5: five faults of the RTL fixed, scan enable timed, slew rule met
 
@@ -399,9 +433,9 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 |---|---|
 | 1. The base and the respin each pass sign-off against these targets | Both grades: release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd; before them release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
 | 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release15-respin-125: 10 layers, all 550,813 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
-| 3. Spare coverage is measured and met in the base | check-spares on release 1.5's bases: 5.03% (117.5 MHz) and 5.10% (125 MHz) of instances, every site within 77.5 um of a group, flops on `clk` leaves and chains |
+| 3. Spare coverage is measured and met in the base | check-spares on release 1.6's bases: 5.01% (117.5 MHz) and 5.11% (125 MHz) of instances, every site within 77.7 um of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
-| Utilization at or below 52.0% | check-layout on release 1.5's bases: 52.4% (117.5 MHz) and 52.2% (125 MHz) of the free core, within the floorplan check's bound of half a point over 52% |
+| Utilization at or below 52.0% | check-layout on release 1.6's bases: 52.4% (117.5 MHz) and 52.0% (125 MHz) of the free core, within the floorplan check's bound of half a point over 52% |
 
 ## What is open
 
@@ -415,24 +449,27 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   race in the zero-delay simulations that the bench and the sign-off run, but
   a simulation with delays would need phases chosen against that edge too
   ([doc/verification.rst](doc/verification.rst), The window step).
-- Utilization is 52.4% (117.5 MHz) and 52.2% (125 MHz) of the free core, over
-  the outline's 52% and within the floorplan check's half point. The fixes
-  added 72 registers, and the 117.5 MHz grade keeps the slew rule from
-  placement on, which costs area
-  ([runs/release_1_5.rst](runs/release_1_5.rst), Layouts).
-- Worst hold of the 117.5 MHz grade is +0.034 ns at the fast corner (+0.052 ns
-  at release 1.4).
-- While a refetch waits to be presented, its exchange's live frames and every
-  frame behind them on that port wait, up to the slot's timeout if the DMA
-  does not take refetch requests (doc/design_review.rst, finding 65).
+- Utilization is 52.4% (117.5 MHz) and 52.0% (125 MHz) of the free core, over
+  the outline's 52% at 117.5 MHz and within the floorplan check's half point.
+  The 117.5 MHz grade keeps the slew rule from placement on, which costs area,
+  and a first layout of release 1.6 reached 52.6%
+  ([runs/release_1_6.rst](runs/release_1_6.rst), Layouts).
+- A refetch request that the DMA has not yet taken keeps its place in the
+  port's queue of four recovery commands, and commands leave the queue in
+  order, so rewinds that finish behind it keep their places until it is
+  presented, and an SRR that finds the queue full is rejected. No bench step
+  fills the queue in that way or presents a request behind a transfer-ready
+  command.
 - The bench cannot see a lookup: its tag check only holds a tag busy until
   the marked frame has started on `dma_tx`, which is weaker than the
   interface's rule; step `old mark` checks the rule through its outcome.
-  Untested: that a refetch is committed two cycles before `refetch_valid`
-  rises, the window's second margin while a live frame is being written, a
-  REC between an SRR and its presentation outside the steps `unseen` and
-  `present`, and the length correction of a looked-up frame during a window
-  rewind, which rests on reasoning. Step `crc order` uses frames of its own,
+  Untested: the window's second margin while a live frame is being written,
+  and the length correction of a looked-up frame during a window rewind,
+  which rests on reasoning. Step `between frames` puts the rewound read's
+  resent frames in a group of their own, since the later LS_ACCs leave between
+  them, so it does not check that the rewind's LS_ACC leaves first (other
+  steps do). The back-to-back check of the `unseen` steps allows four cycles,
+  so it cannot tell requests one idle cycle apart. Step `crc order` uses frames of its own,
   not the issue's 0xC7EC1F47 example, and the model does not check the RX_ID
   of a delivered REC or SRR.
 - The reset order bench holds a flop that the reset reaches late at its
@@ -440,10 +477,17 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   crossing, and runs on RTL only.
 - The resets' crossings of the shift mode, where the tester owns both resets,
   are listed as scheme other, which the crossings check takes on its reason.
-- Both grades' first global route ends with overflow (738 tracks on 554
-  edges at 117.5 MHz, 349 on 267 at 125 MHz), none short of tracks, and the
-  detailed route is clean.
-- Size. The base has 77,537 cells after synthesis, against about 31,000 in
+- Both grades' first global route ends with overflow (165 tracks on 152
+  edges at 117.5 MHz, 352 on 283 at 125 MHz), none short of tracks, and the
+  detailed route is clean. The lane beside port 0's context macros has no
+  vertical track left at 117.5 MHz, where the respin's ECO now cuts two nets
+  that detour round it.
+- The Murphi model of the context pipeline still serves one command queue
+  head and cancels a queued refetch on a stop, as release 1.4 did; it was not
+  brought to release 1.6's two queue heads. The exchange model already moves
+  an exchange at its refetch's acceptance. The coverage table's line numbers
+  in [doc/verification.rst](doc/verification.rst) refer to release 1.5's RTL.
+- Size. The base has 77,602 cells after synthesis, against about 31,000 in
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
   No function was cut and nothing was padded.
@@ -498,11 +542,12 @@ only, the Debian package `rumur`.
 | `make early` | Sign-off of the constraints and taps on the placed layout. |
 | `make check-floorplan` | Holds the placed layout to the floorplan and scan targets. |
 | `make cts`, `make global-route`, `make route`, `make finish` | Clock trees, routing, fill, and the GDS merged with the SRAM layouts. |
-| `make signoff` | Builds the base to GDS and its views, then runs the whole sign-off and the project's scan shift, four-state reset, spare and floorplan checks (about 40 minutes on 8 threads). `SIGNOFF_ARGS=--record` renews runs/signoff.csv. |
+| `make signoff` | Builds the base to GDS and its views, then runs the whole sign-off and the project's scan shift, four-state reset, spare, floorplan, tie noise and scan enable checks (about 40 minutes on 8 threads). `SIGNOFF_ARGS=--record` renews runs/signoff.csv. |
 | `make respin` | Applies the respin's RTL patch to a copy, synthesizes it, and runs the metal-only ECO on the routed base. |
-| `make signoff-respin` | Builds the base and the respin, then runs the respin's sign-off, its scan shift, four-state reset and floorplan checks, and the comparison of the two GDS files below Metal1. |
+| `make signoff-respin` | Builds the base and the respin, then runs the respin's sign-off, its scan shift, four-state reset, floorplan, tie noise and scan enable checks, and the comparison of the two GDS files below Metal1. |
 | `make views` | Builds the hand-off views of each revision (GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC for each mode), reads each back and compares the models with the block. `make views-update` copies the committed ones into views/. |
 | `make path-groups` | Reports the worst path of each path group on the signed-off base. |
+| `make scan-enable` | Checks that the shift constraints time `scan_en` at every scan flop and clock gate that it reaches, in both clock domains, setup at the slow corner and hold at the fast one, on the signed-off layout. The sign-off targets run it. |
 | `make drc-extra`, `make drc-extra-respin` | Runs the sign-off's DRC with the kit's extra rules on each revision's GDS, in a copy of its configuration that differs only in `extra_rules` (about 3 hours, outside CI). |
 | `make tie-noise`, `make tie-noise-test` | Bounds the coupled noise on the SRAM pins' tie nets at one corner, and shows the bound failing on a doctored extraction. |
 | `make respin-query-test` | Shows the respin's query for the C3 status field finding it on the routed base and stopping on two doctored copies. |
