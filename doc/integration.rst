@@ -449,8 +449,10 @@ Port budgets
 ------------
 
 Every port is registered at the pin, apart from the ``ready`` inputs of the
-outgoing streams. ``link_tx_ready`` and ``refetch_ready`` pass one multiplexer
-level to their output registers. ``dma_rx_ready`` also feeds the receive
+outgoing streams. ``link_tx_ready`` passes one multiplexer level to its output
+registers. ``refetch_ready`` loads the next waiting request into the refetch
+channel's registers and frees its command's place, through a fanout tree to
+those registers. ``dma_rx_ready`` also feeds the receive
 buffer's flow control, through the word and frame-end counts into the
 ``link_rx_ready`` register, and the worst setup path of the 117.5 MHz grade
 starts there. Their setup slack at the slow corner, after the budgets below:
@@ -472,9 +474,9 @@ starts there. Their setup slack at the slow corner, after the budgets below:
      - +0.641 ns
 
 The figures are the worst of both ports on the base of each grade (runs
-rec16-base and rec16-base-125, ``make path-groups``). ``refetch_ready`` now
-also loads the next waiting request into the channel's registers in the cycle
-in which it takes one, which is why its slack is smaller than at release 1.5. The
+rec16-base and rec16-base-125, ``make path-groups``). The load of the next
+request is why the slack of ``refetch_ready`` is smaller than at release 1.5,
+where it only cleared ``refetch_valid``. The
 worst setup path of the 125 MHz grade (+0.345 ns) runs from the context's
 result to the E_STAT bit of a REC answer, inside the block.
 

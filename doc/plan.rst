@@ -515,7 +515,8 @@ and 0.05 ns hold uncertainty and a 5% derate on cells and nets.
 Every port is registered at the pin, so a port path is one wire and one
 register, and the port budgets leave several nanoseconds inside the block. The
 exceptions are the ``ready`` inputs of the outgoing streams. ``link_tx_ready``
-and ``refetch_ready`` pass one multiplexer level to their output registers, but
+passes one multiplexer level to its output registers, ``refetch_ready`` loads
+the next waiting request into the refetch channel's registers, but
 ``dma_rx_ready`` also feeds the receive buffer's flow control into the
 ``link_rx_ready`` register, through many more levels, and uses most of the
 time inside the block.
