@@ -73,6 +73,8 @@ READ_RECORD = 4
 # Reasons that the testbench gives when a ring read fails
 NOTE_TICK = 1
 NOTE_ENDS = 2
+NOTE_EARLY = 3
+NOTE_LATE = 4
 
 RING_NODE = 5
 PORT_IDS = (0x0A0100, 0x0B0100)
@@ -2515,6 +2517,7 @@ def case_timeout():
     case.wait_idle()
     case.rx(1, rec(host, 1, els_ox(), stale.ox_id, stale.key))
     case.wait_idle()
+    other_slot(case)
     for port in (0, 1):
         case.read_port_registers(port)
     between_frames(case)
@@ -2522,6 +2525,88 @@ def case_timeout():
     unseen(case)
     case.end()
     return case
+
+
+# Timer of the refetches in ticks of one cycle. It must run out after the first reads of PORT_STATUS,
+# which see SLOT_TIMEOUT set below about 350.
+OTHER_SLOT_TIMEOUT = 600
+
+
+def other_slot(case):
+    """Let a refetch's slot time out while window rewinds and a transfer-ready of other exchanges
+    wait in the same port's command queue. The stop must end the refetch alone, and the other
+    recoveries must run in full."""
+    host, other_host, _ = HOSTS
+    case.mark("other slot")
+    lost, rewinds, write = {}, {}, {}
+    for port in (0, 1):
+        lost[port] = Exchange(case, port, host, free_ox(case, port, host, 0x0961 + 16 * port), "read")
+        rewinds[port] = [Exchange(case, port, other_host,
+                                  free_ox(case, port, other_host, 0x0962 + 16 * port), "read")]
+        write[port] = Exchange(case, port, host, free_ox(case, port, host, 0x0963 + 16 * port), "write")
+    rewinds[1].append(Exchange(case, 1, other_host, free_ox(case, 1, other_host, 0x0974), "read"))
+    case.wait_idle()
+    for port in (0, 1):
+        lost[port].send(64)
+        rewinds[port][0].send(2048)
+        rewinds[port][0].send(1024)
+        for exchange in rewinds[port][1:]:
+            exchange.send(1024)
+        case.tx(port, transfer_ready(host, port, write[port].ox_id, write[port].key, 0, 4096))
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    for port in (0, 1):
+        case.clear_status(port)
+        case.plan(port, lost[port].key, lost[port].template(), lost[port].offset, 64, hold=True)
+
+    # Take a slot on each port with a refetch whose answer the DMA holds past a short timer
+    set_timer(case, 0, OTHER_SLOT_TIMEOUT)
+    for port in (0, 1):
+        case.rx(port, srr(host, port, els_ox(), lost[port].ox_id, lost[port].key, 4))
+        assert case.model.last_srr_kind == "refetch_data"
+    case.wait_idle()
+    case.ring_write(m.REG_TIMEOUT, 0x1000)
+
+    # Stop link_tx and queue the other recoveries: the rewinds, then the transfer-ready, since an
+    # SRR is rejected while one waits. The first rewind starts and waits to send its first frame.
+    for port in (0, 1):
+        case.set_ready(port, STREAM_LINK_TX, READY_STOPPED)
+    case.model.resent_group = m.GROUP_RESENT
+    for port in (0, 1):
+        for exchange in rewinds[port]:
+            case.rx(port, srr(other_host, port, els_ox(), exchange.ox_id, exchange.key, 0))
+            assert case.model.last_srr_kind == "window"
+        case.rx(port, srr(host, port, els_ox(), write[port].ox_id, write[port].key, 0, 0x05))
+        assert case.model.last_srr_kind == "xfer_rdy"
+    case.model.resent_group = m.GROUP_BUILT
+    for port in (0, 1):
+        case.wait_count(port, COUNT_LINK_RX_EOF, case.count(port, COUNT_LINK_RX_EOF))
+    case.wait_cycles(16)
+
+    # Read PORT_STATUS before and after the timers run out, so that the stops are seen to come
+    # while the commands wait
+    for port in (0, 1):
+        case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS, note=NOTE_EARLY)
+    case.wait_cycles(OTHER_SLOT_TIMEOUT)
+    for port in (0, 1):
+        case.model.slot_timeout(port, lost[port].key)
+        case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS, note=NOTE_LATE)
+
+    # Let the other recoveries send every frame and free their slots
+    for port in (0, 1):
+        case.set_ready(port, STREAM_LINK_TX, READY_ALWAYS)
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+
+    # Answer the refetches late, then ask each exchange's state with a REC
+    for port in (0, 1):
+        case.answer(port, lost[port].key)
+    case.wait_idle()
+    for port in (0, 1):
+        for exchange in [lost[port]] + rewinds[port] + [write[port]]:
+            case.rx(port, rec(exchange.host, port, els_ox(), exchange.ox_id, exchange.key))
+    case.wait_idle()
+    set_timer(case, 0x03FF, 0x1000)
 
 
 def unseen_refetch(case, blocker, exchange, offset, during=0):
