@@ -323,6 +323,18 @@ Runs
        runs out while frames are still to be looked up. Last, a frame that
        the DMA started before a refetch request and that is still on
        ``dma_tx`` when the slot times out, which must be discarded. Then
+       ``other slot``, on both ports with ``PRESCALE`` 0. A refetch whose
+       answer the DMA holds takes a slot with ``TIMEOUT`` 600. With
+       ``link_tx`` stopped, a window rewind of two frames of another
+       exchange, on port 1 a rewind of one frame of a third exchange behind
+       it, and last a transfer-ready are accepted with ``TIMEOUT`` 4,096. The
+       first rewind starts and waits to send, and the other commands wait in
+       the queue, when the refetch's timer runs out. ``PORT_STATUS`` shows
+       ``SLOT_TIMEOUT`` clear after the last SRR and set before ``link_tx``
+       is let go, so the stop is seen to come while the commands wait. The
+       stop ends the refetch alone. Every resent frame and the FCP_XFER_RDY
+       must then leave, ``SLOT_BUSY`` must read 0, the late answer must be
+       sent, and a REC of each exchange checks its offset. Then
        ``between frames``, on port 1 with ``PRESCALE`` 0, ``TIMEOUT`` 30,000 and
        a DMA that takes refetch requests only between its own frames. A
        no-data exchange has sent its FCP_RSP, a read six FCP_DATA frames of
@@ -1176,6 +1188,19 @@ fills slots 1 to 7 with refetches that wait for the DMA, then sends two SRRs of
 one exchange on port 1 whose last words are seven cycles apart. Exactly one of
 them finds slot 0 reserved, and either way the exchange holds slot 0. With the
 mutant the slot is freed at once and ``SLOT_BUSY`` reads 7 bits set.
+
+The control mutant that drops the slot comparison from ``command_stopped`` in
+port 1's transmit sequencer lets a stop that queues an end request cancel every
+window rewind and transfer-ready in that port's command queue, not only those
+of its own slot. The ``other slot`` step of ``test=timeout`` catches it. On a
+copy of the RTL with the comparison replaced by 1, port 1's first resent frame
+after ``link_tx`` is let go carries the refetched exchange's RX_ID, a resent
+frame of that exchange from offset 4 follows, and the expected resent frames and
+the FCP_XFER_RDY never leave::
+
+    ERROR: cycle 19278: p1_link_tx: frame 01010301000b0100 0880000801000000 0972017800000000 does not match the next expected frame 01010301000b0100 0880000801000000 0972017a00000000: word 2 is 0972017800000000, expected 0972017a00000000 (mask ffffffffffffffff)
+    ERROR: cycle 19410: p1_link_tx: frame 01010200000b0100 0888000801000000 0971017800000004 does not match the next expected frame 01010301000b0100 0880000801000000 0972017a00000000: length 132 words empty 4, expected 260 words empty 4
+    ERROR: cycle 69006: outputs still missing after 50000 cycles
 
 The three equivalent mutants change no output for any input:
 
