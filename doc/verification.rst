@@ -1107,16 +1107,19 @@ Mutants
 
 The sign-off's mutant check changes one bit of the RTL at a time (an operator,
 a condition, a constant, a register or its reset) and runs all twelve runs
-against each mutant. A mutant is caught when a run fails or hangs. The last run
-of the check, in run pre117 on release 1.5's RTL with the runs described above,
-caught 27 of 30 mutants over all modules, against a bar of 26, and 19 of 20 in
-control logic, against a bar of 14. The survivors were 20, 26 and 28, and 100
-in control logic; the check set mutant 13 aside by one of its rules, without
-proof, and drew another. On the respin (run pre117r) it caught 26 of 30, with
-13 among the survivors, and 19 of 20. The numbers move with the RTL: the stuck
-bit of ``RX_FRAMES`` was mutant 98 on earlier RTL, 99 at release 1.4 and is
-100 now, and the ``FRAME_WORDS`` and ``stop_valid`` mutants below are now 94
-and 103. The answers below keep the earlier numbers.
+against each mutant. A mutant is caught when a run fails or hangs. The last runs
+of the check, mut16-base, mut16-respin, mut16-base-125 and mut16-respin-125 on
+release 1.6's RTL with the runs described above, caught 27 of 30 mutants over
+all modules, against a bar of 26, and 19 of 20 in control logic, against a bar
+of 14, in each configuration. The survivors were 20, 26 and 27, and 101 in
+control logic; the check set mutant 13 aside by one of its rules, without
+proof, and drew another. Control mutant 96, which makes a stop cancel every
+queued rewind and transfer-ready of its port, is caught by the ``other slot``
+step of ``test=timeout``. The numbers move with the RTL: the stuck bit of
+``RX_FRAMES`` was mutant 98 on earlier RTL, 99 at release 1.4, 100 at release
+1.5 and is 101 now, the offset-check mutant 28 is now 27, and the
+``FRAME_WORDS`` and ``stop_valid`` mutants below were 94 and 103 at release
+1.5. The answers below keep the earlier numbers.
 
 The table lists, by their numbers in the sign-off's mutant list, the mutants
 that only one step of the runs catches and those that no run catches.

@@ -790,3 +790,53 @@ Area is the cell and macro area.
      - 0
      - 2,003,000 / 1,986,282
      - release_1_6.rst
+   * - release16-base-125
+     - d268756, clean clone beside the locked limits, ``GRADE=125``
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks) with the lock, faults and record checks, project checks pass
+     - +0.345
+     - 0
+     - +0.074
+     - 352
+     - 0
+     - 1,986,282
+     - release_1_6.rst
+   * - release16-respin-125
+     - the same clone, ``GRADE=125``
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass
+     - +0.330
+     - 0
+     - +0.074
+     -
+     - 0
+     - the base's
+     - release_1_6.rst
+   * - release16-base
+     - d268756, a second clean clone beside the locked limits
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks), project checks pass
+     - +0.408
+     - 0
+     - +0.062
+     - 165
+     - 0
+     - 2,003,000
+     - release_1_6.rst
+   * - release16-respin
+     - the same clone
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass
+     - +0.408
+     - 0
+     - +0.062
+     -
+     - 0
+     - the base's
+     - release_1_6.rst
+   * - mut16-base, mut16-respin, mut16-base-125, mut16-respin-125
+     - b94d3a4 (the ``other slot`` step)
+     - design, bench, coverage and mutants pass in all four: 27 of 30 and 19 of 20 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6.rst

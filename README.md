@@ -56,6 +56,32 @@ into the receive buffer's flow control, that of the 125 MHz grade from the
 context's result to the E_STAT bit of a REC answer. Every view of both grades
 and both revisions is new.
 
+Release 1.6 is commit d268756. Each sign-off ran with `--release` in a clean
+clone of it with the locked limits beside it, so that the lock check ran, one
+at a time ([runs/release_1_6.rst](runs/release_1_6.rst), Release runs):
+
+| Grade and revision | Run | Verdict | Setup, hold | Time |
+|---|---|---|---|---|
+| 125 MHz base | release16-base-125 | **SIGNOFF PASS**, 32 checks | +0.345, +0.074 ns | 38 min |
+| 125 MHz respin | release16-respin-125 | **SIGNOFF PASS**, 33 checks | +0.330, +0.074 ns | 38 min |
+| 117.5 MHz base | release16-base | **SIGNOFF PASS**, 32 checks | +0.408, +0.062 ns | 45 min |
+| 117.5 MHz respin | release16-respin | **SIGNOFF PASS**, 33 checks | +0.408, +0.062 ns | 39 min |
+
+The faults, rebuilt and record checks passed in each, so the committed views
+and recorded figures are those of the release. The project's scan shift,
+four-state reset, spare, floorplan, tie noise and scan enable checks passed in
+all four, and the GDS comparison below Metal1, labels included, in both
+respins. Each DEF equals the working tree's. Integration takes every view of
+release 1.6.
+
+The release runs left one control mutant alive that release 1.5's draw did
+not have: a stop that cancels every queued rewind of its port. Commit 084c1af
+adds the bench step `other slot` to `test=timeout`, which fails on a copy of
+the RTL with that mutation, and partial sign-offs of design, bench, coverage
+and mutants at b94d3a4 catch it in all four configurations (27 of 30, 19 of
+20). The commits after d268756 change only that step, its cases and
+documents.
+
 ### Release 1.5: five faults of the RTL fixed, scan enable timed, slew rule met
 
 Release 1.5 fixes five faults that break rules of the interface specification
@@ -431,17 +457,17 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 | Criterion | Evidence |
 |---|---|
-| 1. The base and the respin each pass sign-off against these targets | Both grades: release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd; before them release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
-| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release15-respin-125: 10 layers, all 550,813 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
+| 1. The base and the respin each pass sign-off against these targets | Both grades: release16-base, release16-respin, release16-base-125 and release16-respin-125 with `--release` at d268756; before them release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd, and release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
+| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release16-respin-125: 10 layers, all 553,461 placed cells and all 56 labels below Metal1 equal; in release16-respin: 10 layers, all 551,196 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
 | 3. Spare coverage is measured and met in the base | check-spares on release 1.6's bases: 5.01% (117.5 MHz) and 5.11% (125 MHz) of instances, every site within 77.7 um of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
 | Utilization at or below 52.0% | check-layout on release 1.6's bases: 52.4% (117.5 MHz) and 52.0% (125 MHz) of the free core, within the floorplan check's bound of half a point over 52% |
 
 ## What is open
 
-- The bench's twelve runs took 29.2 to 38.4 s of simulation together in
-  release 1.5's release runs, which ran two at a time (33 s alone at release
-  1.4), near the sign-off's 40 s.
+- The bench's twelve runs took 28.3 to 33.2 s of simulation together in
+  release 1.6's release runs, which ran one at a time, and 26.6 to 34.0 s
+  beside a release run with the `other slot` step, near the sign-off's 40 s.
 - The window step's timing was run at six clock periods on RTL; the
   gate-level runs cover each grade's own period only. Its phases keep the
   ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
@@ -491,14 +517,14 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
   No function was cut and nothing was padded.
-- Mutants 20, 26, 28 and 100 survive on the base, and 13 too on the respin:
-  13, 20 and 26 change no output (argued in
-  [doc/verification.rst](doc/verification.rst)), and 28 and 100 need an
-  exchange offset of 512 MB or 2^29 received frames, which no port stimulus
-  reaches within the bench's time and which the bench may not preload.
-- The sign-off's RTL check rests 231 of 57,542 compare points of the
-  125 MHz base on 20,000 random cycles (run pre125l; 260 of 18,209 registers
-  at release 1.4). They are CRC and transmit-data bits,
+- Mutants 20, 26, 27 and 101 survive in every configuration: 20 and 26
+  change no output (argued in [doc/verification.rst](doc/verification.rst)),
+  and 27 and 101 need an exchange offset of 512 MB or 2^29 received frames,
+  which no port stimulus reaches within the bench's time and which the bench
+  may not preload. The release runs at d268756 also left control mutant 96,
+  which the `other slot` step added after them catches.
+- The sign-off's RTL check rests 242 to 253 of about 57,400 compare points on
+  20,000 random cycles in the release runs (231 of 57,542 at release 1.5). They are CRC and transmit-data bits,
   XOR trees that synthesis rebuilds to share gates, and the sign-off's
   equivalence of the final and synthesized netlists is a full proof.
 - Metal fill and the kit's density rules are the chip's. The block is a
