@@ -560,8 +560,9 @@ slots`_), when no slot is reserved for its port, when the port's queue of four
 recovery commands is full, or when an FCP_XFER_RDY that the port builds for an
 earlier SRR has not yet left. Each port builds one transfer-ready at a time.
 A window rewind stays in the queue from its acceptance until its last resent
-frame has left or it stops early, a refetch until its request is presented on
-``refetch``, and a transfer-ready until its frame has left. An empty recovery
+frame has left (as `Recovery slots`_ defines it) or it stops early, a refetch
+until its request is presented on ``refetch``, and a transfer-ready until its
+frame has left. An empty recovery
 never enters the queue. Commands leave the queue in the order of their SRRs,
 so a command that has finished, or that its slot's timer has cancelled, keeps
 its place until the commands ahead of it have left. Rewinds and transfer-readies
@@ -755,7 +756,9 @@ The two ports share ``RECOVERY_SLOTS`` slots (8). Each accepted SRR holds one
 slot until its recovery ends. A window rewind ends when its last resent frame
 is looked up, which is while the frame before it leaves, or at once for a
 rewind of one frame, and its slot is freed when that frame has left. A
-transfer-ready ends when the built FCP_XFER_RDY has left. A refetch ends when
+transfer-ready ends when the built FCP_XFER_RDY has left. Here a frame has left
+once its last word has entered the port's output stage, which holds up to three
+words that ``link_tx`` has not yet taken. A refetch ends when
 the marked frame with the newest tag has been looked up, not when the frame
 arrives on ``dma_tx``, so while the marked frame waits behind other frames
 ``SLOT_BUSY`` still shows the slot and a second SRR of the exchange is
