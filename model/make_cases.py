@@ -794,7 +794,7 @@ def steady_boundary(case, exchange):
 
 
 def case_window():
-    case = new_case("window")
+    case = new_case("window", watchdog=260000)
     setup(case)
     host, other_host, _ = HOSTS
 
@@ -983,6 +983,8 @@ def case_window():
         case.ring_write(m.PORT_BASE[port] + m.REG_FRAME_WORDS, 256)
     outside(case)
     outside_race(case)
+    lookup_race(case)
+    reopened_run(case)
     for port in (0, 1):
         case.read_port_registers(port)
     case.end()
@@ -1150,6 +1152,85 @@ def outside_race(case):
                 case.clear_status(0)
     case.op(OP_RACE_CHECK, value=int(case.revision == m.RESPIN))
 
+
+
+# Cycles from the last word of an SRR on link_rx to the first word of another read's frame on
+# dma_tx. Frames that start from 16 cycles before the SRR's last word to 2 after it are looked up
+# before, during and after the SRR's window check.
+LOOKUP_SPACINGS = range(-16, 3)
+
+# Idle cycles on link_rx before each SRR, and the SRR's words: 24 header bytes, 16 payload bytes
+# and the CRC
+LOOKUP_SRR_GAP = 20
+SRR_WORDS = 6
+
+
+def lookup_race(case):
+    """SRRs for the newest run of a read, each raced by a full-size frame of another read that
+    opens a new run while the SRR is decided. The new run only makes the SRR's run the second
+    newest, so every SRR is served from the window."""
+    host, other_host, _ = HOSTS
+    port = 0
+    case.mark("lookup race")
+    for number, spacing in enumerate(LOOKUP_SPACINGS):
+        case.mark("at %+d" % spacing)
+        rewound = Exchange(case, port, host, free_ox(case, port, host, 0x0B01 + number), "read")
+        other = Exchange(case, port, other_host,
+                         free_ox(case, port, other_host, 0x0B41 + number), "read")
+        case.wait_idle()
+        rewound.send(64)
+        case.wait_idle()
+        frame = drive_data(other_host, port, other.ox_id, other.key, other.offset, FULL)
+        other.offset += FULL
+        case.tx(port, frame, gap=LOOKUP_SRR_GAP + SRR_WORDS - 1 + spacing)
+        case.rx(port, srr(host, port, els_ox(), rewound.ox_id, rewound.key, 0),
+                gap=LOOKUP_SRR_GAP)
+        assert case.model.last_srr_kind == "window"
+        case.wait_idle()
+    case.read_port_registers(port)
+
+
+def reopened_run(case):
+    """SRRs for an offset that two runs of a read hold, each raced by a frame of another read that
+    opens a new run over the older of the two while the SRR is decided. The newer run still holds
+    the offset, so every SRR is served from the window.
+
+    The older run is written far enough back that an SRR finds it outside the window, and the
+    refetch that follows writes the newer run. Five short runs then make the older run the oldest
+    of eight, so that the racing frame's new run drops it, and leave the newer one the third
+    oldest, which no two new runs can drop."""
+    host, other_host, third_host = HOSTS
+    port = 0
+    case.mark("reopened")
+    padding = Exchange(case, port, third_host, free_ox(case, port, third_host, 0x0B81), "read")
+    shorts = [Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0B91 + i), "read")
+              for i in range(5)]
+    other = Exchange(case, port, third_host, free_ox(case, port, third_host, 0x0BA1), "read")
+    window = case.model.ports[port].window
+    for number, spacing in enumerate(LOOKUP_SPACINGS):
+        case.mark("at %+d" % spacing)
+        rewound = Exchange(case, port, host, free_ox(case, port, host, 0x0BC1 + number), "read")
+        case.wait_idle()
+        rewound.send(64)
+        fill(padding, 3)
+        case.wait_idle()
+        case.plan(port, rewound.key, rewound.template(), 64, FULL)
+        case.rx(port, srr(host, port, els_ox(), rewound.ox_id, rewound.key, 0))
+        assert case.model.last_srr_kind == "refetch_data"
+        case.wait_idle()
+        for exchange in shorts:
+            exchange.send(64)
+        case.wait_idle()
+        runs = [run for run in window.runs if run.key == rewound.key]
+        assert len(runs) == 2 and window.runs[0] is runs[0] and window.runs[2] is runs[1]
+        frame = drive_data(third_host, port, other.ox_id, other.key, other.offset, FULL)
+        other.offset += FULL
+        case.tx(port, frame, gap=LOOKUP_SRR_GAP + SRR_WORDS - 1 + spacing)
+        case.rx(port, srr(host, port, els_ox(), rewound.ox_id, rewound.key, 0),
+                gap=LOOKUP_SRR_GAP)
+        assert case.model.last_srr_kind == "window"
+        case.wait_idle()
+    case.read_port_registers(port)
 
 
 def case_refetch():
