@@ -590,6 +590,7 @@ module ere_window
   // Check stage 1, per run. Compare the offset's word with the run's first and end words and test only equality above bit 13, so that no carry chain follows the input.
   logic                   first_valid;
   logic [WINDOW_RUNS-1:0] first_hit;
+  logic [WINDOW_RUNS-1:0] first_opened;
   logic [ABS_BITS-1:0]    first_word;
   logic [2:0]             first_newest;
   logic [ABS_BITS-1:0]    run_end_word [WINDOW_RUNS];
@@ -604,6 +605,7 @@ module ere_window
     if (!rst_n) begin
       first_valid <= 1'b0;
       first_hit <= '0;
+      first_opened <= '0;
       first_word <= '0;
       first_newest <= '0;
     end else begin
@@ -611,6 +613,7 @@ module ere_window
       if (check_valid) begin
         first_word <= check_offset[13:3];
         first_newest <= newest;
+        first_opened <= opening;
         for (int r = 0; r < WINDOW_RUNS; r++) begin
           logic below_start;
           logic below_end;
@@ -631,6 +634,7 @@ module ere_window
   end
 
   // Check stage 2, choose the newest run. The newest-first order is the highest hit at or below the newest run, else the highest hit.
+  // A run opened as the hits were taken no longer holds the run that was hit, so its hit is dropped.
   function automatic logic [WINDOW_RUNS-1:0] highest_one(input logic [WINDOW_RUNS-1:0] value);
     logic [WINDOW_RUNS-1:0] result;
     logic seen;
@@ -663,14 +667,16 @@ module ere_window
   logic [WINDOW_RUNS-1:0] run_held;
 
   always_comb begin
+    logic [WINDOW_RUNS-1:0] valid_hit;
     logic [WINDOW_RUNS-1:0] early;
     for (int r = 0; r < WINDOW_RUNS; r++) begin
       at_or_below_newest[r] = 3'(r) <= newest;
       run_held[r] = run_valid[r] && run_words[r] != '0;
     end
-    early = first_hit & at_or_below_newest;
-    found = first_hit != '0;
-    found_run = (early != '0) ? highest_one(early) : highest_one(first_hit);
+    valid_hit = first_hit & ~first_opened;
+    early = valid_hit & at_or_below_newest;
+    found = valid_hit != '0;
+    found_run = (early != '0) ? highest_one(early) : highest_one(valid_hit);
   end
 
   // Keep the oldest word held, the oldest run's first word and the reach of the frame being written a cycle ahead.
@@ -712,6 +718,8 @@ module ere_window
   logic                second_half;
   logic                second_newest;
   logic                second_prior;
+  logic                second_provisional;
+  logic [31:0]         second_kept_end;
   logic                second_exposed;
   logic [ABS_BITS-1:0] second_oldest_written;
   logic [ABS_BITS-1:0] second_oldest_run;
@@ -745,6 +753,8 @@ module ere_window
       second_half <= 1'b0;
       second_newest <= 1'b0;
       second_prior <= 1'b0;
+      second_provisional <= 1'b0;
+      second_kept_end <= '0;
       second_exposed <= 1'b0;
       second_oldest_written <= '0;
       second_oldest_run <= '0;
@@ -775,6 +785,8 @@ module ere_window
       second_half <= half;
       second_newest <= found_run[newest];
       second_prior <= prior_valid && found_run[prior_run];
+      second_provisional <= found_run[newest] && newest_provisional;
+      second_kept_end <= found_run[newest] ? newest_end : prior_end;
       second_exposed <= found_run[3'(first_newest + 3'd1)] || found_run[3'(first_newest + 3'd2)];
       second_oldest_written <= oldest_written;
       second_oldest_run <= oldest_run_start;
@@ -783,6 +795,8 @@ module ere_window
   end
 
   // Check stage 3, the word's age and the run's end. The word's address is its offset word less the run's first offset word plus the run's first address.
+  // Stage 3 reads only what stage 2 registered, so the run's end and provisional flag describe the run table of the cycle in which the run was
+  // chosen, even when a frame committed in between opens a new run or continues the newest.
   logic [ABS_BITS-1:0] newer_than_written;
   logic [ABS_BITS-1:0] newer_than_run;
   logic [ABS_BITS-1:0] behind_horizon;
@@ -812,14 +826,8 @@ module ere_window
       // an SRR that such a drop would leave with nothing to resend.
       check_inside <= second_found && newer_than_written >= GUARD_WORDS
                    && (!second_exposed || newer_than_run >= GUARD_WORDS)
-                   && behind_horizon <= REACH_WORDS && !(second_newest && newest_provisional);
-      if (second_newest) begin
-        check_run_end <= newest_end;
-      end else if (second_prior) begin
-        check_run_end <= prior_end;
-      end else begin
-        check_run_end <= written_end;
-      end
+                   && behind_horizon <= REACH_WORDS && !second_provisional;
+      check_run_end <= (second_newest || second_prior) ? second_kept_end : written_end;
       check_address <= word_address[9:0];
     end
   end
