@@ -45,8 +45,6 @@ export RTLMP_ARGS = -halo_width 10 -halo_height 10
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
-# Drop the macro placer's soft blockages beyond the macros' halos in the 125 MHz grade (flow/tapcell.tcl)
-export OPEN_MACRO_CHANNELS = $(if $(GRADE_SUFFIX),1,0)
 export PRE_PDN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
