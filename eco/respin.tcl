@@ -571,8 +571,10 @@ proc slow_nets {} {
     return $slow
 }
 
-# Cut a net with a spare buffer at the point of its route farthest from both ends, which is the far corner of a
-# detour, so that each half carries about half the wire
+# Cut a net with a spare buffer at the point of its route farthest from its pins, which is the far corner of a
+# detour, so that each half carries about half the wire. The loads nearer the cut than the driver move behind the
+# buffer and the rest stay with the driver, so that a base net whose loads lie on both sides of the cut keeps its
+# own driver on the near ones; a net whose loads all lie nearer the driver moves behind the buffer whole.
 proc split_far {net} {
     global dbu
     set driver ""
@@ -612,7 +614,20 @@ proc split_far {net} {
         [expr {[$wire getLength] / double($dbu)}] {*}$best]
     set buffer [take_spare_at sg13g2_buf_1 {*}$best]
     set next [new_net eco_split_[llength $::created]]
+    lassign $best cut_x cut_y
+    lassign [centre [$driver getInst]] driver_x driver_y
+    set far {}
     foreach iterm [loads $net] {
+        lassign [centre [$iterm getInst]] x y
+        if {abs($x - $cut_x) + abs($y - $cut_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        set far [loads $net]
+    }
+    puts [format "ECO: %d of %d loads move behind the buffer" [llength $far] [llength [loads $net]]]
+    foreach iterm $far {
         wire [$iterm getInst] [[$iterm getMTerm] getName] $next 1
     }
     wire $buffer A $net 1
@@ -620,9 +635,15 @@ proc split_far {net} {
     odb::dbWire_destroy $wire
 }
 
-# Cut the touched nets that a detour took over the bound, and route, extract and time them again
-set slow [slow_nets]
-if {[llength $slow]} {
+# Cut the touched nets that a detour took over the bound, and route, extract and time them again. A half that
+# is still over the bound, where the nearest free spare lies well off the cut point, is cut again in the next
+# round, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    set slow [slow_nets]
+    if {![llength $slow]} {
+        break
+    }
+    puts "ECO: cut round $round, [llength $slow] nets over the bound"
     global_route -start_incremental
     foreach net $slow {
         split_far $net
