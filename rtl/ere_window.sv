@@ -720,6 +720,7 @@ module ere_window
   logic                second_prior;
   logic                second_provisional;
   logic [31:0]         second_kept_end;
+  logic                second_opened;
   logic                second_exposed;
   logic [ABS_BITS-1:0] second_oldest_written;
   logic [ABS_BITS-1:0] second_oldest_run;
@@ -755,6 +756,7 @@ module ere_window
       second_prior <= 1'b0;
       second_provisional <= 1'b0;
       second_kept_end <= '0;
+      second_opened <= 1'b0;
       second_exposed <= 1'b0;
       second_oldest_written <= '0;
       second_oldest_run <= '0;
@@ -787,6 +789,7 @@ module ere_window
       second_prior <= prior_valid && found_run[prior_run];
       second_provisional <= found_run[newest] && newest_provisional;
       second_kept_end <= found_run[newest] ? newest_end : prior_end;
+      second_opened <= opening != '0;
       second_exposed <= found_run[3'(first_newest + 3'd1)] || found_run[3'(first_newest + 3'd2)];
       second_oldest_written <= oldest_written;
       second_oldest_run <= oldest_run_start;
@@ -795,8 +798,10 @@ module ere_window
   end
 
   // Check stage 3, the word's age and the run's end. The word's address is its offset word less the run's first offset word plus the run's first address.
-  // Stage 3 reads only what stage 2 registered, so the run's end and provisional flag describe the run table of the cycle in which the run was
-  // chosen, even when a frame committed in between opens a new run or continues the newest.
+  // A frame committed between stages 2 and 3 that opens a new run takes the newest and prior places from the run that stage 2 chose, so stage
+  // 3 then reads that run's end and provisional flag as stage 2 registered them, from the run table of the cycle in which it was chosen. A
+  // frame that continues the newest run only extends it, and its exchange's context has counted the frame, so stage 3 reads the newest run's
+  // end and flag as they stand.
   logic [ABS_BITS-1:0] newer_than_written;
   logic [ABS_BITS-1:0] newer_than_run;
   logic [ABS_BITS-1:0] behind_horizon;
@@ -826,8 +831,13 @@ module ere_window
       // an SRR that such a drop would leave with nothing to resend.
       check_inside <= second_found && newer_than_written >= GUARD_WORDS
                    && (!second_exposed || newer_than_run >= GUARD_WORDS)
-                   && behind_horizon <= REACH_WORDS && !second_provisional;
-      check_run_end <= (second_newest || second_prior) ? second_kept_end : written_end;
+                   && behind_horizon <= REACH_WORDS
+                   && !(second_opened ? second_provisional : second_newest && newest_provisional);
+      if (second_newest || second_prior) begin
+        check_run_end <= second_opened ? second_kept_end : second_newest ? newest_end : prior_end;
+      end else begin
+        check_run_end <= written_end;
+      end
       check_address <= word_address[9:0];
     end
   end
