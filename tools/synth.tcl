@@ -54,8 +54,9 @@ if {[llength $clock_gates]} {
 }
 
 # Build at the top effort, since the logic area hardly moves with the clock and only the longer search of
-# the mapping saves area
-synthesize -effort max -stages $out_dir/stages
+# the mapping saves area. Build four times from different draws and keep the best: one draw of release 1.7's
+# RTL gave the 125 MHz grade 80,366 cells and 2,456,117 um2, four gave 77,540 cells and 2,439,476 um2.
+synthesize -effort max -tries 4 -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
