@@ -1,5 +1,4 @@
 # Layout constraints of the 125 MHz grade
 
 set clk_period 8.0
-set slew_rule_from_placement 0
 source constraints/flow_mode.tcl

@@ -5,13 +5,12 @@ set ring_clk_period 40.0
 source /opt/signoff/sdc.tcl
 source constraints/clocks.tcl
 
-# Hold placement and the clock tree to the slew rule where the grade's file asks for it. The 125 MHz grade
-# leaves it to the routed repair: with the rule from placement on, timing repair there spent 22,000 um2 more
-# on buffers and sizing, which took the grade over its utilization, and ended 0.44 ns worse in setup. The
-# 117.5 MHz grade keeps it, because without it legalization moved ten cells over 300 um there.
-if {$slew_rule_from_placement} {
-    set_max_transition 1.0 [current_design]
-}
+# Leave the slew rule to the routed repair, which aims at 0.88 ns, and hold placement and the clock tree to the
+# libraries' limits alone. With the rule from placement on, timing repair spent 22,000 um2 more on buffers and
+# sizing in the 125 MHz grade, and a first layout of release 1.7 filled 52.8% of the free core in the 117.5 MHz
+# grade, against 52.5% without it. That grade kept the rule until release 1.6, because without it
+# legalization moved ten cells over 300 um across port 0's window channel; with the channel's soft blockages
+# dropped (flow/tapcell.tcl), its largest move is under 200 um.
 
 # Ask 0.8 ns more setup margin of every register that the C3 decision loads. The base keeps 0.6 ns there for
 # the respin's spare gates, and the clock tree and routing take up to 0.2 ns of what placement shows.
