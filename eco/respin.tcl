@@ -574,7 +574,9 @@ proc slow_nets {} {
 # Cut a net with a spare buffer at the point of its route farthest from its pins, which is the far corner of a
 # detour, so that each half carries about half the wire. The loads nearer the cut than the driver move behind the
 # buffer and the rest stay with the driver, so that a base net whose loads lie on both sides of the cut keeps its
-# own driver on the near ones; a net whose loads all lie nearer the driver moves behind the buffer whole.
+# own driver on the near ones. Where at most one load lies beyond the cut, the wire lies round the driver and a
+# cut there would only add a stub to it: the net's whole load then moves behind a spare buffer beside the
+# driver, which leaves a weak driver of the base one short wire.
 proc split_far {net} {
     global dbu
     set driver ""
@@ -610,10 +612,6 @@ proc split_far {net} {
             set best_gap $gap
         }
     }
-    puts [format "ECO: %s runs %.1f um, so a spare buffer cuts it at (%.1f, %.1f)" [$net getName] \
-        [expr {[$wire getLength] / double($dbu)}] {*}$best]
-    set buffer [take_spare_at sg13g2_buf_1 {*}$best]
-    set next [new_net eco_split_[llength $::created]]
     lassign $best cut_x cut_y
     lassign [centre [$driver getInst]] driver_x driver_y
     set far {}
@@ -623,9 +621,20 @@ proc split_far {net} {
             lappend far $iterm
         }
     }
-    if {![llength $far]} {
+    if {[llength $far] <= 1 && [llength [loads $net]] > 1} {
+        puts [format "ECO: %s runs %.1f um round its driver, so a spare buffer beside the driver takes its load" \
+            [$net getName] [expr {[$wire getLength] / double($dbu)}]]
+        set buffer [take_spare_at sg13g2_buf_1 $driver_x $driver_y]
         set far [loads $net]
+    } else {
+        puts [format "ECO: %s runs %.1f um, so a spare buffer cuts it at (%.1f, %.1f)" [$net getName] \
+            [expr {[$wire getLength] / double($dbu)}] {*}$best]
+        set buffer [take_spare_at sg13g2_buf_1 {*}$best]
+        if {![llength $far]} {
+            set far [loads $net]
+        }
     }
+    set next [new_net eco_split_[llength $::created]]
     puts [format "ECO: %d of %d loads move behind the buffer" [llength $far] [llength [loads $net]]]
     foreach iterm $far {
         wire [$iterm getInst] [[$iterm getMTerm] getName] $next 1
