@@ -149,9 +149,12 @@ proc net_slack {net {property slack_max}} {
 }
 
 # Take the free spare of a master that costs least: its distance to the nearest placed pin of each net that it
-# will join, weighted up on nets with under 2 ns of setup slack, so that critical terms get the nearest spares
+# will join, weighted up on nets with under 2 ns of setup slack, so that critical terms get the nearest spares.
+# A net of the base counts at its driver alone, where the wire to a new load starts: counted at its nearest
+# load, port 1's result_hit and result_srr drew a set-term gate of the 125 MHz respin 480 um west of their
+# drivers, and the term then ran back and forth to -0.11 ns at sign-off.
 proc take_spare {master nets} {
-    global free used dbu
+    global free used dbu created
     set anchors {}
     foreach net $nets {
         if {[constant_of $net] ne "none"} {
@@ -160,7 +163,11 @@ proc take_spare {master nets} {
         set slack [net_slack $net]
         set weight [expr {1.0 + 4.0 * max(0.0, min(1.0, (2.0 - $slack) / 2.0))}]
         set points {}
+        set base [expr {[lsearch -exact $created $net] < 0}]
         foreach iterm [$net getITerms] {
+            if {$base && ![$iterm isOutputSignal]} {
+                continue
+            }
             if {[[$iterm getInst] isPlaced]} {
                 set box [[$iterm getInst] getBBox]
                 lappend points [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
