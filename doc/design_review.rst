@@ -8,8 +8,8 @@ from the respin, whose risks are findings 28 to 31. Findings 32 to 40 come
 from the area recovery of release 1.1, 41 to 47 from release 1.2, which
 decided each weakness that 1.1 had found by reasoning, 48 to 55 from the
 125 MHz grade of release 1.3 and 56 to 60 from release 1.4. Findings 61 to 68
-come from the faults that release 1.5 fixes, and 69 and 70 from those that
-release 1.6 fixes.
+come from the faults that release 1.5 fixes, 69 and 70 from those that
+release 1.6 fixes, and 71 from the one that release 1.7 fixes.
 Each finding below has its failing case, its severity, the fix that is now in
 the specification, and the test, model check or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``). Model checks are the Murphi models
@@ -459,9 +459,10 @@ run by ``make model``.
      - A script that both grades share could change the 117.5 MHz grade's
        layout, which release 1.2 signed off.
      - high
-     - The grade's changes are chosen by GRADE alone (constraints, design
-       descriptions, OPEN_MACRO_CHANNELS); the main grade is rebuilt and its
-       DEF compared with release 1.2's byte for byte.
+     - The grade's changes are chosen by GRADE alone (constraints and design
+       descriptions); at release 1.3 the main grade was rebuilt and its DEF
+       compared with release 1.2's byte for byte. Since then both grades are
+       laid out again with each release.
      - ``make finish`` at 8be6d8e and at 9a89ead: DEF, netlist and SPEF equal
        to c1953d8's; release13-base at 11113b0: SIGNOFF PASS with the DEF equal
        to c1953d8's, and the views unchanged
@@ -488,10 +489,11 @@ run by ``make model``.
      - Port 0's window channel carries soft blockages of the macro placer in
        both grades, which keep the legalizer from placing cells there.
      - low
-     - The 125 MHz grade drops them after macro placement; the main grade
-       keeps them as signed off, where they cost legalization moves up to
-       178.5 um, within the 300 um bound.
-     - place125-1 (31 cells over 300 um) and place125-2 (167 um);
+     - Both grades drop them after macro placement: the 125 MHz grade since
+       release 1.3, the main grade since release 1.7, whose first layout
+       moved 53 cells over 300 um with them.
+     - place125-1 (31 cells over 300 um) and place125-2 (167 um); layout17-1
+       (53 cells, largest 354.3 um) and the layouts after it (under 200 um);
        ``make check-floorplan`` on each grade
    * - 56
      - The first global route reports overflow (357 tracks in the 125 MHz
@@ -652,3 +654,14 @@ run by ``make model``.
        are timed for setup and hold within the ring clock, in the sign-off
        and in the hand-off shift constraints.
      - ``make scan-enable`` at both corners of both grades
+   * - 71
+     - The window check's later stages read some values of the run table as
+       they stood a cycle after the stage before had read the rest. A frame
+       of another read committed to the window in between could make the
+       newest run found seem provisional, or give it another run's end or
+       fields, so an SRR inside the window was refetched.
+     - medium
+     - Each stage reads only what the stage before registered, or drops a
+       hit on a run that opened at that edge, so every value describes the
+       run table of the cycle in which the run was chosen.
+     - Steps ``lookup race`` and ``reopened`` of ``test=window``

@@ -94,9 +94,9 @@ because a chip-level timer does not derate a check arc. The clock-to-output
 arcs are not derated, because your own derate applies to them as cell delays.
 Each output has an early and a late clock-to-output arc, the early one in the
 group with an ``sdf_cond``. The clock pins carry the tree's minimum and maximum
-insertion delay at the slow corner for a sharp clock edge: 1.44 and 1.85 ns in
+insertion delay at the slow corner for a sharp clock edge: 1.24 and 1.78 ns in
 the 117.5 MHz grade, 1.42 and 1.82 ns in the 125 MHz grade (the views of
-release 1.6).
+release 1.7).
 Build the chip's ``clk`` tree so that the block's registers and the port block's
 registers meet, with these latencies counted.
 
@@ -398,8 +398,8 @@ from its port to every scan flop's enable and every clock gate's test pin of
 both clocks, for setup and hold, with the 10 ns budget below, because a scan
 test switches it between shift and capture under the 40 ns clocks. Its input
 delays are given from ``clk`` and from ``ring_clk``, so the 115 enables of
-chain 7 are timed within ``ring_clk`` and the 19,161 of the ``clk`` domain
-within ``clk``. ``make scan-enable`` checks that each of the 19,276 pins has
+chain 7 are timed within ``ring_clk`` and the 19,245 of the ``clk`` domain
+within ``clk``. ``make scan-enable`` checks that each of the 19,360 pins has
 both checks.
 
 .. list-table::
@@ -409,13 +409,13 @@ both checks.
      - 117.5 MHz
      - 125 MHz
    * - Setup at the slow corner, ``clk`` and ``ring_clk`` endpoints
-     - 22.870 and 26.285 ns
-     - 21.455 and 26.752 ns
+     - 20.995 and 26.236 ns
+     - 19.409 and 26.714 ns
    * - Hold at the fast corner, ``clk`` and ``ring_clk`` endpoints
-     - 0.988 and 0.246 ns
-     - 1.307 and 0.223 ns
+     - 0.869 and 0.409 ns
+     - 1.085 and 0.237 ns
 
-The figures come from runs rec16-base and rec16-base-125. In the functional
+The figures come from runs rec17-base and rec17-base-125. In the functional
 mode ``scan_en`` takes its budget from ``clk`` alone. Hold both pins at 0 in
 the field.
 
@@ -424,7 +424,7 @@ Scan chains
 
 Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` through mux-D scan flops
 (``sg13g2_sdfrbpq_1``), shifts on the rising edge and takes ``scan_en`` as its
-enable. The lengths below were counted from the routed DEFs of release 1.6,
+enable. The lengths below were counted from the routed DEFs of release 1.7,
 alike in both grades, by ``scripts/integration_tables.py``, which follows each
 chain through the buffers and inverters that repair added. The scan shift
 simulation of each release run shifts a pattern through every chain.
@@ -437,13 +437,13 @@ simulation of each release run shifts a pattern through every chain.
      - Scan flops each
    * - 0 to 6
      - ``clk``
-     - 2,718 (chains 0, 1, 3 and 5) or 2,719
+     - 2,730 (chains 0, 1, 3 and 5) or 2,731
    * - 7
      - ``ring_clk``
      - 115
 
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
-19,144 flops include the spare flops.
+19,228 flops include the spare flops.
 
 Port budgets
 ------------
@@ -454,7 +454,7 @@ registers. ``refetch_ready`` loads the next waiting request into the refetch
 channel's registers and frees its command's place, through a fanout tree to
 those registers. ``dma_rx_ready`` also feeds the receive
 buffer's flow control, through the word and frame-end counts into the
-``link_rx_ready`` register, and the worst setup path of the 117.5 MHz grade
+``link_rx_ready`` register, and the worst setup path of both grades
 starts there. Their setup slack at the slow corner, after the budgets below:
 
 .. list-table::
@@ -464,21 +464,20 @@ starts there. Their setup slack at the slow corner, after the budgets below:
      - 117.5 MHz
      - 125 MHz
    * - ``pN_dma_rx_ready``
-     - +0.408 ns
-     - +0.381 ns
+     - +0.470 ns
+     - +0.241 ns
    * - ``pN_link_tx_ready``
-     - +1.289 ns
-     - +1.028 ns
+     - +0.988 ns
+     - +0.717 ns
    * - ``pN_refetch_ready``
-     - +0.630 ns
-     - +0.641 ns
+     - +0.945 ns
+     - +0.601 ns
 
 The figures are the worst of both ports on the base of each grade (runs
-rec16-base and rec16-base-125, ``make path-groups``). The load of the next
+rec17-base and rec17-base-125, ``make path-groups``). The load of the next
 request is why the slack of ``refetch_ready`` is smaller than at release 1.5,
-where it only cleared ``refetch_valid``. The
-worst setup path of the 125 MHz grade (+0.345 ns) runs from the context's
-result to the E_STAT bit of a REC answer, inside the block.
+where it only cleared ``refetch_valid``. In both grades the worst setup path
+of the block starts at ``p0_dma_rx_ready``.
 
 The budgets below are the time outside the block, counted from the mean clock
 arrival at the block's registers, with a hold budget of 0 at every port.
@@ -634,18 +633,18 @@ are the register map and every latency in ``clk`` cycles.
      - ``build/flow``, ``build/respin``, ``build/views``
      - ``build/flow_125``, ``build/respin_125``, ``build/views_125``
    * - ``clk`` insertion delay, slow corner, sharp edge (min, max)
-     - 1.44, 1.85 ns
+     - 1.24, 1.78 ns
      - 1.42, 1.82 ns
    * - Power on ``test=workload``, typical corner
-     - 99.5 mW
-     - 105.3 mW
+     - 99.7 mW
+     - 106.3 mW
    * - Spare groups
-     - 430, 5.01% of instances
-     - 430, 5.11% of instances
+     - 430, 5.08% of instances
+     - 430, 5.08% of instances
 
-Release 1.6 lays out both grades again from its fixed RTL and shift
-constraints, so every view of both grades and both revisions is new: take them
-all, and keep none of an earlier release's.
+Release 1.7 lays out both grades again from its fixed RTL, so every view of
+both grades and both revisions is new: take them all, and keep none of an
+earlier release's.
 
 What the chip must give the 125 MHz grade:
 
@@ -655,7 +654,7 @@ What the chip must give the 125 MHz grade:
 - The port budgets of the table above at 8.0 ns. The link layer and the buffer
   DMA keep their 3.4 ns and 4.3 ns outside the block, and so have 0.51 ns less
   of their own period than at 8.51 ns.
-- The supply for 105.3 mW at the typical corner on the workload run, 6% more
+- The supply for 106.3 mW at the typical corner on the workload run, 7% more
   than the main grade.
 - Firmware that sets slot time-outs in microseconds scales ``PRESCALE`` or
   ``TIMEOUT`` by 8.51 / 8.0, since each tick is counted in ``clk`` cycles.
@@ -666,12 +665,12 @@ and GDS are the grade's own and must not be mixed with the other grade's. The
 spare groups are seeded on the same grid in both grades, with the same 430
 names and functions, but legalization places them differently: the first gate
 of a group stands 6.7 um from its place in the other grade at the median and
-53.8 um at most, so take the spare map from the grade's own DEF. The 125 MHz grade's floorplan
-differs in one point: the macro placer's soft blockages across port 0's window
-channel are removed, which lets legalization keep that channel's cells where
-placement put them. The respin is the same patch and the same ECO script,
-applied to the grade's own routed base (38 spare gates and flops and 94 nets
-in the 125 MHz grade, 49 and 116 in the main grade).
+53.8 um at most, so take the spare map from the grade's own DEF. Both grades'
+floorplans drop the macro placer's soft blockages across port 0's window
+channel, which lets legalization keep that channel's cells where placement put
+them. The respin is the same patch and the same ECO script,
+applied to the grade's own routed base (54 spare gates and flops and 123 nets
+in the 125 MHz grade, 49 and 115 in the main grade, release 1.7).
 
 What the chip does
 ------------------

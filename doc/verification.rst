@@ -219,9 +219,19 @@ Runs
        oldest short runs, which the next two new runs would drop, are refetched.
        Then a rewind of short frames (``FRAME_WORDS`` 33) on both ports while the
        host sends 4-word FCP_DATA frames back to back on the same port, with
-       a slot timer of about twice the rewind's length. Last, SRRs for data
+       a slot timer of about twice the rewind's length. Then SRRs for data
        that the window can and cannot serve, with the ``SRR_OUTSIDE`` bit of
-       each port (``outside`` and ``set wins``, see `Respin`_).
+       each port (``outside`` and ``set wins``, see `Respin`_). Last, two
+       steps race an SRR against a full-size FCP_DATA frame of another read
+       whose first word reaches ``dma_tx`` from 16 cycles before the SRR's
+       last word on ``link_rx`` to 2 cycles after it, one trial a cycle, so
+       that the other frame opens a new run before, during and after each
+       stage of the SRR's window check. In ``lookup race`` the SRR is for
+       offset 0 of a read whose one 64-byte frame is the newest run. In
+       ``reopened`` the SRR's read holds offset 0 in two runs: the first, too
+       old to serve, was refetched, which wrote the second; five short runs
+       then make the first the oldest of eight, which the racing frame's run
+       drops. Every SRR of both steps is served from the window.
      - 3
    * - ``test=refetch``
      - A refetch while the DMA holds a frame of the exchange half sent, an SRR

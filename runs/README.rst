@@ -840,3 +840,83 @@ Area is the cell and macro area.
      -
      -
      - release_1_6.rst
+   * - layout17-1
+     - 6ed19b3
+     - 117.5 MHz placement stops: legalization moves 53 cells over 300 um across port 0's window channel; 125 MHz routed, its respin's ECO stops on a 1.04 ns pin of ``result_hit``
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_7.rst
+   * - layout17-2
+     - 87e56df
+     - both grades routed with port 0's window channel open; 117.5 MHz fills 52.8% of the free core; rec17-base-125 (first) fails electrical on a 2,378 um scan enable net at 1.04 ns
+     - +0.091 (125 MHz, sign-off)
+     - 0
+     - +0.069 (125 MHz)
+     -
+     - 0
+     -
+     - release_1_7.rst
+   * - layout17-3 to layout17-6
+     - 87e56df, the routed repair's settings tried one at a time
+     - 117.5 MHz without the slew rule from placement: 52.53%; exact extraction in the routed repair: no change; the LEF's resistance: slack and electrical pass in both grades (se17e, se125e); recovery of setup slack for area: taken back
+     - +0.630 / +0.091 (se17e, se125e)
+     - 0
+     - +0.055 / +0.069
+     -
+     - 0
+     -
+     - release_1_7.rst
+   * - layout17-7
+     - 6f51e51
+     - both grades routed: 52.2% and 52.9% of the free core; the 125 MHz synthesis gives 80,366 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_7.rst
+   * - layout17-8
+     - 9b3905a (synthesis from four draws)
+     - both grades at 52.3%; the 125 MHz respin's ECO stops on ``status_read[1]`` (1.00 ns)
+     - +0.496 / +0.182 (router's figures)
+     - 0
+     - +0.083 / +0.077
+     - 665 / 396
+     - 0
+     -
+     - release_1_7.rst
+   * - layout17-9
+     - 0a21b1a (40 fF reserved on the respin's nets)
+     - both respins pass their ECO; the 125 MHz base leaves port 1's ``found_read`` at 1.11 ns at sign-off; not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_7.rst
+   * - layout17-10, respin17-11
+     - a32f1c3 and 80b08f2 (the ECO's spare choice)
+     - bases of layout17-8; both respins pass their ECO; the first rec17-respin-125 misses setup by 0.109 ns on port 1's SRR_OUTSIDE set term until the ECO weighs base nets at their drivers
+     - +0.470 / +0.241 (sign-off)
+     - 0
+     - +0.076 / +0.049
+     - 665 / 396
+     - 0
+     - 1,998,324 / 1,997,116
+     - release_1_7.rst
+   * - rec17-base, rec17-respin, rec17-base-125, rec17-respin-125
+     - layout17-10 and respin17-11
+     - partial sign-offs with ``--record`` pass every check run (13 each); ``make scan-enable`` passes on both bases
+     - +0.470 / +0.241 (respins +0.469 / +0.130)
+     - 0
+     - +0.076 / +0.049
+     -
+     - 0
+     - 1,998,324 / 1,997,116
+     - release_1_7.rst

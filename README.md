@@ -13,14 +13,62 @@ stepping that changes only metal.
 
 <img src="doc/images/layout.png" width="560" alt="Routed layout of the base">
 
-The picture shows the routed base of release 1.6 (run rec16-base), with the
+The picture shows the routed base of release 1.7 (run rec17-base), with the
 supply straps and fill cells left out: the two ports' macro columns against
 the north edge, each with a wiring lane beside it, window pairs above
 context pairs, Metal5 wires over the macros, and every stream pin on the south
-edge. The 125 MHz grade's routed base (run rec16-base-125) is drawn in
+edge. The 125 MHz grade's routed base (run rec17-base-125) is drawn in
 [doc/images/layout_125.png](doc/images/layout_125.png) by `make layout-image GRADE=125`.
 
 ## Status
+
+### Release 1.7: the window check judges each run on one cycle's table
+
+Release 1.7 fixes one fault of release 1.6 in the retained window's check and
+lays both grades out again from the fixed RTL
+([runs/faults_release_1_6.rst](runs/faults_release_1_6.rst),
+[runs/release_1_7.rst](runs/release_1_7.rst)):
+
+| Fault of release 1.6 | Fix | Test |
+|---|---|---|
+| An SRR for the newest run of a `READ` exchange was refetched, though the window held its data, when a frame of another exchange was committed to the window between stages 2 and 3 of its check: stage 3 read the new run's provisional flag and end for the run found | stage 2 registers the found run's end and provisional flag, and stage 3 reads them where a run opened in between; stage 2 drops stage 1's hit on a run that opened at its edge | steps `lookup race` and `reopened` of `test=window`, one trial a cycle from 16 cycles before the SRR's last word to 2 after; `lookup race` fails at -7 on ef481db's RTL, `reopened` at -8 without the stage 1 part |
+
+The new layouts met five problems of the flow, each mended at its cause
+(runs/release_1_7.rst, Layouts):
+
+- Both grades now drop the macro placer's soft blockages across port 0's
+  window channel, and leave the slew rule to the routed repair, as the
+  125 MHz grade did. With the blockages the 117.5 MHz grade's legalization
+  moved 53 cells over 300 um.
+- Synthesis builds from four draws and keeps the best: one draw of the
+  fixed RTL gave the 125 MHz grade 80,366 cells and 52.9% of the free core.
+- The routed repair takes wire and via resistance from the technology LEF,
+  as sign-off does; the extraction rules gave a 2,378 um scan enable net
+  less than half of it, and sign-off read 1.04 ns of slew there.
+- The respin's ECO cuts only a slow net's far loads, gives a weak driver's
+  net a spare buffer beside the driver where no cut helps, and weighs a base
+  net at its driver when it chooses a spare.
+
+Figures of the new layouts, from runs rec17-base, rec17-respin,
+rec17-base-125 and rec17-respin-125 (`signoff run --only` with the record's
+checks), `make path-groups`, `make scan-enable`, `make check-layout` and
+`make check-spares`:
+
+| Grade and revision | Setup, hold | C3 decision | `scan_en` hold, `ring_clk` | Cells after synthesis | Utilization | Power |
+|---|---|---|---|---|---|---|
+| 117.5 MHz base | +0.470, +0.076 ns | 1.125 ns | 0.409 ns | 77,844 | 52.3% | 99.7 mW |
+| 117.5 MHz respin | +0.469, +0.076 ns | | | 77,765 | the base's cells | 99.7 mW |
+| 125 MHz base | +0.241, +0.049 ns | 0.797 ns | 0.237 ns | 77,532 | 52.3% | 106.3 mW |
+| 125 MHz respin | +0.130, +0.049 ns | | | 77,590 | the base's cells | 106.3 mW |
+
+The worst setup path of both grades runs from `p0_dma_rx_ready` into the
+receive buffer's flow control. Every view of both grades and both revisions
+is new.
+
+The release sign-offs of the commit that brings these figures, with
+`--release` in clean clones beside the locked limits, are recorded in
+[runs/release_1_7.rst](runs/release_1_7.rst) once they have run. Until then
+the signed-off release is 1.6 below.
 
 ### Release 1.6: refetch requests that never block the port, scan enable held in both clocks
 
@@ -459,9 +507,9 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 |---|---|
 | 1. The base and the respin each pass sign-off against these targets | Both grades: release16-base, release16-respin, release16-base-125 and release16-respin-125 with `--release` at d268756; before them release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd, and release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
 | 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release16-respin-125: 10 layers, all 553,461 placed cells and all 56 labels below Metal1 equal; in release16-respin: 10 layers, all 551,196 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
-| 3. Spare coverage is measured and met in the base | check-spares on release 1.6's bases: 5.01% (117.5 MHz) and 5.11% (125 MHz) of instances, every site within 77.7 um of a group, flops on `clk` leaves and chains |
+| 3. Spare coverage is measured and met in the base | check-spares on release 1.7's bases: 5.08% of instances in both grades, every site within 76.8 um (117.5 MHz) and 78.5 um (125 MHz) of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
-| Utilization at or below 52.0% | check-layout on release 1.6's bases: 52.4% (117.5 MHz) and 52.0% (125 MHz) of the free core, within the floorplan check's bound of half a point over 52% |
+| Utilization at or below 52.0% | check-layout on release 1.7's bases: 52.3% of the free core in both grades, within the floorplan check's bound of half a point over 52% |
 
 ## What is open
 
@@ -475,11 +523,25 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   race in the zero-delay simulations that the bench and the sign-off run, but
   a simulation with delays would need phases chosen against that edge too
   ([doc/verification.rst](doc/verification.rst), The window step).
-- Utilization is 52.4% (117.5 MHz) and 52.0% (125 MHz) of the free core, over
-  the outline's 52% at 117.5 MHz and within the floorplan check's half point.
-  The 117.5 MHz grade keeps the slew rule from placement on, which costs area,
-  and a first layout of release 1.6 reached 52.6%
-  ([runs/release_1_6.rst](runs/release_1_6.rst), Layouts).
+- Utilization is 52.3% of the free core in both grades (rec17-base and
+  rec17-base-125), over the outline's 52% and within the floorplan check's
+  half point. Synthesis varies with any change of the RTL: a single draw of
+  release 1.7's RTL took the 125 MHz grade to 52.9%, and the four draws that
+  synthesis now keeps the best of brought it back
+  ([runs/release_1_7.rst](runs/release_1_7.rst), Layouts).
+- The window check still reads the run as it was before a frame of the SRR's
+  own exchange that is committed in the cycle after stage 3, while the
+  exchange's context already counts that frame, so such an SRR is refetched,
+  as in earlier releases. Keeping the newest run's live end where a frame
+  continued it (commit 6f51e51) rests on reasoning: no bench step races an
+  SRR against its own exchange's frame at those spacings.
+- The respin's ECO times its changes on the extraction rules' resistance and
+  without sign-off's 5% derate. On the 125 MHz respin's SRR_OUTSIDE set term
+  it read 0.62 ns of setup slack where sign-off read -0.11 ns, before the
+  ECO's spare choice was mended; its slew bound of 0.88 ns holds the rest.
+- The 125 MHz grade keeps less setup in hand than at release 1.6: +0.241 ns
+  at sign-off (rec17-base-125), and 0.797 ns on the C3 decision against the
+  0.6 ns that the respin's spare gates need.
 - A refetch request that the DMA has not yet taken keeps its place in the
   port's queue of four recovery commands, and commands leave the queue in
   order, so rewinds that finish behind it keep their places until it is
@@ -496,24 +558,24 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   them, so it does not check that the rewind's LS_ACC leaves first (other
   steps do). The back-to-back check of the `unseen` steps allows four cycles,
   so it cannot tell requests one idle cycle apart. Step `crc order` uses frames of its own,
-  not the issue's 0xC7EC1F47 example, and the model does not check the RX_ID
+  not a CRC value taken from an outside example (such as 0xC7EC1F47), and the model does not check the RX_ID
   of a delivered REC or SRR.
 - The reset order bench holds a flop that the reset reaches late at its
   value rather than clocking it, orders only the six named flops of the
   crossing, and runs on RTL only.
 - The resets' crossings of the shift mode, where the tester owns both resets,
   are listed as scheme other, which the crossings check takes on its reason.
-- Both grades' first global route ends with overflow (165 tracks on 152
-  edges at 117.5 MHz, 352 on 283 at 125 MHz), none short of tracks, and the
-  detailed route is clean. The lane beside port 0's context macros has no
-  vertical track left at 117.5 MHz, where the respin's ECO now cuts two nets
-  that detour round it.
+- Both grades' first global route ends with overflow (665 tracks on 446
+  edges at 117.5 MHz, 396 on 309 at 125 MHz, release 1.7), none short of
+  tracks, and the detailed route is clean. The respin's ECO cuts one slow
+  net at 117.5 MHz and two at 125 MHz, and gives `status_read[1]` of the
+  125 MHz respin a spare buffer beside its driver.
 - The Murphi model of the context pipeline still serves one command queue
   head and cancels a queued refetch on a stop, as release 1.4 did; it was not
   brought to release 1.6's two queue heads. The exchange model already moves
   an exchange at its refetch's acceptance. The coverage table's line numbers
   in [doc/verification.rst](doc/verification.rst) refer to release 1.5's RTL.
-- Size. The base has 77,602 cells after synthesis, against about 31,000 in
+- Size. The base has 77,844 cells after synthesis (117.5 MHz, release 1.7), against about 31,000 in
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
   No function was cut and nothing was padded.
