@@ -541,8 +541,14 @@ context's offset is beyond what was sent.
 
 Up to two live frames that are looked up while an SRR is decided can open new
 runs before its rewind starts. If the next two new runs would drop X's run (it
-is the oldest of 7 runs in use, or either of the two oldest of 8), X's word must
-also be at least 264 words newer than the oldest word that a run still holds.
+is the oldest of 7 runs in use, or either of the two oldest of 8), X's word
+must also be at least 264 words newer than the oldest word that a run still
+holds. Apart from these rules and the reach of a frame being written, a live
+frame of another exchange that is looked up while an SRR is decided does not
+change that SRR's answer. A live frame of the SRR's own exchange that is looked
+up in those cycles can count in the exchange's offset before it counts in the
+exchange's run; the range from X up to the offset is then not yet in one run,
+and X counts as older than the window.
 
 While a rewind reads from the window, the write pointer never passes the oldest
 word still to be resent. A live FCP_DATA frame that would pass it waits at the
