@@ -1118,18 +1118,19 @@ Mutants
 The sign-off's mutant check changes one bit of the RTL at a time (an operator,
 a condition, a constant, a register or its reset) and runs all twelve runs
 against each mutant. A mutant is caught when a run fails or hangs. The last runs
-of the check, mut16-base, mut16-respin, mut16-base-125 and mut16-respin-125 on
-release 1.6's RTL with the runs described above, caught 27 of 30 mutants over
-all modules, against a bar of 26, and 19 of 20 in control logic, against a bar
-of 14, in each configuration. The survivors were 20, 26 and 27, and 101 in
-control logic; the check set mutant 13 aside by one of its rules, without
-proof, and drew another. Control mutant 96, which makes a stop cancel every
-queued rewind and transfer-ready of its port, is caught by the ``other slot``
-step of ``test=timeout``. The numbers move with the RTL: the stuck bit of
-``RX_FRAMES`` was mutant 98 on earlier RTL, 99 at release 1.4, 100 at release
-1.5 and is 101 now, the offset-check mutant 28 is now 27, and the
-``FRAME_WORDS`` and ``stop_valid`` mutants below were 94 and 103 at release
-1.5. The answers below keep the earlier numbers.
+of the check, the release runs release17-base, release17-respin,
+release17-base-125 and release17-respin-125 on release 1.7's RTL with the runs
+described above, caught 26 of 30 mutants over all modules, against a bar of
+85%, and 19 of 20 in control logic, against a bar of 70%, in each
+configuration; the check proved two others of its draw equivalent. The
+survivors were 13, 20, 26 and 27, and 101 in control logic. Control mutant 96
+of release 1.6's draw, which makes a stop cancel every queued rewind and
+transfer-ready of its port, is caught by the ``other slot`` step of
+``test=timeout``. The numbers move with the RTL: the stuck bit of ``RX_FRAMES``
+was mutant 98 on earlier RTL, 99 at release 1.4, 100 at release 1.5 and is 101
+now, the offset-check mutant 28 is now 27, and the ``FRAME_WORDS`` and
+``stop_valid`` mutants below were 94 and 103 at release 1.5. The answers below
+keep the earlier numbers.
 
 The table lists, by their numbers in the sign-off's mutant list, the mutants
 that only one step of the runs catches and those that no run catches.

@@ -920,3 +920,43 @@ Area is the cell and macro area.
      - 0
      - 1,998,324 / 1,997,116
      - release_1_7.rst
+   * - release17-base-125
+     - 6f463cd, clean clone beside the locked limits, ``GRADE=125``
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks) with the lock, faults and record checks, project checks pass
+     - +0.241
+     - 0
+     - +0.049
+     - 396
+     - 0
+     - 1,997,116
+     - release_1_7.rst
+   * - release17-respin-125
+     - the same clone, ``GRADE=125``
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass
+     - +0.130
+     - 0
+     - +0.049
+     -
+     - 0
+     - the base's
+     - release_1_7.rst
+   * - release17-base
+     - 6f463cd, a second clean clone beside the locked limits
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks), project checks pass
+     - +0.470
+     - 0
+     - +0.076
+     - 665
+     - 0
+     - 1,998,324
+     - release_1_7.rst
+   * - release17-respin
+     - the same clone
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass
+     - +0.469
+     - 0
+     - +0.076
+     -
+     - 0
+     - the base's
+     - release_1_7.rst

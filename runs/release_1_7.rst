@@ -134,3 +134,69 @@ and 0.869 ns hold at ``clk`` endpoints and 26.236 ns and 0.409 ns at ``ring_clk`
 and 19.409 ns, 1.085 ns, 26.714 ns and 0.237 ns at 125 MHz. ``check-spares`` gives 5.08% of instances in
 both grades, farthest site 76.8 and 78.5 um, and ``check-layout`` 52.3% of the free core in both. The worst
 setup path of both grades runs from ``p0_dma_rx_ready`` into ``u_port0.u_classifier.link_rx_ready``.
+
+Release runs
+------------
+
+Release 1.7 is commit 6f463cd. Two clean clones of it, each with the locked limits beside it, first built
+their grade's layouts, respin and views side by side (``make finish respin respin-synth views``, 18
+minutes), and then ran the release sign-offs one at a time with ``SIGNOFF_ARGS=--release``: ``make signoff``
+and ``make signoff-respin`` for the 125 MHz grade, then for the 117.5 MHz grade. Each DEF equals the working
+tree's (MD5 4d07fe58... and 59927402... for the 125 and 117.5 MHz bases, 263147e3... and 96c59570... for
+their respins), so the figures of the partial runs stand. The largest single process of a sign-off held
+14.7 GB (``/usr/bin/time -v``, release17-respin-125).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold
+     - Time
+     - Project checks
+   * - release17-base-125
+     - SIGNOFF PASS, 32 checks (lock, rebuilt, faults and record among them)
+     - +0.241, +0.049 ns
+     - 38 min
+     - scan shift (8 chains, 19,228 flops), four-state reset, spares, floorplan, tie noise at three
+       corners, scan enable at both corners: pass
+   * - release17-respin-125
+     - SIGNOFF PASS, 33 checks (frozen and equiv among them)
+     - +0.130, +0.049 ns
+     - 33 min
+     - the same, and the GDS comparison below Metal1: 10 layers, 551,265 placed cells and 56 labels
+       equal
+   * - release17-base
+     - SIGNOFF PASS, 32 checks
+     - +0.470, +0.076 ns
+     - 36 min
+     - the same as the 125 MHz base: pass
+   * - release17-respin
+     - SIGNOFF PASS, 33 checks
+     - +0.469, +0.076 ns
+     - 34 min
+     - the same, and the GDS comparison below Metal1: 10 layers, 550,536 placed cells and 56 labels
+       equal
+
+.. code-block:: text
+
+   SIGNOFF PASS shorelark_ere_125: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS shorelark_ere_125-respin: 33 passed; not applicable: levels
+   SIGNOFF PASS shorelark_ere: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS shorelark_ere-respin: 33 passed; not applicable: levels
+
+Other figures of the release runs: coverage 98.93% of lines and 97.91% of branches on the 125 MHz base
+(98.94% and 98.02% on its respin), 99.06% and 98.01% on the 117.5 MHz base (99.06% and 98.12% on its respin);
+static IR drop 0.039% at 125 MHz and 0.060% at 117.5 MHz; port skew of ``clk`` at the slow corner 0.109 ns
+and 0.129 ns. The RTL check rests 237 (125 MHz base) and 240 (125 MHz respin) of about 57,660 compare points
+on 20,000 random cycles, and 245 (117.5 MHz base) and 242 (its respin). The bench's runs took 33.6 and
+31.9 s of simulation of the sign-off's 40 s in the 125 MHz runs, and 34.8 and 30.5 s in the 117.5 MHz
+runs.
+
+Mutants
+-------
+
+The release runs caught 26 of 30 mutants, with two more of the draw proved equivalent, and 19 of 20 control
+mutants in every configuration. The survivors are 13, 20 and 26, which change no output (doc/verification.rst,
+Mutants), and 27 and 101, which need an exchange offset of 512 MB or 2^29 received frames: the kinds that
+release 1.6's runs left. Mutant 13, which the check had set aside at release 1.6, now counts as a survivor.

@@ -65,10 +65,23 @@ The worst setup path of both grades runs from `p0_dma_rx_ready` into the
 receive buffer's flow control. Every view of both grades and both revisions
 is new.
 
-The release sign-offs of the commit that brings these figures, with
-`--release` in clean clones beside the locked limits, are recorded in
-[runs/release_1_7.rst](runs/release_1_7.rst) once they have run. Until then
-the signed-off release is 1.6 below.
+Release 1.7 is commit 6f463cd. Each sign-off ran with `--release` in a clean
+clone of it with the locked limits beside it, so that the lock check ran, one
+at a time ([runs/release_1_7.rst](runs/release_1_7.rst), Release runs):
+
+| Grade and revision | Run | Verdict | Setup, hold | Time |
+|---|---|---|---|---|
+| 125 MHz base | release17-base-125 | **SIGNOFF PASS**, 32 checks | +0.241, +0.049 ns | 38 min |
+| 125 MHz respin | release17-respin-125 | **SIGNOFF PASS**, 33 checks | +0.130, +0.049 ns | 33 min |
+| 117.5 MHz base | release17-base | **SIGNOFF PASS**, 32 checks | +0.470, +0.076 ns | 36 min |
+| 117.5 MHz respin | release17-respin | **SIGNOFF PASS**, 33 checks | +0.469, +0.076 ns | 34 min |
+
+The faults, rebuilt and record checks passed in each, so the committed views
+and recorded figures are those of the release. The project's scan shift,
+four-state reset, spare, floorplan, tie noise and scan enable checks passed in
+all four, and the GDS comparison below Metal1, labels included, in both
+respins. Each DEF equals the working tree's. Integration takes every view of
+release 1.7. The commits after 6f463cd change only documents.
 
 ### Release 1.6: refetch requests that never block the port, scan enable held in both clocks
 
@@ -505,17 +518,17 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 | Criterion | Evidence |
 |---|---|
-| 1. The base and the respin each pass sign-off against these targets | Both grades: release16-base, release16-respin, release16-base-125 and release16-respin-125 with `--release` at d268756; before them release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd, and release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
-| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release16-respin-125: 10 layers, all 553,461 placed cells and all 56 labels below Metal1 equal; in release16-respin: 10 layers, all 551,196 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
+| 1. The base and the respin each pass sign-off against these targets | Both grades: release17-base, release17-respin, release17-base-125 and release17-respin-125 with `--release` at 6f463cd; before them release16-base, release16-respin, release16-base-125 and release16-respin-125 with `--release` at d268756, and release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd, and release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
+| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release17-respin-125: 10 layers, all 551,265 placed cells and all 56 labels below Metal1 equal; in release17-respin: 10 layers, all 550,536 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
 | 3. Spare coverage is measured and met in the base | check-spares on release 1.7's bases: 5.08% of instances in both grades, every site within 76.8 um (117.5 MHz) and 78.5 um (125 MHz) of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
 | Utilization at or below 52.0% | check-layout on release 1.7's bases: 52.3% of the free core in both grades, within the floorplan check's bound of half a point over 52% |
 
 ## What is open
 
-- The bench's twelve runs took 28.3 to 33.2 s of simulation together in
-  release 1.6's release runs, which ran one at a time, and 26.6 to 34.0 s
-  beside a release run with the `other slot` step, near the sign-off's 40 s.
+- The bench's twelve runs took 30.5 to 34.8 s of simulation together in
+  release 1.7's release runs, which ran one at a time, near the sign-off's
+  40 s; the two new window steps add about 38,000 cycles.
 - The window step's timing was run at six clock periods on RTL; the
   gate-level runs cover each grade's own period only. Its phases keep the
   ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
@@ -579,14 +592,15 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
   No function was cut and nothing was padded.
-- Mutants 20, 26, 27 and 101 survive in every configuration: 20 and 26
-  change no output (argued in [doc/verification.rst](doc/verification.rst)),
-  and 27 and 101 need an exchange offset of 512 MB or 2^29 received frames,
-  which no port stimulus reaches within the bench's time and which the bench
-  may not preload. The release runs at d268756 also left control mutant 96,
-  which the `other slot` step added after them catches.
-- The sign-off's RTL check rests 242 to 253 of about 57,400 compare points on
-  20,000 random cycles in the release runs (231 of 57,542 at release 1.5). They are CRC and transmit-data bits,
+- Mutants 13, 20, 26, 27 and 101 survive in every configuration of release
+  1.7 (26 of 30 caught, two more proved equivalent by the check, and 19 of 20
+  in control logic): 13, 20 and 26 change no output (argued in
+  [doc/verification.rst](doc/verification.rst)), and 27 and 101 need an
+  exchange offset of 512 MB or 2^29 received frames, which no port stimulus
+  reaches within the bench's time and which the bench may not preload. The
+  catch of all mutants sits at the check's bar of 85%.
+- The sign-off's RTL check rests 237 to 245 of about 57,660 compare points on
+  20,000 random cycles in release 1.7's release runs. They are CRC and transmit-data bits,
   XOR trees that synthesis rebuilds to share gates, and the sign-off's
   equivalence of the final and synthesized netlists is a full proof.
 - Metal fill and the kit's density rules are the chip's. The block is a
