@@ -9,7 +9,8 @@ from the area recovery of release 1.1, 41 to 47 from release 1.2, which
 decided each weakness that 1.1 had found by reasoning, 48 to 55 from the
 125 MHz grade of release 1.3 and 56 to 60 from release 1.4. Findings 61 to 68
 come from the faults that release 1.5 fixes, 69 and 70 from those that
-release 1.6 fixes, and 71 from the one that release 1.7 fixes.
+release 1.6 fixes, 71 from the one that release 1.7 fixes, and 72 from the
+one that release 1.8 fixes.
 Each finding below has its failing case, its severity, the fix that is now in
 the specification, and the test, model check or run that covers it. Bench runs
 are named by their plusargs (``test=NAME``). Model checks are the Murphi models
@@ -576,10 +577,8 @@ run by ``make model``.
        every data SRR of the port is served by refetch.
      - medium
      - The oldest word still held is the oldest of the last 1,024 words
-       written since ``rst_n``. A run that the next two new runs would drop
-       is also held to the old margin from the oldest run's first word, so
-       that frames looked up before the decision cannot drop the range of an
-       accepted rewind more often than before.
+       written since ``rst_n``. An offset in a run that the next two new
+       runs would drop is older than the window (finding 72).
      - Step ``dropped`` of ``test=window`` (the fourth and eighth short
        runs served from the window, the first two by refetch)
    * - 63
@@ -665,3 +664,17 @@ run by ``make model``.
        hit on a run that opened at that edge, so every value describes the
        run table of the cycle in which the run was chosen.
      - Steps ``lookup race`` and ``reopened`` of ``test=window``
+   * - 72
+     - A live frame of another read looked up while an SRR was decided
+       could open a new run that dropped the SRR's run before the rewind
+       started. The rewind found no run when it looked its range up, so an
+       accepted SRR resent nothing. At one spacing the check also counted
+       the new run for its hits but not for the two places that new runs
+       take next.
+     - high
+     - An offset in a run that the next two new runs would drop is older
+       than the window and is served by refetch. The runs counted are those
+       in use at the decision, with the new run that stage 2 drops its hits
+       on counted as the newest.
+     - Steps ``oldest race``, ``short race`` and ``third oldest race``
+       of ``test=window``

@@ -541,9 +541,9 @@ context's offset is beyond what was sent.
 
 Up to two live frames that are looked up while an SRR is decided can open new
 runs before its rewind starts. If the next two new runs would drop X's run (it
-is the oldest of 7 runs in use, or either of the two oldest of 8), X's word
-must also be at least 264 words newer than the oldest word that a run still
-holds. Apart from these rules and the reach of a frame being written, a live
+is the oldest of 7 runs in use, or either of the two oldest of 8), X is older
+than the window. The runs counted are those in use when the SRR is decided,
+with the new run of a live frame looked up by then. Apart from these rules and the reach of a frame being written, a live
 frame of another exchange that is looked up while an SRR is decided does not
 change that SRR's answer. A live frame of the SRR's own exchange that is looked
 up in those cycles can count in the exchange's offset before it counts in the
@@ -678,8 +678,7 @@ context's holds its slot only until the rewind command reaches the sequencer.
 
 The last resent frame of a window rewind ends its sequence, so the next live
 frame of the exchange starts a new one. A window rewind that ends before its
-last frame, because its timer ran out or because the window no longer holds the
-range when the rewind starts, leaves the exchange at the offset that it had
+last frame because its timer ran out leaves the exchange at the offset that it had
 reached before the SRR, with a new sequence: SEQ_ID grows by one more, so it
 stands two above its value before the SRR, and SEQ_CNT restarts at 0. Frames already resent are not taken back. The first refetched FCP_DATA frame
 advances the context as a live frame does. A live FCP_RSP of an exchange that is

@@ -229,9 +229,20 @@ Runs
        stage of the SRR's window check. In ``lookup race`` the SRR is for
        offset 0 of a read whose one 64-byte frame is the newest run. In
        ``reopened`` the SRR's read holds offset 0 in two runs: the first, too
-       old to serve, was refetched, which wrote the second; five short runs
-       then make the first the oldest of eight, which the racing frame's run
-       drops. Every SRR of both steps is served from the window.
+       old to serve, was refetched, which wrote the second; a short run of
+       another read lies between them, and four more short runs make the
+       first the oldest of eight, which the racing frame's run drops. Every
+       SRR of both steps is served from the window. Three more steps race
+       SRRs for a run that new runs can drop, and every SRR of them is served
+       by refetch. In ``oldest race`` a read's two 2,048-byte frames make the
+       oldest of eight runs, and its SRR from offset 2,176 races a full-size
+       frame of a read that has sent nothing, from 9 cycles before the SRR's
+       last word to 5 after. In ``short race`` the SRR's 64-byte run is the
+       second oldest of eight, behind a 512-word run, and two 16-byte frames
+       of two other reads race it from 10 to 5 cycles before. In ``third
+       oldest race`` the SRR's 64-byte run is the third oldest of eight, and
+       a full-size frame races it from 10 to 8 cycles before, early enough to
+       count in the check, so that it makes the SRR's run the second oldest.
      - 3
    * - ``test=refetch``
      - A refetch while the DMA holds a frame of the exchange half sent, an SRR

@@ -292,17 +292,14 @@ class Window:
         """The oldest of the last 1,024 words written, whether or not a run still holds it."""
         return max(0, self.written - WINDOW_WORDS)
 
-    def oldest_run_start(self):
-        """The oldest word that a run still holds."""
-        return self.runs[0].start_word if self.runs else self.written
-
     def exposed(self, run):
         """Whether the next two new runs would drop a run, counting one that a live frame opens.
 
-        A run stays in use until a new run drops it, so the runs opened since rst_n count.
+        A run stays in use until a new run drops it, so the runs opened since rst_n count. A run
+        that the live frame's new run drops counts too.
         """
         opened = self.opened + int(self.live_opens)
-        return run.ordinal in (opened - WINDOW_RUNS, opened - WINDOW_RUNS + 1)
+        return run.ordinal <= opened - WINDOW_RUNS + 1
 
     def oldest_inside(self):
         """The oldest word for the inside check, counting a live frame as full size."""
@@ -357,7 +354,7 @@ class Window:
             if word - self.oldest_inside() < INSIDE_MARGIN:
                 continue
             # Frames looked up before the rewind starts can open two runs and drop this one
-            if self.exposed(run) and word - self.oldest_run_start() < INSIDE_MARGIN:
+            if self.exposed(run):
                 continue
             return run
         return None

@@ -794,7 +794,7 @@ def steady_boundary(case, exchange):
 
 
 def case_window():
-    case = new_case("window", watchdog=260000)
+    case = new_case("window", watchdog=300000)
     setup(case)
     host, other_host, _ = HOSTS
 
@@ -985,6 +985,9 @@ def case_window():
     outside_race(case)
     lookup_race(case)
     reopened_run(case)
+    oldest_race(case)
+    short_race(case)
+    third_race(case)
     for port in (0, 1):
         case.read_port_registers(port)
     case.end()
@@ -1014,8 +1017,8 @@ def dropped_run(case):
         assert case.model.last_srr_kind == "window"
         case.wait_idle()
 
-    # The two oldest runs would be dropped by two new runs, so they are held to the oldest run's
-    # first word too, and their SRRs are refetched
+    # The two oldest runs would be dropped by two new runs, so their offsets count as older than the
+    # window, and their SRRs are refetched
     for exchange in short_reads[:2]:
         assert window.exposed(next(r for r in window.runs if r.key == exchange.key))
         case.plan(1, exchange.key, exchange.template(), exchange.offset, FULL)
@@ -1196,15 +1199,17 @@ def reopened_run(case):
     the offset, so every SRR is served from the window.
 
     The older run is written far enough back that an SRR finds it outside the window, and the
-    refetch that follows writes the newer run. Five short runs then make the older run the oldest
-    of eight, so that the racing frame's new run drops it, and leave the newer one the third
-    oldest, which no two new runs can drop."""
+    refetch that follows writes the newer run. A short run of another read lies between the two,
+    and four short runs then make the older run the oldest of eight, so that the racing frame's new
+    run drops it. The newer run is then the fourth oldest, or the third once the racing frame
+    counts, which the next two new runs cannot drop."""
     host, other_host, third_host = HOSTS
     port = 0
     case.mark("reopened")
     padding = Exchange(case, port, third_host, free_ox(case, port, third_host, 0x0B81), "read")
+    between = Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0B95), "read")
     shorts = [Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0B91 + i), "read")
-              for i in range(5)]
+              for i in range(4)]
     other = Exchange(case, port, third_host, free_ox(case, port, third_host, 0x0BA1), "read")
     window = case.model.ports[port].window
     for number, spacing in enumerate(LOOKUP_SPACINGS):
@@ -1213,6 +1218,7 @@ def reopened_run(case):
         case.wait_idle()
         rewound.send(64)
         fill(padding, 3)
+        between.send(64)
         case.wait_idle()
         case.plan(port, rewound.key, rewound.template(), 64, FULL)
         case.rx(port, srr(host, port, els_ox(), rewound.ox_id, rewound.key, 0))
@@ -1222,13 +1228,138 @@ def reopened_run(case):
             exchange.send(64)
         case.wait_idle()
         runs = [run for run in window.runs if run.key == rewound.key]
-        assert len(runs) == 2 and window.runs[0] is runs[0] and window.runs[2] is runs[1]
+        assert len(window.runs) == m.WINDOW_RUNS
+        assert len(runs) == 2 and window.runs[0] is runs[0] and window.runs[3] is runs[1]
         frame = drive_data(third_host, port, other.ox_id, other.key, other.offset, FULL)
         other.offset += FULL
         case.tx(port, frame, gap=LOOKUP_SRR_GAP + SRR_WORDS - 1 + spacing)
         case.rx(port, srr(host, port, els_ox(), rewound.ox_id, rewound.key, 0),
                 gap=LOOKUP_SRR_GAP)
         assert case.model.last_srr_kind == "window"
+        case.wait_idle()
+    case.read_port_registers(port)
+
+
+# Spacings of the racing frames in the three steps below. In the oldest and short races the racing
+# frames drop the SRR's run after its window check at -7 to +3 and at -8 to -7, and each range adds
+# two cycles on both sides. In the third oldest race the check counts the racing frame only up to
+# -8, and from -7 on the window serves that SRR, so the range ends at -8.
+OLDEST_SPACINGS = range(-9, 6)
+SHORT_SPACINGS = range(-10, -4)
+THIRD_SPACINGS = range(-10, -7)
+
+
+def race_frames(case, port, exchanges, length, spacing):
+    """Send one frame of each exchange back to back on dma_tx, the first one's first word spacing
+    cycles after the last word of the SRR that follows."""
+    gap = LOOKUP_SRR_GAP + SRR_WORDS - 1 + spacing
+    for exchange in exchanges:
+        frame = drive_data(exchange.host, port, exchange.ox_id, exchange.key, exchange.offset,
+                           length)
+        exchange.offset += length
+        case.tx(port, frame, gap=gap)
+        gap = 0
+
+
+def oldest_race(case):
+    """SRRs for a read whose 512-word run is the oldest of eight, each raced by a full-size frame of
+    a read that has sent nothing. The frame's new run drops the SRR's run, before or after the
+    decision, so every SRR is served by refetch."""
+    host, other_host, third_host = HOSTS
+    port = 0
+    case.mark("oldest race")
+    shorts = [Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0C01 + i), "read")
+              for i in range(7)]
+    window = case.model.ports[port].window
+    for number, spacing in enumerate(OLDEST_SPACINGS):
+        case.mark("at %+d" % spacing)
+        rewound = Exchange(case, port, host, free_ox(case, port, host, 0x0C11 + number), "read")
+        other = Exchange(case, port, third_host, free_ox(case, port, third_host, 0x0C31 + number),
+                         "read")
+        case.wait_idle()
+        fill(rewound, 2, 2048)
+        for exchange in shorts:
+            exchange.send(64)
+        case.wait_idle()
+        run = window.runs[0]
+        assert len(window.runs) == m.WINDOW_RUNS and window.exposed(run)
+        assert run.key == rewound.key and run.end_word - run.start_word == 512
+        # Let the DMA answer with one 64-byte frame, which is all that the step checks, to keep
+        # the run short
+        case.plan(port, rewound.key, rewound.template(), 0x880 + 64, FULL)
+        race_frames(case, port, [other], FULL, spacing)
+        case.rx(port, srr(host, port, els_ox(), rewound.ox_id, rewound.key, 0x880),
+                gap=LOOKUP_SRR_GAP)
+        assert case.model.last_srr_kind == "refetch_data"
+        case.wait_idle()
+    case.read_port_registers(port)
+
+
+def short_race(case):
+    """SRRs for a read whose run is the second oldest of eight, each raced by 16-byte frames of two
+    other reads. The second new run drops the SRR's run, so every SRR is served by refetch.
+
+    The oldest run is 512 words long, so the SRR's offset lies well clear of the oldest run's first
+    word, and only the drop can put it outside the window."""
+    host, other_host, third_host = HOSTS
+    port = 0
+    case.mark("short race")
+    older = Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0C50), "read")
+    shorts = [Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0C51 + i), "read")
+              for i in range(6)]
+    racers = [Exchange(case, port, third_host, free_ox(case, port, third_host, 0x0C61 + i), "read")
+              for i in range(2)]
+    window = case.model.ports[port].window
+    for number, spacing in enumerate(SHORT_SPACINGS):
+        case.mark("at %+d" % spacing)
+        rewound = Exchange(case, port, host, free_ox(case, port, host, 0x0C91 + number), "read")
+        case.wait_idle()
+        fill(older, 2, 2048)
+        rewound.send(64)
+        for exchange in shorts:
+            exchange.send(64)
+        case.wait_idle()
+        run = window.runs[1]
+        assert len(window.runs) == m.WINDOW_RUNS and window.exposed(run)
+        assert run.key == rewound.key and run.start_word - window.runs[0].start_word == 512
+        case.plan(port, rewound.key, rewound.template(), rewound.offset, FULL)
+        race_frames(case, port, racers, 16, spacing)
+        case.rx(port, srr(host, port, els_ox(), rewound.ox_id, rewound.key, 0),
+                gap=LOOKUP_SRR_GAP)
+        assert case.model.last_srr_kind == "refetch_data"
+        case.wait_idle()
+    case.read_port_registers(port)
+
+
+def third_race(case):
+    """SRRs for a read whose run is the third oldest of eight, each raced by a full-size frame of
+    another read that is looked up early enough to count in the SRR's window check. Counted, it
+    makes the SRR's run the second oldest, so every SRR is served by refetch."""
+    host, other_host, third_host = HOSTS
+    port = 0
+    case.mark("third oldest race")
+    shorts = [Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0CB1 + i), "read")
+              for i in range(7)]
+    other = Exchange(case, port, third_host, free_ox(case, port, third_host, 0x0CC1), "read")
+    window = case.model.ports[port].window
+    for number, spacing in enumerate(THIRD_SPACINGS):
+        case.mark("at %+d" % spacing)
+        rewound = Exchange(case, port, host, free_ox(case, port, host, 0x0CD1 + number), "read")
+        case.wait_idle()
+        for exchange in shorts[:2]:
+            exchange.send(64)
+        rewound.send(64)
+        for exchange in shorts[2:]:
+            exchange.send(64)
+        case.wait_idle()
+        run = window.runs[2]
+        assert len(window.runs) == m.WINDOW_RUNS and not window.exposed(run)
+        assert run.key == rewound.key
+        case.plan(port, rewound.key, rewound.template(), rewound.offset, FULL)
+        race_frames(case, port, [other], FULL, spacing)
+        case.rx(port, srr(host, port, els_ox(), rewound.ox_id, rewound.key, 0),
+                gap=LOOKUP_SRR_GAP)
+        assert case.model.last_srr_kind == "refetch_data"
         case.wait_idle()
     case.read_port_registers(port)
 

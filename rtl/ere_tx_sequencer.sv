@@ -2270,8 +2270,11 @@ module ere_tx_sequencer
     end
   end
 
-  // Check that the queues sized by rewind_space, the build count and the stop rate never overflow.
+  // Check that the queues sized by rewind_space, the build count and the stop rate never overflow, and that the
+  // window holds the whole range of every accepted window rewind when the rewind starts.
   always_ff @(posedge clk) begin
+    a_rewind_range: assert (!(rewind_active && query_done && (!query_found || query_bytes < rewind_span)))
+      else $error("window rewind started without its whole range in the window");
     a_command_room: assert (!(rewind_valid && command_wanted && command_count == 3'(COMMAND_DEPTH)))
       else $error("rewind command arrived with the command queue full");
     a_transfer_room: assert (!(rewind_valid && rewind_command.kind == RECOVER_XFER_RDY

@@ -592,7 +592,6 @@ module ere_window
   logic [WINDOW_RUNS-1:0] first_hit;
   logic [WINDOW_RUNS-1:0] first_opened;
   logic [ABS_BITS-1:0]    first_word;
-  logic [2:0]             first_newest;
   logic [ABS_BITS-1:0]    run_end_word [WINDOW_RUNS];
 
   always_comb begin
@@ -607,12 +606,10 @@ module ere_window
       first_hit <= '0;
       first_opened <= '0;
       first_word <= '0;
-      first_newest <= '0;
     end else begin
       first_valid <= check_valid;
       if (check_valid) begin
         first_word <= check_offset[13:3];
-        first_newest <= newest;
         first_opened <= opening;
         for (int r = 0; r < WINDOW_RUNS; r++) begin
           logic below_start;
@@ -634,7 +631,8 @@ module ere_window
   end
 
   // Check stage 2, choose the newest run. The newest-first order is the highest hit at or below the newest run, else the highest hit.
-  // A run opened as the hits were taken no longer holds the run that was hit, so its hit is dropped.
+  // A run opened as the hits were taken no longer holds the run that was hit, so its hit is dropped, and it counts as
+  // the newest run for the places that the next two new runs take.
   function automatic logic [WINDOW_RUNS-1:0] highest_one(input logic [WINDOW_RUNS-1:0] value);
     logic [WINDOW_RUNS-1:0] result;
     logic seen;
@@ -646,32 +644,18 @@ module ere_window
     return result;
   endfunction
 
-  function automatic logic [WINDOW_RUNS-1:0] lowest_one(input logic [WINDOW_RUNS-1:0] value);
-    logic [WINDOW_RUNS-1:0] result;
-    logic seen;
-    seen = 1'b0;
-    for (int r = 0; r < WINDOW_RUNS; r++) begin
-      result[r] = value[r] && !seen;
-      seen = seen || value[r];
-    end
-    return result;
-  endfunction
-
   logic                   found;
   logic [WINDOW_RUNS-1:0] found_run;
   logic                   window_filled;
   logic [ABS_BITS-1:0]    oldest_written;
-  logic [ABS_BITS-1:0]    oldest_run_start;
   logic [ABS_BITS-1:0]    horizon;
   logic [WINDOW_RUNS-1:0] at_or_below_newest;
-  logic [WINDOW_RUNS-1:0] run_held;
 
   always_comb begin
     logic [WINDOW_RUNS-1:0] valid_hit;
     logic [WINDOW_RUNS-1:0] early;
     for (int r = 0; r < WINDOW_RUNS; r++) begin
       at_or_below_newest[r] = 3'(r) <= newest;
-      run_held[r] = run_valid[r] && run_words[r] != '0;
     end
     valid_hit = first_hit & ~first_opened;
     early = valid_hit & at_or_below_newest;
@@ -679,31 +663,19 @@ module ere_window
     found_run = (early != '0) ? highest_one(early) : highest_one(valid_hit);
   end
 
-  // Keep the oldest word held, the oldest run's first word and the reach of the frame being written a cycle ahead.
+  // Keep the oldest word held and the reach of the frame being written a cycle ahead.
   // The oldest word held is the oldest of the last 1,024 written since rst_n, whether or not a run still holds it.
-  // The oldest run is the lowest held run above the newest, else the lowest.
   // Count the frame being written at its full reach until its length is known, so that it and one more committed frame cannot reach a word found inside.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_filled <= 1'b0;
       oldest_written <= '0;
-      oldest_run_start <= '0;
       horizon <= '0;
     end else begin
-      logic [WINDOW_RUNS-1:0] late;
-      logic [WINDOW_RUNS-1:0] oldest_run;
-      logic [ABS_BITS-1:0] start;
-      late = run_held & ~at_or_below_newest;
-      oldest_run = (late != '0) ? lowest_one(late) : lowest_one(run_held);
-      start = '0;
-      for (int r = 0; r < WINDOW_RUNS; r++) begin
-        start = start | (oldest_run[r] ? run_start[r] : '0);
-      end
       if (write_pointer[ABS_BITS-1]) begin
         window_filled <= 1'b1;
       end
       oldest_written <= (window_filled || write_pointer[ABS_BITS-1]) ? write_pointer - WINDOW_SPAN : '0;
-      oldest_run_start <= (run_held != '0) ? start : write_pointer;
       horizon <= open_valid[0] ? head_start + ABS_BITS'(open_words[0]) : write_pointer;
     end
   end
@@ -723,7 +695,6 @@ module ere_window
   logic                second_opened;
   logic                second_exposed;
   logic [ABS_BITS-1:0] second_oldest_written;
-  logic [ABS_BITS-1:0] second_oldest_run;
   logic [ABS_BITS-1:0] second_horizon;
 
   logic second_clk;
@@ -759,7 +730,6 @@ module ere_window
       second_opened <= 1'b0;
       second_exposed <= 1'b0;
       second_oldest_written <= '0;
-      second_oldest_run <= '0;
       second_horizon <= '0;
     end else begin
       logic [31:0] start_offset;
@@ -790,9 +760,8 @@ module ere_window
       second_provisional <= found_run[newest] && newest_provisional;
       second_kept_end <= found_run[newest] ? newest_end : prior_end;
       second_opened <= opening != '0;
-      second_exposed <= found_run[3'(first_newest + 3'd1)] || found_run[3'(first_newest + 3'd2)];
+      second_exposed <= found_run[3'(newest + 3'd1)] || found_run[3'(newest + 3'd2)];
       second_oldest_written <= oldest_written;
-      second_oldest_run <= oldest_run_start;
       second_horizon <= horizon;
     end
   end
@@ -803,14 +772,12 @@ module ere_window
   // frame that continues the newest run only extends it, and its exchange's context has counted the frame, so stage 3 reads the newest run's
   // end and flag as they stand.
   logic [ABS_BITS-1:0] newer_than_written;
-  logic [ABS_BITS-1:0] newer_than_run;
   logic [ABS_BITS-1:0] behind_horizon;
   logic [9:0]          word_address;
   logic [31:0]         written_end;
 
   assign word_address = 10'(second_word - second_start_word + second_start);
   assign newer_than_written = second_word - second_start_word + second_start - second_oldest_written;
-  assign newer_than_run = second_word - second_start_word + second_start - second_oldest_run;
   assign behind_horizon = second_horizon - second_word + second_start_word - second_start;
 
   always_comb begin
@@ -825,12 +792,10 @@ module ere_window
       check_run_end <= '0;
       check_address <= '0;
     end else if (second_valid) begin
-      // Up to two live frames looked up before the rewind command stops lookups can open runs in the two places
-      // after the newest, and so drop those runs before the rewind starts. Hold a run in those places to the
-      // margin from the oldest run's first word as well, so that the written words' margin alone never accepts
-      // an SRR that such a drop would leave with nothing to resend.
-      check_inside <= second_found && newer_than_written >= GUARD_WORDS
-                   && (!second_exposed || newer_than_run >= GUARD_WORDS)
+      // Up to two live frames committed after stage 1's edge, before the rewind command stops lookups, can open
+      // runs in the two places after the newest and drop a run found there before the rewind starts, so such a
+      // run counts as older than the window.
+      check_inside <= second_found && newer_than_written >= GUARD_WORDS && !second_exposed
                    && behind_horizon <= REACH_WORDS
                    && !(second_opened ? second_provisional : second_newest && newest_provisional);
       if (second_newest || second_prior) begin
