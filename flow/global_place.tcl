@@ -437,6 +437,51 @@ foreach flops $chains {
     incr chain
 }
 
+# Buffer each input that timing-driven placement left without its port buffer, and keep the net between every
+# port and its buffer, since sign-off wants a buffer between every port and the logic and the placer's repair
+# takes the buffer of a critical input out. The clocks and scan_en have trees of their own.
+set added_buffers 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || $net eq $scan_enable || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pins [$net getITerms]
+    set clock_pins [lmap iterm $pins {expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? 1 : [continue]}}]
+    if {![llength $pins] || [llength $clock_pins] || ([llength $pins] == 1
+            && [regexp {^sg13g2_buf} [[[[lindex $pins 0] getInst] getMaster] getName]])} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$added_buffers]
+    set buffered [odb::dbNet_create $block port_buffered_$added_buffers]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set pin [$term getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Port buffer added: [$term getName]"
+    incr added_buffers
+}
+set kept_ports 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [regexp {^sg13g2_buf} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr kept_ports
+    }
+}
+puts "Port buffers added: $added_buffers, port nets kept: $kept_ports"
+
 # Plan the trees again on the timed placement, which moves some of their pins far from where the first
 # placement grouped them, with the spare flops' scan enables. Leave the scan enables of the ring_clk flops to
 # repair: the crossing bound of one main clock period, counted from the main clock's mean arrival, leaves
