@@ -438,18 +438,46 @@ foreach flops $chains {
 }
 
 # Buffer each input that timing-driven placement left without its port buffer, and keep the net between every
-# port and its buffer, since sign-off wants a buffer between every port and the logic and the placer's repair
-# takes the buffer of a critical input out. The clocks and scan_en have trees of their own.
+# input and its buffer, since sign-off wants a buffer between every port and the logic and the placer's repair
+# takes the buffer of a critical input out. The clocks and scan_en have trees of their own. scan_mode keeps its
+# direct wires, because the modes hold it constant and repair would never mend the slew of a buffer on it.
+# Output nets stay free, since repair sizes the output buffers for the ports' loads. A kept net is not repaired,
+# so a port buffer that placement took more than 800 um from its pin goes back to the pin, where repair can buffer
+# the long wire after it: at 1.4 mm the input's slew reached 1.11 ns at sign-off.
+proc put_at_pin {inst term} {
+    set core [[ord::get_db_block] getCoreArea]
+    set master [$inst getMaster]
+    set pin [$term getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
 set added_buffers 0
+set kept_ports 0
+set moved_buffers 0
 foreach term [$block getBTerms] {
     set net [$term getNet]
-    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || $net eq $scan_enable || [$net getSigType] ne "SIGNAL"} {
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || $net eq $scan_enable || [$net getSigType] ne "SIGNAL"
+            || [$term getName] eq "scan_mode"} {
         continue
     }
     set pins [$net getITerms]
     set clock_pins [lmap iterm $pins {expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? 1 : [continue]}}]
-    if {![llength $pins] || [llength $clock_pins] || ([llength $pins] == 1
-            && [regexp {^sg13g2_buf} [[[[lindex $pins 0] getInst] getMaster] getName]])} {
+    if {![llength $pins] || [llength $clock_pins]} {
+        continue
+    }
+    if {[llength $pins] == 1 && [regexp {^sg13g2_buf} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $pins 0] getInst]
+        lassign [centre $buffer] x y
+        set pin [$term getBBox]
+        set distance [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu) + abs($y - ([$pin yMin] + [$pin yMax]) / 2.0 / $dbu)}]
+        if {$distance > 800} {
+            put_at_pin $buffer $term
+            incr moved_buffers
+        }
+        $net setDoNotTouch 1
+        incr kept_ports
         continue
     }
     set buffer [odb::dbInst_create $block $buffer_master port_buffer_$added_buffers]
@@ -460,27 +488,13 @@ foreach term [$block getBTerms] {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
-    set pin [$term getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    put_at_pin $buffer $term
+    $net setDoNotTouch 1
     puts "Port buffer added: [$term getName]"
     incr added_buffers
+    incr kept_ports
 }
-set kept_ports 0
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set pins [$net getITerms]
-    if {[llength $pins] == 1 && [regexp {^sg13g2_buf} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
-        $net setDoNotTouch 1
-        incr kept_ports
-    }
-}
-puts "Port buffers added: $added_buffers, port nets kept: $kept_ports"
+puts "Port buffers added: $added_buffers, moved to their pins: $moved_buffers, input nets kept: $kept_ports"
 
 # Plan the trees again on the timed placement, which moves some of their pins far from where the first
 # placement grouped them, with the spare flops' scan enables. Leave the scan enables of the ring_clk flops to
