@@ -94,9 +94,9 @@ because a chip-level timer does not derate a check arc. The clock-to-output
 arcs are not derated, because your own derate applies to them as cell delays.
 Each output has an early and a late clock-to-output arc, the early one in the
 group with an ``sdf_cond``. The clock pins carry the tree's minimum and maximum
-insertion delay at the slow corner for a sharp clock edge: 1.24 and 1.78 ns in
-the 117.5 MHz grade, 1.42 and 1.82 ns in the 125 MHz grade (the views of
-release 1.7).
+insertion delay at the slow corner for a sharp rising clock edge: 1.38 and
+1.72 ns in the 117.5 MHz grade, 1.31 and 1.70 ns in the 125 MHz grade (the
+views of release 1.8).
 Build the chip's ``clk`` tree so that the block's registers and the port block's
 registers meet, with these latencies counted.
 
@@ -424,7 +424,7 @@ Scan chains
 
 Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` through mux-D scan flops
 (``sg13g2_sdfrbpq_1``), shifts on the rising edge and takes ``scan_en`` as its
-enable. The lengths below were counted from the routed DEFs of release 1.7,
+enable. The lengths below were counted from the routed DEFs of release 1.8,
 alike in both grades, by ``scripts/integration_tables.py``, which follows each
 chain through the buffers and inverters that repair added. The scan shift
 simulation of each release run shifts a pattern through every chain.
@@ -437,13 +437,13 @@ simulation of each release run shifts a pattern through every chain.
      - Scan flops each
    * - 0 to 6
      - ``clk``
-     - 2,730 (chains 0, 1, 3 and 5) or 2,731
+     - 2,723 (chains 0, 1, 2, 4 and 5) or 2,724
    * - 7
      - ``ring_clk``
-     - 115
+     - 116
 
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
-19,228 flops include the spare flops.
+19,179 flops include the spare flops.
 
 Port budgets
 ------------
@@ -454,8 +454,7 @@ registers. ``refetch_ready`` loads the next waiting request into the refetch
 channel's registers and frees its command's place, through a fanout tree to
 those registers. ``dma_rx_ready`` also feeds the receive
 buffer's flow control, through the word and frame-end counts into the
-``link_rx_ready`` register, and the worst setup path of both grades
-starts there. Their setup slack at the slow corner, after the budgets below:
+``link_rx_ready`` register. Their setup slack at the slow corner, after the budgets below:
 
 .. list-table::
    :header-rows: 1
@@ -464,20 +463,21 @@ starts there. Their setup slack at the slow corner, after the budgets below:
      - 117.5 MHz
      - 125 MHz
    * - ``pN_dma_rx_ready``
-     - +0.470 ns
-     - +0.241 ns
+     - +0.622 ns
+     - +0.331 ns
    * - ``pN_link_tx_ready``
-     - +0.988 ns
-     - +0.717 ns
+     - +1.514 ns
+     - +1.102 ns
    * - ``pN_refetch_ready``
-     - +0.945 ns
-     - +0.601 ns
+     - +0.853 ns
+     - +0.765 ns
 
 The figures are the worst of both ports on the base of each grade (runs
-rec17-base and rec17-base-125, ``make path-groups``). The load of the next
+rec18-base and rec18-base-125, ``make path-groups``). The load of the next
 request is why the slack of ``refetch_ready`` is smaller than at release 1.5,
-where it only cleared ``refetch_valid``. In both grades the worst setup path
-of the block starts at ``p0_dma_rx_ready``.
+where it only cleared ``refetch_valid``. The worst setup path of both grades
+is inside the block, from port 0's rewind command queue head into the
+window's query.
 
 The budgets below are the time outside the block, counted from the mean clock
 arrival at the block's registers, with a hold budget of 0 at every port.
@@ -552,10 +552,11 @@ global placement, so every standard-cell site is within 80 um of a group (the
 farthest was 78.8 um), and each context channel holds eight extra groups. Their
 instances are named ``spare_<group>_gate_<n>`` and ``spare_<group>_flop_<n>``.
 
-In the 117.5 MHz grade the respin takes 47 gates and 2 ``clk`` flops
-(``runs/respin_eco.rst``). 24 of the gates are buffers that cut the change's
-long wires, so that no spare drives more than about 350 um and no small cell
-of the base takes a long new wire. Every ``clk`` flop of the base is free.
+In the 117.5 MHz grade of release 1.8 the respin takes 35 gates and 2 ``clk``
+flops (``runs/respin_eco.rst`` describes the script). 12 of the gates are
+buffers that cut the change's long wires or carry loads of full nets, so that
+no spare drives more than about 350 um and no small cell of the base takes a
+long new wire.
 
 .. list-table::
    :header-rows: 1
@@ -582,8 +583,8 @@ of the base takes a long new wire. Every ``clk`` flop of the base is free.
      - 428
    * - BUF
      - 430
-     - 24
-     - 406
+     - 12
+     - 418
    * - OAI21, MUX2, XOR2
      - 430 each
      - 0
@@ -632,17 +633,17 @@ are the register map and every latency in ``clk`` cycles.
    * - Build folders
      - ``build/flow``, ``build/respin``, ``build/views``
      - ``build/flow_125``, ``build/respin_125``, ``build/views_125``
-   * - ``clk`` insertion delay, slow corner, sharp edge (min, max)
-     - 1.24, 1.78 ns
-     - 1.42, 1.82 ns
+   * - ``clk`` insertion delay, slow corner, sharp rising edge (min, max)
+     - 1.38, 1.72 ns
+     - 1.31, 1.70 ns
    * - Power on ``test=workload``, typical corner
-     - 99.7 mW
-     - 106.3 mW
+     - 101.3 mW
+     - 105.9 mW
    * - Spare groups
-     - 430, 5.08% of instances
-     - 430, 5.08% of instances
+     - 430, 5.11% of instances
+     - 430, 5.07% of instances
 
-Release 1.7 lays out both grades again from its fixed RTL, so every view of
+Release 1.8 lays out both grades again from its fixed RTL, so every view of
 both grades and both revisions is new: take them all, and keep none of an
 earlier release's.
 
@@ -654,7 +655,7 @@ What the chip must give the 125 MHz grade:
 - The port budgets of the table above at 8.0 ns. The link layer and the buffer
   DMA keep their 3.4 ns and 4.3 ns outside the block, and so have 0.51 ns less
   of their own period than at 8.51 ns.
-- The supply for 106.3 mW at the typical corner on the workload run, 7% more
+- The supply for 105.9 mW at the typical corner on the workload run, 5% more
   than the main grade.
 - Firmware that sets slot time-outs in microseconds scales ``PRESCALE`` or
   ``TIMEOUT`` by 8.51 / 8.0, since each tick is counted in ``clk`` cycles.
@@ -669,8 +670,8 @@ of a group stands 6.7 um from its place in the other grade at the median and
 floorplans drop the macro placer's soft blockages across port 0's window
 channel, which lets legalization keep that channel's cells where placement put
 them. The respin is the same patch and the same ECO script,
-applied to the grade's own routed base (54 spare gates and flops and 123 nets
-in the 125 MHz grade, 49 and 115 in the main grade, release 1.7).
+applied to the grade's own routed base (40 spare gates and flops and 96 nets
+in the 125 MHz grade, 37 and 91 in the main grade, release 1.8).
 
 What the chip does
 ------------------

@@ -960,3 +960,43 @@ Area is the cell and macro area.
      - 0
      - the base's
      - release_1_7.rst
+   * - layout18-1
+     - 236d40a (the window check's fix), flow of release 1.7
+     - both grades routed; 125 MHz fails electrical: timing-driven placement took the port buffer out of ``p0_link_tx_ready``
+     - +0.398 / +0.290 (sign-off)
+     - 0
+     - +0.046 / +0.047
+     -
+     - 0
+     -
+     - release_1_8.rst
+   * - layout18-2, layout18-3
+     - 07b3300 and its next step (inputs buffered after placement, port nets kept)
+     - kept output nets leave output slews over 1 ns in both grades; with input nets only, 117.5 MHz fails on one kept net of 1.4 mm (1.11 ns)
+     - +0.687 / +0.531, then +0.336 / +0.291
+     - 0
+     - +0.045 / +0.021, then +0.056 / +0.067
+     -
+     - 0
+     -
+     - release_1_8.rst
+   * - layout18-4
+     - 0c6cc1a (port buffers over 800 um from their pins go back to the pins)
+     - both grades pass slack and electrical; both respins pass their ECO
+     - +0.465 / +0.164 (sign-off)
+     - 0
+     - +0.041 / +0.048
+     - 858 / 450
+     - 0
+     - 1,986,082 / 1,994,203
+     - release_1_8.rst
+   * - rec18-base, rec18-respin, rec18-base-125, rec18-respin-125
+     - layout18-4
+     - partial sign-offs with ``--record`` pass every check run (13 each); ``make scan-enable`` passes on both bases
+     - +0.465 / +0.164 (respins the same)
+     - 0
+     - +0.041 / +0.048
+     -
+     - 0
+     - 1,986,082 / 1,994,203
+     - release_1_8.rst

@@ -13,14 +13,57 @@ stepping that changes only metal.
 
 <img src="doc/images/layout.png" width="560" alt="Routed layout of the base">
 
-The picture shows the routed base of release 1.7 (run rec17-base), with the
+The picture shows the routed base of release 1.8 (run rec18-base), with the
 supply straps and fill cells left out: the two ports' macro columns against
 the north edge, each with a wiring lane beside it, window pairs above
 context pairs, Metal5 wires over the macros, and every stream pin on the south
-edge. The 125 MHz grade's routed base (run rec17-base-125) is drawn in
+edge. The 125 MHz grade's routed base (run rec18-base-125) is drawn in
 [doc/images/layout_125.png](doc/images/layout_125.png) by `make layout-image GRADE=125`.
 
 ## Status
+
+### Release 1.8: an accepted SRR always finds its run
+
+Release 1.8 fixes two faults of release 1.7 in the retained window's check and
+lays both grades out again from the fixed RTL
+([runs/faults_release_1_7.rst](runs/faults_release_1_7.rst),
+[runs/release_1_8.rst](runs/release_1_8.rst)):
+
+| Fault of release 1.7 | Fix | Test |
+|---|---|---|
+| An SRR accepted for the window resent nothing when a live frame of another read, looked up while the SRR was decided, opened a new run that dropped the SRR's run before the rewind started: the rewind found no run when it looked its range up | an offset in a run that the next two new runs would drop (the oldest of 7 runs in use, or either of the two oldest of 8) is older than the window, so its SRR is refetched; an assertion fails the bench if a window rewind starts without its whole range | steps `oldest race` (-9 to +5) and `short race` (-10 to -5) of `test=window`; release 1.7's RTL sends nothing at -7 to +3 and at -8 and -7 |
+| The check counted a run opened at stage 1's edge for its hits but not for the two places that new runs take next, so one SRR's answer mixed two views of the run table | stage 2 takes that run as the newest for those places | step `third oldest race` (-10 to -8); fails at -8 on release 1.7's RTL and with stage 2 still on the old newest |
+
+The new rule also sends the step `runs`'s SRR for the second oldest of eight
+runs to refetch, which the window served before.
+
+The new layouts met one problem of the flow. Timing-driven global placement
+took the port buffer out of the 125 MHz grade's `p0_link_tx_ready`, and
+sign-off's port buffer check failed. Placement now buffers each input that it
+left bare, keeps the net between every input and its buffer, and brings a port
+buffer that it pulled more than 800 um from its pin back to the pin, so that
+repair can buffer the long wire after it (runs/release_1_8.rst, Layouts).
+
+Figures of the new layouts, from runs rec18-base, rec18-respin,
+rec18-base-125 and rec18-respin-125 (`signoff run --only` with the record's
+checks), `make path-groups`, `make scan-enable`, `make check-layout` and
+`make check-spares`:
+
+| Grade and revision | Setup, hold | C3 decision | `scan_en` hold, `ring_clk` | Cells after synthesis | Utilization | Power |
+|---|---|---|---|---|---|---|
+| 117.5 MHz base | +0.465, +0.041 ns | 1.168 ns | 0.417 ns | 77,365 | 52.0% | 101.3 mW |
+| 117.5 MHz respin | +0.465, +0.041 ns | | | 77,375 | the base's cells | 101.3 mW |
+| 125 MHz base | +0.164, +0.048 ns | 1.101 ns | 0.254 ns | 77,853 | 52.2% | 105.9 mW |
+| 125 MHz respin | +0.164, +0.048 ns | | | 77,296 | the base's cells | 105.9 mW |
+
+The worst setup path of both grades now runs from port 0's rewind command
+queue head into the window's query. Every view of both grades and both
+revisions is new, and integration takes all of them
+([doc/integration.rst](doc/integration.rst)).
+
+The release sign-offs run with `--release` on clean clones of the release
+commit, with the locked limits beside them, and are recorded in
+[runs/release_1_8.rst](runs/release_1_8.rst).
 
 ### Release 1.7: the window check judges each run on one cycle's table
 
@@ -536,12 +579,18 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   race in the zero-delay simulations that the bench and the sign-off run, but
   a simulation with delays would need phases chosen against that edge too
   ([doc/verification.rst](doc/verification.rst), The window step).
-- Utilization is 52.3% of the free core in both grades (rec17-base and
-  rec17-base-125), over the outline's 52% and within the floorplan check's
-  half point. Synthesis varies with any change of the RTL: a single draw of
-  release 1.7's RTL took the 125 MHz grade to 52.9%, and the four draws that
-  synthesis now keeps the best of brought it back
-  ([runs/release_1_7.rst](runs/release_1_7.rst), Layouts).
+- Utilization is 52.2% of the free core in the 125 MHz grade
+  (rec18-base-125), over the outline's 52% and within the floorplan check's
+  half point, and 52.0% in the 117.5 MHz grade (rec18-base). Synthesis varies
+  with any change of the RTL: a single draw of release 1.7's RTL took the
+  125 MHz grade to 52.9%, and the four draws that synthesis keeps the best of
+  brought it back ([runs/release_1_7.rst](runs/release_1_7.rst), Layouts).
+- An offset in a run that the next two new runs would drop is refetched even
+  when no frame races its SRR, though the window still holds it. That is the
+  price of the rule that ends release 1.7's fault. Seven runs in use, the
+  other case of the rule, has no bench step, since the window run's ports hold
+  eight runs from its first steps on; the rule and the assertion
+  `a_rewind_range`, which every run of the bench on RTL checks, cover it.
 - The window check still reads the run as it was before a frame of the SRR's
   own exchange that is committed in the cycle after stage 3, while the
   exchange's context already counts that frame, so such an SRR is refetched,
@@ -552,9 +601,10 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   without sign-off's 5% derate. On the 125 MHz respin's SRR_OUTSIDE set term
   it read 0.62 ns of setup slack where sign-off read -0.11 ns, before the
   ECO's spare choice was mended; its slew bound of 0.88 ns holds the rest.
-- The 125 MHz grade keeps less setup in hand than at release 1.6: +0.241 ns
-  at sign-off (rec17-base-125), and 0.797 ns on the C3 decision against the
-  0.6 ns that the respin's spare gates need.
+- The 125 MHz grade keeps little setup in hand: +0.164 ns at sign-off
+  (rec18-base-125), from port 0's rewind command queue head into the window's
+  query, against +0.241 ns at release 1.7. Its C3 decision keeps 1.101 ns
+  against the 0.6 ns that the respin's spare gates need.
 - A refetch request that the DMA has not yet taken keeps its place in the
   port's queue of four recovery commands, and commands leave the queue in
   order, so rewinds that finish behind it keep their places until it is
@@ -578,17 +628,17 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   crossing, and runs on RTL only.
 - The resets' crossings of the shift mode, where the tester owns both resets,
   are listed as scheme other, which the crossings check takes on its reason.
-- Both grades' first global route ends with overflow (665 tracks on 446
-  edges at 117.5 MHz, 396 on 309 at 125 MHz, release 1.7), none short of
-  tracks, and the detailed route is clean. The respin's ECO cuts one slow
-  net at 117.5 MHz and two at 125 MHz, and gives `status_read[1]` of the
-  125 MHz respin a spare buffer beside its driver.
+- Both grades' global route ends with overflow (858 tracks on 596 edges at
+  117.5 MHz, 450 on 352 at 125 MHz, release 1.8), none short of tracks, and
+  the detailed route is clean. The respin's ECO cuts two slow nets at 125 MHz
+  and none at 117.5 MHz, and gives loads of full nets spare buffers beside
+  their drivers in both grades.
 - The Murphi model of the context pipeline still serves one command queue
   head and cancels a queued refetch on a stop, as release 1.4 did; it was not
   brought to release 1.6's two queue heads. The exchange model already moves
   an exchange at its refetch's acceptance. The coverage table's line numbers
   in [doc/verification.rst](doc/verification.rst) refer to release 1.5's RTL.
-- Size. The base has 77,844 cells after synthesis (117.5 MHz, release 1.7), against about 31,000 in
+- Size. The base has 77,365 cells after synthesis (117.5 MHz, release 1.8), against about 31,000 in
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
   No function was cut and nothing was padded.
