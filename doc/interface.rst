@@ -543,9 +543,9 @@ Up to two live frames that are looked up while an SRR is decided can open new
 runs before its rewind starts. If the next two new runs would drop X's run (it
 is the oldest of 7 runs in use, or either of the two oldest of 8), X is older
 than the window. The runs counted are those in use when the SRR is decided,
-with the new run of a live frame looked up by then. Apart from these rules and the reach of a frame being written, a live
-frame of another exchange that is looked up while an SRR is decided does not
-change that SRR's answer. A live frame of the SRR's own exchange that is looked
+with the new run of a live frame looked up by then. Apart from these rules and
+the reach of a frame being written, a live frame of another exchange that is
+looked up while an SRR is decided does not change that SRR's answer. A live frame of the SRR's own exchange that is looked
 up in those cycles can count in the exchange's offset before it counts in the
 exchange's run; the range from X up to the offset is then not yet in one run,
 and X counts as older than the window.

@@ -1129,12 +1129,15 @@ Mutants
 The sign-off's mutant check changes one bit of the RTL at a time (an operator,
 a condition, a constant, a register or its reset) and runs all twelve runs
 against each mutant. A mutant is caught when a run fails or hangs. The last runs
-of the check, the release runs release17-base, release17-respin,
-release17-base-125 and release17-respin-125 on release 1.7's RTL with the runs
-described above, caught 26 of 30 mutants over all modules, against a bar of
-85%, and 19 of 20 in control logic, against a bar of 70%, in each
-configuration; the check proved two others of its draw equivalent. The
-survivors were 13, 20, 26 and 27, and 101 in control logic. Control mutant 96
+of the check, the release runs release18-base, release18-respin,
+release18-base-125 and release18-respin-125 on release 1.8's RTL with the runs
+described above, caught 27 of 30 mutants over all modules in the bases and 26
+of 30 in the respins, against a bar of 85%, and 19 of 20 in control logic,
+against a bar of 70%, in each configuration; the check proved two others of
+its draw equivalent. In the bases it set mutant 13 aside by its rule, as a
+change of a RAM's idle pins only, and drew another in its place. The
+survivors were 20, 26 and 27, with 13 in the respins, and 101 in control
+logic. Control mutant 96
 of release 1.6's draw, which makes a stop cancel every queued rewind and
 transfer-ready of its port, is caught by the ``other slot`` step of
 ``test=timeout``. The numbers move with the RTL: the stuck bit of ``RX_FRAMES``

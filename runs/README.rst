@@ -1000,3 +1000,43 @@ Area is the cell and macro area.
      - 0
      - 1,986,082 / 1,994,203
      - release_1_8.rst
+   * - release18-base-125
+     - 2462406, clean clone beside the locked limits, ``GRADE=125``
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks) with the lock, faults and record checks, project checks pass
+     - +0.164
+     - 0
+     - +0.048
+     - 450
+     - 0
+     - 1,994,203
+     - release_1_8.rst
+   * - release18-respin-125
+     - the same clone, ``GRADE=125``
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass
+     - +0.164
+     - 0
+     - +0.048
+     -
+     - 0
+     - the base's
+     - release_1_8.rst
+   * - release18-base
+     - 2462406, a second clean clone beside the locked limits
+     - GDS, views and the whole sign-off with ``--release``: SIGNOFF PASS (32 checks), project checks pass
+     - +0.465
+     - 0
+     - +0.041
+     - 858
+     - 0
+     - 1,986,082
+     - release_1_8.rst
+   * - release18-respin
+     - the same clone
+     - respin and its sign-off with ``--release``: SIGNOFF PASS (33 checks), project checks and the GDS comparison pass
+     - +0.465
+     - 0
+     - +0.041
+     -
+     - 0
+     - the base's
+     - release_1_8.rst

@@ -97,3 +97,76 @@ detailed routes are clean.
 a hold check at the fast one. The worst ``scan_en`` slacks are 20.507 ns setup and 0.924 ns hold at ``clk``
 endpoints and 26.422 ns and 0.417 ns at ``ring_clk`` endpoints at 117.5 MHz, and 21.413 ns, 0.991 ns,
 26.954 ns and 0.254 ns at 125 MHz.
+
+Release runs
+------------
+
+Release 1.8 is commit 2462406. Two clean clones of it, each with the locked limits beside it, first built
+their grade's layouts, respin and views side by side (``make finish respin respin-synth views``, 24
+minutes), and then ran the release sign-offs one at a time with ``SIGNOFF_ARGS=--release``: ``make signoff``
+and ``make signoff-respin`` for the 125 MHz grade, then for the 117.5 MHz grade. Each DEF equals the working
+tree's (MD5 860878aa... and 79a1de09... for the 125 and 117.5 MHz bases, f3827449... and 9033d6b4... for
+their respins), so the figures of the partial runs stand. The largest single process of a sign-off held
+14.8 GB (``/usr/bin/time -v``, release18-respin-125).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup, hold
+     - Time
+     - Project checks
+   * - release18-base-125
+     - SIGNOFF PASS, 32 checks (lock, rebuilt, faults and record among them)
+     - +0.164, +0.048 ns
+     - 43 min
+     - scan shift (8 chains, 19,179 flops), four-state reset, spares, floorplan, tie noise at three
+       corners, scan enable at both corners: pass
+   * - release18-respin-125
+     - SIGNOFF PASS, 33 checks (frozen and equiv among them)
+     - +0.164, +0.048 ns
+     - 40 min
+     - the same, and the GDS comparison below Metal1: 10 layers, 552,079 placed cells and 56 labels
+       equal
+   * - release18-base
+     - SIGNOFF PASS, 32 checks
+     - +0.465, +0.041 ns
+     - 46 min
+     - the same as the 125 MHz base: pass
+   * - release18-respin
+     - SIGNOFF PASS, 33 checks
+     - +0.465, +0.041 ns
+     - 45 min
+     - the same, and the GDS comparison below Metal1: 10 layers, 553,454 placed cells and 56 labels
+       equal
+
+.. code-block:: text
+
+   SIGNOFF PASS shorelark_ere_125: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS shorelark_ere_125-respin: 33 passed; not applicable: levels
+   SIGNOFF PASS shorelark_ere: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS shorelark_ere-respin: 33 passed; not applicable: levels
+
+Other figures of the release runs: coverage 98.92% of lines and 97.90% of branches on the 125 MHz base
+(98.93% and 98.01% on its respin), 99.05% and 98.00% on the 117.5 MHz base (99.05% and 98.11% on its
+respin); static IR drop 0.048% at 125 MHz and 0.060% at 117.5 MHz; port skew of ``clk`` 0.153 ns and
+0.109 ns, clock-pin slew 97.8 ps and 100.1 ps. The RTL check rests 242 of the 18,271 registers' next
+states on 64 random runs of 20,000 cycles in the 125 MHz base (242 of 18,273 in its respin), and 245 in
+the 117.5 MHz base (240 of 18,273 in its respin).
+
+The bench's runs took 44.4 and 44.2 s of simulation (the sign-off's ``rtl_simulation_s``) in the 125 MHz
+runs and 42.5 and 43.4 s in the 117.5 MHz runs, over the 40 s that the sign-off asks the runs to
+keep together, where release 1.7's runs took 30.5 to 34.8 s. The bench check passed in each. Most of the
+rise is the window run under the sign-off's other checks: 17.0 s of the 45.4 s that its twelve runs' own
+wall times add up to in release18-base-125, against 6.9 s in ``make test``. Its three new steps add
+26,454 cycles, and the run now simulates 246,988 cycles.
+
+Mutants
+-------
+
+The bases' runs caught 27 of 30 mutants and the respins' 26 of 30, with two more of the draw proved
+equivalent, and 19 of 20 control mutants in every configuration. In the bases the check set mutant 13 aside
+by its rule (a change of a RAM's idle pins only) and drew another in its place; in the respins 13 survives.
+The other survivors are 20 and 26, which change no output (doc/verification.rst, Mutants), and 27 and 101,
+which need an exchange offset of 512 MB or 2^29 received frames.

@@ -22,7 +22,7 @@ edge. The 125 MHz grade's routed base (run rec18-base-125) is drawn in
 
 ## Status
 
-### Release 1.8: an accepted SRR always finds its run
+### Release 1.8: an SRR for a run that new runs can drop is refetched
 
 Release 1.8 fixes two faults of release 1.7 in the retained window's check and
 lays both grades out again from the fixed RTL
@@ -61,9 +61,23 @@ queue head into the window's query. Every view of both grades and both
 revisions is new, and integration takes all of them
 ([doc/integration.rst](doc/integration.rst)).
 
-The release sign-offs run with `--release` on clean clones of the release
-commit, with the locked limits beside them, and are recorded in
-[runs/release_1_8.rst](runs/release_1_8.rst).
+Release 1.8 is commit 2462406. Each sign-off ran with `--release` in a clean
+clone of it with the locked limits beside it, so that the lock check ran, one
+at a time ([runs/release_1_8.rst](runs/release_1_8.rst), Release runs):
+
+| Grade and revision | Run | Verdict | Setup, hold | Time |
+|---|---|---|---|---|
+| 125 MHz base | release18-base-125 | **SIGNOFF PASS**, 32 checks | +0.164, +0.048 ns | 43 min |
+| 125 MHz respin | release18-respin-125 | **SIGNOFF PASS**, 33 checks | +0.164, +0.048 ns | 40 min |
+| 117.5 MHz base | release18-base | **SIGNOFF PASS**, 32 checks | +0.465, +0.041 ns | 46 min |
+| 117.5 MHz respin | release18-respin | **SIGNOFF PASS**, 33 checks | +0.465, +0.041 ns | 45 min |
+
+The faults, rebuilt and record checks passed in each, so the committed views
+and recorded figures are those of the release. The project's scan shift,
+four-state reset, spare, floorplan, tie noise and scan enable checks passed in
+all four, and the GDS comparison below Metal1, labels included, in both
+respins. Each DEF equals the working tree's. Integration takes every view of
+release 1.8. The commits after 2462406 change only documents.
 
 ### Release 1.7: the window check judges each run on one cycle's table
 
@@ -561,17 +575,21 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 
 | Criterion | Evidence |
 |---|---|
-| 1. The base and the respin each pass sign-off against these targets | Both grades: release17-base, release17-respin, release17-base-125 and release17-respin-125 with `--release` at 6f463cd; before them release16-base, release16-respin, release16-base-125 and release16-respin-125 with `--release` at d268756, and release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd, and release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
-| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release17-respin-125: 10 layers, all 551,265 placed cells and all 56 labels below Metal1 equal; in release17-respin: 10 layers, all 550,536 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
-| 3. Spare coverage is measured and met in the base | check-spares on release 1.7's bases: 5.08% of instances in both grades, every site within 76.8 um (117.5 MHz) and 78.5 um (125 MHz) of a group, flops on `clk` leaves and chains |
+| 1. The base and the respin each pass sign-off against these targets | Both grades: release18-base, release18-respin, release18-base-125 and release18-respin-125 with `--release` at 2462406; before them release17-base, release17-respin, release17-base-125 and release17-respin-125 with `--release` at 6f463cd, release16-base, release16-respin, release16-base-125 and release16-respin-125 with `--release` at d268756, and release15-base, release15-respin, release15-base-125 and release15-respin-125 with `--release` at da735cd, and release14-base, release14-respin, release14-base-125 and release14-respin-125 with `--release` at 31aed96, lock check running (117.5 MHz grade also release13-base and release13-respin at 11113b0, release12-base and release12-respin at bb3204d); signoff-10, signoff-respin-3, signoff125-1 and signoff125-respin-1 for the figures |
+| 2. The layer-by-layer comparison of the base layers is empty | `make compare-gds` in release18-respin-125: 10 layers, all 552,079 placed cells and all 56 labels below Metal1 equal; in release18-respin: 10 layers, all 553,454 placed cells and all 56 labels below Metal1 equal; on signoff-respin-3: 10 layers below Metal1, all 555,722 placed cells and all 56 labels below Metal1 equal. `make compare-gds-test` shows a moved cell, a resized one, a moved label and an added label failing it |
+| 3. Spare coverage is measured and met in the base | check-spares on release 1.8's bases: 5.11% (117.5 MHz) and 5.07% (125 MHz) of instances, every site within 78.6 um and 77.2 um of a group, flops on `clk` leaves and chains |
 | Same outline and pins | the respin's frozen check keeps placement, base layers, clock tree, pins, pin order and outline |
-| Utilization at or below 52.0% | check-layout on release 1.7's bases: 52.3% of the free core in both grades, within the floorplan check's bound of half a point over 52% |
+| Utilization at or below 52.0% | check-layout on release 1.8's bases: 52.0% of the free core at 117.5 MHz and 52.2% at 125 MHz, within the floorplan check's bound of half a point over 52% |
 
 ## What is open
 
-- The bench's twelve runs took 30.5 to 34.8 s of simulation together in
-  release 1.7's release runs, which ran one at a time, near the sign-off's
-  40 s; the two new window steps add about 38,000 cycles.
+- The bench's twelve runs took 42.5 to 44.4 s of simulation together in
+  release 1.8's release runs (the sign-off's `rtl_simulation_s`), which ran
+  one at a time, over the 40 s that the sign-off asks the runs to keep
+  together; release 1.7's took 30.5 to 34.8 s. The bench check passed in
+  every run. The window run, now 246,988 cycles with the three new steps,
+  took 17.0 s of it under the sign-off's other checks and 6.9 s in
+  `make test`. No step was shortened.
 - The window step's timing was run at six clock periods on RTL; the
   gate-level runs cover each grade's own period only. Its phases keep the
   ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
@@ -642,15 +660,21 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   the specification and its limit of 62,000, which the sign-off's size check
   allows 1.5 times. The breakdown by unit is in [doc/plan.rst](doc/plan.rst).
   No function was cut and nothing was padded.
-- Mutants 13, 20, 26, 27 and 101 survive in every configuration of release
-  1.7 (26 of 30 caught, two more proved equivalent by the check, and 19 of 20
-  in control logic): 13, 20 and 26 change no output (argued in
+- Mutants 20, 26, 27 and 101 survive in every configuration of release 1.8,
+  and 13 in the respins (27 of 30 caught in the bases, where the check set 13
+  aside by its rule, 26 of 30 in the respins, two more proved equivalent by
+  the check, and 19 of 20 in control logic): 13, 20 and 26 change no output
+  (argued in
   [doc/verification.rst](doc/verification.rst)), and 27 and 101 need an
   exchange offset of 512 MB or 2^29 received frames, which no port stimulus
   reaches within the bench's time and which the bench may not preload. The
-  catch of all mutants sits at the check's bar of 85%.
-- The sign-off's RTL check rests 237 to 245 of about 57,660 compare points on
-  20,000 random cycles in release 1.7's release runs. They are CRC and transmit-data bits,
+  respins' catch of all mutants sits at the check's bar of 85%.
+- The guard in the transmit sequencer that ends a window rewind whose range
+  the window no longer holds is reached by no run now, so its two branches
+  are uncovered; the assertion `a_rewind_range` holds that they are never
+  taken.
+- The sign-off's RTL check rests 240 to 245 of about 18,270 register next
+  states on 64 random runs of 20,000 cycles in release 1.8's release runs. They are CRC and transmit-data bits,
   XOR trees that synthesis rebuilds to share gates, and the sign-off's
   equivalence of the final and synthesized netlists is a full proof.
 - Metal fill and the kit's density rules are the chip's. The block is a
