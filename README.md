@@ -589,7 +589,9 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   together; release 1.7's took 30.5 to 34.8 s. The bench check passed in
   every run. The window run, now 246,988 cycles with the three new steps,
   took 17.0 s of it under the sign-off's other checks and 6.9 s in
-  `make test`. No step was shortened.
+  `make test`. No step was shortened. In `.ci/run` on a clean clone of
+  4625ad2 the runs took 52 s together, which the sign-off notes makes gatesim
+  and mutants slow, and the whole run took 18 minutes (11.5 at release 1.7).
 - The window step's timing was run at six clock periods on RTL; the
   gate-level runs cover each grade's own period only. Its phases keep the
   ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
