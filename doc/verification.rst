@@ -330,7 +330,18 @@ Runs
        a slot's timer runs out while the end of its transfer-ready recovery
        waits to be looked up, and a new SRR of the port takes the slot again,
        which it must keep until its own timer runs out (see `Faults found by
-       the runs`_).
+       the runs`_). Then ``queue full``, on each port in turn: with
+       ``refetch_ready`` held at 0, five refetch SRRs are accepted, so that
+       the first request waits on the port and the other four fill the
+       command queue, none of them a transfer-ready, while three slots stay
+       free. An SRR that the window could serve must then be rejected, and
+       accepted once the requests have been taken and answered. Then ``ready
+       waits``, on both ports: with ``link_tx`` stopped, an SRR for
+       transfer-ready is accepted and its FCP_XFER_RDY waits to leave, with
+       one command in the queue and six slots free. An SRR of another
+       exchange that the window could serve must be rejected, and its LS_RJT
+       leaves before the FCP_XFER_RDY, since replies go first. Once the
+       FCP_XFER_RDY has left, the same SRR must be accepted.
      - 8, 9, 13
    * - ``test=timeout``
      - Slot timers that run out in the middle of a resent frame on both ports,
@@ -414,7 +425,11 @@ Runs
        ``rst_n`` during a ring write, and ``rst_n`` with ``scan_mode`` set.
        Last, with ``scan_mode`` set, ``rst_n`` pulses shorter than a ``clk``
        cycle at 24 points around a slot time-out, each followed by a read of
-       ``PORT_STATUS``, which must be 0.
+       ``PORT_STATUS``, which must be 0. Then ``lookup rst``: on both ports a
+       64-byte live frame of a read is queued on ``dma_tx``, and ``rst_n`` is
+       asserted 2 to 12 cycles later, one trial a cycle, which covers the
+       cycles in which the frame's lookup is outstanding. After each reset a
+       frame of a new exchange on each port must leave.
      - 6, 7
    * - ``test=reset_ring``
      - ``ring_rst_n`` alone at several points of a ring write and a ring read,
@@ -1229,6 +1244,37 @@ the FCP_XFER_RDY never leave::
     ERROR: cycle 19278: p1_link_tx: frame 01010301000b0100 0880000801000000 0972017800000000 does not match the next expected frame 01010301000b0100 0880000801000000 0972017a00000000: word 2 is 0972017800000000, expected 0972017a00000000 (mask ffffffffffffffff)
     ERROR: cycle 19410: p1_link_tx: frame 01010200000b0100 0888000801000000 0971017800000004 does not match the next expected frame 01010301000b0100 0880000801000000 0972017a00000000: length 132 words empty 4, expected 260 words empty 4
     ERROR: cycle 69006: outputs still missing after 50000 cycles
+
+Two one-line faults of the transmit sequencer are each caught by steps written
+for them. Each was run on copies of the base and the respin's RTL, with the
+bench's assertions and without them, and fails in all four:
+
+* Without the reset of ``live_outstanding``, the flag that marks a live
+  frame's lookup as outstanding, a reset that comes while a lookup is
+  outstanding leaves the flag set. The lookup's result never returns, so the
+  port never looks a live frame up again. The ``lookup rst`` step of
+  ``test=reset_main`` asserts ``rst_n`` 2 to 12 cycles after a live frame is
+  queued on each port. On the RTL of release 1.8 the lookup is outstanding at
+  delays 5 to 9 on both ports, as a display of the flag at each reset in a
+  copy of the RTL showed. With the fault, the trial at delay 5 stops the live
+  frames of both ports::
+
+    ERROR: cycle 78677: outputs still missing after 50000 cycles
+      still expected on p0_link_tx: 01010200000a0100 0880000800000000 0a42014800000000
+      still expected on p1_link_tx: 01010200000b0100 0880000800000000 0a42014800000000
+
+* With ``||`` in place of the ``&&`` in ``rewind_space``, a port offers its
+  slot to an SRR when the command queue is full and no transfer-ready is
+  pending, and when a transfer-ready is pending with room in the queue. The
+  ``queue full`` and ``ready waits`` steps of ``test=slots`` each fail on it:
+  ``ready waits`` fails alone too, in a run on the base's copy without
+  assertions of cases written without ``queue full``. In
+  ``queue full`` the SRR that must be rejected gets an LS_ACC (4 words where
+  the LS_RJT has 5), and ``SLOT_BUSY`` shows a sixth slot held. With the
+  assertions, ``a_command_room`` stops the run at that SRR::
+
+    ERROR: cycle 182953: p0_link_tx: frame 33010301000a0100 08990000cf000000 716fffff00000000 does not match the next expected frame 33010301000a0100 08990000cf000000 716fffff00000000: length 4 words empty 0, expected 5 words empty 4
+    ERROR: cycle 183053: ring: read of 14 gives 0000003f, expected 5 bits set
 
 The three equivalent mutants change no output for any input:
 

@@ -369,6 +369,7 @@ class Port:
         self.window = Window()
         self.busy_tags = set()
         self.requests = []
+        self.readies = []
         self.built_seq_id = 0x80
         self.port_id = 0
         self.frame_words = 256
@@ -450,6 +451,7 @@ class Engine:
         self.optional_resend = False
         self.resend_nothing = False
         self.request_held = False
+        self.ready_held = False
         self.resent_group = GROUP_BUILT
         self.in_flight = None
         self.last_srr_kind = None
@@ -748,11 +750,9 @@ class Engine:
             self.free_slots(port, context)
         elif kind == "xfer_rdy":
             context.offset = offset
-            ready = self.built_frame(port, 0x05, 0x08, 0x890000, context.s_id,
-                                     context.ox_id, context.key,
-                                     [offset, context.burst_end - offset, 0])
-            self.send_link(port, ready, GROUP_BUILT)
-            self.end_recovery(port, context)
+            port.readies.append((context, offset))
+            if not self.ready_held:
+                self.send_ready(port.number)
         else:
             # The exchange moves and waits for the newest tag from the acceptance on, whenever its
             # request is presented
@@ -771,6 +771,19 @@ class Engine:
             port.requests.append((request, tag))
             while port.requests and not self.request_held:
                 self.present(port.number)
+
+    def send_ready(self, number):
+        """Build the port's oldest FCP_XFER_RDY that waits to leave, which ends its recovery.
+
+        Built replies leave before it, so a reply to a later SRR takes an earlier SEQ_ID while
+        link_tx holds the transfer-ready back.
+        """
+        port = self.ports[number]
+        context, offset = port.readies.pop(0)
+        ready = self.built_frame(port, 0x05, 0x08, 0x890000, context.s_id, context.ox_id,
+                                 context.key, [offset, context.burst_end - offset, 0])
+        self.send_link(port, ready, GROUP_BUILT)
+        self.end_recovery(port, context)
 
     def resend_window(self, port, context, start, end, optional=False):
         step = 8 * port.resent_words()

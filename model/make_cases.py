@@ -2458,10 +2458,115 @@ def case_slots():
     case.wait_idle()
     case.ring_read(m.REG_SLOT_BUSY)
     slot_end_step(case)
+    command_room(case)
     for port in (0, 1):
         case.read_port_registers(port)
     case.end()
     return case
+
+
+def command_room(case):
+    """An SRR is rejected while its port's four command places are taken, or while the port builds
+    a transfer-ready for an earlier SRR, even with slots free. Each part asks the same SRR again once
+    the commands have left, and it is accepted."""
+    host, other_host, _ = HOSTS
+    case.mark("queue full")
+    for port in (0, 1):
+        refetched = [Exchange(case, port, host, free_ox(case, port, host, 0x0F01 + 0x10 * port + i),
+                              "read") for i in range(5)]
+        rewound = Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0F09 + 0x10 * port),
+                           "read")
+        case.wait_idle()
+        for exchange in refetched + [rewound]:
+            exchange.send(64)
+        case.wait_idle()
+        for exchange in refetched:
+            case.plan(port, exchange.key, exchange.template(), exchange.offset, 64, hold=True)
+
+        # With refetch stopped, the first request waits on the port and the other four commands
+        # fill the queue. None of them is a transfer-ready, and three slots are free.
+        case.set_ready(port, STREAM_REFETCH, READY_STOPPED)
+        for exchange in refetched:
+            case.rx(port, srr(host, port, els_ox(), exchange.ox_id, exchange.key, 4))
+            assert case.model.last_srr_kind == "refetch_data"
+            case.model.request_held = True
+        case.wait_count(port, COUNT_LINK_RX_EOF, case.count(port, COUNT_LINK_RX_EOF))
+        case.wait_cycles(16)
+        case.model.no_slot_ports = {port}
+        case.rx(port, srr(other_host, port, els_ox(), rewound.ox_id, rewound.key, 0))
+        assert case.model.last_srr_kind is None
+        case.model.no_slot_ports = set()
+        case.wait_count(port, COUNT_LINK_RX_EOF, case.count(port, COUNT_LINK_RX_EOF))
+        case.wait_cycles(16)
+        case.ring_read(m.REG_SLOT_BUSY)
+        case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
+        case.clear_status(port)
+
+        # Let the requests go and answer them, then ask the rejected SRR again
+        case.model.request_held = False
+        case.set_ready(port, STREAM_REFETCH, READY_ALWAYS)
+        while case.model.ports[port].requests:
+            case.model.present(port)
+        case.collect()
+        case.wait_count(port, COUNT_REFETCH, case.count(port, COUNT_REFETCH))
+        for exchange in refetched:
+            case.answer(port, exchange.key)
+        case.wait_idle()
+        case.rx(port, srr(other_host, port, els_ox(), rewound.ox_id, rewound.key, 0))
+        assert case.model.last_srr_kind == "window"
+        case.wait_idle()
+        case.ring_read(m.REG_SLOT_BUSY)
+        case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
+        case.clear_status(port)
+
+    case.mark("ready waits")
+    writes = [Exchange(case, p, host, free_ox(case, p, host, 0x0F21 + 0x10 * p), "write")
+              for p in (0, 1)]
+    rewound = [Exchange(case, p, other_host, free_ox(case, p, other_host, 0x0F22 + 0x10 * p), "read")
+               for p in (0, 1)]
+    case.wait_idle()
+    for port in (0, 1):
+        case.tx(port, transfer_ready(host, port, writes[port].ox_id, writes[port].key, 0, 4096))
+        rewound[port].send(64)
+    case.wait_idle()
+
+    # With link_tx stopped, the FCP_XFER_RDY built for the first SRR waits to leave, and the LS_RJT
+    # of the second leaves before it
+    for port in (0, 1):
+        case.set_ready(port, STREAM_LINK_TX, READY_STOPPED)
+    case.model.ready_held = True
+    for port in (0, 1):
+        case.rx(port, srr(host, port, els_ox(), writes[port].ox_id, writes[port].key, 0, 0x05))
+        assert case.model.last_srr_kind == "xfer_rdy"
+    for port in (0, 1):
+        case.wait_count(port, COUNT_LINK_RX_EOF, case.count(port, COUNT_LINK_RX_EOF))
+    case.wait_cycles(16)
+    case.model.no_slot_ports = {0, 1}
+    for port in (0, 1):
+        case.rx(port, srr(other_host, port, els_ox(), rewound[port].ox_id, rewound[port].key, 0))
+        assert case.model.last_srr_kind is None
+    case.model.no_slot_ports = set()
+    for port in (0, 1):
+        case.wait_count(port, COUNT_LINK_RX_EOF, case.count(port, COUNT_LINK_RX_EOF))
+    case.wait_cycles(16)
+    case.ring_read(m.REG_SLOT_BUSY)
+    for port in (0, 1):
+        case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
+        case.clear_status(port)
+    case.model.ready_held = False
+    for port in (0, 1):
+        case.set_ready(port, STREAM_LINK_TX, READY_ALWAYS)
+        case.model.send_ready(port)
+    case.collect()
+    case.wait_idle()
+    for port in (0, 1):
+        case.rx(port, srr(other_host, port, els_ox(), rewound[port].ox_id, rewound[port].key, 0))
+        assert case.model.last_srr_kind == "window"
+    case.wait_idle()
+    case.ring_read(m.REG_SLOT_BUSY)
+    for port in (0, 1):
+        case.ring_read(m.PORT_BASE[port] + m.REG_PORT_STATUS)
+        case.clear_status(port)
 
 
 def slot_end_step(case):
@@ -3157,8 +3262,38 @@ def case_reset_main():
     case.wait_cycles(300)
     case.ring_read(m.REG_GLOBAL_STATUS)
     case.read_port_registers(0)
+    lookup_reset(case)
     case.end()
     return case
+
+
+# Delays of rst_n after a live frame of 64 bytes is queued on dma_tx. Its lookup is outstanding on
+# both ports at delays 5 to 9, and the trials start and end three cycles outside that.
+LOOKUP_RESET_DELAYS = range(2, 13)
+
+
+def lookup_reset(case):
+    """Reset the clk domain while a live frame's lookup is outstanding on each port, one trial a
+    cycle across the lookup. A frame of a new exchange on each port must then leave."""
+    host = HOSTS[0]
+    case.mark("lookup rst")
+    for delay in LOOKUP_RESET_DELAYS:
+        setup(case)
+        cut = [Exchange(case, p, host, free_ox(case, p, host, 0x0A41), "read") for p in (0, 1)]
+        case.wait_idle()
+        for exchange in cut:
+            exchange.send(64)
+        case.wait_cycles(delay)
+        case.reset_main(True)
+        case.wait_cycles(4)
+        case.reset_main(False)
+        case.wait_cycles(300)
+        setup(case)
+        after = [Exchange(case, p, host, free_ox(case, p, host, 0x0A42), "read") for p in (0, 1)]
+        case.wait_idle()
+        for exchange in after:
+            exchange.send(64)
+        case.wait_idle()
 
 
 def case_reset_ring():

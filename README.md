@@ -628,8 +628,9 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
 - A refetch request that the DMA has not yet taken keeps its place in the
   port's queue of four recovery commands, and commands leave the queue in
   order, so rewinds that finish behind it keep their places until it is
-  presented, and an SRR that finds the queue full is rejected. No bench step
-  fills the queue in that way or presents a request behind a transfer-ready
+  presented, and an SRR that finds the queue full is rejected. Step
+  `queue full` of `test=slots` fills the queue with such requests and checks
+  the rejection; no bench step presents a request behind a transfer-ready
   command.
 - The bench cannot see a lookup: its tag check only holds a tag busy until
   the marked frame has started on `dma_tx`, which is weaker than the
