@@ -22,6 +22,31 @@ edge. The 125 MHz grade's routed base (run rec18-base-125) is drawn in
 
 ## Status
 
+### After release 1.8: steps for two one-line faults
+
+Two one-line faults of the transmit sequencer passed every run of the bench.
+Three bench steps now catch them. The RTL and the layouts of release 1.8 are
+unchanged, and its sign-offs stand for commit 2462406
+([doc/verification.rst](doc/verification.rst), Mutants):
+
+| Fault | Step | What the step checks |
+|---|---|---|
+| `live_outstanding` is not reset | `lookup rst` of `test=reset_main` | `rst_n` 2 to 12 cycles after a live frame is queued on both ports, across the cycles in which its lookup is outstanding; a new exchange's frame must then leave each port |
+| `rewind_space` takes `\|\|` for `&&` | `queue full` and `ready waits` of `test=slots` | with slots free, an SRR is rejected while four commands fill the port's queue, and while an FCP_XFER_RDY built for an earlier SRR waits to leave; once the commands have left, the same SRR is accepted |
+
+Each fault fails the new steps on copies of both revisions' RTL, with the
+bench's assertions and without them. The new steps add about 4,900 cycles
+to `test=slots` (now 187,469) and about 14,500 to `test=reset_main` (now
+38,052).
+
+The bench sign-off of both revisions ran on the tree of commit d115150
+(`make signoff-bench`, `make signoff-bench-respin`): lock, design and bench
+passed in both, and coverage and mutants in the base, at 99.0% of lines and
+98.0% of branches, with 27 of 30 mutants and 19 of 20 control mutants caught
+(survivors 20, 26, 27 and 101, as in release 1.8). The bench's runs took
+46.7 s together in the base and 47.6 s in the respin, over the 40 s that the
+sign-off asks (see What is open). `make test` passed on that tree.
+
 ### Release 1.8: an SRR for a run that new runs can drop is refetched
 
 Release 1.8 fixes two faults of release 1.7 in the retained window's check and
@@ -77,7 +102,8 @@ and recorded figures are those of the release. The project's scan shift,
 four-state reset, spare, floorplan, tie noise and scan enable checks passed in
 all four, and the GDS comparison below Metal1, labels included, in both
 respins. Each DEF equals the working tree's. Integration takes every view of
-release 1.8. The commits after 2462406 change only documents.
+release 1.8. The commits after 2462406 change documents, the reference model
+and the test cases, not the RTL or the layout's scripts.
 
 ### Release 1.7: the window check judges each run on one cycle's table
 
@@ -592,6 +618,11 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   `make test`. No step was shortened. In `.ci/run` on a clean clone of
   4625ad2 the runs took 52 s together, which the sign-off notes makes gatesim
   and mutants slow, and the whole run took 18 minutes (11.5 at release 1.7).
+  The steps added after release 1.8 account for about 0.8 s of it, estimated
+  from their share of the cycles of `test=slots` and `test=reset_main`. At d115150
+  `make signoff-bench` measured 46.7 s (base) and 47.6 s (respin); an
+  earlier run of the same cases gave 44.4 s and 52.6 s, so the figure moves
+  by several seconds from run to run.
 - The window step's timing was run at six clock periods on RTL; the
   gate-level runs cover each grade's own period only. Its phases keep the
   ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
