@@ -2466,16 +2466,16 @@ def case_slots():
 
 
 def command_room(case):
-    """An SRR is rejected while its port's four command places are taken, or while the port builds
-    a transfer-ready for an earlier SRR, even with slots free. Each part asks the same SRR again once
-    the commands have left, and it is accepted."""
+    """An SRR is rejected while its port's four command places are taken, or while the port
+    builds a transfer-ready for an earlier SRR, even with slots free. Each part asks the same SRR
+    again once the commands have left, and it is accepted."""
     host, other_host, _ = HOSTS
     case.mark("queue full")
     for port in (0, 1):
         refetched = [Exchange(case, port, host, free_ox(case, port, host, 0x0F01 + 0x10 * port + i),
                               "read") for i in range(5)]
-        rewound = Exchange(case, port, other_host, free_ox(case, port, other_host, 0x0F09 + 0x10 * port),
-                           "read")
+        rewound = Exchange(case, port, other_host,
+                           free_ox(case, port, other_host, 0x0F09 + 0x10 * port), "read")
         case.wait_idle()
         for exchange in refetched + [rewound]:
             exchange.send(64)
@@ -2522,8 +2522,8 @@ def command_room(case):
     case.mark("ready waits")
     writes = [Exchange(case, p, host, free_ox(case, p, host, 0x0F21 + 0x10 * p), "write")
               for p in (0, 1)]
-    rewound = [Exchange(case, p, other_host, free_ox(case, p, other_host, 0x0F22 + 0x10 * p), "read")
-               for p in (0, 1)]
+    rewound = [Exchange(case, p, other_host, free_ox(case, p, other_host, 0x0F22 + 0x10 * p),
+                        "read") for p in (0, 1)]
     case.wait_idle()
     for port in (0, 1):
         case.tx(port, transfer_ready(host, port, writes[port].ox_id, writes[port].key, 0, 4096))
