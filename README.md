@@ -48,9 +48,10 @@ passed in both, and coverage and mutants in the base, at 99.0% of lines and
 sign-off asks (see What is open). `make test` passed on that tree.
 
 On the tree of commit 5a1675c, whose RTL, flow and cases are those of d115150,
-`make finish`, `make respin` and `make respin-synth` rebuilt both grades and
-both revisions to the DEFs of release 1.8 (MD5 79a1de09 and 9033d6b4 at
-117.5 MHz, 860878aa and f3827449 at 125 MHz), and the sign-off's gatesim
+`make finish` and `make respin` rebuilt both grades and both revisions to
+the DEFs of release 1.8 (MD5 79a1de09 and 9033d6b4 at 117.5 MHz, 860878aa
+and f3827449 at 125 MHz), `make respin-synth` synthesized the patched RTL,
+and the sign-off's gatesim
 check passed in all four configurations (`signoff run --only gatesim`, 24 of
 24 items each: every run of the bench, new steps included, on the netlist
 after synthesis and on the final netlist). The other checks of a full
