@@ -633,6 +633,8 @@ Figures of 1.2 come from runs signoff-10 and signoff-respin-3, and those of
   `make signoff-bench` measured 46.7 s (base) and 47.6 s (respin); an
   earlier run of the same cases gave 44.4 s and 52.6 s, so the figure moves
   by several seconds from run to run.
+  In `.ci/run` on a clean clone of 2e47635 with an empty HOME (passed, 16
+  minutes in all) the base's runs took 45 s together.
 - The window step's timing was run at six clock periods on RTL; the
   gate-level runs cover each grade's own period only. Its phases keep the
   ring edge that starts an access off the `clk` edges, but at 8.51 ns the edge
